@@ -1,0 +1,596 @@
+Kimbolton-CDM interface specification
+======================================
+
+Kimbolton-CDM closes 256 flux-locked loops of a code-division TES camera. It
+reads four SQUID columns through a quad 16-bit ADC, runs one PI loop for each
+of the 64 pixels of every column, and drives one feedback DAC per column with
+the signed sum of the 64 feedback values under the next Walsh code row. This
+document gives what is seen at the pins and in the registers, fully enough to
+verify the chip from. The architecture and budgets are in doc/plan.rst, and
+the partition interface in doc/lane_pair.rst.
+
+All times below are in core cycles of ``clk`` (137.5 MHz, 7.2727 ns) unless a
+unit is given. Cycle ``t`` counts from 0 to 255 within a dwell.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - side
+     - dir
+     - clock
+     - function
+   * - ``adc_dco``
+     - west
+     - in
+     - (clock)
+     - ADC data clock, 68.75 MHz, asynchronous to ``clk``
+   * - ``adc_fco``
+     - west
+     - in
+     - ``adc_dco``
+     - ADC frame clock, high for the first four bits of each word
+   * - ``adc_data[7:0]``
+     - west
+     - in
+     - ``adc_dco``
+     - two lanes per column. Column ``c`` uses bits ``2c`` and ``2c+1``. Scan-in of chain ``k`` on bit ``k`` in scan mode
+   * - ``dac_clk``
+     - north
+     - out
+     - (clock)
+     - forwarded core/2 clock. Runs only during DAC bus transfers
+   * - ``dac_data[7:0]``, ``dac_addr[1:0]``
+     - north
+     - out
+     - ``dac_clk``
+     - DAC bus byte and column address
+   * - ``dac_load``
+     - north
+     - out
+     - ``dac_clk``
+     - load strobe: the DAC moves its four input words to its outputs
+   * - ``row_advance``, ``row_frame_start``
+     - north
+     - out
+     - ``dac_clk``
+     - row strobes to the row-select board
+   * - ``sci_clk``
+     - east
+     - out
+     - (clock)
+     - forwarded core/2 clock, free-running
+   * - ``sci_data[3:0]``, ``sci_frame``
+     - east
+     - out
+     - ``sci_clk``
+     - science stream nibble and frame valid. Scan-out of chain ``k`` on ``sci_data[k]`` in scan mode
+   * - ``spi_sclk``
+     - east
+     - in
+     - (clock)
+     - SPI clock, 10 MHz at most, runs only during a transaction
+   * - ``spi_cs_n``, ``spi_mosi``
+     - east
+     - in
+     - ``spi_sclk``
+     - SPI select and data in
+   * - ``spi_miso``
+     - east
+     - out (tri-state)
+     - ``spi_sclk``
+     - SPI data out. High impedance while ``spi_cs_n`` is high
+   * - ``clk``
+     - south
+     - in
+     - (clock)
+     - core clock
+   * - ``rst_n``
+     - south
+     - in
+     - async
+     - chip reset, active low
+   * - ``frame_sync``
+     - south
+     - in
+     - async
+     - rising edge requests a frame restart at row 0
+   * - ``scan_en``, ``test_mode``
+     - south
+     - in
+     - static
+     - scan shift enable and scan test mode. Both 0 in operation
+   * - ``alarm``
+     - south
+     - out
+     - async
+     - high while an unmasked alarm status bit is set
+
+Outputs use 30 mA pads, except ``alarm`` and ``spi_miso`` (16 mA). The board
+load is up to 10 pF on every output.
+
+Pin timing
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - reference
+     - budget at the pins
+   * - ADC data and frame
+     - rising ``adc_dco``
+     - the ADC launches each bit at a rising edge, and the bit may change up to 9.4 ns after that edge. The chip samples it at the next rising edge
+   * - DAC bus and row strobes
+     - rising ``dac_clk``
+     - valid at least 6.5 ns before the rising edge, held at least 0 ns after it
+   * - science stream
+     - rising ``sci_clk``
+     - valid at least 6.5 ns before the rising edge, held at least 0 ns after it
+   * - SPI inputs
+     - rising ``spi_sclk``
+     - ``spi_mosi`` and ``spi_cs_n`` may change up to 50 ns after a rising edge
+   * - SPI output
+     - rising ``spi_sclk``
+     - ``spi_miso`` changes within 50 ns after a rising edge, and the host samples it at the next rising edge
+   * - scan
+     - ``clk`` at 25 MHz
+     - scan inputs and outputs 10 ns
+
+The forwarded clocks come from a divider flop on ``clk``. Their outputs change
+at the ``clk`` edge where the forwarded clock falls (or stays low), so each
+value is stable for one full forwarded period around the rising edge that
+samples it.
+
+Dwell timing
+------------
+
+A dwell lasts exactly 256 cycles. At ``t = 0`` the chip starts a DAC bus load
+transfer, which applies the DAC words formed in the previous dwell and moves the
+row-select board to the next code row. The row applied at that ``t = 0`` is the
+dwell's current row ``r``. A frame is 64 dwells, rows 0 to 63. The dwell
+sequence never stops while ``rst_n`` is high, whatever the loop enable, BIST or
+the ADC do.
+
+Each dwell then does the following:
+
+#. ADC words that leave the receiver from ``t = 0`` on are counted. The first
+   ``S`` are discarded, and the next ``N`` are averaged for every column.
+#. Two cycles after the last averaged word leaves the receiver, the column error
+   ``e`` is registered and the sweep starts. It updates the 64 loops of each
+   column, one pixel a cycle, in all four columns in lockstep.
+#. The four column sums are encoded into DAC words and sent on the DAC bus as
+   eight bytes, before the end of the dwell.
+
+A dwell is late when ``e`` would be registered after ``t = 166``. The sweep
+then starts at ``t = 166`` with ``e = 0`` in every column, so the integrators
+hold and the DAC words are the held feedback encoded under the next row. Words
+that the averager has not finished are dropped, and no error is written after
+``t = 166``. The late-dwell alarm bit is set.
+
+The loop latency is measured from the pins. It runs from the last bit of the
+last averaged ADC word at ``adc_data`` to the last DAC byte of that dwell at
+``dac_data``, and is at most 96 core cycles in every dwell.
+
+Receiver
+~~~~~~~~
+
+At every rising edge of ``adc_dco`` the chip samples ``adc_data`` and
+``adc_fco``. A word starts at the sample in which ``adc_fco`` is 1 and was 0 in
+the sample before, and takes eight samples. In sample ``j`` (0 to 7) of a word,
+lane ``2c+1`` carries bit ``15-j`` and lane ``2c`` carries bit ``7-j`` of
+column ``c``'s word. Words are signed 16-bit two's complement. A word whose
+eight samples are cut short by a new rise of ``adc_fco`` is dropped.
+
+The four columns' words of one frame-clock period are written together into a
+single FIFO, one 64-bit entry, so the columns are always averaged over the same
+samples. The FIFO is read in the core as soon as an entry is visible, so it
+cannot fill while ``adc_dco`` is slower than 1.1 times its nominal frequency.
+
+Averager
+~~~~~~~~
+
+``S`` (settle) and ``N`` (count) come from register ``AVERAGE``. ``S`` below 2
+is taken as 2, because the first word to leave after ``t = 0`` may have been
+sampled before the load. ``N`` is 1, 2, 4 or 8. For each column ``c``, with
+``x_k`` the ``k``-th counted word:
+
+.. code-block:: text
+
+   avg_c = floor( (x_S + ... + x_(S+N-1)) / N )
+   e_c   = clamp(avg_c - LOCK_POINT_c, -32767, 32767)
+
+``e_c`` is forced to 0 in every column while ``CONTROL.loop_enable`` is 0 and
+in a late dwell. With the default ``S = 2`` and ``N = 8``, and an ADC that is
+running, no dwell is late at any phase of the ADC words.
+
+Loop update
+~~~~~~~~~~~
+
+The sweep applies, for every pixel ``p`` and column ``c``, the arithmetic of
+doc/lane_pair.rst (Arithmetic): the error signed by the code bit of ``p`` in
+row ``r``, the saturating integrator update with ``Ki``, the feedback
+``f = clamp(floor((I_new + s * Kp) / 2^16), -32767, 32767)``, and the column sum
+of ``f`` signed by the code bit of ``p`` in the next row ``r'``. ``r'`` is
+``r + 1`` modulo 64, or 0 when a frame sync was accepted at this dwell's
+``t = 0``. The code bit is 1 for a negative sign.
+
+The integrators are double-buffered. A sweep reads one bank and writes the
+other, and the banks swap after every sweep. Outside a sweep, the bank that the
+next sweep reads holds the current integrators, and that is the bank that SPI
+accesses reach.
+
+DAC bus
+~~~~~~~
+
+For each column the 22-bit sum is turned into a 16-bit DAC word:
+
+.. code-block:: text
+
+   D_c  = clamp(floor(sum_c / 2^DAC_SHIFT), -32768, 32767)
+   word = D_c + 32768                       offset binary
+
+Every DAC bus transfer takes one ``dac_clk`` period, two core cycles. The
+outputs change at the start of the transfer while ``dac_clk`` is low, and
+``dac_clk`` rises in the middle of it. Between transfers ``dac_clk`` stays low,
+so the DAC and the row board see one rising edge for each transfer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - transfer
+     - ``dac_load``
+     - ``dac_addr``
+     - ``dac_data``
+     - ``row_advance``
+     - ``row_frame_start``
+   * - load, at ``t = 0``
+     - 1
+     - 0
+     - 0
+     - 1
+     - 1 if the new row is 0
+   * - byte, eight a dwell
+     - 0
+     - column
+     - high byte of the column's word, then low byte
+   * -
+     -
+     -
+     -
+     - 0
+     - 0
+
+The eight bytes go in the order column 0 high, column 0 low, column 1 high,
+and so on to column 3 low, in eight consecutive transfers, starting on an even
+cycle. The DAC keeps a byte pointer for each address, which the load transfer
+clears, so two consecutive bytes with the same address form one word. All
+outputs are 0 between transfers. The first load after reset applies no words of
+this chip, because none have been sent yet.
+
+Frame sync
+~~~~~~~~~~
+
+A rising edge on ``frame_sync`` is synchronized into the core and kept pending.
+A pending sync is taken only at ``t = 0``. The dwell that starts there keeps its
+current row but encodes its DAC words under row 0, and the next load transfer
+starts row 0 with ``row_frame_start``. A sync that arrives while one is pending
+is merged with it. Because the sync is taken only at a dwell boundary, the DAC
+words always match the row that the board applies with them.
+
+Science stream
+~~~~~~~~~~~~~~
+
+The science frame is captured in the last four dwells of a frame, one column a
+dwell: rows 60, 61, 62 and 63 capture columns 0, 1, 2 and 3. For each pixel the
+captured word is ``{s, f}``, the error signed by the pixel's code bit in bits
+31:16 and the feedback in bits 15:0, both two's complement, at address
+``64c + p`` of the science SRAM.
+
+When all four columns of a frame have been captured, the next frame streams
+the 256 words, starting in the dwell of row 0. ``sci_frame`` is high for
+exactly 2,048 ``sci_clk`` periods, one nibble each, words in address order and
+each word most significant nibble first. ``sci_data`` and ``sci_frame`` change
+at the ``clk`` edge where ``sci_clk`` falls, and ``sci_data`` is 0 while
+``sci_frame`` is low. The stream takes 4,096 core cycles, 16 dwells, and
+finishes long before row 60 comes again. A capture that is cut short (frame
+sync before row 63, reset, BIST) produces no stream.
+
+SPI port
+--------
+
+The port is an SPI mode 0 slave at up to 10 MHz, with one exception: the chip
+changes ``spi_miso`` after each rising edge of ``spi_sclk``, and the host
+samples it at the next rising edge. Every transaction has 48 bits, most
+significant first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rising edges
+     - ``spi_mosi``
+     - ``spi_miso``
+   * - 1
+     - 1 for a write, 0 for a read
+     - 0
+   * - 2 to 8
+     - register address, bit 6 first
+     - 0
+   * - 9 to 16
+     - ignored (turnaround)
+     - 0
+   * - 17 to 48
+     - write data, bit 31 first
+     - read data, bit 31 sampled by the host at edge 17
+
+``spi_cs_n`` falls at least 50 ns before the first rising edge, rises at least
+100 ns after edge 48, and stays high at least 200 ns. A write takes effect in
+the core within 8 core cycles of edge 48. A read returns the register as it was
+at one instant between edges 8 and 16. A transaction with fewer than 48 edges
+writes nothing, and edges after the 48th are ignored. ``spi_miso`` is high
+impedance while ``spi_cs_n`` is high.
+
+Registers
+---------
+
+Registers are 32 bits wide. Undefined bits read 0 and writes to them are
+ignored. Addresses not listed read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ``ID``
+     - R
+     - 0x4B434D01
+     - chip identifier
+   * - 0x01
+     - ``CONTROL``
+     - RW
+     - 0
+     - bit 0 ``loop_enable``. Bit 1 ``rx_reset``: holds the receiver in reset while 1
+   * - 0x02
+     - ``COMMAND``
+     - W
+     - 0
+     - write 1 to start. Bit 0 ``clear_integrators``, bit 1 ``bist_start``. Reads 0
+   * - 0x03
+     - ``STATUS``
+     - R
+     - 1
+     - bit 0 ``init_busy``, bit 1 ``bist_busy``, bit 2 ``stream_busy``, bit 3 ``clear_pending``, bits 13:8 current row, bits 31:16 frame count (modulo 65536)
+   * - 0x04
+     - ``AVERAGE``
+     - RW
+     - 0x32
+     - bits 3:0 ``S``, bits 5:4 log2 ``N``
+   * - 0x05
+     - ``DAC_SHIFT``
+     - RW
+     - 6
+     - bits 2:0
+   * - 0x08 to 0x0B
+     - ``LOCK_POINT0`` to ``LOCK_POINT3``
+     - RW
+     - 0
+     - bits 15:0, signed lock point of column 0 to 3
+   * - 0x0C
+     - ``ALARM``
+     - R, W1C
+     - 0
+     - sticky. Bit 0 late dwell, bits 4:1 saturation of column 0 to 3
+   * - 0x0D
+     - ``ALARM_MASK``
+     - RW
+     - 0x1F
+     - a 1 lets the matching ``ALARM`` bit raise the ``alarm`` pin
+   * - 0x0E
+     - ``BIST_RESULT``
+     - R
+     - 0
+     - bits 7:0 fail of each macro, bit 8 done, bit 9 pass (done with no fail)
+   * - 0x0F
+     - ``LATE_COUNT``
+     - R
+     - 0
+     - late dwells since reset, saturating at 0xFFFFFFFF
+   * - 0x10
+     - ``MEM_ADDR``
+     - RW
+     - 0
+     - bits 1:0 memory, bits 3:2 column or half, bits 11:4 address
+   * - 0x11
+     - ``MEM_WDATA``
+     - RW
+     - 0
+     - write data
+   * - 0x12
+     - ``MEM_RDATA``
+     - R
+     - 0
+     - data of the last completed read
+   * - 0x13
+     - ``MEM_COMMAND``
+     - RW
+     - 0
+     - write bit 0 to start a read, bit 1 to start a write. Reads bit 0 ``busy``
+
+The ``alarm`` pin is high while ``ALARM & ALARM_MASK`` is not zero. A saturation
+bit is set when a sweep clamped an integrator or a feedback value in that
+column.
+
+``BIST_RESULT`` fail bits, one per macro:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - macro
+   * - 0
+     - ``u_code_ram``
+   * - 1, 2, 3
+     - ``u_pair0`` gain, integrator bank 0, integrator bank 1
+   * - 4, 5, 6
+     - ``u_pair1`` gain, integrator bank 0, integrator bank 1
+   * - 7
+     - ``u_sci_ram`` (either port)
+
+Memory access
+~~~~~~~~~~~~~
+
+The memories are reached indirectly. Software writes ``MEM_ADDR`` (and
+``MEM_WDATA`` for a write), writes ``MEM_COMMAND``, polls until ``busy`` is 0,
+and reads ``MEM_RDATA`` after a read. A command written while ``busy`` is 1 is
+ignored. Each access moves 32 bits in one operation, so a word is never torn.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - name
+     - bits 3:2
+     - address
+     - word
+   * - 0
+     - gain
+     - column 0 to 3
+     - pixel
+     - ``Kp`` in bits ``GAIN_WIDTH-1:0``, ``Ki`` in bits ``16+GAIN_WIDTH-1:16``. Other bits read 0
+   * - 1
+     - integrator
+     - column 0 to 3
+     - pixel
+     - signed 32 bits, in the bank that the next sweep reads
+   * - 2
+     - code
+     - half (0 for pixels 0 to 31, 1 for 32 to 63)
+     - row
+     - bit ``i`` is the sign of pixel ``32h + i`` (1 negative)
+   * - 3
+     - science
+     - ignored
+     - ``64c + p``
+     - ``{s, f}``. Read only, a write completes and changes nothing
+
+``GAIN_WIDTH`` is 14.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - SPI gain or integrator access against the sweep
+     - the access waits for cycles 240 to 255 or 0 to 19 of a dwell, when no sweep can run. It never changes a sweep in progress, and a written integrator is the one the next sweep reads
+   * - SPI code access against the row read
+     - the sequencer reads the next row at ``t = 0`` to 3 and has priority. A written row is used from the next dwell that reads it
+   * - SPI science read against the stream
+     - the read waits until the stream ends
+   * - any SPI memory access against initialization or BIST
+     - the access waits until both have finished. ``busy`` stays 1 meanwhile
+   * - ``clear_integrators`` against the sweep
+     - the next sweep to start writes zero integrators and sends zero feedback. The sweep after it reads zeros. ``clear_pending`` is 1 until then
+   * - frame sync against a dwell
+     - taken at the next ``t = 0`` only (Frame sync)
+   * - ``bist_start`` against the stream
+     - BIST waits until the stream in progress has sent its last nibble, then starts. ``bist_busy`` is 1 from the command
+   * - ``bist_start`` while BIST runs
+     - ignored
+   * - register write against the logic that uses it
+     - ``AVERAGE``, ``LOCK_POINT`` and ``DAC_SHIFT`` are taken at ``t = 0`` of each dwell, so a dwell never mixes old and new settings
+   * - ``loop_enable`` written to 1 mid-dwell
+     - used from the next sweep to start
+
+BIST
+----
+
+Writing ``bist_start`` starts the memory self-test once any science stream has
+finished. The chip clears ``loop_enable``, stops the sweep, the capture and the
+DAC byte transfers (load transfers and row strobes go on), and tests all eight
+macros with March C- at the core clock through their BIST ports:
+
+#. the seven 64-word macros together, 640 cycles;
+#. port A of the science SRAM over 256 addresses, 2,560 cycles;
+#. port B of the science SRAM over 256 addresses, 2,560 cycles.
+
+The two ports of the science SRAM are never tested together. Every functional
+memory enable is held low for one cycle before and after each change of a BIST
+enable. When the test ends, ``BIST_RESULT`` shows done and the fail bits, the
+memories are initialized as after reset, and ``bist_busy`` falls once that
+initialization is done. Software then rewrites the gains and any code matrix of
+its own, and sets ``loop_enable``.
+
+Resets and initialization
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it clears
+     - minimum length
+   * - ``rst_n`` low
+     - the whole chip. Asserted asynchronously, released through two-flop synchronizers in the ``clk`` and ``adc_dco`` domains
+     - 16 ``adc_dco`` periods (233 ns), which is also 32 core cycles
+   * - ``CONTROL.rx_reset``
+     - the ``adc_dco`` domain and the FIFO read side. The averager of the current dwell sees no words, so that dwell is late
+     - as long as the bit is 1. Two SPI writes are always more than 16 ``adc_dco`` periods apart
+   * - ``spi_cs_n`` high
+     - the SPI bit counter and command. Register contents are kept
+     - 200 ns
+   * - ``clear_integrators``
+     - the integrators, through the next sweep
+     - one command
+
+After ``rst_n`` rises, the chip initializes its memories for about 70 cycles:
+the code SRAM receives the Walsh matrix (``W[r][p] = parity(r AND p)``), and the
+gain SRAMs and both integrator banks receive zeros. The first dwell starts, with
+row 0, within 100 core cycles of the rise of ``rst_n``. Memory accesses wait for
+the initialization, while register accesses are served at once.
+
+No port accepts a transfer while the logic behind it is in reset. The SPI port
+writes nothing while ``rst_n`` is low. If ``rst_n`` pulses low during a
+transaction, the rest of that transaction is ignored, and the next transaction
+(after ``spi_cs_n`` has been high) works normally. While the receiver is in
+reset it forms no words. The DAC bus and the science stream are quiet while
+``rst_n`` is low and until the first dwell starts.
+
+``rst_n`` resets every register to the value in the register table, so after a
+reset ``loop_enable`` is 0 and every DAC word is 0x8000 until software sets
+gains and enables the loops.
+
+Test modes
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - behaviour
+   * - functional
+     - 0
+     - 0
+     - as above
+   * - BIST
+     - 0
+     - 0
+     - started by ``bist_start``, at 137.5 MHz
+   * - scan shift
+     - 1
+     - 1
+     - four chains at 25 MHz, chain ``k`` from ``adc_data[k]`` to ``sci_data[k]``, every flop but the synchronizers' on a chain. ``adc_dco`` and ``spi_sclk`` flops are clocked by ``clk``
+
+With ``test_mode`` at 1 the internal resets follow ``rst_n`` directly, without
+synchronizers, and ``spi_cs_n`` resets nothing.
