@@ -6,8 +6,8 @@ reads four SQUID columns through a quad 16-bit ADC, runs one PI loop for each
 of the 64 pixels of every column, and drives one feedback DAC per column with
 the signed sum of the 64 feedback values under the next Walsh code row. This
 document gives what is seen at the pins and in the registers, fully enough to
-verify the chip from. The architecture and budgets are in doc/plan.rst, and
-the partition interface in doc/lane_pair.rst.
+verify the chip from. The architecture and budgets are in the Kimbolton-CDM
+architecture plan, and the partition interface in Lane pair partition.
 
 All times below are in core cycles of ``clk`` (137.5 MHz, 7.2727 ns) unless a
 unit is given. Cycle ``t`` counts from 0 to 255 within a dwell.
@@ -211,7 +211,7 @@ Loop update
 ~~~~~~~~~~~
 
 The sweep applies, for every pixel ``p`` and column ``c``, the arithmetic of
-doc/lane_pair.rst (Arithmetic): the error signed by the code bit of ``p`` in
+Lane pair partition (Arithmetic): the error signed by the code bit of ``p`` in
 row ``r``, the saturating integrator update with ``Ki``, the feedback
 ``f = clamp(floor((I_new + s * Kp) / 2^16), -32767, 32767)``, and the column sum
 of ``f`` signed by the code bit of ``p`` in the next row ``r'``. ``r'`` is

@@ -165,4 +165,4 @@ Rules for the top
 - ``sweep_bank`` and ``sweep_clear`` are stable from ``sweep_start`` to
   ``sum_valid``.
 - The latency from the cycle of pixel 63 to ``sum_valid`` is part of the loop
-  budget (doc/plan.rst, Loop timing), so it must not grow.
+  budget (Kimbolton-CDM architecture plan, Loop timing), so it must not grow.
