@@ -183,7 +183,10 @@ At every rising edge of ``adc_dco`` the chip samples ``adc_data`` and
 the sample before, and takes eight samples. In sample ``j`` (0 to 7) of a word,
 lane ``2c+1`` carries bit ``15-j`` and lane ``2c`` carries bit ``7-j`` of
 column ``c``'s word. Words are signed 16-bit two's complement. A word whose
-eight samples are cut short by a new rise of ``adc_fco`` is dropped.
+eight samples are cut short by a new rise of ``adc_fco`` is dropped. After the
+receiver leaves reset, the sample before its first one counts as
+``adc_fco = 1``, so the first word starts at the first rise of ``adc_fco``
+that the receiver sees.
 
 The four columns' words of one frame-clock period are written together into a
 single FIFO, one 64-bit entry, so the columns are always averaged over the same
@@ -216,7 +219,10 @@ row ``r``, the saturating integrator update with ``Ki``, the feedback
 ``f = clamp(floor((I_new + s * Kp) / 2^16), -32767, 32767)``, and the column sum
 of ``f`` signed by the code bit of ``p`` in the next row ``r'``. ``r'`` is
 ``r + 1`` modulo 64, or 0 when a frame sync was accepted at this dwell's
-``t = 0``. The code bit is 1 for a negative sign.
+``t = 0``. The code bit is 1 for a negative sign. Row ``r'`` is read from the
+code SRAM at the start of the dwell, and the same bits serve as row ``r`` in
+the next dwell, so a row written over SPI is used once it is read as a next
+row.
 
 The integrators are double-buffered. A sweep reads one bank and writes the
 other, and the banks swap after every sweep. Outside a sweep, the bank that the
@@ -278,7 +284,7 @@ A rising edge on ``frame_sync`` is synchronized into the core and kept pending.
 A pending sync is taken only at ``t = 0``. The dwell that starts there keeps its
 current row but encodes its DAC words under row 0, and the next load transfer
 starts row 0 with ``row_frame_start``. A sync that arrives while one is pending
-is merged with it. Because the sync is taken only at a dwell boundary, the DAC
+is merged with it. A science stream in progress goes on to its end. Because the sync is taken only at a dwell boundary, the DAC
 words always match the row that the board applies with them.
 
 Science stream
@@ -366,7 +372,7 @@ ignored. Addresses not listed read 0.
      - ``STATUS``
      - R
      - 1
-     - bit 0 ``init_busy``, bit 1 ``bist_busy``, bit 2 ``stream_busy``, bit 3 ``clear_pending``, bits 13:8 current row, bits 31:16 frame count (modulo 65536)
+     - bit 0 ``init_busy``, bit 1 ``bist_busy``, bit 2 ``stream_busy``, bit 3 ``clear_pending``, bits 13:8 current row, bits 31:16 frame count (0 in the first frame after reset, plus 1 at each later start of row 0, modulo 65536)
    * - 0x04
      - ``AVERAGE``
      - RW
@@ -449,7 +455,9 @@ Memory access
 The memories are reached indirectly. Software writes ``MEM_ADDR`` (and
 ``MEM_WDATA`` for a write), writes ``MEM_COMMAND``, polls until ``busy`` is 0,
 and reads ``MEM_RDATA`` after a read. A command written while ``busy`` is 1 is
-ignored. Each access moves 32 bits in one operation, so a word is never torn.
+ignored, and so is a command with both bits set. Each access moves 32 bits in
+one operation, so a word is never torn. Addresses wrap at the depth of each
+memory.
 
 .. list-table::
    :header-rows: 1
@@ -471,7 +479,7 @@ ignored. Each access moves 32 bits in one operation, so a word is never torn.
      - signed 32 bits, in the bank that the next sweep reads
    * - 2
      - code
-     - half (0 for pixels 0 to 31, 1 for 32 to 63)
+     - bit 2 is the half (0 for pixels 0 to 31, 1 for 32 to 63), bit 3 is ignored
      - row
      - bit ``i`` is the sign of pixel ``32h + i`` (1 negative)
    * - 3
@@ -499,7 +507,7 @@ Requests that meet
    * - any SPI memory access against initialization or BIST
      - the access waits until both have finished. ``busy`` stays 1 meanwhile
    * - ``clear_integrators`` against the sweep
-     - the next sweep to start writes zero integrators and sends zero feedback. The sweep after it reads zeros. ``clear_pending`` is 1 until then
+     - the next sweep to start writes zero integrators and sends zero feedback. Its science words carry the signed error and feedback 0, and it sets no saturation bit. The sweep after it reads zeros. ``clear_pending`` is 1 until then
    * - frame sync against a dwell
      - taken at the next ``t = 0`` only (Frame sync)
    * - ``bist_start`` against the stream
