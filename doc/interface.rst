@@ -210,6 +210,11 @@ sampled before the load. ``N`` is 1, 2, 4 or 8. For each column ``c``, with
 in a late dwell. With the default ``S = 2`` and ``N = 8``, and an ADC that is
 running, no dwell is late at any phase of the ADC words.
 
+The first counted word can have its first bit at the pins as early as
+``t = 16 S - 19``. ``S`` must therefore be chosen so that ``16 S - 19`` core
+cycles cover the ADC's conversion latency and the settling of the DAC and the
+SQUID after the load (95 ns for ``S = 2``, 211 ns for ``S = 3``).
+
 Loop update
 ~~~~~~~~~~~
 
@@ -455,7 +460,9 @@ Memory access
 The memories are reached indirectly. Software writes ``MEM_ADDR`` (and
 ``MEM_WDATA`` for a write), writes ``MEM_COMMAND``, polls until ``busy`` is 0,
 and reads ``MEM_RDATA`` after a read. A command written while ``busy`` is 1 is
-ignored, and so is a command with both bits set. Each access moves 32 bits in
+ignored, and so is a command with both bits set. The access uses ``MEM_ADDR``
+and ``MEM_WDATA`` as they were when the command was written, so both may be
+rewritten while ``busy`` is 1. Each access moves 32 bits in
 one operation, so a word is never torn. Addresses wrap at the depth of each
 memory.
 
