@@ -1,0 +1,64 @@
+# MODE
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func bist scan}} {
+    error "lane_pair.sdc: unknown mode $mode"
+}
+
+# CLOCK
+set period [expr {$mode eq "scan" ? 40.0 : 7.2727}]
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 0.22 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# OCV
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# TEST MODE
+# Shift enable is low in operation and in BIST, and high through a scan shift.
+if {$mode eq "scan"} {
+    set_case_analysis 1 [get_ports scan_en]
+} else {
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# DRIVERS AND LOADS
+set inputs [all_inputs]
+set outputs [all_outputs]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X $inputs
+# Outputs see about 250 um of top-level wire before the first buffer there.
+set_load 0.05 $outputs
+
+# PORT BUDGETS
+# Every port has a register next to its pin inside the partition, so the top
+# gets 5.0 ns of the 7.27 ns cycle for its logic and wire. The partition keeps
+# 2.05 ns after the 0.22 ns setup uncertainty for one buffer, a short wire and
+# the register's setup or clock-to-output. The reset gets 3.0 ns, because its
+# tree spans the partition. In scan shift the top gets half of the 40 ns cycle,
+# since the chain ends reach the chip's scan pads with their 10 ns budgets.
+if {$mode eq "scan"} {
+    set top_share 20.0
+    set reset_share 20.0
+} else {
+    set top_share 5.0
+    set reset_share 3.0
+}
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set data_inputs {}
+foreach port $inputs {
+    if {[get_name $port] ni {clk rst_n scan_en}} {
+        lappend data_inputs $port
+    }
+}
+set_input_delay {*}$outside -max $top_share $data_inputs
+set_input_delay {*}$outside -min 0.0 $data_inputs
+set_input_delay {*}$outside -max $reset_share [get_ports rst_n]
+set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+set_output_delay {*}$outside -max $top_share $outputs
+set_output_delay {*}$outside -min 0.0 $outputs

@@ -1,0 +1,283 @@
+Timing constraints
+==================
+
+Kimbolton-CDM is timed in three modes at both levels: functional, BIST and
+scan shift. The core runs from one clock pin at 137.5 MHz, the ADC data clock
+and the SPI clock come in asynchronously, and the DAC bus and science stream
+leave on forwarded core/2 clocks. Every mode is timed at the slow corner
+(1.08 V, 125 C) with maximum RC and at the fast corner with minimum RC, with
+5% derates early and late on cells and nets, 0.22 ns of setup uncertainty and
+50 ps of hold uncertainty on every clock (Statement of Work, Targets).
+
+The top reads ``constraints/kimbolton_func.sdc``, ``kimbolton_bist.sdc`` or
+``kimbolton_scan.sdc``. Each holds the case analysis of its mode and sources
+``kimbolton.sdc``, which is arranged by clock and interface. The partition
+reads ``constraints/lane_pair.sdc`` and takes its mode from the sign-off
+session (functional outside one).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period (func, bist)
+     - period (scan)
+   * - ``clk``
+     - pin ``clk``
+     - 7.2727 ns
+     - 40 ns
+   * - ``adc_dco``
+     - pin ``adc_dco``
+     - 14.5454 ns
+     - not defined, its flops run on ``clk``
+   * - ``spi_sclk``
+     - pin ``spi_sclk``
+     - 100 ns
+     - not defined, its flops run on ``clk``
+   * - ``dac_clk_divided``, ``sci_clk_divided``
+     - output of ``u_dac_clk_buf`` and ``u_sci_clk_buf``, divided by 2 from
+       ``clk``
+     - 14.5454 ns
+     - not defined
+   * - ``dac_clk``, ``sci_clk``
+     - output pins, combinational from the divided clocks through the pads
+     - 14.5454 ns
+     - not defined, the pins are timed as data on ``clk``
+
+The three input clocks are asynchronous to each other. We give them no clock
+groups, so every path between them keeps a bound (Exceptions below). Each
+forwarded clock is divided on the buffer that follows its divider flop and
+then passes through its pad to the pin. The divided clock sits on the buffer
+and not on the flop, because the clock tree builder fails on a generated clock
+at a register output. The port clock follows the buffer combinationally, so
+the timer counts its latency through the flop, the buffer and the pad, the
+same way as the data that it samples.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - case analysis
+     - what changes
+   * - ``func``
+     - ``test_mode`` = 0, ``scan_en`` = 0
+     - all interfaces at their budgets
+   * - ``bist``
+     - ``test_mode`` = 0, ``scan_en`` = 0
+     - the same constraints as ``func``
+   * - ``scan``
+     - ``test_mode`` = 1, ``scan_en`` = 1
+     - ``clk`` at 40 ns drives every flop through the clock muxes, and every
+       pin is timed against ``clk``
+
+BIST is started over SPI with both test pins low, so no pin selects it. Each
+SRAM selects its BIST port inside, and none of its Liberty arcs depends on
+``A_BIST_EN``, so a case value on the BIST enables would not change what is
+timed. The ``bist`` mode therefore times the same paths as ``func``, and the
+BIST ports of the macros are timed in both.
+
+Pin budgets
+-----------
+
+The budgets stand at the pins (Kimbolton-CDM interface specification, Pin
+timing), so each delay counts from the clock edge at its own pin. The input
+clocks and the forwarded clocks carry their pad and tree delay to the
+registers, as the board sees them. Drivers are ``sg13g2_buf_4`` on every input
+and the load is 10 pF on every output (the Liberty unit is pF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - clock
+     - input delay (min, max)
+     - output delay (min, max)
+   * - ``adc_data[7:0]``, ``adc_fco``
+     - ``adc_dco``
+     - 0, 9.4 ns
+     -
+   * - ``spi_mosi``, ``spi_cs_n``
+     - ``spi_sclk``
+     - 0, 50 ns
+     -
+   * - ``spi_miso``
+     - ``spi_sclk``
+     -
+     - 0, 50 ns
+   * - ``dac_data``, ``dac_addr``, ``dac_load``, ``row_advance``,
+       ``row_frame_start``
+     - ``dac_clk``
+     -
+     - 0, 6.5 ns
+   * - ``sci_data[3:0]``, ``sci_frame``
+     - ``sci_clk``
+     -
+     - 0, 6.5 ns
+   * - every pin but ``clk`` (scan)
+     - ``clk``
+     - 0, 10 ns
+     - 0, 10 ns
+   * - ``rst_n``, ``frame_sync``, ``alarm`` (func, bist)
+     - none
+     - bounded, see below
+     - bounded, see below
+
+The minimum input delays of 0 ns mean that the ADC and SPI capture flops need
+hold delay on their data, because the clock reaches them through a pad, a
+clock mux and the tree. The flow repairs that at the fast corner.
+
+The 10 pF board load lies above the output pads' own capacitance limit (0.7 to
+2.6 pF) but inside their delay tables, so the pads' outside pins are listed in
+the sign-off configuration and held to the tables' range.
+
+Forwarded interfaces
+~~~~~~~~~~~~~~~~~~~~
+
+The DAC bus, the row strobes and the science stream are launched by ``clk``
+flops at the edge where the forwarded clock falls, and the board samples them
+at the next rising edge, one core period later. The setup budget is therefore
+7.27 - 6.5 - 0.22 = 0.55 ns. Data and clock take matching paths (a flop, an
+output pad into 10 pF), but the derates count the data path late and the clock
+path early. With about 4.5 ns on each path through a 30 mA pad, they cost
+about 0.45 ns, which leaves roughly 0.1 ns when both flops hang on the same
+branch of the tree. This figure is an estimate from the unplaced netlist. The
+two flops and the two pads of each interface are placed together and balanced
+by hand.
+
+Partition budgets
+-----------------
+
+Every ``lane_pair`` port has a register next to its pin inside the partition
+(Lane pair partition), so a port path inside the partition is one buffer, a
+short wire and a register. We give the top 5.0 ns of the 7.27 ns cycle, which
+covers the averager's final subtract and saturate ahead of the ``e`` register,
+and the wire from a partition's pins to the DAC word register at the north
+edge. The partition keeps 7.27 - 0.22 - 5.0 = 2.05 ns for each port path.
+``rst_n`` gets 3.0 ns at the top, because its tree spans the whole partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - top's share (max)
+     - minimum
+   * - every input but ``clk``, ``rst_n``, ``scan_en``
+     - func, bist
+     - 5.0 ns
+     - 0 ns
+   * - every output
+     - func, bist
+     - 5.0 ns
+     - 0 ns
+   * - ``rst_n``
+     - func, bist
+     - 3.0 ns
+     - 0 ns
+   * - every port but ``clk`` and ``scan_en``
+     - scan
+     - 20 ns of 40 ns
+     - 0 ns
+
+In scan shift the chain ends reach the chip's scan pins through the top, whose
+10 ns pin budgets and pads take up to about 15 ns, so the top gets half of the
+40 ns cycle. The budgets count from the mean clock arrival at the partition's
+registers, so the partition and the top can build their trees apart. The
+partition's inputs are driven by ``sg13g2_buf_4`` and its outputs see 50 fF,
+about 250 um of routing to the top's first buffer. ``scan_en`` is 0 by case
+analysis in ``func`` and ``bist`` and 1 in ``scan``.
+
+Exceptions
+----------
+
+Every exception below has its reason written above it in the SDC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - modes
+     - reason
+     - covered by
+   * - ``set_multicycle_path -hold 1 -start`` from ``clk`` to the DAC and row
+       outputs, and to ``sci_data`` and ``sci_frame``
+     - func, bist
+     - the outputs change only at the ``clk`` edge where the forwarded clock
+       falls, so hold is checked against the rising edge before that change,
+       one ``clk`` period earlier than the default same-edge check
+     - the testbench checks at the pins that every output is stable around
+       each rising ``dac_clk`` and ``sci_clk``
+   * - ``set_max_delay`` 7.2727 ns from ``spi_cs_n`` to ``spi_miso``
+     - func, bist
+     - ``spi_cs_n`` enables the ``spi_miso`` pad directly. It falls at least
+       50 ns before the first rising ``spi_sclk`` and rises where the host no
+       longer samples, so the pin-to-pin path is bounded instead of being
+       timed between two ``spi_sclk`` edges
+     - the SPI runs of the testbench
+   * - ``set_max_delay`` 7.2727 ns with ``set_false_path -hold`` from ``rst_n``
+     - func, bist
+     - asserted at any time and released through the reset synchronizers. It
+       also clears the SPI domain directly while ``spi_sclk`` is stopped
+     - crossings check (reset scheme), reset runs of the testbench
+   * - the same from ``frame_sync``
+     - func, bist
+     - a board strobe with no clock, taken through a two-flop synchronizer
+     - crossings check (synchronizer)
+   * - the same to ``alarm``
+     - func, bist
+     - a level that the board reads with no clock
+     - none needed
+   * - the same from ``adc_dco`` to ``clk``
+     - func, bist
+     - Gray write pointer through a two-flop synchronizer, and FIFO entries
+       read two core cycles after their write
+     - crossings check (synchronizer, qualified)
+   * - the same from ``clk`` to ``adc_dco``
+     - func, bist
+     - ``CONTROL.rx_reset`` enters the ``adc_dco`` domain only at the clear of
+       its reset synchronizer
+     - crossings check (reset scheme)
+   * - the same from ``spi_sclk`` to ``clk``
+     - func, bist
+     - request toggles through a two-flop synchronizer, and address and write
+       data held since an earlier ``spi_sclk`` edge
+     - crossings check (synchronizer, qualified)
+   * - the same from ``clk`` to ``spi_sclk``
+     - func, bist
+     - read data is held in ``clk`` from a few core cycles after edge 8 of a
+       transaction, and loaded at edge 16, about 700 ns later
+     - listed as scheme other, and the register runs of the testbench
+   * - case analysis on ``test_mode`` and ``scan_en``
+     - all
+     - both pins are tied low in operation and high in scan shift
+     -
+
+Every bound is one core period, 7.2727 ns, the specification's longest
+``set_max_delay``. One core period keeps the bits of the Gray pointer within a
+write period of each other, and a FIFO entry or a held SPI word settled long
+before it is read.
+
+In ``scan`` there is only ``clk``, and the reset synchronizers are bypassed by
+``test_mode``, so ``rst_n`` and ``frame_sync`` are timed as tester inputs
+like every other pin.
+
+Open points
+-----------
+
+- ``adc_data[3:0]`` reach the partitions' ``scan_in`` pins directly. In
+  ``func`` and ``bist`` the partition's timing model checks ``scan_in``
+  against ``clk`` whatever ``scan_en`` is, so these are ``adc_dco`` to ``clk``
+  crossings with no synchronizer, and the 9.4 ns input delay already exceeds
+  the 7.27 ns bound. They go away once the flow puts top flops ahead of the
+  partition chains, or when ``scan_in`` is gated by ``test_mode``.
+- The forwarded interfaces keep about 0.1 ns of setup by estimate. The first
+  routed run decides.
+- ``--early`` runs take port delays as written and clocks as ideal. Slack,
+  clock latencies and what a port delay counts from are judged only in a
+  whole run.

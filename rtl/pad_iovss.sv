@@ -1,0 +1,10 @@
+// I/O ground pad of the ring.
+module pad_iovss;
+
+  // The flow connects the supply rings and the bond pad.
+  /* verilator lint_off PINMISSING */
+  (* keep *)
+  sg13g2_IOPadIOVss u_cell ();
+  /* verilator lint_on PINMISSING */
+
+endmodule

@@ -1,0 +1,15 @@
+// 16 mA output pad of the ring.
+module pad_out16 (
+  input  logic core,
+  output wire  pad
+);
+
+  // Supply pins are joined by the flow.
+  /* verilator lint_off PINMISSING */
+  sg13g2_IOPadOut16mA u_cell (
+    .pad (pad),
+    .c2p (core)
+  );
+  /* verilator lint_on PINMISSING */
+
+endmodule

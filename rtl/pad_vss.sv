@@ -1,0 +1,10 @@
+// Core ground pad of the ring.
+module pad_vss;
+
+  // The flow connects the supply rings and the bond pad.
+  /* verilator lint_off PINMISSING */
+  (* keep *)
+  sg13g2_IOPadVss u_cell ();
+  /* verilator lint_on PINMISSING */
+
+endmodule

@@ -1,0 +1,63 @@
+include = "signoff/lane_pair.limits.toml"
+design = "designs/lane_pair.json"
+
+[vars]
+synth = "build/lane_pair/1_synth.v"
+odb = "build/lane_pair/6_final.odb"
+gds = "build/lane_pair/6_final.gds"
+
+[files]
+synth = "$synth"
+odb = "$odb"
+gds = "$gds"
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lane_pair.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/lane_pair.sdc"]
+
+[[mode]]
+name = "scan"
+sdc = ["constraints/lane_pair.sdc"]
+
+# PORT BUDGETS
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func", "bist"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "*"
+modes = ["func", "bist"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+modes = ["scan"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 50
+
+# MACROS
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps scan flops and stitches the two chains after synthesis, and the RTL ties scan_out low"
