@@ -36,11 +36,13 @@ if {$functional} {
     set_output_delay -clock spi_sclk -max 50.0 [get_ports spi_miso]
     set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 
-    # spi_cs_n enables the spi_miso pad directly. It falls at least 50 ns
-    # before the first rising spi_sclk and rises where the host no longer
-    # samples, so the enable is bounded from pin to pin rather than timed
-    # between two spi_sclk edges.
-    set_max_delay 7.2727 -from [get_ports spi_cs_n] -to [get_ports spi_miso]
+    # spi_cs_n enables the spi_miso pad directly. The host first samples
+    # spi_miso at rising edge 17, sixteen periods after spi_cs_n has fallen,
+    # and ignores it once spi_cs_n has risen, so the enable gets two periods
+    # instead of none. The bench checks at the pins that spi_miso is driven at
+    # every sampling edge and released while spi_cs_n is high.
+    set_multicycle_path 2 -setup -from [get_ports spi_cs_n] -to [get_ports spi_miso]
+    set_multicycle_path 1 -hold -from [get_ports spi_cs_n] -to [get_ports spi_miso]
 }
 
 # DAC AND ROW INTERFACE

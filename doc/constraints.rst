@@ -213,13 +213,15 @@ Every exception below has its reason written above it in the SDC.
        one ``clk`` period earlier than the default same-edge check
      - the testbench checks at the pins that every output is stable around
        each rising ``dac_clk`` and ``sci_clk``
-   * - ``set_max_delay`` 7.2727 ns from ``spi_cs_n`` to ``spi_miso``
+   * - ``set_multicycle_path -setup 2`` (``-hold 1``) from ``spi_cs_n`` to ``spi_miso``
      - func, bist
-     - ``spi_cs_n`` enables the ``spi_miso`` pad directly. It falls at least
-       50 ns before the first rising ``spi_sclk`` and rises where the host no
-       longer samples, so the pin-to-pin path is bounded instead of being
-       timed between two ``spi_sclk`` edges
-     - the SPI runs of the testbench
+     - ``spi_cs_n`` enables the ``spi_miso`` pad directly. The host first
+       samples ``spi_miso`` at rising edge 17, sixteen periods after
+       ``spi_cs_n`` has fallen, and ignores it once ``spi_cs_n`` has risen. With
+       both port budgets at 50 ns the single-cycle check would leave no time at
+       all, so the enable gets two periods
+     - the SPI runs of the testbench check that ``spi_miso`` is driven at every
+       sampling edge and high impedance while ``spi_cs_n`` is high
    * - ``set_max_delay`` 7.2727 ns with ``set_false_path -hold`` from ``rst_n``
      - func, bist
      - asserted at any time and released through the reset synchronizers. It

@@ -4,7 +4,7 @@ from dataclasses import dataclass, field
 COLUMNS = 4
 PIXELS = 64
 ROWS = 64
-GAIN_WIDTH = 14
+GAIN_WIDTH = 12
 DWELL_CYCLES = 256
 LATE_CYCLE = 166
 FIRST_WORD_CYCLE = 8

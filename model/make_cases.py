@@ -261,7 +261,7 @@ class Workload(Case):
 
 
 # RAILS
-PUSH_ROWS = (0, 40, 41, 42, 43)
+PUSH_ROWS = (0,) + tuple(range(40, 60))
 
 
 class Rails(Case):
@@ -278,14 +278,14 @@ class Rails(Case):
 
         # column 0 shares one gain word, so MEM_WDATA is written once
         for pixel in range(chip.PIXELS):
-            self.spi.memory_write(chip.MEM_GAIN, 0, pixel, gain_word(16383, 16383), same_data=pixel > 0)
-        fixed = [(16383, 16383), (16383, 0), (0, 16383), (8191, 4095)]
+            self.spi.memory_write(chip.MEM_GAIN, 0, pixel, gain_word(chip.GAIN_MASK, chip.GAIN_MASK), same_data=pixel > 0)
+        fixed = [(chip.GAIN_MASK, chip.GAIN_MASK), (chip.GAIN_MASK, 0), (0, chip.GAIN_MASK), (chip.GAIN_MASK >> 1, chip.GAIN_MASK >> 2)]
         for column in range(1, chip.COLUMNS):
             for index, pixel in enumerate(self.active[column]):
-                kp, ki = fixed[index] if index < len(fixed) else (rng.randint(0, 16383), rng.randint(0, 16383))
+                kp, ki = fixed[index] if index < len(fixed) else (rng.randint(0, chip.GAIN_MASK), rng.randint(0, chip.GAIN_MASK))
                 self.spi.memory_write(chip.MEM_GAIN, column, pixel, gain_word(kp, ki))
 
-        # rows 40 and 42 all negative, 41 and 43 all positive
+        # even rows 40 to 58 all negative, odd rows 41 to 59 all positive
         for row in PUSH_ROWS[1:]:
             bits = 0xFFFFFFFF if row % 2 == 0 else 0
             for half in range(2):
@@ -385,9 +385,10 @@ Cases
 ``rails``
   ``AVERAGE`` = 0x20 (``S`` written as 0, so 2 is used, ``N`` = 4), ``DAC_SHIFT``
   = 5 and lock points 0, 32767, -32768 and 0. Column 0 has all 64 pixels at
-  ``Kp`` = ``Ki`` = 16383, and rows 40 and 42 are overwritten with all pixels
-  negative, rows 41 and 43 with all positive. The column 0 ADC gives ``s`` =
-  32767 on every pixel in rows 0 and 40 to 43 of frame 0 and ``s`` = -32767 in
+  the largest gains (``Kp`` = ``Ki`` = 4095 at ``GAIN_WIDTH`` 12), and the even
+  rows 40 to 58 are overwritten with all pixels negative, the odd rows 41 to 59
+  with all positive. The column 0 ADC gives ``s`` = 32767 on every pixel in rows
+  0 and 40 to 59 of frame 0 and ``s`` = -32767 in
   frames 1 and 2, and ``e`` = 0 in the other rows. This walks every integrator
   to 2^31 - 1 (feedback 32767, not clamped) and then to -2^31 (feedback -32768,
   clamped to -32767), and gives column sums of plus and minus 2,097,088 under the

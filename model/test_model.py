@@ -73,12 +73,12 @@ def check_dwells():
     assert model.read_register(chip.DAC_SHIFT) == 6
     assert model.read_register(chip.ALARM_MASK) == 0x1F
 
-    # gain word keeps 14 bits of each gain
+    # gain word keeps GAIN_WIDTH bits of each gain
     model.write_register(chip.MEM_ADDR, (3 << 4) | (0 << 2) | chip.MEM_GAIN)
     model.write_register(chip.MEM_WDATA, 0xFFFFFFFF)
     model.write_register(chip.MEM_COMMAND, 2)
     model.write_register(chip.MEM_COMMAND, 1)
-    assert model.read_register(chip.MEM_RDATA) == 0x3FFF3FFF
+    assert model.read_register(chip.MEM_RDATA) == (chip.GAIN_MASK << 16) | chip.GAIN_MASK
 
     # Walsh row 3, pixels 0 to 31, is 0110 repeated
     model.write_register(chip.MEM_ADDR, (3 << 4) | (0 << 2) | chip.MEM_CODE)

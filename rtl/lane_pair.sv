@@ -1,6 +1,6 @@
 // Lane pair partition: two PI lanes with their gain and integrator SRAMs, memory access and BIST collars.
 module lane_pair #(
-    parameter int GAIN_WIDTH = 14
+    parameter int GAIN_WIDTH = 12
 ) (
     input  logic        clk,
     input  logic        rst_n,

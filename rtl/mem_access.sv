@@ -1,6 +1,6 @@
 // Indirect SPI access to the gain, integrator, code and science memories.
 module mem_access #(
-  parameter int GAIN_WIDTH = 14
+  parameter int GAIN_WIDTH = 12
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -86,7 +86,7 @@ module mem_access #(
       word <= '0;
       writing <= 1'b0;
       write_data_held <= '0;
-    end else if (state == IDLE && (start_read || start_write)) begin
+    end else if (state == IDLE && (start_read != start_write)) begin
       memory <= address[1:0];
       column <= address[3:2];
       word <= address[11:4];
@@ -111,7 +111,7 @@ module mem_access #(
       sci_req <= 1'b0;
       case (state)
         IDLE: begin
-          if (start_read || start_write) begin
+          if (start_read != start_write) begin
             state <= WAIT;
           end
         end

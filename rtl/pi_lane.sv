@@ -1,6 +1,6 @@
 // One PI lane: signed error times two gains, saturating integrator, clamped feedback and encode sum.
 module pi_lane #(
-    parameter int GAIN_WIDTH = 14
+    parameter int GAIN_WIDTH = 12
 ) (
     input  logic                         clk,
     input  logic                         rst_n,

@@ -1,0 +1,161 @@
+THREADS ?= 4
+OPENROAD ?= openroad
+YOSYS ?= yosys
+KLAYOUT ?= klayout
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+RTL_DIR ?= rtl
+RTL_TAG ?= rtl
+CLOCK_PERIOD_NS := 7.2727
+BUILD := build
+
+RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
+STAMP := scripts/content_stamp
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE ci images clean
+
+# LEVELS
+lane_pair_MACROS := RM_IHPSG13_1P_64x64_c2_bm_bist
+lane_pair_BLOCKS :=
+lane_pair_PADS := 0
+lane_pair_SDC ?= constraints/lane_pair.sdc
+lane_pair_VIEW_STAGE ?= 3_2_place
+
+kimbolton_MACROS := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+kimbolton_BLOCKS := lane_pair
+kimbolton_PADS := 1
+kimbolton_SDC ?= constraints/kimbolton_func.sdc
+
+LEVELS := lane_pair kimbolton
+VIEW_CORNERS := slow typ fast
+
+# SHARED SCRIPTS
+LIB_COMMON := flow/lib/setup.tcl flow/lib/report.tcl
+LIB_FLOORPLAN := $(LIB_COMMON) flow/lib/floorplan.tcl flow/lib/pads.tcl flow/lib/scan.tcl flow/lib/run_floorplan.tcl
+LIB_PLACE_GLOBAL := $(LIB_COMMON) flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/run_place_global.tcl
+LIB_PLACE := $(LIB_COMMON) flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/run_place.tcl
+LIB_CTS := $(LIB_COMMON) flow/lib/floorplan.tcl flow/lib/clock.tcl flow/lib/run_cts.tcl
+LIB_ROUTE := $(LIB_COMMON) flow/lib/floorplan.tcl flow/lib/run_route.tcl
+LIB_FINAL := $(LIB_COMMON) flow/lib/run_final.tcl scripts/merge_gds.py
+LIB_VIEWS := $(LIB_COMMON) flow/lib/run_views.tcl
+
+level_env = LEVEL=$(1) DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
+  PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) PADS=$($(1)_PADS) \
+  MACROS="$($(1)_MACROS)" BLOCKS="$($(1)_BLOCKS)" SDC_FILE=$($(1)_SDC) \
+  RTL_TAG=$(RTL_TAG) TMPDIR=/tmp
+block_views = $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/$(block).lef \
+  $(foreach corner,slow fast,$(BUILD)/$(block)/$(block)_$(corner).lib))
+macro_libs = $(foreach macro,$($(1)_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+kit_values = $(PLATFORM_DIR) $(SRAM_DIR) MACROS=$($(1)_MACROS) BLOCKS=$($(1)_BLOCKS)
+
+# STAGES
+# Every stage reads the database of the one before and writes its own. A
+# stage runs again only when the content of one of its inputs changed.
+define level_rules
+$(1)-synth: $(BUILD)/$(1)/1_synth.v
+$(1)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
+$(1)-place_global: $(BUILD)/$(1)/3_1_place_global.odb
+$(1)-place: $(BUILD)/$(1)/3_2_place.odb
+$(1)-cts: $(BUILD)/$(1)/4_cts.odb
+$(1)-route: $(BUILD)/$(1)/5_route.odb
+$(1)-gds: $(BUILD)/$(1)/6_final.gds
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place_global $(1)-place $(1)-cts $(1)-route $(1)-gds
+
+$(BUILD)/$(1)/1_synth.inputs: FORCE
+	@mkdir -p $(BUILD)/$(1)
+	@$(STAMP) $$@ $$(RTL_FILES) flow/synth.tcl -- $$(call kit_values,$(1)) $(CLOCK_PERIOD_NS)
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.inputs
+	$$(call level_env,$(1)) TOP=$(1) NETLIST=$$@ CLOCK_PERIOD_NS=$(CLOCK_PERIOD_NS) \
+	  MACRO_LIBS="$$(call macro_libs,$(1))" BLACKBOXES="$($(1)_BLOCKS)" RTL_FILES="$$(RTL_FILES)" \
+	  $(YOSYS) -q -c flow/synth.tcl -l $(BUILD)/$(1)/synth.log > /dev/null 2>&1
+
+$(BUILD)/$(1)/2_floorplan.inputs: $(BUILD)/$(1)/1_synth.v $$(call block_views,$(1)) FORCE
+	@$(STAMP) $$@ $$(filter-out FORCE,$$^) $(LIB_FLOORPLAN) $$($(1)_SDC) \
+	  flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl -- $$(call kit_values,$(1))
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/2_floorplan.inputs
+	$$(call level_env,$(1)) NETLIST=$(BUILD)/$(1)/1_synth.v OUTPUT=$$@ \
+	  $(OPENROAD) -threads $(THREADS) -exit flow/lib/run_floorplan.tcl > $(BUILD)/$(1)/floorplan.log 2>&1 \
+	  || (tail -20 $(BUILD)/$(1)/floorplan.log; exit 1)
+
+$(BUILD)/$(1)/3_1_place_global.inputs: $(BUILD)/$(1)/2_floorplan.odb FORCE
+	@$(STAMP) $$@ $$< $(LIB_PLACE_GLOBAL) $$($(1)_SDC) flow/$(1)/setup.tcl flow/$(1)/place.tcl
+$(BUILD)/$(1)/3_1_place_global.odb: $(BUILD)/$(1)/3_1_place_global.inputs
+	$$(call level_env,$(1)) INPUT=$(BUILD)/$(1)/2_floorplan.odb OUTPUT=$$@ \
+	  $(OPENROAD) -threads $(THREADS) -exit flow/lib/run_place_global.tcl > $(BUILD)/$(1)/place_global.log 2>&1 \
+	  || (tail -20 $(BUILD)/$(1)/place_global.log; exit 1)
+
+$(BUILD)/$(1)/3_2_place.inputs: $(BUILD)/$(1)/3_1_place_global.odb FORCE
+	@$(STAMP) $$@ $$< $(LIB_PLACE) $$($(1)_SDC) flow/$(1)/setup.tcl
+$(BUILD)/$(1)/3_2_place.odb: $(BUILD)/$(1)/3_2_place.inputs
+	$$(call level_env,$(1)) INPUT=$(BUILD)/$(1)/3_1_place_global.odb OUTPUT=$$@ \
+	  $(OPENROAD) -threads $(THREADS) -exit flow/lib/run_place.tcl > $(BUILD)/$(1)/place.log 2>&1 \
+	  || (tail -20 $(BUILD)/$(1)/place.log; exit 1)
+
+$(BUILD)/$(1)/4_cts.inputs: $(BUILD)/$(1)/3_2_place.odb FORCE
+	@$(STAMP) $$@ $$< $(LIB_CTS) $$($(1)_SDC) flow/$(1)/setup.tcl flow/$(1)/clock.tcl
+$(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/4_cts.inputs
+	$$(call level_env,$(1)) INPUT=$(BUILD)/$(1)/3_2_place.odb OUTPUT=$$@ \
+	  $(OPENROAD) -threads $(THREADS) -exit flow/lib/run_cts.tcl > $(BUILD)/$(1)/cts.log 2>&1 \
+	  || (tail -20 $(BUILD)/$(1)/cts.log; exit 1)
+
+$(BUILD)/$(1)/5_route.inputs: $(BUILD)/$(1)/4_cts.odb FORCE
+	@$(STAMP) $$@ $$< $(LIB_ROUTE) $$($(1)_SDC) flow/$(1)/setup.tcl flow/$(1)/eco.tcl
+$(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_route.inputs
+	$$(call level_env,$(1)) INPUT=$(BUILD)/$(1)/4_cts.odb OUTPUT=$$@ \
+	  $(OPENROAD) -threads $(THREADS) -exit flow/lib/run_route.tcl > $(BUILD)/$(1)/route.log 2>&1 \
+	  || (tail -20 $(BUILD)/$(1)/route.log; exit 1)
+
+$(BUILD)/$(1)/6_final.inputs: $(BUILD)/$(1)/5_route.odb FORCE
+	@$(STAMP) $$@ $$< $(LIB_FINAL) $$($(1)_SDC) flow/$(1)/setup.tcl
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.inputs
+	$$(call level_env,$(1)) INPUT=$(BUILD)/$(1)/5_route.odb OUTPUT=$(BUILD)/$(1)/6_final.odb \
+	  $(OPENROAD) -threads $(THREADS) -exit flow/lib/run_final.tcl > $(BUILD)/$(1)/final.log 2>&1 \
+	  || (tail -20 $(BUILD)/$(1)/final.log; exit 1)
+	$$(call level_env,$(1)) $(KLAYOUT) -zz -r scripts/merge_gds.py -rd routed=$(BUILD)/$(1)/6_final.def \
+	  -rd out=$$@ >> $(BUILD)/$(1)/final.log 2>&1
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# LANE PAIR VIEWS
+# The chip reads the partition as a black box. Each timing view is written in
+# a session with one corner loaded, because with several loaded the fast
+# view takes the slow clock-to-output and hides hold misses at the top.
+LANE_PAIR_VIEW_DB = $(BUILD)/lane_pair/$(lane_pair_VIEW_STAGE).odb
+$(BUILD)/lane_pair/views.inputs: $(LANE_PAIR_VIEW_DB) FORCE
+	@$(STAMP) $@ $< $(LIB_VIEWS) $(lane_pair_SDC) flow/lane_pair/setup.tcl
+$(BUILD)/lane_pair/lane_pair.lef: $(BUILD)/lane_pair/views.inputs
+	$(call level_env,lane_pair) INPUT=$(LANE_PAIR_VIEW_DB) VIEW=lef CORNERS=slow OUTPUT=$@ \
+	  $(OPENROAD) -threads $(THREADS) -exit flow/lib/run_views.tcl > $(BUILD)/lane_pair/views_lef.log 2>&1
+$(BUILD)/lane_pair/lane_pair_%.lib: $(BUILD)/lane_pair/views.inputs
+	$(call level_env,lane_pair) INPUT=$(LANE_PAIR_VIEW_DB) VIEW=lib CORNERS=$* OUTPUT=$@ \
+	  $(OPENROAD) -threads $(THREADS) -exit flow/lib/run_views.tcl > $(BUILD)/lane_pair/views_$*.log 2>&1
+lane_pair-views: $(BUILD)/lane_pair/lane_pair.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/lane_pair/lane_pair_$(corner).lib)
+.PHONY: lane_pair-views
+
+# CHECKS AND PICTURES
+# CI runs the main partition through global placement and holds that
+# database and the flow settings to the floorplan targets, then reads each
+# level's constraints against its limits before routing.
+# CI
+# The gate fails on a constraint that matches nothing, an unconstrained
+# endpoint, an illegal macro or an unconnected supply pin.
+GATE_SDC ?= $(lane_pair_SDC)
+lane_pair-gate: $(BUILD)/lane_pair/3_1_place_global.odb
+	$(call level_env,lane_pair) SDC_FILE=$(GATE_SDC) INPUT=$< $(OPENROAD) -exit flow/lib/run_gate.tcl
+lane_pair-floorplan_check: $(BUILD)/lane_pair/3_1_place_global.odb
+	tclsh scripts/floorplan_check.tcl lane_pair $(BUILD)/lane_pair/floorplan_summary_place_global.txt
+.PHONY: lane_pair-gate lane_pair-floorplan_check ci
+
+ci:
+	scripts/ci.sh
+
+runs/%_place.png: $(BUILD)/%/3_2_place.odb scripts/layout_image.tcl scripts/layout_image.py
+	$(call level_env,$*) INPUT=$< OUTPUT=$(BUILD)/$*/3_2_place.def \
+	  $(OPENROAD) -exit scripts/layout_image.tcl > $(BUILD)/$*/image.log 2>&1
+	$(call level_env,$*) $(KLAYOUT) -zz -r scripts/layout_image.py -rd layout=$(BUILD)/$*/3_2_place.def \
+	  -rd out=$@ >> $(BUILD)/$*/image.log 2>&1
+images: runs/lane_pair_place.png runs/kimbolton_place.png
+
+clean:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))

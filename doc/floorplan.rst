@@ -1,0 +1,322 @@
+Floorplan
+=========
+
+The chip is a stack of horizontal bands, because all eight SRAMs are 703 to
+784 um wide, only 64 or 137 um tall, and bring every pin out on one long
+edge. Metal1 to Metal4 are blocked over them and Metal5 runs horizontally, so
+no signal crosses a macro from south to north. Each macro therefore faces
+the logic that it feeds, and signals pass it only at its ends. The partition
+``lane_pair`` is hardened once and placed twice, with its pin edge facing
+the chip's middle band in both copies.
+
+Synthesis
+---------
+
+We size from the cell area at synthesis, counted before scan flops are
+swapped in and before ABC's buffers are removed. The figures below are from
+the RTL as synthesized for the first placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - flops
+     - cell area (um2)
+     - SRAM area (um2)
+   * - ``lane_pair`` (each)
+     - 14,806
+     - 1,631
+     - 200,799
+     - 151,467 (three 64x64)
+   * - ``kimbolton`` (own)
+     - 10,374
+     - 1,574
+     - 154,635
+     - 146,756 (64x64 and 256x32)
+   * - chip
+     - 39,986
+     - 4,836
+     - 556,233
+     - 449,690
+
+The chip comes to about 40,000 cells against the Statement of Work's
+estimate of 31,000. Two synthesis choices raise the count, and both are needed
+to close the 33-bit integrator and feedback sums inside one cycle:
+
+- Yosys runs without its internal ABC pass and maps carry chains as
+  Han-Carlson prefix trees. With the stock mapping the sums came out as
+  ripple chains, and the integrator path missed by 0.8 ns after placement.
+- The ABC delay script (``map -B 0.9`` with sizing) is used for mapping.
+
+Together they cost about 13% of cell area against a synthesis that keeps
+Yosys's internal ABC pass.
+
+Chip outline
+------------
+
+The core holds the cells of both levels and every SRAM at a starting
+utilization of 53%:
+
+.. code-block:: text
+
+   core area = (556,233 + 449,690) / 0.53 = 1,897,968 um2, side 1,377.7 um
+
+The ring around the core is 345 um a side: 70 um of seal ring offset, 70 um
+of bond pad, 180 um of pad and 25 um for the core supply ring. The core must
+start on the site grid (0.48 um) in x and on the row grid (3.78 um) in y, and
+the die must stay square, which the smallest grid point above 1,377.7 um
+meets at:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - x
+     - y
+   * - core size
+     - 1,394.40
+     - 1,391.04
+   * - ring, each side
+     - 346.08
+     - 347.76
+   * - die size
+     - 2,086.56
+     - 2,086.56
+
+This gives a starting utilization of 51.9% over the core. Each side carries
+16 pads of 80 um between the 180 um corner cells. The span of 1,446.56 um
+gives an even pitch of 90 um, and fillers close the 10 um gaps.
+
+Partition outline
+-----------------
+
+The partition's width is taken from the chip's middle column, and its height
+from its own cell area at the chip's density.
+
+.. code-block:: text
+
+   free area   = 200,799 / 0.53          = 378,866 um2
+   core area   = 378,866 + 151,467       = 530,333 um2
+   core height = 530,333 / 1,106.88      = 479.1 um
+
+South to north inside the partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - strip
+     - height (um)
+     - contents
+   * - margin
+     - 3.78
+     - one row, keeps rails and straps inside the outline
+   * - ``u_int1_ram`` (MX, pins up)
+     - 64.36
+     - integrator bank 1
+   * - lane band
+     - 253.16
+     - even lane under the west half, odd lane under the east half
+   * - ``u_int0_ram`` (R0, pins down)
+     - 64.36
+     - integrator bank 0
+   * - ``u_gain_ram`` (MX, pins up)
+     - 64.36
+     - gains, back to back with bank 0
+   * - pin strip
+     - 45.16
+     - ports, input and output registers, gain read registers, access logic
+   * - margin
+     - 3.78
+     -
+   * - total
+     - 498.96
+     - 132 rows
+
+The outline is 1,108.80 by 498.96 um. It is 12 um taller than the derived
+479.1 um core needs, which covers an earlier synthesis of 207,590 um2 at
+52.9%. At the current synthesis the cells fill 51.2% of the area that the
+SRAMs leave free, and 56% after the scan flop swap at placement. The macros
+are centred, which leaves a passage of about 161 um at each end between the pin
+strip and the lane band.
+
+The plan had 1,060 by 460 um. Its width is now taken from the east column,
+which keeps 235.60 um (the plan asked for about 230), and its height grew with
+the cell area above.
+
+Pins
+----
+
+Every port lies on the north edge, which faces the chip's middle band in
+both placements (``u_pair0`` is mirrored). The groups run west to east at
+1.04 um a pin, on Metal2 and Metal4 at two tracks or more apart, and end
+4.8 um from the east corner. That puts all 255 ports over the last 270 um of
+the edge, nearest the east column where the register file and the BIST
+controller sit, and clear of the code SRAM in the middle band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ports
+   * - clock
+     - ``clk``, ``rst_n``
+   * - sweep
+     - ``sweep_*``, ``pixel_*``, ``code_sign``, ``code_next``
+   * - error
+     - ``error_even``, ``error_odd``
+   * - sums
+     - ``sum_even``, ``sum_odd``, ``sum_valid``
+   * - science
+     - ``sci_word_even``, ``sci_word_odd``, ``sci_valid``
+   * - status
+     - ``sat_even``, ``sat_odd``, ``init_busy``
+   * - scan
+     - ``scan_en``, ``scan_in``, ``scan_out``
+   * - BIST
+     - ``bist_*``
+   * - access
+     - ``mem_*``
+
+Chip bands
+----------
+
+In core coordinates, with the partitions at the west side of the core:
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - y from (um)
+     - height (um)
+     - contents
+   * - south band
+     - 0
+     - 30.00
+     - clock entry, reset synchronizers, test-mode muxes
+   * - ``u_pair1`` (R0)
+     - 30.00
+     - 498.96
+     - columns 2 and 3, pins up
+   * - middle band
+     - 528.96
+     - 160.00
+     - ``u_code_ram`` (R0, pins down, west end), sequencer, averagers,
+       capture mux, sum pipeline
+   * - ``u_pair0`` (MX)
+     - 688.96
+     - 498.96
+     - columns 0 and 1, pins down
+   * - north band
+     - 1,187.92
+     - 203.12
+     - ``u_sci_ram`` (MX, pins up, east end), DAC strip under the north pads
+
+A west strip of 50 um keeps the ``adc_dco`` capture flops and the FIFO write
+side at their pads. The east column of 235.60 um holds the SPI port, the
+register file, the frame writer's stream and the BIST controller. The code
+SRAM sits at the west end of the middle band so that it stays clear of the
+partition pins, which occupy the band's east end. The science SRAM sits at
+the east end of the north band, next to the frame writer.
+
+Keep-outs and layers
+--------------------
+
+Every macro and partition has a keep-out of 8.16 um at its ends and 7.56 um
+(two rows) along its long edges. Rows are cut there and a hard placement
+blockage covers the same area, so that global placement stays out as well.
+Signals route on Metal2 to Metal5, with Metal1 for pin access only. Metal1
+to Metal5 carry tracks at 0.48 um in x and 0.42 um in y, which is the cells'
+own pin grid. Global routing takes 65% of Metal2, 50% of Metal3 and 15% of
+Metal4 and Metal5 out of the capacity estimate, since Metal2 crowds first on
+this kit.
+
+Power grid
+----------
+
+- Cells take VDD and VSS from Metal1 followpins.
+- Inside the partition, TopMetal1 straps of 2.64 um at a pitch of 50.40 um
+  run north to south and are the partition's supply pins. They reach the
+  followpins through stacked vias at every row.
+- Metal5 pairs of 1.80 um at a pitch of 8.00 um cross every SRAM and pick up
+  its VDD!, VDDARRAY! and VSS! columns on Metal4. TopMetal1 joins them from
+  above.
+- The chip has a core ring of 8 um on TopMetal1 and TopMetal2, fed by the
+  eight core supply pairs, TopMetal1 straps (2.64 um) and TopMetal2 straps
+  (4.00 um) at 50.40 um, and joins each partition by TopVia2 where its
+  TopMetal2 straps cross the partition's TopMetal1 pins.
+
+The strap pitch gives the chip a TopVia2 landing on each partition pin every
+50 um. At that pitch the Metal1 rail drop between straps is negligible. A
+rail of 0.44 um has 0.31 ohm/um, and at an assumed 30 mW a partition draws
+about 1.7e-4 mA per micron of rail, which gives 0.02 mV between two straps.
+The drop is set by the via stacks (four cut levels of 20 ohm), at about
+0.4 mV per crossing, well inside the partition's 1% share of the IR limit.
+Sign-off measures the real figure.
+
+Scan
+----
+
+The flow swaps flops for scan flops at floorplan, before the power grid is
+built, and stitches the chains by location after global placement. The
+flops are walked row by row, alternately east and west, and cut into equal
+runs, so each chain is a compact patch and consecutive flops are
+neighbours. The partition has two chains from ``scan_in[k]`` to
+``scan_out[k]``, the last flop reaching its port through a buffer. At the
+chip, chain k will run from the ``adc_data[k]`` pad through a quarter of the
+chip's flops into the partition's scan input. The synchronizers stay off
+the chains.
+
+Placement results
+-----------------
+
+Setup is read at the slow corner with 5% OCV and 0.22 ns uncertainty, and
+hold at the fast corner, both on placement parasitics. Before the clock tree,
+clocks are ideal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - stage
+     - setup WNS (ns)
+     - hold WNS (ns)
+     - cells
+     - cell area (um2)
+     - utilization
+   * - ``lane_pair``
+     - placed
+     - +0.018
+     - -0.527
+     - 14,756
+     - 220,901
+     - 56.3% of free area
+   * - ``lane_pair``
+     - clock tree
+     - +0.022
+     - +0.030
+     - 15,271
+     - 240,092
+     - 61.2% of free area
+   * - ``kimbolton``
+     - placed, ``clk`` group
+     - -0.04
+     - -2.41
+     - 10,904
+     - 160,228
+     - 54.2% of the core
+
+The partition's hold misses before the tree are the SRAM inputs, which the
+tree's early SRAM taps then cover. The worst setup paths of the placed
+partition run from the sign and gain registers into the partial product
+registers of the odd lane (``code_sign_q`` to ``u_lane_odd.integral_b``,
++0.018 ns). At the chip, the worst ``clk`` path is the synchronized reset
+into ``u_pair1/rst_n`` (-0.04 ns). At the chip, the forwarded DAC and
+science ports read about 4.6 ns short with ideal clocks, because the data
+crosses an output pad while the forwarded clock is not yet propagated. The
+combinational path from ``spi_cs_n`` to the ``spi_miso`` enable reads
+-98.9 ns against the two 50 ns port budgets. Both are judged by sign-off on
+the routed design.
+
+The chip's figures rest on the partition's timing model written from its
+placed database, so they are estimates until the partition is routed.

@@ -1,0 +1,26 @@
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name Core -power VDD -ground VSS
+
+# CELL GRID
+# The TopMetal1 straps are the partition's supply pins. The chip joins them
+# from TopMetal2, so no ring is built here.
+define_pdn_grid -name core -voltage_domains Core -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.64 -spacing 4.56 -pitch 50.40 -offset 10.08
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# SRAM GRID
+# The macros bring VDD!, VDDARRAY! and VSS! up on Metal4 columns, which the
+# cell grid never reaches. Metal5 pairs across each macro pick them up.
+define_pdn_grid -name sram -macro -cells RM_IHPSG13_1P_64x64_c2_bm_bist -grid_over_boundary
+add_pdn_stripe -grid sram -layer Metal5 -width 1.80 -spacing 2.20 -pitch 8.00 -offset 2.00
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+pdngen

@@ -1,0 +1,28 @@
+source flow/lib/setup.tcl
+source flow/lib/floorplan.tcl
+source flow/lib/clock.tcl
+source flow/lib/report.tcl
+source flow/$level/setup.tcl
+
+open_stage $::env(INPUT)
+source flow/$level/clock.tcl
+detailed_placement
+
+# Port budgets count from the mean clock arrival, which the SDC takes from
+# the tree once it exists, so the constraints are read again here.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# TIMING REPAIR
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.0 -max_passes 200
+repair_timing -hold -hold_margin 0.03
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_skew > $build/reports/cts_skew.txt
+write_reports cts
+record_stage cts
+write_db $::env(OUTPUT)

@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+# Runs every CI step, goes on after a failure, and closes with a count.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+
+passed=0
+failed=0
+names=()
+
+step() {
+    local name=$1
+    shift
+    local log=build/ci/$name.log
+    local start=$SECONDS
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS  $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        names+=("$name")
+        echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
+        tail -15 "$log" | sed 's/^/      /'
+    fi
+}
+
+# The step passes only if the command fails, for checks run on a bad input.
+fails() {
+    ! "$@"
+}
+
+gate() {
+    make --no-print-directory lane_pair-gate GATE_SDC="$1"
+}
+
+# MODEL
+step model python3 model/test_model.py
+step model_bad_input fails python3 model/test_model.py tests/cases/model_checks_bad.txt
+
+# FLOW THROUGH GLOBAL PLACEMENT
+step lane_pair_place_global make --no-print-directory lane_pair-place_global
+step lane_pair_gate gate constraints/lane_pair.sdc
+step lane_pair_gate_bad_input fails gate tests/cases/gate_lane_pair_bad.sdc
+step lane_pair_floorplan make --no-print-directory lane_pair-floorplan_check
+step lane_pair_floorplan_bad_input fails tclsh scripts/floorplan_check.tcl lane_pair tests/cases/floorplan_lane_pair_bad.txt
+step kimbolton_synth make --no-print-directory kimbolton-synth
+
+# SIGN-OFF, EARLY AND FUNCTION
+step lane_pair_early signoff run signoff/lane_pair.toml --early build/lane_pair/3_1_place_global.odb
+step kimbolton_early signoff run signoff/kimbolton.toml --early build/kimbolton/1_synth.v
+step lane_pair_function signoff run signoff/lane_pair.toml --only lock,design,bench,mutants --out build/signoff/lane_pair.function
+step kimbolton_function signoff run signoff/kimbolton.toml --only lock,design,bench,mutants --out build/signoff/kimbolton.function
+
+if [ $failed -gt 0 ]; then
+    echo "failed: ${names[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
