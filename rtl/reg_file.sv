@@ -146,7 +146,7 @@ module reg_file (
   end
 
   // COMMAND PULSES
-  // A MEM_COMMAND with both bits set starts the write.
+  // A MEM_COMMAND with both bits set starts nothing.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_command <= 1'b0;
@@ -157,7 +157,7 @@ module reg_file (
       clear_command <= write_command && request_data[0];
       bist_start <= write_command && request_data[1];
       mem_start_read <= write_mem_command && request_data[0] && !request_data[1];
-      mem_start_write <= write_mem_command && request_data[1];
+      mem_start_write <= write_mem_command && request_data[1] && !request_data[0];
     end
   end
 

@@ -174,9 +174,12 @@ module sequencer (
   logic start_now;
   logic sweep_allowed;
   logic clear_requested;
+  logic sweep_launch;
 
   assign sweep_allowed = started && current_loaded && next_loaded && !memory_busy;
+  assign sweep_launch = sweep_allowed && dwell_time == SWEEP_START_TIME - 8'd1;
 
+  // sweep_clear rises with sweep_start, because the lane pair samples it there.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_start <= 1'b0;
@@ -185,19 +188,19 @@ module sequencer (
       sweep_bank <= 1'b0;
       clear_requested <= 1'b0;
     end else begin
-      sweep_start <= sweep_allowed && dwell_time == SWEEP_START_TIME - 8'd1;
-      if (sweep_start) begin
+      sweep_start <= sweep_launch;
+      if (sweep_launch) begin
         sweep_armed <= 1'b1;
-        sweep_clear <= clear_requested;
+        sweep_clear <= clear_requested || clear_command;
       end else if (sum_valid) begin
         sweep_armed <= 1'b0;
         sweep_clear <= 1'b0;
         sweep_bank <= !sweep_bank;
       end
-      if (clear_command) begin
-        clear_requested <= 1'b1;
-      end else if (sweep_start) begin
+      if (sweep_launch) begin
         clear_requested <= 1'b0;
+      end else if (clear_command) begin
+        clear_requested <= 1'b1;
       end
     end
   end

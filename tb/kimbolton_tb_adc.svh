@@ -1,0 +1,209 @@
+  // ADC SOURCE
+  // Aligned mode places the last bit of word k of a dwell near t = 3 + 16k, so the word leaves the chip's
+  // receiver near t = 8 + 16k and the model knows which words the chip averages. Gaps that keep the
+  // alignment are only inserted after the averaged words of a dwell (t = 168 to 232).
+  localparam int ADC_FREE    = 0;
+  localparam int ADC_ALIGNED = 1;
+
+  localparam int SOURCE_ZERO     = 0;
+  localparam int SOURCE_CONSTANT = 1;
+  localparam int SOURCE_RANDOM   = 2;
+  localparam int SOURCE_CASE     = 3;
+
+  int          adc_mode = ADC_ALIGNED;
+  int          adc_source = SOURCE_ZERO;
+  bit [63:0]   adc_constant = 0;
+  int          adc_center [4] = '{0, 0, 0, 0};
+  int          adc_spread = 1000;
+  real         adc_launch = 4.0;
+  bit          adc_stop = 0;
+  bit [63:0]   adc_values [longint];
+  real         adc_last_bits [longint];
+  bit          adc_stopped_slots [longint];
+  int          adc_bit = 8;
+  bit [63:0]   adc_word = 0;
+  longint      adc_key = -1;
+  bit          adc_last_pending = 0;
+  longint      adc_last_key = -1;
+  bit          adc_aligned = 0;
+  bit          adc_idle_previous = 0;
+  bit          adc_next_fco = 0;
+  bit [7:0]    adc_next_data = 0;
+  bit          phase_bins [16];
+  int          adc_words_sent = 0;
+  real         adc_recent_last_bit = 0.0;
+
+  initial begin : adc_source_process
+    adc_fco = 0;
+    adc_data = 0;
+    forever begin
+      @(posedge adc_dco);
+      adc_edge();
+      #(adc_launch);
+      adc_fco = adc_next_fco;
+      adc_data = adc_next_data;
+    end
+  end
+
+  function automatic void adc_reset_seen();
+    adc_aligned = 0;
+  endfunction
+
+  function automatic bit [63:0] adc_value(int dwell, int k);
+    bit [63:0] value;
+    case (adc_source)
+      SOURCE_CONSTANT : value = adc_constant;
+      SOURCE_RANDOM   : for (int c = 0; c < 4; c++)
+                          value[16*c +: 16] = 16'(clamp(adc_center[c] + random_range(-adc_spread, adc_spread),
+                                                        -32768, 32767));
+      SOURCE_CASE     : value = case_adc_value(dwell, k);
+      default         : value = 0;
+    endcase
+    return value;
+  endfunction
+
+  function automatic bit adc_slot_stopped(int dwell, int k);
+    if (adc_source == SOURCE_CASE)
+      return case_slot_stopped(dwell, k);
+    return adc_stop;
+  endfunction
+
+  // model access
+  function automatic bit adc_word_of(int dwell, int k, output bit [63:0] word);
+    longint key;
+    if (adc_mode == ADC_FREE && adc_source == SOURCE_CONSTANT) begin
+      word = adc_constant;
+      return 1;
+    end
+    key = longint'(dwell) * 16 + k;
+    if (!adc_values.exists(key)) begin
+      word = 0;
+      return 0;
+    end
+    word = adc_values[key];
+    return 1;
+  endfunction
+
+  function automatic bit adc_word_stopped(int dwell, int k);
+    return adc_stopped_slots.exists(longint'(dwell) * 16 + k);
+  endfunction
+
+  function automatic bit adc_last_bit_time(int dwell, int k, output real at);
+    longint key;
+    key = longint'(dwell) * 16 + k;
+    at = 0.0;
+    if (!adc_last_bits.exists(key))
+      return 0;
+    at = adc_last_bits[key];
+    return 1;
+  endfunction
+
+  // decide at a rising adc_dco whether a word starts with the sample launched now
+  function automatic bit adc_start_word(real now);
+    int index;
+    real t;
+    real slot_real;
+    int slot;
+    real phase;
+    int dwell;
+    int k;
+    int now_index;
+    real now_t;
+    bit gap_allowed;
+    longint key;
+    if (adc_stop && adc_source != SOURCE_CASE)
+      return 0;
+    if (!grid_known) begin
+      adc_key = -1;
+      adc_word = adc_value(-1, 0);
+      adc_aligned = 0;
+      return 1;
+    end
+
+    // slot of the word whose last bit is sampled eight periods from now
+    grid_position(now + 8.0 * dco_period, index, t);
+    slot_real = (t - 3.0) / 16.0;
+    slot = int'($floor(slot_real + 0.5));
+    phase = t - 3.0 - 16.0 * slot;
+    dwell = index;
+    k = slot;
+    if (k < 0) begin
+      dwell--;
+      k += 16;
+    end
+    if (k >= 16) begin
+      dwell++;
+      k -= 16;
+    end
+    key = longint'(dwell) * 16 + k;
+
+    if (adc_mode == ADC_FREE) begin
+      phase_bins[int'($floor(t)) % 16] = 1;
+      adc_key = -1;
+      adc_word = adc_value(dwell, k);
+      return 1;
+    end
+
+    if (adc_slot_stopped(dwell, k)) begin
+      adc_stopped_slots[key] = 1;
+      adc_aligned = 0;
+      return 0;
+    end
+    grid_position(now, now_index, now_t);
+    gap_allowed = (now_t >= 168.0 && now_t <= 232.0) || adc_idle_previous;
+    if (phase >= -1.0 && phase < 1.0)
+      adc_aligned = 1;
+    else if (adc_aligned && phase >= -2.5 && phase < -1.0) begin
+      if (gap_allowed)
+        return 0;
+    end else begin
+      adc_aligned = 0;
+      if (gap_allowed)
+        return 0;
+    end
+    if (adc_aligned) begin
+      adc_key = key;
+      adc_word = adc_value(dwell, k);
+      adc_values[key] = adc_word;
+    end else begin
+      adc_key = -1;
+      adc_word = adc_value(dwell, k);
+    end
+    return 1;
+  endfunction
+
+  function automatic void adc_edge();
+    real now;
+    bit start;
+    now = $realtime;
+    if (adc_last_pending) begin
+      adc_recent_last_bit = now;
+      if (adc_last_key >= 0)
+        adc_last_bits[adc_last_key] = now;
+      adc_last_pending = 0;
+    end
+    if (adc_bit >= 8) begin
+      start = adc_start_word(now);
+      adc_idle_previous = !start;
+      if (start) begin
+        adc_bit = 0;
+        adc_words_sent++;
+      end
+    end
+    if (adc_bit < 8) begin
+      adc_next_fco = adc_bit < 4;
+      for (int c = 0; c < 4; c++) begin
+        adc_next_data[2*c+1] = adc_word[16*c + 15 - adc_bit];
+        adc_next_data[2*c] = adc_word[16*c + 7 - adc_bit];
+      end
+      if (adc_bit == 7) begin
+        adc_last_pending = 1;
+        adc_last_key = adc_key;
+      end
+      adc_bit++;
+    end else begin
+      // lanes carry noise outside words, which the receiver must ignore
+      adc_next_fco = 0;
+      adc_next_data = 8'(random32());
+    end
+  endfunction

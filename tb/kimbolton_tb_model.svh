@@ -1,0 +1,412 @@
+  // REFERENCE STATE
+  int          model_kp [4][64];
+  int          model_ki [4][64];
+  int          model_integrator [4][64];
+  int          model_history [16][4][64];     // integrators read by the sweep of dwell d, at d % 16
+  bit [63:0]   model_code [64];
+  int          model_settle;
+  int          model_log_count;
+  int          model_shift;
+  int          model_lock [4];
+  bit          model_enable;
+  bit          model_rx_reset;
+  bit [4:0]    model_alarm;
+  bit [4:0]    model_mask;
+  longint      model_late_count;
+  bit [4:0]    alarm_history [16];            // after the dwell d, at d % 16
+  longint      late_history [16];
+  int          model_clear_dwell;
+  bit          model_trusted;                 // false once an input of the loop is not known
+
+  // register contents as software reads them back
+  bit [31:0]   shadow [128];
+
+  // writes that reach the loop at the start of a later dwell
+  typedef struct {
+    int        dwell;
+    int        kind;
+    int        column;
+    int        index;
+    bit [31:0] data;
+  } effect_t;
+
+  localparam int EFFECT_REGISTER   = 0;
+  localparam int EFFECT_GAIN       = 1;
+  localparam int EFFECT_INTEGRATOR = 2;
+  localparam int EFFECT_CODE       = 3;
+
+  effect_t     effects [$];
+
+  // dwell kinds
+  localparam int KIND_NORMAL   = 0;            // eight bytes, checked
+  localparam int KIND_OPTIONAL = 1;            // bytes may be missing and are not compared
+  localparam int KIND_NONE     = 2;            // no byte may be sent
+
+  // the dwell in progress
+  bit          dwell_valid;
+  int          dwell_index;
+  int          dwell_row;
+  int          dwell_settle;
+  int          dwell_log_count;
+  int          dwell_shift;
+  int          dwell_lock [4];
+  bit          dwell_enable;
+  bit          dwell_rx_reset;
+  bit          dwell_clear;
+  bit [63:0]   dwell_current_bits;
+  bit [63:0]   dwell_next_bits;
+  bit [63:0]   dwell_zero_bits;
+  bit [63:0]   previous_next_bits;
+  bit          previous_next_valid;
+
+  // late dwells forced by a run (rx_reset), 1 late, 0 on time
+  bit          late_override [int];
+  int          late_seen_dwells;
+
+  // science capture and stream
+  int          capture_progress;
+  int          capture_last_dwell;
+  bit [31:0]   capture_words [256];
+  bit [31:0]   model_science [256];
+  bit          model_science_known;
+  bit          stream_due;
+  int          stream_due_dwell;
+  bit [31:0]   stream_expected [256];
+
+  // BIST as seen by the model
+  bit          bist_requested;
+  real         bist_request_time;
+  real         bist_start_time;
+  bit          bist_start_known;
+  int          bist_end_dwell;
+
+  // last finished dwell, for runs
+  int          last_words [4];
+  bit          last_late;
+  int          last_error [4];
+
+  // WALSH CODE
+  function automatic bit [63:0] walsh_row(int row_index);
+    bit [63:0] bits;
+    for (int p = 0; p < 64; p++)
+      bits[p] = ^(6'(row_index) & 6'(p));
+    return bits;
+  endfunction
+
+  // RESET STATE
+  function automatic void model_init_memories();
+    for (int c = 0; c < 4; c++)
+      for (int p = 0; p < 64; p++) begin
+        model_kp[c][p] = 0;
+        model_ki[c][p] = 0;
+        model_integrator[c][p] = 0;
+      end
+    for (int r = 0; r < 64; r++)
+      model_code[r] = walsh_row(r);
+    previous_next_valid = 0;
+    capture_progress = 0;
+    capture_last_dwell = -10;
+    stream_due = 0;
+  endfunction
+
+  function automatic void model_reset();
+    model_init_memories();
+    model_settle = 2;
+    model_log_count = 3;
+    model_shift = 6;
+    for (int c = 0; c < 4; c++)
+      model_lock[c] = 0;
+    model_enable = 0;
+    model_rx_reset = 0;
+    model_alarm = 0;
+    model_mask = 5'h1F;
+    model_late_count = 0;
+    model_clear_dwell = -1000;
+    model_trusted = 1;
+    model_science_known = 0;
+    effects.delete();
+    dwell_valid = 0;
+    bist_requested = 0;
+    bist_start_known = 0;
+    bist_end_dwell = -1;
+    for (int a = 0; a < 128; a++)
+      shadow[a] = 0;
+    shadow[AVERAGE] = 32'h32;
+    shadow[DAC_SHIFT] = 32'h6;
+    shadow[ALARM_MASK] = 32'h1F;
+  endfunction
+
+  // ARITHMETIC
+  function automatic longint clamp(longint value, longint low, longint high);
+    if (value < low)
+      return low;
+    if (value > high)
+      return high;
+    return value;
+  endfunction
+
+  function automatic int signed16(bit [15:0] value);
+    return int'($signed(value));
+  endfunction
+
+  function automatic bit [15:0] dac_word(longint sum, int shift);
+    longint scaled;
+    scaled = clamp(sum >>> shift, -32768, 32767);
+    return 16'(scaled + 32768);
+  endfunction
+
+  // WRITES FROM THE SPI HOST
+  // Each write is placed by the host in a part of the dwell where its first use is certain, so the
+  // model only needs the dwell in which the chip first uses it.
+  function automatic void model_queue(int dwell, int kind, int column, int index, bit [31:0] data);
+    effect_t item;
+    item.dwell = dwell;
+    item.kind = kind;
+    item.column = column;
+    item.index = index;
+    item.data = data;
+    effects.push_back(item);
+  endfunction
+
+  function automatic void model_apply(effect_t item);
+    case (item.kind)
+      EFFECT_REGISTER: begin
+        case (7'(item.index))
+          CONTROL   : begin
+            model_enable = item.data[0];
+            model_rx_reset = item.data[1];
+          end
+          AVERAGE   : begin
+            model_settle = int'(item.data[3:0]);
+            model_log_count = int'(item.data[5:4]);
+          end
+          DAC_SHIFT : model_shift = int'(item.data[2:0]);
+          COMMAND   : if (item.data[0]) model_clear_dwell = item.dwell;
+          default   : if (item.index >= 8 && item.index <= 11)
+                        model_lock[item.index - 8] = signed16(item.data[15:0]);
+        endcase
+      end
+      EFFECT_GAIN: begin
+        model_kp[item.column][item.index] = int'(item.data[GAIN_WIDTH-1:0]);
+        model_ki[item.column][item.index] = int'(item.data[16+GAIN_WIDTH-1:16]);
+      end
+      EFFECT_INTEGRATOR:
+        model_integrator[item.column][item.index] = int'(item.data);
+      EFFECT_CODE:
+        model_code[item.index][32*item.column +: 32] = item.data;
+      default: ;
+    endcase
+  endfunction
+
+  // ADC AVERAGE OF A DWELL
+  // Returns 0 on time, 1 late, 2 when the bench does not know the words.
+  function automatic int model_average(int dwell, int settle, int log_count, output int average [4]);
+    int first;
+    int count;
+    int status;
+    longint sums [4];
+    first = settle < 2 ? 2 : settle;
+    count = 1 << log_count;
+    status = 0;
+    for (int c = 0; c < 4; c++)
+      sums[c] = 0;
+    if (late_override.exists(dwell))
+      status = late_override[dwell] ? 1 : 0;
+    else if (dwell_rx_reset || first + count - 1 >= 10)
+      status = 1;
+    for (int k = first; k < first + count && status == 0; k++) begin
+      bit [63:0] word;
+      if (!adc_word_of(dwell, k, word)) begin
+        status = adc_word_stopped(dwell, k) ? 1 : 2;
+      end else begin
+        for (int c = 0; c < 4; c++)
+          sums[c] += signed16(word[16*c +: 16]);
+      end
+    end
+    for (int c = 0; c < 4; c++)
+      average[c] = int'(sums[c] >>> log_count);
+    return status;
+  endfunction
+
+  // DWELL START
+  function automatic void model_start_dwell(int index, int row_now);
+    for (int i = 0; i < effects.size(); ) begin
+      if (effects[i].dwell <= index) begin
+        model_apply(effects[i]);
+        effects.delete(i);
+      end else
+        i++;
+    end
+    dwell_valid = 1;
+    dwell_index = index;
+    dwell_row = row_now;
+    dwell_settle = model_settle;
+    dwell_log_count = model_log_count;
+    dwell_shift = model_shift;
+    for (int c = 0; c < 4; c++)
+      dwell_lock[c] = model_lock[c];
+    dwell_enable = model_enable;
+    dwell_rx_reset = model_rx_reset;
+    dwell_clear = (model_clear_dwell == index);
+    dwell_current_bits = previous_next_valid ? previous_next_bits : model_code[row_now];
+    dwell_next_bits = model_code[(row_now + 1) % 64];
+    dwell_zero_bits = model_code[0];
+    model_history[index % 16] = model_integrator;
+  endfunction
+
+  // DWELL KIND, FROM BIST
+  function automatic int model_dwell_kind(int index, real start_time, real end_time);
+    if (!bist_requested)
+      return KIND_NORMAL;
+    if (bist_end_dwell >= 0)
+      return index > bist_end_dwell ? KIND_NORMAL : KIND_OPTIONAL;
+    if (!bist_start_known || end_time <= bist_start_time)
+      return KIND_NORMAL;
+    if (start_time >= bist_start_time + DWELL * clk_period && end_time <= bist_start_time + 5760 * clk_period)
+      return KIND_NONE;
+    return KIND_OPTIONAL;
+  endfunction
+
+  // DWELL END
+  // words: what the chip sent, complete: eight good bytes were seen. Returns 1 when the words were compared.
+  function automatic bit model_end_dwell(int next_row, bit [15:0] words [4], bit complete, int kind);
+    int average [4];
+    int status;
+    int error_value [4];
+    bit [63:0] next_bits;
+    bit capture;
+    int capture_column;
+    bit compared;
+    if (!dwell_valid)
+      return 0;
+    dwell_valid = 0;
+    compared = 0;
+
+    // next row
+    if (next_row == (dwell_row + 1) % 64)
+      next_bits = dwell_next_bits;
+    else if (next_row == 0)
+      next_bits = dwell_zero_bits;
+    else begin
+      error($sformatf("row %0d followed by row %0d", dwell_row, next_row));
+      next_bits = dwell_next_bits;
+    end
+    previous_next_bits = next_bits;
+    previous_next_valid = 1;
+
+    if (kind != KIND_NORMAL) begin
+      capture_progress = 0;
+      if (kind == KIND_NONE)
+        return 0;
+    end
+
+    // error of each column
+    status = model_average(dwell_index, dwell_settle, dwell_log_count, average);
+    for (int c = 0; c < 4; c++) begin
+      error_value[c] = int'(clamp(longint'(average[c]) - dwell_lock[c], -32767, 32767));
+      if (!dwell_enable || status == 1)
+        error_value[c] = 0;
+    end
+    if (status == 2 && dwell_enable) begin
+      if (model_trusted)
+        error($sformatf("bench: ADC words of dwell %0d are not known with the loops enabled", dwell_index));
+      model_trusted = 0;
+    end
+    if (status == 1) begin
+      model_alarm[0] = 1;
+      if (model_late_count < 64'hFFFF_FFFF)
+        model_late_count++;
+      late_seen_dwells++;
+    end
+    last_late = (status == 1);
+    late_history[dwell_index % 16] = model_late_count;
+    last_error = error_value;
+
+    // sweep of the four columns
+    capture = (dwell_row >= 60) && (kind == KIND_NORMAL);
+    capture_column = dwell_row - 60;
+    if (capture) begin
+      if (dwell_row == 60)
+        capture_progress = 1;
+      else if (capture_progress == dwell_row - 60 && capture_last_dwell == dwell_index - 1)
+        capture_progress++;
+      else
+        capture_progress = 0;
+      capture_last_dwell = dwell_index;
+    end
+    for (int c = 0; c < 4; c++) begin
+      longint sum;
+      bit saturated;
+      sum = 0;
+      saturated = 0;
+      for (int p = 0; p < 64; p++) begin
+        longint s;
+        longint integrator;
+        longint feedback;
+        longint raw;
+        s = dwell_current_bits[p] ? -error_value[c] : error_value[c];
+        raw = longint'(model_integrator[c][p]) + s * model_ki[c][p];
+        integrator = clamp(raw, -64'sd2147483648, 64'sd2147483647);
+        if (integrator != raw)
+          saturated = 1;
+        raw = (integrator + s * model_kp[c][p]) >>> 16;
+        feedback = clamp(raw, -32767, 32767);
+        if (feedback != raw)
+          saturated = 1;
+        if (dwell_clear) begin
+          integrator = 0;
+          feedback = 0;
+          saturated = 0;
+        end
+        sum += next_bits[p] ? -feedback : feedback;
+        model_integrator[c][p] = int'(integrator);
+        if (capture && capture_progress > 0 && c == capture_column) begin
+          capture_words[64 * c + p] = {16'(s), 16'(feedback)};
+          model_science[64 * c + p] = {16'(s), 16'(feedback)};
+        end
+      end
+      if (saturated)
+        model_alarm[c + 1] = 1;
+      last_words[c] = int'(dac_word(sum, dwell_shift));
+    end
+    alarm_history[dwell_index % 16] = model_alarm;
+    if (capture && capture_progress == 4) begin
+      stream_due = 1;
+      stream_due_dwell = dwell_index + 1;
+      stream_expected = capture_words;
+      capture_progress = 0;
+      model_science_known = 1;
+    end
+
+    // compare
+    if (kind == KIND_NORMAL && complete && model_trusted) begin
+      for (int c = 0; c < 4; c++)
+        expect_equal(words[c], last_words[c],
+                     $sformatf("dwell %0d (row %0d) DAC word of column %0d", dwell_index, dwell_row, c));
+      compared = 1;
+    end
+    return compared;
+  endfunction
+
+  // BIST END SEEN BY SOFTWARE
+  // The memories hold their reset contents again, and the dwell in progress may have used either.
+  function automatic void model_bist_end();
+    model_init_memories();
+    model_enable = 0;
+    model_science_known = 0;
+    dwell_valid = 0;
+    bist_end_dwell = dwell_count;
+    shadow[CONTROL] &= ~32'h1;
+  endfunction
+
+  // EXPECTED MEMORY READ
+  function automatic bit [31:0] model_memory(int memory, int select, int address, int history_dwell);
+    int column;
+    column = select;
+    case (memory)
+      MEM_GAIN       : return {2'b0, 14'(model_ki[column][address % 64]), 2'b0, 14'(model_kp[column][address % 64])};
+      MEM_INTEGRATOR : return model_history[history_dwell % 16][column][address % 64];
+      MEM_CODE       : return model_code[address % 64][32 * (select % 2) +: 32];
+      default        : return model_science[address % 256];
+    endcase
+  endfunction

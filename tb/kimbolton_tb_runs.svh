@@ -1,0 +1,652 @@
+  // COMMON STEPS
+  int          gain_columns [$];
+  int          gain_pixels [$];
+
+  task automatic power_on_reset(real low_ns);
+    rst_n = 0;
+    frame_sync = 0;
+    scan_en = 0;
+    test_mode = 0;
+    late_seen_dwells = 0;
+    reset_seen();
+    #40;
+    judging = 1;
+    #(low_ns - 40.0);
+    rst_n = 1;
+  endtask
+
+  // 16 adc_dco periods, the specification's minimum
+  task automatic reset_pulse(real low_ns = 0.0);
+    rst_n = 0;
+    #(low_ns > 0.0 ? low_ns : 32.0 * clk_period);
+    rst_n = 1;
+  endtask
+
+  task automatic wait_grid();
+    wait (grid_known);
+  endtask
+
+  task automatic wait_dwells(int count);
+    repeat (count) @(load_event);
+  endtask
+
+  task automatic wait_dwell_time(int t);
+    @(posedge clk);
+    while (!grid_known || dwell_time_now() != t)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_row_time(int want_row, int t);
+    @(load_event);
+    while (row != want_row)
+      @(load_event);
+    while (dwell_time_now() < t)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_until(real at);
+    if (at > $realtime)
+      #(at - $realtime);
+  endtask
+
+  task automatic pulse_frame_sync(real width);
+    note_sync_pulse($realtime);
+    frame_sync = 1;
+    #(width);
+    frame_sync = 0;
+  endtask
+
+  // gains on a few pixels of every column, lock points near the ADC level, then the loop enable
+  task automatic setup_loop(int per_column, int kp_max, int ki_max, bit with_integrators);
+    gain_columns.delete();
+    gain_pixels.delete();
+    for (int c = 0; c < 4; c++)
+      for (int j = 0; j < per_column; j++) begin
+        int p;
+        int kp;
+        int ki;
+        p = (j * 64 / per_column + random_range(0, 64 / per_column - 1)) % 64;
+        kp = random_range(0, kp_max);
+        ki = random_range(1, ki_max);
+        memory_write(MEM_GAIN, c, p, {16'(ki), 16'(kp)});
+        if (with_integrators)
+          memory_write(MEM_INTEGRATOR, c, p, 32'(random_range(-(1 << 25), 1 << 25)));
+        gain_columns.push_back(c);
+        gain_pixels.push_back(p);
+      end
+    for (int c = 0; c < 4; c++)
+      reg_write(7'(LOCK_POINT0 + c), 32'(adc_center[c] + random_range(-400, 400)));
+    reg_write(CONTROL, 1);
+  endtask
+
+  task automatic random_adc(real ppm);
+    set_dco_offset(ppm);
+    dco_phase = 0.5 + (random32() % 1400) / 100.0;
+    adc_launch = 0.5 + (random32() % 890) / 100.0;
+    adc_mode = ADC_ALIGNED;
+    adc_source = SOURCE_RANDOM;
+    adc_spread = 1500;
+    for (int c = 0; c < 4; c++)
+      adc_center[c] = random_range(-6000, 6000);
+  endtask
+
+  // STATUS row and frame count, read where no load falls between edges 8 and 16
+  int          row_history [64];
+  int          frame_history [64];
+
+  always @(load_event) begin
+    row_history[dwell_count % 64] = row;
+    frame_history[dwell_count % 64] = frame_starts;
+  end
+
+  task automatic status_read(output bit [31:0] data, output int row_then, output int frames_then);
+    int index;
+    real t;
+    spi_align(8, 20, 100);
+    reg_read(STATUS, data);
+    grid_position(spi_edge_time[12], index, t);
+    row_then = row_history[index % 64];
+    frames_then = frame_history[index % 64];
+    expect_equal(data[13:8], row_then, "STATUS row");
+    expect_equal(data[31:16], 16'(frames_then - 1), "STATUS frame count");
+    expect_equal(data[0], 0, "STATUS init_busy");
+  endtask
+
+  // science reads keep clear of the capture in rows 60 to 63, which may come before or after them
+  task automatic science_check(int select, int address);
+    if (row > 45)
+      wait_row_time(0, 1);
+    memory_check(MEM_SCIENCE, select, address);
+  endtask
+
+  // REGISTERS AND MEMORIES
+  task automatic run_regs_mem();
+    bit [31:0] data;
+    bit [31:0] value;
+    int dwell;
+    int row_then;
+    int frames_first;
+    int frames_then;
+    bit [31:0] status_first;
+    bit [6:0] undefined [12] = '{7'h06, 7'h07, 7'h14, 7'h15, 7'h1F, 7'h20, 7'h2A, 7'h3F, 7'h40, 7'h55, 7'h70,
+                                 7'h7F};
+    start_watchdog(5.0e6);
+    random_adc(120.0);
+    power_on_reset(300.0);
+    wait_grid();
+
+    // reset values
+    reg_check(ID, 32'h4B43_4D01, "ID");
+    reg_check(CONTROL, 0, "CONTROL");
+    reg_check(COMMAND, 0, "COMMAND");
+    reg_check(AVERAGE, 32'h32, "AVERAGE");
+    reg_check(DAC_SHIFT, 6, "DAC_SHIFT");
+    for (int c = 0; c < 4; c++)
+      reg_check(7'(LOCK_POINT0 + c), 0, "LOCK_POINT");
+    reg_check(ALARM_MASK, 32'h1F, "ALARM_MASK");
+    reg_check(BIST_RESULT, 0, "BIST_RESULT");
+    reg_check(MEM_ADDR, 0, "MEM_ADDR");
+    reg_check(MEM_WDATA, 0, "MEM_WDATA");
+    reg_check(MEM_RDATA, 0, "MEM_RDATA");
+    reg_check(MEM_COMMAND, 0, "MEM_COMMAND");
+    reg_read_quiet(ALARM, data);
+    expect_equal(data, 0, "ALARM after reset");
+    reg_read_quiet(LATE_COUNT, data);
+    expect_equal(data, 0, "LATE_COUNT after reset");
+    foreach (undefined[i])
+      reg_check(undefined[i], 0, "undefined address");
+    status_read(status_first, row_then, frames_first);
+    expect_equal(status_first[3:1], 0, "STATUS busy bits after reset");
+
+    // read-only and undefined addresses ignore writes
+    reg_write(ID, 0);
+    reg_write(STATUS, 32'hFFFF_FFF0);
+    reg_write(BIST_RESULT, 32'hFFFF_FFFF);
+    reg_write(LATE_COUNT, 32'hFFFF_FFFF);
+    reg_write(MEM_RDATA, 32'h1234_5678);
+    reg_write(7'h06, 32'hFFFF_FFFF);
+    reg_write(7'h20, 32'hFFFF_FFFF);
+    reg_write(7'h7F, 32'hFFFF_FFFF);
+    reg_check(ID, 32'h4B43_4D01, "ID after a write");
+    reg_check(BIST_RESULT, 0, "BIST_RESULT after a write");
+    reg_check(MEM_RDATA, 0, "MEM_RDATA after a write");
+    reg_check(7'h06, 0, "undefined address after a write");
+    reg_check(7'h20, 0, "undefined address after a write");
+    reg_check(7'h7F, 0, "undefined address after a write");
+    reg_read_quiet(LATE_COUNT, data);
+    expect_equal(data, quiet_late_count, "LATE_COUNT after a write");
+
+    // field widths of the read-write registers; S = 15 makes late dwells
+    reg_write(AVERAGE, 32'hFFFF_FFFF);
+    reg_check(AVERAGE, 32'h3F, "AVERAGE width");
+    wait_dwells(2);
+    reg_write(AVERAGE, 32'h32);
+    reg_write(DAC_SHIFT, 32'hFFFF_FFFF);
+    reg_check(DAC_SHIFT, 7, "DAC_SHIFT width");
+    for (int c = 0; c < 4; c++) begin
+      reg_write(7'(LOCK_POINT0 + c), 32'hFFFF_FFFF);
+      reg_check(7'(LOCK_POINT0 + c), 32'hFFFF, "LOCK_POINT width");
+    end
+    reg_write(ALARM_MASK, 32'hFFFF_FFFF);
+    reg_check(ALARM_MASK, 32'h1F, "ALARM_MASK width");
+    reg_write(ALARM_MASK, 32'h0);
+    reg_check(ALARM_MASK, 32'h0, "ALARM_MASK");
+    wait_dwells(1);
+    reg_write(ALARM_MASK, 32'h1E);
+    wait_dwells(1);
+    reg_write(ALARM_MASK, 32'h1F);
+    reg_write(CONTROL, 32'hFFFF_FFFC);
+    reg_check(CONTROL, 0, "CONTROL width");
+    reg_write(MEM_ADDR, 32'hFFFF_FFFF);
+    reg_check(MEM_ADDR, 32'hFFF, "MEM_ADDR width");
+    reg_write(MEM_WDATA, 32'h5A5A_A5A5);
+    reg_check(MEM_WDATA, 32'h5A5A_A5A5, "MEM_WDATA");
+
+    // late bit, write one to clear
+    reg_read_quiet(ALARM, data);
+    expect_equal(data, quiet_alarm, "ALARM after late dwells");
+    expect_equal(data[0], 1, "ALARM late bit after S = 15");
+    reg_read_quiet(LATE_COUNT, data);
+    expect_equal(data, quiet_late_count, "LATE_COUNT after late dwells");
+    reg_write(ALARM, 32'h0);
+    reg_read_quiet(ALARM, data);
+    expect_equal(data, quiet_alarm, "ALARM after writing 0");
+    reg_write(ALARM, 32'hFFFF_FFFF);
+    reg_read_quiet(ALARM, data);
+    expect_equal(data, 0, "ALARM after writing ones");
+
+    // transactions cut short write nothing, and edges after the 48th are ignored
+    begin
+      int lengths [6] = '{1, 8, 16, 17, 40, 47};
+      foreach (lengths[i]) begin
+        bit [31:0] unused;
+        spi_frame(1, 7'h09, random32(), unused, lengths[i]);
+        reg_check(7'h09, shadow[7'h09], $sformatf("LOCK_POINT1 after a %0d-edge write", lengths[i]));
+      end
+      spi_frame(0, ID, 0, data, 30);
+      spi_frame(0, ID, 0, data, 52);
+      expect_equal(data, 32'h4B43_4D01, "ID read with 52 edges");
+      value = random32() & 32'h7FF;
+      spi_align(48, 172, 236);
+      spi_frame(1, 7'h0A, value, data, 53, 1);
+      reg_check(7'h0A, value, "LOCK_POINT2 written with 53 edges");
+    end
+
+    // loop running with gains and integrators
+    reg_write(DAC_SHIFT, 2);
+    setup_loop(3, 3000, 600, 1);
+    wait_dwells(3);
+
+    // gain fields
+    memory_write(MEM_GAIN, 1, 40, 32'hFFFF_FFFF);
+    memory_check(MEM_GAIN, 1, 40);
+    wait_dwells(2);
+    memory_write(MEM_GAIN, 1, 40, {2'b0, 14'd120, 2'b0, 14'd900});
+    memory_check(MEM_GAIN, 1, 40);
+    foreach (gain_pixels[i])
+      memory_check(MEM_GAIN, gain_columns[i], gain_pixels[i]);
+    memory_check(MEM_GAIN, gain_columns[0], 64 + gain_pixels[0]);
+    memory_check(MEM_INTEGRATOR, gain_columns[1], 192 + gain_pixels[1]);
+
+    // a command with both bits set is ignored
+    reg_write(MEM_ADDR, {20'h0, 8'(gain_pixels[2]), 2'(gain_columns[2]), 2'(MEM_GAIN)});
+    reg_write(MEM_WDATA, 32'h0155_0AAA);
+    reg_write(MEM_COMMAND, 32'h3);
+    reg_read(MEM_COMMAND, data);
+    expect_equal(data[0], 0, "MEM_COMMAND busy after a command with both bits");
+    memory_check(MEM_GAIN, gain_columns[2], gain_pixels[2]);
+
+    // integrator writes and reads against the sweep
+    begin
+      int windows [6][2] = '{'{24, 60}, '{100, 160}, '{240, 250}, '{0, 10}, '{200, 230}, '{60, 100}};
+      foreach (windows[i]) begin
+        int pick;
+        pick = random_range(0, gain_pixels.size() - 1);
+        reg_write(MEM_ADDR, {20'h0, 8'(gain_pixels[pick]), 2'(gain_columns[pick]), 2'(MEM_INTEGRATOR)});
+        reg_write(MEM_WDATA, 32'(random_range(-(1 << 26), 1 << 26)));
+        reg_write_at(MEM_COMMAND, 2, windows[i][0], windows[i][1]);
+        memory_wait();
+        memory_check(MEM_INTEGRATOR, gain_columns[pick], gain_pixels[pick]);
+        pick = random_range(0, gain_pixels.size() - 1);
+        reg_write(MEM_ADDR, {20'h0, 8'(gain_pixels[pick]), 2'(gain_columns[pick]), 2'(MEM_INTEGRATOR)});
+        reg_write_at(MEM_COMMAND, 1, windows[5 - i][0], windows[5 - i][1]);
+        dwell = memory_command_dwell;
+        memory_wait();
+        reg_read(MEM_RDATA, data);
+        expect_equal(data, model_memory(MEM_INTEGRATOR, gain_columns[pick], gain_pixels[pick], dwell),
+                     $sformatf("integrator %0d.%0d read against the sweep", gain_columns[pick], gain_pixels[pick]));
+      end
+    end
+
+    // code memory
+    memory_check(MEM_CODE, 0, 0);
+    memory_check(MEM_CODE, 1, 0);
+    memory_check(MEM_CODE, 0, 21);
+    memory_check(MEM_CODE, 1, 42);
+    memory_check(MEM_CODE, 1, 63);
+    memory_write(MEM_CODE, 1, 9, random32());
+    memory_write(MEM_CODE, 0, 30, random32());
+    memory_write(MEM_CODE, 2, 31, random32());
+    memory_check(MEM_CODE, 1, 9);
+    memory_check(MEM_CODE, 0, 30);
+    memory_check(MEM_CODE, 0, 31);
+    memory_check(MEM_CODE, 1, 31);
+
+    // clear_integrators
+    reg_write(COMMAND, 1);
+    reg_read(STATUS, data);
+    expect_equal(data[3], 1, "STATUS clear_pending after the command");
+    wait_dwells(2);
+    reg_read(STATUS, data);
+    expect_equal(data[3], 0, "STATUS clear_pending two dwells later");
+    memory_check(MEM_INTEGRATOR, gain_columns[0], gain_pixels[0]);
+
+    // science reads wait for the stream, a write changes nothing
+    if (!stream_active)
+      wait (stream_active);
+    begin
+      int address;
+      address = random_range(0, 255);
+      reg_write(MEM_ADDR, {20'h0, 8'(address), 2'b0, 2'(MEM_SCIENCE)});
+      reg_write(MEM_COMMAND, 1);
+      memory_wait();
+      check_count++;
+      if (stream_active || spi_edge_time[16] < stream_end_time)
+        error("science read finished before the stream ended");
+      reg_read(MEM_RDATA, data);
+      expect_equal(data, model_science[address], $sformatf("science word %0d", address));
+      for (int i = 0; i < 4; i++)
+        science_check(random_range(0, 3), random_range(0, 255));
+      address = random_range(0, 255);
+      if (row > 45)
+        wait_row_time(0, 1);
+      memory_write(MEM_SCIENCE, 0, address, 32'hDEAD_BEEF);
+      science_check(0, address);
+    end
+
+    // frame count follows the frame starts
+    status_read(data, row_then, frames_then);
+    expect_equal(16'(data[31:16] - status_first[31:16]), 16'(frames_then - frames_first), "STATUS frame count");
+    wait_dwells(2);
+  endtask
+
+  // MEMORY SELF-TEST
+  task automatic run_bist();
+    bit [31:0] data;
+    bit [31:0] held_value;
+    int streams_before;
+    start_watchdog(5.0e6);
+    random_adc(200.0);
+    power_on_reset(300.0);
+    wait_grid();
+    wait_init_done();
+    reg_write(DAC_SHIFT, 3);
+    setup_loop(2, 2000, 500, 1);
+    memory_write(MEM_CODE, 0, 12, random32());
+    memory_write(MEM_CODE, 1, 12, random32());
+    reg_check(BIST_RESULT, 0, "BIST_RESULT before BIST");
+
+    // BIST requested while a stream runs waits for its end
+    wait (stream_active);
+    wait_dwells(1);
+    reg_write(COMMAND, 2);
+    bist_requested = 1;
+    bist_request_time = spi_edge_time[48];
+    if (!stream_active)
+      error("bench: stream ended before the BIST request");
+    reg_read(STATUS, data);
+    expect_equal(data[1], 1, "STATUS bist_busy after the request");
+    if (stream_active)
+      expect_equal(data[2], 1, "STATUS stream_busy during the stream");
+    wait (!stream_active);
+    bist_start_time = stream_end_time;
+    bist_start_known = 1;
+
+    // a memory write waits for BIST and the initialization after it, and keeps the address and data
+    // it was given while MEM_ADDR and MEM_WDATA are rewritten and a second command is ignored
+    held_value = 32'(random_range(-(1 << 28), 1 << 28));
+    spi_timed = 0;
+    reg_write(MEM_ADDR, {20'h0, 8'(gain_pixels[0]), 2'(gain_columns[0]), 2'(MEM_INTEGRATOR)});
+    reg_write(MEM_WDATA, held_value);
+    reg_write(MEM_COMMAND, 2);
+    reg_write(MEM_ADDR, {20'h0, 8'(gain_pixels[1]), 2'(gain_columns[1]), 2'(MEM_INTEGRATOR)});
+    reg_write(MEM_WDATA, 32'h0BAD_0BAD);
+    reg_write(MEM_COMMAND, 2);
+    void'(effects.pop_back());
+
+    // a second start while BIST runs is ignored
+    reg_write(COMMAND, 2);
+    check_count++;
+    if ($realtime > bist_start_time + 5000 * clk_period)
+      error("bench: second BIST start came too late");
+    spi_timed = 1;
+    memory_wait(60);
+    check_count++;
+    if (spi_edge_time[8] < bist_start_time + 5760 * clk_period)
+      error("memory access finished during BIST");
+
+    // the test ends in time, so the second start did not restart it
+    wait_until(bist_start_time + 6600 * clk_period);
+    reg_read(STATUS, data);
+    expect_equal(data[1], 0, "STATUS bist_busy 6600 cycles after the start");
+    model_bist_end();
+    model_queue(dwell_count + 1, EFFECT_INTEGRATOR, gain_columns[0], gain_pixels[0], held_value);
+    reg_check(BIST_RESULT, 32'h300, "BIST_RESULT");
+    reg_check(CONTROL, 0, "CONTROL after BIST");
+
+    // memories hold their reset contents
+    foreach (gain_pixels[i]) begin
+      memory_check(MEM_GAIN, gain_columns[i], gain_pixels[i]);
+      memory_check(MEM_INTEGRATOR, gain_columns[i], gain_pixels[i]);
+    end
+    memory_check(MEM_CODE, 0, 12);
+    memory_check(MEM_CODE, 1, 12);
+    memory_check(MEM_CODE, 1, 37);
+    wait_dwells(2);
+
+    // the loop runs again after software rewrites gains and enable, up to a stream
+    setup_loop(2, 2000, 500, 0);
+    streams_before = streams_checked;
+    wait (streams_checked > streams_before);
+    expect_equal(streams_checked, streams_before + 1, "stream after BIST");
+    wait_dwells(2);
+  endtask
+
+  // RESETS
+  task automatic run_resets();
+    bit [31:0] data;
+    bit [31:0] unused;
+    start_watchdog(8.0e6);
+    random_adc(250.0);
+    power_on_reset(300.0);
+    wait_grid();
+    wait_init_done();
+    reg_write(DAC_SHIFT, 2);
+    setup_loop(2, 2000, 600, 1);
+    wait_dwells(random_range(2, 6));
+    wait_cycles(random_range(0, 255));
+
+    // rst_n alone at its minimum, with a transaction starting as it ends
+    reset_pulse();
+    reg_check(ID, 32'h4B43_4D01, "ID in the first transaction after rst_n");
+    reg_check(CONTROL, 0, "CONTROL after rst_n");
+    reg_check(AVERAGE, 32'h32, "AVERAGE after rst_n");
+    reg_check(DAC_SHIFT, 6, "DAC_SHIFT after rst_n");
+    wait_init_done();
+    foreach (gain_pixels[i])
+      memory_check(MEM_GAIN, gain_columns[i], gain_pixels[i]);
+    memory_check(MEM_INTEGRATOR, gain_columns[0], gain_pixels[0]);
+    reg_read_quiet(LATE_COUNT, data);
+    expect_equal(data, quiet_late_count, "LATE_COUNT after rst_n");
+
+    // receiver reset alone, in traffic
+    reg_write(DAC_SHIFT, 1);
+    setup_loop(2, 2000, 600, 1);
+    wait_dwells(2);
+    reg_write_at(CONTROL, 3, 172, 200);
+    wait_dwells(1);
+    reg_write_at(CONTROL, 1, 172, 200);
+    wait_dwells(3);
+    reg_read_quiet(ALARM, data);
+    expect_equal(data, quiet_alarm, "ALARM after rx_reset");
+    reg_read_quiet(LATE_COUNT, data);
+    expect_equal(data, quiet_late_count, "LATE_COUNT after rx_reset");
+    check_count++;
+    if (model_late_count < 2)
+      error("bench: rx_reset gave fewer than two late dwells in the model");
+    reg_write(ALARM, 32'h1F);
+
+    // spi_cs_n high in mid-transaction
+    begin
+      int lengths [4] = '{random_range(1, 46), 47, 9, 33};
+      foreach (lengths[i]) begin
+        spi_frame(1, 7'h09, random32(), unused, lengths[i]);
+        reg_check(7'h09, shadow[7'h09], "LOCK_POINT1 after a cut write");
+      end
+      spi_frame(1, CONTROL, 0, unused, 47);
+      spi_frame(0, ID, 0, data, 20);
+      reg_check(ID, 32'h4B43_4D01, "ID after a cut read");
+      wait_dwells(2);
+    end
+
+    // rst_n pulse during a write; the rest of it is ignored and the next transaction works
+    fork
+      spi_frame(1, 7'h0B, 32'h0000_1234, unused, 48);
+      begin
+        repeat (20) @(posedge spi_sclk);
+        #20;
+        reset_pulse();
+      end
+    join
+    reg_check(7'h0B, 0, "LOCK_POINT3 after rst_n during its write");
+    reg_check(ID, 32'h4B43_4D01, "ID after rst_n during a transaction");
+    wait_init_done();
+    fork
+      spi_frame(1, CONTROL, 32'h1, unused, 48);
+      begin
+        repeat (44) @(posedge spi_sclk);
+        #70;
+        reset_pulse();
+      end
+    join
+    reg_check(CONTROL, 0, "CONTROL after rst_n during its write");
+    wait_dwells(3);
+
+    // all resets together
+    wait_init_done();
+    reg_write(7'h08, 32'h0000_0777);
+    reg_write(CONTROL, 3);
+    wait_dwells(1);
+    fork
+      spi_frame(1, 7'h08, 32'h0000_0555, unused, 30);
+      begin
+        repeat (29) @(posedge spi_sclk);
+        #60;
+        reset_pulse();
+      end
+    join
+    reg_check(CONTROL, 0, "CONTROL after all resets");
+    reg_check(7'h08, 0, "LOCK_POINT0 after all resets");
+    wait_init_done();
+    wait_dwells(3);
+    reg_read_quiet(LATE_COUNT, data);
+    expect_equal(data, 0, "LATE_COUNT after all resets");
+
+    // rst_n released in each core cycle of a receiver word
+    for (int i = 0; i < 16; i++) begin
+      real release_at;
+      real boundary;
+      boundary = adc_recent_last_bit;
+      while (boundary < $realtime + 300.0)
+        boundary += 8.0 * dco_period;
+      release_at = boundary + i * clk_period + (i % 5) * 0.9;
+      wait_until(release_at - 32.0 * clk_period - (i % 3) * 3.0);
+      rst_n = 0;
+      wait_until(release_at);
+      rst_n = 1;
+      wait_grid();
+      wait_init_done();
+      memory_write(MEM_GAIN, i % 4, random_range(0, 63), {2'b0, 14'(random_range(200, 900)), 2'b0,
+                   14'(random_range(500, 3000))});
+      reg_write(DAC_SHIFT, 0);
+      reg_write(CONTROL, 1);
+      wait_dwells(3);
+      reg_read_quiet(LATE_COUNT, data);
+      expect_equal(data, 0, $sformatf("LATE_COUNT after release %0d", i));
+    end
+    wait_dwells(1);
+  endtask
+
+  // ADC PHASE
+  task automatic run_phase();
+    bit [31:0] data;
+    int index;
+    real t;
+    int stop_dwell;
+    start_watchdog(4.0e6);
+    set_dco_offset(-3900.0);
+    dco_phase = 0.5 + (random32() % 1400) / 100.0;
+    adc_launch = 0.5 + (random32() % 890) / 100.0;
+    adc_mode = ADC_FREE;
+    adc_source = SOURCE_CONSTANT;
+    for (int c = 0; c < 4; c++) begin
+      adc_center[c] = random_range(-8000, 8000);
+      adc_constant[16*c +: 16] = 16'(adc_center[c] + random_range(-900, 900));
+    end
+    power_on_reset(300.0);
+    wait_grid();
+    wait_init_done();
+    reg_write(DAC_SHIFT, 1);
+    setup_loop(3, 2500, 400, 1);
+
+    // a slow ADC, then a fast one, walks the word phase over every position
+    wait_dwells(1);
+    foreach (phase_bins[i])
+      phase_bins[i] = 0;
+    wait_dwells(24);
+    set_dco_offset(3900.0);
+    wait_dwells(24);
+    for (int i = 0; i < 16; i++) begin
+      check_count++;
+      if (!phase_bins[i])
+        error($sformatf("ADC word phase %0d not reached", i));
+    end
+    reg_read_quiet(LATE_COUNT, data);
+    expect_equal(data, 0, "LATE_COUNT over all phases");
+    reg_read_quiet(ALARM, data);
+    expect_equal(data[0], 0, "ALARM late bit over all phases");
+
+    // stopped ADC clock: late dwells with held integrators, then recovery
+    set_dco_offset(0.0);
+    wait_dwell_time(200);
+    stop_dwell = dwell_count;
+    late_override[stop_dwell] = 0;
+    for (int d = 1; d <= 3; d++)
+      late_override[stop_dwell + d] = 1;
+    late_override[stop_dwell + 4] = 0;
+    dco_running = 0;
+    wait_dwells(3);
+    wait_dwell_time(200);
+    dco_running = 1;
+    wait_dwells(3);
+    reg_read_quiet(LATE_COUNT, data);
+    expect_equal(data, 3, "LATE_COUNT after the stopped ADC");
+    reg_read_quiet(ALARM, data);
+    expect_equal(data, quiet_alarm, "ALARM after the stopped ADC");
+    expect_equal(data[0], 1, "ALARM late bit after the stopped ADC");
+    reg_write(ALARM, 32'h1);
+    reg_read_quiet(ALARM, data);
+    expect_equal(data, quiet_alarm, "ALARM after clearing the late bit");
+    wait_dwells(2);
+    $display("late dwells %0d, loop latency worst %0d", late_seen_dwells, loop_cycles_max);
+  endtask
+
+  // FRAME SYNC
+  task automatic run_frame_sync();
+    bit [31:0] data;
+    bit [31:0] status_first;
+    int row_then;
+    int frames_first;
+    int frames_then;
+    int streams_before;
+    start_watchdog(5.0e6);
+    random_adc(300.0);
+    power_on_reset(300.0);
+    wait_grid();
+    wait_init_done();
+    reg_write(DAC_SHIFT, 1);
+    setup_loop(2, 2500, 500, 1);
+    status_read(status_first, row_then, frames_first);
+
+    // early in a dwell, in mid-frame
+    wait_row_time(5, 40);
+    pulse_frame_sync(30.0);
+    // two pulses in one dwell are merged
+    wait_row_time(10, 20);
+    pulse_frame_sync(30.0);
+    wait_dwell_time(200);
+    pulse_frame_sync(60.0);
+    // just before the dwell start, taken there or one dwell later
+    wait_row_time(20, 252);
+    pulse_frame_sync(20.0);
+    wait_dwells(3);
+    // in the dwell of row 0
+    wait_row_time(0, 100);
+    pulse_frame_sync(30.0);
+    wait_dwells(2);
+    // at row 59: the capture of row 60 is cut short and no stream follows
+    streams_before = streams_seen;
+    wait_row_time(59, 120);
+    pulse_frame_sync(30.0);
+    wait_dwells(20);
+    expect_equal(streams_seen, streams_before, "streams after a cut capture");
+    // at row 62: the capture is complete and streamed
+    wait_row_time(62, 180);
+    pulse_frame_sync(30.0);
+    streams_before = streams_checked;
+    wait (streams_checked > streams_before);
+    expect_equal(syncs.size(), 0, "frame syncs left pending");
+    status_read(data, row_then, frames_then);
+    expect_equal(16'(data[31:16] - status_first[31:16]), 16'(frames_then - frames_first), "STATUS frame count");
+    $display("frame syncs taken %0d, streams %0d", syncs_taken, streams_checked);
+  endtask
