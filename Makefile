@@ -21,11 +21,13 @@ lane_pair_BLOCKS :=
 lane_pair_PADS := 0
 lane_pair_SDC ?= constraints/lane_pair.sdc
 lane_pair_VIEW_STAGE ?= 3_2_place
+lane_pair_SETUP := flow/lane_pair/setup.tcl
 
 kimbolton_MACROS := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 kimbolton_BLOCKS := lane_pair
 kimbolton_PADS := 1
 kimbolton_SDC ?= constraints/kimbolton_func.sdc
+kimbolton_SETUP := flow/kimbolton/setup.tcl flow/kimbolton/interfaces.tcl flow/kimbolton/scan.tcl
 
 LEVELS := lane_pair kimbolton
 VIEW_CORNERS := slow typ fast
@@ -46,6 +48,7 @@ level_env = LEVEL=$(1) DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
   RTL_TAG=$(RTL_TAG) TMPDIR=/tmp
 block_views = $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/$(block).lef \
   $(foreach corner,slow fast,$(BUILD)/$(block)/$(block)_$(corner).lib))
+block_chains = $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/scan_chains.txt)
 macro_libs = $(foreach macro,$($(1)_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
 kit_values = $(PLATFORM_DIR) $(SRAM_DIR) MACROS=$($(1)_MACROS) BLOCKS=$($(1)_BLOCKS)
 
@@ -72,42 +75,43 @@ $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.inputs
 
 $(BUILD)/$(1)/2_floorplan.inputs: $(BUILD)/$(1)/1_synth.v $$(call block_views,$(1)) FORCE
 	@$(STAMP) $$@ $$(filter-out FORCE,$$^) $(LIB_FLOORPLAN) $$($(1)_SDC) \
-	  flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl -- $$(call kit_values,$(1))
+	  $$($(1)_SETUP) flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl -- $$(call kit_values,$(1))
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/2_floorplan.inputs
 	$$(call level_env,$(1)) NETLIST=$(BUILD)/$(1)/1_synth.v OUTPUT=$$@ \
 	  $(OPENROAD) -threads $(THREADS) -exit flow/lib/run_floorplan.tcl > $(BUILD)/$(1)/floorplan.log 2>&1 \
 	  || (tail -20 $(BUILD)/$(1)/floorplan.log; exit 1)
 
 $(BUILD)/$(1)/3_1_place_global.inputs: $(BUILD)/$(1)/2_floorplan.odb FORCE
-	@$(STAMP) $$@ $$< $(LIB_PLACE_GLOBAL) $$($(1)_SDC) flow/$(1)/setup.tcl flow/$(1)/place.tcl
+	@$(STAMP) $$@ $$< $(LIB_PLACE_GLOBAL) $$($(1)_SDC) $$($(1)_SETUP) flow/$(1)/place.tcl \
+	  $$(call block_chains,$(1))
 $(BUILD)/$(1)/3_1_place_global.odb: $(BUILD)/$(1)/3_1_place_global.inputs
 	$$(call level_env,$(1)) INPUT=$(BUILD)/$(1)/2_floorplan.odb OUTPUT=$$@ \
 	  $(OPENROAD) -threads $(THREADS) -exit flow/lib/run_place_global.tcl > $(BUILD)/$(1)/place_global.log 2>&1 \
 	  || (tail -20 $(BUILD)/$(1)/place_global.log; exit 1)
 
 $(BUILD)/$(1)/3_2_place.inputs: $(BUILD)/$(1)/3_1_place_global.odb FORCE
-	@$(STAMP) $$@ $$< $(LIB_PLACE) $$($(1)_SDC) flow/$(1)/setup.tcl
+	@$(STAMP) $$@ $$< $(LIB_PLACE) $$($(1)_SDC) $$($(1)_SETUP)
 $(BUILD)/$(1)/3_2_place.odb: $(BUILD)/$(1)/3_2_place.inputs
 	$$(call level_env,$(1)) INPUT=$(BUILD)/$(1)/3_1_place_global.odb OUTPUT=$$@ \
 	  $(OPENROAD) -threads $(THREADS) -exit flow/lib/run_place.tcl > $(BUILD)/$(1)/place.log 2>&1 \
 	  || (tail -20 $(BUILD)/$(1)/place.log; exit 1)
 
 $(BUILD)/$(1)/4_cts.inputs: $(BUILD)/$(1)/3_2_place.odb FORCE
-	@$(STAMP) $$@ $$< $(LIB_CTS) $$($(1)_SDC) flow/$(1)/setup.tcl flow/$(1)/clock.tcl
+	@$(STAMP) $$@ $$< $(LIB_CTS) $$($(1)_SDC) $$($(1)_SETUP) flow/$(1)/clock.tcl
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/4_cts.inputs
 	$$(call level_env,$(1)) INPUT=$(BUILD)/$(1)/3_2_place.odb OUTPUT=$$@ \
 	  $(OPENROAD) -threads $(THREADS) -exit flow/lib/run_cts.tcl > $(BUILD)/$(1)/cts.log 2>&1 \
 	  || (tail -20 $(BUILD)/$(1)/cts.log; exit 1)
 
 $(BUILD)/$(1)/5_route.inputs: $(BUILD)/$(1)/4_cts.odb FORCE
-	@$(STAMP) $$@ $$< $(LIB_ROUTE) $$($(1)_SDC) flow/$(1)/setup.tcl flow/$(1)/eco.tcl
+	@$(STAMP) $$@ $$< $(LIB_ROUTE) $$($(1)_SDC) $$($(1)_SETUP) flow/$(1)/eco.tcl
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_route.inputs
 	$$(call level_env,$(1)) INPUT=$(BUILD)/$(1)/4_cts.odb OUTPUT=$$@ \
 	  $(OPENROAD) -threads $(THREADS) -exit flow/lib/run_route.tcl > $(BUILD)/$(1)/route.log 2>&1 \
 	  || (tail -20 $(BUILD)/$(1)/route.log; exit 1)
 
 $(BUILD)/$(1)/6_final.inputs: $(BUILD)/$(1)/5_route.odb FORCE
-	@$(STAMP) $$@ $$< $(LIB_FINAL) $$($(1)_SDC) flow/$(1)/setup.tcl
+	@$(STAMP) $$@ $$< $(LIB_FINAL) $$($(1)_SDC) $$($(1)_SETUP)
 $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.inputs
 	$$(call level_env,$(1)) INPUT=$(BUILD)/$(1)/5_route.odb OUTPUT=$(BUILD)/$(1)/6_final.odb \
 	  $(OPENROAD) -threads $(THREADS) -exit flow/lib/run_final.tcl > $(BUILD)/$(1)/final.log 2>&1 \

@@ -142,13 +142,48 @@ Forwarded interfaces
 The DAC bus, the row strobes and the science stream are launched by ``clk``
 flops at the edge where the forwarded clock falls, and the board samples them
 at the next rising edge, one core period later. The setup budget is therefore
-7.27 - 6.5 - 0.22 = 0.55 ns. Data and clock take matching paths (a flop, an
-output pad into 10 pF), but the derates count the data path late and the clock
-path early. With about 4.5 ns on each path through a 30 mA pad, they cost
-about 0.45 ns, which leaves roughly 0.1 ns when both flops hang on the same
-branch of the tree. This figure is an estimate from the unplaced netlist. The
-two flops and the two pads of each interface are placed together and balanced
-by hand.
+7.27 - 6.5 - 0.22 = 0.55 ns. Data and clock take matching paths through a
+30 mA pad into 10 pF (about 4.1 ns at the slow corner), but the derates count
+the data path late and the clock path early, which costs about 0.4 ns. The
+clock path also holds the divider flop and its buffer, which the data path
+lacks. Hold has a full core period less the difference of the two paths,
+more than 5 ns.
+
+This margin holds only while data and clock pass equal wires from equal
+clock arrivals, so the flow fixes every output flop, and each divider flop
+with its buffer, in the row beside its own pad before global placement.
+Synthesis merges the ``dac_load`` and ``row_advance`` flops, whose pads lie
+at opposite ends of the north side, so the flow gives ``row_advance`` a copy
+of its own. The flops of each interface hang on a small tree of their own,
+tapped from the chip's tree at its mean arrival, so they lie within 50 ps of
+each other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - setup, slow
+     - setup, fast
+     - hold, slow
+     - hold, fast
+   * - DAC bus and row strobes
+     - +0.29 ns
+     - +0.42 ns
+     - +6.16 ns
+     - +6.50 ns
+   * - science stream
+     - +0.69 ns
+     - +0.57 ns
+     - +5.63 ns
+     - +6.32 ns
+
+These figures are from the clock tree stage, on placement parasitics, with
+one corner loaded at a time, as sign-off reads them. Before the tree the
+forwarded clocks are ideal and leave out the pads, so these ports read about
+-4.3 ns. A session with both corners loaded mixes them on a generated clock
+(slow data against a fast clock) and reads about -3.5 ns. Neither figure
+means anything. The science stream keeps more margin because its divider
+flop also drives the stream logic and so switches later.
 
 Partition budgets
 -----------------
@@ -272,14 +307,13 @@ like every other pin.
 Open points
 -----------
 
-- ``adc_data[3:0]`` reach the partitions' ``scan_in`` pins directly. In
-  ``func`` and ``bist`` the partition's timing model checks ``scan_in``
-  against ``clk`` whatever ``scan_en`` is, so these are ``adc_dco`` to ``clk``
-  crossings with no synchronizer, and the 9.4 ns input delay already exceeds
-  the 7.27 ns bound. They go away once the flow puts top flops ahead of the
-  partition chains, or when ``scan_in`` is gated by ``test_mode``.
-- The forwarded interfaces keep about 0.1 ns of setup by estimate. The first
-  routed run decides.
+- In ``scan``, every input is timed against ``clk`` with a minimum delay of
+  0 ns, while the clock reaches the flops 2.4 to 3.5 ns after its pin. The
+  flow gives each scan input four delay cells, but the reset synchronizers
+  (``rst_n``), the frame sync synchronizer (``frame_sync``) and the SPI and
+  receiver flops miss hold by up to 2.3 ns (slow) and 1.4 ns (fast), and so
+  do paths from the SPI branch, which reaches ``clk`` through its clock mux,
+  into the core (``mem_wdata``). The flow repairs hold only in ``func``.
 - ``--early`` runs take port delays as written and clocks as ideal. Slack,
   clock latencies and what a port delay counts from are judged only in a
   whole run.

@@ -495,7 +495,7 @@ memory.
      - ``64c + p``
      - ``{s, f}``. Read only, a write completes and changes nothing
 
-``GAIN_WIDTH`` is 14.
+``GAIN_WIDTH`` is 12, set by the first synthesis (Kimbolton-CDM architecture plan, Levels and units).
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~

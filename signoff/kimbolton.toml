@@ -137,6 +137,11 @@ reason = "read data holds in clk from a few core cycles after edge 8 of a transa
 
 # SCAN
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches, one where a chain changes clock branch and one ahead of each partition chain, each open while its launching clock is low"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_en", "test_mode"]

@@ -1,8 +1,375 @@
+proc pin_point {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# CLOCK ROOT
+# The clock pin enters through its pad, so the tree starts on the pad's core
+# side (clk_in).
+set block [ord::get_db_block]
+set clock_root NULL
+foreach iterm [[[$block findBTerm $clock_port] getNet] getITerms] {
+  if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+    set clock_root [[[$iterm getInst] findITerm p2c] getNet]
+  }
+}
+if {$clock_root eq "NULL"} {
+  error "clock port $clock_port reaches no input pad"
+}
+
+# The pad's input cell is weak and drove the wire to the root of the tree
+# with a 1 ns edge at the slow corner. A strong buffer beside the pad takes
+# every load off it and drives that wire instead.
+set pad_driver [net_driver $clock_root]
+set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clock_root_buffer]
+set root_net [odb::dbNet_create $block clock_root]
+$root_net setSigType CLOCK
+foreach iterm [$clock_root getITerms] {
+  if {[$iterm getInst] ne $pad_driver} {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+}
+[$root_buffer findITerm A] connect $clock_root
+[$root_buffer findITerm X] connect $root_net
+lassign [pin_point [$pad_driver findITerm p2c]] pad_x pad_y
+$root_buffer setLocation $pad_x [expr {[[$block getCoreArea] yMin] + 1}]
+$root_buffer setPlacementStatus PLACED
+set clock_root $root_net
+
+# SINKS TAPPED AFTER THE TREE
+# Three kinds of sink leave the root before the tree is built and are hung
+# on it afterwards, each at an arrival of its own:
+# - SRAM clock pins, 0.7 ns ahead of the registers around them, because
+#   SRAM input hold reaches 0.99 ns against 0.41 ns of clock-to-Q
+# - the partitions' clock pins, ahead by the insertion delay of their own
+#   trees as their slow timing view gives it
+# - the output flops and divider flop of each forwarded interface, on a
+#   small tree of their own at the mean arrival, so that the flops of one
+#   interface stay within a few tens of ps of each other
+set sram_pins {}
+set partition_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match RM_IHPSG13_* [$master getName]]} {
+    foreach pin {A_CLK A_BIST_CLK B_CLK B_BIST_CLK} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] eq $clock_root} {
+        lappend sram_pins $iterm
+      }
+    }
+  } elseif {[lsearch -exact $::env(BLOCKS) [$master getName]] >= 0} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq $clock_root} {
+        lappend partition_pins $iterm
+      }
+    }
+  }
+}
+
+set interfaces {}
+foreach port [ports_matching $forwarded_ports] {
+  set side [edge_side [[pad_on_port $port] getBBox] [$block getDieArea]]
+  set clock_pin [[lindex [output_cells $port] end] findITerm CLK]
+  if {[$clock_pin getNet] ne $clock_root} {
+    error "forwarded port $port is not launched on the tree of $clock_port"
+  }
+  if {![dict exists $interfaces $side] || [lsearch -exact [dict get $interfaces $side] $clock_pin] < 0} {
+    dict lappend interfaces $side $clock_pin
+  }
+}
+
+foreach iterm [concat $sram_pins $partition_pins {*}[dict values $interfaces]] {
+  $iterm disconnect
+}
+
+# CLOCK GATES
+# Global placement leaves a gate beside its enable logic, which put the
+# frame writer's gate about 800 um from its registers. Each gate is moved to
+# the centre of its registers, so that its own tree starts at the gate. It
+# stays on the root for the tree builder, which then builds that tree, and
+# is tapped again afterwards like the sinks above.
+set gates {}
+foreach iterm [$clock_root getITerms] {
+  set gate [$iterm getInst]
+  if {[$gate findITerm GCLK] eq "NULL"} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      lassign [inst_centre [$load getInst]] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr loads
+    }
+  }
+  $gate setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
+  $gate setPlacementStatus PLACED
+  lappend gates $gate
+}
+
 # CLOCK TREE
 # The kit's fanout limit of 8 holds on clock nets as well, so leaf clusters
-# stay at 8 sinks and the trunk is buffered every 100 um.
-set sram_clock_pins [detach_sram_clocks $clock_port]
+# stay at 8 sinks. The chip's registers are sparse, so clusters may span
+# 100 um and the trunk is buffered every 200 um. Against the partition's
+# settings (60 and 100 um), that took the mean insertion from 3.0 to 2.4 ns
+# at the slow corner and about 190 buffers out of the tree.
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 -apply_ndr none -dont_use_dummy_load
-puts "sram clock buffers [attach_sram_clocks $clock_port $sram_clock_pins]"
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
+  -distance_between_buffers 200 -apply_ndr none -dont_use_dummy_load
+
+# TAPS
+estimate_parasitics -placement
+set_propagated_clock [get_clocks clk]
+
+proc clock_arrival {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+proc mean_arrival {iterms} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr {$sum + [clock_arrival $iterm]}]
+  }
+  return [expr {$sum / [llength $iterms]}]
+}
+
+# The nets of the tree below the root, through its buffers.
+proc tree_nets {root} {
+  set nets [list $root]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL" && [lsearch -exact $nets $output] < 0} {
+          lappend nets $output
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# Registers on the tree, and optionally those behind its clock gates, as
+# opposed to the ones behind the clock muxes.
+proc tree_registers {pad_pin {gated 0}} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || ![[$inst getMaster] isCore]} {
+      continue
+    }
+    set branch [clock_branch $inst]
+    if {$branch eq $pad_pin || ($gated && [string match */GCLK $branch])} {
+      lappend found $clock_pin
+    }
+  }
+  return $found
+}
+
+proc new_buffer {master name x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Groups of up to eight sinks in a line get a buffer each, and a second
+# buffer drives the groups when there is more than one.
+proc build_tap {sinks name} {
+  set points {}
+  foreach iterm $sinks {
+    lappend points [list {*}[pin_point $iterm] $iterm]
+  }
+  lassign [lindex $points 0] x0 y0
+  set spread_x 0
+  set spread_y 0
+  foreach point $points {
+    set spread_x [expr {max($spread_x, abs([lindex $point 0] - $x0))}]
+    set spread_y [expr {max($spread_y, abs([lindex $point 1] - $y0))}]
+  }
+  set points [lsort -integer -index [expr {$spread_x >= $spread_y ? 0 : 1}] $points]
+  set group_count [expr {([llength $points] + 7) / 8}]
+  set size [expr {([llength $points] + $group_count - 1) / $group_count}]
+  set leaves {}
+  for {set g 0} {$g < $group_count} {incr g} {
+    set group [lrange $points [expr {$g * $size}] [expr {($g + 1) * $size - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach point $group {
+      incr sum_x [lindex $point 0]
+      incr sum_y [lindex $point 1]
+    }
+    set leaf [new_buffer sg13g2_buf_8 ${name}_$g [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    foreach point $group {
+      [lindex $point 2] connect [[$leaf findITerm X] getNet]
+    }
+    lappend leaves $leaf
+  }
+  if {[llength $leaves] == 1} {
+    return [[lindex $leaves 0] findITerm A]
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach leaf $leaves {
+    lassign [inst_centre $leaf] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set top [new_buffer sg13g2_buf_16 ${name}_root [expr {$sum_x / [llength $leaves]}] [expr {$sum_y / [llength $leaves]}]]
+  foreach leaf $leaves {
+    [$leaf findITerm A] connect [[$top findITerm X] getNet]
+  }
+  return [$top findITerm A]
+}
+
+# The tap input is first put on the root to learn the delay down to its
+# sinks. The six tree nets whose arrival plus that delay come nearest the
+# target are then tried in turn, and the best one measured is kept.
+proc choose_tap {input sinks target root} {
+  $input connect $root
+  estimate_parasitics -placement
+  set below [expr {[mean_arrival $sinks] - [clock_arrival $input]}]
+  set ranked [list [list [expr {abs([clock_arrival $input] + $below - $target)}] $root]]
+  foreach net [lrange [tree_nets $root] 1 end] {
+    set driver [driver_iterm $net]
+    if {![string match tap_* [[$driver getInst] getName]]} {
+      lappend ranked [list [expr {abs([clock_arrival $driver] + $below - $target)}] $net]
+    }
+  }
+  set best $root
+  set best_error ""
+  foreach item [lrange [lsort -real -index 0 $ranked] 0 5] {
+    $input disconnect
+    $input connect [lindex $item 1]
+    estimate_parasitics -placement
+    set error [expr {abs([mean_arrival $sinks] - $target)}]
+    if {$best_error eq "" || $error < $best_error} {
+      set best [lindex $item 1]
+      set best_error $error
+    }
+  }
+  $input disconnect
+  $input connect $best
+
+  # The size of the first buffer trims what the choice of net leaves.
+  set buffer [$input getInst]
+  set best_master [$buffer getMaster]
+  set sizes [expr {[string match tap_* [$buffer getName]] ? {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} : {}}]
+  foreach name $sizes {
+    $buffer swapMaster [[ord::get_db] findMaster $name]
+    estimate_parasitics -placement
+    set error [expr {abs([mean_arrival $sinks] - $target)}]
+    if {$error < $best_error} {
+      set best_master [$buffer getMaster]
+      set best_error $error
+    }
+  }
+  $buffer swapMaster $best_master
+  estimate_parasitics -placement
+  return $best
+}
+
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+set pad_pin [$pad_driver getName]/p2c
+set registers [tree_registers $pad_pin]
+set register_mean [mean_arrival $registers]
+puts [format "tree: %d registers, mean arrival %.3f ns" [llength $registers] $register_mean]
+
+# Gates
+foreach gate $gates {
+  set gated {}
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm CLK] ne "NULL" && [clock_branch $inst] eq "[$gate getName]/GCLK"} {
+      lappend gated [$inst findITerm CLK]
+    }
+  }
+  set input [$gate findITerm CLK]
+  $input disconnect
+  set net [choose_tap $input $gated $register_mean $clock_root]
+  puts [format "gate %s from %s, %d registers at %.3f ns" [$gate getName] [$net getName] [llength $gated] [mean_arrival $gated]]
+}
+set clocked [tree_registers $pad_pin 1]
+
+# Forwarded interfaces
+dict for {side sinks} $interfaces {
+  set input [build_tap $sinks tap_forwarded_$side]
+  set net [choose_tap $input $sinks $register_mean $clock_root]
+  set arrivals [lmap iterm $sinks {clock_arrival $iterm}]
+  puts [format "forwarded flops on the %s side from %s: %.3f to %.3f ns" $side [$net getName] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+# SRAMs
+set sram_lead 0.7
+set reach [ord::microns_to_dbu 150.0]
+set macros {}
+foreach iterm $sram_pins {
+  dict lappend macros [[$iterm getInst] getName] $iterm
+}
+dict for {name pins} $macros {
+  lassign [pin_point [lindex $pins 0]] pin_x pin_y
+  set near {}
+  foreach iterm $clocked {
+    lassign [inst_centre [$iterm getInst]] x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) <= $reach} {
+      lappend near $iterm
+    }
+  }
+  if {[llength $near] == 0} {
+    error "no register on the tree within reach of $name"
+  }
+  set local_mean [mean_arrival $near]
+  set input [build_tap $pins tap_[string map {. _} $name]]
+  set net [choose_tap $input $pins [expr {$local_mean - $sram_lead}] $clock_root]
+  puts [format "sram %s from %s, %.3f ns ahead of %d registers" $name [$net getName] \
+    [expr {$local_mean - [mean_arrival $pins]}] [llength $near]]
+}
+
+# Partitions
+# The register insertion inside a partition is the longest clock tree path
+# of its slow view. OpenSTA gives no access to it, so it is read from the
+# Liberty text.
+proc partition_insertion {name pin} {
+  set channel [open [view_file $name lib slow]]
+  set text [read $channel]
+  close $channel
+  set start [string first "pin(\"$pin\")" $text]
+  if {$start < 0} {
+    error "no pin $pin in the slow view of $name"
+  }
+  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} \
+      [string range $text $start end] -> insertion]} {
+    error "the slow view of $name gives no clock tree path for $pin"
+  }
+  return $insertion
+}
+
+foreach iterm $partition_pins {
+  set inst [$iterm getInst]
+  set insertion [partition_insertion [[$inst getMaster] getName] [[$iterm getMTerm] getName]]
+  set input [build_tap [list $iterm] tap_[$inst getName]]
+  set net [choose_tap $input [list $iterm] [expr {$register_mean - $insertion}] $clock_root]
+  if {[clock_arrival $iterm] > $register_mean - $insertion + 0.1} {
+    puts "WARNING: [$inst getName] needs its clock $insertion ns ahead of the registers, more than the tree can give"
+  }
+  puts [format "partition %s from %s, clock pin at %.3f ns, insertion %.3f ns" [$inst getName] [$net getName] \
+    [clock_arrival $iterm] $insertion]
+}
+global_connect

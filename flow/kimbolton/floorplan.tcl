@@ -91,3 +91,6 @@ set sci_y [snap [expr {$pair0_y + $pair_height + 2 * $macro_halo_y}] $row_height
 place_found_macro *u_sci_ram* $sci_x $sci_y MX
 
 keep_out_around_macros $macro_halo_x $macro_halo_y
+
+# SYNCHRONIZERS
+hold_synchronizers $scan_exclude

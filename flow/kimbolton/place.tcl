@@ -1,8 +1,114 @@
+# SYNCHRONIZERS
+# The scan swap is done, and the tree builder refuses dont_touch flops.
+release_synchronizers $scan_exclude
+
+# FORWARDED INTERFACES
+# The DAC bus, the row strobes and the science stream are timed at their
+# pins against forwarded clocks that leave through a divider flop, a buffer
+# and a pad of the same kind as the data. Each output flop, and each clock's
+# divider flop and buffer, is fixed in the row next to its own pad before
+# global placement, so data and clock pass equal wires. A flop that
+# synthesis shared between two pads (dac_load and row_advance) is copied
+# first, since the two pads stand at opposite ends of the north side.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+
+# The row that holds a point, and a site-aligned x inside it.
+proc row_at {x y} {
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      return $row
+    }
+  }
+  error "no row at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
+}
+
+proc fix_in_row {inst x y} {
+  set row [row_at $x $y]
+  set site [[$row getSite] getWidth]
+  set origin [[$row getBBox] xMin]
+  set x [expr {$origin + round(double($x - $origin) / $site) * $site}]
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x [[$row getBBox] yMin]
+  $inst setPlacementStatus FIRM
+}
+
+set forwarded [ports_matching $forwarded_ports]
+set claimed {}
+foreach port $forwarded {
+  set c2p [[pad_on_port $port] findITerm c2p]
+  set net [$c2p getNet]
+  if {[lsearch -exact $claimed $net] < 0} {
+    lappend claimed $net
+    continue
+  }
+  set flop [net_driver $net]
+  if {[$flop findITerm CLK] eq "NULL"} {
+    error "pads on net [$net getName] share a driver that is not a flop"
+  }
+  set copy [odb::dbInst_create $block [$flop getMaster] ${port}_out_reg]
+  foreach iterm [$flop getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  $c2p disconnect
+  set copy_net [odb::dbNet_create $block ${port}_out]
+  [$copy findITerm Q] connect $copy_net
+  $c2p connect $copy_net
+  puts "copied [$flop getName] for $port"
+}
+
+set anchored {}
+foreach port $forwarded {
+  set pad [pad_on_port $port]
+  set c2p [$pad findITerm c2p]
+  set side [edge_side [$pad getBBox] $die]
+  lassign [inst_centre $pad] pad_x pad_y
+  set cells [output_cells $port]
+
+  # The first cell faces the pad, the second stands behind it.
+  set width 0
+  foreach inst $cells {
+    incr width [[$inst getMaster] getWidth]
+  }
+  if {$side eq "top"} {
+    set x [expr {$pad_x + $width / 2}]
+    set y [expr {[$core yMax] - 1}]
+  } elseif {$side eq "right"} {
+    set x [$core xMax]
+    set y $pad_y
+  } else {
+    error "forwarded port $port is on the $side side"
+  }
+  foreach inst $cells {
+    set x [expr {$x - [[$inst getMaster] getWidth]}]
+    fix_in_row $inst $x $y
+    lappend anchored $inst
+  }
+  puts "port $port: [lmap inst $cells {$inst getName}] fixed next to [$pad getName]"
+}
+
+# The clock buffers keep the dont_touch that saved them from buffer removal,
+# so that repair cannot take them from under their generated clocks. Global
+# connection skips such cells, so the mark is lifted while it runs.
+foreach port $forwarded {
+  set driver [net_driver [[[pad_on_port $port] findITerm c2p] getNet]]
+  if {[$driver isDoNotTouch]} {
+    $driver setDoNotTouch 0
+    global_connect
+    $driver setDoNotTouch 1
+  }
+}
+
 # GLOBAL PLACEMENT
 global_placement -density $place_density -pad_left $cell_padding -pad_right $cell_padding \
   -routability_driven
+foreach inst $anchored {
+  $inst setPlacementStatus PLACED
+}
 
 # SCAN CHAINS
-if {[llength $scan_chains] > 0} {
-  stitch_scan_chains $scan_chains $scan_enable_port $scan_exclude $build/scan_chains.txt
-}
+stitch_chip_chains $scan_chains $scan_enable_port $scan_first_branch $scan_input_delay $build/scan_chains.txt

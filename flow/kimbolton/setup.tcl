@@ -1,13 +1,47 @@
+source flow/kimbolton/interfaces.tcl
+source flow/kimbolton/scan.tcl
+
 # CLOCK AND TEST PORTS
-# The chip's own flops join the four chains in a later stage, together with
-# the lockup latches where a chain changes clock branch. Each chain will run
-# from its adc_data pad through a quarter of these flops into a partition's
-# scan input, for example {u_pad_adc_data0.u_cell/p2c u_pair0/scan_in[0]},
-# and the synchronizers stay off the chains.
 set clock_port clk
 set scan_enable_port u_pad_scan_en.u_cell/p2c
-set scan_chains {}
-set scan_exclude {*u_sync* *reset_sync*}
+
+# SCAN CHAINS
+# Chain k starts on the net scan_in[k], the adc_data[k] pad gated by
+# test_mode, runs through a quarter of the chip's own flops and goes on into
+# a partition chain. The receiver flops, on the branch of the adc_dco clock
+# mux, lie at the west pads where every chain starts, so each chain takes
+# its share of them first.
+set scan_chains {
+  {scan_in[0] u_pair0/scan_in[0]}
+  {scan_in[1] u_pair0/scan_in[1]}
+  {scan_in[2] u_pair1/scan_in[0]}
+  {scan_in[3] u_pair1/scan_in[1]}
+}
+set scan_first_branch u_adc_clock_mux*
+
+# The tester holds a scan input for 0 ns after the clock pin, and the first
+# flop's clock comes 1.5 to 3 ns later. The flow repairs hold only in the
+# functional mode, where these nets are constant, so each scan input gets
+# four delay cells (about 2.8 ns slow and 1.2 ns fast) ahead of its first
+# flop.
+set scan_input_delay 4
+
+# Both stages of every synchronizer, and the reset synchronizers, stay off
+# the chains. The Gray pointer flops under u_sync_write_gray that end in d
+# are the receiver's own write pointer, named after the port they feed.
+set scan_exclude {
+  *u_core_reset_sync.*
+  *u_adc_reset_sync.*
+  u_sync_frame.stage_reg
+  frame_sync_synced_reg
+  *u_sync_write_gray.stage*
+  *u_sync_write_gray.q*
+  *u_sync_request.stage*
+  *toggle_synced*
+}
+
+# FORWARDED INTERFACES
+set forwarded_ports {dac_* row_* sci_*}
 
 # KEEP-OUTS
 # The same two rows as in the partition, around the SRAMs and the partitions.
