@@ -159,7 +159,9 @@ runs/%_place.png: $(BUILD)/%/3_2_place.odb scripts/layout_image.tcl scripts/layo
 	  $(OPENROAD) -exit scripts/layout_image.tcl > $(BUILD)/$*/image.log 2>&1
 	$(call level_env,$*) $(KLAYOUT) -zz -r scripts/layout_image.py -rd layout=$(BUILD)/$*/3_2_place.def \
 	  -rd out=$@ >> $(BUILD)/$*/image.log 2>&1
-images: runs/lane_pair_place.png runs/kimbolton_place.png
+runs/kimbolton_place_small.png: runs/kimbolton_place.png
+	convert $< -filter point -resize 400x400 -colors 32 PNG8:$@
+images: runs/lane_pair_place.png runs/kimbolton_place.png runs/kimbolton_place_small.png
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))

@@ -37,21 +37,23 @@ partition. The rest is top-level logic in ``kimbolton``.
      - pad ring, receiver, averager, sequencer, code store, DAC output, frame
        writer, SPI port, registers, memory access, BIST controller, clocks,
        resets and test muxes
-     - 9,000
+     - 9,300
    * - partition
      - ``lane_pair``
      - ``u_pair0`` (columns 0 and 1), ``u_pair1`` (columns 2 and 3)
      - two ``pi_lane``, gain and integrator SRAMs, BIST collars, memory access
        and initialization
-     - 11,000 each
+     - 13,800 each
 
-The Statement of Work estimates about 31,000 cells for the chip. A count built
-up from the units, in a library without a full-adder cell, gives 20,000 to
-25,000. ``GAIN_WIDTH`` is 14 and sets
-the multiplier size, but over its accepted range of 12 to 16 it moves the total
-by only about 1,400 cells. The first synthesis gives the real count, and this
-document is then corrected to it. The design is neither padded nor cut to reach
-a planned size.
+The Statement of Work estimates about 31,000 cells for the chip. The first
+synthesis, with the flow's delay-driven mapping and parallel-prefix adders,
+gives 13,826 logic cells for each ``lane_pair`` and 9,326 for the chip's own
+logic, so 36,978 in all (the sign-off count of logic cells, buffers and ties aside). ``GAIN_WIDTH``
+sets the multiplier size and is the sizing parameter, but it moves the total by
+only about 150 cells for every two bits, so no value in the accepted range of 12
+to 16 reaches the estimate. We set it to 12, the value nearest the estimate, and
+correct the planned size to 37,000 cells: 9,300 at the top and 13,800 in each
+partition. The design is neither padded nor cut to reach a planned size.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,81 @@
+Runs
+====
+
+Each row is one run of the flow. Setup and hold are the worst slack of the
+core clock group, setup at the slow corner (1.08 V, 125 C) and hold at the
+fast corner, each corner timed in a session of its own, with 5% derates and
+0.22 ns (setup) and 0.05 ns (hold) uncertainty, on placement parasitics.
+Forwarded interfaces are listed where they bind. Area is standard-cell area
+without the SRAMs. A dash means that the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+   * - place-1
+     - a23ea22
+     - ``lane_pair``
+     - placement
+     - +0.018
+     - 0
+     - -0.527 (before the tree)
+     - -
+     - -
+     - 220,901
+   * - place-1
+     - a23ea22
+     - ``lane_pair``
+     - clock tree
+     - +0.02
+     - 0
+     - +0.02
+     - -
+     - -
+     - 240,092
+   * - place-1
+     - a23ea22
+     - ``kimbolton``
+     - placement
+     - -4.47 (ideal forwarded clocks)
+     - -80.6
+     - -2.32 (ideal clocks)
+     - -
+     - -
+     - 184,809
+   * - place-1
+     - a23ea22
+     - ``kimbolton``
+     - clock tree
+     - +0.01 (DAC bus +0.29, science +0.69)
+     - 0
+     - +0.03
+     - -
+     - -
+     - 204,730
+
+Run place-1 was made from the commit named, with
+``make BUILD=/var/cache/kimbolton/land lane_pair-cts kimbolton-cts`` at four
+threads, and its timing by ``flow/lib/run_timing.tcl`` with ``CORNERS`` set
+to one corner a session. The chip's ideal-clock figures at placement are not
+real: the forwarded clocks leave out their divider and pad, and the
+partitions' views add their insertion delay only with a propagated clock
+(Chip clock tree, first run).
+
+Records
+-------
+
+- ``kimbolton_place_1.rst``: forwarded interfaces placed at their pads, scan
+  chains stitched.
+- ``kimbolton_cts_1.rst``: the chip's first clock tree.
+
+Not run yet: global and detailed routing of either level (the partition's
+first global route overflowed), GDS, DRC, LVS, IR drop and the full sign-off.
