@@ -2,14 +2,18 @@ Design review
 =============
 
 The architecture plan was reviewed twice against the Statement of Work. Every
-row below is a fault shown on a concrete case. The fix is in the
-specification, and the last columns name the bench run (by its ``test=``
-plusarg) or the flow and sign-off run that covers it.
+row below is a fault shown on a concrete case, and the fix is in the
+specification. The last column names the bench run (by its ``test=`` plusarg)
+or the flow run that checks the case, with its result, and says what is not
+covered yet.
 
-No row is closed by a run yet. The testbench has the seven runs named below,
-but none has run against the complete RTL. The four-state reset simulation, the
-floorplan check and the macro slack script are not written, and no layout has
-been timed. Each entry in the last column says what its run must show.
+All eight bench runs (``workload``, ``rails``, ``late``, ``regs_mem``,
+``bist``, ``resets``, ``phase`` and ``frame_sync``) pass on the RTL of commit
+11f9e22. The sign-off bench check passes 13 of 13 items, with
+``FIGURE loop_cycles`` 92 and ``dwell_cycles`` 256. The bench runs two-state
+and sees only the pins. Layout figures are from run place-1 on placement
+parasitics, since neither level is routed. No netlist simulation has been run,
+and the four-state reset simulation and the macro slack script are not written.
 
 Plan review
 -----------
@@ -32,16 +36,18 @@ Plan review
      - Words are counted at the FIFO output from ``t = 0``. With S + N at most
        10 ``e`` is registered by ``t = 162``, and a dwell is late only when
        ``e`` is not registered by ``t = 166``.
-     - ``test=phase`` (all 16 ADC phases give no late dwell, and a stopped ADC
-       gives late dwells, held integrators and the alarm)
+     - ``test=phase`` passes. All 16 ADC word phases give no late dwell at
+       ``S = 2``, ``N = 8``, and a stopped ADC gives three late dwells with
+       held integrators and the late alarm.
    * - R2
      - The loop budget left out the partition's own input and output registers.
        With them the total was 97 cycles against the bound of 96.
      - critical
      - The ``lane_pair`` input register is the only ``e`` register, and clamp
        and format share the DAC word register. The total is 93.
-     - ``test=workload``, ``FIGURE loop_cycles`` on RTL and on the final
-       netlist
+     - ``test=workload`` passes on RTL with ``FIGURE loop_cycles`` 92, and
+       the bench fails any measured dwell over 96. Not covered yet on the
+       netlist, which has not been simulated.
    * - R3
      - Nothing wrote the gain SRAMs after reset. Simulation carried X through
        the integrators, sums and ``alarm``, and on silicon random gains would
@@ -50,8 +56,10 @@ Plan review
      - Initialization also zeroes the gain SRAMs. ``loop_enable`` resets to 0
        and forces ``e = 0``, ``clear_integrators`` clears without a reset, and
        initialization runs again after BIST.
-     - four-state reset simulation, and ``test=resets`` checking DAC words
-       before and after the enable
+     - ``test=resets`` passes. It reads the gains and integrators as zero
+       after ``rst_n`` and checks every DAC word before and after the enable.
+       ``test=bist`` checks the memories after BIST. Unknown values are not
+       covered yet, because the four-state reset simulation is not written.
    * - R4
      - A two-flop reset synchronizer on ``spi_sclk``, which runs only during a
        transaction, swallowed the first two bits of the first access after
@@ -60,7 +68,9 @@ Plan review
      - The SPI domain has no synchronizer. Its counter and command are reset
        asynchronously by ``rst_n`` low or ``spi_cs_n`` high, and ``test_mode``
        holds that reset off.
-     - ``test=resets`` (an access in the first transaction after each reset)
+     - ``test=resets`` passes. It checks the first transaction after
+       ``rst_n`` alone, after ``rst_n`` within a transaction, after each cut
+       transaction and after all resets together.
    * - R5
      - A BIST started mid-frame sent March data on port B as science words, and
        a functional access in the cycle next to a BIST enable change broke the
@@ -69,7 +79,10 @@ Plan review
      - BIST waits for the stream to end and clears ``loop_enable``. Every
        functional memory enable is low for one cycle either side of a BIST
        enable change.
-     - ``test=bist`` (BIST requested during a stream, then the loop resumed)
+     - ``test=bist`` passes. BIST requested during a stream starts when the
+       stream ends, no DAC byte is sent during the test, and the loop then
+       runs to a checked stream. The enable guard is not covered yet, because
+       the kit's SRAM model ignores that rule.
    * - R6
      - The average minus the lock point needs 17 bits and wrapped to the wrong
        sign. Negating -32768 wrapped too, and an all-negative code row
@@ -77,7 +90,9 @@ Plan review
      - major
      - ``e`` saturates to plus or minus 32767 in the averager, and the feedback
        clamps to plus or minus 32767, so 64 terms fit in 22 bits.
-     - ``test=rails`` (inputs at both rails and an all-negative code row)
+     - ``test=rails`` passes. Inputs at both rails against full-scale lock
+       points, integrators at both limits and all-negative rows give sums of
+       plus and minus 2,097,088, checked word for word.
    * - R7
      - BIST drove both ports of the science SRAM at one address in one cycle,
        which is undefined for this macro although its ideal model passed. A
@@ -86,8 +101,10 @@ Plan review
      - major
      - Three passes: the seven 64-word macros over 64 addresses, then science
        port A, then port B over 256 addresses each.
-     - ``test=bist`` on RTL and netlist (a pass on every macro, and a seeded
-       fault in one macro fails only that macro)
+     - ``test=bist`` passes on RTL with ``BIST_RESULT`` 0x300, a pass on
+       every macro. The netlist run and the seeded fault are not covered yet,
+       since a fault cannot be planted from the pins. The kit's two-port model
+       does not show the port conflict.
    * - R8
      - At 1,000 x 460 um the partition's cells filled 57.5% of the area left by
        its macros, against 53% planned, and a 2.0 mm die left 10 um a side for
@@ -96,15 +113,18 @@ Plan review
      - The partition is 1,060 um wide, taken from the east column. The die side
        is the core side plus 2 x 345 um, and the outline is derived again from
        the first synthesis.
-     - floorplan check script in CI and the first placement run record
+     - ``scripts/floorplan_check.tcl`` passes in CI on the partition and in
+       run place-1 on the chip (square die of 2,086.56 um). The placed
+       partition fills 56.3% of its free area.
    * - R9
      - ``spi_miso`` launched on the falling edge had nothing left of its 50 ns
        budget. With the pad driving 10 pF the slack was -5.0 ns.
      - major
      - ``spi_miso`` changes after the rising edge and the host samples it at
        the next rising edge. Outputs use only 16 mA or 30 mA pads.
-     - sign-off timing in ``func`` and ``bist``, and the bench's SPI model,
-       which samples on the rising edge in every run
+     - Every run passes with the bench's host sampling ``spi_miso`` at the
+       next rising edge. The 10 pF timing is not covered yet, because no
+       routed design has been timed.
    * - R10
      - SRAM input hold of up to 0.99 ns against 0.41 ns of clock-to-Q at the
        slow corner needed a delay cell on about 2,000 macro pins, counted
@@ -112,15 +132,19 @@ Plan review
      - major
      - The SRAM clock pins are tapped about 0.7 ns ahead of their registers,
        which also gives the read path 0.7 ns.
-     - routed sign-off timing at both corners and the macro slack script
-       (0.3 ns)
+     - In run place-1 the chip's SRAM clocks lead their registers by 0.67 to
+       0.69 ns, and hold is +0.05 ns at the slow corner and +0.03 ns at the
+       fast corner on placement parasitics. Routed timing and the macro slack
+       script are not covered yet.
    * - R11
      - The 31,000-cell estimate was not built from the units. A bottom-up count
        gives 20,000 to 25,000, and the gain width moves it by only about 1,400.
      - minor
      - The first synthesis decides, and the planned size in the documents is
        corrected to it.
-     - first synthesis run record
+     - The first synthesis gives 36,978 logic cells at ``GAIN_WIDTH`` 12,
+       and the planned size is corrected to 37,000 (architecture plan, Levels
+       and units). The synthesis has no run record.
 
 Second plan review
 ------------------
@@ -148,8 +172,9 @@ in the specification.
      - critical
      - One 64-bit FIFO with one write pointer and one synchronizer carries all
        four columns.
-     - ``test=phase`` (the phase swept across the ``clk`` edge with different
-       data in every column)
+     - Not covered yet. ``test=phase`` sweeps the phase but holds each
+       column's words constant, so columns that averaged different samples
+       would agree. In the other runs no ADC word leaves near ``t = 0``.
    * - S2
      - A frame sync could change the row after the DAC words were encoded for
        another. A sync at ``t = 200`` of row 20 made the load apply row 21's
@@ -159,8 +184,9 @@ in the specification.
      - major
      - A pending sync is taken only at ``t = 0``. That dwell encodes under row
        0, and row 0 starts at the next ``t = 0``.
-     - ``test=frame_sync`` (syncs at many points of a dwell and two syncs
-       within one dwell)
+     - ``test=frame_sync`` passes, with syncs from ``t = 20`` to 252 of a
+       dwell and two in one dwell. Every DAC word is checked against the
+       row that the board applies with it.
    * - S3
      - With S = 1 the word leaving at ``t = 16`` had its first bit at the pins
        at ``t = -3``, a sample from before the load. S = 2 fails in the same way
@@ -169,8 +195,9 @@ in the specification.
      - major
      - S below 2 acts as 2. The rule for choosing S on the board (ADC latency
        and settling within ``16 S - 19`` cycles) is in the architecture plan.
-     - ``test=phase`` with the ADC model's latency swept, and S written as 0
-       and 1
+     - ``test=rails`` passes with S written as 0, against random words
+       around the window. S written as 1 and the ADC latency are not covered
+       yet. No run writes 1, and the bench's ADC has no latency.
    * - S4
      - A late averager result overwrote ``e`` during the forced zero-error
        sweep, for example a tenth word leaving at ``t = 170``.
@@ -178,8 +205,9 @@ in the specification.
      - major
      - At ``t = 166`` the unfinished sum is dropped, and neither ``e`` writes
        nor sweep requests are taken until the next ``t = 0``.
-     - ``test=phase`` with a slowed ADC whose tenth word leaves after
-       ``t = 166``
+     - ``test=late`` passes. ``AVERAGE`` = 0x36 puts the last averaged word
+       at ``t = 216`` in three dwells, which send the held feedback as
+       expected.
    * - S5
      - SPI integrator writes could land in the bank that the sweep then
        overwrote and be lost, and a 32-bit integrator read as two 16-bit halves
@@ -189,7 +217,9 @@ in the specification.
      - SPI sees one integrator memory, mapped to the bank that the next sweep
        reads. Lane accesses run only at ``t = 240`` to 255 and 0 to 19, and move
        32 bits at once.
-     - ``test=regs_mem`` (integrator writes and reads under a running loop)
+     - ``test=regs_mem`` passes. Integrator writes and reads at six points of
+       the dwell under a running loop match the bank that the next sweep
+       reads.
    * - S6
      - ``rst_n`` could release the SPI port in the middle of a transaction with
        ``spi_cs_n`` already low, so the shifted remainder executed as a command.
@@ -197,8 +227,8 @@ in the specification.
      - major
      - A live flag, cleared by ``rst_n`` low and set only at the first edge of a
        transaction that began with ``spi_cs_n`` high, gates every write.
-     - ``test=resets`` (``rst_n`` pulsed during a transaction, then a normal
-       transaction)
+     - ``test=resets`` passes. ``rst_n`` pulsed near edges 20 and 44 of a
+       write leaves the register unchanged, and the next transaction works.
 
 Partition interface changes
 ---------------------------
@@ -225,7 +255,8 @@ data, and ``sweep_clear``, ``sci_valid`` and ``init_busy`` are new.
      - ``mem_column``, ``mem_wdata[31:0]`` and ``mem_rdata[31:0]``. One access
        moves one 32-bit word in one operation, inside the access window, so the
        torn-word and lost-write cases cannot occur.
-     - ``test=regs_mem``
+     - ``test=regs_mem`` passes, with whole 32-bit integrator reads and
+       writes against the sweep.
    * - P2
      - A clear of the integrators had no defined order against the sweep.
        Zeroing both banks takes at least 64 writes, more than the 36 cycles
@@ -234,7 +265,8 @@ data, and ``sweep_clear``, ``sci_valid`` and ``init_busy`` are new.
      - major
      - ``sweep_clear`` is sampled with ``sweep_start``. That sweep writes zero
        integrators and sends zero feedback, and the next one reads zeros.
-     - ``test=regs_mem`` (``clear_integrators`` under a running loop)
+     - ``test=regs_mem`` and ``test=late`` pass. The command is written under
+       a running loop, and the DAC words and integrators then match the model.
    * - P3
      - The frame writer could find the science words only by counting the lane
        pipeline depth from ``pixel_valid``, so a change of depth inside the
@@ -242,7 +274,8 @@ data, and ``sweep_clear``, ``sci_valid`` and ``init_busy`` are new.
        to show it.
      - minor
      - ``sci_valid`` is high for the 64 cycles of each sweep's science words.
-     - ``test=workload`` (the science stream against the reference model)
+     - ``test=workload`` passes. Four streams match the reference model word
+       for word.
    * - P4
      - After reset and after BIST the partition fills its SRAMs with zero for
        64 cycles plus up to four. The top could only assume a count, and an
@@ -250,5 +283,6 @@ data, and ``sweep_clear``, ``sci_valid`` and ``init_busy`` are new.
      - major
      - ``init_busy`` is an output. The top holds the first dwell, memory
        accesses and ``bist_busy`` on it.
-     - ``test=resets`` (a memory access in the first cycle after reset) and
-       ``test=bist`` (one right after BIST)
+     - ``test=bist`` passes. A memory write issued during BIST lands after the
+       initialization that follows. Not covered yet after ``rst_n``, where no
+       run accesses a memory during the fill.

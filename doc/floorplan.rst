@@ -40,8 +40,10 @@ the RTL as synthesized for the first placement.
      - 556,233
      - 449,690
 
-The chip comes to about 40,000 cells against the Statement of Work's
-estimate of 31,000. Two synthesis choices raise the count, and both are needed
+These are all cells of the netlist, buffers and ties included. Counted as
+logic cells, buffers and ties aside, the chip has 36,978 (13,826 in each
+partition and 9,326 at the top) against the Statement of Work's estimate of
+31,000, and the plan's size is corrected to that count. Two synthesis choices raise the count, and both are needed
 to close the 33-bit integrator and feedback sums inside one cycle:
 
 - Yosys runs without its internal ABC pass and maps carry chains as
@@ -259,20 +261,62 @@ Scan
 
 The flow swaps flops for scan flops at floorplan, before the power grid is
 built, and stitches the chains by location after global placement. The
-flops are walked row by row, alternately east and west, and cut into equal
-runs, so each chain is a compact patch and consecutive flops are
-neighbours. The partition has two chains from ``scan_in[k]`` to
-``scan_out[k]``, the last flop reaching its port through a buffer. At the
-chip, chain k will run from the ``adc_data[k]`` pad through a quarter of the
-chip's flops into the partition's scan input. The synchronizers stay off
-the chains.
+synchronizer flops are kept plain and stay off the chains.
+
+The partition has two chains from ``scan_in[k]`` to ``scan_out[k]``, of 816
+and 815 flops. Its flops are walked row by row, alternately east and west, and
+cut into equal runs, so each chain is a compact patch and consecutive flops are
+neighbours. The last flop reaches its port through a buffer.
+
+At the chip, chain k runs from the ``adc_data[k]`` pad through a quarter of
+the chip's own 1,559 flops into one partition chain, and leaves on
+``sci_data[k]``. Each chain starts with a quarter of the receiver flops at the
+west pads, then takes flops of the core clock, the frame writer's gated clock
+and the SPI clock, in that order, so that no chain passes from the receiver
+clock to the SPI clock. A lockup latch sits at each change of clock branch and
+ahead of each partition, and each scan input has four delay cells for shift
+hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - chip flops
+     - lockup latches
+     - partition chain
+     - flops in all
+   * - 0
+     - 390
+     - 2
+     - ``u_pair0/scan_in[0]``, 816
+     - 1,206
+   * - 1
+     - 390
+     - 2
+     - ``u_pair0/scan_in[1]``, 815
+     - 1,205
+   * - 2
+     - 389
+     - 2
+     - ``u_pair1/scan_in[0]``, 816
+     - 1,205
+   * - 3
+     - 390
+     - 4
+     - ``u_pair1/scan_in[1]``, 815
+     - 1,205
+
+The chains differ by one flop, against the specification's 10% of the mean.
+They have not been flushed in a scan shift simulation yet.
 
 Placement results
 -----------------
 
-Setup is read at the slow corner with 5% OCV and 0.22 ns uncertainty, and
-hold at the fast corner, both on placement parasitics. Before the clock tree,
-clocks are ideal.
+The figures are from run place-1, which took both levels through their clock
+trees. Setup is read at the slow corner and hold at the fast corner, each
+corner in a session of its own, with 5% OCV, 0.22 ns setup and 0.05 ns hold
+uncertainty, on placement parasitics. Clocks are ideal at placement and
+propagated after the tree.
 
 .. list-table::
    :header-rows: 1
@@ -281,42 +325,46 @@ clocks are ideal.
      - stage
      - setup WNS (ns)
      - hold WNS (ns)
-     - cells
      - cell area (um2)
-     - utilization
    * - ``lane_pair``
      - placed
      - +0.018
      - -0.527
-     - 14,756
      - 220,901
-     - 56.3% of free area
    * - ``lane_pair``
      - clock tree
-     - +0.022
-     - +0.030
-     - 15,271
+     - +0.02
+     - +0.02
      - 240,092
-     - 61.2% of free area
    * - ``kimbolton``
-     - placed, ``clk`` group
-     - -0.04
-     - -2.41
-     - 10,904
-     - 160,228
-     - 54.2% of the core
+     - placed
+     - -4.47 (ideal forwarded clocks)
+     - -2.32
+     - 184,809
+   * - ``kimbolton``
+     - clock tree
+     - +0.01 (DAC bus +0.29, science +0.69)
+     - +0.03
+     - 204,730
+
+After placement the partition's cells fill 56.3% of the area that its SRAMs
+leave free, and the chip's cells of both levels with the SRAMs fill 55.5% of
+its core. The chip has 11,023 cells of its own.
 
 The partition's hold misses before the tree are the SRAM inputs, which the
-tree's early SRAM taps then cover. The worst setup paths of the placed
-partition run from the sign and gain registers into the partial product
-registers of the odd lane (``code_sign_q`` to ``u_lane_odd.integral_b``,
-+0.018 ns). At the chip, the worst ``clk`` path is the synchronized reset
-into ``u_pair1/rst_n`` (-0.04 ns). At the chip, the forwarded DAC and
-science ports read about 4.6 ns short with ideal clocks, because the data
-crosses an output pad while the forwarded clock is not yet propagated. The
-combinational path from ``spi_cs_n`` to the ``spi_miso`` enable reads
--98.9 ns against the two 50 ns port budgets. Both are judged by sign-off on
-the routed design.
+tree's early SRAM taps then cover. Its worst setup path at placement runs from
+the sign and gain registers into the partial product registers of the odd lane
+(``code_sign_q`` to ``u_lane_odd.integral_b``).
 
-The chip's figures rest on the partition's timing model written from its
-placed database, so they are estimates until the partition is routed.
+The chip's figures at placement are not real. With ideal clocks the forwarded
+clocks leave out their divider and pad, and the partitions' views add their
+insertion delay only when the clock is propagated. After the tree the worst
+``clk`` path ends at ``u_code_store.macro_addr[4]_reg`` (+0.006 ns). The SRAM
+clocks lead their registers by 0.67 to 0.69 ns, and hold is +0.05 ns at the
+slow corner (``u_code_ram`` A_DIN) and +0.03 ns at the fast corner. In scan
+mode the tester inputs still miss hold by up to 2.30 ns, because the flow
+repairs hold only in ``func``.
+
+The chip's figures rest on the partition's timing views written from its
+placed database, so they are estimates until the partition is routed. Neither
+level has been routed yet.
