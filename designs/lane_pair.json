@@ -64,7 +64,8 @@
       "+test=bist",
       "+test=resets",
       "+test=phase",
-      "+test=frame_sync"
+      "+test=frame_sync",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/lane_pair.rst",

@@ -261,7 +261,12 @@ class Workload(Case):
 
 
 # RAILS
-PUSH_ROWS = (0,) + tuple(range(40, 60))
+# Rows 20 to 59 are overwritten, even rows all negative and odd rows all
+# positive, so that one column error moves every pixel of a column the same way.
+PUSH_ROWS = (0,) + tuple(range(20, 60))
+NUDGE = 200
+BAND = 64
+RAIL_LOCKS = (0, 32767, -32768, 0)
 
 
 class Rails(Case):
@@ -269,65 +274,177 @@ class Rails(Case):
         super().__init__("rails", 2002)
         rng = self.rng
         self.dwells = 209
-        self.active = [list(range(chip.PIXELS))] + [spread_pixels(rng, 8) for _ in range(3)]
+        top = chip.GAIN_MASK
+
+        # error sign that each column's lock point allows: 0 either, 1 only positive, -1 only negative
+        self.allowed = [0 if lock == 0 else (-1 if lock > 0 else 1) for lock in RAIL_LOCKS]
 
         self.spi.write(chip.AVERAGE, 0x20)
         self.spi.write(chip.DAC_SHIFT, 5)
-        for column, lock in enumerate((0, 32767, -32768, 0)):
+        for column, lock in enumerate(RAIL_LOCKS):
             self.spi.write(chip.LOCK_POINT0 + column, lock)
 
-        # column 0 shares one gain word, so MEM_WDATA is written once
-        for pixel in range(chip.PIXELS):
-            self.spi.memory_write(chip.MEM_GAIN, 0, pixel, gain_word(chip.GAIN_MASK, chip.GAIN_MASK), same_data=pixel > 0)
-        fixed = [(chip.GAIN_MASK, chip.GAIN_MASK), (chip.GAIN_MASK, 0), (0, chip.GAIN_MASK), (chip.GAIN_MASK >> 1, chip.GAIN_MASK >> 2)]
+        # pixel roles: rise leaves the upper rail, fall leaves the lower one, and
+        # zero (Kp = 0) is driven below the lower rail in its capture row
+        self.roles = [self.pick_column0(rng)] + [self.pick_roles(rng, column) for column in range(1, chip.COLUMNS)]
+
+        # column 0 shares one gain word, so MEM_WDATA is written twice
+        zero = self.roles[0]["zero"]
+        pixels = [pixel for pixel in range(chip.PIXELS) if pixel != zero]
+        for index, pixel in enumerate(pixels):
+            self.spi.memory_write(chip.MEM_GAIN, 0, pixel, gain_word(top, top), same_data=index > 0)
+        self.spi.memory_write(chip.MEM_GAIN, 0, zero, gain_word(0, top))
+        self.active = [list(range(chip.PIXELS))]
+        fixed = [(top, top), (top, 0), (0, top), (top >> 1, top >> 2), (top, top)]
         for column in range(1, chip.COLUMNS):
-            for index, pixel in enumerate(self.active[column]):
-                kp, ki = fixed[index] if index < len(fixed) else (rng.randint(0, chip.GAIN_MASK), rng.randint(0, chip.GAIN_MASK))
+            pixels = self.roles[column]["pixels"]
+            self.active.append(pixels)
+            for index, pixel in enumerate(pixels):
+                kp, ki = fixed[index] if index < len(fixed) else (rng.randint(0, top), rng.randint(0, top))
                 self.spi.memory_write(chip.MEM_GAIN, column, pixel, gain_word(kp, ki))
 
-        # even rows 40 to 58 all negative, odd rows 41 to 59 all positive
-        for row in PUSH_ROWS[1:]:
-            bits = 0xFFFFFFFF if row % 2 == 0 else 0
-            for half in range(2):
-                self.spi.memory_write(chip.MEM_CODE, half, row, bits)
+        # even rows all negative, then odd rows all positive
+        for bits, first in ((0xFFFFFFFF, 20), (0, 21)):
+            for index, row in enumerate(range(first, 60, 2)):
+                for half in range(2):
+                    self.spi.memory_write(chip.MEM_CODE, half, row, bits, same_data=index > 0 or half > 0)
 
         self.register_write(100, chip.DAC_SHIFT, 7)
         self.register_write(110, chip.DAC_SHIFT, 0)
         self.register_write(120, chip.DAC_SHIFT, 5)
 
+        self.rails_seen = [set() for _ in range(chip.COLUMNS)]
+        self.below_rail = [[] for _ in range(chip.COLUMNS)]
+
+    # PIXEL CHOICE
+    # s is negative when the code bit equals the sign of the nudge (1 for a positive nudge).
+    def pick_column0(self, rng):
+        zero = rng.randrange(1, chip.PIXELS)
+        row = chip.CAPTURE_FIRST_ROW
+        others = [pixel for pixel in range(chip.PIXELS) if pixel != zero]
+        rise = rng.choice(others)
+        fall = rng.choice([pixel for pixel in others if chip.walsh_bit(row, pixel) != chip.walsh_bit(row, zero)])
+        return {"pixels": list(range(chip.PIXELS)), "rise": rise, "zero": zero, "fall": fall}
+
+    def pick_roles(self, rng, column):
+        row = chip.CAPTURE_FIRST_ROW + column
+        pixels = spread_pixels(rng, 8)
+        step = chip.PIXELS // 8
+
+        def pick(index, bit):
+            candidates = [step * index + offset for offset in range(step)]
+            if bit is not None:
+                candidates = [pixel for pixel in candidates if chip.walsh_bit(row, pixel) == bit]
+            pixels[index] = rng.choice(candidates)
+
+        if self.allowed[column]:
+            bit = 1 if self.allowed[column] > 0 else 0
+            pick(0, bit)
+            pick(2, bit)
+            pick(4, 1 - bit)
+        else:
+            pick(2, None)
+            pick(4, 1 - chip.walsh_bit(row, pixels[2]))
+        return {"pixels": pixels, "rise": pixels[0], "zero": pixels[2], "fall": pixels[4]}
+
+    def nudge(self, column, rising):
+        if self.allowed[column]:
+            return self.allowed[column] * NUDGE
+        row = chip.CAPTURE_FIRST_ROW + column
+        pixel = self.roles[column]["rise" if rising else "zero"]
+        return NUDGE if chip.walsh_bit(row, pixel) else -NUDGE
+
+    # COLUMN ERRORS
+    # Every column is pushed towards the upper rail in frame 0 and towards the
+    # lower one later, in the rows where its lock point allows that error sign.
+    # Each column's capture row gets a small error that moves railed pixels just
+    # off the rail or further into it.
+    def target_error(self, model, dwell, column):
+        rising = dwell < chip.ROWS
+        row = model.row
+        if row in PUSH_ROWS:
+            all_negative = chip.code_bit(model.code_current, 0)
+            wanted = chip.ERROR_LIMIT if rising else -chip.ERROR_LIMIT
+            error = -wanted if all_negative else wanted
+            if self.allowed[column] and error * self.allowed[column] < 0:
+                error = 0
+            return error
+        if row == chip.CAPTURE_FIRST_ROW + column:
+            return self.nudge(column, rising)
+        return 0
+
+    def window(self, lock, error, count):
+        rng = self.rng
+        for _ in range(40):
+            if abs(error) == chip.ERROR_LIMIT:
+                low, high = (lock + chip.ERROR_LIMIT, 32767) if error > 0 else (-32768, lock - chip.ERROR_LIMIT)
+                low = max(low, -32768)
+                high = min(high, 32767)
+                pattern = rng.randrange(3)
+                if pattern == 0:
+                    words = [32767 if error > 0 else -32768] * count
+                elif pattern == 1:
+                    words = [32767, -32768] * (count // 2)
+                    rng.shuffle(words)
+                else:
+                    words = [rng.randint(low, high) for _ in range(count)]
+            else:
+                level = lock + error
+                spread = rng.choice((0, 3, 500, 30000))
+                words = []
+                for _ in range(count // 2):
+                    offset = rng.randint(0, spread)
+                    words += [level + offset, level - offset]
+                words[rng.randrange(count)] += rng.randrange(count)
+                rng.shuffle(words)
+            if all(-32768 <= word <= 32767 for word in words) and chip.column_error(words, lock) == error:
+                return words
+        return [lock + error] * count
+
     def adc_words(self, model, dwell, dac_words, steady):
         rng = self.rng
         settle = model.settle
         count = model.count
-        row = model.row
         entries = [[random_word(rng) for _ in range(chip.COLUMNS)] for _ in range(WORDS_PER_DWELL)]
-
-        # Column 0 is driven so that s = +32767 on every pixel in the push rows
-        # of frame 0 and s = -32767 in frames 1 and 2, and e = 0 elsewhere.
-        if row in PUSH_ROWS:
-            all_negative = chip.code_bit(model.code_current, 0)
-            upward = dwell < chip.ROWS
-            level = 32767 if upward != bool(all_negative) else -32768
-        else:
-            level = 0
-        for index in range(settle, settle + count):
-            entries[index][0] = level
-
-        for column in range(1, chip.COLUMNS):
-            pattern = rng.randrange(5)
-            for offset in range(count):
-                if pattern == 0:
-                    value = 32767
-                elif pattern == 1:
-                    value = -32768
-                elif pattern == 2:
-                    value = 32767 if offset % 2 else -32768
-                elif pattern == 3:
-                    value = random_word(rng)
-                else:
-                    value = model.lock_points[column] + rng.randint(-3, 3)
-                entries[settle + offset][column] = chip.clamp(value, -32768, 32767)
+        for column in range(chip.COLUMNS):
+            error = self.target_error(model, dwell, column)
+            words = self.window(model.lock_points[column], error, count)
+            for offset, word in enumerate(words):
+                entries[settle + offset][column] = word
+            self.note_rails(model, dwell, column, error)
         return entries
+
+    # GOALS
+    def note_rails(self, model, dwell, column, error):
+        roles = self.roles[column]
+        for role in ("rise", "zero"):
+            value = model.integrator(column, roles[role])
+            if value in (chip.INTEGRATOR_MAX, chip.INTEGRATOR_MIN):
+                self.rails_seen[column].add(value)
+        if model.row == chip.CAPTURE_FIRST_ROW + column and model.integrator(column, roles["zero"]) == chip.INTEGRATOR_MIN:
+            sign = -1 if chip.code_bit(model.code_current, roles["zero"]) else 1
+            if sign * error < 0:
+                self.below_rail[column].append(dwell)
+
+    def run(self):
+        super().run()
+        for column in range(chip.COLUMNS):
+            roles = self.roles[column]
+            if self.rails_seen[column] != {chip.INTEGRATOR_MAX, chip.INTEGRATOR_MIN}:
+                raise ValueError(f"rails: column {column} integrators did not reach both rails")
+            words = [stream[chip.PIXELS * column + pixel] for stream in self.streams for pixel in range(chip.PIXELS)]
+            feedback = [chip.to_signed(word, 16) for word in words]
+            if not any(chip.FEEDBACK_LIMIT - BAND < value < chip.FEEDBACK_LIMIT for value in feedback):
+                raise ValueError(f"rails: column {column} streams no feedback just below the upper limit")
+            if not any(-chip.FEEDBACK_LIMIT < value < BAND - chip.FEEDBACK_LIMIT for value in feedback):
+                raise ValueError(f"rails: column {column} streams no feedback just above the lower limit")
+            streamed = [dwell for dwell in self.below_rail[column] if dwell // chip.ROWS < len(self.streams)]
+            if not streamed:
+                raise ValueError(f"rails: column {column} streams no Kp = 0 pixel driven below the lower rail")
+            for dwell in streamed:
+                word = self.streams[dwell // chip.ROWS][chip.PIXELS * column + roles["zero"]]
+                if chip.to_signed(word, 16) != -chip.FEEDBACK_LIMIT:
+                    raise ValueError(f"rails: column {column} Kp = 0 pixel below the rail has feedback {word & 0xFFFF:#x}")
 
 
 # LATE DWELLS
@@ -384,18 +501,28 @@ Cases
 
 ``rails``
   ``AVERAGE`` = 0x20 (``S`` written as 0, so 2 is used, ``N`` = 4), ``DAC_SHIFT``
-  = 5 and lock points 0, 32767, -32768 and 0. Column 0 has all 64 pixels at
-  the largest gains (``Kp`` = ``Ki`` = 4095 at ``GAIN_WIDTH`` 12), and the even
-  rows 40 to 58 are overwritten with all pixels negative, the odd rows 41 to 59
-  with all positive. The column 0 ADC gives ``s`` = 32767 on every pixel in rows
-  0 and 40 to 59 of frame 0 and ``s`` = -32767 in
-  frames 1 and 2, and ``e`` = 0 in the other rows. This walks every integrator
-  to 2^31 - 1 (feedback 32767, not clamped) and then to -2^31 (feedback -32768,
-  clamped to -32767), and gives column sums of plus and minus 2,097,088 under the
-  overwritten rows with DAC words 0x0000 and 0xFFFF. Columns 1 to 3 have eight
-  pixels with large gains and draw each dwell's window from rails at 32767 and
-  -32768, alternating rails (average -1), random words, or the lock point.
-  ``DAC_SHIFT`` is changed to 7, 0 and back to 5 in case dwells 100, 110 and 120.
+  = 5 and lock points 0, 32767, -32768 and 0, so column 1 only sees errors of 0
+  or below and column 2 only errors of 0 or above. The even rows 20 to 58 are
+  overwritten with all pixels negative and the odd rows 21 to 59 with all
+  positive. Column 0 has all 64 pixels at the largest gains (``Kp`` = ``Ki`` =
+  4095 at ``GAIN_WIDTH`` 12) except one with ``Kp`` = 0. Columns 1 to 3 have
+  eight pixels with large gains, among them ``Kp`` = ``Ki`` = 4095 twice and
+  ``Kp`` = 0 with ``Ki`` = 4095 once.
+
+  In row 0 and the overwritten rows each column's error gives ``s`` = 32767 on
+  every pixel in frame 0 and ``s`` = -32767 in the later frames, wherever its
+  lock point allows that error sign, and 0 otherwise. The window words reach
+  the clamped error in several ways: all at a rail, alternating rails (average
+  -1) or random words beyond the limit. This walks the integrators of every
+  column to 2^31 - 1 in frame 0 and to -2^31 in frame 2 (frame 1 for columns 0
+  and 3), and gives column 0 sums of plus and minus 2,097,088 under the
+  overwritten rows with DAC words 0x0000 and 0xFFFF. Column ``c`` gets an error
+  of plus or minus 200 in its capture row ``60 + c`` and 0 in the other rows.
+  The pixels are chosen so that this error moves a railed pixel just off each
+  rail (feedback 32743 and -32744) and drives the ``Kp`` = 0 pixel below -2^31,
+  where its feedback is clamped to -32767 from -32768, and the three streams
+  carry these words. ``DAC_SHIFT`` is changed to 7, 0 and back to 5 in case
+  dwells 100, 110 and 120.
 
 ``late``
   Eight pixels a column, ``AVERAGE`` = 0x24 (``S`` = 4, ``N`` = 4) and the reset

@@ -84,6 +84,7 @@ module kimbolton_tb;
       "resets"     : run_resets();
       "phase"      : run_phase();
       "frame_sync" : run_frame_sync();
+      "test_mode"  : run_test_mode();
       default      : error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

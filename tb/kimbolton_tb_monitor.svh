@@ -29,6 +29,9 @@
   bit          quiet_reported = 0;
 
   // SCIENCE STREAM
+  // With test_mode at 1 sci_data carries the scan chains, so only sci_frame is judged then.
+  bit          scan_capture = 0;
+  wire  [3:0]  sci_data_seen = scan_capture ? 4'h0 : sci_data;
   bit [4:0]    sci_previous = 0;
   bit          sci_clk_previous = 0;
   real         sci_change = 0.0;
@@ -60,7 +63,7 @@
   always @(dac_data or dac_addr or dac_load or row_advance or row_frame_start)
     dac_bus_change = $realtime;
 
-  always @(sci_data or sci_frame)
+  always @(sci_data_seen or sci_frame)
     sci_change = $realtime;
 
   // OUTPUT SETUP AT THE FORWARDED CLOCKS
@@ -120,13 +123,13 @@
     bit [12:0] bus;
     bus = {dac_load, row_advance, row_frame_start, dac_addr, dac_data};
     if (!rst_n) begin
-      if ((dac_clk || bus != 0 || sci_frame || sci_data != 0) && !quiet_reported) begin
+      if ((dac_clk || bus != 0 || sci_frame || sci_data_seen != 0) && !quiet_reported) begin
         error("DAC bus or science stream not quiet while rst_n is low");
         quiet_reported = 1;
       end
       sample_valid = 0;
       sci_clk_previous = sci_clk;
-      sci_previous = {sci_frame, sci_data};
+      sci_previous = {sci_frame, sci_data_seen};
       return;
     end
     quiet_reported = 0;
@@ -327,21 +330,21 @@
   // SCIENCE STREAM
   task automatic science_step();
     bit [4:0] outputs;
-    outputs = {sci_frame, sci_data};
+    outputs = {sci_frame, sci_data_seen};
     if (grid_known) begin
       if (sci_clk == sci_clk_previous)
         error("sci_clk not toggling every core cycle");
       if (outputs != sci_previous && !(sci_clk_previous && !sci_clk))
         error("science outputs changed where sci_clk did not fall");
     end
-    if (!sci_frame && sci_data != 0)
+    if (!sci_frame && sci_data_seen != 0)
       error("sci_data not 0 while sci_frame is low");
     if (sci_clk && !sci_clk_previous) begin
       if (sci_frame) begin
         if (!stream_active)
           stream_begin();
         if (stream_nibbles < 2048)
-          stream_words[stream_nibbles / 8][31 - 4 * (stream_nibbles % 8) -: 4] = sci_data;
+          stream_words[stream_nibbles / 8][31 - 4 * (stream_nibbles % 8) -: 4] = sci_data_seen;
         stream_nibbles++;
       end else if (stream_active)
         stream_finish();

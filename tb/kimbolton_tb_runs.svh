@@ -2,16 +2,24 @@
   int          gain_columns [$];
   int          gain_pixels [$];
 
-  task automatic power_on_reset(real low_ns);
-    rst_n = 0;
+  // rst_n falls from 1 so that every asynchronous reset sees an edge, whatever the start state.
+  // With test_mode at 1 the internal resets follow the pin without synchronizers, so it is
+  // released on a falling clk then.
+  task automatic power_on_reset(real low_ns, bit scan_test = 0);
+    rst_n = 1;
     frame_sync = 0;
     scan_en = 0;
-    test_mode = 0;
+    test_mode = scan_test;
+    scan_capture = scan_test;
+    #1;
+    rst_n = 0;
     late_seen_dwells = 0;
     reset_seen();
-    #40;
+    #39;
     judging = 1;
     #(low_ns - 40.0);
+    if (scan_test)
+      @(negedge clk);
     rst_n = 1;
   endtask
 
@@ -331,6 +339,15 @@
   endtask
 
   // MEMORY SELF-TEST
+  // a request with no stream running starts BIST at the next dwell boundary
+  function automatic void note_bist_request(real at);
+    bist_requested = 1;
+    bist_request_time = at;
+    bist_start_time = at;
+    bist_start_known = 1;
+    bist_end_dwell = -1;
+  endfunction
+
   task automatic run_bist();
     bit [31:0] data;
     bit [31:0] held_value;
@@ -410,6 +427,31 @@
     wait (streams_checked > streams_before);
     expect_equal(streams_checked, streams_before + 1, "stream after BIST");
     wait_dwells(2);
+
+    // rst_n in the middle of a BIST run
+    reg_write(COMMAND, 2);
+    note_bist_request(spi_edge_time[48]);
+    wait_until(bist_start_time + random_range(400, 5600) * clk_period);
+    reset_pulse();
+    reg_check(BIST_RESULT, 0, "BIST_RESULT after rst_n during BIST");
+    reg_read(STATUS, data);
+    expect_equal(data[1], 0, "STATUS bist_busy after rst_n during BIST");
+    reg_check(CONTROL, 0, "CONTROL after rst_n during BIST");
+    wait_init_done();
+
+    // a new BIST passes, and the loop runs again once the gains are rewritten
+    reg_write(COMMAND, 2);
+    note_bist_request(spi_edge_time[48]);
+    reg_read(STATUS, data);
+    expect_equal(data[1], 1, "STATUS bist_busy after the request following rst_n");
+    wait_until(bist_start_time + 6600 * clk_period);
+    reg_read(STATUS, data);
+    expect_equal(data[1], 0, "STATUS bist_busy 6600 cycles after the request");
+    model_bist_end();
+    reg_check(BIST_RESULT, 32'h300, "BIST_RESULT of the BIST after rst_n");
+    wait_dwells(1);
+    setup_loop(2, 2000, 500, 1);
+    wait_dwells(4);
   endtask
 
   // RESETS
@@ -423,15 +465,36 @@
     wait_init_done();
     reg_write(DAC_SHIFT, 2);
     setup_loop(2, 2000, 600, 1);
+    reg_write(MEM_ADDR, 32'h0000_0A55);
+    reg_write(MEM_WDATA, 32'h1234_5678);
+    reg_write(ALARM_MASK, 32'h0000_001E);
+
+    // both request toggles of the port left at 1, and the last write not a reset value
+    if (spi_writes_since_reset % 2 == 0)
+      reg_write(7'h0A, 32'(adc_center[2] + 17));
+    reg_write(DAC_SHIFT, 2);
+    if (spi_frames_since_reset % 2 == 0)
+      reg_check(DAC_SHIFT, 2, "DAC_SHIFT before rst_n");
     wait_dwells(random_range(2, 6));
     wait_cycles(random_range(0, 255));
 
     // rst_n alone at its minimum, with a transaction starting as it ends
     reset_pulse();
-    reg_check(ID, 32'h4B43_4D01, "ID in the first transaction after rst_n");
+    reg_check(DAC_SHIFT, 6, "DAC_SHIFT in the first transaction after rst_n");
+    reg_check(ID, 32'h4B43_4D01, "ID after rst_n");
     reg_check(CONTROL, 0, "CONTROL after rst_n");
     reg_check(AVERAGE, 32'h32, "AVERAGE after rst_n");
-    reg_check(DAC_SHIFT, 6, "DAC_SHIFT after rst_n");
+    for (int c = 0; c < 4; c++)
+      reg_check(7'(LOCK_POINT0 + c), 0, "LOCK_POINT after rst_n");
+    reg_check(ALARM_MASK, 32'h1F, "ALARM_MASK after rst_n");
+    reg_check(BIST_RESULT, 0, "BIST_RESULT after rst_n");
+    reg_check(MEM_ADDR, 0, "MEM_ADDR after rst_n");
+    reg_check(MEM_WDATA, 0, "MEM_WDATA after rst_n");
+    reg_check(MEM_RDATA, 0, "MEM_RDATA after rst_n");
+    reg_check(MEM_COMMAND, 0, "MEM_COMMAND after rst_n");
+    reg_check(7'h06, 0, "undefined address after rst_n");
+    reg_read_quiet(ALARM, data);
+    expect_equal(data, 0, "ALARM after rst_n");
     wait_init_done();
     foreach (gain_pixels[i])
       memory_check(MEM_GAIN, gain_columns[i], gain_pixels[i]);
@@ -649,4 +712,47 @@
     status_read(data, row_then, frames_then);
     expect_equal(16'(data[31:16] - status_first[31:16]), 16'(frames_then - frames_first), "STATUS frame count");
     $display("frame syncs taken %0d, streams %0d", syncs_taken, streams_checked);
+  endtask
+
+  // SCAN TEST MODE WITH SHIFT OFF
+  // The receiver can run on clk while test_mode is 1, so adc_dco is made identical to clk and the
+  // words are launched after its rising edges. The SPI port is left idle.
+  task automatic run_test_mode();
+    bit [31:0] data;
+    start_watchdog(1.0e6);
+    dco_period = clk_period;
+    dco_phase = clk_period / 2.0;
+    adc_launch = 1.0 + (random32() % 400) / 100.0;
+    adc_mode = ADC_FREE;
+    adc_source = SOURCE_CONSTANT;
+    for (int c = 0; c < 4; c++)
+      adc_constant[16*c +: 16] = 16'(random_range(-8000, 8000));
+    power_on_reset(300.0, 1);
+    wait_grid();
+    wait_dwells(6);
+
+    // rst_n at its minimum in mid-traffic, again released on a falling clk
+    wait_cycles(random_range(0, 255));
+    @(negedge clk);
+    reset_pulse();
+    wait_grid();
+    wait_dwells(6);
+    check_count++;
+    if (alarm !== 1'b0)
+      error("alarm pin high in test mode with a running ADC");
+
+    // back to functional mode under rst_n
+    @(negedge clk);
+    rst_n = 0;
+    test_mode = 0;
+    scan_capture = 0;
+    set_dco_offset(150.0);
+    #(32.0 * clk_period);
+    rst_n = 1;
+    wait_grid();
+    reg_check(ID, 32'h4B43_4D01, "ID after test mode");
+    reg_check(DAC_SHIFT, 6, "DAC_SHIFT after test mode");
+    wait_dwells(3);
+    reg_read_quiet(LATE_COUNT, data);
+    expect_equal(data, 0, "LATE_COUNT after test mode");
   endtask

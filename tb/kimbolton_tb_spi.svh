@@ -8,11 +8,26 @@
   bit          spi_timed = 1;                // place loop-relevant writes in their safe part of the dwell
   int          memory_command_dwell = 0;
 
+  // transactions since rst_n, which set the parity of the port's request toggles
+  int          spi_writes_since_reset = 0;   // complete writes
+  int          spi_frames_since_reset = 0;   // transactions that reached edge 8
+  int          spi_reset_count = 0;
+
+  always @(negedge rst_n) begin
+    spi_writes_since_reset = 0;
+    spi_frames_since_reset = 0;
+    spi_reset_count++;
+  end
+
+  // A short select pulse at start-up gives the port's bit counter the edge that clears it in
+  // simulation. From a random start state it would otherwise keep its value until the first transaction.
   initial begin
     spi_sclk = 0;
-    spi_cs_n = 1;
+    spi_cs_n = 0;
     spi_mosi = 0;
     spi_keeper = 0;
+    #2;
+    spi_cs_n = 1;
   end
 
   // released spi_miso follows the keeper
@@ -36,7 +51,9 @@
     real start;
     real mosi_delay;
     bit late_sample;
+    int resets_before;
     late_sample = 0;
+    resets_before = spi_reset_count;
     spi_active = 1;
     frame = {write, address, 8'(random32()), wdata};
     mosi_delay = 1.0 + (random32() % 4900) / 100.0;
@@ -75,6 +92,12 @@
     check_miso_released();
     #(200.0 - 20.0 + (random32() % 20));
     spi_transactions++;
+    if (spi_reset_count == resets_before) begin
+      if (edges >= 8)
+        spi_frames_since_reset++;
+      if (write && edges >= 48)
+        spi_writes_since_reset++;
+    end
     if (edges >= 48) begin
       check_count++;
       if (seen[47:32] != 0)
