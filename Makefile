@@ -165,3 +165,30 @@ images: runs/lane_pair_place.png runs/kimbolton_place.png runs/kimbolton_place_s
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
+
+# OWN CHECKS
+# OWN_DB is the folder whose level databases and netlists the checks read,
+# the build by default. Each source gets its own work folder. The -bad
+# targets run a check on a broken copy of the chip netlist and must fail.
+OWN_DB ?= $(BUILD)
+OWN_DIR := $(BUILD)/ownchecks/$(notdir $(abspath $(OWN_DB)))
+SCAN_STAGE ?= 3_2_place
+
+$(OWN_DIR)/%_$(SCAN_STAGE).v: $(OWN_DB)/%/$(SCAN_STAGE).odb scripts/write_netlist.tcl
+	@mkdir -p $(OWN_DIR)
+	INPUT=$< OUTPUT=$@ $(OPENROAD) -threads $(THREADS) -exit scripts/write_netlist.tcl > $(OWN_DIR)/$*_netlist.log 2>&1 \
+	  || (tail -20 $(OWN_DIR)/$*_netlist.log; exit 1)
+
+SCAN_SIM_FILES = $(OWN_DIR)/kimbolton_$(SCAN_STAGE).v $(OWN_DIR)/lane_pair_$(SCAN_STAGE).v \
+  $(OWN_DB)/kimbolton/floorplan_summary_place.txt
+RESET_SIM_FILES = $(OWN_DB)/kimbolton/1_synth.v $(OWN_DB)/lane_pair/1_synth.v
+
+scan-sim: $(SCAN_SIM_FILES)
+	scripts/scan_sim.sh $^ $(OWN_DIR)/scan_$(SCAN_STAGE)
+scan-sim-bad: $(SCAN_SIM_FILES)
+	scripts/scan_sim.sh $^ $(OWN_DIR)/scan_bad tests/cases/scan_chains_swapped.sed
+reset-sim: $(RESET_SIM_FILES)
+	scripts/reset_sim.sh $^ $(OWN_DIR)/reset
+reset-sim-bad: $(RESET_SIM_FILES)
+	scripts/reset_sim.sh $^ $(OWN_DIR)/reset_bad tests/cases/reset_removed.sed
+.PHONY: scan-sim scan-sim-bad reset-sim reset-sim-bad

@@ -606,6 +606,10 @@ Test modes
      - 1
      - 1
      - four chains at 25 MHz, chain ``k`` from ``adc_data[k]`` to ``sci_data[k]``, every flop but the synchronizers' on a chain. ``adc_dco`` and ``spi_sclk`` flops are clocked by ``clk``
+   * - scan capture
+     - 1
+     - 0
+     - every flop takes its functional input, with ``adc_dco`` and ``spi_sclk`` flops clocked by ``clk``. Dwells, the DAC bus and the row strobes run as in operation. ``sci_data`` carries the chains' outputs, and the SPI port is not defined
 
 With ``test_mode`` at 1 the internal resets follow ``rst_n`` directly, without
 synchronizers, and ``spi_cs_n`` resets nothing.

@@ -188,7 +188,7 @@ proc stitch_chip_chains {chains scan_enable first_branch input_delay report} {
     for {set cell 0} {$cell < $input_delay} {incr cell} {
       set delay [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] scan_in_delay_${k}_$cell]
       [$delay findITerm A] connect $previous
-      set previous [output_net $delay X scan_in_delay_${k}_$cell]
+      set previous [output_net $delay X scan_in_delayed_${k}_$cell]
       $delay setLocation $x $y
       $delay setPlacementStatus PLACED
     }

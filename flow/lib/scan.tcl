@@ -100,7 +100,24 @@ proc free_port_net {name} {
     $iterm connect $net
     return $net
   }
-  set net [[[ord::get_db_block] findBTerm $name] getNet]
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+
+  # One tie net can serve several tied ports and constant flop inputs once
+  # the buffers are gone, so such a port is moved to a net of its own.
+  set shared [expr {[llength [$net getBTerms]] > 1}]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set shared 1
+    }
+  }
+  if {$shared} {
+    $bterm disconnect
+    set net [odb::dbNet_create $block scan_end_[regsub -all {[^A-Za-z0-9_]} $name _]]
+    $bterm connect $net
+    return $net
+  }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]

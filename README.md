@@ -12,8 +12,8 @@ stream and a 64-pad ring.
 
 ![Chip after placement](runs/kimbolton_place_small.png)
 
-**Status: trial netlist.** The RTL is complete at full size and the testbench
-passes. Both levels are placed on their designed floorplans. Routing, GDS and
+**Status: trial netlist.** The RTL is complete at full size and all nine runs
+of the testbench pass on it. Both levels are placed on their designed floorplans. Routing, GDS and
 sign-off have not been run yet, so the chip is **not signed off**.
 
 ## Targets and results
@@ -21,15 +21,16 @@ sign-off have not been run yet, so the chip is **not signed off**.
 | target (Statement of Work) | specification | measured | run, commit |
 |---|---|---|---|
 | core clock, slow corner, 5% OCV, 0.22 ns uncertainty | 137.5 MHz (7.2727 ns) | met at placement parasitics after the clock tree: `lane_pair` +0.02 ns, chip +0.01 ns (DAC bus +0.29 ns, science +0.69 ns), hold +0.02 ns and +0.03 ns at the fast corner | run place-1, a23ea22 |
-| loop latency, last ADC word at the pins to last DAC byte | at most 96 core cycles | 92 (RTL, worst dwell) | bench `test=workload`, 11f9e22 |
-| all 256 loops updated in every dwell | 256 core cycles | 256 | bench `test=workload`, 11f9e22 |
-| BIST pass on every macro | 8 of 8 | 8 of 8 on RTL (`BIST_RESULT` 0x300) | bench `test=bist`, 11f9e22 |
+| loop latency, last ADC word at the pins to last DAC byte | at most 96 core cycles | 92 (RTL, worst dwell) | bench `test=workload`, c43a98f |
+| all 256 loops updated in every dwell | 256 core cycles | 256 | bench `test=workload`, c43a98f |
+| BIST pass on every macro | 8 of 8 | 8 of 8 on RTL (`BIST_RESULT` 0x300) | bench `test=bist`, c43a98f |
 | cells | about 31,000 (estimate) | 36,978 logic cells (13,826 in each `lane_pair`, 9,326 at the top); the planned size is corrected to 37,000 | synthesis of run place-1, a23ea22 |
 | starting utilization | 53% | 51.9% (die 2,086.56 um square, core 1,394.40 x 1,391.04 um) | floorplan of run place-1, a23ea22 |
 | scan chains | 4, within 10% of the mean | 4 chains of 1,205 or 1,206 flops, lockup latches at branch changes, not yet flushed in simulation | run place-1, a23ea22 |
 | static IR drop | 3% per rail (2% top, 1% partition) | not run | |
 | DRC and LVS, seal ring and fill | clean | not run | |
 | netlist simulation of the loop bound and BIST | pass | not run | |
+| mutants caught by the bench | 26 of 30, 14 of 20 in control logic | 26 of 30, 17 of 20 | `signoff run --only mutants`, c43a98f |
 
 ## Tools
 
