@@ -12,8 +12,9 @@ All eight bench runs (``workload``, ``rails``, ``late``, ``regs_mem``,
 11f9e22. The sign-off bench check passes 13 of 13 items, with
 ``FIGURE loop_cycles`` 92 and ``dwell_cycles`` 256. The bench runs two-state
 and sees only the pins. Layout figures are from run place-1 on placement
-parasitics, since neither level is routed. No netlist simulation has been run,
-and the four-state reset simulation and the macro slack script are not written.
+parasitics, since neither level is routed. The four-state reset simulation
+passes on the synthesized netlists of run place-2. No other netlist
+simulation has been run, and the macro slack script is not written.
 
 Plan review
 -----------
@@ -58,8 +59,10 @@ Plan review
        initialization runs again after BIST.
      - ``test=resets`` passes. It reads the gains and integrators as zero
        after ``rst_n`` and checks every DAC word before and after the enable.
-       ``test=bist`` checks the memories after BIST. Unknown values are not
-       covered yet, because the four-state reset simulation is not written.
+       ``test=bist`` checks the memories after BIST. The four-state reset
+       simulation (``make reset-sim``) finds no unknown control output after a
+       minimum ``rst_n`` from an all-X start on the synthesized netlists of run
+       place-2, and all DAC words 0x8000. Routed netlists are not covered yet.
    * - R4
      - A two-flop reset synchronizer on ``spi_sclk``, which runs only during a
        transaction, swallowed the first two bits of the first access after

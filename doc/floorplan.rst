@@ -307,7 +307,9 @@ hold.
      - 1,205
 
 The chains differ by one flop, against the specification's 10% of the mean.
-They have not been flushed in a scan shift simulation yet.
+The scan shift simulation (``make scan-sim``) flushes all four chains of the
+placed netlists of run place-2 at exactly their lengths (Scan shift
+simulation, first run).
 
 Placement results
 -----------------

@@ -21,8 +21,8 @@ without the SRAMs. A dash means that the stage did not produce the figure.
      - overflow
      - DRC
      - area (um2)
-   * - place-1
-     - a23ea22
+   * - place-2
+     - 078e359
      - ``lane_pair``
      - placement
      - +0.018
@@ -30,9 +30,9 @@ without the SRAMs. A dash means that the stage did not produce the figure.
      - -0.527 (before the tree)
      - -
      - -
-     - 220,901
-   * - place-1
-     - a23ea22
+     - 220,939
+   * - place-2
+     - 078e359
      - ``lane_pair``
      - clock tree
      - +0.02
@@ -40,9 +40,9 @@ without the SRAMs. A dash means that the stage did not produce the figure.
      - +0.02
      - -
      - -
-     - 240,092
-   * - place-1
-     - a23ea22
+     - 240,130
+   * - place-2
+     - 078e359
      - ``kimbolton``
      - placement
      - -4.47 (ideal forwarded clocks)
@@ -51,8 +51,8 @@ without the SRAMs. A dash means that the stage did not produce the figure.
      - -
      - -
      - 184,809
-   * - place-1
-     - a23ea22
+   * - place-2
+     - 078e359
      - ``kimbolton``
      - clock tree
      - +0.01 (DAC bus +0.29, science +0.69)
@@ -62,7 +62,9 @@ without the SRAMs. A dash means that the stage did not produce the figure.
      - -
      - 204,730
 
-Run place-1 was made from the commit named, with
+Run place-1 (commit a23ea22) gave the same timing and areas within 40 um2,
+but its partition had the scan stitching fault of ``scan_sim_1.rst``. Run
+place-2 was made from the commit named, with
 ``make BUILD=/var/cache/kimbolton/land lane_pair-cts kimbolton-cts`` at four
 threads, and its timing by ``flow/lib/run_timing.tcl`` with ``CORNERS`` set
 to one corner a session. The chip's ideal-clock figures at placement are not
@@ -76,6 +78,8 @@ Records
 - ``kimbolton_place_1.rst``: forwarded interfaces placed at their pads, scan
   chains stitched.
 - ``kimbolton_cts_1.rst``: the chip's first clock tree.
+- ``scan_sim_1.rst``: the first scan shift simulation, a stitching fault
+  and its fix, and the first four-state reset simulation.
 
 Not run yet: global and detailed routing of either level (the partition's
 first global route overflowed), GDS, DRC, LVS, IR drop and the full sign-off.

@@ -20,13 +20,13 @@ sign-off have not been run yet, so the chip is **not signed off**.
 
 | target (Statement of Work) | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 0.22 ns uncertainty | 137.5 MHz (7.2727 ns) | met at placement parasitics after the clock tree: `lane_pair` +0.02 ns, chip +0.01 ns (DAC bus +0.29 ns, science +0.69 ns), hold +0.02 ns and +0.03 ns at the fast corner | run place-1, a23ea22 |
+| core clock, slow corner, 5% OCV, 0.22 ns uncertainty | 137.5 MHz (7.2727 ns) | met at placement parasitics after the clock tree: `lane_pair` +0.02 ns, chip +0.01 ns (DAC bus +0.29 ns, science +0.69 ns), hold +0.02 ns and +0.03 ns at the fast corner | run place-2, 078e359 |
 | loop latency, last ADC word at the pins to last DAC byte | at most 96 core cycles | 92 (RTL, worst dwell) | bench `test=workload`, c43a98f |
 | all 256 loops updated in every dwell | 256 core cycles | 256 | bench `test=workload`, c43a98f |
 | BIST pass on every macro | 8 of 8 | 8 of 8 on RTL (`BIST_RESULT` 0x300) | bench `test=bist`, c43a98f |
-| cells | about 31,000 (estimate) | 36,978 logic cells (13,826 in each `lane_pair`, 9,326 at the top); the planned size is corrected to 37,000 | synthesis of run place-1, a23ea22 |
-| starting utilization | 53% | 51.9% (die 2,086.56 um square, core 1,394.40 x 1,391.04 um) | floorplan of run place-1, a23ea22 |
-| scan chains | 4, within 10% of the mean | 4 chains of 1,205 or 1,206 flops, lockup latches at branch changes, not yet flushed in simulation | run place-1, a23ea22 |
+| cells | about 31,000 (estimate) | 36,978 logic cells (13,826 in each `lane_pair`, 9,326 at the top); the planned size is corrected to 37,000 | synthesis of run place-2, 078e359 |
+| starting utilization | 53% | 51.9% (die 2,086.56 um square, core 1,394.40 x 1,391.04 um) | floorplan of run place-2, 078e359 |
+| scan chains | 4, within 10% of the mean | 4 chains of 1,206, 1,205, 1,205 and 1,205 flops, each flushed by the scan shift simulation | run place-2, 078e359 |
 | static IR drop | 3% per rail (2% top, 1% partition) | not run | |
 | DRC and LVS, seal ring and fill | clean | not run | |
 | netlist simulation of the loop bound and BIST | pass | not run | |
@@ -71,8 +71,10 @@ line `N passed, M failed`.
 - Timing so far is on placement parasitics. Scan-mode hold at the tester
   inputs still misses at the chip (-2.3 ns at the slow corner before repair
   in scan mode).
-- Gate-level simulation, coverage, the scan shift simulation, the four-state
-  reset simulation, flat timing across the hierarchy and the 0.3 ns macro
-  slack check are not written or not run yet.
+- The scan shift and four-state reset simulations pass on the placed and
+  synthesized netlists of run place-2 (`make scan-sim reset-sim`), but not
+  yet on routed netlists. Gate-level simulation by `signoff`, coverage, flat
+  timing across the hierarchy and the 0.3 ns macro slack check have not been
+  run or written yet.
 - The partition's timing views used at the chip come from its placement, not
   from its routed layout.
