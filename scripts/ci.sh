@@ -45,6 +45,14 @@ step lane_pair_floorplan make --no-print-directory lane_pair-floorplan_check
 step lane_pair_floorplan_bad_input fails tclsh scripts/floorplan_check.tcl lane_pair tests/cases/floorplan_lane_pair_bad.txt
 step kimbolton_synth make --no-print-directory kimbolton-synth
 
+# CHIP PLACEMENT, SCAN AND RESET SIMULATIONS
+step kimbolton_place make --no-print-directory kimbolton-place
+step kimbolton_floorplan tclsh scripts/floorplan_check.tcl kimbolton build/kimbolton/floorplan_summary_place.txt
+step scan_sim make --no-print-directory scan-sim
+step scan_sim_bad_input fails make --no-print-directory scan-sim-bad
+step reset_sim make --no-print-directory reset-sim
+step reset_sim_bad_input fails make --no-print-directory reset-sim-bad
+
 # SIGN-OFF, EARLY AND FUNCTION
 step lane_pair_early signoff run signoff/lane_pair.toml --early build/lane_pair/3_1_place_global.odb
 step kimbolton_early signoff run signoff/kimbolton.toml --early build/kimbolton/1_synth.v
