@@ -47,7 +47,7 @@ level_env = LEVEL=$(1) DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
   MACROS="$($(1)_MACROS)" BLOCKS="$($(1)_BLOCKS)" SDC_FILE=$($(1)_SDC) \
   RTL_TAG=$(RTL_TAG) TMPDIR=/tmp
 block_views = $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/$(block).lef \
-  $(foreach corner,slow fast,$(BUILD)/$(block)/$(block)_$(corner).lib))
+  $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(block)/$(block)_$(corner).lib))
 block_chains = $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/scan_chains.txt)
 macro_libs = $(foreach macro,$($(1)_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
 kit_values = $(PLATFORM_DIR) $(SRAM_DIR) MACROS=$($(1)_MACROS) BLOCKS=$($(1)_BLOCKS)

@@ -55,7 +55,7 @@ step reset_sim_bad_input fails make --no-print-directory reset-sim-bad
 
 # SIGN-OFF, EARLY AND FUNCTION
 step lane_pair_early signoff run signoff/lane_pair.toml --early build/lane_pair/3_1_place_global.odb
-step kimbolton_early signoff run signoff/kimbolton.toml --early build/kimbolton/1_synth.v
+step kimbolton_early signoff run signoff/kimbolton.toml --early build/kimbolton/3_2_place.odb
 step lane_pair_function signoff run signoff/lane_pair.toml --only lock,design,bench,mutants --out build/signoff/lane_pair.function
 step kimbolton_function signoff run signoff/kimbolton.toml --only lock,design,bench,mutants --out build/signoff/kimbolton.function
 

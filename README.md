@@ -43,11 +43,15 @@ under `$FLOW_HOME/platforms/ihp-sg13g2` at run time.
 ## Test command
 
 `.ci/run` installs what it needs and runs `make ci`. That runs the model's
-self-test, the flow through global placement of `lane_pair` with its gate and
-floorplan checks (each also seen failing on a bad input), synthesis of the
-chip, `signoff run --early` on both levels, and
-`signoff run --only lock,design,bench,mutants` on both levels. It ends with a
-line `N passed, M failed`.
+self-test, the flow through global placement of `lane_pair` with its gate
+(a constraint that matches nothing, an unconstrained endpoint, an illegal
+macro or an unconnected supply fails it) and its floorplan check, the chip
+through placement with its floorplan and scan check, the scan shift and
+four-state reset simulations, `signoff run --early` on both levels, and
+`signoff run --only lock,design,bench,mutants` on both levels. Each of the
+project's own checks also runs once on a bad input from `tests/cases/`, where
+it must fail. The run ends with a line `N passed, M failed` and takes about
+ten minutes on 15 cores.
 
 ## Layout of the repository
 
