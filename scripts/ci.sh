@@ -24,9 +24,20 @@ step() {
     fi
 }
 
-# The step passes only if the command fails, for checks run on a bad input.
-fails() {
-    ! "$@"
+# For a check run on a bad input: the step passes only if the command fails
+# and prints the check's own failure line, so that a crash or a missing file
+# does not count.
+fails_with() {
+    local pattern=$1
+    shift
+    local output
+    if output=$("$@" 2>&1); then
+        echo "$output"
+        echo "the check passed on a bad input"
+        return 1
+    fi
+    echo "$output"
+    grep -q -- "$pattern" <<< "$output"
 }
 
 gate() {
@@ -35,23 +46,23 @@ gate() {
 
 # MODEL
 step model python3 model/test_model.py
-step model_bad_input fails python3 model/test_model.py tests/cases/model_checks_bad.txt
+step model_bad_input fails_with "AssertionError: tests/cases/model_checks_bad.txt" python3 model/test_model.py tests/cases/model_checks_bad.txt
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step lane_pair_place_global make --no-print-directory lane_pair-place_global
 step lane_pair_gate gate constraints/lane_pair.sdc
-step lane_pair_gate_bad_input fails gate tests/cases/gate_lane_pair_bad.sdc
+step lane_pair_gate_bad_input fails_with "GATE FAIL: constraint matches nothing" gate tests/cases/gate_lane_pair_bad.sdc
 step lane_pair_floorplan make --no-print-directory lane_pair-floorplan_check
-step lane_pair_floorplan_bad_input fails tclsh scripts/floorplan_check.tcl lane_pair tests/cases/floorplan_lane_pair_bad.txt
+step lane_pair_floorplan_bad_input fails_with "floorplan check: lane_pair place: 6 failed" tclsh scripts/floorplan_check.tcl lane_pair tests/cases/floorplan_lane_pair_bad.txt
 step kimbolton_synth make --no-print-directory kimbolton-synth
 
 # CHIP PLACEMENT, SCAN AND RESET SIMULATIONS
 step kimbolton_place make --no-print-directory kimbolton-place
 step kimbolton_floorplan tclsh scripts/floorplan_check.tcl kimbolton build/kimbolton/floorplan_summary_place.txt
 step scan_sim make --no-print-directory scan-sim
-step scan_sim_bad_input fails make --no-print-directory scan-sim-bad
+step scan_sim_bad_input fails_with "SCAN FAIL chain 1" make --no-print-directory scan-sim-bad
 step reset_sim make --no-print-directory reset-sim
-step reset_sim_bad_input fails make --no-print-directory reset-sim-bad
+step reset_sim_bad_input fails_with "RESET FAIL sci_clk" make --no-print-directory reset-sim-bad
 
 # SIGN-OFF, EARLY AND FUNCTION
 step lane_pair_early signoff run signoff/lane_pair.toml --early build/lane_pair/3_1_place_global.odb
