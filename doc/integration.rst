@@ -278,6 +278,8 @@ its pins, which already sit below the pads by the top's drop.
 Open items
 ----------
 
-Layout, sign-off and measured figures are not in yet. The outline, pad
-positions, partition views, timing, IR drop and cell counts in these notes are
-planned figures until the first layout and sign-off runs replace them.
+Both levels are placed and through their clock trees (run place-2), so the
+outline, pad positions and cell counts are measured, and timing is known on
+placement parasitics. The partition's views are written from its placement.
+Routing, GDS, IR drop and sign-off have not been run, so the views, the
+timing at the partition edge and the IR split are still planned figures.
