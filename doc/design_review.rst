@@ -175,9 +175,12 @@ in the specification.
      - critical
      - One 64-bit FIFO with one write pointer and one synchronizer carries all
        four columns.
-     - Not covered yet. ``test=phase`` sweeps the phase but holds each
-       column's words constant, so columns that averaged different samples
-       would agree. In the other runs no ADC word leaves near ``t = 0``.
+     - ``test=phase`` passes. Each column gets its own ramp over the word
+       index, the ADC drifts by 3,900 ppm both ways so that the first counted
+       word passes ``t = 0`` in about 36 dwells and ``adc_dco`` passes every
+       ``clk`` edge, and the bench confirms every dwell that a one-word shift
+       of any single column would change that column's DAC word. The bench is
+       two-state, so a metastable synchronizer is not shown.
    * - S2
      - A frame sync could change the row after the DAC words were encoded for
        another. A sync at ``t = 200`` of row 20 made the load apply row 21's
@@ -198,9 +201,10 @@ in the specification.
      - major
      - S below 2 acts as 2. The rule for choosing S on the board (ADC latency
        and settling within ``16 S - 19`` cycles) is in the architecture plan.
-     - ``test=rails`` passes with S written as 0, against random words
-       around the window. S written as 1 and the ADC latency are not covered
-       yet. No run writes 1, and the bench's ADC has no latency.
+     - ``test=phase`` passes with S written as 0 and as 1, each over eight
+       dwells whose words make S = 1 and S = 2 differ, and ``test=rails`` with
+       S written as 0. The ADC latency part is not covered, because the
+       bench's ADC has no conversion latency.
    * - S4
      - A late averager result overwrote ``e`` during the forced zero-error
        sweep, for example a tenth word leaving at ``t = 170``.
@@ -208,9 +212,12 @@ in the specification.
      - major
      - At ``t = 166`` the unfinished sum is dropped, and neither ``e`` writes
        nor sweep requests are taken until the next ``t = 0``.
-     - ``test=late`` passes. ``AVERAGE`` = 0x36 puts the last averaged word
-       at ``t = 216`` in three dwells, which send the held feedback as
-       expected.
+     - ``test=late`` passes with the last averaged word at ``t = 216``.
+       ``test=phase`` passes with the last averaged word leaving in every
+       cycle from ``t = 161`` to 169: every dwell sends either the on-time or
+       the late words in all four columns, never a mix, and the late bit and
+       ``LATE_COUNT`` agree with which one. A last word that leaves at
+       ``t = 165`` is on time, and the specification now says so.
    * - S5
      - SPI integrator writes could land in the bank that the sweep then
        overwrote and be lost, and a 32-bit integrator read as two 16-bit halves

@@ -159,16 +159,18 @@ Each dwell then does the following:
 
 #. ADC words that leave the receiver from ``t = 0`` on are counted. The first
    ``S`` are discarded, and the next ``N`` are averaged for every column.
-#. Two cycles after the last averaged word leaves the receiver, the column error
-   ``e`` is registered and the sweep starts. It updates the 64 loops of each
+#. One cycle after the last averaged word leaves the receiver, the sweep
+   starts: pixel 0 and the column error ``e`` go to the partitions, which
+   register them in the next cycle. The sweep updates the 64 loops of each
    column, one pixel a cycle, in all four columns in lockstep.
 #. The four column sums are encoded into DAC words and sent on the DAC bus as
    eight bytes, before the end of the dwell.
 
-A dwell is late when ``e`` would be registered after ``t = 166``. The sweep
-then starts at ``t = 166`` with ``e = 0`` in every column, so the integrators
-hold and the DAC words are the held feedback encoded under the next row. Words
-that the averager has not finished are dropped, and no error is written after
+A dwell is late when its last averaged word leaves the receiver after
+``t = 165``. The sweep then starts at ``t = 166``, the latest start of an
+on-time sweep, with ``e = 0`` in every column, so the integrators hold and the
+DAC words are the held feedback encoded under the next row. Words that the
+averager has not finished are dropped, and no error is taken after
 ``t = 166``. The late-dwell alarm bit is set.
 
 The loop latency is measured from the pins. It runs from the last bit of the

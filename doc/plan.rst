@@ -185,17 +185,19 @@ synchronizer, they always count the same samples.
    * - 162 at the latest
      - ``e`` registered with S + N at most 10, at any ADC phase
    * - 166
-     - late limit. The sweep starts with ``e = 0`` and the unfinished sum is
-       dropped
+     - late limit: the latest sweep start, with ``e`` from a last word that
+       left at 165, or with ``e = 0`` when the dwell is late. The unfinished
+       sum is dropped
    * - 235 at the latest
      - ``sum_valid`` of a late sweep
-   * - 248 (252 late) at the latest
+   * - 248 (254 late) at the latest
      - last DAC byte
 
 ``sweep_start`` at ``t = 24`` is at least 10 cycles ahead of the earliest pixel
 0, against the 8 that the partition needs. The late limit comes from the end of
-the dwell. An ``e`` registered at ``t = 166`` puts the last byte at ``t = 252``,
-and its transfer ends at 254, ahead of the load at 256.
+the dwell. A sweep that starts at ``t = 166`` registers ``e`` at 167 and puts
+the last byte on the bus by ``t = 254``, so its transfer ends ahead of the load
+at 256.
 
 Settle count
 ~~~~~~~~~~~~

@@ -9,6 +9,7 @@
   localparam int SOURCE_CONSTANT = 1;
   localparam int SOURCE_RANDOM   = 2;
   localparam int SOURCE_CASE     = 3;
+  localparam int SOURCE_RAMP     = 4;
 
   int          adc_mode = ADC_ALIGNED;
   int          adc_source = SOURCE_ZERO;
@@ -32,6 +33,13 @@
   bit          phase_bins [16];
   int          adc_words_sent = 0;
   real         adc_recent_last_bit = 0.0;
+
+  // free-running ramp of period 32 words, one a column, so that a shift of one or two words moves every average
+  int          ramp_base [4];
+  int          ramp_step [4];
+  bit [63:0]   ramp_values [longint];
+  real         ramp_last_bits [longint];
+  longint      ramp_pending = -1;
 
   initial begin : adc_source_process
     adc_fco = 0;
@@ -57,6 +65,8 @@
                           value[16*c +: 16] = 16'(clamp(adc_center[c] + random_range(-adc_spread, adc_spread),
                                                         -32768, 32767));
       SOURCE_CASE     : value = case_adc_value(dwell, k);
+      SOURCE_RAMP     : for (int c = 0; c < 4; c++)
+                          value[16*c +: 16] = 16'(ramp_base[c] + ramp_step[c] * (adc_words_sent % 32 - 16));
       default         : value = 0;
     endcase
     return value;
@@ -180,11 +190,20 @@
       adc_recent_last_bit = now;
       if (adc_last_key >= 0)
         adc_last_bits[adc_last_key] = now;
+      if (ramp_pending >= 0)
+        ramp_last_bits[ramp_pending] = now;
       adc_last_pending = 0;
     end
     if (adc_bit >= 8) begin
       start = adc_start_word(now);
       adc_idle_previous = !start;
+      if (start && adc_source == SOURCE_RAMP) begin
+        ramp_values[adc_words_sent] = adc_word;
+        if (ramp_values.exists(adc_words_sent - 400)) begin
+          ramp_values.delete(adc_words_sent - 400);
+          ramp_last_bits.delete(adc_words_sent - 400);
+        end
+      end
       if (start) begin
         adc_bit = 0;
         adc_words_sent++;
@@ -199,6 +218,7 @@
       if (adc_bit == 7) begin
         adc_last_pending = 1;
         adc_last_key = adc_key;
+        ramp_pending = ramp_values.exists(adc_words_sent - 1) ? adc_words_sent - 1 : -1;
       end
       adc_bit++;
     end else begin

@@ -84,6 +84,8 @@
   int          last_words [4];
   bit          last_late;
   int          last_error [4];
+  bit          last_bit_known;                // last bit of the last averaged ramp word
+  real         last_bit_time;
 
   // WALSH CODE
   function automatic bit [63:0] walsh_row(int row_index);
@@ -267,10 +269,239 @@
     return KIND_OPTIONAL;
   endfunction
 
+  // SWEEP OF ONE COLUMN
+  // Returns the DAC word. Only a committed sweep changes the integrators, alarms and science words.
+  function automatic bit [15:0] model_column(int c, int error_value, bit [63:0] next_bits, bit commit, bit capture,
+                                             int capture_column);
+    longint sum;
+    bit saturated;
+    sum = 0;
+    saturated = 0;
+    for (int p = 0; p < 64; p++) begin
+      longint s;
+      longint integrator;
+      longint feedback;
+      longint raw;
+      s = dwell_current_bits[p] ? -error_value : error_value;
+      raw = longint'(model_integrator[c][p]) + s * model_ki[c][p];
+      integrator = clamp(raw, -64'sd2147483648, 64'sd2147483647);
+      if (integrator != raw)
+        saturated = 1;
+      raw = (integrator + s * model_kp[c][p]) >>> 16;
+      feedback = clamp(raw, -32767, 32767);
+      if (feedback != raw)
+        saturated = 1;
+      if (dwell_clear) begin
+        integrator = 0;
+        feedback = 0;
+        saturated = 0;
+      end
+      sum += next_bits[p] ? -feedback : feedback;
+      if (commit) begin
+        model_integrator[c][p] = int'(integrator);
+        if (capture && c == capture_column) begin
+          capture_words[64 * c + p] = {16'(s), 16'(feedback)};
+          model_science[64 * c + p] = {16'(s), 16'(feedback)};
+        end
+      end
+    end
+    if (commit && saturated)
+      model_alarm[c + 1] = 1;
+    return dac_word(sum, dwell_shift);
+  endfunction
+
+  // OUTCOMES OF A DWELL
+  // Status 0 on time, 1 late, 2 words not known. A free-running ramp can leave two outcomes open, when
+  // the first counted word or the last averaged one leaves the receiver close to a boundary.
+  int          outcome_count;
+  int          outcome_status [4];
+  int          outcome_average [4][4];
+  longint      outcome_first [4];
+  real         outcome_leave [4];             // last averaged word, from the dwell start
+
+  function automatic int outcome_error(int c, int i);
+    if (!dwell_enable || outcome_status[i] == 1)
+      return 0;
+    return int'(clamp(longint'(outcome_average[i][c]) - dwell_lock[c], -32767, 32767));
+  endfunction
+
+  function automatic void add_outcome(int status, int average [4], longint first, real last_leave);
+    for (int i = 0; i < outcome_count; i++)
+      if (status == 1 && outcome_status[i] == 1)
+        return;
+    outcome_status[outcome_count] = status;
+    outcome_average[outcome_count] = average;
+    outcome_first[outcome_count] = first;
+    outcome_leave[outcome_count] = last_leave;
+    outcome_count++;
+  endfunction
+
+  function automatic void model_outcomes(int dwell, int settle, int log_count);
+    int average [4];
+    int status;
+    outcome_count = 0;
+    if (adc_mode == ADC_FREE && adc_source == SOURCE_RAMP)
+      ramp_outcomes(dwell, settle, log_count);
+    else begin
+      status = model_average(dwell, settle, log_count, average);
+      add_outcome(status, average, -1, 0.0);
+    end
+  endfunction
+
+  // FREE-RUNNING RAMP
+  // A word leaves the receiver at ceil(tau + 2) + 2, with tau where its last bit is sampled and 2 the
+  // adc_dco period in core cycles, so tau + 4.5 is within half a cycle of it. The bench takes either
+  // side wherever the estimate is within 0.75 of a boundary, since the synchronizer may go either way
+  // there. Words are counted from t = 0 on. A dwell whose last averaged word leaves at t = 165 is on
+  // time, so the late boundary lies between 165 and 166.
+  real         ramp_latency = 4.5;
+  real         ramp_margin = 0.75;
+  real         ramp_late_edge = 165.5;
+  int          ramp_dwells = 0;
+  int          ramp_start_near = 0;
+  int          ramp_start_split = 0;
+  int          ramp_end_near [16];
+  int          ramp_end_late [16];
+  int          ramp_end_split = 0;
+  int          ramp_late = 0;
+  int          ramp_settle_low = 0;
+  real         ramp_first_leave;
+
+  function automatic bit ramp_leave(longint n, int dwell, output real at);
+    at = 0.0;
+    if (!ramp_last_bits.exists(n))
+      return 0;
+    at = (ramp_last_bits[n] - dwell_start_time(dwell)) / clk_period + ramp_latency;
+    return 1;
+  endfunction
+
+  function automatic bit ramp_window(longint first, int count, int log_count, output int average [4]);
+    longint sums [4];
+    for (int c = 0; c < 4; c++)
+      sums[c] = 0;
+    for (longint n = first; n < first + count; n++) begin
+      if (!ramp_values.exists(n))
+        return 0;
+      for (int c = 0; c < 4; c++)
+        sums[c] += signed16(ramp_values[n][16*c +: 16]);
+    end
+    for (int c = 0; c < 4; c++)
+      average[c] = int'(sums[c] >>> log_count);
+    return 1;
+  endfunction
+
+  function automatic void ramp_outcomes(int dwell, int settle, int log_count);
+    int start;
+    int count;
+    longint first;
+    bit split;
+    bit found;
+    real at;
+    int average [4];
+    int zero [4] = '{0, 0, 0, 0};
+    start = settle < 2 ? 2 : settle;
+    count = 1 << log_count;
+    if (dwell_rx_reset || (late_override.exists(dwell) && late_override[dwell])) begin
+      add_outcome(1, zero, -1, 0.0);
+      return;
+    end
+
+    // first counted word
+    found = 0;
+    foreach (ramp_last_bits[n])
+      if (!found && ramp_leave(n, dwell, at) && at + ramp_margin >= -0.5) begin
+        found = 1;
+        first = n;
+        split = at - ramp_margin < -0.5;
+        ramp_first_leave = at;
+      end
+    if (!found) begin
+      add_outcome(2, zero, -1, 0.0);
+      return;
+    end
+    if (ramp_first_leave < 2.5 && dwell_enable)
+      ramp_start_near++;
+    if (split && dwell_enable)
+      ramp_start_split++;
+
+    // last averaged word of each choice of the first
+    for (int option = 0; option <= int'(split); option++) begin
+      bit known;
+      bit on_time;
+      bit late;
+      known = ramp_leave(first + option + start + count - 1, dwell, at);
+      on_time = known && at - ramp_margin < ramp_late_edge;
+      late = !known || at + ramp_margin >= ramp_late_edge;
+      if (late_override.exists(dwell)) begin
+        on_time = 1;
+        late = 0;
+      end
+      if (on_time) begin
+        if (ramp_window(first + option + start, count, log_count, average))
+          add_outcome(0, average, first + option, at);
+        else
+          add_outcome(2, zero, first + option, at);
+      end
+      if (late)
+        add_outcome(1, zero, first + option, known ? at : 1000.0);
+      if (on_time && late && dwell_enable)
+        ramp_end_split++;
+    end
+  endfunction
+
+  // Each column's word must move when that column alone averages one or two words earlier, one word
+  // later, or takes e = 0, so a column out of step, S below 2 or a mixed late outcome cannot pass unseen.
+  function automatic void ramp_tally(int choice, int error_value [4], bit [63:0] next_bits);
+    longint first;
+    int start;
+    int count;
+    int average [4];
+    int index;
+    if (!(adc_mode == ADC_FREE && adc_source == SOURCE_RAMP) || outcome_first[choice] < 0)
+      return;
+    ramp_dwells++;
+    if (trace)
+      $display("TRACE ramp dwell %0d: first word at %0.2f, last at %0.2f, outcome %0d of %0d, status %0d", dwell_index,
+               ramp_first_leave, outcome_leave[choice], choice, outcome_count, outcome_status[choice]);
+    if (dwell_settle < 2)
+      ramp_settle_low++;
+    if (outcome_status[choice] == 1)
+      ramp_late++;
+    index = int'($floor(outcome_leave[choice] + 0.5)) - 157;
+    if (index >= 0 && index < 16) begin
+      ramp_end_near[index]++;
+      if (outcome_status[choice] == 1)
+        ramp_end_late[index]++;
+    end
+    if (!dwell_enable || dwell_clear)
+      return;
+    first = outcome_first[choice];
+    start = dwell_settle < 2 ? 2 : dwell_settle;
+    count = 1 << dwell_log_count;
+    for (int shift = -2; shift <= 2; shift++) begin
+      int other [4];
+      if (shift < 2 && !ramp_window(first + shift + start, count, dwell_log_count, average))
+        continue;
+      for (int c = 0; c < 4; c++) begin
+        if (shift == 2)
+          other[c] = 0;
+        else
+          other[c] = int'(clamp(longint'(average[c]) - dwell_lock[c], -32767, 32767));
+        if (other[c] == error_value[c])
+          continue;
+        check_count++;
+        if (model_column(c, other[c], next_bits, 0, 0, 0) == model_column(c, error_value[c], next_bits, 0, 0, 0))
+          error($sformatf("bench: dwell %0d column %0d word does not show e = %0d against %0d", dwell_index, c,
+                          other[c], error_value[c]));
+      end
+    end
+  endfunction
+
   // DWELL END
   // words: what the chip sent, complete: eight good bytes were seen. Returns 1 when the words were compared.
   function automatic bit model_end_dwell(int next_row, bit [15:0] words [4], bit complete, int kind);
-    int average [4];
+    int choice;
+    int agreeing;
     int status;
     int error_value [4];
     bit [63:0] next_bits;
@@ -300,13 +531,43 @@
         return 0;
     end
 
-    // error of each column
-    status = model_average(dwell_index, dwell_settle, dwell_log_count, average);
-    for (int c = 0; c < 4; c++) begin
-      error_value[c] = int'(clamp(longint'(average[c]) - dwell_lock[c], -32767, 32767));
-      if (!dwell_enable || status == 1)
-        error_value[c] = 0;
+    // error of each column, from the one outcome that the chip's words match when the pins leave a choice
+    model_outcomes(dwell_index, dwell_settle, dwell_log_count);
+    choice = 0;
+    agreeing = 1;
+    if (outcome_count > 1 && kind == KIND_NORMAL && complete && model_trusted) begin
+      choice = -1;
+      agreeing = 0;
+      for (int i = 0; i < outcome_count; i++) begin
+        bit same;
+        same = 1;
+        for (int c = 0; c < 4; c++)
+          if (words[c] != model_column(c, outcome_error(c, i), next_bits, 0, 0, 0))
+            same = 0;
+        if (same && choice < 0)
+          choice = i;
+        agreeing += same;
+      end
+      if (choice < 0) begin
+        error($sformatf("dwell %0d (row %0d) DAC words %04h %04h %04h %04h match none of its %0d outcomes", dwell_index,
+                        dwell_row, words[0], words[1], words[2], words[3], outcome_count));
+        choice = 0;
+      end
     end
+    status = outcome_status[choice];
+    // the loop latency is measured only where the words show which outcome it was
+    last_bit_known = 0;
+    if (status == 0 && outcome_first[choice] >= 0 && (outcome_count == 1 || agreeing == 1)) begin
+      longint last;
+      last = outcome_first[choice] + (dwell_settle < 2 ? 2 : dwell_settle) + (1 << dwell_log_count) - 1;
+      last_bit_known = ramp_last_bits.exists(last);
+      if (last_bit_known)
+        last_bit_time = ramp_last_bits[last];
+    end
+    for (int c = 0; c < 4; c++)
+      error_value[c] = outcome_error(c, choice);
+    if (kind == KIND_NORMAL && complete && model_trusted)
+      ramp_tally(choice, error_value, next_bits);
     if (status == 2 && dwell_enable) begin
       if (model_trusted)
         error($sformatf("bench: ADC words of dwell %0d are not known with the loops enabled", dwell_index));
@@ -334,41 +595,9 @@
         capture_progress = 0;
       capture_last_dwell = dwell_index;
     end
-    for (int c = 0; c < 4; c++) begin
-      longint sum;
-      bit saturated;
-      sum = 0;
-      saturated = 0;
-      for (int p = 0; p < 64; p++) begin
-        longint s;
-        longint integrator;
-        longint feedback;
-        longint raw;
-        s = dwell_current_bits[p] ? -error_value[c] : error_value[c];
-        raw = longint'(model_integrator[c][p]) + s * model_ki[c][p];
-        integrator = clamp(raw, -64'sd2147483648, 64'sd2147483647);
-        if (integrator != raw)
-          saturated = 1;
-        raw = (integrator + s * model_kp[c][p]) >>> 16;
-        feedback = clamp(raw, -32767, 32767);
-        if (feedback != raw)
-          saturated = 1;
-        if (dwell_clear) begin
-          integrator = 0;
-          feedback = 0;
-          saturated = 0;
-        end
-        sum += next_bits[p] ? -feedback : feedback;
-        model_integrator[c][p] = int'(integrator);
-        if (capture && capture_progress > 0 && c == capture_column) begin
-          capture_words[64 * c + p] = {16'(s), 16'(feedback)};
-          model_science[64 * c + p] = {16'(s), 16'(feedback)};
-        end
-      end
-      if (saturated)
-        model_alarm[c + 1] = 1;
-      last_words[c] = int'(dac_word(sum, dwell_shift));
-    end
+    for (int c = 0; c < 4; c++)
+      last_words[c] = int'(model_column(c, error_value[c], next_bits, 1, capture && capture_progress > 0,
+                                        capture_column));
     alarm_history[dwell_index % 16] = model_alarm;
     if (capture && capture_progress == 4) begin
       stream_due = 1;

@@ -314,7 +314,9 @@
       real last_bit;
       int first;
       first = dwell_settle < 2 ? 2 : dwell_settle;
-      if (adc_last_bit_time(dwell_count, first + (1 << dwell_log_count) - 1, last_bit)) begin
+      if (last_bit_known)
+        last_bit = last_bit_time;
+      if (last_bit_known || adc_last_bit_time(dwell_count, first + (1 << dwell_log_count) - 1, last_bit)) begin
         int latency;
         latency = int'($ceil((byte_time[7] - last_bit) / clk_period - 0.001));
         loop_dwells++;

@@ -601,28 +601,38 @@
   endtask
 
   // ADC PHASE
+  // Every column carries its own ramp over the free-running word sequence, and the one pixel with gains in
+  // each column moves its DAC word for any change of e of 400 or more. The lock points sit 11000 from the
+  // ramp's base, beyond the 8750 that a window average can reach, so e is never near 0.
   task automatic run_phase();
     bit [31:0] data;
-    int index;
-    real t;
     int stop_dwell;
+    int sweep_end;
+    longint late_before;
     start_watchdog(4.0e6);
     set_dco_offset(-3900.0);
     dco_phase = 0.5 + (random32() % 1400) / 100.0;
     adc_launch = 0.5 + (random32() % 890) / 100.0;
     adc_mode = ADC_FREE;
-    adc_source = SOURCE_CONSTANT;
+    adc_source = SOURCE_RAMP;
     for (int c = 0; c < 4; c++) begin
-      adc_center[c] = random_range(-8000, 8000);
-      adc_constant[16*c +: 16] = 16'(adc_center[c] + random_range(-900, 900));
+      ramp_base[c] = random_range(-6000, 6000);
+      ramp_step[c] = random_range(400, 700) * (random32() % 2 == 1 ? 1 : -1);
     end
     power_on_reset(300.0);
     wait_grid();
     wait_init_done();
     reg_write(DAC_SHIFT, 1);
-    setup_loop(3, 2500, 400, 1);
+    for (int c = 0; c < 4; c++) begin
+      int p;
+      p = random_range(1, 63);
+      memory_write(MEM_GAIN, c, p, {16'(random_range(100, 400)), 16'(random_range(2000, 3000))});
+      memory_write(MEM_INTEGRATOR, c, p, 32'(random_range(-(1 << 25), 1 << 25)));
+      reg_write(7'(LOCK_POINT0 + c), 32'(ramp_base[c] + (random32() % 2 == 1 ? 11000 : -11000)));
+    end
+    reg_write(CONTROL, 1);
 
-    // a slow ADC, then a fast one, walks the word phase over every position
+    // a slow ADC, then a fast one, walks the word phase over every position, past t = 0 twice
     wait_dwells(1);
     foreach (phase_bins[i])
       phase_bins[i] = 0;
@@ -634,14 +644,62 @@
       if (!phase_bins[i])
         error($sformatf("ADC word phase %0d not reached", i));
     end
+    check_count++;
+    if (ramp_start_near < 4 || ramp_start_split < 2)
+      error($sformatf("bench: %0d dwells with the first word near t = 0, %0d of them open", ramp_start_near,
+                      ramp_start_split));
     reg_read_quiet(LATE_COUNT, data);
     expect_equal(data, 0, "LATE_COUNT over all phases");
     reg_read_quiet(ALARM, data);
     expect_equal(data[0], 0, "ALARM late bit over all phases");
 
+    // S written as 0, then as 1, acts as 2
+    reg_write(AVERAGE, 32'h30);
+    wait_dwells(8);
+    reg_write(AVERAGE, 32'h31);
+    wait_dwells(8);
+    reg_write(AVERAGE, 32'h32);
+    wait_dwells(1);
+    check_count++;
+    if (ramp_settle_low < 14)
+      error($sformatf("bench: %0d dwells checked with S below 2", ramp_settle_low));
+    reg_read_quiet(LATE_COUNT, data);
+    expect_equal(data, 0, "LATE_COUNT with S below 2");
+
+    // S = 3 and N = 8 put the last averaged word near t = 166, and 2000 ppm steps it by half a cycle a
+    // dwell. Only the late bit drives the alarm pin, which is checked every dwell, and it is cleared
+    // after each read that shows it.
+    reg_write(ALARM_MASK, 32'h1);
+    set_dco_offset(2000.0);
+    reg_write(AVERAGE, 32'h33);
+    sweep_end = dwell_count + 40;
+    while (dwell_count < sweep_end) begin
+      reg_read_quiet(LATE_COUNT, data);
+      expect_equal(data, quiet_late_count, "LATE_COUNT in the late sweep");
+      reg_read_quiet(ALARM, data);
+      expect_equal(data, quiet_alarm, "ALARM in the late sweep");
+      if (data[0])
+        reg_write(ALARM, 32'h1);
+    end
+    reg_write(AVERAGE, 32'h32);
+    wait_dwells(1);
+    for (int i = 4; i <= 12; i++) begin
+      check_count++;
+      if (ramp_end_near[i] == 0)
+        error($sformatf("bench: no dwell with the last averaged word leaving at t = %0d", 157 + i));
+    end
+    check_count++;
+    if (ramp_late < 8 || ramp_end_split < 2)
+      error($sformatf("bench: %0d late dwells and %0d open ones in the late sweep", ramp_late, ramp_end_split));
+    reg_read_quiet(LATE_COUNT, data);
+    expect_equal(data, quiet_late_count, "LATE_COUNT after the late sweep");
+    reg_write(ALARM, 32'h1F);
+    reg_write(ALARM_MASK, 32'h1F);
+
     // stopped ADC clock: late dwells with held integrators, then recovery
     set_dco_offset(0.0);
     wait_dwell_time(200);
+    late_before = model_late_count;
     stop_dwell = dwell_count;
     late_override[stop_dwell] = 0;
     for (int d = 1; d <= 3; d++)
@@ -653,7 +711,8 @@
     dco_running = 1;
     wait_dwells(3);
     reg_read_quiet(LATE_COUNT, data);
-    expect_equal(data, 3, "LATE_COUNT after the stopped ADC");
+    expect_equal(data, quiet_late_count, "LATE_COUNT after the stopped ADC");
+    expect_equal(model_late_count - late_before, 3, "late dwells of the stopped ADC");
     reg_read_quiet(ALARM, data);
     expect_equal(data, quiet_alarm, "ALARM after the stopped ADC");
     expect_equal(data[0], 1, "ALARM late bit after the stopped ADC");
@@ -661,6 +720,11 @@
     reg_read_quiet(ALARM, data);
     expect_equal(data, quiet_alarm, "ALARM after clearing the late bit");
     wait_dwells(2);
+    $display("ramp dwells %0d: first word near t = 0 in %0d (%0d open), S below 2 in %0d, late %0d (%0d open)",
+             ramp_dwells, ramp_start_near, ramp_start_split, ramp_settle_low, ramp_late, ramp_end_split);
+    for (int i = 0; i < 16; i++)
+      if (ramp_end_near[i] > 0)
+        $display("last averaged word at t = %0d: %0d dwells, %0d late", 157 + i, ramp_end_near[i], ramp_end_late[i]);
     $display("late dwells %0d, loop latency worst %0d", late_seen_dwells, loop_cycles_max);
   endtask
 
