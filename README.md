@@ -21,16 +21,16 @@ sign-off have not been run yet, so the chip is **not signed off**.
 | target (Statement of Work) | specification | measured | run, commit |
 |---|---|---|---|
 | core clock, slow corner, 5% OCV, 0.22 ns uncertainty | 137.5 MHz (7.2727 ns) | met at placement parasitics after the clock tree: `lane_pair` +0.02 ns, chip +0.01 ns (DAC bus +0.29 ns, science +0.69 ns), hold +0.02 ns and +0.03 ns at the fast corner | run place-2, 078e359 |
-| loop latency, last ADC word at the pins to last DAC byte | at most 96 core cycles | 92 (RTL, worst dwell) | bench `test=workload`, c43a98f |
-| all 256 loops updated in every dwell | 256 core cycles | 256 | bench `test=workload`, c43a98f |
-| BIST pass on every macro | 8 of 8 | 8 of 8 on RTL (`BIST_RESULT` 0x300) | bench `test=bist`, c43a98f |
+| loop latency, last ADC word at the pins to last DAC byte | at most 96 core cycles | 92 (RTL, worst dwell) | bench `test=workload`, 8d3a7af |
+| all 256 loops updated in every dwell | 256 core cycles | 256 | bench `test=workload`, 8d3a7af |
+| BIST pass on every macro | 8 of 8 | 8 of 8 on RTL (`BIST_RESULT` 0x300) | bench `test=bist`, 8d3a7af |
 | cells | about 31,000 (estimate) | 36,978 logic cells (13,826 in each `lane_pair`, 9,326 at the top); the planned size is corrected to 37,000 | synthesis of run place-2, 078e359 |
 | starting utilization | 53% | 51.9% (die 2,086.56 um square, core 1,394.40 x 1,391.04 um) | floorplan of run place-2, 078e359 |
 | scan chains | 4, within 10% of the mean | 4 chains of 1,206, 1,205, 1,205 and 1,205 flops, each flushed by the scan shift simulation | run place-2, 078e359 |
 | static IR drop | 3% per rail (2% top, 1% partition) | not run | |
 | DRC and LVS, seal ring and fill | clean | not run | |
 | netlist simulation of the loop bound and BIST | pass | not run | |
-| mutants caught by the bench | 26 of 30, 14 of 20 in control logic | 26 of 30, 17 of 20 | `signoff run --only mutants`, c43a98f |
+| mutants caught by the bench | 26 of 30, 14 of 20 in control logic | 26 of 30, 17 of 20 | `signoff run --only mutants`, 8d3a7af |
 
 ## Tools
 
