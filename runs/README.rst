@@ -80,6 +80,10 @@ Records
 - ``kimbolton_cts_1.rst``: the chip's first clock tree.
 - ``scan_sim_1.rst``: the first scan shift simulation, a stitching fault
   and its fix, and the first four-state reset simulation.
+- ``lane_pair_route_1.rst``: the partition's first global route, which
+  overflowed, and a trial floorplan, not yet committed, that routed with no
+  overflow and no violations.
 
-Not run yet: global and detailed routing of either level (the partition's
-first global route overflowed), GDS, DRC, LVS, IR drop and the full sign-off.
+Not run yet from a commit: global and detailed routing of either level (the
+partition's first global route overflowed, and only a trial copy of the flow
+has routed it), GDS, DRC, LVS, IR drop and the full sign-off.
