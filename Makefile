@@ -20,12 +20,13 @@ lane_pair_MACROS := RM_IHPSG13_1P_64x64_c2_bm_bist
 lane_pair_BLOCKS :=
 lane_pair_PADS := 0
 lane_pair_SDC ?= constraints/lane_pair.sdc
-lane_pair_VIEW_STAGE ?= 3_2_place
+lane_pair_VIEW_STAGE ?= 6_final
 lane_pair_SETUP := flow/lane_pair/setup.tcl
 
 kimbolton_MACROS := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 kimbolton_BLOCKS := lane_pair
 kimbolton_PADS := 1
+kimbolton_FINISH := scripts/chip_finish.sh
 kimbolton_SDC ?= constraints/kimbolton_func.sdc
 kimbolton_SETUP := flow/kimbolton/setup.tcl flow/kimbolton/interfaces.tcl flow/kimbolton/scan.tcl
 
@@ -38,8 +39,9 @@ LIB_FLOORPLAN := $(LIB_COMMON) flow/lib/floorplan.tcl flow/lib/pads.tcl flow/lib
 LIB_PLACE_GLOBAL := $(LIB_COMMON) flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/run_place_global.tcl
 LIB_PLACE := $(LIB_COMMON) flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/run_place.tcl
 LIB_CTS := $(LIB_COMMON) flow/lib/floorplan.tcl flow/lib/clock.tcl flow/lib/run_cts.tcl
-LIB_ROUTE := $(LIB_COMMON) flow/lib/floorplan.tcl flow/lib/run_route.tcl
-LIB_FINAL := $(LIB_COMMON) flow/lib/run_final.tcl scripts/merge_gds.py
+LIB_GLOBAL_ROUTE := $(LIB_COMMON) flow/lib/floorplan.tcl flow/lib/parasitics.tcl flow/lib/repair.tcl flow/lib/run_global_route.tcl
+LIB_ROUTE := $(LIB_COMMON) flow/lib/parasitics.tcl flow/lib/run_route.tcl
+LIB_FINAL := $(LIB_COMMON) flow/lib/parasitics.tcl flow/lib/run_final.tcl scripts/merge_gds.py
 LIB_VIEWS := $(LIB_COMMON) flow/lib/run_views.tcl
 
 level_env = LEVEL=$(1) DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
@@ -61,9 +63,10 @@ $(1)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
 $(1)-place_global: $(BUILD)/$(1)/3_1_place_global.odb
 $(1)-place: $(BUILD)/$(1)/3_2_place.odb
 $(1)-cts: $(BUILD)/$(1)/4_cts.odb
+$(1)-grt: $(BUILD)/$(1)/5_1_grt.odb
 $(1)-route: $(BUILD)/$(1)/5_route.odb
 $(1)-gds: $(BUILD)/$(1)/6_final.gds
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place_global $(1)-place $(1)-cts $(1)-route $(1)-gds
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place_global $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-gds
 
 $(BUILD)/$(1)/1_synth.inputs: FORCE
 	@mkdir -p $(BUILD)/$(1)
@@ -103,21 +106,31 @@ $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/4_cts.inputs
 	  $(OPENROAD) -threads $(THREADS) -exit flow/lib/run_cts.tcl > $(BUILD)/$(1)/cts.log 2>&1 \
 	  || (tail -20 $(BUILD)/$(1)/cts.log; exit 1)
 
-$(BUILD)/$(1)/5_route.inputs: $(BUILD)/$(1)/4_cts.odb FORCE
-	@$(STAMP) $$@ $$< $(LIB_ROUTE) $$($(1)_SDC) $$($(1)_SETUP) flow/$(1)/eco.tcl
-$(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_route.inputs
+$(BUILD)/$(1)/5_1_grt.inputs: $(BUILD)/$(1)/4_cts.odb FORCE
+	@$(STAMP) $$@ $$< $(LIB_GLOBAL_ROUTE) $$($(1)_SDC) $$($(1)_SETUP) flow/$(1)/eco.tcl
+$(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/5_1_grt.inputs
 	$$(call level_env,$(1)) INPUT=$(BUILD)/$(1)/4_cts.odb OUTPUT=$$@ \
+	  $(OPENROAD) -threads $(THREADS) -exit flow/lib/run_global_route.tcl > $(BUILD)/$(1)/global_route.log 2>&1 \
+	  || (tail -20 $(BUILD)/$(1)/global_route.log; exit 1)
+
+$(BUILD)/$(1)/5_route.inputs: $(BUILD)/$(1)/5_1_grt.odb FORCE
+	@$(STAMP) $$@ $$< $(LIB_ROUTE) $$($(1)_SDC) $$($(1)_SETUP)
+$(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_route.inputs
+	$$(call level_env,$(1)) INPUT=$(BUILD)/$(1)/5_1_grt.odb OUTPUT=$$@ \
 	  $(OPENROAD) -threads $(THREADS) -exit flow/lib/run_route.tcl > $(BUILD)/$(1)/route.log 2>&1 \
 	  || (tail -20 $(BUILD)/$(1)/route.log; exit 1)
 
 $(BUILD)/$(1)/6_final.inputs: $(BUILD)/$(1)/5_route.odb FORCE
-	@$(STAMP) $$@ $$< $(LIB_FINAL) $$($(1)_SDC) $$($(1)_SETUP)
+	@$(STAMP) $$@ $$< $(LIB_FINAL) $$($(1)_FINISH) $$($(1)_SDC) $$($(1)_SETUP)
+$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/6_final.gds ;
 $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.inputs
 	$$(call level_env,$(1)) INPUT=$(BUILD)/$(1)/5_route.odb OUTPUT=$(BUILD)/$(1)/6_final.odb \
 	  $(OPENROAD) -threads $(THREADS) -exit flow/lib/run_final.tcl > $(BUILD)/$(1)/final.log 2>&1 \
 	  || (tail -20 $(BUILD)/$(1)/final.log; exit 1)
 	$$(call level_env,$(1)) $(KLAYOUT) -zz -r scripts/merge_gds.py -rd routed=$(BUILD)/$(1)/6_final.def \
-	  -rd out=$$@ >> $(BUILD)/$(1)/final.log 2>&1
+	  -rd out=$$(if $$($(1)_PADS:0=),$(BUILD)/$(1)/6_merged.gds,$$@) >> $(BUILD)/$(1)/final.log 2>&1
+	$$(if $$($(1)_PADS:0=),scripts/chip_finish.sh $(BUILD)/$(1)/6_merged.gds $(BUILD)/$(1)/6_final.def $$@ \
+	  > $(BUILD)/$(1)/finish.log 2>&1 || (tail -20 $(BUILD)/$(1)/finish.log; exit 1))
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
@@ -159,6 +172,11 @@ runs/%_place.png: $(BUILD)/%/3_2_place.odb scripts/layout_image.tcl scripts/layo
 	  $(OPENROAD) -exit scripts/layout_image.tcl > $(BUILD)/$*/image.log 2>&1
 	$(call level_env,$*) $(KLAYOUT) -zz -r scripts/layout_image.py -rd layout=$(BUILD)/$*/3_2_place.def \
 	  -rd out=$@ >> $(BUILD)/$*/image.log 2>&1
+runs/%_route.png: $(BUILD)/%/5_route.odb scripts/layout_image.tcl scripts/layout_image.py
+	$(call level_env,$*) INPUT=$< OUTPUT=$(BUILD)/$*/5_route.def \
+	  $(OPENROAD) -exit scripts/layout_image.tcl > $(BUILD)/$*/route_image.log 2>&1
+	$(call level_env,$*) $(KLAYOUT) -zz -r scripts/layout_image.py -rd layout=$(BUILD)/$*/5_route.def \
+	  -rd out=$@ >> $(BUILD)/$*/route_image.log 2>&1
 runs/kimbolton_place_small.png: runs/kimbolton_place.png
 	convert $< -filter point -resize 400x400 -colors 32 PNG8:$@
 images: runs/lane_pair_place.png runs/kimbolton_place.png runs/kimbolton_place_small.png
@@ -173,22 +191,36 @@ clean:
 OWN_DB ?= $(BUILD)
 OWN_DIR := $(BUILD)/ownchecks/$(notdir $(abspath $(OWN_DB)))
 SCAN_STAGE ?= 3_2_place
+# The reset simulation reads the synthesized netlists unless RESET_STAGE
+# names a stage database (6_final), whose netlists are then written as for
+# the scan simulation.
+RESET_STAGE ?= 1_synth
 
-$(OWN_DIR)/%_$(SCAN_STAGE).v: $(OWN_DB)/%/$(SCAN_STAGE).odb scripts/write_netlist.tcl
+define netlist_rule
+$(OWN_DIR)/%_$(1).v: $(OWN_DB)/%/$(1).odb scripts/write_netlist.tcl
 	@mkdir -p $(OWN_DIR)
-	INPUT=$< OUTPUT=$@ $(OPENROAD) -threads $(THREADS) -exit scripts/write_netlist.tcl > $(OWN_DIR)/$*_netlist.log 2>&1 \
-	  || (tail -20 $(OWN_DIR)/$*_netlist.log; exit 1)
+	INPUT=$$< OUTPUT=$$@ $(OPENROAD) -threads $(THREADS) -exit scripts/write_netlist.tcl > $(OWN_DIR)/$$*_$(1)_netlist.log 2>&1 \
+	  || (tail -20 $(OWN_DIR)/$$*_$(1)_netlist.log; exit 1)
+endef
+$(foreach stage,$(filter-out 1_synth,$(sort $(SCAN_STAGE) $(RESET_STAGE))),$(eval $(call netlist_rule,$(stage))))
 
 SCAN_SIM_FILES = $(OWN_DIR)/kimbolton_$(SCAN_STAGE).v $(OWN_DIR)/lane_pair_$(SCAN_STAGE).v \
   $(OWN_DB)/kimbolton/floorplan_summary_place.txt
+ifeq ($(RESET_STAGE),1_synth)
 RESET_SIM_FILES = $(OWN_DB)/kimbolton/1_synth.v $(OWN_DB)/lane_pair/1_synth.v
+RESET_DIR = $(OWN_DIR)/reset
+else
+RESET_SIM_FILES = $(OWN_DIR)/kimbolton_$(RESET_STAGE).v $(OWN_DIR)/lane_pair_$(RESET_STAGE).v
+RESET_DIR = $(OWN_DIR)/reset_$(RESET_STAGE)
+endif
 
 scan-sim: $(SCAN_SIM_FILES)
 	scripts/scan_sim.sh $^ $(OWN_DIR)/scan_$(SCAN_STAGE)
 scan-sim-bad: $(SCAN_SIM_FILES)
 	scripts/scan_sim.sh $^ $(OWN_DIR)/scan_bad tests/cases/scan_chains_swapped.sed
 reset-sim: $(RESET_SIM_FILES)
-	scripts/reset_sim.sh $^ $(OWN_DIR)/reset
+	scripts/reset_sim.sh $^ $(RESET_DIR)
 reset-sim-bad: $(RESET_SIM_FILES)
-	scripts/reset_sim.sh $^ $(OWN_DIR)/reset_bad tests/cases/reset_removed.sed
+	scripts/reset_sim.sh $^ $(RESET_DIR)_bad tests/cases/reset_removed.sed
 .PHONY: scan-sim scan-sim-bad reset-sim reset-sim-bad
+include scripts/targets.mk

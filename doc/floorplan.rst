@@ -117,7 +117,7 @@ South to north inside the partition:
      - 64.36
      - integrator bank 1
    * - lane band
-     - 253.16
+     - 238.04
      - even lane under the west half, odd lane under the east half
    * - ``u_int0_ram`` (R0, pins down)
      - 64.36
@@ -125,9 +125,12 @@ South to north inside the partition:
    * - ``u_gain_ram`` (MX, pins up)
      - 64.36
      - gains, back to back with bank 0
+   * - routing channel
+     - 22.68
+     - the gain SRAM's keep-out and four more rows, wires only
    * - pin strip
-     - 45.16
-     - ports, input and output registers, gain read registers, access logic
+     - 37.60
+     - ports, input and output registers, access logic
    * - margin
      - 3.78
      -
@@ -138,9 +141,30 @@ South to north inside the partition:
 The outline is 1,108.80 by 498.96 um. It is 12 um taller than the derived
 479.1 um core needs, which covers an earlier synthesis of 207,590 um2 at
 52.9%. At the current synthesis the cells fill 51.2% of the area that the
-SRAMs leave free, and 56% after the scan flop swap at placement. The macros
-are centred, which leaves a passage of about 161 um at each end between the pin
-strip and the lane band.
+SRAMs leave free, and 57% after the scan flop swap at placement. The macros
+are centred, which leaves a passage of 153 um inside the keep-outs at each
+end between the pin strip and the lane band.
+
+Routing channels
+~~~~~~~~~~~~~~~~
+
+No signal crosses the stack of gain SRAM and bank 0 from south to north, so
+every wire between the pin strip and the lane band runs along the strip to
+one of the two passages and through it. At placement about 440 wires do so:
+the ports of the lanes, the gain SRAM's data in and out, its controls, and
+the clock, reset and scan enable trees. Each passage has about 640 tracks on
+Metal2 and Metal4 across its width. The strip carries the wires to both ends
+of the SRAM on Metal3 and Metal5, with 4.8 tracks for each micron of its
+height.
+
+With cells in the passages and a strip of 45 um, global routing overflowed
+on 1,910 edges, and about 90 wires ran straight across the SRAMs, where no
+vertical track exists (Lane pair route, second run). We therefore keep the
+passages beside the stack and four rows above the gain SRAM's keep-out free
+of cells. Soft blockages hold global placement out of both, and repair may
+still place buffers there. The rows come from the lane band, which is 238 um
+against the 253 um of the first floorplan, so the outline is unchanged. The
+cells then fill 72% of the remaining rows after placement.
 
 The plan had 1,060 by 460 um. Its width is now taken from the east column,
 which keeps 235.60 um (the plan asked for about 230), and its height grew with
@@ -229,9 +253,9 @@ Every macro and partition has a keep-out of 8.16 um at its ends and 7.56 um
 blockage covers the same area, so that global placement stays out as well.
 Signals route on Metal2 to Metal5, with Metal1 for pin access only. Metal1
 to Metal5 carry tracks at 0.48 um in x and 0.42 um in y, which is the cells'
-own pin grid. Global routing takes 65% of Metal2, 50% of Metal3 and 15% of
-Metal4 and Metal5 out of the capacity estimate, since Metal2 crowds first on
-this kit.
+own pin grid. Global routing takes 30% of Metal2 out of the capacity
+estimate, because the cell pins are reached through it, and 15% of Metal3 to
+Metal5.
 
 Power grid
 ----------

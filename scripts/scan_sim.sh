@@ -41,16 +41,6 @@ if [ -n "$edit" ]; then
   chip=$work/chip_edited.v
 fi
 
-# The chip's scan stitching names each input delay cell and its output net
-# alike. DEF allows that but Verilog does not, so the net is renamed here.
-clashes=$(comm -12 <(grep -oP '^ wire \K[^ ;]+' "$chip" | sort -u) \
-  <(grep -oP '^ [A-Za-z0-9_]+ \K[^ ]+(?= +\()' "$chip" | sort -u))
-for name in $clashes; do
-  echo "s/\\(wire \\|(\\)$name\\([;)]\\)/\\1${name}_net\\2/g"
-done > "$work/rename.sed"
-sed -f "$work/rename.sed" "$chip" > "$work/chip.v"
-chip=$work/chip.v
-
 # COMPILE AND RUN
 "$here/kit_models.sh" "$work/models"
 iverilog -g2012 -DFUNCTIONAL -o "$work/scan_sim.vvp" -s scan_shift_tb \

@@ -55,6 +55,29 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
 connect_by_abutment
 place_bondpad -bond bondpad_70x70 [pad_names] -offset [list [expr {($pad_width - $bondpad_size) / 2}] -$bondpad_size]
 place_io_terminals u_pad_*/pad
+
+# Each port then has a pin on its bond pad and a second one on the pad
+# cell's edge, and the detailed router takes only one pin a port
+# (DRT-0302). The bond pad's pin is kept.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set keep ""
+  set keep_area 0
+  foreach pin [$bterm getBPins] {
+    set area 0
+    foreach box [$pin getBoxes] {
+      set area [expr {$area + double([$box getDX]) * [$box getDY]}]
+    }
+    if {$area > $keep_area} {
+      set keep $pin
+      set keep_area $area
+    }
+  }
+  foreach pin [$bterm getBPins] {
+    if {$pin ne $keep} {
+      odb::dbBPin_destroy $pin
+    }
+  }
+}
 remove_io_rows
 
 # BANDS

@@ -1,11 +1,12 @@
 # OUTLINE
 # South to north: integrator bank 1 (pins up), the lane band, integrator bank 0
-# (pins down) back to back with the gain SRAM (pins up), then the pin strip.
+# (pins down) back to back with the gain SRAM (pins up), a routing channel
+# along its pins, then the pin strip.
 set die_width 1108.80
 set core_margin_x 0.96
 set core_margin_y 3.78
-set band_height 253.00
-set strip_height 41.58
+set band_height 237.88
+set strip_height 56.70
 
 set gain_ram [find_macro u_gain_ram*]
 set int0_ram [find_macro u_int0_ram*]
@@ -32,6 +33,29 @@ place_found_macro u_int1_ram* $ram_x $int1_y MX
 place_found_macro u_int0_ram* $ram_x $int0_y R0
 place_found_macro u_gain_ram* $ram_x $gain_y MX
 keep_out_around_macros $macro_halo_x $macro_halo_y
+
+# ROUTING CHANNELS
+# Every wire between the pin strip and the lane band, about 440 of them, runs
+# through the passages beside the gain SRAM and bank 0, and along the gain
+# SRAM's pin edge to reach them. With cells in both places, global routing
+# sent about a hundred wires straight across the SRAMs, where no vertical
+# track exists. Soft blockages keep global placement out of the passages and
+# out of four rows along that pin edge, while repair may still put buffers
+# there.
+set core [[ord::get_db_block] getCoreArea]
+set core_x0 [ord::dbu_to_microns [$core xMin]]
+set core_x1 [ord::dbu_to_microns [$core xMax]]
+set passage_bottom [expr {$int0_y - $macro_halo_y}]
+set passage_top [expr {$gain_y + $ram_height + $macro_halo_y}]
+set channels [list \
+  [list $core_x0 $passage_bottom [expr {$ram_x - $macro_halo_x}] $passage_top] \
+  [list [expr {$ram_x + $ram_width + $macro_halo_x}] $passage_bottom $core_x1 $passage_top] \
+  [list $core_x0 $passage_top $core_x1 [expr {$passage_top + $pin_edge_channel}]]]
+foreach box $channels {
+  lassign [lmap value $box {ord::microns_to_dbu $value}] x0 y0 x1 y1
+  set blockage [odb::dbBlockage_create [ord::get_db_block] $x0 $y0 $x1 $y1]
+  $blockage setSoft
+}
 
 # PINS
 # Every port sits on the north edge, which faces the chip's middle band in

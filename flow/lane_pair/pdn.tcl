@@ -13,6 +13,21 @@ set_voltage_domain -name Core -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains Core -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.64 -spacing 4.56 -pitch 50.40 -offset 10.08
+
+# PASSAGE ENDS
+# The rows beside the SRAMs end up to 40 um past the last strap of the
+# regular pitch, at the SRAM keep-out in the west and at the core edge in the
+# east. Those row ends dropped 2.3% on VDD and 2.8% on VSS, so each gets one
+# more strap pair about 8 um in from its end.
+set core_x0 [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
+set core_x1 [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMax]]
+set pair_width [expr {2 * 2.64 + 4.56}]
+set west_end [expr {$ram_x - $macro_halo_x}]
+foreach end [list $west_end $core_x1] {
+  set offset [snap [expr {$end - 8.0 - $pair_width - $core_x0}] 0.48]
+  add_pdn_stripe -grid core -layer TopMetal1 -width 2.64 -spacing 4.56 -pitch 50.40 -offset $offset \
+    -number_of_straps 1
+}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # SRAM GRID

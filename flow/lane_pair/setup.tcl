@@ -12,6 +12,7 @@ set scan_exclude {}
 # side can leave on Metal2 and Metal3 before the first row.
 set macro_halo_x 8.16
 set macro_halo_y 7.56
+set pin_edge_channel 15.12   ;# free rows above the gain SRAM halo
 
 # PLACEMENT
 set place_density 0.62

@@ -1,6 +1,6 @@
 source flow/lib/setup.tcl
-source flow/lib/floorplan.tcl
 source flow/lib/report.tcl
+source flow/lib/parasitics.tcl
 source flow/$level/setup.tcl
 
 open_stage $::env(INPUT)
@@ -8,29 +8,30 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# EDITS BEFORE ROUTING
-source flow/$level/eco.tcl
-global_connect
-detailed_placement
+# DETAILED ROUTE
+set route_options [list -output_drc $build/reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1]
+detailed_route {*}$route_options
 
-# GLOBAL ROUTE
-set_routing_adjustments
-global_route -congestion_iterations 50 -verbose
-estimate_parasitics -global_routing
-repair_antennas -iterations 5 -ratio_margin 30
-repair_timing -setup -setup_margin 0.0
-repair_timing -hold -hold_margin 0.03
-detailed_placement
+# ANTENNAS AFTER ROUTING
+# A net that the router took up a layer late can break the ratio again, so
+# diodes are added and the router runs again, up to three times.
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+  repair_antennas -ratio_margin 10
+  detailed_route {*}$route_options
+}
+check_antennas -report_file $build/reports/route_antennas.txt
 
-# FILL AND DETAILED ROUTE
-# Fill cells alone, since decap cells break Metal1 spacing on this kit.
-filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-global_route -start_incremental
-global_route -end_incremental
-detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
+# A database with routing violations is kept under its own name for
+# inspection, and the stage fails.
+set violations [drt::detailed_route_num_drvs]
+if {$violations > 0} {
+  write_db [file rootname $::env(OUTPUT)]_failed.odb
+  error "detailed routing left $violations violations, see $build/reports/route_drc.rpt"
+}
+write_db $::env(OUTPUT)
 
-estimate_parasitics -global_routing
+# EXTRACTED TIMING
+write_extracted_parasitics [file rootname $::env(OUTPUT)]
+read_extracted_parasitics [file rootname $::env(OUTPUT)]
 write_reports route
 record_stage route
-write_db $::env(OUTPUT)

@@ -4,15 +4,22 @@ source flow/lib/report.tcl
 # One corner a session, as sign-off times it: with both corners loaded a
 # generated clock's latency mixes them and the forwarded ports read 3.5 ns
 # short.
-open_stage $::env(INPUT)
 set corner $::env(CORNERS)
+open_stage $::env(INPUT)
 set mode $::env(MODE)
-if {[string match *4_cts* $::env(INPUT)]} {
+if {[regexp {/[4-6]_[^/]*$} $::env(INPUT)]} {
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+# A routed stage is timed on its extracted wires, an earlier one on
+# placement estimates.
+set spef [file rootname $::env(INPUT)]_$corner.spef
+if {[file exists $spef]} {
+  read_spef -corner $corner $spef
+} else {
+  estimate_parasitics -placement
+}
 
 set folder $::build/reports
 file mkdir $folder

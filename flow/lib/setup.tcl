@@ -92,12 +92,14 @@ proc make_signal_tracks {} {
 }
 
 # ROUTING LAYERS
-# A third of every signal layer is held back from the global router's
-# capacity. Set only before global routing, because the placer reads it too
-# and inflates cells with it.
+# Metal2 keeps 30% back from the global router's capacity, since cell pins
+# are reached through it. The layers above keep 15%. The setting is made only
+# before global routing, because the placer reads it too and inflates cells
+# with it.
 proc set_routing_adjustments {} {
-  foreach layer {Metal2 Metal3 Metal4 Metal5} {
-    set_global_routing_layer_adjustment $layer 0.3
+  set_global_routing_layer_adjustment Metal2 0.30
+  foreach layer {Metal3 Metal4 Metal5} {
+    set_global_routing_layer_adjustment $layer 0.15
   }
 }
 

@@ -1,0 +1,44 @@
+# TARGETS
+# The targets that sign-off does not measure, read from both levels' final
+# databases and parasitics. Each corner is timed in a session of its own. The
+# partition is measured first, because the chip takes its chain lengths and
+# its power from there. targets-bad cuts one chip chain short and must fail.
+TARGETS_DIR = $(OWN_DIR)/targets
+TARGETS_PARTS := structure clock_slow clock_fast power
+TARGETS_FILES = $(foreach level,$(LEVELS),$(foreach part,$(TARGETS_PARTS),$(TARGETS_DIR)/$(level)_$(part).txt))
+TARGETS_INPUTS = $(foreach level,$(LEVELS),$(OWN_DB)/$(level)/6_final.odb $(OWN_DB)/$(level)/scan_chains.txt \
+  $(foreach corner,slow fast,$(OWN_DB)/$(level)/6_final_$(corner).spef)) \
+  $(foreach corner,slow fast,$(OWN_DB)/lane_pair/lane_pair_$(corner).lib)
+TARGETS_CHECK = tclsh scripts/targets_check.tcl $(1) $(OWN_DB)/lane_pair/scan_chains.txt $(OWN_DB)/kimbolton/scan_chains.txt
+
+# A missing input leaves the session to fail on it, so that no old figure
+# stands in for it.
+define targets_session
+$(TARGETS_DIR)/$(1)_$(2).txt: $(wildcard $(OWN_DB)/$(1)/6_final.odb $(OWN_DB)/$(1)/6_final_$(3).spef) $(4) scripts/targets_$(5).tcl
+	@mkdir -p $(TARGETS_DIR)
+	$$(call level_env,$(1)) BUILD_DIR=$(OWN_DB)/$(1) INPUT=$(OWN_DB)/$(1)/6_final.odb CORNERS=$(3) \
+	  SPEF=$(OWN_DB)/$(1)/6_final_$(3).spef PARTITION_FIGURES=$(4) OUTPUT=$$@ \
+	  $(OPENROAD) -threads $(THREADS) -exit scripts/targets_$(5).tcl > $(TARGETS_DIR)/$(1)_$(2).log 2>&1 \
+	  || (tail -5 $(TARGETS_DIR)/$(1)_$(2).log; echo "TARGETS FAIL $(1) $(2) session, log $(TARGETS_DIR)/$(1)_$(2).log"; exit 1)
+endef
+$(eval $(call targets_session,lane_pair,structure,slow,,structure))
+$(eval $(call targets_session,kimbolton,structure,slow,$(TARGETS_DIR)/lane_pair_structure.txt,structure))
+$(foreach level,$(LEVELS),$(foreach corner,slow fast,\
+  $(eval $(call targets_session,$(level),clock_$(corner),$(corner),,clock))))
+$(eval $(call targets_session,lane_pair,power,slow,,power))
+$(eval $(call targets_session,kimbolton,power,slow,$(TARGETS_DIR)/lane_pair_power.txt,power))
+
+targets: $(TARGETS_FILES)
+	@for file in $(TARGETS_INPUTS); do [ -s $$file ] || { echo "TARGETS FAIL missing $$file"; exit 1; }; done
+	$(call TARGETS_CHECK,$(TARGETS_DIR))
+
+targets-bad: $(TARGETS_FILES)
+	@mkdir -p $(TARGETS_DIR)/bad
+	@for file in $(filter-out %/kimbolton_structure.txt,$(TARGETS_FILES)); do ln -sf $$(realpath $$file) $(TARGETS_DIR)/bad/; done
+	$(call level_env,kimbolton) BUILD_DIR=$(OWN_DB)/kimbolton INPUT=$(OWN_DB)/kimbolton/6_final.odb \
+	  PARTITION_FIGURES=$(TARGETS_DIR)/lane_pair_structure.txt EDIT=tests/cases/targets_chain_cut.tcl \
+	  OUTPUT=$(TARGETS_DIR)/bad/kimbolton_structure.txt \
+	  $(OPENROAD) -threads $(THREADS) -exit scripts/targets_structure.tcl > $(TARGETS_DIR)/bad/kimbolton_structure.log 2>&1 \
+	  || (tail -5 $(TARGETS_DIR)/bad/kimbolton_structure.log; echo "TARGETS FAIL kimbolton structure session"; exit 1)
+	$(call TARGETS_CHECK,$(TARGETS_DIR)/bad)
+.PHONY: targets targets-bad
