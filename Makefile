@@ -41,7 +41,7 @@ LIB_PLACE := $(LIB_COMMON) flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/run
 LIB_CTS := $(LIB_COMMON) flow/lib/floorplan.tcl flow/lib/clock.tcl flow/lib/run_cts.tcl
 LIB_GLOBAL_ROUTE := $(LIB_COMMON) flow/lib/floorplan.tcl flow/lib/parasitics.tcl flow/lib/repair.tcl flow/lib/run_global_route.tcl
 LIB_ROUTE := $(LIB_COMMON) flow/lib/parasitics.tcl flow/lib/run_route.tcl
-LIB_FINAL := $(LIB_COMMON) flow/lib/parasitics.tcl flow/lib/run_final.tcl scripts/merge_gds.py
+LIB_FINAL := $(LIB_COMMON) flow/lib/parasitics.tcl flow/lib/names.tcl flow/lib/run_final.tcl scripts/merge_gds.py
 LIB_VIEWS := $(LIB_COMMON) flow/lib/run_views.tcl
 
 level_env = LEVEL=$(1) DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
@@ -167,6 +167,10 @@ lane_pair-floorplan_check: $(BUILD)/lane_pair/3_1_place_global.odb
 ci:
 	scripts/ci.sh
 
+signoff:
+	scripts/signoff_all.sh
+.PHONY: signoff
+
 runs/%_place.png: $(BUILD)/%/3_2_place.odb scripts/layout_image.tcl scripts/layout_image.py
 	$(call level_env,$*) INPUT=$< OUTPUT=$(BUILD)/$*/3_2_place.def \
 	  $(OPENROAD) -exit scripts/layout_image.tcl > $(BUILD)/$*/image.log 2>&1
@@ -197,7 +201,7 @@ SCAN_STAGE ?= 3_2_place
 RESET_STAGE ?= 1_synth
 
 define netlist_rule
-$(OWN_DIR)/%_$(1).v: $(OWN_DB)/%/$(1).odb scripts/write_netlist.tcl
+$(OWN_DIR)/%_$(1).v: $(OWN_DB)/%/$(1).odb scripts/write_netlist.tcl flow/lib/names.tcl
 	@mkdir -p $(OWN_DIR)
 	INPUT=$$< OUTPUT=$$@ $(OPENROAD) -threads $(THREADS) -exit scripts/write_netlist.tcl > $(OWN_DIR)/$$*_$(1)_netlist.log 2>&1 \
 	  || (tail -20 $(OWN_DIR)/$$*_$(1)_netlist.log; exit 1)
@@ -224,3 +228,4 @@ reset-sim-bad: $(RESET_SIM_FILES)
 	scripts/reset_sim.sh $^ $(RESET_DIR)_bad tests/cases/reset_removed.sed
 .PHONY: scan-sim scan-sim-bad reset-sim reset-sim-bad
 include scripts/targets.mk
+include scripts/timing_checks.mk

@@ -67,8 +67,8 @@ step reset_sim_bad_input fails_with "RESET FAIL sci_clk" make --no-print-directo
 # SIGN-OFF, EARLY AND FUNCTION
 step lane_pair_early signoff run signoff/lane_pair.toml --early build/lane_pair/3_1_place_global.odb
 step kimbolton_early signoff run signoff/kimbolton.toml --early build/kimbolton/3_2_place.odb
-step lane_pair_function signoff run signoff/lane_pair.toml --only lock,design,bench,mutants --out build/signoff/lane_pair.function
-step kimbolton_function signoff run signoff/kimbolton.toml --only lock,design,bench,mutants --out build/signoff/kimbolton.function
+step lane_pair_function signoff run signoff/lane_pair.toml --only lock,design,bench,coverage,mutants --out build/signoff/lane_pair.function
+step kimbolton_function signoff run signoff/kimbolton.toml --only lock,design,bench,coverage,mutants --out build/signoff/kimbolton.function
 
 if [ $failed -gt 0 ]; then
     echo "failed: ${names[*]}"

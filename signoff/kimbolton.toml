@@ -147,3 +147,25 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_en", "test_mode"]
 stage = "layout"
 reason = "the flow swaps scan flops and stitches four chains after synthesis, which gives both test pins new loads"
+
+# COVERAGE
+
+[[coverage.exclude]]
+module = "bist_ctrl"
+text = ["if (stream_busy) begin"]
+reason = "HOLD_IN is entered at a load request (t = 255) with stream_busy low, and stream_busy can then rise only through a capture write, which active blocks from that edge on. The last capture write of a dwell comes at t = 235 at the latest, when a late sweep starts at t = 166."
+
+[[coverage.exclude]]
+module = "bist_ctrl"
+text = ["pass == WORDS && code_mismatch", "pass != WORDS && sci_mismatch"]
+reason = "a March C- read returns the background that the test wrote, because every functional and SPI access to the code and science SRAMs is held off while the test runs. Only a defective macro sets these fail bits, and the macro models have no defects."
+
+[[coverage.exclude]]
+module = "lane_bist_collar"
+text = ["read_data != {64{expected_pipe[1]}}"]
+reason = "a March C- read returns the background that the test wrote, because the sweep and SPI accesses to the lane SRAMs are held off while the test runs. Only a defective macro sets the fail bit, and the macro models have no defects."
+
+[[coverage.exclude]]
+module = "mem_access"
+text = ["default: begin"]
+reason = "the state register uses five of its eight codes and every transition goes to a named state, so no input leads to an unused code"

@@ -78,3 +78,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps scan flops and stitches the two chains after synthesis, and the RTL ties scan_out low"
+
+# COVERAGE
+
+[[coverage.exclude]]
+module = "lane_bist_collar"
+text = ["read_data != {64{expected_pipe[1]}}"]
+reason = "a March C- read returns the background that the test wrote, because the sweep and SPI accesses to the lane SRAMs are held off while the test runs. Only a defective macro sets the fail bit, and the macro models have no defects."

@@ -1,3 +1,9 @@
+# PORT BUFFERS
+# Every port meets one buffer, so that the chip sees the same pin load and
+# drive whatever the logic behind the pin becomes. The scan enable is held
+# by case analysis, which buffer_ports skips, and gets its buffer below.
+buffer_ports -inputs -outputs
+
 # GLOBAL PLACEMENT
 # Timing-driven mode is left off because it stalled on the swapped scan
 # flops of this kit. Routability mode inflates cells near the macro pins.

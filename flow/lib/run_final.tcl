@@ -1,6 +1,7 @@
 source flow/lib/setup.tcl
 source flow/lib/report.tcl
 source flow/lib/parasitics.tcl
+source flow/lib/names.tcl
 source flow/$level/setup.tcl
 
 open_stage $::env(INPUT)
@@ -13,6 +14,7 @@ set_propagated_clock [all_clocks]
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
+rename_clashing_nets
 write_db $::env(OUTPUT)
 write_def [file rootname $::env(OUTPUT)].def
 write_verilog [file rootname $::env(OUTPUT)].v

@@ -25,7 +25,10 @@ global_route -congestion_iterations 50 -congestion_report_file $build/reports/gr
 # ELECTRICAL AND TIMING REPAIR
 scale_wire_capacitance 1.5
 estimate_parasitics -global_routing
-repair_design -slew_margin 20 -cap_margin 20
+# The margins cover extraction, which read the SRAM read data nets 10 to 20%
+# over the pins' 64 fF limit and a few long nets over the slew limit in the
+# first routed run.
+repair_design -slew_margin 30 -cap_margin 40
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repair_design.rpt

@@ -1,0 +1,72 @@
+#!/usr/bin/env bash
+# Builds every level to GDS, runs the sign-off command at each level and then
+# the project's own checks on the final databases. Goes on after a failure.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/signoff
+log_dir=build/signoff/all
+mkdir -p $log_dir
+
+passed=0
+failed=0
+names=()
+
+step() {
+    local name=$1
+    shift
+    local log=$log_dir/$name.log
+    local start=$SECONDS
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS  $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        names+=("$name")
+        echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
+        tail -15 "$log" | sed 's/^/      /'
+    fi
+    grep -h '^SIGNOFF ' "$log" | tail -1 | sed 's/^/      /'
+}
+
+# For a check run on a bad input: the step passes only if the command fails
+# with the check's own failure line.
+fails_with() {
+    local pattern=$1
+    shift
+    local output
+    if output=$("$@" 2>&1); then
+        echo "$output"
+        echo "the check passed on a bad input"
+        return 1
+    fi
+    echo "$output"
+    grep -q -- "$pattern" <<< "$output"
+}
+
+# LAYOUT
+step lane_pair_layout make --no-print-directory lane_pair-gds lane_pair-views
+step kimbolton_layout make --no-print-directory kimbolton-gds
+
+# SIGN-OFF
+# The partition runs first, because the chip's levels check reads its
+# verdict.
+step lane_pair_signoff signoff run signoff/lane_pair.toml
+step kimbolton_signoff signoff run signoff/kimbolton.toml
+
+# OWN CHECKS
+step scan_sim make --no-print-directory scan-sim SCAN_STAGE=6_final
+step reset_sim make --no-print-directory reset-sim RESET_STAGE=6_final
+step flat_timing make --no-print-directory flat-timing
+step macro_slack make --no-print-directory macro-slack
+step targets make --no-print-directory targets
+step scan_sim_bad_input fails_with "SCAN FAIL chain 1" make --no-print-directory scan-sim-bad SCAN_STAGE=6_final
+step reset_sim_bad_input fails_with "RESET FAIL sci_clk" make --no-print-directory reset-sim-bad RESET_STAGE=6_final
+step flat_timing_bad_input fails_with "FLAT TIMING FAIL black boxes" make --no-print-directory flat-timing-bad
+step macro_slack_bad_input fails_with "MACRO SLACK FAIL" make --no-print-directory macro-slack-bad
+step targets_bad_input fails_with "kimbolton:scan_chains" make --no-print-directory targets-bad
+
+if [ $failed -gt 0 ]; then
+    echo "failed: ${names[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]

@@ -1,0 +1,42 @@
+# FLAT TIMING AND MACRO SLACK
+# Both checks link the chip's final netlist with the partition's final
+# netlist under both copies and read both levels' extracted parasitics. The
+# -bad targets run a check on a broken input and must fail.
+FLAT_CHECK := scripts/flat_check.sh
+FLAT_INPUTS = $(OWN_DB)/kimbolton/6_final.v $(OWN_DB)/lane_pair/6_final.v \
+  $(OWN_DB)/kimbolton/6_final $(OWN_DB)/lane_pair/6_final
+
+flat-timing:
+	$(FLAT_CHECK) flat-timing $(OWN_DIR)/flat_timing $(FLAT_INPUTS)
+flat-timing-bad:
+	$(FLAT_CHECK) flat-timing $(OWN_DIR)/flat_timing_bad $(FLAT_INPUTS) tests/cases/flat_timing_black_box.sed
+macro-slack:
+	$(FLAT_CHECK) macro-slack $(OWN_DIR)/macro_slack $(FLAT_INPUTS)
+macro-slack-bad:
+	$(FLAT_CHECK) macro-slack $(OWN_DIR)/macro_slack_bad $(FLAT_INPUTS) tests/cases/macro_slack_fast_clock.sdc
+.PHONY: flat-timing flat-timing-bad macro-slack macro-slack-bad
+
+# TRIAL RUNS BEFORE THE CHIP IS ROUTED
+# The chip's clock tree database stands in for its final netlist, with
+# placement estimates in place of extracted parasitics. These figures are
+# estimates and never sign-off results. The database is read directly and
+# is no prerequisite, so that a trial run never starts a flow stage.
+FLAT_TRIAL_DIR = $(OWN_DIR)/flat_trial
+FLAT_TRIAL_INPUTS = $(FLAT_TRIAL_DIR)/kimbolton_4_cts.v $(OWN_DB)/lane_pair/6_final.v \
+  $(FLAT_TRIAL_DIR)/kimbolton_4_cts $(OWN_DB)/lane_pair/6_final
+
+flat-trial-netlist:
+	@mkdir -p $(FLAT_TRIAL_DIR)
+	INPUT=$(OWN_DB)/kimbolton/4_cts.odb OUTPUT=$(FLAT_TRIAL_DIR)/kimbolton_4_cts.v SPEF=$(FLAT_TRIAL_DIR)/kimbolton_4_cts \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -threads 2 -exit scripts/estimate_spef.tcl > $(FLAT_TRIAL_DIR)/estimate.log 2>&1 \
+	  || (tail -20 $(FLAT_TRIAL_DIR)/estimate.log; exit 1)
+
+flat-timing-trial: flat-trial-netlist
+	$(FLAT_CHECK) flat-timing $(FLAT_TRIAL_DIR)/flat_timing $(FLAT_TRIAL_INPUTS)
+flat-timing-trial-bad: flat-trial-netlist
+	$(FLAT_CHECK) flat-timing $(FLAT_TRIAL_DIR)/flat_timing_bad $(FLAT_TRIAL_INPUTS) tests/cases/flat_timing_black_box.sed
+macro-slack-trial: flat-trial-netlist
+	$(FLAT_CHECK) macro-slack $(FLAT_TRIAL_DIR)/macro_slack $(FLAT_TRIAL_INPUTS)
+macro-slack-trial-bad: flat-trial-netlist
+	$(FLAT_CHECK) macro-slack $(FLAT_TRIAL_DIR)/macro_slack_bad $(FLAT_TRIAL_INPUTS) tests/cases/macro_slack_fast_clock.sdc
+.PHONY: flat-trial-netlist flat-timing-trial flat-timing-trial-bad macro-slack-trial macro-slack-trial-bad
