@@ -1,4 +1,4 @@
-THREADS ?= 4
+THREADS ?= 8
 OPENROAD ?= openroad
 YOSYS ?= yosys
 KLAYOUT ?= klayout

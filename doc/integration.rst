@@ -123,7 +123,7 @@ list. By side:
 
 Inputs use ``sg13g2_IOPadIn``. Outputs use ``sg13g2_IOPadOut30mA``, except
 ``alarm`` (``sg13g2_IOPadOut16mA``) and ``spi_miso``
-(``sg13g2_IOPadTriOut16mA``, enabled while ``spi_cs_n`` is low). The board load
+(``sg13g2_IOPadTriOut30mA``, enabled while ``spi_cs_n`` is low). The board load
 is up to 10 pF on every output. The pin budgets are in the interface
 specification (Pin timing).
 

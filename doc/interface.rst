@@ -9,6 +9,12 @@ document gives what is seen at the pins and in the registers, fully enough to
 verify the chip from. The architecture and budgets are in the Kimbolton-CDM
 architecture plan, and the partition interface in Lane pair partition.
 
+The RTL that this document describes is frozen. A later change to it is made
+as an ECO on the frozen design's database, with the RTL change as a patch, and
+is specified here with its own revision note. The die and core outline that
+goes with the frozen netlist is derived in the architecture plan (Outline at
+RTL freeze).
+
 All times below are in core cycles of ``clk`` (137.5 MHz, 7.2727 ns) unless a
 unit is given. Cycle ``t`` counts from 0 to 255 within a dwell.
 
@@ -109,8 +115,8 @@ Pins
      - async
      - high while an unmasked alarm status bit is set
 
-Outputs use 30 mA pads, except ``alarm`` and ``spi_miso`` (16 mA). The board
-load is up to 10 pF on every output.
+Outputs use 30 mA pads, except ``alarm`` (16 mA). The board load is up to
+10 pF on every output.
 
 Pin timing
 ~~~~~~~~~~

@@ -11,8 +11,10 @@ pads named by side (``u_pad_vdd_w0``).
 
 Positions are the pad centre along its side, in microns from the die's lower
 left corner, on the die of 2086.56 um a side. Inputs use ``sg13g2_IOPadIn``,
-outputs the 30 mA pad except ``alarm`` (16 mA), and ``spi_miso`` the 16 mA
-tri-state pad, driven while ``spi_cs_n`` is low.
+outputs the 30 mA pad except ``alarm`` (16 mA), and ``spi_miso`` the 30 mA
+tri-state pad, driven while ``spi_cs_n`` is low. The 16 mA tri-state pad's
+delay tables end at 10 pF, and its own pin adds 0.25 pF to the board's
+10 pF.
 
 Placement follows these rules:
 
@@ -288,7 +290,7 @@ Placement follows these rules:
    * - 43
      - east
      - y = 818
-     - ``sg13g2_IOPadTriOut16mA``
+     - ``sg13g2_IOPadTriOut30mA``
      - ``spi_miso``
      - tri-state output
    * - 44

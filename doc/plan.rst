@@ -453,6 +453,39 @@ in the floorplan notes.
      - 345 um
      - 70 seal ring offset, 70 bond pad, 180 pad cell, 25 core ring
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at the netlist that both levels were routed from. Its cell
+area, from Yosys at synthesis with the kit's SRAM sizes from their LEF, gives
+the outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - ``lane_pair`` standard cells (each)
+     - 14,806 cells, 200,799 um2
+   * - ``kimbolton`` standard cells (own)
+     - 10,349 cells, 153,138 um2
+   * - standard cells, both levels
+     - 2 x 200,799 + 153,138 = 554,736 um2
+   * - SRAM
+     - 7 x 50,489 + 96,267 = 449,691 um2
+   * - core area at 53%
+     - 1,004,427 / 0.53 = 1,895,145 um2, 1,376.6 um a side
+   * - die side
+     - 2,086.56 um
+   * - core
+     - 1,394.40 x 1,391.04 um, 51.8% starting utilization
+
+The die origin, the 0.48 um site grid and the 3.78 um row grid meet every
+30.24 um, so the die side is a multiple of 30.24 um. With rings of at least
+345 um, 68 steps (2,056.32 um) leave a core of 1,366.08 x 1,360.80 um, which
+is smaller than 1,895,145 um2, and 69 steps give the outline above. The
+outline did not change from the first synthesis.
+
 Each side carries 16 pads of 80 um, 1,280 um in all, between two 180 um corner
 cells.
 The pad row of a 2,029 um die is 2,029 - 2 x 140 - 2 x 180 = 1,389 um long, so

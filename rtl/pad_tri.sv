@@ -1,4 +1,4 @@
-// 16 mA tri-state output pad of the ring.
+// 30 mA tri-state output pad of the ring.
 module pad_tri (
   input  logic core,
   input  logic enable,
@@ -7,7 +7,7 @@ module pad_tri (
 
   // Supply pins are joined by the flow.
   /* verilator lint_off PINMISSING */
-  sg13g2_IOPadTriOut16mA u_cell (
+  sg13g2_IOPadTriOut30mA u_cell (
     .pad    (pad),
     .c2p    (core),
     .c2p_en (enable)

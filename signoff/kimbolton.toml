@@ -4,6 +4,7 @@ include = "signoff/kimbolton.limits.toml"
 synth = "build/kimbolton/1_synth.v"
 odb = "build/kimbolton/6_final.odb"
 gds = "build/kimbolton/6_final.gds"
+partition = "build/lane_pair"
 
 [files]
 synth = "$synth"
@@ -74,9 +75,9 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "lane_pair"
-lef = "build/lane_pair/lane_pair.lef"
-gds = "build/lane_pair/6_final.gds"
-lib = { slow = "build/lane_pair/lane_pair_slow.lib", typical = "build/lane_pair/lane_pair_typ.lib", fast = "build/lane_pair/lane_pair_fast.lib" }
+lef = "$partition/lane_pair.lef"
+gds = "$partition/6_final.gds"
+lib = { slow = "$partition/lane_pair_slow.lib", typical = "$partition/lane_pair_typ.lib", fast = "$partition/lane_pair_fast.lib" }
 
 # CROSSINGS
 # Synthesis names a register after one of the nets on its output, which may

@@ -116,10 +116,13 @@ foreach iterm [$clock_root getITerms] {
 # stay at 8 sinks. The chip's registers are sparse, so clusters may span
 # 100 um and the trunk is buffered every 200 um. Against the partition's
 # settings (60 and 100 um), that took the mean insertion from 3.0 to 2.4 ns
-# at the slow corner and about 190 buffers out of the tree.
+# at the slow corner and about 190 buffers out of the tree. The frame
+# writer's registers spread over the north band, and its gated tree then
+# drove one leaf over 700 um of wire with a 218 ps edge at the typical
+# corner, so long clock wires get repeaters.
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
-  -distance_between_buffers 200 -apply_ndr none -dont_use_dummy_load
+  -distance_between_buffers 200 -apply_ndr none -dont_use_dummy_load -repair_clock_nets
 
 # TAPS
 estimate_parasitics -placement

@@ -16,3 +16,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "partition diodes $count"
+
+# SRAM INPUT HOLD
+# The trial route missed hold at the science SRAM's data and BIST inputs by
+# up to 0.06 ns at the fast corner, after global-route repair with its 0.03 ns
+# margin. Hold is repaired here first with a margin of 0.15 ns.
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 0.15

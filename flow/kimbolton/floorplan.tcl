@@ -57,26 +57,34 @@ place_bondpad -bond bondpad_70x70 [pad_names] -offset [list [expr {($pad_width -
 place_io_terminals u_pad_*/pad
 
 # Each port then has a pin on its bond pad and a second one on the pad
-# cell's edge, and the detailed router takes only one pin a port
-# (DRT-0302). The bond pad's pin is kept.
+# cell's edge, both on TopMetal2. The router takes one pin a port
+# (DRT-0302), and signals stay on Metal1 to Metal5, so each port keeps one
+# pin on the bond pad's Metal5.
+set pin_layer [[ord::get_db_tech] findLayer Metal5]
 foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
   set keep ""
   set keep_area 0
   foreach pin [$bterm getBPins] {
-    set area 0
     foreach box [$pin getBoxes] {
-      set area [expr {$area + double([$box getDX]) * [$box getDY]}]
+      set area [expr {double([$box getDX]) * [$box getDY]}]
+      if {$area > $keep_area} {
+        set keep [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set keep_area $area
+      }
     }
-    if {$area > $keep_area} {
-      set keep $pin
-      set keep_area $area
-    }
+  }
+  if {$keep eq ""} {
+    continue
   }
   foreach pin [$bterm getBPins] {
-    if {$pin ne $keep} {
-      odb::dbBPin_destroy $pin
-    }
+    odb::dbBPin_destroy $pin
   }
+  set pin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $pin $pin_layer {*}$keep
+  $pin setPlacementStatus FIRM
 }
 remove_io_rows
 

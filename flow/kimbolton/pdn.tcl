@@ -40,3 +40,135 @@ define_pdn_grid -name partition -macro -cells lane_pair
 add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 
 pdngen
+
+# SOUTH PAD STRAPS
+# pdngen joins the core ring to the pad ring's supply rails on the west and
+# east sides only, so the four core supply pairs on the south side would
+# feed the core through the pad ring alone. Each of them gets a strap of its
+# own into the ring. The pad ring carries vdd on TopMetal1 and TopMetal2 at
+# 140 to 158 um into the pad and vss on TopMetal1 at 160 to 178 um, with
+# TopMetal2 free above 156.5 um. A VDD strap therefore runs on TopMetal2 into
+# the outer ring, and a VSS strap on TopMetal1, across the outer ring, into
+# the inner ring with TopVia2 cuts, between the core's VDD straps.
+proc long_boxes {net layer} {
+  set boxes {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq $layer} {
+        lappend boxes $box
+      }
+    }
+  }
+  return $boxes
+}
+
+proc ring_segment {net} {
+  set best ""
+  foreach box [long_boxes $net TopMetal2] {
+    if {[$box getDX] < 1000000} {
+      continue
+    }
+    if {$best eq "" || [$box yMin] < [$best yMin]} {
+      set best $box
+    }
+  }
+  return $best
+}
+
+proc ring_via {net} {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] && [$box getBlockVia] ne "NULL"} {
+        set via [$box getBlockVia]
+        if {[[$via getBottomLayer] getName] eq "TopMetal1" && [[$via getTopLayer] getName] eq "TopMetal2"} {
+          return $via
+        }
+      }
+    }
+  }
+  error "no TopVia2 of pdngen found on [$net getName]"
+}
+
+proc free_spans {x0 x1 blocked margin} {
+  set spans [list [list $x0 $x1]]
+  foreach box $blocked {
+    set next {}
+    foreach span $spans {
+      lassign $span a b
+      set c [expr {[$box xMin] - $margin}]
+      set d [expr {[$box xMax] + $margin}]
+      if {$d <= $a || $c >= $b} {
+        lappend next $span
+        continue
+      }
+      if {$c > $a} {
+        lappend next [list $a $c]
+      }
+      if {$d < $b} {
+        lappend next [list $d $b]
+      }
+    }
+    set spans $next
+  }
+  return $spans
+}
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set vdd [$block findNet VDD]
+set vss [$block findNet VSS]
+set vdd_ring [ring_segment $vdd]
+set vss_ring [ring_segment $vss]
+set via [ring_via $vss]
+set via_box [$via getBBox]
+set via_width [$via_box getDX]
+set micron [$block getDbUnitsPerMicron]
+set strap_count 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni {sg13g2_IOPadVdd sg13g2_IOPadVss}} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[edge_side $box [$block getDieArea]] ne "bottom"} {
+    continue
+  }
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  if {$master eq "sg13g2_IOPadVdd"} {
+    set swire [odb::dbSWire_create $vdd ROUTED]
+    odb::dbSBox_create $swire [$tech findLayer TopMetal2] \
+      [expr {$x0 + round(7.5 * $micron)}] [expr {$y0 + round(141.5 * $micron)}] \
+      [expr {$x0 + round(72.5 * $micron)}] [$vdd_ring yMax] STRIPE
+  } else {
+    set bottom [expr {$y0 + round(160.0 * $micron)}]
+    set blocked {}
+    foreach strap [long_boxes $vdd TopMetal1] {
+      if {[$strap yMax] > $bottom && [$strap yMin] < [$vss_ring yMax]} {
+        lappend blocked $strap
+      }
+    }
+    set widest {}
+    foreach span [free_spans [expr {$x0 + round(5 * $micron)}] [expr {$x0 + round(75 * $micron)}] $blocked \
+        [expr {round(2 * $micron)}]] {
+      if {$widest eq "" || [lindex $span 1] - [lindex $span 0] > [lindex $widest 1] - [lindex $widest 0]} {
+        set widest $span
+      }
+    }
+    lassign $widest left right
+    set count [expr {($right - $left) / ($via_width + round(2 * $micron))}]
+    if {$count < 2} {
+      error "no room for a VSS strap at [$inst getName]"
+    }
+    set swire [odb::dbSWire_create $vss ROUTED]
+    odb::dbSBox_create $swire [$tech findLayer TopMetal1] $left $bottom $right [$vss_ring yMax] STRIPE
+    set pitch [expr {($right - $left) / $count}]
+    set centre_y [expr {([$vss_ring yMin] + [$vss_ring yMax]) / 2}]
+    for {set index 0} {$index < $count} {incr index} {
+      set x [expr {$left + $pitch / 2 + $index * $pitch}]
+      odb::dbSBox_create $swire $via $x $centre_y STRIPE
+    }
+  }
+  incr strap_count
+}
+puts "south pad straps $strap_count"

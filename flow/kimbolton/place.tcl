@@ -112,3 +112,16 @@ foreach inst $anchored {
 
 # SCAN CHAINS
 stitch_chip_chains $scan_chains $scan_enable_port $scan_first_branch $scan_input_delay $build/scan_chains.txt
+
+# TEST PIN TREES
+# Repair leaves scan_en and test_mode alone while the constraints hold them
+# by case analysis, and scan_en alone reaches about 1,300 pins, which then
+# switch with an 89 ns edge in shift. Repair builds their trees with the case
+# analysis lifted.
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+read_sdc $::env(SDC_FILE)
+detailed_placement
+global_connect
+

@@ -42,6 +42,10 @@ repair_timing -hold -hold_margin 0.03
 if {[add_port_hold_delays 0.03] > 0} {
   repair_timing -hold -hold_margin 0.03
 }
+# Timing repair can leave a net over its limits again, as an input port
+# buffer driving 0.42 pF in the third routed run, so the electrical repair
+# runs once more after it.
+repair_design -slew_margin 30 -cap_margin 40
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repair_timing.rpt
