@@ -1,4 +1,5 @@
 import os
+import sys
 import pya
 
 # STREAM OUT
@@ -15,7 +16,6 @@ if os.environ["PADS"] == "1":
 lefs += [f"{sram}/lef/{name}.lef" for name in os.environ["MACROS"].split()]
 gds += [f"{sram}/gds/{name}.gds" for name in os.environ["MACROS"].split()]
 lefs += [f"{os.path.dirname(build)}/{name}/{name}.lef" for name in os.environ["BLOCKS"].split()]
-gds += [f"{os.path.dirname(build)}/{name}/6_final.gds" for name in os.environ["BLOCKS"].split()]
 
 options = pya.LoadLayoutOptions()
 options.lefdef_config.lef_files = [os.path.abspath(path) for path in lefs]
@@ -26,4 +26,33 @@ options.lefdef_config.map_file = f"{platform}/sg13g2.map"
 
 merged = pya.Layout()
 merged.read(routed, options)
+
+# PARTITIONS
+# A partition's GDS carries its own copies of the kit's cells and SRAMs.
+# Read as a macro layout, those copies came in renamed (with a $ suffix) and
+# were no longer seen as the kit's SRAMs. The partition is read afterwards
+# instead, into the empty cell that the DEF left for it, and the cells that
+# the chip already holds are kept.
+def fail(message):
+    print(f"merge_gds: {message}", file=sys.stderr)
+    sys.exit(1)
+
+for name in os.environ["BLOCKS"].split():
+    cell = merged.cell(name)
+    if cell is None or not cell.is_ghost_cell():
+        fail(f"no empty cell {name} for the partition")
+    block_options = pya.LoadLayoutOptions()
+    block_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.SkipNewCell
+    merged.read(f"{os.path.dirname(build)}/{name}/6_final.gds", block_options)
+    if merged.cell(name).is_ghost_cell() or merged.cell(name).bbox().empty():
+        fail(f"partition {name} stayed empty")
+
+# The kit's SRAM GDS files share helper cell names, which are renamed on
+# merge as they must be. A renamed macro, standard cell or partition is a
+# fault.
+kept = set(os.environ["MACROS"].split()) | set(os.environ["BLOCKS"].split())
+renamed = [cell.name for cell in merged.each_cell()
+           if "$" in cell.name and (cell.name.split("$")[0] in kept or cell.name.startswith("sg13g2_"))]
+if renamed:
+    fail(f"cells renamed on merge: {' '.join(renamed[:10])}")
 merged.write(out)
