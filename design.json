@@ -69,6 +69,7 @@
       "+test=workload",
       "+test=rails",
       "+test=late",
+      "+test=products",
       "+test=regs_mem",
       "+test=bist",
       "+test=resets",

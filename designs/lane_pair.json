@@ -60,6 +60,7 @@
       "+test=workload",
       "+test=rails",
       "+test=late",
+      "+test=products",
       "+test=regs_mem",
       "+test=bist",
       "+test=resets",

@@ -7,9 +7,9 @@ specification. The last column names the bench run (by its ``test=`` plusarg)
 or the flow run that checks the case, with its result, and says what is not
 covered yet.
 
-All nine bench runs (``workload``, ``rails``, ``late``, ``regs_mem``,
-``bist``, ``resets``, ``phase``, ``frame_sync`` and ``test_mode``) pass on the
-RTL of commit 8d3a7af. The sign-off bench check passes 14 of 14 items, with
+All ten bench runs (``workload``, ``rails``, ``late``, ``regs_mem``,
+``bist``, ``resets``, ``phase``, ``frame_sync``, ``test_mode`` and
+``products``) pass on the RTL. The sign-off bench check passes 14 of 14 items, with
 ``FIGURE loop_cycles`` 92 and ``dwell_cycles`` 256. The bench runs two-state
 and sees only the pins. Layout figures are from run place-1 on placement
 parasitics, since neither level is routed. The four-state reset simulation

@@ -38,7 +38,7 @@ Levels
 
 Both copies face the middle band, where the sequencer, averagers and sum
 pipeline sit. The partition is instantiated with no parameter override
-(``GAIN_WIDTH`` = 14), so one set of views serves both copies.
+(``GAIN_WIDTH`` = 12), so one set of views serves both copies.
 
 Partition views
 ~~~~~~~~~~~~~~~
@@ -53,7 +53,7 @@ views for the top.
      - contents
      - used at the top for
    * - LEF abstract
-     - outline (1,060 x 460 um planned), signal pins on the north edge, ``VDD``
+     - outline (1,108.80 x 498.96 um), signal pins on the north edge, ``VDD``
        and ``VSS`` pins on TopMetal1, obstruction on Metal1 to Metal5 over the
        whole outline
      - floorplan, placement and routing
@@ -67,8 +67,8 @@ views for the top.
      - the routed partition
      - merged into the chip GDS
 
-Every ``lane_pair`` input is registered next to its pin and every output leaves
-a register, so the Liberty model has only clock-to-output arcs, setup and hold
+Every ``lane_pair`` input is registered and every output leaves a register,
+each through one buffer at its pin, so the Liberty model has only clock-to-output arcs, setup and hold
 checks against ``clk``, and recovery and removal on ``rst_n``. The top meets the partition's port budgets, which
 stand in the partition's sign-off configuration, with registers of its own in
 the middle band.

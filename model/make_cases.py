@@ -480,7 +480,78 @@ class Late(Case):
         return self.sky.words(self.rng, model, dwell, dac_words, steady)
 
 
-CASES = (Workload, Rails, Late)
+# PRODUCTS
+# The error of each dwell puts I_new + s * Kp of one pixel a column exactly on a
+# multiple of 2^16, where a product that comes out low by any amount lowers that
+# pixel's feedback, or one below it, where one that comes out high raises it.
+# Ki + Kp is kept odd, so s can be solved modulo 2^16.
+PRODUCT_PIXELS = 8
+WARM_DWELLS = 4
+
+
+class Products(Case):
+    def __init__(self):
+        super().__init__("products", 4004)
+        rng = self.rng
+        self.dwells = 319
+        self.active = [spread_pixels(rng, PRODUCT_PIXELS) for _ in range(chip.COLUMNS)]
+
+        self.spi.write(chip.DAC_SHIFT, 0)
+        self.gains = {}
+        for column, pixels in enumerate(self.active):
+            for index, pixel in enumerate(pixels):
+                if index % 2:
+                    holes = rng.getrandbits(12) & rng.getrandbits(12) & rng.getrandbits(12) & rng.getrandbits(12)
+                    kp = chip.GAIN_MASK & ~holes
+                else:
+                    kp = rng.randint(1, chip.GAIN_MASK)
+                ki = rng.randint(1, 63)
+                if (kp + ki) % 2 == 0:
+                    ki += 1
+                self.gains[column, pixel] = (kp, ki)
+                self.spi.memory_write(chip.MEM_GAIN, column, pixel, gain_word(kp, ki))
+
+    def signed_step(self, model, dwell, column):
+        residue = 0xFFFF if dwell % 4 == 3 else 0
+        pixels = self.active[column]
+        for offset in range(PRODUCT_PIXELS):
+            pixel = pixels[(dwell + offset) % PRODUCT_PIXELS]
+            kp, ki = self.gains[column, pixel]
+            step = chip.to_signed((residue - model.integrator(column, pixel)) * pow(kp + ki, -1, 1 << 16), 16)
+            if step != -32768:
+                return -step if chip.code_bit(model.code_current, pixel) else step
+        raise ValueError(f"products: no pixel of column {column} can be put on a step in dwell {dwell}")
+
+    def adc_words(self, model, dwell, dac_words, steady):
+        rng = self.rng
+        settle = model.settle
+        count = model.count
+        entries = [[random_word(rng) for _ in range(chip.COLUMNS)] for _ in range(WORDS_PER_DWELL)]
+        for column in range(chip.COLUMNS):
+            if dwell < WARM_DWELLS:
+                error = rng.randint(-chip.ERROR_LIMIT, chip.ERROR_LIMIT)
+            else:
+                error = self.signed_step(model, dwell, column)
+            level = model.lock_points[column] + error
+            words = []
+            for _ in range(count // 2):
+                offset = rng.randint(0, min(32767 - level, level + 32768, 3000))
+                words += [level + offset, level - offset]
+            rng.shuffle(words)
+            if chip.column_error(words, model.lock_points[column]) != error:
+                raise ValueError(f"products: window of column {column} misses its error in dwell {dwell}")
+            for offset, word in enumerate(words):
+                entries[settle + offset][column] = word
+        return entries
+
+    def run(self):
+        super().run()
+        for result in self.results:
+            if any(result.saturation) or any(word in (0, 0xFFFF) for word in result.dac_words):
+                raise ValueError("products: a clamp hides a feedback step")
+
+
+CASES = (Workload, Rails, Late, Products)
 
 
 # README
@@ -536,6 +607,17 @@ Cases
   ``loop_enable`` is 0 in dwells 51 to 53, which are not late. ``clear_integrators``
   is written in dwell 70, so dwell 71 sends 0x8000 in every column and dwell 72
   starts from zero integrators.
+
+``products``
+  Eight pixels a column with ``Ki`` of 1 to 64 and ``Kp`` of 1 to 4095, every
+  other one with nearly all bits set, ``Ki + Kp`` odd, the reset ``AVERAGE`` and
+  ``DAC_SHIFT`` = 0. After four dwells of random errors, which spread the
+  integrators, each column's error is chosen in every dwell so that one of its
+  pixels, in turn, has ``I_new + s * Kp`` on an exact multiple of 2^16 (one
+  below it in every fourth dwell). A product that comes out low by any amount
+  then lowers that pixel's feedback, and so the DAC word, by one, and in every
+  fourth dwell one that comes out high raises it. No value is clamped, so every
+  DAC word shows the sum exactly.
 
 Additions to the file format
 ----------------------------

@@ -79,6 +79,7 @@ module kimbolton_tb;
       "workload"   : run_case("workload", 300, 5.0e6);
       "rails"      : run_case("rails", 100, 4.0e6);
       "late"       : run_case("late", 0, 2.5e6);
+      "products"   : run_case("products", 150, 3.0e6);
       "regs_mem"   : run_regs_mem();
       "bist"       : run_bist();
       "resets"     : run_resets();

@@ -27,6 +27,9 @@
   real         byte_time [8];
   bit          bytes_bad = 0;
   bit          quiet_reported = 0;
+  int          sent_dwell [64];              // last 64 dwells, at d % 64
+  bit          sent_complete [64];
+  bit [63:0]   sent_words [64];
 
   // SCIENCE STREAM
   // With test_mode at 1 sci_data carries the scan chains, so only sci_frame is judged then.
@@ -305,6 +308,9 @@
       error($sformatf("dwell %0d sent %0d bytes during BIST", dwell_count, byte_count));
     for (int c = 0; c < 4; c++)
       words[c] = {byte_value[2 * c], byte_value[2 * c + 1]};
+    sent_dwell[dwell_count % 64] = dwell_count;
+    sent_complete[dwell_count % 64] = complete;
+    sent_words[dwell_count % 64] = {words[3], words[2], words[1], words[0]};
 
     compared = model_end_dwell(next_row, words, complete, kind);
     case_dwell_check(dwell_count, words, complete, kind);

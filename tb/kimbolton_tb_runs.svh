@@ -348,9 +348,67 @@
     bist_end_dwell = -1;
   endfunction
 
+  // The test ends about 24 dwells after the dwell in which it starts. The held integrator goes to a pixel
+  // whose next-row sign differs between that dwell and the dwells there, so a sweep that used code rows
+  // left over from before the test would send a different word.
+  function automatic int held_sign_pixel(int start_row);
+    bit [63:0] old_next;
+    bit [63:0] end_next;
+    bit [63:0] end_next_late;
+    int first;
+    int p;
+    old_next = model_code[(start_row + 1) % 64];
+    end_next = walsh_row((start_row + 24) % 64);
+    end_next_late = walsh_row((start_row + 25) % 64);
+    first = random_range(0, 63);
+    for (int i = 0; i < 64; i++) begin
+      p = (first + i) % 64;
+      if (old_next[p] != end_next[p] && old_next[p] != end_next_late[p])
+        return p;
+    end
+    for (int i = 0; i < 64; i++) begin
+      p = (first + i) % 64;
+      if (old_next[p] != end_next_late[p])
+        return p;
+    end
+    return first;
+  endfunction
+
+  // Only the held integrator is nonzero once the test has ended, and e is 0, so a dwell that sends
+  // words then sends 0x8000 in every column but one. That one shows the integrator's feedback signed by
+  // the dwell's own next row, or 0x8000 before the held write has landed.
+  task automatic check_words_after_test(int column, int pixel, bit [31:0] integrator);
+    longint feedback;
+    int checked;
+    feedback = longint'($signed(integrator)) >>> 16;
+    checked = 0;
+    for (int d = dwell_count - 1; d > dwell_count - 64 && sent_dwell[d % 64] == d; d--) begin
+      bit [63:0] next_bits;
+      bit [15:0] word;
+      if (dwell_start_time(d) + DWELL * clk_period <= bist_start_time + 5760 * clk_period)
+        break;
+      if (!sent_complete[d % 64])
+        continue;
+      next_bits = walsh_row((row_history[d % 64] + 1) % 64);
+      checked++;
+      for (int c = 0; c < 4; c++) begin
+        word = sent_words[d % 64][16*c +: 16];
+        check_count++;
+        if (word != 16'h8000 && (c != column || word != dac_word(next_bits[pixel] ? -feedback : feedback, model_shift)))
+          error($sformatf("dwell %0d (row %0d) after BIST: DAC word of column %0d 0x%04h", d, row_history[d % 64], c,
+                          word));
+      end
+    end
+    check_count++;
+    if (checked == 0)
+      error("bench: no dwell sent words between the end of BIST and the fall of bist_busy being seen");
+  endtask
+
   task automatic run_bist();
     bit [31:0] data;
     bit [31:0] held_value;
+    int held_pixel;
+    int start_row;
     int streams_before;
     start_watchdog(5.0e6);
     random_adc(200.0);
@@ -378,12 +436,14 @@
     wait (!stream_active);
     bist_start_time = stream_end_time;
     bist_start_known = 1;
+    start_row = row;
 
     // a memory write waits for BIST and the initialization after it, and keeps the address and data
     // it was given while MEM_ADDR and MEM_WDATA are rewritten and a second command is ignored
-    held_value = 32'(random_range(-(1 << 28), 1 << 28));
+    held_value = 32'(random_range(1 << 20, 1 << 28) * (random32() % 2 == 1 ? 1 : -1));
+    held_pixel = held_sign_pixel(start_row);
     spi_timed = 0;
-    reg_write(MEM_ADDR, {20'h0, 8'(gain_pixels[0]), 2'(gain_columns[0]), 2'(MEM_INTEGRATOR)});
+    reg_write(MEM_ADDR, {20'h0, 8'(held_pixel), 2'(gain_columns[0]), 2'(MEM_INTEGRATOR)});
     reg_write(MEM_WDATA, held_value);
     reg_write(MEM_COMMAND, 2);
     reg_write(MEM_ADDR, {20'h0, 8'(gain_pixels[1]), 2'(gain_columns[1]), 2'(MEM_INTEGRATOR)});
@@ -406,8 +466,9 @@
     wait_until(bist_start_time + 6600 * clk_period);
     reg_read(STATUS, data);
     expect_equal(data[1], 0, "STATUS bist_busy 6600 cycles after the start");
+    check_words_after_test(gain_columns[0], held_pixel, held_value);
     model_bist_end();
-    model_queue(dwell_count + 1, EFFECT_INTEGRATOR, gain_columns[0], gain_pixels[0], held_value);
+    model_queue(dwell_count + 1, EFFECT_INTEGRATOR, gain_columns[0], held_pixel, held_value);
     reg_check(BIST_RESULT, 32'h300, "BIST_RESULT");
     reg_check(CONTROL, 0, "CONTROL after BIST");
 
@@ -416,6 +477,7 @@
       memory_check(MEM_GAIN, gain_columns[i], gain_pixels[i]);
       memory_check(MEM_INTEGRATOR, gain_columns[i], gain_pixels[i]);
     end
+    memory_check(MEM_INTEGRATOR, gain_columns[0], held_pixel);
     memory_check(MEM_CODE, 0, 12);
     memory_check(MEM_CODE, 1, 12);
     memory_check(MEM_CODE, 1, 37);
