@@ -12,9 +12,11 @@ pads named by side (``u_pad_vdd_w0``).
 Positions are the pad centre along its side, in microns from the die's lower
 left corner, on the die of 2086.56 um a side. Inputs use ``sg13g2_IOPadIn``,
 outputs the 30 mA pad except ``alarm`` (16 mA), and ``spi_miso`` the 30 mA
-tri-state pad, driven while ``spi_cs_n`` is low. The 16 mA tri-state pad's
-delay tables end at 10 pF, and its own pin adds 0.25 pF to the board's
-10 pF.
+tri-state pad, driven while ``spi_cs_n`` is low. Both of the kit's tri-state
+pads have delay tables that end at 10 pF, and timing adds the pad's own input
+capacitance (0.25 pF at 16 mA, 0.34 pF at 30 mA) to the board's 10 pF, so
+``spi_miso`` stands 0.3 pF over its table at either strength. The 30 mA pad
+is kept for its faster edge into the full board load.
 
 Placement follows these rules:
 

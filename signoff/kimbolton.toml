@@ -138,6 +138,13 @@ reason = "read data holds in clk from a few core cycles after edge 8 of a transa
 
 # SCAN
 
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*"]
+to = ["u_pair*.scan_in"]
+modes = ["func", "bist"]
+reason = "a scan path from the lockup latch that closes an spi_sclk segment into a partition chain; the partition's flops take scan_in only while scan_en is high, which these modes hold low"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
@@ -145,9 +152,9 @@ reason = "scan lockup latches, one where a chain changes clock branch and one ah
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_en", "test_mode"]
+ports = ["scan_en", "test_mode", "u_pair*/scan_in*"]
 stage = "layout"
-reason = "the flow swaps scan flops and stitches four chains after synthesis, which gives both test pins new loads"
+reason = "the flow swaps scan flops and stitches four chains after synthesis, which gives both test pins new loads and rewires the partitions' scan inputs from their tie cells to the chains"
 
 # COVERAGE
 

@@ -113,6 +113,12 @@ foreach inst $anchored {
 # SCAN CHAINS
 stitch_chip_chains $scan_chains $scan_enable_port $scan_first_branch $scan_input_delay $build/scan_chains.txt
 
+# TIE-HIGH CELLS
+# One tie-high cell held the SRAMs' mask pins and the flops without a reset,
+# and the SRAM pins saw a 1.1 ns edge in the trial run. The chip has room for
+# a tie cell beside each pin.
+repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
+
 # TEST PIN TREES
 # Repair leaves scan_en and test_mode alone while the constraints hold them
 # by case analysis, and scan_en alone reaches about 1,300 pins, which then
