@@ -44,6 +44,10 @@ gate() {
     make --no-print-directory lane_pair-gate GATE_SDC="$1"
 }
 
+# The chip's placement in CI reads the partition's views from its
+# placement, so that CI does not route the partition.
+export lane_pair_VIEW_STAGE=3_2_place
+
 # MODEL
 step model python3 model/test_model.py
 step model_bad_input fails_with "AssertionError: tests/cases/model_checks_bad.txt" python3 model/test_model.py tests/cases/model_checks_bad.txt
