@@ -49,7 +49,9 @@ pdngen
 # 140 to 158 um into the pad and vss on TopMetal1 at 160 to 178 um, with
 # TopMetal2 free above 156.5 um. A VDD strap therefore runs on TopMetal2 into
 # the outer ring, and a VSS strap on TopMetal1, across the outer ring, into
-# the inner ring with TopVia2 cuts, between the core's VDD straps.
+# the inner ring with TopVia2 cuts, between the core's straps, whose own
+# cuts would stand too close. Each strap stays under the 30 um above which
+# the top metals need slits.
 proc long_boxes {net layer} {
   set boxes {}
   foreach swire [$net getSWires] {
@@ -137,14 +139,16 @@ foreach inst [$block getInsts] {
   set y0 [$box yMin]
   if {$master eq "sg13g2_IOPadVdd"} {
     set swire [odb::dbSWire_create $vdd ROUTED]
-    odb::dbSBox_create $swire [$tech findLayer TopMetal2] \
-      [expr {$x0 + round(7.5 * $micron)}] [expr {$y0 + round(141.5 * $micron)}] \
-      [expr {$x0 + round(72.5 * $micron)}] [$vdd_ring yMax] STRIPE
+    foreach {left right} {7.5 35.5 44.5 72.5} {
+      odb::dbSBox_create $swire [$tech findLayer TopMetal2] \
+        [expr {$x0 + round($left * $micron)}] [expr {$y0 + round(141.5 * $micron)}] \
+        [expr {$x0 + round($right * $micron)}] [$vdd_ring yMax] STRIPE
+    }
   } else {
     set bottom [expr {$y0 + round(160.0 * $micron)}]
     set blocked {}
-    foreach strap [long_boxes $vdd TopMetal1] {
-      if {[$strap yMax] > $bottom && [$strap yMin] < [$vss_ring yMax]} {
+    foreach strap [concat [long_boxes $vdd TopMetal1] [long_boxes $vss TopMetal1]] {
+      if {[$strap yMax] > $bottom && [$strap yMin] < [$vss_ring yMax] && [$strap getDX] < 20000} {
         lappend blocked $strap
       }
     }
@@ -156,6 +160,7 @@ foreach inst [$block getInsts] {
       }
     }
     lassign $widest left right
+    set right [expr {min($right, $left + round(28 * $micron))}]
     set count [expr {($right - $left) / ($via_width + round(2 * $micron))}]
     if {$count < 2} {
       error "no room for a VSS strap at [$inst getName]"

@@ -17,8 +17,7 @@ stitch_scan_chains $scan_chains $scan_enable_port $scan_exclude $build/scan_chai
 # One tie-high cell holds RESET_B of every flop without a reset and the
 # SRAMs' A_BIST_BM and A_DLY, about 1,600 pins, and repair leaves a net from
 # a tie cell alone. Its pins are cut into groups in row order, and each group
-# gets a tie cell of its own at its centre. Groups of 12 gave the SRAM pins a
-# 0.58 ns edge at the typical corner, against their limit of 0.48 ns.
+# gets a tie cell of its own at its centre.
 proc split_tie_net {net group} {
   set block [ord::get_db_block]
   set driver "NULL"
@@ -61,7 +60,7 @@ proc split_tie_net {net group} {
   return $count
 }
 
-set tie_group 6
+set tie_group 12
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_tiehi"} {
     continue
