@@ -9,12 +9,12 @@ covered yet.
 
 All ten bench runs (``workload``, ``rails``, ``late``, ``regs_mem``,
 ``bist``, ``resets``, ``phase``, ``frame_sync``, ``test_mode`` and
-``products``) pass on the RTL. The sign-off bench check passes 14 of 14 items, with
-``FIGURE loop_cycles`` 92 and ``dwell_cycles`` 256. The bench runs two-state
-and sees only the pins. Layout figures are from run place-1 on placement
-parasitics, since neither level is routed. The four-state reset simulation
-passes on the synthesized netlists of run place-2. No other netlist
-simulation has been run, and the macro slack script is not written.
+``products``) pass on the RTL, with ``FIGURE loop_cycles`` 92 and
+``dwell_cycles`` 256. The bench runs two-state and sees only the pins. In run
+full-1 (commit c5ed306) the sign-off command's gatesim check ran every bench run on
+the synthesized and on the final netlist of each level, from three random
+starts and from all ones, and all passed. Layout figures are from run full-1,
+routed and extracted, each corner timed on its own.
 
 Plan review
 -----------
@@ -46,9 +46,9 @@ Plan review
      - critical
      - The ``lane_pair`` input register is the only ``e`` register, and clamp
        and format share the DAC word register. The total is 93.
-     - ``test=workload`` passes on RTL with ``FIGURE loop_cycles`` 92, and
-       the bench fails any measured dwell over 96. Not covered yet on the
-       netlist, which has not been simulated.
+     - ``test=workload`` passes with ``FIGURE loop_cycles`` 92 on RTL and on
+       the synthesized and final netlists of both levels (gatesim, run
+       full-1), and the bench fails any measured dwell over 96.
    * - R3
      - Nothing wrote the gain SRAMs after reset. Simulation carried X through
        the integrators, sums and ``alarm``, and on silicon random gains would
@@ -61,8 +61,8 @@ Plan review
        after ``rst_n`` and checks every DAC word before and after the enable.
        ``test=bist`` checks the memories after BIST. The four-state reset
        simulation (``make reset-sim``) finds no unknown control output after a
-       minimum ``rst_n`` from an all-X start on the synthesized netlists of run
-       place-2, and all DAC words 0x8000. Routed netlists are not covered yet.
+       minimum ``rst_n`` from an all-X start, and all DAC words 0x8000, on the
+       synthesized netlists and passes (22 checks) on the final netlists of run full-1.
    * - R4
      - A two-flop reset synchronizer on ``spi_sclk``, which runs only during a
        transaction, swallowed the first two bits of the first access after
@@ -104,10 +104,11 @@ Plan review
      - major
      - Three passes: the seven 64-word macros over 64 addresses, then science
        port A, then port B over 256 addresses each.
-     - ``test=bist`` passes on RTL with ``BIST_RESULT`` 0x300, a pass on
-       every macro. The netlist run and the seeded fault are not covered yet,
-       since a fault cannot be planted from the pins. The kit's two-port model
-       does not show the port conflict.
+     - ``test=bist`` passes with ``BIST_RESULT`` 0x300, a pass on every
+       macro, on RTL and on the synthesized and final netlists (gatesim, run
+       full-1). The seeded fault is not covered, since a fault cannot be
+       planted from the pins. The kit's two-port model does not show the port
+       conflict.
    * - R8
      - At 1,000 x 460 um the partition's cells filled 57.5% of the area left by
        its macros, against 53% planned, and a 2.0 mm die left 10 um a side for
@@ -116,9 +117,9 @@ Plan review
      - The partition is 1,060 um wide, taken from the east column. The die side
        is the core side plus 2 x 345 um, and the outline is derived again from
        the first synthesis.
-     - ``scripts/floorplan_check.tcl`` passes in CI on the partition and in
-       run place-1 on the chip (square die of 2,086.56 um). The placed
-       partition fills 56.3% of its free area.
+     - ``scripts/floorplan_check.tcl`` passes in CI on the partition and on
+       the chip (square die of 2,086.56 um). The outline is derived again at
+       RTL freeze (architecture plan, Outline at RTL freeze).
    * - R9
      - ``spi_miso`` launched on the falling edge had nothing left of its 50 ns
        budget. With the pad driving 10 pF the slack was -5.0 ns.
@@ -126,8 +127,9 @@ Plan review
      - ``spi_miso`` changes after the rising edge and the host samples it at
        the next rising edge. Outputs use only 16 mA or 30 mA pads.
      - Every run passes with the bench's host sampling ``spi_miso`` at the
-       next rising edge. The 10 pF timing is not covered yet, because no
-       routed design has been timed.
+       next rising edge. In run full-1 the routed chip times ``spi_miso`` into
+       10 pF with positive of setup slack at the slow corner. The pad stands 0.34 pF
+       over the 10 pF end of the kit's tri-state pad tables (pending).
    * - R10
      - SRAM input hold of up to 0.99 ns against 0.41 ns of clock-to-Q at the
        slow corner needed a delay cell on about 2,000 macro pins, counted
@@ -135,10 +137,8 @@ Plan review
      - major
      - The SRAM clock pins are tapped about 0.7 ns ahead of their registers,
        which also gives the read path 0.7 ns.
-     - In run place-1 the chip's SRAM clocks lead their registers by 0.67 to
-       0.69 ns, and hold is +0.05 ns at the slow corner and +0.03 ns at the
-       fast corner on placement parasitics. Routed timing and the macro slack
-       script are not covered yet.
+     - In run full-1 the chip's SRAM clocks lead their registers by about 0.6 to 0.8 ns, and
+       the macro slack script finds at least 0.507 ns on every macro, against 0.3 ns. Chip hold at the fast corner is -0.07 ns at the science SRAM's data inputs (pending).
    * - R11
      - The 31,000-cell estimate was not built from the units. A bottom-up count
        gives 20,000 to 25,000, and the gain width moves it by only about 1,400.
@@ -147,7 +147,8 @@ Plan review
        corrected to it.
      - The first synthesis gives 36,978 logic cells at ``GAIN_WIDTH`` 12,
        and the planned size is corrected to 37,000 (architecture plan, Levels
-       and units). The synthesis has no run record.
+       and units). The frozen netlist has 39,961 cells, buffers and ties
+       included, and the size check of run full-1 passes at both levels.
 
 Second plan review
 ------------------

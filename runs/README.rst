@@ -4,7 +4,9 @@ Runs
 Each row is one run of the flow. Setup and hold are the worst slack of the
 core clock group, setup at the slow corner (1.08 V, 125 C) and hold at the
 fast corner, each corner timed in a session of its own, with 5% derates and
-0.22 ns (setup) and 0.05 ns (hold) uncertainty, on placement parasitics.
+0.22 ns (setup) and 0.05 ns (hold) uncertainty. Run place-2 is timed on
+placement parasitics, run full-1 by the sign-off command on extracted
+parasitics in all three modes.
 Forwarded interfaces are listed where they bind. Area is standard-cell area
 without the SRAMs. A dash means that the stage did not produce the figure.
 
@@ -61,6 +63,26 @@ without the SRAMs. A dash means that the stage did not produce the figure.
      - -
      - -
      - 204,730
+   * - full-1
+     - c5ed306
+     - ``lane_pair``
+     - GDS, full sign-off
+     - -1.53
+     - -3.13
+     - -0.001
+     - 0
+     - 0
+     - 256,886
+   * - full-1
+     - c5ed306
+     - ``kimbolton``
+     - GDS with seal ring and fill, full sign-off
+     - -1.06
+     - -4.10
+     - -0.07
+     - 0
+     - 5 rules (pending)
+     - 224,311
 
 Run place-1 (commit a23ea22) gave the same timing and areas within 40 um2,
 but its partition had the scan stitching fault of ``scan_sim_1.rst``. Run
@@ -84,6 +106,12 @@ Records
   overflowed, and a trial floorplan, not yet committed, that routed with no
   overflow and no violations.
 
-Not run yet from a commit: global and detailed routing of either level (the
-partition's first global route overflowed, and only a trial copy of the flow
-has routed it), GDS, DRC, LVS, IR drop and the full sign-off.
+- ``lane_pair_route_2.rst``: where the partition's global route overflowed,
+  and the soft blockages that cured it.
+- ``full_pass_1.rst``: the trial runs to GDS at both levels, what the
+  sign-off command found in them, and run full-1.
+
+Run full-1 was made from the commit named with ``make kimbolton-gds`` at eight
+threads, which builds the partition first, and judged with ``signoff run
+signoff/lane_pair.toml --record`` and then ``signoff/kimbolton.toml``. Its
+figures are in ``signoff.csv``, and its misses in ``signoff/pending``.

@@ -104,3 +104,42 @@ starts each). Remaining findings and what followed:
   which synthesis shares between two pads at opposite ends of the north
   side. The cause is not found yet.
 - The clock edges at the lockup latches reach 285 ps at the typical corner.
+
+Run full-1
+----------
+
+Commit c5ed306, ``make kimbolton-gds`` at eight threads (the partition is
+built first), then ``signoff run --record`` at the partition and at the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``lane_pair``
+     - ``kimbolton``
+   * - verdict
+     - SIGNOFF OPEN, 26 passed
+     - SIGNOFF FAIL, 23 passed
+   * - setup, slow corner
+     - -1.53 ns, 4 endpoints
+     - -1.06 ns, 9 endpoints
+   * - hold, fast corner
+     - -0.001 ns
+     - -0.07 ns (scan mode -2.35 ns at the slow corner)
+   * - DRC, LVS
+     - clean, clean
+     - 5 rules open, clean
+   * - antenna, routing, grid, IR
+     - pass
+     - pass
+   * - gatesim (ten runs, both netlists)
+     - pass
+     - pass, loop cycles 92, BIST 0x300
+
+The own checks on the final databases: the scan shift simulation flushes all
+four chains, the four-state reset simulation passes, and the macro slack
+check passes at 0.507 ns or more on every macro. Flat timing fails with the
+misses above, and the targets report fails on the partition's IR share in
+its own model (1.08% and 1.38% against 1%). The Metal2 spacing markers of
+the first chip trial are gone with the new merge. No layout picture of the
+routed levels was made in this run.

@@ -12,25 +12,34 @@ stream and a 64-pad ring.
 
 ![Chip after placement](runs/kimbolton_place_small.png)
 
-**Status: trial netlist.** The RTL is complete at full size and all nine runs
-of the testbench pass on it. Both levels are placed on their designed floorplans. Routing, GDS and
-sign-off have not been run yet, so the chip is **not signed off**.
+**Status: first full pass, RTL frozen, not signed off.** Both levels reach a
+GDS, the chip's with seal ring and fill, and the sign-off command has run in
+full at both levels (run full-1, commit c5ed306). The partition ends
+SIGNOFF FAIL on slack and electrical items only; the chip ends SIGNOFF FAIL on equiv, rtl, drc, slack, clocks and electrical, with levels open.
+Every miss stands in `signoff/pending` with its figure. The RTL is frozen: the
+die and core outline that goes with it is derived in the architecture plan
+(Outline at RTL freeze), and later changes are ECOs.
 
 ## Targets and results
 
+Figures of run full-1 come from `signoff run` at each level on the databases
+that `make` built from commit c5ed306, unless the row names another run.
+
 | target (Statement of Work) | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 0.22 ns uncertainty | 137.5 MHz (7.2727 ns) | met at placement parasitics after the clock tree: `lane_pair` +0.02 ns, chip +0.01 ns (DAC bus +0.29 ns, science +0.69 ns), hold +0.02 ns and +0.03 ns at the fast corner | run place-2, 078e359 |
-| loop latency, last ADC word at the pins to last DAC byte | at most 96 core cycles | 92 (RTL, worst dwell) | bench `test=workload`, 8d3a7af |
-| all 256 loops updated in every dwell | 256 core cycles | 256 | bench `test=workload`, 8d3a7af |
-| BIST pass on every macro | 8 of 8 | 8 of 8 on RTL (`BIST_RESULT` 0x300) | bench `test=bist`, 8d3a7af |
-| cells | about 31,000 (estimate) | 36,978 logic cells (13,826 in each `lane_pair`, 9,326 at the top); the planned size is corrected to 37,000 | synthesis of run place-2, 078e359 |
-| starting utilization | 53% | 51.9% (die 2,086.56 um square, core 1,394.40 x 1,391.04 um) | floorplan of run place-2, 078e359 |
-| scan chains | 4, within 10% of the mean | 4 chains of 1,206, 1,205, 1,205 and 1,205 flops, each flushed by the scan shift simulation | run place-2, 078e359 |
-| static IR drop | 3% per rail (2% top, 1% partition) | not run | |
-| DRC and LVS, seal ring and fill | clean | not run | |
-| netlist simulation of the loop bound and BIST | pass | not run | |
-| mutants caught by the bench | 26 of 30, 14 of 20 in control logic | 26 of 30, 17 of 20 | `signoff run --only mutants`, 8d3a7af |
+| core clock, setup at the slow corner with 5% OCV and 0.22 ns uncertainty | 137.5 MHz (7.2727 ns) | partition -1.53 ns (four input port paths); chip -1.06 ns (9 endpoints ahead of the DAC pad flops) | full-1, c5ed306 |
+| hold at the fast corner, 50 ps uncertainty | 0 ns or more | partition -0.001 ns; chip -0.07 ns (science SRAM data inputs); scan mode -2.35 ns at the tester inputs | full-1, c5ed306 |
+| loop latency, last ADC word at the pins to last DAC word | at most 96 core cycles | 92, on RTL, the synthesized and the final netlist (gatesim, four starts each) | full-1, c5ed306 |
+| all 256 loops updated in every dwell | 256 core cycles | 256 | full-1, c5ed306 |
+| BIST pass on every macro | 8 of 8 | 8 of 8 (`BIST_RESULT` 0x300) on RTL and both netlists | full-1, c5ed306 |
+| cells | about 31,000 (estimate) | 39,961 cells at synthesis (14,806 in each `lane_pair`, 10,349 at the top); the planned size is corrected to 37,000 logic cells | synthesis, c5ed306 |
+| starting utilization | 53% | 51.8% (die 2,086.56 um square, core 1,394.40 x 1,391.04 um) | plan, Outline at RTL freeze |
+| scan chains | 4, within 10% of the mean | 1,206, 1,205, 1,205 and 1,205 flops (0.06% from the mean); the scan shift simulation flushes all four on the final netlists | targets script, full-1 |
+| static IR drop | 3% per rail (2% chip, 1% partition) | partition passes the command at 1% on the workload; the targets script, on default activity, reads 1.08% (VDD) and 1.38% (VSS); chip passes at 2%; targets script 0.91% and 0.87% | full-1, c5ed306 |
+| DRC and LVS, seal ring and fill | clean | partition DRC and LVS clean; chip LVS clean, DRC 5 rules open (Metal2 and Metal4 fill density in five windows over the partitions, 160 off-grid TopVia2 cuts at the south pad straps) | full-1, c5ed306 |
+| macro paths, 0.3 ns setup slack | 0.3 ns | 0.507 ns worst (code SRAM read data to its first register), pass | macro slack script, full-1 |
+| coverage of the RTL | 90% of lines and branches | 100% and 100% at both levels | full-1, c5ed306 |
+| mutants caught by the bench | 26 of 30, 14 of 20 in control logic | chip 26 of 30 and 18 of 20, partition 28 of 30 and 15 of 20 | full-1, c5ed306 |
 
 ## Tools
 
@@ -46,12 +55,22 @@ under `$FLOW_HOME/platforms/ihp-sg13g2` at run time.
 self-test, the flow through global placement of `lane_pair` with its gate
 (a constraint that matches nothing, an unconstrained endpoint, an illegal
 macro or an unconnected supply fails it) and its floorplan check, the chip
-through placement with its floorplan and scan check, the scan shift and
-four-state reset simulations, `signoff run --early` on both levels, and
-`signoff run --only lock,design,bench,mutants` on both levels. Each of the
-project's own checks also runs once on a bad input from `tests/cases/`, where
-it must fail. The run ends with a line `N passed, M failed` and takes about
-ten minutes on 15 cores.
+through placement on the partition's placement views with its floorplan and
+scan check, the scan shift and four-state reset simulations, `signoff run
+--early` on both levels, and `signoff run --only
+lock,design,bench,coverage,mutants` on both levels. Each of the project's own
+checks also runs once on a bad input from `tests/cases/`, where it must fail.
+The run ends with a line `N passed, M failed` and takes about eleven minutes
+on 15 cores.
+
+`make signoff` builds both levels from the checkout to GDS (about two hours on
+eight threads), runs `signoff run` at the partition and then at the chip, and
+then the project's own checks on the final databases: the scan shift and
+four-state reset simulations of the final netlists, flat timing across both
+levels in every mode at both corners, the 0.3 ns macro slack check, and the
+targets report (utilization of the flat content, clock skew and insertion
+delay, chain lengths, clock gates, IR drop share by level). Each own check
+then runs on its bad input.
 
 ## Layout of the repository
 
@@ -63,22 +82,29 @@ ten minutes on 15 cores.
 | `tests/cases/` | generated bench cases and the bad inputs that checks are seen to fail on |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the Tcl flow library and the per-level setup, floorplan, power, placement, clock and ECO scripts |
-| `signoff/` | sign-off configuration and the specification's locked limits |
+| `signoff/` | sign-off configuration, the specification's locked limits and the pending list |
 | `doc/` | specification, plan, partition, floorplan, pads, constraints, integration notes and design review |
-| `runs/` | run table, run records and layout pictures |
+| `runs/` | run table, run records, sign-off figures and layout pictures |
 
 ## Open items
 
-- Routing, GDS with seal ring and fill, DRC, LVS, antennas, IR drop and the
-  full `signoff run` at both levels have not been run. The partition's first
-  global route overflowed, and that is the next work.
-- Timing so far is on placement parasitics. Scan-mode hold at the tester
-  inputs still misses at the chip (-2.3 ns at the slow corner before repair
-  in scan mode).
-- The scan shift and four-state reset simulations pass on the placed and
-  synthesized netlists of run place-2 (`make scan-sim reset-sim`), but not
-  yet on routed netlists. Gate-level simulation by `signoff`, coverage, flat
-  timing across the hierarchy and the 0.3 ns macro slack check have not been
-  run or written yet.
-- The partition's timing views used at the chip come from its placement, not
-  from its routed layout.
+- The chip's sign-off fails on equiv and rtl: the partitions' scan inputs,
+  which the flow rewires, are not yet excused in a form that the command
+  reads, and the copy of the shared DAC load flop (``row_advance_out``)
+  compares unequal to the RTL for a cause not found yet.
+- Setup misses at both levels: the partition's input port registers stand
+  far from their pins (-1.53 ns), and nine paths into the north DAC pad flops
+  miss by up to 1.06 ns. Port registers are to be placed at their pins, and
+  the last misses fixed by ECO on the routed databases.
+- Scan-mode hold (-2.35 ns) and removal (-1.35 ns) at the tester inputs have
+  no repair in scan mode yet.
+- Clock edges of 401 ps at the lockup latches, a few slew and capacitance
+  misses, and ``spi_miso`` 0.35 pF over the end of the kit's tri-state pad
+  tables (every tri-state pad of the kit ends them at 10 pF).
+- DRC of the chip: fill density in five windows and off-grid cuts of the
+  south pad straps.
+- Flat timing across both levels fails with the same misses (make signoff);
+  the targets script reads the partition's IR drop over its 1% share on
+  default activity, while the command's ir check passes on the workload.
+- The partition's own run ends SIGNOFF OPEN, so the chip's levels check is
+  open. Every miss and its figure is in ``signoff/pending``.
