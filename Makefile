@@ -28,7 +28,8 @@ kimbolton_BLOCKS := lane_pair
 kimbolton_PADS := 1
 kimbolton_FINISH := scripts/chip_finish.sh
 kimbolton_SDC ?= constraints/kimbolton_func.sdc
-kimbolton_SETUP := flow/kimbolton/setup.tcl flow/kimbolton/interfaces.tcl flow/kimbolton/scan.tcl
+kimbolton_SETUP := flow/kimbolton/setup.tcl flow/kimbolton/interfaces.tcl flow/kimbolton/scan.tcl \
+  constraints/kimbolton.sdc constraints/kimbolton_scan.sdc
 
 LEVELS := lane_pair kimbolton
 VIEW_CORNERS := slow typ fast
@@ -41,6 +42,7 @@ LIB_PLACE := $(LIB_COMMON) flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/run
 LIB_CTS := $(LIB_COMMON) flow/lib/floorplan.tcl flow/lib/clock.tcl flow/lib/run_cts.tcl
 LIB_GLOBAL_ROUTE := $(LIB_COMMON) flow/lib/floorplan.tcl flow/lib/parasitics.tcl flow/lib/repair.tcl flow/lib/run_global_route.tcl
 LIB_ROUTE := $(LIB_COMMON) flow/lib/parasitics.tcl flow/lib/run_route.tcl
+LIB_ECO := $(LIB_COMMON) flow/lib/parasitics.tcl flow/lib/repair.tcl flow/lib/run_eco.tcl
 LIB_FINAL := $(LIB_COMMON) flow/lib/parasitics.tcl flow/lib/names.tcl flow/lib/run_final.tcl scripts/merge_gds.py
 LIB_VIEWS := $(LIB_COMMON) flow/lib/run_views.tcl
 
@@ -65,8 +67,9 @@ $(1)-place: $(BUILD)/$(1)/3_2_place.odb
 $(1)-cts: $(BUILD)/$(1)/4_cts.odb
 $(1)-grt: $(BUILD)/$(1)/5_1_grt.odb
 $(1)-route: $(BUILD)/$(1)/5_route.odb
+$(1)-eco: $(BUILD)/$(1)/5_2_eco.odb
 $(1)-gds: $(BUILD)/$(1)/6_final.gds
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place_global $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-gds
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place_global $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-gds
 
 $(BUILD)/$(1)/1_synth.inputs: FORCE
 	@mkdir -p $(BUILD)/$(1)
@@ -120,11 +123,18 @@ $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_route.inputs
 	  $(OPENROAD) -threads $(THREADS) -exit flow/lib/run_route.tcl > $(BUILD)/$(1)/route.log 2>&1 \
 	  || (tail -20 $(BUILD)/$(1)/route.log; exit 1)
 
-$(BUILD)/$(1)/6_final.inputs: $(BUILD)/$(1)/5_route.odb FORCE
+$(BUILD)/$(1)/5_2_eco.inputs: $(BUILD)/$(1)/5_route.odb FORCE
+	@$(STAMP) $$@ $$< $(LIB_ECO) $$($(1)_SDC) $$($(1)_SETUP)
+$(BUILD)/$(1)/5_2_eco.odb: $(BUILD)/$(1)/5_2_eco.inputs
+	$$(call level_env,$(1)) INPUT=$(BUILD)/$(1)/5_route.odb OUTPUT=$$@ \
+	  $(OPENROAD) -threads $(THREADS) -exit flow/lib/run_eco.tcl > $(BUILD)/$(1)/eco.log 2>&1 \
+	  || (tail -20 $(BUILD)/$(1)/eco.log; exit 1)
+
+$(BUILD)/$(1)/6_final.inputs: $(BUILD)/$(1)/5_2_eco.odb FORCE
 	@$(STAMP) $$@ $$< $(LIB_FINAL) $$($(1)_FINISH) $$($(1)_SDC) $$($(1)_SETUP)
 $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/6_final.gds ;
 $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.inputs
-	$$(call level_env,$(1)) INPUT=$(BUILD)/$(1)/5_route.odb OUTPUT=$(BUILD)/$(1)/6_final.odb \
+	$$(call level_env,$(1)) INPUT=$(BUILD)/$(1)/5_2_eco.odb OUTPUT=$(BUILD)/$(1)/6_final.odb \
 	  $(OPENROAD) -threads $(THREADS) -exit flow/lib/run_final.tcl > $(BUILD)/$(1)/final.log 2>&1 \
 	  || (tail -20 $(BUILD)/$(1)/final.log; exit 1)
 	$$(call level_env,$(1)) $(KLAYOUT) -zz -r scripts/merge_gds.py -rd routed=$(BUILD)/$(1)/6_final.def \

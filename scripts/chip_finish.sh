@@ -19,5 +19,12 @@ klayout -n sg13g2 -zz -r "$scripts/sealring.py" -rd input="$merged" -rd width="$
 
 # FILL
 # Fill is placed only inside the seal ring, on every layer that takes it.
-klayout -n sg13g2 -zz -r "$scripts/filler.py" -rd output_file="$out" "$work/6_sealed.gds"
+klayout -n sg13g2 -zz -r "$scripts/filler.py" -rd output_file="$work/6_kit_fill.gds" "$work/6_sealed.gds"
+[ -s "$work/6_kit_fill.gds" ] || { echo "chip_finish: no $work/6_kit_fill.gds written"; exit 1; }
+
+# The kit's raster leaves the routed core, and the partitions above all,
+# under the minimum density of Metal2 and Metal4. The gaps between the wires
+# are filled to a target on every metal.
+klayout -zz -r "$(dirname "$0")/gap_fill.py" -rd input="$work/6_kit_fill.gds" -rd output="$out" \
+  -rd layers="Metal1 Metal2 Metal3 Metal4 Metal5"
 [ -s "$out" ] || { echo "chip_finish: no $out written"; exit 1; }

@@ -152,9 +152,9 @@ reason = "scan lockup latches, one where a chain changes clock branch and one ah
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_en", "test_mode", "u_pair*/scan_in*"]
+ports = ["scan_en", "test_mode"]
 stage = "layout"
-reason = "the flow swaps scan flops and stitches four chains after synthesis, which gives both test pins new loads and rewires the partitions' scan inputs from their tie cells to the chains"
+reason = "the flow swaps scan flops and stitches four chains after synthesis, which gives both test pins new loads; each partition scan input then comes from its chain through a gate on test_mode, as the RTL gates it"
 
 # COVERAGE
 

@@ -375,4 +375,44 @@ foreach iterm $partition_pins {
   puts [format "partition %s from %s, clock pin at %.3f ns, insertion %.3f ns" [$inst getName] [$net getName] \
     [clock_arrival $iterm] $insertion]
 }
+
+# LOCKUP LATCHES
+# The tree builder treats a latch enable as a plain load, and in run full-1
+# left one on a trunk net with a 0.40 ns edge at the typical corner, which
+# slowed every buffer on that net. Each latch moves to the leaf net nearest
+# to it below the net it is on, so it keeps its branch and arrives with the
+# flops around it.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_dllrq_1"} {
+    continue
+  }
+  set enable [$inst findITerm GATE_N]
+  lassign [pin_point $enable] x y
+  set best NULL
+  set best_distance 0
+  foreach net [tree_nets [$enable getNet]] {
+    set driver [driver_iterm $net]
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] findITerm Q] ne "NULL"} {
+        set leaf 1
+        break
+      }
+    }
+    if {!$leaf || $driver eq "NULL"} {
+      continue
+    }
+    lassign [pin_point $driver] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best ne "NULL" && $best ne [$enable getNet]} {
+    puts "lockup latch [$inst getName] moved from [[$enable getNet] getName] to [$best getName]"
+    $enable disconnect
+    $enable connect $best
+  }
+}
 global_connect

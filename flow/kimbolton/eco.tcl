@@ -17,9 +17,37 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "partition diodes $count"
 
-# SRAM INPUT HOLD
-# The trial route missed hold at the science SRAM's data and BIST inputs by
-# up to 0.06 ns at the fast corner, after global-route repair with its 0.03 ns
-# margin. Hold is repaired here first with a margin of 0.15 ns.
-estimate_parasitics -placement
-repair_timing -hold -hold_margin 0.15
+# RESET PIN DELAY
+# In scan mode test_mode takes rst_n around the reset synchronizers to every
+# flop, and the tester releases it at the clock edge on the pins, 2 to 3 ns
+# before the clock reaches the flops through the tree. Removal failed by
+# 1.35 ns (slow) and 0.77 ns (fast) in run full-1. Five delay cells after the
+# pad hold the release back by about 3.6 ns (slow) and 1.4 ns (fast). In
+# operation the pin is bounded by its 7.27 ns maximum delay, which had
+# 4.4 ns to spare.
+set reset_pad [pad_on_port rst_n]
+set reset_net [[$reset_pad findITerm p2c] getNet]
+set loads {}
+foreach iterm [$reset_net getITerms] {
+  if {[$iterm getInst] ne $reset_pad} {
+    lappend loads $iterm
+  }
+}
+set core [[ord::get_db_block] getCoreArea]
+set box [[$reset_pad findITerm p2c] getBBox]
+set inset [ord::microns_to_dbu 5.0]
+set x [expr {min(max([$box xMin], [$core xMin] + $inset), [$core xMax] - $inset)}]
+set y [expr {min(max([$box yMin], [$core yMin] + $inset), [$core yMax] - $inset)}]
+set previous $reset_net
+for {set cell 0} {$cell < 5} {incr cell} {
+  set delay [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] reset_delay_$cell]
+  [$delay findITerm A] connect $previous
+  set previous [odb::dbNet_create [ord::get_db_block] reset_delayed_$cell]
+  [$delay findITerm X] connect $previous
+  $delay setLocation $x $y
+  $delay setPlacementStatus PLACED
+}
+foreach iterm $loads {
+  $iterm disconnect
+  $iterm connect $previous
+}

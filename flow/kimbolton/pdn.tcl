@@ -125,6 +125,7 @@ set via [ring_via $vss]
 set via_box [$via getBBox]
 set via_width [$via_box getDX]
 set micron [$block getDbUnitsPerMicron]
+set grid [$tech getManufacturingGrid]
 set strap_count 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -167,10 +168,13 @@ foreach inst [$block getInsts] {
     }
     set swire [odb::dbSWire_create $vss ROUTED]
     odb::dbSBox_create $swire [$tech findLayer TopMetal1] $left $bottom $right [$vss_ring yMax] STRIPE
+
+    # Via centres are rounded down to the manufacturing grid. The cuts sit at
+    # whole-grid offsets from the centre, so they land on the grid as well.
     set pitch [expr {($right - $left) / $count}]
-    set centre_y [expr {([$vss_ring yMin] + [$vss_ring yMax]) / 2}]
+    set centre_y [expr {([$vss_ring yMin] + [$vss_ring yMax]) / 2 / $grid * $grid}]
     for {set index 0} {$index < $count} {incr index} {
-      set x [expr {$left + $pitch / 2 + $index * $pitch}]
+      set x [expr {($left + $pitch / 2 + $index * $pitch) / $grid * $grid}]
       odb::dbSBox_create $swire $via $x $centre_y STRIPE
     }
   }

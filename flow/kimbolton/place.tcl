@@ -35,6 +35,108 @@ proc fix_in_row {inst x y} {
   $inst setPlacementStatus FIRM
 }
 
+# The copy must keep its own state. The shared flop holds its value through
+# a feedback path from its own output, so the gates of that path are copied
+# too and read the copy's output. A copy that read the original's output
+# would be equal only from reset, which an equivalence proof from matching
+# start states cannot show.
+proc feedback_cone {flop} {
+  set q_net [[$flop findITerm Q] getNet]
+  set cone {}
+  set seen {}
+  set todo [list [[$flop findITerm D] getNet]]
+  set order {}
+  while {[llength $todo] > 0} {
+    set net [lindex $todo end]
+    set todo [lrange $todo 0 end-1]
+    if {$net in $seen} {
+      continue
+    }
+    lappend seen $net
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || [$driver findITerm CLK] ne "NULL" || [[$driver getMaster] isBlock] || [[$driver getMaster] isPad]} {
+      continue
+    }
+    lappend order $driver
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend todo [$iterm getNet]
+      }
+    }
+  }
+  # A gate belongs to the cone when one of its inputs is the flop's output
+  # or the output of another gate of the cone.
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach gate $order {
+      if {$gate in $cone} {
+        continue
+      }
+      foreach iterm [$gate getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $net ne "NULL"} {
+          set driver [net_driver_or_none $net]
+          if {$net eq $q_net || ($driver ne "NULL" && $driver in $cone)} {
+            lappend cone $gate
+            set changed 1
+            break
+          }
+        }
+      }
+    }
+  }
+  return $cone
+}
+
+proc net_driver_or_none {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+proc copy_flop {flop name} {
+  set block [ord::get_db_block]
+  set q_net [[$flop findITerm Q] getNet]
+  set copy_net [odb::dbNet_create $block $name]
+  set cone [feedback_cone $flop]
+  set renamed [dict create $q_net $copy_net]
+  foreach gate $cone {
+    foreach iterm [$gate getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set renamed [$iterm getNet] [odb::dbNet_create $block ${name}_[$gate getName]]
+      }
+    }
+  }
+  foreach gate $cone {
+    set twin [odb::dbInst_create $block [$gate getMaster] ${name}_[$gate getName]]
+    foreach iterm [$gate getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        [$twin findITerm [[$iterm getMTerm] getName]] connect [expr {[dict exists $renamed $net] ? [dict get $renamed $net] : $net}]
+      }
+    }
+  }
+  set copy [odb::dbInst_create $block [$flop getMaster] ${name}_reg]
+  foreach iterm [$flop getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL"} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [expr {[dict exists $renamed $net] ? [dict get $renamed $net] : $net}]
+    }
+  }
+  [$copy findITerm Q] connect $copy_net
+  puts "copied [$flop getName] as [$copy getName] with [llength $cone] feedback gates"
+  return $copy_net
+}
+
 set forwarded [ports_matching $forwarded_ports]
 set claimed {}
 foreach port $forwarded {
@@ -48,17 +150,9 @@ foreach port $forwarded {
   if {[$flop findITerm CLK] eq "NULL"} {
     error "pads on net [$net getName] share a driver that is not a flop"
   }
-  set copy [odb::dbInst_create $block [$flop getMaster] ${port}_out_reg]
-  foreach iterm [$flop getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
-    }
-  }
+  set copy_net [copy_flop $flop ${port}_out]
   $c2p disconnect
-  set copy_net [odb::dbNet_create $block ${port}_out]
-  [$copy findITerm Q] connect $copy_net
   $c2p connect $copy_net
-  puts "copied [$flop getName] for $port"
 }
 
 set anchored {}
@@ -111,7 +205,8 @@ foreach inst $anchored {
 }
 
 # SCAN CHAINS
-stitch_chip_chains $scan_chains $scan_enable_port $scan_first_branch $scan_input_delay $build/scan_chains.txt
+stitch_chip_chains $scan_chains $scan_enable_port $scan_first_branch $scan_input_delay test_mode_in \
+  $build/scan_chains.txt
 
 # TIE-HIGH CELLS
 # One tie-high cell held the SRAMs' mask pins and the flops without a reset,

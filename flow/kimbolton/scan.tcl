@@ -116,7 +116,9 @@ proc add_lockup_latch {flop name {location {}}} {
 # next to the first one, which keeps the receiver flops (adc_dco) away from
 # the SPI flops (spi_sclk), two clocks that no constraint relates. A lockup
 # latch goes wherever a chain changes branch and ahead of the partition.
-proc stitch_chip_chains {chains scan_enable first_branch input_delay report} {
+# Each partition scan input is gated by gate_net, as the RTL gates it, so
+# that the partition reads 0 there in operation.
+proc stitch_chip_chains {chains scan_enable first_branch input_delay gate_net report} {
   set flops [scan_flops {}]
   set enable_net [port_net $scan_enable]
   foreach inst $flops {
@@ -219,7 +221,13 @@ proc stitch_chip_chains {chains scan_enable first_branch input_delay report} {
     set pin_point [list [expr {([$box xMin] + [$box xMax]) / 2}] $pin_y]
     set last [add_lockup_latch $previous_flop scan_lockup_${k}_$latches $pin_point]
     incr latches
-    $end_iterm connect $last
+    set gate [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_and2_1] scan_in_gate_$k]
+    [$gate findITerm A] connect $last
+    [$gate findITerm B] connect [find_named_net $gate_net]
+    lassign $pin_point x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    $end_iterm connect [output_net $gate X scan_in_gated_$k]
 
     set length [expr {[llength $run] + $partition_length}]
     puts $channel "chain $k $start $end $length top [llength $run] latches $latches"
@@ -259,7 +267,7 @@ proc chain_length {start} {
             set next [[$inst findITerm Q] getNet]
           } elseif {$pin eq "D" && [string match scan_lockup_* [$inst getName]]} {
             set next [[$inst findITerm Q] getNet]
-          } elseif {$pin eq "A" && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+          } elseif {$pin eq "A" && [regexp {^sg13g2_(buf|dlygate|and2)} [[$inst getMaster] getName]]} {
             lappend further [[$inst findITerm X] getNet]
           }
           if {$next ne "NULL"} {

@@ -26,6 +26,14 @@ set scan_first_branch u_adc_clock_mux*
 # flop.
 set scan_input_delay 4
 
+# Scan times every pin against clk with no minimum delay, so hold from the
+# pins is repaired in that mode as well, after the functional repair. The
+# hold exceptions that rst_n and frame_sync carry in operation are lifted
+# for it.
+set input_hold_sdc constraints/kimbolton_scan.sdc
+set input_hold_exceptions {rst_n frame_sync}
+set input_hold_test_pins {test_mode scan_en}
+
 # Both stages of every synchronizer, and the reset synchronizers, stay off
 # the chains. The Gray pointer flops under u_sync_write_gray that end in d
 # are the receiver's own write pointer, named after the port they feed.

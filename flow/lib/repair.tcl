@@ -28,3 +28,102 @@ proc add_port_hold_delays {margin} {
   puts "delay cells at ports: $count"
   return $count
 }
+
+# HOLD FROM INPUT PINS IN A TEST MODE
+# Repair adds nothing on a net that a pad drives, and a test mode may time
+# every pin against its clock with no minimum delay. Each endpoint that an
+# input pin reaches with too little hold slack there gets delay cells in
+# front of its own pin, one per round, so that the pin's other loads keep
+# their timing. An endpoint gets no more cells than its setup slack in
+# operation pays for, at 0.8 ns a cell at the slow corner. The design must
+# be globally routed.
+proc read_test_mode {sdc exceptions} {
+  foreach port $exceptions {
+    unset_path_exceptions -hold -from [get_ports $port]
+  }
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+}
+
+# Reading the operating constraints over the test mode's would keep its pin
+# delays against clk and its case analysis, so those go first.
+proc read_operating_mode {sdc test_pins} {
+  unset_input_delay -clock [get_clocks clk] [all_inputs]
+  unset_input_delay [all_inputs]
+  unset_output_delay -clock [get_clocks clk] [all_outputs]
+  unset_output_delay [all_outputs]
+  unset_case_analysis [get_ports $test_pins]
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+}
+
+proc pin_by_name {name} {
+  return [get_pins [string map {[ \\[ ] \\]} $name]]
+}
+
+proc input_hold_endpoints {margin} {
+  set block [ord::get_db_block]
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    set end [get_property $path endpoint]
+    if {[$start is_top_level_port] && [$block findBTerm [get_full_name $start]] ne "NULL"
+        && [regsub {.*/} [get_full_name $end] {}] in {D SCD}} {
+      lappend pins [get_full_name $end]
+    }
+  }
+  return $pins
+}
+
+# Cells that each endpoint's setup slack pays for, keeping the reserve.
+proc input_hold_budget {endpoints reserve cell_delay} {
+  set budget [dict create]
+  foreach name $endpoints {
+    set slack [get_property [pin_by_name $name] slack_max]
+    if {![string is double -strict $slack] || $slack > 8.0} {
+      set slack 8.0
+    }
+    dict set budget $name [expr {int(floor(($slack - $reserve) / $cell_delay))}]
+  }
+  return $budget
+}
+
+proc add_input_hold_delays {budget margin rounds} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+  set count 0
+  set limited {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    set added 0
+    global_route -start_incremental
+    foreach name [input_hold_endpoints $margin] {
+      if {![dict exists $budget $name] || [dict get $budget $name] < 1} {
+        lappend limited $name
+        continue
+      }
+      dict incr budget $name -1
+      set iterm [sta::sta_to_db_pin [pin_by_name $name]]
+      set delay [odb::dbInst_create $block $master input_hold_$count]
+      set net [odb::dbNet_create $block input_hold_net_$count]
+      [$delay findITerm A] connect [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $net
+      [$delay findITerm X] connect $net
+      set box [$iterm getBBox]
+      $delay setLocation [$box xMin] [$box yMin]
+      $delay setPlacementStatus PLACED
+      incr count
+      incr added
+    }
+    global_route -end_incremental
+    if {$added == 0} {
+      break
+    }
+    estimate_parasitics -global_routing
+  }
+  puts "delay cells for input hold: $count in $round rounds"
+  foreach name [lsort -unique $limited] {
+    puts "input hold left to its setup slack in operation: $name"
+  }
+  return $count
+}

@@ -28,8 +28,8 @@ estimate_parasitics -global_routing
 # The margins cover extraction, which read the SRAM read data nets 10 to 20%
 # over the pins' 64 fF limit and a few long nets over the slew limit in the
 # first routed run.
-repair_design -slew_margin 30 -cap_margin 40
 global_route -start_incremental
+repair_design -slew_margin 30 -cap_margin 40
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repair_design.rpt
 
@@ -37,18 +37,33 @@ global_route -end_incremental -congestion_report_file $build/reports/grt_congest
 # band 0.3 to 0.6 ns slower than their global routes in the first routed run
 # (route-2), so setup is repaired here with a margin of 0.3 ns.
 estimate_parasitics -global_routing
+global_route -start_incremental
 repair_timing -setup -setup_margin 0.3 -max_passes 200
 repair_timing -hold -hold_margin 0.03
 if {[add_port_hold_delays 0.03] > 0} {
   repair_timing -hold -hold_margin 0.03
 }
-# Timing repair can leave a net over its limits again, as an input port
-# buffer driving 0.42 pF in the third routed run, so the electrical repair
-# runs once more after it.
-repair_design -slew_margin 30 -cap_margin 40
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repair_timing.rpt
+estimate_parasitics -global_routing
+
+# A level with a test mode repairs hold from its pins in that mode too.
+if {[info exists input_hold_sdc]} {
+  read_test_mode $input_hold_sdc $input_hold_exceptions
+  set endpoints [lsort -unique [input_hold_endpoints 0.05]]
+  read_operating_mode $::env(SDC_FILE) $input_hold_test_pins
+  set budget [input_hold_budget $endpoints 0.2 0.8]
+  read_test_mode $input_hold_sdc $input_hold_exceptions
+  add_input_hold_delays $budget 0.05 8
+  read_operating_mode $::env(SDC_FILE) $input_hold_test_pins
+}
+
+# Electrical misses that timing repair leaves are repaired after routing,
+# on extracted parasitics. A second repair_design here stopped on a net that
+# timing repair had changed (RSZ-0074, EST-0104) in run full-2.
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repair_final.rpt
 
 # ANTENNAS
 repair_antennas -iterations 5 -ratio_margin 30

@@ -1,0 +1,286 @@
+source flow/lib/setup.tcl
+source flow/lib/report.tcl
+source flow/lib/parasitics.tcl
+source flow/$level/setup.tcl
+
+set started [clock seconds]
+open_stage $::env(INPUT)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+read_extracted_parasitics [file rootname $::env(INPUT)]
+
+proc report_misses {label} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set text [sta::redirect_string_end]
+  set counts [dict create slew 0 capacitance 0 fanout 0]
+  set kind ""
+  foreach line [split $text \n] {
+    if {[regexp {^max (slew|capacitance|fanout)} $line -> found]} {
+      set kind $found
+    } elseif {$kind ne "" && [string match *VIOLATED* $line]} {
+      dict incr counts $kind
+    }
+  }
+  puts [format "%-12s setup wns %7.3f tns %8.2f (slow)  hold wns %7.3f (fast)  slew %d  capacitance %d  fanout %d" \
+    $label [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max] \
+    [sta::worst_slack -corner fast -min] \
+    [dict get $counts slew] [dict get $counts capacitance] [dict get $counts fanout]]
+}
+
+# Master, location and nets of every cell, to find what a step changed.
+proc cell_state {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets [$net getName]
+      }
+    }
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [lsort $nets]]
+  }
+  return $state
+}
+
+proc report_changes {label before} {
+  set after [cell_state]
+  set added 0
+  set removed 0
+  set resized 0
+  dict for {name cell} $after {
+    if {![dict exists $before $name]} {
+      incr added
+    } elseif {[lindex [dict get $before $name] 0] ne [lindex $cell 0]} {
+      incr resized
+    }
+  }
+  dict for {name cell} $before {
+    if {![dict exists $after $name]} {
+      incr removed
+    }
+  }
+  puts "$label: $added cells added, $removed removed, $resized resized"
+}
+
+# A pin can lie on paths of several groups, so the worst of them is taken.
+# The path is valid only until the next search.
+proc worst_path {pin min_max corner} {
+  set worst ""
+  foreach path [find_timing_paths -through $pin -path_delay $min_max -corner $corner] {
+    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+      set worst $path
+    }
+  }
+  return $worst
+}
+
+report_misses start
+set initial [cell_state]
+
+# Nets that the edits touch are estimated from placement, and every other
+# net keeps the route stage's extraction. The global routes read back from
+# the database miss pins of some nets (RSZ-0074), so they can't serve. New
+# wires are taken as Metal3 at 1.5 times its capacitance, because at the
+# platform's wire values a repaired SRAM read path came out 0.36 ns slower
+# after routing than its estimate.
+scale_wire_capacitance 1.5
+set_wire_rc -signal -layer Metal3
+est::set_parasitics_src placement
+set_routing_adjustments
+global_route -start_incremental
+
+# HOLD CELLS ON SETUP MISSES
+# A delay cell from hold repair that now sits on a setup miss is taken out
+# when the fast corner keeps 0.05 ns of hold slack through it without its
+# delay. Cells are judged and removed one at a time, so that a chain of them
+# is judged on the hold slack that the removals before it left.
+set hold_cell_margin 0.05
+set before [cell_state]
+foreach inst [get_cells -quiet -filter "ref_name =~ sg13g2_dlygate*" *] {
+  set name [get_full_name $inst]
+  set output [get_pins $name/X]
+  set setup_path [worst_path $output max slow]
+  if {$setup_path eq "" || [get_property $setup_path slack] >= 0} {
+    continue
+  }
+  set setup_slack [get_property $setup_path slack]
+
+  set hold_path [worst_path $output min fast]
+  set hold_slack inf
+  set delay 0.0
+  if {$hold_path ne ""} {
+    set hold_slack [get_property $hold_path slack]
+    foreach point [get_property $hold_path points] {
+      set arrival([get_full_name [get_property $point pin]]) [get_property $point arrival]
+    }
+    set delay [expr {$arrival($name/X) - $arrival($name/A)}]
+    array unset arrival
+  }
+  if {$hold_slack - $delay <= $hold_cell_margin} {
+    continue
+  }
+
+  # An empty list would strip every buffer, the clock tree too.
+  if {[llength [get_cells -quiet $name]] != 1} {
+    continue
+  }
+  puts [format "removing %s: setup %.3f, hold %.3f, delay %.3f" $name $setup_slack $hold_slack $delay]
+  remove_buffers $inst
+
+  # remove_buffers refuses the kit's delay cells (RSZ-0097), so a cell that
+  # it leaves is taken out in the database, and its loads join its input net.
+  set cell [[ord::get_db_block] findInst $name]
+  if {$cell ne "NULL"} {
+    set input_net [[$cell findITerm A] getNet]
+    set output_net [[$cell findITerm X] getNet]
+    if {[llength [$output_net getBTerms]] > 0} {
+      continue
+    }
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm getInst] ne $cell} {
+        $iterm disconnect
+        $iterm connect $input_net
+      }
+    }
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $output_net
+    puts "removed $name in the database"
+  }
+}
+report_changes "hold cell removal" $before
+report_misses "hold cells"
+
+# ELECTRICAL AND TIMING REPAIR
+# Shift enable is held at 0 in operation, and repair_design passes over a
+# constant net, which left the chip's shift enable tree 0.4 ns over the slew
+# limit. The case analysis is lifted for the electrical repair alone.
+set shift_enable [get_ports scan_en]
+set before [cell_state]
+unset_case_analysis $shift_enable
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 $shift_enable
+report_changes repair_design $before
+report_misses design
+
+# Setup repair removed input port buffers of the partition, and sign-off
+# wants a buffer at every port that switches, so they are held through it.
+set port_buffers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      lappend port_buffers [$iterm getInst]
+    }
+  }
+}
+set before [cell_state]
+foreach inst $port_buffers {
+  $inst setDoNotTouch 1
+}
+repair_timing -setup -setup_margin 0.05
+foreach inst $port_buffers {
+  $inst setDoNotTouch 0
+}
+report_changes "setup repair" $before
+report_misses setup
+
+# Hold repair estimates its wires at the platform's values again, because
+# the larger estimate read a hold path 0.04 ns slower than its extraction.
+source $platform/setRC.tcl
+set before [cell_state]
+repair_timing -hold -hold_margin 0.03
+report_changes "hold repair" $before
+report_misses hold
+
+# LEGALISATION
+# Only new and changed cells may move, so every other placed cell is locked
+# around the legaliser and released after it.
+set block [ord::get_db_block]
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $initial $name] &&
+      [lindex [dict get $initial $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# WIRES TO REDO
+# A cell that kept its master and place marks only the nets that it joined
+# or left, so that a flop on a changed data net keeps its clock wire.
+set final [cell_state]
+set touched {}
+dict for {name cell} $final {
+  if {![dict exists $initial $name]} {
+    lappend touched {*}[lindex $cell 2]
+    continue
+  }
+  lassign [dict get $initial $name] master location nets
+  if {$master ne [lindex $cell 0] || $location ne [lindex $cell 1]} {
+    lappend touched {*}$nets {*}[lindex $cell 2]
+    continue
+  }
+  foreach net [lindex $cell 2] {
+    if {$net ni $nets} {
+      lappend touched $net
+    }
+  }
+  foreach net $nets {
+    if {$net ni [lindex $cell 2]} {
+      lappend touched $net
+    }
+  }
+}
+dict for {name cell} $initial {
+  if {![dict exists $final $name]} {
+    lappend touched {*}[lindex $cell 2]
+  }
+}
+set rewired 0
+foreach name [lsort -unique $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rewired
+  }
+}
+puts "nets to reroute: $rewired"
+global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_eco.rpt
+
+# DETAILED ROUTE
+set route_options [list -output_drc $build/reports/eco_drc.rpt -drc_report_iter_step 10 -verbose 1]
+detailed_route {*}$route_options
+
+# ANTENNAS AFTER ROUTING
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+  repair_antennas -ratio_margin 10
+  detailed_route {*}$route_options
+}
+check_antennas -report_file $build/reports/eco_antennas.txt
+
+set violations [drt::detailed_route_num_drvs]
+if {$violations > 0} {
+  write_db [file rootname $::env(OUTPUT)]_failed.odb
+  error "detailed routing left $violations violations, see $build/reports/eco_drc.rpt"
+}
+write_db $::env(OUTPUT)
+
+# EXTRACTED TIMING
+write_extracted_parasitics [file rootname $::env(OUTPUT)]
+read_extracted_parasitics [file rootname $::env(OUTPUT)]
+report_misses end
+write_reports eco
+record_stage eco
+puts [format "eco stage took %.1f minutes" [expr {([clock seconds] - $started) / 60.0}]]
