@@ -52,6 +52,7 @@ level_env = LEVEL=$(1) DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
   RTL_TAG=$(RTL_TAG) TMPDIR=/tmp
 block_views = $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/$(block).lef \
   $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(block)/$(block)_$(corner).lib))
+block_gds = $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/6_final.gds)
 block_chains = $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/scan_chains.txt)
 macro_libs = $(foreach macro,$($(1)_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
 kit_values = $(PLATFORM_DIR) $(SRAM_DIR) MACROS=$($(1)_MACROS) BLOCKS=$($(1)_BLOCKS)
@@ -130,8 +131,8 @@ $(BUILD)/$(1)/5_2_eco.odb: $(BUILD)/$(1)/5_2_eco.inputs
 	  $(OPENROAD) -threads $(THREADS) -exit flow/lib/run_eco.tcl > $(BUILD)/$(1)/eco.log 2>&1 \
 	  || (tail -20 $(BUILD)/$(1)/eco.log; exit 1)
 
-$(BUILD)/$(1)/6_final.inputs: $(BUILD)/$(1)/5_2_eco.odb FORCE
-	@$(STAMP) $$@ $$< $(LIB_FINAL) $$($(1)_FINISH) $$($(1)_SDC) $$($(1)_SETUP)
+$(BUILD)/$(1)/6_final.inputs: $(BUILD)/$(1)/5_2_eco.odb $$(call block_gds,$(1)) FORCE
+	@$(STAMP) $$@ $$(filter-out FORCE,$$^) $(LIB_FINAL) $$($(1)_FINISH) $$($(1)_SDC) $$($(1)_SETUP)
 $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/6_final.gds ;
 $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.inputs
 	$$(call level_env,$(1)) INPUT=$(BUILD)/$(1)/5_2_eco.odb OUTPUT=$(BUILD)/$(1)/6_final.odb \

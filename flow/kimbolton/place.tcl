@@ -112,7 +112,7 @@ proc copy_flop {flop name} {
   foreach gate $cone {
     foreach iterm [$gate getITerms] {
       if {[$iterm isOutputSignal]} {
-        dict set renamed [$iterm getNet] [odb::dbNet_create $block ${name}_[$gate getName]]
+        dict set renamed [$iterm getNet] [odb::dbNet_create $block ${name}_[$gate getName]_out]
       }
     }
   }

@@ -165,6 +165,51 @@ set_case_analysis 0 $shift_enable
 report_changes repair_design $before
 report_misses design
 
+# MACRO INPUT EDGES
+# repair_design keeps the route stage's extraction on a net that it does not
+# edit, and in run full-2 it left two gain SRAM data pins 500 um from their
+# buffer with 0.84 ns edges against 0.60 ns. Each macro input still over its
+# slew limit gets a buffer beside the pin.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[string match *VIOLATED* $line]} {
+      lappend pins [lindex $line 0]
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set count 0
+foreach name [slew_violators] {
+  set split [string last / $name]
+  set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
+  if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $buffer_master macro_input_buffer_$count]
+  set net [odb::dbNet_create $block macro_input_net_$count]
+  [$buffer findITerm A] connect [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  [$buffer findITerm X] connect $net
+  set box [$iterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  puts "buffer beside $name"
+  incr count
+}
+report_misses "macro inputs"
+
 # Setup repair removed input port buffers of the partition, and sign-off
 # wants a buffer at every port that switches, so they are held through it.
 set port_buffers {}
@@ -183,7 +228,9 @@ set before [cell_state]
 foreach inst $port_buffers {
   $inst setDoNotTouch 1
 }
-repair_timing -setup -setup_margin 0.05
+# Rerouting took 0.075 ns off the partition's worst path after a repair to a
+# 0.05 ns margin in run full-2, so the margin is 0.1 ns.
+repair_timing -setup -setup_margin 0.1
 foreach inst $port_buffers {
   $inst setDoNotTouch 0
 }

@@ -49,6 +49,20 @@ only its SIGNOFF PASS counts as signed off), `yosys`, `openroad`,
 `$PDK_ROOT/ihp-sg13g2`. The flow reads the OpenROAD platform files of that kit
 under `$FLOW_HOME/platforms/ihp-sg13g2` at run time.
 
+## Flow
+
+`make LEVEL-STAGE` runs one stage of a level and every stage before it whose
+inputs changed. The stages are `synth`, `floorplan`, `place_global`, `place`,
+`cts`, `grt` (global route with electrical and timing repair), `route`
+(detailed route with antenna repair and extraction), `eco` and `gds` (fill
+cells, final netlist, extraction and GDS; for the chip also the merge of the
+partition, the seal ring and metal fill). The `eco` stage repairs the routed
+database on the route stage's extraction: hold delay cells that sit on
+setup misses are taken out, then electrical, setup and hold repair run, and
+only the nets that changed are routed again. Each stage saves its database
+as `build/LEVEL/N_STAGE.odb`. `make lane_pair-views` writes the partition's
+abstract and one timing view a corner, and the chip reads them.
+
 ## Test command
 
 `.ci/run` installs what it needs and runs `make ci`. That runs the model's
