@@ -237,6 +237,53 @@ foreach inst $port_buffers {
 report_changes "setup repair" $before
 report_misses setup
 
+# REBUFFER CHAINS
+# Setup repair, misled at the chip by forwarded-clock paths that read 3.7 ns
+# short with both corners loaded, strung 23 sg13g2_buf_1 rebuffers in a row
+# into the DAC load flop, each splitting off a few loads, and the flop then
+# missed by 0.47 ns at the slow corner. Chains of four or more rebuffer cells
+# are taken out again, and electrical repair buffers those nets afresh.
+proc rebuffer_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+set chained {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match rebuffer* [$inst getName]] || [rebuffer_of [[$inst findITerm A] getNet]] ne "NULL"} {
+    continue
+  }
+  set chain [list $inst]
+  set current $inst
+  while {1} {
+    set next {}
+    foreach iterm [[[$current findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
+        lappend next [$iterm getInst]
+      }
+    }
+    if {[llength $next] != 1} {
+      break
+    }
+    lappend chain [lindex $next 0]
+    set current [lindex $next 0]
+  }
+  if {[llength $chain] >= 4} {
+    lappend chained {*}[lmap cell $chain {$cell getName}]
+  }
+}
+set before [cell_state]
+if {[llength $chained] > 0} {
+  remove_buffers {*}$chained
+  repair_design -slew_margin 10 -cap_margin 10
+}
+report_changes "rebuffer chains ([llength $chained] cells)" $before
+report_misses "rebuffer chains"
+
 # Hold repair estimates its wires at the platform's values again, because
 # the larger estimate read a hold path 0.04 ns slower than its extraction.
 source $platform/setRC.tcl
