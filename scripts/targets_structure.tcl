@@ -51,9 +51,9 @@ foreach kind {cells antenna fill macros} {
 }
 
 # SCAN CHAIN WALK
-# From a net, the chain goes on through buffers, inverters, delay cells and
-# lockup latches to the next scan input: a scan flop's SCD or a partition's
-# chain input. More than one such input means the chain forks.
+# From a net, the chain goes on through buffers, inverters, delay cells,
+# the test_mode gates ahead of the partitions (pin A) and lockup latches to
+# the next scan input: a scan flop's SCD or a partition's chain input. More than one such input means the chain forks.
 proc is_scan_flop {inst} {
   return [expr {[$inst findITerm SCD] ne "NULL" && [$inst findITerm SCE] ne "NULL"}]
 }
@@ -85,7 +85,7 @@ proc scan_successors {net} {
           lappend found [list flop $inst $latches]
         } elseif {[dict exists $::partition_chains $master $pin]} {
           lappend found [list partition $iterm $latches]
-        } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+        } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master] || ([regexp {^sg13g2_and2} $master] && $pin eq "A")} {
           lappend further [output_net $inst]
         } elseif {[regexp {^sg13g2_dllrq} $master] && $pin eq "D"} {
           incr latches

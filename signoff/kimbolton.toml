@@ -138,13 +138,6 @@ reason = "read data holds in clk from a few core cycles after edge 8 of a transa
 
 # SCAN
 
-[[crossing]]
-scheme = "other"
-from = ["scan_lockup_*"]
-to = ["u_pair*.scan_in"]
-modes = ["func", "bist"]
-reason = "a scan path from the lockup latch that closes an spi_sclk segment into a partition chain; the partition's flops take scan_in only while scan_en is high, which these modes hold low"
-
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
