@@ -83,6 +83,26 @@ without the SRAMs. A dash means that the stage did not produce the figure.
      - 0
      - 5 rules (pending)
      - 224,311
+   * - full-2
+     - 116e56b
+     - ``lane_pair``
+     - GDS, full sign-off, PASS
+     - +0.074
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 259,423
+   * - full-2
+     - 116e56b
+     - ``kimbolton``
+     - GDS with seal ring and fill, full sign-off
+     - -0.503
+     - -0.50
+     - +0.036
+     - 0
+     - 0
+     - 219,891
 
 Run place-1 (commit a23ea22) gave the same timing and areas within 40 um2,
 but its partition had the scan stitching fault of ``scan_sim_1.rst``. Run
@@ -110,8 +130,18 @@ Records
   and the soft blockages that cured it.
 - ``full_pass_1.rst``: the trial runs to GDS at both levels, what the
   sign-off command found in them, and run full-1.
+- ``full_pass_2.rst``: the causes of run full-1's misses, the ECO stage on
+  the routed database, and run full-2. Layout pictures of both levels after
+  routing: ``lane_pair_route.png`` and ``kimbolton_route.png``.
 
 Run full-1 was made from the commit named with ``make kimbolton-gds`` at eight
 threads, which builds the partition first, and judged with ``signoff run
 signoff/lane_pair.toml --record`` and then ``signoff/kimbolton.toml``. Its
 figures are in ``signoff.csv``, and its misses in ``signoff/pending``.
+
+Run full-2 was made with ``make lane_pair-views kimbolton-gds`` at eight
+threads, and the chip's ECO and final stages were run again from commits
+64d1e64 and 116e56b as the ECO stage changed, as ``full_pass_2.rst``
+describes. The partition was not rerun after 64d1e64, since the later
+change finds no rebuffer chain in it. Both levels were judged with
+``signoff run --record``.

@@ -10,36 +10,39 @@ two PI lanes with their gain and integrator SRAMs and is placed twice. The chip
 has eight SRAM macros, a BIST controller, an SPI register port, a science
 stream and a 64-pad ring.
 
-![Chip after placement](runs/kimbolton_place_small.png)
+**Status: second full pass, RTL frozen, partition signed off, chip not yet.**
+Both levels reach a GDS, the chip's with seal ring and fill. In run full-2
+(commit 116e56b) the partition `lane_pair` ends SIGNOFF PASS and the chip
+SIGNOFF OPEN, with 27 checks passed, DRC and LVS clean. Its remaining
+misses are one DAC pad path (-0.50 ns at the slow corner), clock
+edges of 167 ps on the frame writer's gated tree and the `spi_miso` pad's
+load at the end of the kit's tables; each stands in `signoff/pending` with
+its figure. The RTL is frozen: the die and core outline that goes with it is
+derived in the architecture plan (Outline at RTL freeze), and later changes
+are ECOs.
 
-**Status: first full pass, RTL frozen, not signed off.** Both levels reach a
-GDS, the chip's with seal ring and fill, and the sign-off command has run in
-full at both levels (run full-1, commit c5ed306). The partition ends
-SIGNOFF FAIL on slack and electrical items only; the chip ends SIGNOFF FAIL on equiv, rtl, drc, slack, clocks and electrical, with levels open.
-Every miss stands in `signoff/pending` with its figure. The RTL is frozen: the
-die and core outline that goes with it is derived in the architecture plan
-(Outline at RTL freeze), and later changes are ECOs.
+![Chip after routing, run full-2](runs/kimbolton_route.png)
 
 ## Targets and results
 
-Figures of run full-1 come from `signoff run` at each level on the databases
-that `make` built from commit c5ed306, unless the row names another run.
+Figures of run full-2 come from `signoff run` at each level on the databases
+that `make` built from commit 116e56b, unless the row names another run.
 
 | target (Statement of Work) | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at the slow corner with 5% OCV and 0.22 ns uncertainty | 137.5 MHz (7.2727 ns) | partition -1.53 ns (four input port paths); chip -1.06 ns (9 endpoints ahead of the DAC pad flops) | full-1, c5ed306 |
-| hold at the fast corner, 50 ps uncertainty | 0 ns or more | partition -0.001 ns; chip -0.07 ns (science SRAM data inputs); scan mode -2.35 ns at the tester inputs | full-1, c5ed306 |
-| loop latency, last ADC word at the pins to last DAC word | at most 96 core cycles | 92, on RTL, the synthesized and the final netlist (gatesim, four starts each) | full-1, c5ed306 |
-| all 256 loops updated in every dwell | 256 core cycles | 256 | full-1, c5ed306 |
-| BIST pass on every macro | 8 of 8 | 8 of 8 (`BIST_RESULT` 0x300) on RTL and both netlists | full-1, c5ed306 |
+| core clock, setup at the slow corner with 5% OCV and 0.22 ns uncertainty | 137.5 MHz (7.2727 ns) | partition +0.116 ns (+0.074 ns at the output ports), pass; chip -0.503 ns on one path into the DAC pad flop `u_pad_dac_addr1`, all other 3,690 endpoints met | full-2, 116e56b |
+| hold at the fast corner, 50 ps uncertainty | 0 ns or more | partition +0.048 ns; chip passes in func, bist and scan (scan-mode hold and removal at the tester pins repaired) | full-2, 116e56b |
+| loop latency, last ADC word at the pins to last DAC word | at most 96 core cycles | 92, on RTL, the synthesized and the final netlist (gatesim, four starts each) | full-2, 116e56b |
+| all 256 loops updated in every dwell | 256 core cycles | 256 | full-2, 116e56b |
+| BIST pass on every macro | 8 of 8 | 8 of 8 (`BIST_RESULT` 0x300) on RTL and both netlists | full-2, 116e56b |
 | cells | about 31,000 (estimate) | 39,961 cells at synthesis (14,806 in each `lane_pair`, 10,349 at the top); the planned size is corrected to 37,000 logic cells | synthesis, c5ed306 |
 | starting utilization | 53% | 51.8% (die 2,086.56 um square, core 1,394.40 x 1,391.04 um) | plan, Outline at RTL freeze |
-| scan chains | 4, within 10% of the mean | 1,206, 1,205, 1,205 and 1,205 flops (0.06% from the mean); the scan shift simulation flushes all four on the final netlists | targets script, full-1 |
-| static IR drop | 3% per rail (2% chip, 1% partition) | partition passes the command at 1% on the workload; the targets script, on default activity, reads 1.08% (VDD) and 1.38% (VSS); chip passes at 2%; targets script 0.91% and 0.87% | full-1, c5ed306 |
-| DRC and LVS, seal ring and fill | clean | partition DRC and LVS clean; chip LVS clean, DRC 5 rules open (Metal2 and Metal4 fill density in five windows over the partitions, 160 off-grid TopVia2 cuts at the south pad straps) | full-1, c5ed306 |
-| macro paths, 0.3 ns setup slack | 0.3 ns | 0.507 ns worst (code SRAM read data to its first register), pass | macro slack script, full-1 |
-| coverage of the RTL | 90% of lines and branches | 100% and 100% at both levels | full-1, c5ed306 |
-| mutants caught by the bench | 26 of 30, 14 of 20 in control logic | chip 26 of 30 and 18 of 20, partition 28 of 30 and 15 of 20 | full-1, c5ed306 |
+| scan chains | 4, within 10% of the mean | 1,206, 1,205, 1,205 and 1,205 flops (0.06% from the mean); the scan shift simulation flushes all four on the final netlists | targets script, full-2 |
+| static IR drop | 3% per rail (2% chip, 1% partition) | command on the workload: partition 0.088% (VDD) and 0.080% (VSS), chip 0.344% and 0.287%; the targets script, on default activity, reads the partition at 1.23% and 1.00% | full-2, 116e56b |
+| DRC and LVS, seal ring and fill | clean | both levels DRC (with fill density) and LVS clean | full-2, 116e56b |
+| macro paths, 0.3 ns setup slack | 0.3 ns | 0.418 ns worst (science SRAM read data to its BIST register), pass | macro slack script, full-2 |
+| coverage of the RTL | 90% of lines and branches | 100% and 100% at both levels | full-2, 116e56b |
+| mutants caught by the bench | 26 of 30, 14 of 20 in control logic | chip 26 of 30 and 18 of 20, partition 28 of 30 and 15 of 20 | full-2, 116e56b |
 
 ## Tools
 
@@ -102,23 +105,19 @@ then runs on its bad input.
 
 ## Open items
 
-- The chip's sign-off fails on equiv and rtl: the partitions' scan inputs,
-  which the flow rewires, are not yet excused in a form that the command
-  reads, and the copy of the shared DAC load flop (``row_advance_out``)
-  compares unequal to the RTL for a cause not found yet.
-- Setup misses at both levels: the partition's input port registers stand
-  far from their pins (-1.53 ns), and nine paths into the north DAC pad flops
-  miss by up to 1.06 ns. Port registers are to be placed at their pins, and
-  the last misses fixed by ECO on the routed databases.
-- Scan-mode hold (-2.35 ns) and removal (-1.35 ns) at the tester inputs have
-  no repair in scan mode yet.
-- Clock edges of 401 ps at the lockup latches, a few slew and capacitance
-  misses, and ``spi_miso`` 0.35 pF over the end of the kit's tri-state pad
-  tables (every tri-state pad of the kit ends them at 10 pF).
-- DRC of the chip: fill density in five windows and off-grid cuts of the
-  south pad straps.
-- Flat timing across both levels fails with the same misses (make signoff);
-  the targets script reads the partition's IR drop over its 1% share on
-  default activity, while the command's ir check passes on the workload.
-- The partition's own run ends SIGNOFF OPEN, so the chip's levels check is
-  open. Every miss and its figure is in ``signoff/pending``.
+- One chip path misses setup by 0.503 ns at the slow corner: from the
+  sequencer to the DAC pad flop `u_pad_dac_addr1.core_reg`, across about
+  1 mm. The ECO stage repairs setup with both corners loaded, where the
+  forwarded ports read 3.7 ns short and take the repair's effort; the next
+  step is setup repair in a session with the slow corner alone. Flat timing
+  across both levels reads the same path at -0.601 ns.
+- Clock edges of 167 ps against 150 ps on 13 pins of the frame writer's
+  gated tree, at the typical corner, cause not yet found.
+- `spi_miso` drives the board's 10 pF plus its own 0.34 pF, past the end of
+  the tables of every tri-state pad in the kit (10 pF).
+- The targets script reads the partition's IR drop at 1.23% (VDD) and 1.00%
+  (VSS) against its 1% share, on OpenSTA's default activity (118 mW against
+  15.5 mW on the workload); the command's ir check passes at both levels on
+  the workload.
+- The chip's levels check passes on the partition's SIGNOFF PASS. Every
+  miss and its figure is in `signoff/pending`.
