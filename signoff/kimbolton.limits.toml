@@ -109,3 +109,11 @@ max = 96
 [[goal]]
 figure = "bench_dwell_cycles"
 max = 256
+
+# OUTLINE AT RTL FREEZE
+# Square die of 2,086.56 um a side: the frozen netlist's cells of both levels
+# and the eight SRAMs at 53% starting utilization, on the 30.24 um grid step.
+
+[[goal]]
+figure = "die_area_um2"
+max = 4353734
