@@ -75,7 +75,9 @@
       "+test=resets",
       "+test=phase",
       "+test=frame_sync",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=phase +latency",
+      "+test=resets +sweep"
     ]
   },
   "spec": "doc/interface.rst",

@@ -41,6 +41,20 @@
   real         ramp_last_bits [longint];
   longint      ramp_pending = -1;
 
+  // CONVERSION LATENCY
+  // A ramp word is sampled adc_latency before the adc_dco edge that captures its first bit, the instant
+  // that the settle rule counts to, and carries the column's level at that instant. The level flips sign at
+  // t = 0 of every dwell, so a word sampled before the load differs from the words after it by twice
+  // adc_step.
+  real         adc_latency = 0.0;
+  int          adc_step [4] = '{0, 0, 0, 0};
+  real         ramp_sample_times [longint];
+  int          ramp_sample_dwells [longint];
+
+  function automatic int adc_level(int dwell, int column);
+    return dwell % 2 == 0 ? adc_step[column] : -adc_step[column];
+  endfunction
+
   initial begin : adc_source_process
     adc_fco = 0;
     adc_data = 0;
@@ -198,10 +212,19 @@
       start = adc_start_word(now);
       adc_idle_previous = !start;
       if (start && adc_source == SOURCE_RAMP) begin
+        int sample_dwell;
+        real sample_t;
+        grid_position(now + dco_period - adc_latency, sample_dwell, sample_t);
+        for (int c = 0; c < 4; c++)
+          adc_word[16*c +: 16] = 16'(signed16(adc_word[16*c +: 16]) + adc_level(sample_dwell, c));
         ramp_values[adc_words_sent] = adc_word;
+        ramp_sample_times[adc_words_sent] = now + dco_period - adc_latency;
+        ramp_sample_dwells[adc_words_sent] = sample_dwell;
         if (ramp_values.exists(adc_words_sent - 400)) begin
           ramp_values.delete(adc_words_sent - 400);
           ramp_last_bits.delete(adc_words_sent - 400);
+          ramp_sample_times.delete(adc_words_sent - 400);
+          ramp_sample_dwells.delete(adc_words_sent - 400);
         end
       end
       if (start) begin

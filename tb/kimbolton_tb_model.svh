@@ -56,8 +56,6 @@
   bit [63:0]   dwell_current_bits;
   bit [63:0]   dwell_next_bits;
   bit [63:0]   dwell_zero_bits;
-  bit [63:0]   previous_next_bits;
-  bit          previous_next_valid;
 
   // late dwells forced by a run (rx_reset), 1 late, 0 on time
   bit          late_override [int];
@@ -105,7 +103,6 @@
       end
     for (int r = 0; r < 64; r++)
       model_code[r] = walsh_row(r);
-    previous_next_valid = 0;
     capture_progress = 0;
     capture_last_dwell = -10;
     stream_due = 0;
@@ -250,7 +247,7 @@
     dwell_enable = model_enable;
     dwell_rx_reset = model_rx_reset;
     dwell_clear = (model_clear_dwell == index);
-    dwell_current_bits = previous_next_valid ? previous_next_bits : model_code[row_now];
+    dwell_current_bits = model_code[row_now];
     dwell_next_bits = model_code[(row_now + 1) % 64];
     dwell_zero_bits = model_code[0];
     model_history[index % 16] = model_integrator;
@@ -449,8 +446,22 @@
     end
   endfunction
 
+  // words of a window sampled before the load of the dwell that averages them
+  function automatic int ramp_stale(int dwell, longint first, int count);
+    int stale;
+    stale = 0;
+    if (adc_step[0] == 0 && adc_step[1] == 0 && adc_step[2] == 0 && adc_step[3] == 0)
+      return 0;
+    for (longint n = first; n < first + count; n++)
+      if (ramp_sample_dwells.exists(n) && ramp_sample_dwells[n] != dwell)
+        stale++;
+    return stale;
+  endfunction
+
   // Each column's word must move when that column alone averages one or two words earlier, one word
   // later, or takes e = 0, so a column out of step, S below 2 or a mixed late outcome cannot pass unseen.
+  // With a conversion latency a window that holds a word from before the load is left out, because its
+  // level step can cancel the ramp step.
   function automatic void ramp_tally(int choice, int error_value [4], bit [63:0] next_bits);
     longint first;
     int start;
@@ -482,6 +493,9 @@
       int other [4];
       if (shift < 2 && !ramp_window(first + shift + start, count, dwell_log_count, average))
         continue;
+      if (shift < 2 && (ramp_stale(dwell_index, first + shift + start, count) > 0
+                        || ramp_stale(dwell_index, first + start, count) > 0))
+        continue;
       for (int c = 0; c < 4; c++) begin
         if (shift == 2)
           other[c] = 0;
@@ -495,6 +509,70 @@
                           other[c], error_value[c]));
       end
     end
+  endfunction
+
+  // CONVERSION LATENCY CHECKS
+  // Rule 1: no averaged word may be sampled before the load. Rule 2: such dwells are counted, and their DAC
+  // words must differ from those that the same words sampled after the load would give.
+  localparam int LATENCY_OFF    = 0;
+  localparam int LATENCY_HELD   = 1;
+  localparam int LATENCY_BROKEN = 2;
+
+  int          latency_rule = LATENCY_OFF;
+  int          latency_dwells = 0;
+  int          latency_stale_dwells = 0;
+  int          latency_near = 0;              // first averaged word sampled less than 1.1 cycles after t = 0
+  real         latency_earliest = 1.0e9;      // earliest sample of a first averaged word, cycles after t = 0
+
+  function automatic void latency_tally(int choice, bit [15:0] words [4], bit [63:0] next_bits);
+    longint first;
+    int count;
+    int stale;
+    real sample_t;
+    longint sums [4];
+    bit differs;
+    if (latency_rule == LATENCY_OFF || outcome_first[choice] < 0 || outcome_status[choice] != 0 || !dwell_enable
+        || dwell_clear)
+      return;
+    first = outcome_first[choice] + (dwell_settle < 2 ? 2 : dwell_settle);
+    count = 1 << dwell_log_count;
+    for (longint n = first; n < first + count; n++)
+      if (!ramp_sample_dwells.exists(n))
+        return;
+    latency_dwells++;
+    stale = ramp_stale(dwell_index, first, count);
+    sample_t = (ramp_sample_times[first] - dwell_start_time(dwell_index)) / clk_period;
+    if (stale == 0) begin
+      if (sample_t < latency_earliest)
+        latency_earliest = sample_t;
+      if (sample_t < 1.1)
+        latency_near++;
+      return;
+    end
+    if (latency_rule == LATENCY_HELD) begin
+      error($sformatf("dwell %0d: %0d averaged words sampled before the load, the first at t = %0.2f", dwell_index,
+                      stale, sample_t));
+      return;
+    end
+
+    // the same words sampled after the load
+    latency_stale_dwells++;
+    for (int c = 0; c < 4; c++)
+      sums[c] = 0;
+    for (longint n = first; n < first + count; n++)
+      for (int c = 0; c < 4; c++)
+        sums[c] += signed16(ramp_values[n][16*c +: 16]) - adc_level(ramp_sample_dwells[n], c)
+                   + adc_level(dwell_index, c);
+    differs = 0;
+    for (int c = 0; c < 4; c++) begin
+      int fresh;
+      fresh = int'(clamp((sums[c] >>> dwell_log_count) - dwell_lock[c], -32767, 32767));
+      if (words[c] != model_column(c, fresh, next_bits, 0, 0, 0))
+        differs = 1;
+    end
+    check_count++;
+    if (!differs)
+      error($sformatf("dwell %0d: DAC words do not show the word sampled before the load", dwell_index));
   endfunction
 
   // DWELL END
@@ -522,8 +600,6 @@
       error($sformatf("row %0d followed by row %0d", dwell_row, next_row));
       next_bits = dwell_next_bits;
     end
-    previous_next_bits = next_bits;
-    previous_next_valid = 1;
 
     if (kind != KIND_NORMAL) begin
       capture_progress = 0;
@@ -566,8 +642,10 @@
     end
     for (int c = 0; c < 4; c++)
       error_value[c] = outcome_error(c, choice);
-    if (kind == KIND_NORMAL && complete && model_trusted)
+    if (kind == KIND_NORMAL && complete && model_trusted) begin
       ramp_tally(choice, error_value, next_bits);
+      latency_tally(choice, words, next_bits);
+    end
     if (status == 2 && dwell_enable) begin
       if (model_trusted)
         error($sformatf("bench: ADC words of dwell %0d are not known with the loops enabled", dwell_index));

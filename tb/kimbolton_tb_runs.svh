@@ -98,6 +98,34 @@
       adc_center[c] = random_range(-6000, 6000);
   endtask
 
+  // TRAFFIC FROM $urandom
+  // Register, memory and cut transactions under the running loop, drawn from $urandom so that a reset after
+  // them meets a start state that changes with the simulator's seed. Every complete write is modelled.
+  task automatic urandom_traffic(int count);
+    bit [31:0] unused;
+    bit [6:0] readable [9] = '{CONTROL, AVERAGE, DAC_SHIFT, 7'h08, 7'h09, 7'h0A, 7'h0B, MEM_ADDR, MEM_WDATA};
+    for (int i = 0; i < count; i++) begin
+      int column;
+      bit [6:0] address;
+      column = int'($urandom_range(3));
+      case ($urandom_range(9))
+        0, 1: reg_write(7'(LOCK_POINT0 + column), 32'(adc_center[column] + int'($urandom_range(6000)) - 3000));
+        2: reg_write(DAC_SHIFT, $urandom_range(3));
+        3: memory_write(MEM_GAIN, column, int'($urandom_range(63)), {16'($urandom_range(600)),
+                        16'($urandom_range(3000))});
+        4: memory_write(MEM_INTEGRATOR, column, int'($urandom_range(63)),
+                        32'(int'($urandom_range(1 << 27)) - (1 << 26)));
+        5: memory_write(MEM_CODE, column % 2, int'($urandom_range(63)), $urandom);
+        6, 7: spi_frame(1, 7'($urandom_range(19)), $urandom, unused, int'($urandom_range(47, 1)));
+        8: begin
+          address = readable[$urandom_range(8)];
+          reg_check(address, shadow[address], "register in random traffic");
+        end
+        default: wait_cycles(int'($urandom_range(400)));
+      endcase
+    end
+  endtask
+
   // STATUS row and frame count, read where no load falls between edges 8 and 16
   int          row_history [64];
   int          frame_history [64];
@@ -520,6 +548,17 @@
   task automatic run_resets();
     bit [31:0] data;
     bit [31:0] unused;
+    bit [31:0] value;
+    real release_time;
+    real first_command;
+    int code_row;
+    int pick;
+    int index;
+    real t;
+    if ($test$plusargs("sweep")) begin
+      run_reset_sweep();
+      return;
+    end
     start_watchdog(8.0e6);
     random_adc(250.0);
     power_on_reset(300.0);
@@ -530,6 +569,7 @@
     reg_write(MEM_ADDR, 32'h0000_0A55);
     reg_write(MEM_WDATA, 32'h1234_5678);
     reg_write(ALARM_MASK, 32'h0000_001E);
+    urandom_traffic(6);
 
     // both request toggles of the port left at 1, and the last write not a reset value
     if (spi_writes_since_reset % 2 == 0)
@@ -564,6 +604,28 @@
     reg_read_quiet(LATE_COUNT, data);
     expect_equal(data, quiet_late_count, "LATE_COUNT after rst_n");
 
+    // Memory reads as soon as the pins allow after rst_n. MEM_ADDR resets to the gain of column 0, pixel 0,
+    // so the first transaction can start a read of it. The fill is over long before its edge 48, so the
+    // reads must return the filled gain and the Walsh row, not what was there before the reset.
+    urandom_traffic(3);
+    memory_write(MEM_GAIN, 0, 0, {16'(random_range(1, 600)), 16'(random_range(1, 3000))});
+    code_row = random_range(1, 63);
+    value = walsh_row(code_row) >> 32;
+    memory_write(MEM_CODE, 1, code_row, ~value);
+    reset_pulse();
+    release_time = $realtime;
+    spi_timed = 0;
+    reg_write(MEM_COMMAND, 1);
+    spi_timed = 1;
+    first_command = (spi_edge_time[48] - release_time) / clk_period;
+    memory_wait();
+    reg_check(MEM_RDATA, 0, "gain read in the first transaction after rst_n");
+    reg_write(MEM_ADDR, {20'h0, 8'(code_row), 2'd1, 2'(MEM_CODE)});
+    reg_write(MEM_COMMAND, 1);
+    memory_wait();
+    reg_check(MEM_RDATA, value, "code row read after rst_n");
+    $display("first memory command %0.1f cycles after the rise of rst_n", first_command);
+
     // receiver reset alone, in traffic
     reg_write(DAC_SHIFT, 1);
     setup_loop(2, 2000, 600, 1);
@@ -580,6 +642,28 @@
     if (model_late_count < 2)
       error("bench: rx_reset gave fewer than two late dwells in the model");
     reg_write(ALARM, 32'h1F);
+
+    // clear_integrators alone under the running loop, from a random start state, with an integrator write
+    // as the next transaction. The port lets that write land no earlier than two access windows after the
+    // clearing sweep, and the loop then runs on the written value.
+    urandom_traffic(4);
+    pick = random_range(0, gain_pixels.size() - 1);
+    value = 32'(random_range(-(1 << 26), 1 << 26));
+    reg_write(MEM_ADDR, {20'h0, 8'(gain_pixels[pick]), 2'(gain_columns[pick]), 2'(MEM_INTEGRATOR)});
+    reg_write(MEM_WDATA, value);
+    reg_write(COMMAND, 1);
+    grid_position(spi_edge_time[48], index, t);
+    reg_write(MEM_COMMAND, 2);
+    check_count++;
+    if (memory_command_dwell <= index + 1)
+      error("bench: integrator write after clear_integrators came before the clearing sweep");
+    memory_wait();
+    memory_check(MEM_INTEGRATOR, gain_columns[pick], gain_pixels[pick]);
+    pick = (pick + 1) % gain_pixels.size();
+    memory_check(MEM_INTEGRATOR, gain_columns[pick], gain_pixels[pick]);
+    reg_read(STATUS, data);
+    expect_equal(data[3], 0, "STATUS clear_pending after the clearing sweep");
+    wait_dwells(3);
 
     // spi_cs_n high in mid-transaction
     begin
@@ -662,6 +746,171 @@
     wait_dwells(1);
   endtask
 
+  // RESETS IN EACH CYCLE OF A CROSSING
+  // rst_n at its minimum with a transaction in flight. The rst_n pulse starts `offset` ns after rising edge
+  // `edge_number`. Together, spi_cs_n rises at the same instant for its minimum and the next transaction
+  // starts as rst_n rises. MEM_WDATA holds a value that the reset must clear. A pulse within the address
+  // bits of a write to MEM_WDATA leaves the remainder of the address pointing at MEM_WDATA or CONTROL,
+  // so a remainder that was not ignored would show there.
+  task automatic spi_reset_point(bit write, int edge_number, real offset, bit together, string where);
+    bit [31:0] unused;
+    bit [31:0] value;
+    wait_grid();
+    if ($urandom_range(1))
+      urandom_traffic(1);
+    reg_write(MEM_WDATA, $urandom | 32'h1);
+    spi_high = together ? 200.0 : 0.0;
+    fork
+      spi_frame(write, MEM_WDATA, $urandom | 32'h3, unused, together ? edge_number : 48, 0, together ? offset : -1.0);
+      begin
+        repeat (edge_number) @(posedge spi_sclk);
+        #(offset);
+        reset_pulse();
+      end
+    join
+    spi_high = 0.0;
+    reg_check(MEM_WDATA, 0, $sformatf("MEM_WDATA after rst_n %s", where));
+    reg_check(CONTROL, 0, $sformatf("CONTROL after rst_n %s", where));
+    value = $urandom;
+    reg_write(MEM_WDATA, value);
+    reg_check(MEM_WDATA, value, $sformatf("MEM_WDATA written after rst_n %s", where));
+  endtask
+
+  task automatic run_reset_sweep();
+    bit [31:0] data;
+    bit [31:0] unused;
+    longint late_before;
+    int index;
+    real t;
+    start_watchdog(1.2e7);
+    random_adc(250.0);
+    power_on_reset(300.0);
+    wait_grid();
+    wait_init_done();
+    reg_write(DAC_SHIFT, 2);
+    setup_loop(1, 2000, 600, 1);
+
+    // spi_cs_n alone at its minimum, rising in each core cycle after the read toggle of edge 8 (within the
+    // 50 ns that the pins allow), with the next transaction as soon as it may start
+    for (int i = 0; i < 7; i++) begin
+      bit [31:0] value;
+      urandom_traffic(1);
+      spi_high = 200.0;
+      spi_frame(i % 2, 7'h09, $urandom, unused, 8, 0, 1.0 + i * clk_period);
+      reg_check(7'h09, shadow[7'h09], $sformatf("LOCK_POINT1 at once after spi_cs_n rose %0d cycles after edge 8", i));
+      spi_high = 0.0;
+      value = $urandom;
+      reg_write(MEM_WDATA, value);
+      reg_check(MEM_WDATA, value, "MEM_WDATA after a transaction cut after edge 8");
+    end
+    spi_high = 0.0;
+
+    // rst_n in the address bits of a write, in each core cycle after the read toggle, around the read-back
+    // at edge 16 and after the write toggle of edge 48, alone and together with spi_cs_n
+    for (int j = 1; j < 8; j++)
+      spi_reset_point(1, j, 1.0 + (j % 4) * clk_period, 0, $sformatf("after edge %0d of a write", j));
+    for (int i = 0; i < 8; i++) begin
+      spi_reset_point(i % 2, 8, 1.0 + i * clk_period, 0, $sformatf("%0d cycles after edge 8", i));
+      if (i < 7)
+        spi_reset_point(i % 2, 8, 1.0 + i * clk_period, 1, $sformatf("and spi_cs_n %0d cycles after edge 8", i));
+    end
+    for (int i = 0; i < 3; i++)
+      spi_reset_point(0, 15, 99.0 - i * clk_period, 0, $sformatf("%0d cycles before edge 16 of a read", i));
+    spi_reset_point(0, 16, 1.0, 0, "just after edge 16 of a read");
+    for (int i = 0; i < 8; i++)
+      spi_reset_point(1, 48, 1.0 + i * clk_period, 0, $sformatf("%0d cycles after edge 48 of a write", i));
+
+    // All resets together at their minimum from a random start state: rx_reset set, a clear pending, and a
+    // transaction cut by spi_cs_n as rst_n falls. The next transaction starts as rst_n rises.
+    wait_init_done();
+    setup_loop(1, 2000, 600, 1);
+    for (int k = 0; k < 3; k++) begin
+      int edges;
+      real offset;
+      real fall_time;
+      real clear_time;
+      urandom_traffic(2);
+      reg_write(CONTROL, 3);
+      reg_write(COMMAND, 1);
+      grid_position(spi_edge_time[48], index, t);
+      clear_time = dwell_start_time(index + 1) + 150.0 * clk_period;
+      edges = int'($urandom_range(8, 1));
+      offset = 1.0 + $urandom_range(48);
+      spi_high = 200.0;
+      fork
+        spi_frame(1, 7'h0A, $urandom, unused, edges, 0, offset);
+        begin
+          repeat (edges) @(posedge spi_sclk);
+          #(offset);
+          fall_time = $realtime;
+          reset_pulse();
+        end
+      join
+      spi_high = 0.0;
+      reg_read(STATUS, data);
+      expect_equal(data[3:1], 0, "STATUS clear_pending, stream_busy and bist_busy after all resets");
+      reg_check(CONTROL, 0, "CONTROL after all resets");
+      reg_check(7'h0A, 0, "LOCK_POINT2 after all resets");
+      check_count++;
+      if (fall_time > clear_time)
+        error("bench: rst_n came after the clearing sweep had started");
+      wait_grid();
+      wait_init_done();
+      memory_check(MEM_INTEGRATOR, gain_columns[0], gain_pixels[0]);
+      memory_write(MEM_GAIN, gain_columns[0], gain_pixels[0], {2'b0, 14'(random_range(200, 600)), 2'b0,
+                   14'(random_range(500, 2000))});
+      reg_write(CONTROL, 1);
+      wait_dwells(3);
+      reg_read_quiet(LATE_COUNT, data);
+      expect_equal(data, 0, "LATE_COUNT after all resets");
+    end
+
+    // rst_n at its minimum, falling in each core cycle of a receiver word, so in every stage of the FIFO
+    // pointer crossing, with a transaction at once and the loop run again
+    for (int i = 0; i < 16; i++) begin
+      real boundary;
+      urandom_traffic(1);
+      boundary = adc_recent_last_bit;
+      while (boundary < $realtime + 100.0)
+        boundary += 8.0 * dco_period;
+      wait_until(boundary + i * clk_period + 0.4 + (i % 4) * 1.5);
+      reset_pulse();
+      reg_check(DAC_SHIFT, 6, $sformatf("DAC_SHIFT at once after rst_n %0d cycles into a word", i));
+      wait_grid();
+      wait_init_done();
+      memory_write(MEM_GAIN, i % 4, random_range(0, 63), {2'b0, 14'(random_range(200, 900)), 2'b0,
+                   14'(random_range(500, 3000))});
+      reg_write(DAC_SHIFT, i % 3);
+      reg_write(CONTROL, 1);
+      wait_dwells(3);
+      reg_read_quiet(LATE_COUNT, data);
+      expect_equal(data, 0, $sformatf("LATE_COUNT after rst_n %0d cycles into a word", i));
+    end
+
+    // rx_reset at its minimum, two back-to-back writes, set and cleared in each core cycle of a receiver word.
+    // The dwell in which it is set keeps its words, the next three are late, and the one after is checked.
+    setup_loop(1, 2000, 600, 1);
+    for (int i = 0; i < 16; i++) begin
+      urandom_traffic(1);
+      late_before = model_late_count;
+      reg_write_at(CONTROL, 3, 200 + i, 200 + i);
+      spi_timed = 0;
+      reg_write(CONTROL, 1);
+      spi_timed = 1;
+      grid_position(spi_edge_time[48], index, t);
+      check_count++;
+      if (t < 20.0 || t > 200.0)
+        error($sformatf("bench: rx_reset cleared at t = %0.1f", t));
+      wait_dwells(2);
+      reg_read_quiet(LATE_COUNT, data);
+      expect_equal(data, quiet_late_count, $sformatf("LATE_COUNT after rx_reset %0d", i));
+      expect_equal(model_late_count - late_before, 3, $sformatf("late dwells of rx_reset %0d", i));
+    end
+    reg_read_quiet(ALARM, data);
+    expect_equal(data, quiet_alarm, "ALARM after the rx_reset sweep");
+    wait_dwells(1);
+  endtask
+
   // ADC PHASE
   // Every column carries its own ramp over the free-running word sequence, and the one pixel with gains in
   // each column moves its DAC word for any change of e of 400 or more. The lock points sit 11000 from the
@@ -671,6 +920,10 @@
     int stop_dwell;
     int sweep_end;
     longint late_before;
+    if ($test$plusargs("latency")) begin
+      run_adc_latency();
+      return;
+    end
     start_watchdog(4.0e6);
     set_dco_offset(-3900.0);
     dco_phase = 0.5 + (random32() % 1400) / 100.0;
@@ -787,6 +1040,90 @@
     for (int i = 0; i < 16; i++)
       if (ramp_end_near[i] > 0)
         $display("last averaged word at t = %0d: %0d dwells, %0d late", 157 + i, ramp_end_near[i], ramp_end_late[i]);
+    $display("late dwells %0d, loop latency worst %0d", late_seen_dwells, loop_cycles_max);
+  endtask
+
+  // ADC CONVERSION LATENCY
+  // The ramp of the phase run, with a level that flips at every load, under an ADC that runs 3900 ppm slow,
+  // so the first averaged word passes every position in about 16 dwells. A slow ADC is taken because a fast
+  // one shortens the time from the first counted word's first bit back to t = 0 by 16 (S - 1) ppm.
+  // The lock points sit 12500 from the ramp's base, beyond the 11150 that a window average and its level
+  // can reach.
+  task automatic latency_phase(int settle, int log_count, int cycles, int rule, int dwells);
+    bit [31:0] data;
+    latency_rule = LATENCY_OFF;
+    adc_latency = cycles * clk_period;
+    wait_dwells(2);
+    latency_dwells = 0;
+    latency_stale_dwells = 0;
+    latency_near = 0;
+    latency_earliest = 1.0e9;
+    foreach (phase_bins[i])
+      phase_bins[i] = 0;
+    latency_rule = rule;
+    wait_dwells(dwells);
+    latency_rule = LATENCY_OFF;
+    for (int i = 0; i < 16; i++) begin
+      check_count++;
+      if (!phase_bins[i])
+        error($sformatf("ADC word phase %0d not reached at a latency of %0d cycles", i, cycles));
+    end
+    check_count++;
+    if (latency_dwells < dwells - 4)
+      error($sformatf("bench: %0d of %0d dwells checked at a latency of %0d cycles", latency_dwells, dwells, cycles));
+    reg_read_quiet(LATE_COUNT, data);
+    expect_equal(data, 0, $sformatf("LATE_COUNT at a latency of %0d cycles", cycles));
+    $display("S %0d, N %0d, latency %0d cycles: %0d dwells, %0d with a word sampled before the load, first averaged word sampled %0.2f cycles after t = 0 at the earliest (%0d within 1.1)",
+             settle, 1 << log_count, cycles, latency_dwells, latency_stale_dwells, latency_earliest, latency_near);
+  endtask
+
+  task automatic run_adc_latency();
+    int cycles;
+    if (!$value$plusargs("latency_cycles=%d", cycles))
+      cycles = 16 * 2 - 19;
+    start_watchdog(4.0e6);
+    set_dco_offset(-3900.0);
+    dco_phase = 0.5 + (random32() % 1400) / 100.0;
+    adc_launch = 0.5 + (random32() % 890) / 100.0;
+    adc_mode = ADC_FREE;
+    adc_source = SOURCE_RAMP;
+    for (int c = 0; c < 4; c++) begin
+      ramp_base[c] = random_range(-6000, 6000);
+      ramp_step[c] = random_range(400, 700) * (random32() % 2 == 1 ? 1 : -1);
+      adc_step[c] = random_range(2000, 2400) * (random32() % 2 == 1 ? 1 : -1);
+    end
+    power_on_reset(300.0);
+    wait_grid();
+    wait_init_done();
+    reg_write(DAC_SHIFT, 1);
+    for (int c = 0; c < 4; c++) begin
+      int p;
+      p = random_range(1, 63);
+      memory_write(MEM_GAIN, c, p, {16'(random_range(100, 400)), 16'(random_range(2000, 3000))});
+      memory_write(MEM_INTEGRATOR, c, p, 32'(random_range(-(1 << 25), 1 << 25)));
+      reg_write(7'(LOCK_POINT0 + c), 32'(ramp_base[c] + (random32() % 2 == 1 ? 12500 : -12500)));
+    end
+    reg_write(CONTROL, 1);
+
+    // S = 2 at the largest latency that its rule allows, 16 S - 19 cycles: no averaged word precedes the load
+    latency_phase(2, 3, cycles, LATENCY_HELD, 34);
+    check_count++;
+    if (latency_near < 2)
+      error($sformatf("bench: the first averaged word came within 1.1 cycles of t = 0 in %0d dwells", latency_near));
+
+    // eight cycles more: in about half the dwells the first averaged word is a sample from before the load,
+    // which the chip averages as it stands
+    latency_phase(2, 3, 21, LATENCY_BROKEN, 34);
+    check_count++;
+    if (latency_stale_dwells < 8)
+      error($sformatf("bench: %0d dwells averaged a word sampled before the load", latency_stale_dwells));
+
+    // S = 3 with N = 4 covers 29 cycles
+    reg_write(AVERAGE, 32'h23);
+    latency_phase(3, 2, 29, LATENCY_HELD, 34);
+    check_count++;
+    if (latency_near < 2)
+      error($sformatf("bench: the first averaged word came within 1.1 cycles of t = 0 in %0d dwells", latency_near));
     $display("late dwells %0d, loop latency worst %0d", late_seen_dwells, loop_cycles_max);
   endtask
 

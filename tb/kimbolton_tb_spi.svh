@@ -2,6 +2,7 @@
   // MOSI changes between 1 and 50 ns after a rising edge. MISO is taken just before the next rising edge and
   // again just after the falling edge in between, and both must agree, so MISO settles within 50 ns.
   real         spi_setup = 50.0;
+  real         spi_high = 0.0;               // spi_cs_n high time after a transaction, 0 for 200 to 219 ns
   real         spi_edge_time [1:64];
   bit          spi_active = 0;
   int          spi_transactions = 0;
@@ -43,16 +44,21 @@
       error("spi_miso driven while spi_cs_n is high");
   endtask
 
-  // one transaction of a given number of rising edges; rst_n low cuts nothing on the host side
+  // one transaction of a given number of rising edges; rst_n low cuts nothing on the host side.
+  // A cut that is not negative raises spi_cs_n that many ns after the last edge, while spi_sclk is high.
   task automatic spi_transaction(input bit write, input bit [6:0] address, input bit [31:0] wdata,
-                                 output bit [31:0] rdata, input int edges = 48, input bit modelled = 0);
+                                 output bit [31:0] rdata, input int edges = 48, input bit modelled = 0,
+                                 input real cut = -1.0);
     bit [47:0] frame;
     bit [47:0] seen;
     real start;
     real mosi_delay;
+    real select_rise;
     bit late_sample;
+    bit cut_done;
     int resets_before;
     late_sample = 0;
+    cut_done = 0;
     resets_before = spi_reset_count;
     spi_active = 1;
     frame = {write, address, 8'(random32()), wdata};
@@ -77,6 +83,15 @@
       // the model hears of a write at edge 48, before the dwell that first uses it starts
       if (n == 48 && write && modelled)
         model_write(address, wdata, $realtime);
+      if (n == edges && cut >= 0.0) begin
+        #(cut);
+        spi_cs_n = 1;
+        select_rise = $realtime;
+        #(50.0 - cut);
+        spi_sclk = 0;
+        cut_done = 1;
+        break;
+      end
       #(mosi_delay);
       spi_mosi = n < 48 ? frame[47 - n] : random32() % 2;
       #(50.0 - mosi_delay);
@@ -84,13 +99,16 @@
       #1.0;
       late_sample = spi_miso;
     end
-    #(100.0 - 51.0 + (random32() % 20));
-    spi_cs_n = 1;
+    if (!cut_done) begin
+      #(100.0 - 51.0 + (random32() % 20));
+      spi_cs_n = 1;
+      select_rise = $realtime;
+    end
     spi_mosi = random32() % 2;
     spi_active = 0;
     #10;
     check_miso_released();
-    #(200.0 - 20.0 + (random32() % 20));
+    wait_until(select_rise + (spi_high > 0.0 ? spi_high : 200.0 + (random32() % 20)));
     spi_transactions++;
     if (spi_reset_count == resets_before) begin
       if (edges >= 8)
@@ -117,6 +135,7 @@
   bit [31:0]      spi_call_data;
   bit [31:0]      spi_call_result;
   int             spi_call_edges;
+  real            spi_call_cut;
   int             spi_call_low;
   int             spi_call_high;
   int             spi_call_row;
@@ -129,7 +148,7 @@
       wait (spi_call);
       case (spi_call_kind)
         CALL_FRAME: spi_transaction(spi_call_write, spi_call_address, spi_call_data, spi_call_result, spi_call_edges,
-                                    spi_call_modelled);
+                                    spi_call_modelled, spi_call_cut);
         CALL_WRITE: begin
           int low;
           int high;
@@ -169,10 +188,12 @@
   endtask
 
   task automatic spi_frame(input bit write, input bit [6:0] address, input bit [31:0] wdata,
-                           output bit [31:0] rdata, input int edges = 48, input bit modelled = 0);
+                           output bit [31:0] rdata, input int edges = 48, input bit modelled = 0,
+                           input real cut = -1.0);
     spi_call_write = write;
     spi_call_edges = edges;
     spi_call_modelled = modelled;
+    spi_call_cut = cut;
     spi_hand_over(CALL_FRAME, address, wdata);
     rdata = spi_call_result;
   endtask
@@ -232,7 +253,7 @@
       end
       MEM_COMMAND: begin
         if (shadow[MEM_ADDR][1:0] == MEM_CODE) begin
-          low = 8;
+          low = 9;
           high = 236;
         end else if (shadow[MEM_ADDR][1:0] != MEM_SCIENCE) begin
           low = 24;
