@@ -7,10 +7,10 @@ specification. The last column names the bench run (by its ``test=`` plusarg)
 or the flow run that checks the case, with its result, and says what is not
 covered yet.
 
-All ten bench runs (``workload``, ``rails``, ``late``, ``regs_mem``,
-``bist``, ``resets``, ``phase``, ``frame_sync``, ``test_mode`` and
-``products``) pass on the RTL, with ``FIGURE loop_cycles`` 92 and
-``dwell_cycles`` 256. The bench runs two-state and sees only the pins. In run
+All twelve bench runs (``workload``, ``rails``, ``late``, ``regs_mem``,
+``bist``, ``resets``, ``phase``, ``frame_sync``, ``test_mode``,
+``products``, ``phase,latency`` and ``resets,sweep``) pass on the RTL, with
+``FIGURE loop_cycles`` 92 and ``dwell_cycles`` 256. The bench runs two-state and sees only the pins. In run
 full-1 (commit c5ed306) the sign-off command's gatesim check ran every bench run on
 the synthesized and on the final netlist of each level, from three random
 starts and from all ones, and all passed. Layout figures are from run full-1,
@@ -63,6 +63,9 @@ Plan review
        simulation (``make reset-sim``) finds no unknown control output after a
        minimum ``rst_n`` from an all-X start, and all DAC words 0x8000, on the
        synthesized netlists and passes (22 checks) on the final netlists of run full-1.
+       ``test=resets,sweep`` restarts the loop bit-exact after minimum
+       ``rst_n`` pulses in each core cycle of a receiver word, from start
+       states drawn from ``$urandom``.
    * - R4
      - A two-flop reset synchronizer on ``spi_sclk``, which runs only during a
        transaction, swallowed the first two bits of the first access after
@@ -73,7 +76,11 @@ Plan review
        holds that reset off.
      - ``test=resets`` passes. It checks the first transaction after
        ``rst_n`` alone, after ``rst_n`` within a transaction, after each cut
-       transaction and after all resets together.
+       transaction and after all resets together. ``test=resets,sweep``
+       passes with minimum ``rst_n`` pulses in each core cycle after the read
+       toggle (edge 8), around the read-back (edge 16) and after the write
+       toggle (edge 48), alone and with ``spi_cs_n`` cut at the same instant,
+       each followed by a transaction that starts as ``rst_n`` rises.
    * - R5
      - A BIST started mid-frame sent March data on port B as science words, and
        a functional access in the cycle next to a BIST enable change broke the
@@ -204,8 +211,18 @@ in the specification.
        and settling within ``16 S - 19`` cycles) is in the architecture plan.
      - ``test=phase`` passes with S written as 0 and as 1, each over eight
        dwells whose words make S = 1 and S = 2 differ, and ``test=rails`` with
-       S written as 0. The ADC latency part is not covered, because the
-       bench's ADC has no conversion latency.
+       S written as 0. ``test=phase,latency`` passes. Its ADC samples each
+       word a set latency before the edge that captures the first bit, from a
+       level that changes at every load. At 13 cycles with S = 2, and at 29
+       cycles with S = 3 and N = 4, no averaged word is sampled before the
+       load at any word phase, and every DAC word matches. At 21 cycles the
+       first averaged word is a sample from before the load in about half the
+       dwells. The chip averages it unchanged, and the DAC words show it. At 14
+       cycles with S = 2 the run fails. The rule counts from the chip's
+       capture edge to ``t = 0``. A datasheet latency, counted from the
+       sample to the first bit that the ADC drives, must fit in
+       ``16 S - 22`` cycles, because the ADC drives that bit one ``adc_dco``
+       period before the capture edge.
    * - S4
      - A late averager result overwrote ``e`` during the forced zero-error
        sweep, for example a tenth word leaving at ``t = 170``.
@@ -238,8 +255,14 @@ in the specification.
      - major
      - A live flag, cleared by ``rst_n`` low and set only at the first edge of a
        transaction that began with ``spi_cs_n`` high, gates every write.
-     - ``test=resets`` passes. ``rst_n`` pulsed near edges 20 and 44 of a
-       write leaves the register unchanged, and the next transaction works.
+     - ``test=resets`` passes, with ``rst_n`` pulsed near edges 20 and 44 of
+       a write. ``test=resets,sweep`` passes with minimum pulses after each
+       of edges 1 to 7, where the remainder of the address still names
+       ``MEM_WDATA`` or ``CONTROL``, and both keep their reset values. A pulse
+       in the data bits leaves the address at 0, so it alone cannot show a
+       port that executes the remainder. The sweep run fails on a copy of
+       the RTL whose live flag ignores ``rst_n``, and ``test=resets`` alone
+       passes that copy.
 
 Partition interface changes
 ---------------------------
@@ -295,5 +318,8 @@ data, and ``sweep_clear``, ``sci_valid`` and ``init_busy`` are new.
      - ``init_busy`` is an output. The top holds the first dwell, memory
        accesses and ``bist_busy`` on it.
      - ``test=bist`` passes. A memory write issued during BIST lands after the
-       initialization that follows. Not covered yet after ``rst_n``, where no
-       run accesses a memory during the fill.
+       initialization that follows. After ``rst_n`` the fill cannot be reached
+       from the pins, because the first memory command takes effect at edge
+       48 of its transaction, about 650 cycles after the rise, and the fill
+       ends within 100. ``test=resets`` issues that command as the first
+       transaction after a minimum ``rst_n`` and reads the filled values.

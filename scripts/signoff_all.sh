@@ -65,6 +65,10 @@ step flat_timing_bad_input fails_with "FLAT TIMING FAIL black boxes" make --no-p
 step macro_slack_bad_input fails_with "MACRO SLACK FAIL" make --no-print-directory macro-slack-bad
 step targets_bad_input fails_with "kimbolton:scan_chains" make --no-print-directory targets-bad
 
+# HAND-OFF VIEWS
+step handoff make --no-print-directory handoff
+step handoff_bad_input fails_with "HANDOFF FAIL" make --no-print-directory handoff-bad
+
 if [ $failed -gt 0 ]; then
     echo "failed: ${names[*]}"
 fi

@@ -290,6 +290,34 @@ proc driver_iterm {net} {
   return NULL
 }
 
+# GATED TREES
+# The tree builder left the leaf buffers of the frame writer's gated tree
+# up to 800 um from their registers, beside the tree's middle, and those
+# leaves drove 0.22 ns edges at the typical corner before routing (167 ps
+# after it in run full-2). Every buffer below a clock gate is moved to the
+# centre of its loads, leaves first.
+foreach gate $gates {
+  set nets [tree_nets [[$gate findITerm GCLK] getNet]]
+  foreach net [lreverse [lrange $nets 1 end]] {
+    set buffer [[driver_iterm $net] getInst]
+    set sum_x 0
+    set sum_y 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [inst_centre [$iterm getInst]] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr loads
+      }
+    }
+    $buffer setLocation [expr {$sum_x / $loads - [[$buffer getMaster] getWidth] / 2}] \
+      [expr {$sum_y / $loads - [[$buffer getMaster] getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+  }
+  puts "gate [$gate getName]: [expr {[llength $nets] - 1}] buffers moved to their loads"
+}
+
 set pad_pin [$pad_driver getName]/p2c
 set registers [tree_registers $pad_pin]
 set register_mean [mean_arrival $registers]

@@ -50,6 +50,7 @@ set scan_exclude {
 
 # FORWARDED INTERFACES
 set forwarded_ports {dac_* row_* sci_*}
+set forwarded_clocks {dac_clk sci_clk}
 
 # KEEP-OUTS
 # The same two rows as in the partition, around the SRAMs and the partitions.

@@ -55,20 +55,21 @@ proc read_operating_mode {sdc test_pins} {
   unset_case_analysis [get_ports $test_pins]
   read_sdc $sdc
   set_propagated_clock [all_clocks]
+  hide_forwarded_clocks
 }
 
 proc pin_by_name {name} {
   return [get_pins [string map {[ \\[ ] \\]} $name]]
 }
 
-proc input_hold_endpoints {margin} {
+proc input_hold_endpoints {margin {from_ports 1}} {
   set block [ord::get_db_block]
   set pins {}
   foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
     set start [get_property $path startpoint]
     set end [get_property $path endpoint]
-    if {[$start is_top_level_port] && [$block findBTerm [get_full_name $start]] ne "NULL"
-        && [regsub {.*/} [get_full_name $end] {}] in {D SCD}} {
+    set from_port [expr {[$start is_top_level_port] && [$block findBTerm [get_full_name $start]] ne "NULL"}]
+    if {($from_port || !$from_ports) && [regsub {.*/} [get_full_name $end] {}] in {D SCD}} {
       lappend pins [get_full_name $end]
     }
   }
@@ -88,23 +89,32 @@ proc input_hold_budget {endpoints reserve cell_delay} {
   return $budget
 }
 
-proc add_input_hold_delays {budget margin rounds} {
+# On a routed database (routed 1) the caller holds the incremental global
+# route open and the new nets keep no estimate until it ends.
+proc add_input_hold_delays {budget margin rounds {from_ports 1} {routed 0} {prefix input_hold}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
   set count 0
   set limited {}
   for {set round 0} {$round < $rounds} {incr round} {
     set added 0
-    global_route -start_incremental
-    foreach name [input_hold_endpoints $margin] {
+    if {!$routed} {
+      global_route -start_incremental
+    }
+    foreach name [input_hold_endpoints $margin $from_ports] {
       if {![dict exists $budget $name] || [dict get $budget $name] < 1} {
         lappend limited $name
         continue
       }
       dict incr budget $name -1
       set iterm [sta::sta_to_db_pin [pin_by_name $name]]
-      set delay [odb::dbInst_create $block $master input_hold_$count]
-      set net [odb::dbNet_create $block input_hold_net_$count]
+      if {$iterm eq "NULL" || $iterm eq ""} {
+        puts "hold delay: no database pin for $name"
+        lappend limited $name
+        continue
+      }
+      set delay [odb::dbInst_create $block $master ${prefix}_$count]
+      set net [odb::dbNet_create $block ${prefix}_net_$count]
       [$delay findITerm A] connect [$iterm getNet]
       $iterm disconnect
       $iterm connect $net
@@ -115,11 +125,15 @@ proc add_input_hold_delays {budget margin rounds} {
       incr count
       incr added
     }
-    global_route -end_incremental
+    if {!$routed} {
+      global_route -end_incremental
+    }
     if {$added == 0} {
       break
     }
-    estimate_parasitics -global_routing
+    if {!$routed} {
+      estimate_parasitics -global_routing
+    }
   }
   puts "delay cells for input hold: $count in $round rounds"
   foreach name [lsort -unique $limited] {

@@ -13,6 +13,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+hide_forwarded_clocks
 
 # TIMING REPAIR
 estimate_parasitics -placement

@@ -1,6 +1,7 @@
 source flow/lib/setup.tcl
 source flow/lib/report.tcl
 source flow/lib/parasitics.tcl
+source flow/lib/repair.tcl
 source flow/$level/setup.tcl
 
 set started [clock seconds]
@@ -8,6 +9,7 @@ open_stage $::env(INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+hide_forwarded_clocks
 read_extracted_parasitics [file rootname $::env(INPUT)]
 
 proc report_misses {label} {
@@ -211,29 +213,13 @@ foreach name [slew_violators] {
 report_misses "macro inputs"
 
 # Setup repair removed input port buffers of the partition, and sign-off
-# wants a buffer at every port that switches, so they are held through it.
-set port_buffers {}
-foreach bterm [[ord::get_db_block] getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-      lappend port_buffers [$iterm getInst]
-    }
-  }
-}
-set before [cell_state]
-foreach inst $port_buffers {
-  $inst setDoNotTouch 1
-}
+# wants a buffer at every port that switches. Held dont_touch, they could not
+# be sized either, and an output of the partition stayed 16 ps short in an
+# earlier run, so repair may size every buffer and removes none.
 # Rerouting took 0.075 ns off the partition's worst path after a repair to a
 # 0.05 ns margin in run full-2, so the margin is 0.1 ns.
-repair_timing -setup -setup_margin 0.1
-foreach inst $port_buffers {
-  $inst setDoNotTouch 0
-}
+set before [cell_state]
+repair_timing -setup -setup_margin 0.1 -skip_buffer_removal
 report_changes "setup repair" $before
 report_misses setup
 
@@ -291,6 +277,25 @@ set before [cell_state]
 repair_timing -hold -hold_margin 0.03
 report_changes "hold repair" $before
 report_misses hold
+
+# SCAN-MODE HOLD
+# Hold repair works in operation only. In scan mode the trial run of full-3
+# left a synchronizer's second stage 0.03 ns short of hold at the slow
+# corner, so each endpoint that scan mode leaves under the margin gets delay
+# cells in front of its pin, no more than its setup slack in operation pays
+# for.
+if {[info exists input_hold_sdc]} {
+  set before [cell_state]
+  read_test_mode $input_hold_sdc $input_hold_exceptions
+  set endpoints [lsort -unique [input_hold_endpoints 0.05 0]]
+  read_operating_mode $::env(SDC_FILE) $input_hold_test_pins
+  set budget [input_hold_budget $endpoints 0.2 0.8]
+  read_test_mode $input_hold_sdc $input_hold_exceptions
+  add_input_hold_delays $budget 0.05 4 0 1 scan_hold
+  read_operating_mode $::env(SDC_FILE) $input_hold_test_pins
+  report_changes "scan-mode hold" $before
+  report_misses "scan hold"
+}
 
 # LEGALISATION
 # Only new and changed cells may move, so every other placed cell is locked

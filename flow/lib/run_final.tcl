@@ -8,6 +8,7 @@ open_stage $::env(INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+hide_forwarded_clocks
 
 # FILL
 # Fill cells alone, since decap cells break Metal1 spacing on this kit.

@@ -9,6 +9,7 @@ open_stage $::env(INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+hide_forwarded_clocks
 
 # EDITS BEFORE ROUTING
 source flow/$level/eco.tcl

@@ -7,6 +7,7 @@ open_stage $::env(INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+hide_forwarded_clocks
 
 # DETAILED ROUTE
 set route_options [list -output_drc $build/reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1]

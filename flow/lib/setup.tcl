@@ -118,3 +118,22 @@ proc open_stage {input} {
     set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
   }
 }
+
+# FORWARDED CLOCKS
+# With two corners loaded, OpenSTA gives a generated clock a source latency
+# that mixes the corners, so that a forwarded port is timed with slow data
+# against a fast strobe. The chip's DAC and science ports then read 3.7 ns
+# short at the slow corner, and setup repair spent its effort on them. Paths
+# that a forwarded clock captures are left out of such a session. Sign-off
+# times them with one corner loaded at a time.
+proc hide_forwarded_clocks {} {
+  set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {slow fast}}]
+  if {![info exists ::forwarded_clocks] || [llength $corners] < 2} {
+    return
+  }
+  set clocks [get_clocks -quiet $::forwarded_clocks]
+  if {[llength $clocks] > 0} {
+    set_false_path -to $clocks
+    puts "left out with [llength $corners] corners loaded: paths to [lmap clock $clocks {get_name $clock}]"
+  }
+}
