@@ -240,3 +240,5 @@ reset-sim-bad: $(RESET_SIM_FILES)
 .PHONY: scan-sim scan-sim-bad reset-sim reset-sim-bad
 include scripts/targets.mk
 include scripts/timing_checks.mk
+include scripts/handoff.mk
+include scripts/bench_checks.mk

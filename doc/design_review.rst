@@ -91,8 +91,14 @@ Plan review
        enable change.
      - ``test=bist`` passes. BIST requested during a stream starts when the
        stream ends, no DAC byte is sent during the test, and the loop then
-       runs to a checked stream. The enable guard is not covered yet, because
-       the kit's SRAM model ignores that rule.
+       runs to a checked stream. ``make bist-faults`` checks the enable
+       guard, which the kit's SRAM model ignores. A checker bound to every
+       macro port finds MEN and BIST_MEN low at the clock edges before, at
+       and after every BIST_EN change, in a fault run and in every bench run,
+       on the RTL and on the synthesized and final netlists of both levels. A
+       BIST_EN change caused by ``rst_n`` is not judged. ``make
+       bist-faults-bad`` starts the lane pair fill one cycle early, and the
+       check fails on all six lane pair macros.
    * - R6
      - The average minus the lock point needs 17 bits and wrapped to the wrong
        sign. Negating -32768 wrapped too, and an all-negative code row
@@ -113,9 +119,20 @@ Plan review
        port A, then port B over 256 addresses each.
      - ``test=bist`` passes with ``BIST_RESULT`` 0x300, a pass on every
        macro, on RTL and on the synthesized and final netlists (gatesim, run
-       full-1). The seeded fault is not covered, since a fault cannot be
-       planted from the pins. The kit's two-port model does not show the port
-       conflict.
+       full-1). ``make bist-faults`` forces a stuck read-data bit, at 0 and
+       at 1, on each port of each macro while that port's BIST enable is
+       high, as test-only fault planting in a bench of its own. Each of the 18
+       faults sets exactly its macro's fail bit (0x101 to 0x180), and the run
+       without a fault gives 0x300, on the RTL and on the synthesized and
+       final netlists of both levels. The result has one bit for both
+       science ports, so it cannot show which port failed. A checker on the
+       science SRAM pins finds no cycle with both ports enabled in any bench
+       run, so the two ports never meet on one address. ``make
+       bist-faults-bad`` keeps port A enabled through the port B pass and
+       cuts the lane pair compare, and the check fails on the port conflict
+       and on the twelve lane pair faults. Only one stuck read-data bit per
+       polarity and port is planted; address, coupling and write-path faults
+       are not.
    * - R8
      - At 1,000 x 460 um the partition's cells filled 57.5% of the area left by
        its macros, against 53% planned, and a 2.0 mm die left 10 um a side for

@@ -67,6 +67,8 @@ step scan_sim make --no-print-directory scan-sim
 step scan_sim_bad_input fails_with "SCAN FAIL chain 1" make --no-print-directory scan-sim-bad
 step reset_sim make --no-print-directory reset-sim
 step reset_sim_bad_input fails_with "RESET FAIL sci_clk" make --no-print-directory reset-sim-bad
+step bist_faults make --no-print-directory bist-faults
+step bist_faults_bad_input fails_with "BIST FAULTS FAIL" make --no-print-directory bist-faults-bad
 
 # SIGN-OFF, EARLY AND FUNCTION
 step lane_pair_early signoff run signoff/lane_pair.toml --early build/lane_pair/3_1_place_global.odb

@@ -59,11 +59,13 @@ step reset_sim make --no-print-directory reset-sim RESET_STAGE=6_final
 step flat_timing make --no-print-directory flat-timing
 step macro_slack make --no-print-directory macro-slack
 step targets make --no-print-directory targets
+step bist_faults make --no-print-directory bist-faults BIST_STAGE=6_final
 step scan_sim_bad_input fails_with "SCAN FAIL chain 1" make --no-print-directory scan-sim-bad SCAN_STAGE=6_final
 step reset_sim_bad_input fails_with "RESET FAIL sci_clk" make --no-print-directory reset-sim-bad RESET_STAGE=6_final
 step flat_timing_bad_input fails_with "FLAT TIMING FAIL black boxes" make --no-print-directory flat-timing-bad
 step macro_slack_bad_input fails_with "MACRO SLACK FAIL" make --no-print-directory macro-slack-bad
 step targets_bad_input fails_with "kimbolton:scan_chains" make --no-print-directory targets-bad
+step bist_faults_bad_input fails_with "BIST FAULTS FAIL" make --no-print-directory bist-faults-bad
 
 # HAND-OFF VIEWS
 step handoff make --no-print-directory handoff
