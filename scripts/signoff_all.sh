@@ -65,6 +65,7 @@ step reset_sim_bad_input fails_with "RESET FAIL sci_clk" make --no-print-directo
 step flat_timing_bad_input fails_with "FLAT TIMING FAIL black boxes" make --no-print-directory flat-timing-bad
 step macro_slack_bad_input fails_with "MACRO SLACK FAIL" make --no-print-directory macro-slack-bad
 step targets_bad_input fails_with "kimbolton:scan_chains" make --no-print-directory targets-bad
+step targets_workload_bad_input fails_with "lane_pair:workload_power" make --no-print-directory targets-workload-bad
 step bist_faults_bad_input fails_with "BIST FAULTS FAIL" make --no-print-directory bist-faults-bad
 
 # HAND-OFF VIEWS

@@ -1,13 +1,10 @@
 #!/usr/bin/env tclsh
 
-# The specification's bars (Statement of Work, Targets and Test integration).
-# The 3% static drop is shared as 2% for the chip's grid and 1% inside the
-# partition, because a partition cell sees both.
+# The specification's bars (Statement of Work, Targets and Test integration)
 set starting_utilisation 53.0
 set chain_count 4
 set chain_spread 0.10
 set drop_total 3.0
-set drop_share {kimbolton 2.0 lane_pair 1.0}
 
 set failures {}
 set rows {}
@@ -30,7 +27,7 @@ if {[llength $argv] != 3} {
 }
 lassign $argv folder partition_summary chip_summary
 set known {level core partition cells antenna fill macros chain chain_error scan_flops unchained clock_gate
-  partition_scan_enable clock clock_error partition_clock power partition_power ir ir_partition end}
+  partition_scan_enable clock clock_error partition_clock power workload_error partition_power ir ir_partition end}
 foreach level {lane_pair kimbolton} {
   foreach part {structure clock_slow clock_fast power} {
     set file $folder/${level}_$part.txt
@@ -202,44 +199,94 @@ foreach item [lines kimbolton partition_scan_enable] {
 }
 
 # IR DROP
-# Each level is held to its share. A partition cell sees the drop at its
-# partition's pins in the chip's grid plus the partition's own drop.
-foreach item [lines lane_pair power] {
-  row "power" lane_pair "[lindex $item 3] W, default activity, no workload activity" "-" PASS
+# The sign-off command holds each level's own drop to its share, 2% for the
+# chip's grid and 1% inside the partition. A partition cell sees the drop at
+# its copy's pins in the chip's grid plus the partition's own drop, and that
+# sum is held to the 3% here. It is judged on the workload's power, which the
+# command's power run gives for every instance. The same sum on OpenSTA's
+# default activity is shown as a bound and not judged.
+proc fields {item start} {
+  return [dict create {*}[lrange $item $start end]]
 }
-foreach item [lines kimbolton power] {
-  row "power" kimbolton "[lindex $item 3] W own, pads' [lindex $item 5] W on IOVDD left out, partitions as measured" \
-    "-" PASS
+foreach level {lane_pair kimbolton} {
+  foreach item [lines $level workload_error] {
+    row "workload power" $level [lindex $item 2] "the command's instance table" FAIL
+  }
+  set measured {}
+  foreach item [lines $level power] {
+    dict set measured [dict get [fields $item 2] activity] [fields $item 2]
+  }
+  if {[dict exists $measured workload]} {
+    set workload [dict get $measured workload]
+    set figure [format "%.2f mW on %d of %d instances, pads' %.2f mW on IOVDD left out" \
+      [expr {1000.0 * [dict get $workload total]}] [dict get $workload instances] [dict get $workload of] \
+      [expr {1000.0 * [dict get $workload pads]}]]
+    if {$level eq "kimbolton"} {
+      append figure ", with both partition copies"
+    }
+    row "workload power" $level $figure "every instance of the database" PASS
+  } elseif {[llength [lines $level workload_error]] == 0} {
+    row "workload power" $level "not measured" "every instance of the database" FAIL
+  }
+  if {[dict exists $measured default]} {
+    set figure [format "%.2f mW from report_power, pads' %.2f mW included" \
+      [expr {1000.0 * [dict get $measured default total]}] [expr {1000.0 * [dict get $measured default pads]}]]
+    if {$level eq "kimbolton"} {
+      append figure ", without the partition copies"
+    }
+    row "default activity power" $level $figure "bound, not judged" -
+  }
 }
 foreach net {VDD VSS} {
   foreach level {lane_pair kimbolton} {
-    set found 0
+    set found {}
     foreach item [lines $level ir] {
-      if {[lindex $item 2] ne $net} {
-        continue
+      if {[lindex $item 2] eq $net} {
+        dict set found [dict get [fields $item 3] activity] [fields $item 3]
+        set ir($level,$net,[dict get [fields $item 3] activity]) [dict get [fields $item 3] percent]
       }
-      incr found
-      set fields [dict create {*}[lrange $item 3 end]]
-      set percent [dict get $fields percent]
-      set share [dict get $drop_share $level]
-      set ir($level,$net) $percent
-      row "IR drop $net" $level \
-        [format "%.2f%% (%.1f mV at %s, %d sources), %.0f%% of the 3%%" $percent [expr {1000.0 * [dict get $fields drop]}] \
-          [dict get $fields at] [dict get $fields sources] [expr {100.0 * $percent / $drop_total}]] \
-        "$share% share" [expr {$percent <= $share ? "PASS" : "FAIL"}]
     }
-    if {$found != 1} {
-      row "IR drop $net" $level "not measured" "[dict get $drop_share $level]% share" FAIL
-    }
-  }
-  foreach item [lines kimbolton ir_partition] {
-    if {[lindex $item 2] ne $net || ![info exists ir(lane_pair,$net)]} {
+    set share [dict get {lane_pair 1.0 kimbolton 2.0} $level]
+    if {![dict exists $found workload]} {
+      row "IR drop $net" $level "not measured on the workload" "$share% share, judged by sign-off" FAIL
       continue
     }
-    set pins [lindex $item 7]
-    set sum [expr {$pins + $ir(lane_pair,$net)}]
-    row "IR drop $net" "[lindex $item 3] cells" [format "%.2f%% at the pins + %.2f%% inside = %.2f%%" $pins \
-      $ir(lane_pair,$net) $sum] "3% per rail" [expr {$sum <= $drop_total ? "PASS" : "FAIL"}]
+    set workload [dict get $found workload]
+    set figure [format "%.3f%% on the workload (%.2f mV at %s, %d sources)" [dict get $workload percent] \
+      [expr {1000.0 * [dict get $workload drop]}] [dict get $workload at] [dict get $workload sources]]
+    if {[dict exists $found default]} {
+      append figure [format ", bound %.2f%% on default activity" [dict get $found default percent]]
+    }
+    row "IR drop $net" $level $figure "$share% share, judged by sign-off" -
+  }
+
+  set copies 0
+  foreach item [lines kimbolton ir_partition] {
+    set values [fields $item 4]
+    if {[lindex $item 2] ne $net || [dict get $values activity] ne "workload"} {
+      continue
+    }
+    incr copies
+    set copy [lindex $item 3]
+    if {![info exists ir(lane_pair,$net,workload)]} {
+      row "IR drop $net sum" "$copy cells" "partition not measured on the workload" "3% per rail" FAIL
+      continue
+    }
+    set pins [dict get $values percent]
+    set sum [expr {$pins + $ir(lane_pair,$net,workload)}]
+    set figure [format "%.3f%% at the pins + %.3f%% inside = %.3f%% on the workload" $pins \
+      $ir(lane_pair,$net,workload) $sum]
+    foreach other [lines kimbolton ir_partition] {
+      set bound [fields $other 4]
+      if {[lindex $other 2] eq $net && [lindex $other 3] eq $copy && [dict get $bound activity] eq "default" &&
+          [info exists ir(lane_pair,$net,default)]} {
+        append figure [format ", bound %.2f%% on default activity" [expr {[dict get $bound percent] + $ir(lane_pair,$net,default)}]]
+      }
+    }
+    row "IR drop $net sum" "$copy cells" $figure "3% per rail" [expr {$sum <= $drop_total ? "PASS" : "FAIL"}]
+  }
+  if {$copies != 2} {
+    row "IR drop $net sum" "lane_pair cells" "$copies partition copies measured on the workload" "3% per rail" FAIL
   }
 }
 
@@ -249,7 +296,9 @@ foreach item $rows {
   lassign $item target level figure bar verdict
   puts [format "%-34s %-16s %-6s %s (%s)" $target $level $verdict $figure $bar]
 }
-puts "Power is OpenSTA's report_power at the slow corner with its default activity, since no workload activity is read."
+puts "IR drop is solved on the technology LEF's layer resistances at the slow corner's supply. Workload power is each\
+ instance's row of the sign-off command's power/instances.tsv at each level, taken at the command's power corner.\
+ Default-activity figures are OpenSTA's and only bound the drop."
 if {[llength $failures] > 0} {
   puts "TARGETS FAIL [join $failures { }]"
   exit 1
