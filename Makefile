@@ -242,3 +242,4 @@ include scripts/targets.mk
 include scripts/timing_checks.mk
 include scripts/handoff.mk
 include scripts/bench_checks.mk
+include scripts/io_budget.mk

@@ -88,8 +88,46 @@ Pin budgets
 The budgets stand at the pins (Kimbolton-CDM interface specification, Pin
 timing), so each delay counts from the clock edge at its own pin. The input
 clocks and the forwarded clocks carry their pad and tree delay to the
-registers, as the board sees them. Drivers are ``sg13g2_buf_4`` on every input
-and the load is 10 pF on every output (the Liberty unit is pF).
+registers, as the board sees them. Every input is driven by ``sg13g2_buf_4``
+and every output sees the board's 10 pF (the Liberty unit is pF). Each budget
+is a share of the period of the clock that times the port (Statement of Work,
+Targets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - port clock
+     - share
+     - budget at the pins
+     - left to the chip
+   * - ADC data and frame clock
+     - ``adc_dco``, 14.545 ns
+     - 65%, flex cable and converter skew
+     - inputs change up to 9.4 ns after the rising edge
+     - 14.545 - 9.4 - 0.22 = 4.93 ns for pad, wire and flop setup
+   * - DAC bus, row strobes, science stream
+     - ``dac_clk``, ``sci_clk``, 14.545 ns
+     - 45%
+     - outputs valid 6.5 ns before the rising edge
+     - 7.273 - 6.5 - 0.22 = 0.55 ns of data path behind the clock path
+   * - SPI
+     - ``spi_sclk``, 100 ns
+     - 50%
+     - inputs change up to 50 ns after the rising edge, ``spi_miso`` valid
+       50 ns after it
+     - 50 - 0.22 = 49.78 ns for each direction
+
+65% of the ADC period is 9.45 ns and 45% of the forwarded period is 6.55 ns.
+The specification states 9.4 ns and 6.5 ns, and the SDC uses those figures.
+The chip samples an ADC bit at the rising edge after the one that launched
+it, so it keeps the rest of the period. A forwarded output is launched at the
+``clk`` edge where its clock falls, one core period (7.273 ns) before the
+rising edge that samples it, so only the difference between the data pad path
+and the clock pad path counts (Forwarded interfaces). ``spi_miso`` is launched
+at a rising ``spi_sclk`` and sampled by the host at the next one, so its 50 ns
+must cover the clock's pad and tree, the flop and a 30 mA pad into 10 pF
+(about 4.1 ns at the slow corner).
 
 .. list-table::
    :header-rows: 1
@@ -101,23 +139,23 @@ and the load is 10 pF on every output (the Liberty unit is pF).
    * - ``adc_data[7:0]``, ``adc_fco``
      - ``adc_dco``
      - 0, 9.4 ns
-     -
+     - -
    * - ``spi_mosi``, ``spi_cs_n``
      - ``spi_sclk``
      - 0, 50 ns
-     -
+     - -
    * - ``spi_miso``
      - ``spi_sclk``
-     -
+     - -
      - 0, 50 ns
    * - ``dac_data``, ``dac_addr``, ``dac_load``, ``row_advance``,
        ``row_frame_start``
      - ``dac_clk``
-     -
+     - -
      - 0, 6.5 ns
    * - ``sci_data[3:0]``, ``sci_frame``
      - ``sci_clk``
-     -
+     - -
      - 0, 6.5 ns
    * - every pin but ``clk`` (scan)
      - ``clk``
@@ -125,16 +163,24 @@ and the load is 10 pF on every output (the Liberty unit is pF).
      - 0, 10 ns
    * - ``rst_n``, ``frame_sync``, ``alarm`` (func, bist)
      - none
-     - bounded, see below
-     - bounded, see below
+     - bounded (Exceptions)
+     - bounded (Exceptions)
+
+In scan shift the tester drives and strobes every pin against ``clk`` at
+25 MHz with 10 ns of the 40 ns period on each side. The I/O budget table
+gives every port in each mode with its clock, delays, driver and load, and the
+slack that a sign-off run measured at each corner. ``scripts/io_budget.py``
+generates it from these SDC files and the run's timing reports.
 
 The minimum input delays of 0 ns mean that the ADC and SPI capture flops need
 hold delay on their data, because the clock reaches them through a pad, a
 clock mux and the tree. The flow repairs that at the fast corner.
 
 The 10 pF board load lies above the output pads' own capacitance limit (0.7 to
-2.6 pF) but inside their delay tables, so the pads' outside pins are listed in
-the sign-off configuration and held to the tables' range.
+2.6 pF), so the pads' outside pins are listed in the sign-off configuration
+and held to the range of their delay tables. The 10 pF lies inside the tables
+of every output pad but the tri-state pad of ``spi_miso`` (Chip integration
+notes, Open items).
 
 Forwarded interfaces
 ~~~~~~~~~~~~~~~~~~~~
@@ -304,16 +350,26 @@ In ``scan`` there is only ``clk``, and the reset synchronizers are bypassed by
 ``test_mode``, so ``rst_n`` and ``frame_sync`` are timed as tester inputs
 like every other pin.
 
+Scan-mode hold
+--------------
+
+In ``scan`` every input is timed against ``clk`` with a minimum delay of 0 ns,
+while the clock reaches the flops 2 to 3.5 ns after its pin. Before run full-2
+the reset synchronizers (``rst_n``), the frame sync synchronizer
+(``frame_sync``), the SPI and receiver flops, and paths from the SPI branch
+into the core missed hold by up to 2.35 ns, because the flow repaired hold in
+``func`` alone. Five delay cells now stand behind the ``rst_n`` pad, and delay
+cells stand in front of each endpoint that a pin reaches with too little hold
+in ``scan``, no more than that endpoint's functional setup slack pays for. In
+run full-2 hold and removal pass in every mode at both corners.
+
 Open points
 -----------
 
-- In ``scan``, every input is timed against ``clk`` with a minimum delay of
-  0 ns, while the clock reaches the flops 2.4 to 3.5 ns after its pin. The
-  flow gives each scan input four delay cells, but the reset synchronizers
-  (``rst_n``), the frame sync synchronizer (``frame_sync``) and the SPI and
-  receiver flops miss hold by up to 2.3 ns (slow) and 1.4 ns (fast), and so
-  do paths from the SPI branch, which reaches ``clk`` through its clock mux,
-  into the core (``mem_wdata``). The flow repairs hold only in ``func``.
+- One path from the sequencer to the DAC pad flop ``u_pad_dac_addr1`` misses
+  setup by 0.503 ns at the slow corner in ``func`` and ``bist`` (run full-2).
+  It is a core path inside one ``clk`` period, not a pin budget, and the
+  forwarded DAC ports themselves meet their 6.5 ns.
 - ``--early`` runs take port delays as written and clocks as ideal. Slack,
   clock latencies and what a port delay counts from are judged only in a
   whole run.

@@ -169,10 +169,11 @@ Plan review
      - minor
      - The first synthesis decides, and the planned size in the documents is
        corrected to it.
-     - The first synthesis gives 36,978 logic cells at ``GAIN_WIDTH`` 12,
-       and the planned size is corrected to 37,000 (architecture plan, Levels
-       and units). The frozen netlist has 39,961 cells, buffers and ties
-       included, and the size check of run full-1 passes at both levels.
+     - The planned size is 36,978 logic cells at ``GAIN_WIDTH`` 12: 13,826 in
+       each ``lane_pair`` and 9,326 at the top, as the sign-off command's size
+       check counts them on the frozen netlist (run full-3). The 39,961 cells
+       of that netlist include buffers and tie cells. The size check passes
+       at both levels.
 
 Second plan review
 ------------------

@@ -5,9 +5,8 @@ Kimbolton-CDM is one chip, ``kimbolton``, with a 64-pad ring and two copies of
 one hardened partition, ``lane_pair``. The partition holds two PI lanes and
 their gain and integrator SRAMs. Everything else, the pads included, is
 top-level logic placed and routed around the two copies. The pins and
-registers are specified in the Kimbolton-CDM interface specification and the
-partition in Lane pair partition. Sizes given here are planned until the layout
-measures them.
+registers are specified in the Kimbolton-CDM interface specification, the
+partition in Lane pair partition and the pads in the pad list.
 
 Levels
 ------
@@ -19,12 +18,12 @@ Levels
      - module
      - instance
      - columns
-     - placement (planned)
+     - placement
    * - top
      - ``kimbolton``
      - (top)
      - all
-     - square die of about 2.03 mm
+     - square die of 2,086.56 um, core 1,394.40 x 1,391.04 um
    * - partition
      - ``lane_pair``
      - ``u_pair1``
@@ -39,6 +38,97 @@ Levels
 Both copies face the middle band, where the sequencer, averagers and sum
 pipeline sit. The partition is instantiated with no parameter override
 (``GAIN_WIDTH`` = 12), so one set of views serves both copies.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels from their final databases
+into ``build/handoff/lane_pair/`` and ``build/handoff/kimbolton/``, and then
+reads each view back in the tool that consumes it. The views are build
+outputs and are not committed. The only flow files that they are made from
+are the final database, GDS and extraction of each level (``6_final.odb``,
+``6_final.gds`` and ``6_final_<corner>.spef``) and, for the chip, the
+partition views that the chip was built with. These enter through a content
+stamp, so the target never starts a flow stage, and it stops at once when
+one of them is missing. ``make lane_pair-handoff`` and
+``make kimbolton-handoff`` do the same for one level.
+
+In the table, ``<level>`` is ``lane_pair`` or ``kimbolton``, ``<corner>`` is
+``slow``, ``typ`` or ``fast``, and ``<mode>`` is ``func``, ``bist`` or
+``scan``. Every file lies in ``build/handoff/<level>/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 38 42
+
+   * - File
+     - Made from
+     - Read back
+   * - ``<level>.gds``
+     - A copy of ``6_final.gds``. The chip's copy carries the seal ring and
+       fill.
+     - KLayout: exactly one top cell, named as the LEF macro, shapes on at
+       least one layer, and the layout inside the LEF outline.
+   * - ``<level>.lef``
+     - ``write_abstract_lef`` on ``6_final.odb``, as for the partition view
+       in the flow
+     - OpenROAD ``read_lef``: a ``BLOCK`` macro named after the level, with
+       supply pins, whose signal pins are exactly the ports of the slow
+       Liberty view.
+   * - ``<level>_<corner>.lib``
+     - ``write_timing_model`` on ``6_final.odb`` with the corner's extraction,
+       in an OpenROAD session with that one corner loaded
+     - OpenSTA, in every session of its corner: the model carries each port
+       of the netlist and no other pin apart from the LEF supply pins. The
+       chip's sessions also time both partition copies with the partition's
+       view.
+   * - ``<level>.v``
+     - ``write_verilog`` on ``6_final.odb``, with fill cells and without
+       bond pads
+     - OpenSTA ``link_design`` with no warning. Only I/O fillers and corners
+       may lack a timing model.
+   * - ``<level>_power.v``
+     - ``write_verilog -include_pwr_gnd`` on ``6_final.odb``, with fill cells
+       and without bond pads
+     - Yosys: the same cells as ``<level>.v``, the LEF supply pins as ports,
+       and every cell joined to a supply net.
+   * - ``<level>_<corner>.spef``
+     - A copy of ``6_final_<corner>.spef``, the final stage's extraction
+     - OpenSTA ``read_spef`` with no warning, and no unannotated or partly
+       annotated driver in ``report_parasitic_annotation``.
+   * - ``<level>_<mode>.sdc``
+     - ``write_sdc`` after the mode's constraints were read on
+       ``6_final.odb`` with propagated clocks and every corner's extraction
+     - OpenSTA ``read_sdc`` with no warning, so every object that the
+       constraints name is found in the netlist.
+
+The partition's timing models are the same files as the views that the chip
+was built with. The chip's model is written with its generated clocks
+deleted, so the forwarded clock ports ``dac_clk`` and ``sci_clk`` get a
+clock-to-output arc from ``clk`` like the data ports beside them. With the
+generated clocks in place, each of these ports gets an arc from itself,
+which OpenSTA drops on reading.
+
+The SDC files hold the constraints that sign-off reads, written back by the
+tool as plain SDC, so no script of this repository is needed to read them.
+The partition's port budgets follow its clock tree, and each one names its
+reference register with ``-reference_pin``. The partition reads one
+constraint file in all three modes, so its ``func`` and ``bist`` files are
+the same.
+
+OpenSTA reads the netlist with a corner's Liberty and SPEF and a mode's SDC,
+in one session for each mode and corner, 18 sessions in all. Each reports
+the worst setup and hold slack as a check of the set, and
+``build/handoff/work/`` keeps these figures with the logs. The slack is not
+judged there, since sign-off does that. Two kinds of net have no wire and so
+no parasitics: the net between a chip port and its pad's ``pad`` pin, which
+meet through the bond pad, and a driver without a load. Both are counted
+apart and listed with the slack.
+
+``make handoff-bad`` reads the partition's ``func`` constraints at the slow
+corner together with ``tests/cases/handoff_missing_port.sdc``, which names a
+port that the partition does not have. It must fail with the check's own
+line, ``HANDOFF FAIL lane_pair func slow: constraints: ...``.
 
 Partition views
 ~~~~~~~~~~~~~~~
@@ -68,35 +158,33 @@ views for the top.
      - merged into the chip GDS
 
 Every ``lane_pair`` input is registered and every output leaves a register,
-each through one buffer at its pin, so the Liberty model has only clock-to-output arcs, setup and hold
-checks against ``clk``, and recovery and removal on ``rst_n``. The top meets the partition's port budgets, which
-stand in the partition's sign-off configuration, with registers of its own in
-the middle band.
+each through one buffer at its pin, so the Liberty model has only
+clock-to-output arcs, setup and hold checks against ``clk``, and recovery and
+removal on ``rst_n``. The top meets the partition's port budgets, which stand
+in the partition's sign-off configuration, with registers of its own in the
+middle band.
 
-The top routes no signal over a partition, because Metal1 to Metal5 are blocked
-there. Its TopMetal2 straps cross both copies and drop onto the TopMetal1 supply
-pins.
+The top routes no signal over a partition, because Metal1 to Metal5 are
+blocked there. Its TopMetal2 straps cross both copies and drop onto the
+TopMetal1 supply pins.
 
-The top's timing uses the Liberty model as given, so paths inside the partition
-are judged by the partition's own sign-off. A flat run reads both levels' final
-netlists and parasitics (the partition's with its instance path) to check the
-crossings together. Each Liberty view is written in a session that loads one
-corner only, from an SDC without a driving cell on the clock port. Otherwise
-the model carries the slow clock-to-output into every view, or the driving
-cell's delay into every arc.
-
-In simulation the partition stays as RTL inside the top's design. The top's
-testbench exercises both copies.
+The top's timing uses the Liberty model as given, so paths inside the
+partition are judged by the partition's own sign-off. A flat run reads both
+levels' final netlists and parasitics (the partition's with its instance path)
+to check the crossings together. Each Liberty view is written in a session
+that loads one corner only, from an SDC without a driving cell on the clock
+port. Otherwise the model carries the slow clock-to-output into every view, or
+the driving cell's delay into every arc.
 
 The top must keep the partition's rules (Lane pair partition, Rules for the
-top). Lane memory accesses are granted only at dwell cycles 240 to 255 and 0 to
-19, ``sweep_start`` comes at cycle 24, and ``sweep_bank`` and ``sweep_clear``
-stay stable from ``sweep_start`` to ``sum_valid``.
+top). Lane memory accesses are granted only at dwell cycles 240 to 255 and 0
+to 19, ``sweep_start`` comes at cycle 24, and ``sweep_bank`` and
+``sweep_clear`` stay stable from ``sweep_start`` to ``sum_valid``.
 
-Pads
-----
+Pad ring and supplies
+---------------------
 
-The pad order, with each pad's cell, instance name and position, is in the pad
+The pad order, with each pad's cell, drive, supply and position, is in the pad
 list. By side:
 
 .. list-table::
@@ -121,132 +209,6 @@ list. By side:
        ``alarm``
      - 4 core pairs, 1 I/O pair
 
-Inputs use ``sg13g2_IOPadIn``. Outputs use ``sg13g2_IOPadOut30mA``, except
-``alarm`` (``sg13g2_IOPadOut16mA``) and ``spi_miso``
-(``sg13g2_IOPadTriOut30mA``, enabled while ``spi_cs_n`` is low). The board load
-is up to 10 pF on every output. The pin budgets are in the interface
-specification (Pin timing).
-
-In scan mode chain k enters on ``adc_data[k]`` and leaves on ``sci_data[k]``
-(k = 0 to 3), with 10 ns input and output budgets at 25 MHz.
-
-Clocks at the pins
-------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - pin
-     - direction
-     - frequency
-     - notes
-   * - ``clk``
-     - in
-     - 137.5 MHz, 25 MHz in scan
-     - core clock from the board, one root at the south pad
-   * - ``adc_dco``
-     - in
-     - 68.75 MHz
-     - from the ADC, asynchronous to ``clk``. The receiver keeps up to 1.1
-       times this rate
-   * - ``spi_sclk``
-     - in
-     - 10 MHz at most
-     - runs only while ``spi_cs_n`` is low
-   * - ``dac_clk``
-     - out
-     - 68.75 MHz
-     - forwarded ``clk``/2, one pulse per DAC bus transfer, low in between.
-       Nine transfers a dwell
-   * - ``sci_clk``
-     - out
-     - 68.75 MHz
-     - forwarded ``clk``/2, free-running
-
-``adc_fco`` is sampled as data on ``adc_dco``. In scan mode ``test_mode`` puts
-the ``adc_dco`` and ``spi_sclk`` flops on ``clk``, so only ``clk`` runs.
-
-Resets
-------
-
-``rst_n`` is asynchronous and active low. Its minimum pulse is 16 ``adc_dco``
-periods (233 ns). Release is synchronized in the ``clk`` and ``adc_dco`` domains,
-and the SPI domain is cleared by ``spi_cs_n`` high as well. ``frame_sync`` is
-asynchronous and acts on its rising edge. The sync is taken at the next dwell
-start and row 0 is applied at the load after that, so the frame restarts at
-most about two dwells (3.7 us) after the edge. ``scan_en`` and ``test_mode``
-must be held at 0 on the board in operation.
-
-``CONTROL.rx_reset`` resets the receiver alone. The dwell that it touches sees no
-words and is late, so it sets ``ALARM`` bit 0 and counts in ``LATE_COUNT``.
-
-After reset
-~~~~~~~~~~~
-
-The chip fills the code SRAM with the Walsh matrix and zeroes the gains and both
-integrator banks in about 70 core cycles. The first dwell starts with row 0
-within 100 core cycles (0.73 us) of the rise of ``rst_n``. Until then the DAC
-bus and the science stream are quiet, and the first load applies no words of
-this chip.
-
-The first accesses follow these rules:
-
-- Keep ``spi_cs_n`` high while ``rst_n`` is low, or raise it before the first
-  transaction. A transaction that was under way when ``rst_n`` pulsed is
-  ignored to its end, and the next one works normally.
-- Register reads and writes are served at once.
-- A memory command is accepted, and ``busy`` stays 1 until initialization
-  ends. One SPI transaction (48 bits, 4.8 us at 10 MHz) is longer than the
-  initialization.
-- ``STATUS`` resets to 1 (``init_busy``), which reads 0 once initialization is
-  done.
-
-If the ADC is not running yet, every dwell is late. The late bit is unmasked
-from reset (``ALARM_MASK`` = 0x1F), so ``alarm`` rises until software clears
-``ALARM``.
-
-Software then brings the loops up:
-
-#. Poll ``STATUS`` until ``init_busy`` is 0, and check ``ID`` (0x4B434D01).
-#. Write ``AVERAGE``, ``DAC_SHIFT``, ``LOCK_POINT0`` to ``LOCK_POINT3`` and
-   ``ALARM_MASK``.
-#. Write a code matrix of its own, if Walsh is not wanted (64 rows in two
-   halves, 128 writes).
-#. Write the gains of all 64 pixels of the four columns, 256 writes. For each,
-   write ``MEM_ADDR`` and ``MEM_WDATA``, write ``MEM_COMMAND`` bit 1, and poll
-   until ``busy`` is 0 before touching ``MEM_ADDR`` again.
-#. Write 0x1F to ``ALARM`` to clear what was raised during start-up.
-#. Set ``CONTROL.loop_enable``, leaving ``rx_reset`` at 0.
-
-The integrators start at zero, so no clear is needed. At the fastest SPI timing
-a memory write takes four transactions of 5.15 us (48 bits, ``spi_cs_n`` lead,
-lag and high time), so the 256 gain writes take about 5.3 ms.
-
-After BIST
-~~~~~~~~~~
-
-``COMMAND.bist_start`` waits for a science stream in progress, then clears
-``loop_enable`` and stops the sweep, the capture and the DAC byte transfers.
-Load transfers and row strobes go on, so the DAC receives no new words during
-the test. From the command to the fall of ``bist_busy`` takes at most about
-9,930 core cycles (72 us), made of up to 4,096 waiting for the stream, 5,760 of
-March C- and about 70 of initialization.
-
-Software then:
-
-#. Polls ``STATUS`` until ``bist_busy`` is 0.
-#. Reads ``BIST_RESULT``. Bit 9 is pass, bit 8 done, and bits 7:0 flag the
-   failing macros in the order of the interface specification (BIST).
-#. Rewrites the gains and any code matrix of its own, since initialization has
-   zeroed the gains and restored Walsh. The integrators are zero.
-#. Clears ``ALARM`` and sets ``loop_enable`` again.
-
-A capture that BIST cuts short produces no stream, so the frame in progress is
-lost.
-
-Power
------
-
 .. list-table::
    :header-rows: 1
 
@@ -265,21 +227,281 @@ Power
      - ``u_pad_iovdd_w``, ``u_pad_iovdd_n``, ``u_pad_iovdd_e``,
        ``u_pad_iovdd_s``, and the matching ``u_pad_iovss_*``
 
+The pad cells abut, so each of the four supplies runs once around the ring.
 The north side carries no core supply, so the north band draws its current
-across the core from the west and east pairs. The SRAMs' ``VDDARRAY!`` is tied
-to the core supply, and the chip has one core supply domain. Each partition
-copy has ``VDD`` and ``VSS`` pins on TopMetal1, fed from the top's TopMetal2
-straps.
+across the core from the west and east pairs. The SRAMs' ``VDDARRAY!`` is
+tied to the core supply, and the chip has one core supply domain. Each
+partition copy has ``VDD`` and ``VSS`` pins on TopMetal1, fed from the top's
+TopMetal2 straps.
 
-The static IR drop limit of 3% per rail is shared as 2% for the top grid and 1%
-inside ``lane_pair``. The two add, because the partition's drop is measured from
-its pins, which already sit below the pads by the top's drop.
+The static IR drop limit of 3% per rail is shared as 2% for the top grid and
+1% inside ``lane_pair``. The two add, because the partition's drop is measured
+from its pins, which already sit below the pads by the top's drop.
+
+Every output drives up to 10 pF on the board. The pin budgets are in the
+interface specification (Pin timing) and their derivation in the timing
+constraints.
+
+Clocks and their pins
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - pad
+     - direction
+     - frequency
+     - notes
+   * - ``clk``
+     - 57, south
+     - in
+     - 137.5 MHz, 25 MHz in scan
+     - core clock from the board, one root at the south pad
+   * - ``adc_dco``
+     - 8, west
+     - in
+     - 68.75 MHz
+     - from the ADC, asynchronous to ``clk``. The receiver keeps up to 1.1
+       times this rate
+   * - ``spi_sclk``
+     - 46, east
+     - in
+     - 10 MHz at most
+     - runs only while ``spi_cs_n`` is low
+   * - ``dac_clk``
+     - 26, north
+     - out
+     - 68.75 MHz
+     - forwarded ``clk``/2, one pulse per DAC bus transfer, low in between.
+       Nine transfers a dwell, and only the load transfer during BIST
+   * - ``sci_clk``
+     - 41, east
+     - out
+     - 68.75 MHz
+     - forwarded ``clk``/2, free-running from the end of reset
+
+``adc_fco`` is sampled as data on ``adc_dco``. In scan mode ``test_mode`` puts
+the ``adc_dco`` and ``spi_sclk`` flops on ``clk``, so only ``clk`` runs.
+
+Reset order
+-----------
+
+``rst_n`` is asynchronous and active low. Its minimum pulse is 16 ``adc_dco``
+periods (233 ns). Release is synchronized in each clock domain: the core
+leaves reset at the second ``clk`` edge after the rise and the receiver at the
+second ``adc_dco`` edge, so while ``adc_dco`` is stopped the receiver stays in
+reset and every dwell is late. The board brings the chip up in this order:
+
+#. Hold ``test_mode``, ``scan_en`` and ``frame_sync`` at 0 and ``spi_cs_n``
+   high. A ``frame_sync`` that is high when the reset ends counts as an edge
+   (interface specification, Frame sync).
+#. Start ``clk`` and ``adc_dco``, and hold ``rst_n`` low for at least 233 ns.
+#. Release ``rst_n``. A transaction that was under way when ``rst_n`` pulsed
+   is ignored to its end, and the next one works normally.
+
+The chip then fills the code SRAM with the Walsh matrix and zeroes the gains
+and both integrator banks in about 70 core cycles. The first dwell starts with
+row 0 within 100 core cycles (0.73 us) of the rise of ``rst_n``. Until then
+the DAC bus and the science stream are quiet, and the first load applies no
+words of this chip. Register reads and writes are served at once. A memory
+command is accepted and ``busy`` stays 1 until initialization ends, and one
+SPI transaction (48 bits, 4.8 us at 10 MHz) is longer than the
+initialization. ``STATUS`` reads 1 (``init_busy``) until initialization is
+done.
+
+If the ADC is not running yet, every dwell is late. The late bit is unmasked
+from reset (``ALARM_MASK`` = 0x1F), so ``alarm`` rises until software clears
+``ALARM``.
+
+Software then brings the loops up:
+
+#. Poll ``STATUS`` until ``init_busy`` is 0, and check ``ID`` (0x4B434D01).
+#. Write ``AVERAGE``, ``DAC_SHIFT``, ``LOCK_POINT0`` to ``LOCK_POINT3`` and
+   ``ALARM_MASK``.
+#. Write a code matrix of its own, if Walsh is not wanted (64 rows in two
+   halves, 128 writes).
+#. Write the gains of all 64 pixels of the four columns, 256 writes. For each,
+   write ``MEM_ADDR`` and ``MEM_WDATA``, write ``MEM_COMMAND`` bit 1, and poll
+   until ``busy`` is 0 before touching ``MEM_ADDR`` again.
+#. Write 0x1F to ``ALARM`` to clear what was raised during start-up.
+#. Set ``CONTROL.loop_enable``, leaving ``rx_reset`` at 0.
+
+The integrators start at zero, so no clear is needed. At the fastest SPI
+timing a memory write takes four transactions of 5.15 us (48 bits and the
+``spi_cs_n`` lead, lag and high times), so the 256 gain writes take about
+5.3 ms.
+
+``frame_sync`` is asynchronous and acts on its rising edge. The sync is taken
+at the next dwell end and row 0 is applied at the load after that, so the
+frame restarts at most about two dwells (3.7 us) after the edge.
+``CONTROL.rx_reset`` resets the receiver alone. The dwell that it touches sees
+no words and is late, so it sets ``ALARM`` bit 0 and counts in
+``LATE_COUNT``.
+
+Test pins on the board
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - in operation
+     - in scan test
+   * - ``test_mode``
+     - tied to 0
+     - 1, from the tester
+   * - ``scan_en``
+     - tied to 0
+     - 1 to shift, 0 for a capture cycle
+   * - ``adc_data[3:0]`` (scan inputs of chains 0 to 3)
+     - ADC data lanes. Inside, each scan input is gated by ``test_mode``, so
+       the lanes never reach the chains in operation
+     - driven by the tester, so the ADC must release them or stay off
+   * - ``sci_data[3:0]`` (scan outputs of chains 0 to 3)
+     - science stream
+     - chain outputs, selected by ``test_mode``
+   * - ``rst_n``
+     - board reset
+     - driven by the tester. With ``test_mode`` at 1 every internal reset
+       follows the pin without its synchronizer
+   * - ``clk``
+     - 137.5 MHz
+     - 25 MHz shift clock
+
+Both test pins must be at a fixed level whenever the chip is in operation.
+With ``test_mode`` at 1 the ``adc_dco`` and ``spi_sclk`` flops run on ``clk``
+and ``spi_cs_n`` no longer resets the SPI domain.
+
+Memory BIST
+-----------
+
+BIST is started and read over SPI with both test pins at 0. Software writes
+``COMMAND`` bit 1 (``bist_start``), polls ``STATUS`` until ``bist_busy`` is 0,
+and reads ``BIST_RESULT``. Bit 9 is pass, bit 8 done, and bits 7:0 flag the
+failing macros in the order of the interface specification (BIST). A chip
+whose eight macros pass reads 0x300. The time to the fall of ``bist_busy`` is
+bounded in the interface specification (BIST).
+
+The test first waits for a science stream in progress, then clears
+``loop_enable`` and stops the sweep, the capture and the DAC byte transfers.
+Load transfers and row strobes go on, so the DAC receives no new words during
+the test. A capture that BIST cuts short produces no stream, so the frame in
+progress is lost. Afterwards software:
+
+#. Rewrites the gains and any code matrix of its own, since initialization
+   has zeroed the gains and restored Walsh. The integrators are zero.
+#. Clears ``ALARM`` and sets ``loop_enable`` again.
+
+Scan test
+---------
+
+The chip has four scan chains, entering on ``adc_data[k]`` and leaving on
+``sci_data[k]`` (k = 0 to 3), shifted at 25 MHz with 10 ns input and output
+budgets. Each chain is one of the four partition chains (two per copy) with a
+quarter of the top flops ahead of it. In run full-2 they held 1,206, 1,205,
+1,205 and 1,205 flops, and the scan shift simulation flushed all four on the
+final netlists. Every flop is on a chain except the synchronizer flops, and a
+lockup latch stands wherever a chain changes clock branch and ahead of each
+partition chain.
+
+A pattern is shifted with ``test_mode`` and ``scan_en`` at 1 and ``rst_n``
+high, and captured with ``scan_en`` at 0 for one ``clk`` cycle. In a capture
+cycle the flops take their functional inputs, and the SPI port is not
+defined.
 
 Open items
 ----------
 
-Both levels are placed and through their clock trees (run place-2), so the
-outline, pad positions and cell counts are measured, and timing is known on
-placement parasitics. The partition's views are written from its placement.
-Routing, GDS, IR drop and sign-off have not been run, so the views, the
-timing at the partition edge and the IR split are still planned figures.
+The rows of ``signoff/pending`` stand as follows after run full-2. The
+partition signs off, and every item below belongs to the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - state
+   * - setup at the slow corner, func and bist
+     - -0.503 ns on one path, ``u_sequencer.time_ahead[0]_reg`` to
+       ``u_pad_dac_addr1.core_reg``, across about 1 mm to the north pad flops
+     - the ECO stage repairs setup with both corners loaded, where the
+       forwarded ports read 3.7 ns short and take the repair's effort. Flat
+       timing across both levels reads the same path at -0.60 ns, and hold
+       passes in every mode
+   * - clock slew at the typical corner
+     - 167 ps against 150 ps on 13 clock pins of the frame writer's gated tree
+     - cause not yet found
+   * - ``spi_miso`` pad load
+     - 10.35 pF against the 10 pF end of the pad's tables
+     - no pad of the kit removes it (below)
+   * - partition IR drop share in the targets script
+     - 1.23% (``VDD``) and 1.00% (``VSS``) against 1%, on the script's default
+       activity (118 mW against 15.5 mW on the workload)
+     - with the chip's drop at the partition pins each copy stays within 3%
+       per rail (2.08% on ``VDD``), and the command's ir check passes at both
+       levels on the workload
+
+``spi_miso`` load
+~~~~~~~~~~~~~~~~~
+
+Timing adds the pad pin's own capacitance to the board's 10 pF, and the
+tri-state pad's tables end at 10 pF. We read the load index of every timing
+table and the pin capacitance of the ``pad`` pin of every output and tri-state
+cell in the kit's I/O Liberty files, at all six corners (slow, typical and
+fast at both core voltages). The dummy library has no timing tables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - kind
+     - last load index (pF)
+     - ``pad`` pin capacitance (pF)
+   * - ``sg13g2_IOPadOut4mA``
+     - output
+     - 10
+     - none given
+   * - ``sg13g2_IOPadOut16mA``
+     - output
+     - 15
+     - none given
+   * - ``sg13g2_IOPadOut30mA``
+     - output
+     - 30
+     - none given
+   * - ``sg13g2_IOPadTriOut4mA``
+     - tri-state
+     - 10
+     - 0.160 to 0.166
+   * - ``sg13g2_IOPadTriOut16mA``
+     - tri-state
+     - 10
+     - 0.235 to 0.249
+   * - ``sg13g2_IOPadTriOut30mA``
+     - tri-state
+     - 10
+     - 0.321 to 0.345
+   * - ``sg13g2_IOPadInOut4mA``
+     - tri-state, with input
+     - 10
+     - 0.187 to 0.191
+   * - ``sg13g2_IOPadInOut16mA``
+     - tri-state, with input
+     - 10
+     - 0.260 to 0.272
+   * - ``sg13g2_IOPadInOut30mA``
+     - tri-state, with input
+     - 10
+     - 0.345 to 0.366
+
+Every cell that can release the pin ends its tables at 10 pF and adds 0.16 pF
+or more of its own, so with the board's 10 pF each of them lies beyond its
+tables. The output cells stay inside theirs, but they drive the pin all the
+time, and the specification releases ``spi_miso`` while ``spi_cs_n`` is high,
+so none of them is a fix. The 4 mA tri-state pad would come closest (10.17
+pF), still beyond the table and against the rule of 16 mA or 30 mA outputs.
+We keep the 30 mA tri-state pad, and the row stays in ``signoff/pending`` as a
+limit of the kit's I/O library. Its timing at 10.35 pF is read 3.5% beyond
+the last table point. A board that keeps its own load on ``spi_miso`` at
+9.65 pF or less would put the pad inside its tables.

@@ -218,10 +218,15 @@ sampled before the load. ``N`` is 1, 2, 4 or 8. For each column ``c``, with
 in a late dwell. With the default ``S = 2`` and ``N = 8``, and an ADC that is
 running, no dwell is late at any phase of the ADC words.
 
-The first counted word can have its first bit at the pins as early as
-``t = 16 S - 19``. ``S`` must therefore be chosen so that ``16 S - 19`` core
-cycles cover the ADC's conversion latency and the settling of the DAC and the
-SQUID after the load (95 ns for ``S = 2``, 211 ns for ``S = 3``).
+The chip can capture the first bit of the first counted word as early as
+``t = 16 S - 19``. The ADC drives that bit one ``adc_dco`` period (two core
+cycles) before the capture edge, and the DAC moves at the rising ``dac_clk``
+one cycle after ``t = 0``. ``S`` must therefore be chosen so that
+``16 S - 22`` core cycles cover the ADC's conversion latency, counted from
+its sample to its first output bit, and the settling of the DAC and the
+SQUID after the load (73 ns for ``S = 2``, 189 ns for ``S = 3``). With a
+longer latency the chip still averages words ``S`` to ``S + N - 1``, so the
+first of them can be a sample from before the load, and no alarm shows it.
 
 Loop update
 ~~~~~~~~~~~
@@ -231,11 +236,15 @@ Lane pair partition (Arithmetic): the error signed by the code bit of ``p`` in
 row ``r``, the saturating integrator update with ``Ki``, the feedback
 ``f = clamp(floor((I_new + s * Kp) / 2^16), -32767, 32767)``, and the column sum
 of ``f`` signed by the code bit of ``p`` in the next row ``r'``. ``r'`` is
-``r + 1`` modulo 64, or 0 when a frame sync was accepted at this dwell's
-``t = 0``. The code bit is 1 for a negative sign. Row ``r'`` is read from the
-code SRAM at the start of the dwell, and the same bits serve as row ``r`` in
-the next dwell, so a row written over SPI is used once it is read as a next
-row.
+``r + 1`` modulo 64, or 0 when a frame sync was taken at the end of the dwell
+before. The code bit is 1 for a negative sign. Both rows are read from the
+code SRAM in every dwell, row ``r`` at ``t = 1`` and row ``r'`` at ``t = 2``, so
+a row written over SPI is used from the next dwell that reads it. A row that
+is rewritten after it was read as ``r'`` is read again as ``r`` in the next
+dwell. That dwell then signs its errors under the new row, while the DAC words
+that it applied were encoded under the old one. The loops see one such dwell
+for each rewritten row unless ``loop_enable`` is 0 while the matrix is
+written.
 
 The integrators are double-buffered. A sweep reads one bank and writes the
 other, and the banks swap after every sweep. Outside a sweep, the bank that the
@@ -276,10 +285,6 @@ so the DAC and the row board see one rising edge for each transfer.
      - 0
      - column
      - high byte of the column's word, then low byte
-   * -
-     -
-     -
-     -
      - 0
      - 0
 
@@ -294,11 +299,15 @@ Frame sync
 ~~~~~~~~~~
 
 A rising edge on ``frame_sync`` is synchronized into the core and kept pending.
-A pending sync is taken only at ``t = 0``. The dwell that starts there keeps its
-current row but encodes its DAC words under row 0, and the next load transfer
-starts row 0 with ``row_frame_start``. A sync that arrives while one is pending
-is merged with it. A science stream in progress goes on to its end. Because the sync is taken only at a dwell boundary, the DAC
-words always match the row that the board applies with them.
+A pending sync is taken only at the end of a dwell (``t = 255``). The dwell
+that starts there keeps its current row but encodes its DAC words under row 0,
+and the next load transfer starts row 0 with ``row_frame_start``. A sync that
+arrives while one is pending is merged with it. A science stream in progress
+goes on to its end. A ``frame_sync`` that is already high when the reset ends
+counts as a rising edge, because the synchronizer starts from 0. Row 0 then
+runs twice at the start, and the frame count is 1 from the second dwell.
+Because the sync is taken only at a dwell boundary, the DAC words always match
+the row that the board applies with them.
 
 Science stream
 ~~~~~~~~~~~~~~
@@ -315,8 +324,9 @@ exactly 2,048 ``sci_clk`` periods, one nibble each, words in address order and
 each word most significant nibble first. ``sci_data`` and ``sci_frame`` change
 at the ``clk`` edge where ``sci_clk`` falls, and ``sci_data`` is 0 while
 ``sci_frame`` is low. The stream takes 4,096 core cycles, 16 dwells, and
-finishes long before row 60 comes again. A capture that is cut short (frame
-sync before row 63, reset, BIST) produces no stream.
+finishes long before row 60 comes again. A capture that is cut short (by a frame
+sync at the end of a dwell of rows 59 to 61, a reset or BIST) produces no
+stream.
 
 SPI port
 --------
@@ -349,8 +359,9 @@ significant first:
 100 ns after edge 48, and stays high at least 200 ns. A write takes effect in
 the core within 8 core cycles of edge 48. A read returns the register as it was
 at one instant between edges 8 and 16. A transaction with fewer than 48 edges
-writes nothing, and edges after the 48th are ignored. ``spi_miso`` is high
-impedance while ``spi_cs_n`` is high.
+writes nothing, and edges after the 48th are ignored. Every transaction reads
+its register, so in a write ``spi_miso`` carries the value from before the
+write. ``spi_miso`` is high impedance while ``spi_cs_n`` is high.
 
 Registers
 ---------
@@ -508,31 +519,77 @@ memory.
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
+Where two requests can meet on one memory, register or transfer, the outcome
+is as follows.
+
 .. list-table::
    :header-rows: 1
 
    * - requests
      - outcome
    * - SPI gain or integrator access against the sweep
-     - the access waits for cycles 240 to 255 or 0 to 19 of a dwell, when no sweep can run. It never changes a sweep in progress, and a written integrator is the one the next sweep reads
-   * - SPI code access against the row read
-     - the sequencer reads the next row at ``t = 0`` to 3 and has priority. A written row is used from the next dwell that reads it
-   * - SPI science read against the stream
-     - the read waits until the stream ends
+     - the access leaves for its partition only while ``t`` is 240 to 255 or 0
+       to 19, and reaches the SRAM by ``t = 22``. The sweep's first SRAM read
+       comes at ``t = 27`` and its last write by ``t = 234``, so the two never
+       meet. An access that misses the window waits for the next one. It never
+       changes a sweep in progress, and it reaches the integrator bank that the
+       next sweep reads
+   * - SPI integrator write against ``clear_integrators``
+     - a word written before the clearing sweep is read by that sweep and
+       replaced by zero. A word written after it is kept
+   * - SPI code access against the row reads
+     - the row reads at ``t = 1`` and 2 go first, and the access waits at most
+       two cycles. A written row is used from the next dwell (Loop update)
+   * - SPI science read against the capture and the stream
+     - the read waits while ``stream_busy`` is 1, which is from the last
+       capture write of row 63 to the last nibble of the stream. During a
+       capture it takes a cycle in which port A is not written, so the two
+       ports never meet in one cycle, and it returns the word as the capture
+       has left it in that cycle
+   * - capture (port A) against the stream (port B) of the science SRAM
+     - never meet. The stream starts in the dwell of row 0 and ends in the
+       dwell of row 16, and the capture runs in rows 60 to 63. BIST tests the
+       two ports in separate passes
    * - any SPI memory access against initialization or BIST
-     - the access waits until both have finished. ``busy`` stays 1 meanwhile
+     - the access waits until both have finished, and ``busy`` stays 1
+       meanwhile. An access already sent to its memory finishes first, because
+       BIST starts only while no access is out
    * - ``clear_integrators`` against the sweep
-     - the next sweep to start writes zero integrators and sends zero feedback. Its science words carry the signed error and feedback 0, and it sets no saturation bit. The sweep after it reads zeros. ``clear_pending`` is 1 until then
+     - the next sweep to start writes zero integrators and sends zero feedback.
+       Its science words carry the signed error and feedback 0, and it sets no
+       saturation bit. The sweep after it reads zeros. ``clear_pending`` is 1
+       from the command to the end of the clearing sweep (its ``sum_valid``)
+   * - ``clear_integrators`` during initialization or BIST, or in the same
+       ``COMMAND`` write as ``bist_start``
+     - held pending, and applied by the first sweep after initialization and
+       BIST have ended
    * - frame sync against a dwell
-     - taken at the next ``t = 0`` only (Frame sync)
-   * - ``bist_start`` against the stream
-     - BIST waits until the stream in progress has sent its last nibble, then starts. ``bist_busy`` is 1 from the command
+     - taken at the end of a dwell only (Frame sync). A sync taken at the end
+       of a dwell of rows 59 to 61 cuts the science capture short, and that
+       frame has no stream
+   * - ``bist_start`` against the stream and SPI accesses
+     - BIST starts at the end of the first dwell at which ``stream_busy`` is 0
+       and no SPI memory access is out. A capture that has finished but not yet
+       been streamed keeps ``stream_busy`` at 1, so the start can wait up to
+       4,608 cycles. ``bist_busy`` is 1 from the command
+   * - ``bist_start`` against the capture
+     - a capture of rows 60 to 63 that is in progress stops at the dwell end at
+       which BIST starts, and that frame has no stream
    * - ``bist_start`` while BIST runs
-     - ignored
+     - ignored. ``BIST_RESULT`` is cleared only when a command is taken
    * - register write against the logic that uses it
-     - ``AVERAGE``, ``LOCK_POINT`` and ``DAC_SHIFT`` are taken at ``t = 0`` of each dwell, so a dwell never mixes old and new settings
-   * - ``loop_enable`` written to 1 mid-dwell
-     - used from the next sweep to start
+     - ``AVERAGE`` and ``LOCK_POINT`` are taken at ``t = 0`` and ``DAC_SHIFT``
+       at ``t = 255`` for the DAC words of the next dwell, so a dwell never
+       mixes old and new settings
+   * - ``loop_enable`` written mid-dwell
+     - taken in the cycle of pixel 0, when the partitions register ``e``. A
+       sweep whose pixel 0 follows the write uses the new value, and a sweep
+       in progress keeps its ``e``
+   * - ``loop_enable`` written to 1 while BIST runs
+     - lost. BIST holds ``loop_enable`` at 0 from its start to the end of its
+       third pass. ``rx_reset`` in the same write is taken
+   * - ``ALARM`` clear against a new event on the same bit in the same cycle
+     - the event wins, and the bit stays set
 
 BIST
 ----
@@ -547,11 +604,16 @@ macros with March C- at the core clock through their BIST ports:
 #. port B of the science SRAM over 256 addresses, 2,560 cycles.
 
 The two ports of the science SRAM are never tested together. Every functional
-memory enable is held low for one cycle before and after each change of a BIST
-enable. When the test ends, ``BIST_RESULT`` shows done and the fail bits, the
-memories are initialized as after reset, and ``bist_busy`` falls once that
-initialization is done. Software then rewrites the gains and any code matrix of
-its own, and sets ``loop_enable``.
+memory enable is held low for at least one cycle before and after each change
+of a BIST enable. When the test ends, ``BIST_RESULT`` shows done and the fail
+bits, the memories are initialized as after reset, and ``bist_busy`` falls once
+that initialization is done. Software then rewrites the gains and any code
+matrix of its own, and sets ``loop_enable``.
+
+``bist_busy`` falls at most 10,520 cycles (76.5 us) after the command: up to
+4,608 waiting for the start (Requests that meet), 5,840 of test (the three
+passes with eight idle cycles around each change of a BIST enable) and about 70
+of initialization.
 
 Resets and initialization
 -------------------------
@@ -586,7 +648,8 @@ writes nothing while ``rst_n`` is low. If ``rst_n`` pulses low during a
 transaction, the rest of that transaction is ignored, and the next transaction
 (after ``spi_cs_n`` has been high) works normally. While the receiver is in
 reset it forms no words. The DAC bus and the science stream are quiet while
-``rst_n`` is low and until the first dwell starts.
+``rst_n`` is low and until the first dwell starts, though ``sci_clk`` runs
+from the end of the reset.
 
 ``rst_n`` resets every register to the value in the register table, so after a
 reset ``loop_enable`` is 0 and every DAC word is 0x8000 until software sets

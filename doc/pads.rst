@@ -5,28 +5,52 @@ The ring holds 64 pads, 16 on each side, with a ``sg13g2_Corner`` cell in
 each corner and I/O fillers in every gap, so no two pads abut. Every pad has
 a 70 um bond pad outside it. The order below runs once around the die, from
 the south end of the west side up, along the north side to the east, down the
-east side and back along the south side. Each pad's RTL instance is
-``u_pad_<signal>``, with bus bits written out (``u_pad_adc_data0``) and supply
-pads named by side (``u_pad_vdd_w0``).
+east side and back along the south side. This is the board's pinout (Statement
+of Work, Pads): the ADC group on the west, the DAC bus and row strobes on the
+north, the science stream and SPI on the east, and clock, reset, frame sync,
+the test pins and ``alarm`` on the south.
 
-Positions are the pad centre along its side, in microns from the die's lower
-left corner, on the die of 2086.56 um a side. Inputs use ``sg13g2_IOPadIn``,
-outputs the 30 mA pad except ``alarm`` (16 mA), and ``spi_miso`` the 30 mA
-tri-state pad, driven while ``spi_cs_n`` is low. Both of the kit's tri-state
-pads have delay tables that end at 10 pF, and timing adds the pad's own input
-capacitance (0.25 pF at 16 mA, 0.34 pF at 30 mA) to the board's 10 pF, so
-``spi_miso`` stands 0.3 pF over its table at either strength. The 30 mA pad
-is kept for its faster edge into the full board load.
+Each pad's RTL instance is ``u_pad_<signal>``, with bus bits written out
+(``u_pad_adc_data0``), and its cell is ``u_cell`` inside that wrapper. Supply
+pads are named by side (``u_pad_vdd_w0``, ``u_pad_iovss_n``).
 
-Placement follows these rules:
+Placement
+---------
+
+The floorplan places each side's pads in board order at a pitch of 90 um.
+The corner cell, the bond pad and the seal ring offset take 320 um at each
+end, which leaves 1,446.56 um on a die of 2,086.56 um. Sixteen pitches use
+1,440 um, and the rest is split between the two ends, so the first pad's edge
+is at 328 um and its centre at 368 um. Positions below are pad centres along
+the side, measured from the die's lower left corner (x on the north and south
+sides, y on the west and east sides). We read every pad's cell and centre back
+from the chip's floorplan database built at commit 8829dfd, and all 64 agree
+with the list.
 
 - The ADC group fills the west side. ``adc_dco`` has four data pads below it
-  and four above, with ``adc_fco`` next to it.
-- ``dac_clk`` sits mid-north between its I/O supply pair, with four data pads
+  and ``adc_fco`` and four data pads above.
+- ``dac_clk`` sits mid-north between its I/O supply pair, with four bus pads
   on each side.
 - ``clk`` sits mid-south between the core pair ``vdd_s1`` and ``vss_s1``.
 - Each side has one I/O supply pair. The north side has no core pair, so the
   north band draws its supply through the core ring from the west and east.
+
+Cells and supplies
+------------------
+
+Inputs use ``sg13g2_IOPadIn``. Outputs use the 30 mA pad, except ``alarm``
+(16 mA), and ``spi_miso`` uses the 30 mA tri-state pad, which drives while
+``spi_cs_n`` is low and releases the pin while it is high. The four supply
+rings run through the pads, fillers and corners by abutment, and every pad
+cell joins all four. A signal pad's outside pin runs from ``IOVDD`` (3.3 V),
+and its side towards the core from ``VDD`` (1.2 V).
+
+Every tri-state pad of the kit, at 4, 16 or 30 mA and with or without an input
+stage, has delay tables that end at 10 pF, while its own pin capacitance (0.34
+pF for the 30 mA pad at the slow corner) adds to the board's 10 pF. The
+``spi_miso`` pad therefore stands 0.34 pF beyond its tables (Chip integration
+notes, Open items). The outputs without a tri-state stage carry no pin
+capacitance, and their tables reach 15 pF (16 mA) and 30 pF (30 mA).
 
 .. list-table::
    :header-rows: 1
@@ -36,388 +60,518 @@ Placement follows these rules:
      - position (um)
      - cell
      - signal
-     - direction
+     - dir
+     - drive (mA)
+     - supply
    * - 1
      - west
-     - y = 368
+     - 368
      - ``sg13g2_IOPadVdd``
-     - VDD
-     - core supply
+     - -
+     - power
+     - -
+     - ``VDD`` (1.2 V)
    * - 2
      - west
-     - y = 458
+     - 458
      - ``sg13g2_IOPadVss``
-     - VSS
-     - core ground
+     - -
+     - ground
+     - -
+     - ``VSS``
    * - 3
      - west
-     - y = 548
+     - 548
      - ``sg13g2_IOPadIOVdd``
-     - IOVDD
-     - I/O supply
+     - -
+     - power
+     - -
+     - ``IOVDD`` (3.3 V)
    * - 4
      - west
-     - y = 638
+     - 638
      - ``sg13g2_IOPadIn``
      - ``adc_data[0]``
-     - input
+     - in
+     - -
+     - ``IOVDD`` (3.3 V)
    * - 5
      - west
-     - y = 728
+     - 728
      - ``sg13g2_IOPadIn``
      - ``adc_data[1]``
-     - input
+     - in
+     - -
+     - ``IOVDD`` (3.3 V)
    * - 6
      - west
-     - y = 818
+     - 818
      - ``sg13g2_IOPadIn``
      - ``adc_data[2]``
-     - input
+     - in
+     - -
+     - ``IOVDD`` (3.3 V)
    * - 7
      - west
-     - y = 908
+     - 908
      - ``sg13g2_IOPadIn``
      - ``adc_data[3]``
-     - input
+     - in
+     - -
+     - ``IOVDD`` (3.3 V)
    * - 8
      - west
-     - y = 998
+     - 998
      - ``sg13g2_IOPadIn``
      - ``adc_dco``
-     - input
+     - in
+     - -
+     - ``IOVDD`` (3.3 V)
    * - 9
      - west
-     - y = 1088
+     - 1088
      - ``sg13g2_IOPadIn``
      - ``adc_fco``
-     - input
+     - in
+     - -
+     - ``IOVDD`` (3.3 V)
    * - 10
      - west
-     - y = 1178
+     - 1178
      - ``sg13g2_IOPadIn``
      - ``adc_data[4]``
-     - input
+     - in
+     - -
+     - ``IOVDD`` (3.3 V)
    * - 11
      - west
-     - y = 1268
+     - 1268
      - ``sg13g2_IOPadIn``
      - ``adc_data[5]``
-     - input
+     - in
+     - -
+     - ``IOVDD`` (3.3 V)
    * - 12
      - west
-     - y = 1358
+     - 1358
      - ``sg13g2_IOPadIn``
      - ``adc_data[6]``
-     - input
+     - in
+     - -
+     - ``IOVDD`` (3.3 V)
    * - 13
      - west
-     - y = 1448
+     - 1448
      - ``sg13g2_IOPadIn``
      - ``adc_data[7]``
-     - input
+     - in
+     - -
+     - ``IOVDD`` (3.3 V)
    * - 14
      - west
-     - y = 1538
+     - 1538
      - ``sg13g2_IOPadIOVss``
-     - IOVSS
-     - I/O ground
+     - -
+     - ground
+     - -
+     - ``IOVSS``
    * - 15
      - west
-     - y = 1628
+     - 1628
      - ``sg13g2_IOPadVss``
-     - VSS
-     - core ground
+     - -
+     - ground
+     - -
+     - ``VSS``
    * - 16
      - west
-     - y = 1718
+     - 1718
      - ``sg13g2_IOPadVdd``
-     - VDD
-     - core supply
+     - -
+     - power
+     - -
+     - ``VDD`` (1.2 V)
    * - 17
      - north
-     - x = 368
+     - 368
      - ``sg13g2_IOPadOut30mA``
      - ``row_frame_start``
-     - output
+     - out
+     - 30
+     - ``IOVDD`` (3.3 V)
    * - 18
      - north
-     - x = 458
+     - 458
      - ``sg13g2_IOPadOut30mA``
      - ``row_advance``
-     - output
+     - out
+     - 30
+     - ``IOVDD`` (3.3 V)
    * - 19
      - north
-     - x = 548
+     - 548
      - ``sg13g2_IOPadOut30mA``
      - ``dac_addr[0]``
-     - output
+     - out
+     - 30
+     - ``IOVDD`` (3.3 V)
    * - 20
      - north
-     - x = 638
+     - 638
      - ``sg13g2_IOPadOut30mA``
      - ``dac_addr[1]``
-     - output
+     - out
+     - 30
+     - ``IOVDD`` (3.3 V)
    * - 21
      - north
-     - x = 728
+     - 728
      - ``sg13g2_IOPadOut30mA``
      - ``dac_data[0]``
-     - output
+     - out
+     - 30
+     - ``IOVDD`` (3.3 V)
    * - 22
      - north
-     - x = 818
+     - 818
      - ``sg13g2_IOPadOut30mA``
      - ``dac_data[1]``
-     - output
+     - out
+     - 30
+     - ``IOVDD`` (3.3 V)
    * - 23
      - north
-     - x = 908
+     - 908
      - ``sg13g2_IOPadOut30mA``
      - ``dac_data[2]``
-     - output
+     - out
+     - 30
+     - ``IOVDD`` (3.3 V)
    * - 24
      - north
-     - x = 998
+     - 998
      - ``sg13g2_IOPadOut30mA``
      - ``dac_data[3]``
-     - output
+     - out
+     - 30
+     - ``IOVDD`` (3.3 V)
    * - 25
      - north
-     - x = 1088
+     - 1088
      - ``sg13g2_IOPadIOVdd``
-     - IOVDD
-     - I/O supply
+     - -
+     - power
+     - -
+     - ``IOVDD`` (3.3 V)
    * - 26
      - north
-     - x = 1178
+     - 1178
      - ``sg13g2_IOPadOut30mA``
      - ``dac_clk``
-     - output
+     - out
+     - 30
+     - ``IOVDD`` (3.3 V)
    * - 27
      - north
-     - x = 1268
+     - 1268
      - ``sg13g2_IOPadIOVss``
-     - IOVSS
-     - I/O ground
+     - -
+     - ground
+     - -
+     - ``IOVSS``
    * - 28
      - north
-     - x = 1358
+     - 1358
      - ``sg13g2_IOPadOut30mA``
      - ``dac_data[4]``
-     - output
+     - out
+     - 30
+     - ``IOVDD`` (3.3 V)
    * - 29
      - north
-     - x = 1448
+     - 1448
      - ``sg13g2_IOPadOut30mA``
      - ``dac_data[5]``
-     - output
+     - out
+     - 30
+     - ``IOVDD`` (3.3 V)
    * - 30
      - north
-     - x = 1538
+     - 1538
      - ``sg13g2_IOPadOut30mA``
      - ``dac_data[6]``
-     - output
+     - out
+     - 30
+     - ``IOVDD`` (3.3 V)
    * - 31
      - north
-     - x = 1628
+     - 1628
      - ``sg13g2_IOPadOut30mA``
      - ``dac_data[7]``
-     - output
+     - out
+     - 30
+     - ``IOVDD`` (3.3 V)
    * - 32
      - north
-     - x = 1718
+     - 1718
      - ``sg13g2_IOPadOut30mA``
      - ``dac_load``
-     - output
+     - out
+     - 30
+     - ``IOVDD`` (3.3 V)
    * - 33
      - east
-     - y = 1718
+     - 1718
      - ``sg13g2_IOPadVdd``
-     - VDD
-     - core supply
+     - -
+     - power
+     - -
+     - ``VDD`` (1.2 V)
    * - 34
      - east
-     - y = 1628
+     - 1628
      - ``sg13g2_IOPadVss``
-     - VSS
-     - core ground
+     - -
+     - ground
+     - -
+     - ``VSS``
    * - 35
      - east
-     - y = 1538
+     - 1538
      - ``sg13g2_IOPadOut30mA``
      - ``sci_frame``
-     - output
+     - out
+     - 30
+     - ``IOVDD`` (3.3 V)
    * - 36
      - east
-     - y = 1448
+     - 1448
      - ``sg13g2_IOPadOut30mA``
      - ``sci_data[3]``
-     - output
+     - out
+     - 30
+     - ``IOVDD`` (3.3 V)
    * - 37
      - east
-     - y = 1358
+     - 1358
      - ``sg13g2_IOPadOut30mA``
      - ``sci_data[2]``
-     - output
+     - out
+     - 30
+     - ``IOVDD`` (3.3 V)
    * - 38
      - east
-     - y = 1268
+     - 1268
      - ``sg13g2_IOPadOut30mA``
      - ``sci_data[1]``
-     - output
+     - out
+     - 30
+     - ``IOVDD`` (3.3 V)
    * - 39
      - east
-     - y = 1178
+     - 1178
      - ``sg13g2_IOPadOut30mA``
      - ``sci_data[0]``
-     - output
+     - out
+     - 30
+     - ``IOVDD`` (3.3 V)
    * - 40
      - east
-     - y = 1088
+     - 1088
      - ``sg13g2_IOPadIOVss``
-     - IOVSS
-     - I/O ground
+     - -
+     - ground
+     - -
+     - ``IOVSS``
    * - 41
      - east
-     - y = 998
+     - 998
      - ``sg13g2_IOPadOut30mA``
      - ``sci_clk``
-     - output
+     - out
+     - 30
+     - ``IOVDD`` (3.3 V)
    * - 42
      - east
-     - y = 908
+     - 908
      - ``sg13g2_IOPadIOVdd``
-     - IOVDD
-     - I/O supply
+     - -
+     - power
+     - -
+     - ``IOVDD`` (3.3 V)
    * - 43
      - east
-     - y = 818
+     - 818
      - ``sg13g2_IOPadTriOut30mA``
      - ``spi_miso``
-     - tri-state output
+     - out, tri-state
+     - 30
+     - ``IOVDD`` (3.3 V)
    * - 44
      - east
-     - y = 728
+     - 728
      - ``sg13g2_IOPadIn``
      - ``spi_mosi``
-     - input
+     - in
+     - -
+     - ``IOVDD`` (3.3 V)
    * - 45
      - east
-     - y = 638
+     - 638
      - ``sg13g2_IOPadIn``
      - ``spi_cs_n``
-     - input
+     - in
+     - -
+     - ``IOVDD`` (3.3 V)
    * - 46
      - east
-     - y = 548
+     - 548
      - ``sg13g2_IOPadIn``
      - ``spi_sclk``
-     - input
+     - in
+     - -
+     - ``IOVDD`` (3.3 V)
    * - 47
      - east
-     - y = 458
+     - 458
      - ``sg13g2_IOPadVss``
-     - VSS
-     - core ground
+     - -
+     - ground
+     - -
+     - ``VSS``
    * - 48
      - east
-     - y = 368
+     - 368
      - ``sg13g2_IOPadVdd``
-     - VDD
-     - core supply
+     - -
+     - power
+     - -
+     - ``VDD`` (1.2 V)
    * - 49
      - south
-     - x = 1718
+     - 1718
      - ``sg13g2_IOPadVss``
-     - VSS
-     - core ground
+     - -
+     - ground
+     - -
+     - ``VSS``
    * - 50
      - south
-     - x = 1628
+     - 1628
      - ``sg13g2_IOPadVdd``
-     - VDD
-     - core supply
+     - -
+     - power
+     - -
+     - ``VDD`` (1.2 V)
    * - 51
      - south
-     - x = 1538
+     - 1538
      - ``sg13g2_IOPadVss``
-     - VSS
-     - core ground
+     - -
+     - ground
+     - -
+     - ``VSS``
    * - 52
      - south
-     - x = 1448
+     - 1448
      - ``sg13g2_IOPadVdd``
-     - VDD
-     - core supply
+     - -
+     - power
+     - -
+     - ``VDD`` (1.2 V)
    * - 53
      - south
-     - x = 1358
+     - 1358
      - ``sg13g2_IOPadOut16mA``
      - ``alarm``
-     - output
+     - out
+     - 16
+     - ``IOVDD`` (3.3 V)
    * - 54
      - south
-     - x = 1268
+     - 1268
      - ``sg13g2_IOPadIn``
      - ``test_mode``
-     - input
+     - in
+     - -
+     - ``IOVDD`` (3.3 V)
    * - 55
      - south
-     - x = 1178
+     - 1178
      - ``sg13g2_IOPadIOVss``
-     - IOVSS
-     - I/O ground
+     - -
+     - ground
+     - -
+     - ``IOVSS``
    * - 56
      - south
-     - x = 1088
+     - 1088
      - ``sg13g2_IOPadVss``
-     - VSS
-     - core ground
+     - -
+     - ground
+     - -
+     - ``VSS``
    * - 57
      - south
-     - x = 998
+     - 998
      - ``sg13g2_IOPadIn``
      - ``clk``
-     - input
+     - in
+     - -
+     - ``IOVDD`` (3.3 V)
    * - 58
      - south
-     - x = 908
+     - 908
      - ``sg13g2_IOPadVdd``
-     - VDD
-     - core supply
+     - -
+     - power
+     - -
+     - ``VDD`` (1.2 V)
    * - 59
      - south
-     - x = 818
+     - 818
      - ``sg13g2_IOPadIOVdd``
-     - IOVDD
-     - I/O supply
+     - -
+     - power
+     - -
+     - ``IOVDD`` (3.3 V)
    * - 60
      - south
-     - x = 728
+     - 728
      - ``sg13g2_IOPadIn``
      - ``scan_en``
-     - input
+     - in
+     - -
+     - ``IOVDD`` (3.3 V)
    * - 61
      - south
-     - x = 638
+     - 638
      - ``sg13g2_IOPadIn``
      - ``frame_sync``
-     - input
+     - in
+     - -
+     - ``IOVDD`` (3.3 V)
    * - 62
      - south
-     - x = 548
+     - 548
      - ``sg13g2_IOPadIn``
      - ``rst_n``
-     - input
+     - in
+     - -
+     - ``IOVDD`` (3.3 V)
    * - 63
      - south
-     - x = 458
+     - 458
      - ``sg13g2_IOPadVdd``
-     - VDD
-     - core supply
+     - -
+     - power
+     - -
+     - ``VDD`` (1.2 V)
    * - 64
      - south
-     - x = 368
+     - 368
      - ``sg13g2_IOPadVss``
-     - VSS
-     - core ground
+     - -
+     - ground
+     - -
+     - ``VSS``

@@ -10,10 +10,11 @@ built in IHP SG13G2 at 137.5 MHz inside a 64-pad ring.
 
 This is the architecture part of the specification. What is seen at the pins
 and registers is in the Kimbolton-CDM interface specification, and the
-partition's ports and arithmetic are in Lane pair partition. Sizes, areas and
-cell counts below are planned estimates until the first synthesis and floorplan
-measure them. Macro sizes come from the kit's LEF and timing figures from its
-Liberty tables.
+partition's ports and arithmetic are in Lane pair partition. Cell counts and
+the die outline are those of the frozen netlist. The band heights and region
+areas of the floorplan are planned figures, which the floorplan notes replace
+with measured ones. Macro sizes come from the kit's LEF and timing figures
+from its Liberty tables.
 
 Levels and units
 ----------------
@@ -30,30 +31,38 @@ partition. The rest is top-level logic in ``kimbolton``.
      - module
      - instances
      - contents
-     - own cells (planned)
+     - own logic cells (planned)
    * - top
      - ``kimbolton``
      - 1
      - pad ring, receiver, averager, sequencer, code store, DAC output, frame
        writer, SPI port, registers, memory access, BIST controller, clocks,
        resets and test muxes
-     - 9,300
+     - 9,326
    * - partition
      - ``lane_pair``
      - ``u_pair0`` (columns 0 and 1), ``u_pair1`` (columns 2 and 3)
      - two ``pi_lane``, gain and integrator SRAMs, BIST collars, memory access
        and initialization
-     - 13,800 each
+     - 13,826 each
 
-The Statement of Work estimates about 31,000 cells for the chip. The first
-synthesis, with the flow's delay-driven mapping and parallel-prefix adders,
-gives 13,826 logic cells for each ``lane_pair`` and 9,326 for the chip's own
-logic, so 36,978 in all (the sign-off count of logic cells, buffers and ties aside). ``GAIN_WIDTH``
-sets the multiplier size and is the sizing parameter, but it moves the total by
-only about 150 cells for every two bits, so no value in the accepted range of 12
-to 16 reaches the estimate. We set it to 12, the value nearest the estimate, and
-correct the planned size to 37,000 cells: 9,300 at the top and 13,800 in each
-partition. The design is neither padded nor cut to reach a planned size.
+The Statement of Work estimates about 31,000 cells for the chip. The planned
+size is that of the frozen netlist at ``GAIN_WIDTH`` = 12: 36,978 logic cells,
+13,826 in each ``lane_pair`` and 9,326 at the top. Logic cells are the figure
+of the sign-off command's size check, which counts the cells of each level's
+synthesized netlist with buffers and tie cells aside, and the top without its
+partitions. The same netlists hold 39,961 standard cells when buffers and ties
+are counted as well (14,806 in each ``lane_pair`` and 10,349 at the top), and
+the die is sized from that full count and its area (Outline at RTL freeze).
+Both counts come from the synthesized netlists of commit 8829dfd, whose RTL is
+the one frozen at commit b33df78. The logic count is the same as at the
+first synthesis.
+
+``GAIN_WIDTH`` sets the width of the multipliers and is the sizing parameter.
+A wider gain only adds cells, so 12, the smallest value that the Statement of
+Work accepts, is the one nearest the estimate, and the first synthesis set it
+there. No value in the accepted range reaches 31,000, and the design is
+neither padded nor cut to reach a planned size.
 
 .. list-table::
    :header-rows: 1
@@ -424,9 +433,9 @@ Floorplan
 ---------
 
 The die is square and sized from 53% starting utilization, counted as the
-standard cells of both levels plus the SRAMs over the core area. The cell area
-is planned, and the first synthesis replaces it. The measured outline is kept
-in the floorplan notes.
+standard cells of both levels plus the SRAMs over the core area. The table
+below is the estimate made before synthesis, and Outline at RTL freeze derives
+the outline again from the frozen netlist's cell area.
 
 .. list-table::
    :header-rows: 1
@@ -643,8 +652,8 @@ Main risks
 - SRAM input hold at the slow corner has about 0.07 ns before OCV and depends on
   the SRAM clock slew staying at about 0.16 ns or below.
 - The core height has 49 um of slack and the width none, and the partitions run
-  at 53% of their free area. Every figure rests on the planned cell area until
-  the first synthesis.
+  at 53% of their free area. These band figures rest on planned cell areas,
+  and the floorplan notes give the measured ones.
 - The forwarded core/2 interfaces allow 0.55 ns between data and clock pad
   paths and are balanced by hand across corners.
 - The ADC capture hold depends on keeping the ``adc_dco`` insertion delay below

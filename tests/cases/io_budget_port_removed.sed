@@ -1,0 +1,1 @@
+/^port\tdac_load\t/d
