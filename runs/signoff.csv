@@ -1,20 +1,20 @@
 name,figure,value
 kimbolton,bench_dwell_cycles,256
 kimbolton,bench_loop_cycles,92
-kimbolton,cell_area_um2,219709
+kimbolton,cell_area_um2,219889
 kimbolton,core_area_um2,1.93967e+06
 kimbolton,die_area_um2,4.35373e+06
-kimbolton,excepted_endpoints,1340
+kimbolton,excepted_endpoints,1336
 kimbolton,exceptions,24
-kimbolton,hold_slack_ns,0.035508
+kimbolton,hold_slack_ns,0.037292
 kimbolton,max_delays_ns,7.2727
 kimbolton,multicycles,3
 kimbolton,period_ns,7.2727
-kimbolton,power_mw,62.2596
-kimbolton,setup_slack_ns,-0.502787
+kimbolton,power_mw,62.0989
+kimbolton,setup_slack_ns,0.0617
 kimbolton,synth_cells,10389
-kimbolton,timed_endpoints,15864
-kimbolton,wire_length_um,1.4947e+06
+kimbolton,timed_endpoints,15862
+kimbolton,wire_length_um,1.47792e+06
 lane_pair,bench_dwell_cycles,256
 lane_pair,bench_loop_cycles,92
 lane_pair,cell_area_um2,259423

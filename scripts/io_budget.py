@@ -285,8 +285,9 @@ def delay_text(delays):
 # every endpoint (kind, check, flag, slack, endpoint, startpoint), and its sdc
 # rows the port constraints as the timer read them.
 SETUP_CHECKS = {"setup", "recovery", "output setup", "path delay", "max delay", "clock gating setup",
-                "data check setup"}
-HOLD_CHECKS = {"hold", "removal", "output hold", "min delay", "clock gating hold", "data check hold"}
+                "data check setup", "latch setup"}
+HOLD_CHECKS = {"hold", "removal", "output hold", "min delay", "clock gating hold", "data check hold",
+               "latch hold"}
 CORNER_ORDER = ("slow", "typ", "fast")
 
 
@@ -432,6 +433,15 @@ def build_rows(level, ports, recorders, tables):
     return rows, corners
 
 
+def not_passed(report):
+    checks = report.get("checks", {})
+    names = [name for name, check in checks.items()
+             if isinstance(check, dict) and check.get("status") not in ("pass", "n/a")]
+    if not names:
+        return ""
+    return ", with " + ", ".join(f"{name} {checks[name]['status']}" for name in names)
+
+
 def render(level, label, report, rows, corners):
     corner_names = " / ".join(corner.split("_")[0] for corner in corners)
     lines = [
@@ -447,7 +457,7 @@ def render(level, label, report, rows, corners):
         "dash marks a port that carries no such check: a clock pin, a pin held by case analysis, or the",
         "hold side of an asynchronous pin. The budgets are derived in the timing constraints.",
         "",
-        f"The run's verdict was {report.get('verdict', 'not given')}.",
+        f"The run's verdict was {report.get('verdict', 'not given')}{not_passed(report)}.",
         "",
         ".. list-table::",
         "   :header-rows: 1",
