@@ -413,8 +413,11 @@ defined.
 Open items
 ----------
 
-The rows of ``signoff/pending`` stand as follows after run full-2. The
-partition signs off, and every item below belongs to the chip.
+After run full-3 (commit 31d7c12) ``signoff/pending`` holds one row. The
+partition signs off. The chip passes every other check of the sign-off
+command except the record of figures, which had moved since run full-2 and
+was renewed on the same databases, so this item alone keeps the chip from
+being signed off.
 
 .. list-table::
    :header-rows: 1
@@ -422,25 +425,9 @@ partition signs off, and every item below belongs to the chip.
    * - item
      - figure
      - state
-   * - setup at the slow corner, func and bist
-     - -0.503 ns on one path, ``u_sequencer.time_ahead[0]_reg`` to
-       ``u_pad_dac_addr1.core_reg``, across about 1 mm to the north pad flops
-     - the ECO stage repairs setup with both corners loaded, where the
-       forwarded ports read 3.7 ns short and take the repair's effort. Flat
-       timing across both levels reads the same path at -0.60 ns, and hold
-       passes in every mode
-   * - clock slew at the typical corner
-     - 167 ps against 150 ps on 13 clock pins of the frame writer's gated tree
-     - cause not yet found
    * - ``spi_miso`` pad load
      - 10.35 pF against the 10 pF end of the pad's tables
      - no pad of the kit removes it (below)
-   * - partition IR drop share in the targets script
-     - 1.23% (``VDD``) and 1.00% (``VSS``) against 1%, on the script's default
-       activity (118 mW against 15.5 mW on the workload)
-     - with the chip's drop at the partition pins each copy stays within 3%
-       per rail (2.08% on ``VDD``), and the command's ir check passes at both
-       levels on the workload
 
 ``spi_miso`` load
 ~~~~~~~~~~~~~~~~~

@@ -103,6 +103,27 @@ without the SRAMs. A dash means that the stage did not produce the figure.
      - 0
      - 0
      - 219,891
+   * - full-3
+     - 31d7c12
+     - ``lane_pair``
+     - GDS, full sign-off, PASS (``--release`` PASS)
+     - +0.074
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 259,423
+   * - full-3
+     - 31d7c12
+     - ``kimbolton``
+     - GDS with seal ring and fill, full sign-off, not signed off
+       (``spi_miso`` load pending)
+     - +0.062 (registers +0.293)
+     - 0
+     - +0.037
+     - 0
+     - 0
+     - 219,889
 
 Run place-1 (commit a23ea22) gave the same timing and areas within 40 um2,
 but its partition had the scan stitching fault of ``scan_sim_1.rst``. Run
@@ -145,3 +166,14 @@ threads, and the chip's ECO and final stages were run again from commits
 describes. The partition was not rerun after 64d1e64, since the later
 change finds no rebuffer chain in it. Both levels were judged with
 ``signoff run --record``.
+
+- ``chip_trials_3.rst``: the forwarded-clock latency with two corners
+  loaded, four chip trials, and scan-mode hold after routing.
+- ``full_pass_3.rst``: the release run, one ``make signoff`` from a fresh
+  clone, with the cause and fix of each class of full-2's misses. Layout
+  pictures after routing: ``lane_pair_route.png`` and ``kimbolton_route.png``.
+- ``simulations_full_3.rst``: loop bound, BIST with planted faults and scan
+  shift on the final netlists of full-3.
+
+Run full-3 was made with ``make signoff`` from a fresh clone of the commit
+named, with an empty build folder, at eight threads.

@@ -65,3 +65,25 @@ Trials
      - global route -0.351 ns, routed +0.293 ns, ECO +0.293 ns with hold
        +0.039 ns (both corners loaded, forwarded ports left out)
      - yes
+
+Trial 3d was then judged by the sign-off command (``--only clocks,slack``)
+on its final database. Setup passed (+0.062 ns, at ``sci_data[2]``) and the
+clock edges passed (the frame writer's registers had come from 2.97 to
+2.44 ns, against the tree's mean of 2.42 ns), but scan-mode hold failed:
+
+.. code-block:: text
+
+   fail hold/scan/slow_1p08V_125C: -0.025339 ns, u_spi_port.write_toggle_reg/Q to u_spi_port.u_sync_request.stage[1]_reg/D
+   fail hold/scan/typ_1p20V_25C:   -0.078461 ns, 8 of 3695 endpoints miss
+   fail hold/scan/fast_1p32V_m40C: -0.11329 ns, request_data[24]_reg/Q to mem_wdata[24]_reg/D; 16 of 3695 endpoints miss
+
+The ECO stage now adds delay cells where scan mode leaves hold under
+0.05 ns, no more than each endpoint's setup slack in operation pays for. On
+the same routed database it added 27 cells in one round, and each corner
+timed alone then read hold of at least +0.04 ns in func, bist and scan, and
+setup of at least +0.06 ns. This is the flow of the release run, full-3.
+
+Two of the trials missed, and their changes were taken out again. Moving
+gates next to the pads pulled a shared control net to them (3b). Holding
+the DAC tap back to the latest launching register put a hold delay cell on
+that register's output, shared by every path from it (3c).

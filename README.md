@@ -10,47 +10,53 @@ two PI lanes with their gain and integrator SRAMs and is placed twice. The chip
 has eight SRAM macros, a BIST controller, an SPI register port, a science
 stream and a 64-pad ring.
 
-**Status: second full pass, RTL frozen, partition signed off, chip not yet.**
-Both levels reach a GDS, the chip's with seal ring and fill. In run full-2
-(commit 116e56b) the partition `lane_pair` ends SIGNOFF PASS and the chip
-SIGNOFF OPEN, with 27 checks passed, DRC and LVS clean. Its remaining
-misses are one DAC pad path (-0.50 ns at the slow corner), clock
-edges of 167 ps on the frame writer's gated tree and the `spi_miso` pad's
-load at the end of the kit's tables; each stands in `signoff/pending` with
-its figure. The RTL is frozen: the die and core outline that goes with it is
-derived in the architecture plan (Outline at RTL freeze), and later changes
-are ECOs.
+**Status: release 1.0 (commit 31d7c12, run full-3). The partition is
+signed off; the chip is not signed off.** One `make signoff` from a fresh
+clone built both levels to GDS, the chip's with seal ring and fill. The
+partition `lane_pair` ends SIGNOFF PASS, and `signoff run --release` passes
+at that level. The chip passes 29 of the command's checks, timing, clocks,
+DRC, LVS and IR drop among them, but stays open on one item: the `spi_miso`
+pad drives the board's 10 pF plus its own 0.34 pF, past the 10 pF end of the
+tables of every pad in the kit that can release the pin. That row stands in
+`signoff/pending`, so the chip cannot be signed off with this kit and this
+board load, and `--release` was not run at the chip. The release run's record
+check also failed, because the chip's figures had moved from run full-2; they
+were renewed on the same databases afterwards (`runs/full_pass_3.rst`).
 
-![Chip after routing, run full-2](runs/kimbolton_route.png)
+![Chip after routing, run full-3](runs/kimbolton_route_small.png)
 
 ## Targets and results
 
-Figures of run full-2 come from `signoff run` at each level on the databases
-that `make` built from commit 116e56b, unless the row names another run.
+Figures come from run full-3: `make signoff` from a fresh clone of commit
+31d7c12, at eight threads, unless the row names another run.
 
 | target (Statement of Work) | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at the slow corner with 5% OCV and 0.22 ns uncertainty | 137.5 MHz (7.2727 ns) | partition +0.116 ns (+0.074 ns at the output ports), pass; chip -0.503 ns on one path into the DAC pad flop `u_pad_dac_addr1`, all other 3,690 endpoints met | full-2, 116e56b |
-| hold at the fast corner, 50 ps uncertainty | 0 ns or more | partition +0.048 ns; chip passes in func, bist and scan (scan-mode hold and removal at the tester pins repaired) | full-2, 116e56b |
-| loop latency, last ADC word at the pins to last DAC word | at most 96 core cycles | 92, on RTL, the synthesized and the final netlist (gatesim, four starts each) | full-2, 116e56b |
-| all 256 loops updated in every dwell | 256 core cycles | 256 | full-2, 116e56b |
-| BIST pass on every macro | 8 of 8 | 8 of 8 (`BIST_RESULT` 0x300) on RTL and both netlists | full-2, 116e56b |
-| cells | about 31,000 (estimate) | 39,961 cells at synthesis (14,806 in each `lane_pair`, 10,349 at the top); the planned size is corrected to 37,000 logic cells | synthesis, c5ed306 |
-| starting utilization | 53% | 51.8% (die 2,086.56 um square, core 1,394.40 x 1,391.04 um) | plan, Outline at RTL freeze |
-| scan chains | 4, within 10% of the mean | 1,206, 1,205, 1,205 and 1,205 flops (0.06% from the mean); the scan shift simulation flushes all four on the final netlists | targets script, full-2 |
-| static IR drop | 3% per rail (2% chip, 1% partition) | command on the workload: partition 0.088% (VDD) and 0.080% (VSS), chip 0.344% and 0.287%; the targets script, on default activity, reads the partition at 1.23% and 1.00% | full-2, 116e56b |
-| DRC and LVS, seal ring and fill | clean | both levels DRC (with fill density) and LVS clean | full-2, 116e56b |
-| macro paths, 0.3 ns setup slack | 0.3 ns | 0.418 ns worst (science SRAM read data to its BIST register), pass | macro slack script, full-2 |
-| coverage of the RTL | 90% of lines and branches | 100% and 100% at both levels | full-2, 116e56b |
-| mutants caught by the bench | 26 of 30, 14 of 20 in control logic | chip 26 of 30 and 18 of 20, partition 28 of 30 and 15 of 20 | full-2, 116e56b |
+| core clock, setup at the slow corner with 5% OCV and 0.22 ns uncertainty | 137.5 MHz (7.2727 ns) | chip +0.293 ns at registers, +0.062 ns at the output ports (`sci_data[2]`); partition +0.074 ns; flat timing across both levels +0.005 ns | full-3, 31d7c12 |
+| hold, every mode and corner | 0 ns or more | chip +0.037 ns (func, bist and scan), partition +0.048 ns; flat timing +0.011 ns (scan, fast) | full-3, 31d7c12 |
+| clock edges at the typical corner | at most 150 ps | chip 93 ps worst, partition pass | full-3, 31d7c12 |
+| loop latency, last ADC word at the pins to last DAC word | at most 96 core cycles | 92, on RTL, the synthesized and the final netlist (gatesim, four starts each) | full-3, 31d7c12 |
+| all 256 loops updated in every dwell | 256 core cycles | 256 | full-3, 31d7c12 |
+| BIST pass on every macro, and a fault found | 8 of 8 | `BIST_RESULT` 0x300; each of 18 planted stuck bits flags exactly its macro, on RTL and the final netlists | full-3, 31d7c12 |
+| planned size | 31,000 cells (estimate) | 36,978 logic cells at `GAIN_WIDTH` 12 (13,826 in each `lane_pair`, 9,326 at the top); 39,961 with buffers and ties | full-3, 31d7c12 |
+| outline | at most 4,353,734 um2 | 2,086.56 um square, 4,353,733 um2 | full-3, 31d7c12 |
+| scan chains | 4, within 10% of the mean | 1,206, 1,205, 1,205 and 1,205 flops (0.06%); the scan shift simulation flushes all four on the final netlists | full-3, 31d7c12 |
+| static IR drop | 3% per rail (2% chip, 1% partition) | command on the workload: chip 0.349%, partition 0.088%; targets script, sum at a partition copy on the workload, 0.290% (VDD) and 0.244% (VSS) | full-3 databases, targets script of 39b2916 |
+| DRC and LVS, seal ring and fill | clean | both levels clean, fill density included | full-3, 31d7c12 |
+| macro paths, 0.3 ns setup slack | 0.3 ns | 0.488 ns worst (code SRAM read data) | full-3, 31d7c12 |
+| `spi_miso` load | at most the pad's table, 10 pF | 10.35 pF, **open** (kit's pad tables) | full-3, 31d7c12 |
+| coverage of the RTL | 90% of lines and branches | 100% and 100% at both levels | full-3, 31d7c12 |
+| mutants caught by the bench | 26 of 30, 14 of 20 in control logic | chip 26 of 30 and 18 of 20, partition 28 of 30 and 15 of 20 | full-3, 31d7c12 |
+| power on the workload, typical corner | (reported) | chip 62.1 mW, partition 15.5 mW | full-3, 31d7c12 |
 
 ## Tools
 
 The project needs these tools on the path: `signoff` (the sign-off command;
-only its SIGNOFF PASS counts as signed off), `yosys`, `openroad`,
-`verilator`, `iverilog`, `klayout` and Python 3. The kit is IHP SG13G2 under
-`$PDK_ROOT/ihp-sg13g2`. The flow reads the OpenROAD platform files of that kit
-under `$FLOW_HOME/platforms/ihp-sg13g2` at run time.
+only its SIGNOFF PASS counts as signed off), `yosys`, `openroad`, `sta`,
+`verilator`, `iverilog`, `klayout` and Python 3 with `tkinter` for the I/O
+budget table. The kit is IHP SG13G2 under `$PDK_ROOT/ihp-sg13g2`. The flow
+reads the OpenROAD platform files of that kit under
+`$FLOW_HOME/platforms/ihp-sg13g2` at run time.
 
 ## Flow
 
@@ -62,9 +68,18 @@ cells, final netlist, extraction and GDS; for the chip also the merge of the
 partition, the seal ring and metal fill). The `eco` stage repairs the routed
 database on the route stage's extraction: hold delay cells that sit on
 setup misses are taken out, then electrical, setup and hold repair run, and
-only the nets that changed are routed again. Each stage saves its database
-as `build/LEVEL/N_STAGE.odb`. `make lane_pair-views` writes the partition's
-abstract and one timing view a corner, and the chip reads them.
+only the nets that changed are routed again; at the chip it also adds delay
+cells where scan mode leaves hold short. Every flow session loads the slow
+and the fast corner, and with both loaded OpenSTA times the forwarded DAC
+and science ports against a clock latency that mixes the corners, so paths
+to those port clocks are left out of the flow's sessions and only the
+sign-off command, one corner at a time, judges them. Each stage saves its
+database as `build/LEVEL/N_STAGE.odb`, and a stage runs again only when the
+content of one of its inputs changed. `make lane_pair-views` writes the
+partition's abstract and one timing view a corner, each corner in a session
+of its own, and the chip reads them. `make handoff` writes the hand-off
+views of both levels from the final databases and reads each back (see the
+integration notes).
 
 ## Test command
 
@@ -73,11 +88,12 @@ self-test, the flow through global placement of `lane_pair` with its gate
 (a constraint that matches nothing, an unconstrained endpoint, an illegal
 macro or an unconnected supply fails it) and its floorplan check, the chip
 through placement on the partition's placement views with its floorplan and
-scan check, the scan shift and four-state reset simulations, `signoff run
+scan check, the scan shift and four-state reset simulations, the BIST
+fault and macro pin check on the RTL and the synthesized netlists, `signoff run
 --early` on both levels, and `signoff run --only
 lock,design,bench,coverage,mutants` on both levels. Each of the project's own
 checks also runs once on a bad input from `tests/cases/`, where it must fail.
-The run ends with a line `N passed, M failed` and takes about eleven minutes
+The run ends with a line `N passed, M failed` and takes about twenty minutes
 on 15 cores.
 
 `make signoff` builds both levels from the checkout to GDS (about two hours on
@@ -86,8 +102,10 @@ then the project's own checks on the final databases: the scan shift and
 four-state reset simulations of the final netlists, flat timing across both
 levels in every mode at both corners, the 0.3 ns macro slack check, and the
 targets report (utilization of the flat content, clock skew and insertion
-delay, chain lengths, clock gates, IR drop share by level). Each own check
-then runs on its bad input.
+delay, chain lengths, clock gates, the IR drop sum on the workload's power),
+and the BIST fault and macro pin check on the final netlists. Each own check
+then runs on its bad input, and `make handoff` ends the run.
+`make io-budget` writes `doc/io_budget.rst` from the chip's sign-off timing.
 
 ## Layout of the repository
 
@@ -105,19 +123,22 @@ then runs on its bad input.
 
 ## Open items
 
-- One chip path misses setup by 0.503 ns at the slow corner: from the
-  sequencer to the DAC pad flop `u_pad_dac_addr1.core_reg`, across about
-  1 mm. The ECO stage repairs setup with both corners loaded, where the
-  forwarded ports read 3.7 ns short and take the repair's effort; the next
-  step is setup repair in a session with the slow corner alone. Flat timing
-  across both levels reads the same path at -0.601 ns.
-- Clock edges of 167 ps against 150 ps on 13 pins of the frame writer's
-  gated tree, at the typical corner, cause not yet found.
-- `spi_miso` drives the board's 10 pF plus its own 0.34 pF, past the end of
-  the tables of every tri-state pad in the kit (10 pF).
-- The targets script reads the partition's IR drop at 1.23% (VDD) and 1.00%
-  (VSS) against its 1% share, on OpenSTA's default activity (118 mW against
-  15.5 mW on the workload); the command's ir check passes at both levels on
-  the workload.
-- The chip's levels check passes on the partition's SIGNOFF PASS. Every
-  miss and its figure is in `signoff/pending`.
+- **The chip is not signed off.** `spi_miso` drives the board's 10 pF plus
+  the pad's own 0.34 pF (10.35 pF), past the 10 pF end of the tables of
+  every pad in the kit that can release the pin; the output-only pads reach
+  further but cannot release it while `spi_cs_n` is high. A board load of
+  9.65 pF or less would be inside the tables. The row stands in
+  `signoff/pending`.
+- Run full-3's own `make signoff` ran the targets script of its commit,
+  which judged the IR drop on default activity and failed; the script of
+  commit 39b2916, which uses the workload's power, passes on the same
+  databases. The release run's record check failed on figures that had
+  moved since run full-2, and `runs/signoff.csv` now holds run full-3's.
+- A `frame_sync` that is already high when `rst_n` rises counts as a rising
+  edge (the RTL is frozen; the integration notes ask the board to hold it
+  low through reset).
+- The chip's main clock tree has leaves up to 1 ns after its mean at the
+  slow corner. Timing passes with it, and `runs/chip_trials_3.rst` records
+  a trial that did not cure it.
+- The BIST fault check plants one stuck read-data bit per polarity and port;
+  address, coupling and write-path faults are not planted.
