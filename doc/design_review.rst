@@ -119,20 +119,25 @@ Plan review
        port A, then port B over 256 addresses each.
      - ``test=bist`` passes with ``BIST_RESULT`` 0x300, a pass on every
        macro, on RTL and on the synthesized and final netlists (gatesim, run
-       full-1). ``make bist-faults`` forces a stuck read-data bit, at 0 and
-       at 1, on each port of each macro while that port's BIST enable is
-       high, as test-only fault planting in a bench of its own. Each of the 18
-       faults sets exactly its macro's fail bit (0x101 to 0x180), and the run
-       without a fault gives 0x300, on the RTL and on the synthesized and
-       final netlists of both levels. The result has one bit for both
+       full-1). ``make bist-faults`` plants one stuck bit at a time on the
+       macro pins while that port's BIST enable is high, as test-only fault
+       planting in a bench of its own: a read-data bit at 0 and at 1 on each
+       of the nine ports, an address bit at 0 on each BIST address pin, and a
+       data bit at 1 on each BIST data pin. Each of these 36 faults sets
+       exactly its macro's fail bit (0x101 to 0x180), and the run without a
+       fault gives 0x300, on the RTL and on the synthesized and final
+       netlists of both levels. The same address and data faults on the
+       functional pins (17 cases) are missed, because the macro takes its
+       address and data from the BIST pins while BIST runs. They stay in the
+       bench as listed misses: the functional wiring into each macro is
+       covered by neither BIST nor scan. The result has one bit for both
        science ports, so it cannot show which port failed. A checker on the
        science SRAM pins finds no cycle with both ports enabled in any bench
        run, so the two ports never meet on one address. ``make
        bist-faults-bad`` keeps port A enabled through the port B pass and
        cuts the lane pair compare, and the check fails on the port conflict
-       and on the twelve lane pair faults. Only one stuck read-data bit per
-       polarity and port is planted; address, coupling and write-path faults
-       are not.
+       and on the 24 lane pair faults on the read-data and BIST pins.
+       Coupling faults are not planted.
    * - R8
      - At 1,000 x 460 um the partition's cells filled 57.5% of the area left by
        its macros, against 53% planned, and a 2.0 mm die left 10 um a side for

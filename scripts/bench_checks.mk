@@ -1,13 +1,18 @@
 # BIST FAULTS AND MACRO PIN RULES
-# The fault bench plants a stuck read-data bit on each macro port in turn and
-# runs every main bench run under the macro pin checks, on the RTL and on the
+# The fault bench plants one stuck bit at a time on each macro port and runs
+# every main bench run under the macro pin checks, on the RTL and on the
 # netlists of BIST_STAGE: the synthesized netlists by default, or those that
-# scripts/write_netlist.tcl writes from a stage database (6_final).
+# scripts/write_netlist.tcl writes from a stage database (6_final). Faults on
+# the read-data and BIST pins must be caught. Faults on the functional address
+# and write-data pins run side by side with them and must stay missed, as
+# tb/bist_fault_misses.txt lists, because the macro ignores those pins while
+# BIST runs. BIST_FAULT_MISSES points the check at another list.
 # bist-faults-bad runs it on a copy of the RTL with the enable guard, the
 # science port split and the lane pair compare cut, and must fail.
 BIST_STAGE ?= 1_synth
 BIST_CHECK := scripts/bist_fault_sim.sh
-BIST_BENCH := tb/kimbolton_fault_tb.sv tb/sram_guard_check.sv tb/sram_port_check.sv scripts/kit_state_cells.v
+BIST_BENCH := tb/kimbolton_fault_tb.sv tb/sram_guard_check.sv tb/sram_port_check.sv scripts/kit_state_cells.v \
+  tb/bist_fault_misses.txt
 
 ifeq ($(BIST_STAGE),1_synth)
 BIST_NETLISTS = $(OWN_DB)/kimbolton/1_synth.v $(OWN_DB)/lane_pair/1_synth.v

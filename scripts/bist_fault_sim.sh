@@ -6,6 +6,7 @@ work=$1
 here=$(dirname "$0")
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 timeout_s=${BIST_RUN_TIMEOUT:-7200}
+misses=${BIST_FAULT_MISSES:-tb/bist_fault_misses.txt}
 
 fail() {
   echo "BIST FAULTS FAIL $*"
@@ -23,7 +24,7 @@ else
   partition=$3
   edit=
 fi
-for file in design.json tb/kimbolton_fault_tb.sv tb/sram_guard_check.sv tb/sram_port_check.sv \
+for file in design.json tb/kimbolton_fault_tb.sv tb/sram_guard_check.sv tb/sram_port_check.sv "$misses" \
     "$here/kit_state_cells.v" ${edit:+"$edit"} ${chip:+"$chip"} ${partition:+"$partition"}; do
   [ -s "$file" ] || fail "missing $file"
 done
@@ -104,21 +105,23 @@ else
   [ "$(grep -cE '^\s*RM_IHPSG13_' "$chip")" -eq 2 ] || fail "$chip does not hold exactly two macros"
   [ "$(grep -cE '^\s*RM_IHPSG13_' "$partition")" -eq 3 ] || fail "$partition does not hold exactly three macros"
   {
-    echo "\`define CODE_DOUT   dut.$code.A_DOUT"
-    echo "\`define CODE_EN     dut.$code.A_BIST_EN"
+    for pin in DOUT ADDR DIN BIST_ADDR BIST_DIN BIST_EN; do
+      echo "\`define CODE_$pin dut.$code.A_$pin"
+    done
     for pair in 0 1; do
       pair_name=pair$pair
-      echo "\`define GAIN${pair}_DOUT  dut.${!pair_name}.$gain.A_DOUT"
-      echo "\`define GAIN${pair}_EN    dut.${!pair_name}.$gain.A_BIST_EN"
-      echo "\`define BANK${pair}0_DOUT dut.${!pair_name}.$bank0.A_DOUT"
-      echo "\`define BANK${pair}0_EN   dut.${!pair_name}.$bank0.A_BIST_EN"
-      echo "\`define BANK${pair}1_DOUT dut.${!pair_name}.$bank1.A_DOUT"
-      echo "\`define BANK${pair}1_EN   dut.${!pair_name}.$bank1.A_BIST_EN"
+      for pin in DOUT ADDR DIN BIST_ADDR BIST_DIN BIST_EN; do
+        echo "\`define GAIN${pair}_$pin dut.${!pair_name}.$gain.A_$pin"
+        echo "\`define BANK${pair}0_$pin dut.${!pair_name}.$bank0.A_$pin"
+        echo "\`define BANK${pair}1_$pin dut.${!pair_name}.$bank1.A_$pin"
+      done
     done
-    echo "\`define SCI_A_DOUT  dut.$science.A_DOUT"
-    echo "\`define SCI_A_EN    dut.$science.A_BIST_EN"
-    echo "\`define SCI_B_DOUT  dut.$science.B_DOUT"
-    echo "\`define SCI_B_EN    dut.$science.B_BIST_EN"
+    for pin in DOUT ADDR DIN BIST_ADDR BIST_DIN BIST_EN; do
+      echo "\`define SCI_A_$pin dut.$science.A_$pin"
+    done
+    for pin in DOUT ADDR BIST_ADDR BIST_DIN BIST_EN; do
+      echo "\`define SCI_B_$pin dut.$science.B_$pin"
+    done
   } > "$work/kimbolton_fault_sites.svh"
 fi
 
@@ -126,13 +129,14 @@ fi
 verilator --binary --timing -Wno-fatal --top-module kimbolton_fault_tb -Itb -DFUNCTIONAL "${defines[@]}" \
   --Mdir "$work/obj" -j 2 "${models[@]}" "${design[@]}" \
   tb/sram_guard_check.sv tb/sram_port_check.sv tb/kimbolton_fault_tb.sv > "$work/build.log" 2>&1 \
-  || { grep -A4 '%Error' "$work/build.log" | head -30; fail "build, log $work/build.log"; }
+  || { grep -A4 '%Error' "$work/build.log" | head -30 || true; fail "build, log $work/build.log"; }
 
 # RUNS
-# The fault run and every run of the main bench, two at a time.
+# The two fault runs first, side by side, then every run of the main bench,
+# two at a time.
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 mapfile -t runs < <(python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]')
-runs=("+test=faults" "${runs[@]}")
+runs=("+test=faults" "+test=faults_functional" "${runs[@]}")
 names=()
 for run in "${runs[@]}"; do
   name=$(echo "$run" | sed -e 's/+//g' -e 's/test=//' -e 's/ /,/g')
@@ -151,10 +155,15 @@ failures=0
 {
   echo "BIST fault simulation on $mode ${chip:-} ${partition:-} ${edit:+with $edit}"
   echo
-  printf '%-14s %-6s %-12s %-11s %-16s %s\n' run bench "guard fails" "port fails" "BIST_EN changes" "both ports on"
+  printf '%-18s %-6s %-12s %-11s %-16s %s\n' run bench "guard fails" "port fails" "BIST_EN changes" "both ports on"
 } > "$summary"
 for name in "${names[@]}"; do
   log=$work/$name.log
+  if [ ! -s "$log" ]; then
+    echo "BIST FAULTS FAIL run $name: no log $log"
+    failures=$((failures + 1))
+    continue
+  fi
   bench=FAIL
   if grep -q '^BENCH PASS' "$log" && ! grep -q 'BENCH FAIL' "$log"; then
     bench=PASS
@@ -165,7 +174,7 @@ for name in "${names[@]}"; do
   port_fails=$(grep '^MACRO PIN CHECKED .* ports: ' "$log" | awk '{s += $(NF-1)} END {print s + 0}')
   changes_min=$(grep '^MACRO PIN CHECKED .* guard: ' "$log" | sed 's/.* \([0-9]*\) BIST_EN changes.*/\1/' | sort -n | head -1)
   both=$(grep '^MACRO PIN CHECKED .* ports: ' "$log" | sed 's/.* \([0-9]*\) with both ports enabled.*/\1/')
-  printf '%-14s %-6s %-12s %-11s %-16s %s\n' "$name" "$bench" "$guard_fails" "$port_fails" "${changes_min:--}" "${both:--}" >> "$summary"
+  printf '%-18s %-6s %-12s %-11s %-16s %s\n' "$name" "$bench" "$guard_fails" "$port_fails" "${changes_min:--}" "${both:--}" >> "$summary"
   grep -h '^MACRO PIN FAIL .* guard: ' "$log" | head -3 || true
   grep -h '^MACRO PIN FAIL .* ports: ' "$log" | head -3 || true
   problem=
@@ -173,7 +182,7 @@ for name in "${names[@]}"; do
   [ "$guard_lines" -eq 9 ] && [ "$port_lines" -eq 1 ] || problem="$problem, $guard_lines guard and $port_lines port checkers reported, not 9 and 1"
   [ "$guard_fails" -eq 0 ] || problem="$problem, $guard_fails guard failures"
   [ "$port_fails" -eq 0 ] || problem="$problem, $port_fails port failures"
-  if [ "$name" = faults ] || [ "$name" = bist ]; then
+  if [ "$name" = faults ] || [ "$name" = faults_functional ] || [ "$name" = bist ]; then
     [ "${changes_min:-0}" -gt 0 ] || problem="$problem, a macro saw no BIST_EN change"
   fi
   if [ -n "$problem" ]; then
@@ -182,19 +191,85 @@ for name in "${names[@]}"; do
   fi
 done
 
-# Nine sites, each stuck at 0 and at 1, and one run with no fault.
+# FAULT CASES
+# One case with no fault. On each of the nine ports a read-data bit stuck at
+# 0 and at 1, a BIST address bit stuck at 0 and a BIST write-data bit stuck
+# at 1, all of which must be caught. On the functional pins an address bit
+# stuck at 0 on every port and a write-data bit stuck at 1 on the eight that
+# write in function, which must match the list of misses.
+cases=54
+declare -A outcome
+declare -A listed
+declare -A source
+order=()
+for name in faults faults_functional; do
+  [ -s "$work/$name.log" ] || continue
+  grep -h 'planted [0-9]* times' "$work/$name.log" || true
+  while IFS= read -r line; do
+    if [[ $line =~ ^FAULT\ (PASS|MISS)\ (.+):\ BIST_RESULT\ 0x[0-9a-f]+,\ expected\ 0x[0-9a-f]+$ ]]; then
+      case_name=${BASH_REMATCH[2]}
+      if [ -n "${outcome[$case_name]:-}" ]; then
+        echo "BIST FAULTS FAIL case $case_name reported more than once"
+        failures=$((failures + 1))
+      else
+        order+=("$case_name")
+      fi
+      outcome[$case_name]=${BASH_REMATCH[1]}
+      source[$case_name]=$work/$name.log
+    else
+      echo "BIST FAULTS FAIL unparsed line in $work/$name.log: $line"
+      failures=$((failures + 1))
+    fi
+  done < <(grep -h '^FAULT' "$work/$name.log" || true)
+done
+
+while IFS= read -r entry; do
+  case $entry in
+    '' | '#'*) continue ;;
+  esac
+  if [ -n "${listed[$entry]:-}" ]; then
+    echo "BIST FAULTS FAIL $misses lists $entry twice"
+    failures=$((failures + 1))
+  elif [ -z "${outcome[$entry]:-}" ]; then
+    echo "BIST FAULTS FAIL $misses lists $entry, which no fault run reported"
+    failures=$((failures + 1))
+  fi
+  listed[$entry]=1
+done < "$misses"
+
+caught=0
+missed=0
 {
   echo
-  grep -h '^FAULT ' "$work/faults.log" || true
+  printf '%-6s %-7s %s\n' result listed case
 } >> "$summary"
-faults_passed=$(grep -c '^FAULT PASS' "$work/faults.log" || true)
-faults_missed=$(grep -c '^FAULT MISS' "$work/faults.log" || true)
-grep -h '^FAULT MISS' "$work/faults.log" || true
-if [ "$faults_passed" -ne 19 ] || [ "$faults_missed" -ne 0 ]; then
-  echo "BIST FAULTS FAIL $faults_passed of 19 fault cases passed, $faults_missed missed, log $work/faults.log"
+for case_name in "${order[@]}"; do
+  result=${outcome[$case_name]}
+  if [ -n "${listed[$case_name]:-}" ]; then
+    printf '%-6s %-7s %s\n' "$result" yes "$case_name" >> "$summary"
+    if [ "$result" = MISS ]; then
+      missed=$((missed + 1))
+    else
+      echo "BIST FAULTS FAIL listed case $case_name was caught, $misses must be updated"
+      failures=$((failures + 1))
+    fi
+  else
+    printf '%-6s %-7s %s\n' "$result" no "$case_name" >> "$summary"
+    if [ "$result" != PASS ]; then
+      echo "BIST FAULTS FAIL case $case_name missed, log ${source[$case_name]}"
+      failures=$((failures + 1))
+    elif [ "$case_name" != none ]; then
+      caught=$((caught + 1))
+    fi
+  fi
+done
+if [ ${#order[@]} -ne $cases ]; then
+  echo "BIST FAULTS FAIL ${#order[@]} fault cases reported, not $cases"
   failures=$((failures + 1))
 fi
+[ "${outcome[none]:-}" = PASS ] || { echo "BIST FAULTS FAIL the case without a fault did not pass"; failures=$((failures + 1)); }
 
 cat "$summary"
-[ $failures -eq 0 ] || fail "$failures problems on $mode, summary $summary"
-echo "BIST FAULTS PASS $mode: 19 fault cases and ${#names[@]} runs, no macro pin failure"
+[ $failures -eq 0 ] || fail "$failures problems on $mode, $caught faults caught, $missed listed misses, summary $summary"
+echo "BIST FAULTS PASS $mode: $caught faults caught, $missed listed misses (functional address and data pins)," \
+  "fault-free case clean, ${#names[@]} runs, no macro pin failure"

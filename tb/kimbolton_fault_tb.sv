@@ -113,80 +113,163 @@ module kimbolton_fault_tb;
 `ifdef NETLIST_SITES
   `include "kimbolton_fault_sites.svh"
 `else
-  `define CODE_DOUT   dut.u_code_store.u_code_ram.u_macro.A_DOUT
-  `define CODE_EN     dut.u_code_store.u_code_ram.u_macro.A_BIST_EN
-  `define GAIN0_DOUT  dut.u_pair0.u_gain_ram.u_macro.A_DOUT
-  `define GAIN0_EN    dut.u_pair0.u_gain_ram.u_macro.A_BIST_EN
-  `define BANK00_DOUT dut.u_pair0.u_int0_ram.u_macro.A_DOUT
-  `define BANK00_EN   dut.u_pair0.u_int0_ram.u_macro.A_BIST_EN
-  `define BANK01_DOUT dut.u_pair0.u_int1_ram.u_macro.A_DOUT
-  `define BANK01_EN   dut.u_pair0.u_int1_ram.u_macro.A_BIST_EN
-  `define GAIN1_DOUT  dut.u_pair1.u_gain_ram.u_macro.A_DOUT
-  `define GAIN1_EN    dut.u_pair1.u_gain_ram.u_macro.A_BIST_EN
-  `define BANK10_DOUT dut.u_pair1.u_int0_ram.u_macro.A_DOUT
-  `define BANK10_EN   dut.u_pair1.u_int0_ram.u_macro.A_BIST_EN
-  `define BANK11_DOUT dut.u_pair1.u_int1_ram.u_macro.A_DOUT
-  `define BANK11_EN   dut.u_pair1.u_int1_ram.u_macro.A_BIST_EN
-  `define SCI_A_DOUT  dut.u_frame_writer.u_sci_ram.u_macro.A_DOUT
-  `define SCI_A_EN    dut.u_frame_writer.u_sci_ram.u_macro.A_BIST_EN
-  `define SCI_B_DOUT  dut.u_frame_writer.u_sci_ram.u_macro.B_DOUT
-  `define SCI_B_EN    dut.u_frame_writer.u_sci_ram.u_macro.B_BIST_EN
+  `define CODE_DOUT       dut.u_code_store.u_code_ram.u_macro.A_DOUT
+  `define CODE_ADDR       dut.u_code_store.u_code_ram.u_macro.A_ADDR
+  `define CODE_DIN        dut.u_code_store.u_code_ram.u_macro.A_DIN
+  `define CODE_BIST_ADDR  dut.u_code_store.u_code_ram.u_macro.A_BIST_ADDR
+  `define CODE_BIST_DIN   dut.u_code_store.u_code_ram.u_macro.A_BIST_DIN
+  `define CODE_BIST_EN    dut.u_code_store.u_code_ram.u_macro.A_BIST_EN
+  `define GAIN0_DOUT      dut.u_pair0.u_gain_ram.u_macro.A_DOUT
+  `define GAIN0_ADDR      dut.u_pair0.u_gain_ram.u_macro.A_ADDR
+  `define GAIN0_DIN       dut.u_pair0.u_gain_ram.u_macro.A_DIN
+  `define GAIN0_BIST_ADDR dut.u_pair0.u_gain_ram.u_macro.A_BIST_ADDR
+  `define GAIN0_BIST_DIN  dut.u_pair0.u_gain_ram.u_macro.A_BIST_DIN
+  `define GAIN0_BIST_EN   dut.u_pair0.u_gain_ram.u_macro.A_BIST_EN
+  `define BANK00_DOUT      dut.u_pair0.u_int0_ram.u_macro.A_DOUT
+  `define BANK00_ADDR      dut.u_pair0.u_int0_ram.u_macro.A_ADDR
+  `define BANK00_DIN       dut.u_pair0.u_int0_ram.u_macro.A_DIN
+  `define BANK00_BIST_ADDR dut.u_pair0.u_int0_ram.u_macro.A_BIST_ADDR
+  `define BANK00_BIST_DIN  dut.u_pair0.u_int0_ram.u_macro.A_BIST_DIN
+  `define BANK00_BIST_EN   dut.u_pair0.u_int0_ram.u_macro.A_BIST_EN
+  `define BANK01_DOUT      dut.u_pair0.u_int1_ram.u_macro.A_DOUT
+  `define BANK01_ADDR      dut.u_pair0.u_int1_ram.u_macro.A_ADDR
+  `define BANK01_DIN       dut.u_pair0.u_int1_ram.u_macro.A_DIN
+  `define BANK01_BIST_ADDR dut.u_pair0.u_int1_ram.u_macro.A_BIST_ADDR
+  `define BANK01_BIST_DIN  dut.u_pair0.u_int1_ram.u_macro.A_BIST_DIN
+  `define BANK01_BIST_EN   dut.u_pair0.u_int1_ram.u_macro.A_BIST_EN
+  `define GAIN1_DOUT      dut.u_pair1.u_gain_ram.u_macro.A_DOUT
+  `define GAIN1_ADDR      dut.u_pair1.u_gain_ram.u_macro.A_ADDR
+  `define GAIN1_DIN       dut.u_pair1.u_gain_ram.u_macro.A_DIN
+  `define GAIN1_BIST_ADDR dut.u_pair1.u_gain_ram.u_macro.A_BIST_ADDR
+  `define GAIN1_BIST_DIN  dut.u_pair1.u_gain_ram.u_macro.A_BIST_DIN
+  `define GAIN1_BIST_EN   dut.u_pair1.u_gain_ram.u_macro.A_BIST_EN
+  `define BANK10_DOUT      dut.u_pair1.u_int0_ram.u_macro.A_DOUT
+  `define BANK10_ADDR      dut.u_pair1.u_int0_ram.u_macro.A_ADDR
+  `define BANK10_DIN       dut.u_pair1.u_int0_ram.u_macro.A_DIN
+  `define BANK10_BIST_ADDR dut.u_pair1.u_int0_ram.u_macro.A_BIST_ADDR
+  `define BANK10_BIST_DIN  dut.u_pair1.u_int0_ram.u_macro.A_BIST_DIN
+  `define BANK10_BIST_EN   dut.u_pair1.u_int0_ram.u_macro.A_BIST_EN
+  `define BANK11_DOUT      dut.u_pair1.u_int1_ram.u_macro.A_DOUT
+  `define BANK11_ADDR      dut.u_pair1.u_int1_ram.u_macro.A_ADDR
+  `define BANK11_DIN       dut.u_pair1.u_int1_ram.u_macro.A_DIN
+  `define BANK11_BIST_ADDR dut.u_pair1.u_int1_ram.u_macro.A_BIST_ADDR
+  `define BANK11_BIST_DIN  dut.u_pair1.u_int1_ram.u_macro.A_BIST_DIN
+  `define BANK11_BIST_EN   dut.u_pair1.u_int1_ram.u_macro.A_BIST_EN
+  `define SCI_A_DOUT      dut.u_frame_writer.u_sci_ram.u_macro.A_DOUT
+  `define SCI_A_ADDR      dut.u_frame_writer.u_sci_ram.u_macro.A_ADDR
+  `define SCI_A_DIN       dut.u_frame_writer.u_sci_ram.u_macro.A_DIN
+  `define SCI_A_BIST_ADDR dut.u_frame_writer.u_sci_ram.u_macro.A_BIST_ADDR
+  `define SCI_A_BIST_DIN  dut.u_frame_writer.u_sci_ram.u_macro.A_BIST_DIN
+  `define SCI_A_BIST_EN   dut.u_frame_writer.u_sci_ram.u_macro.A_BIST_EN
+  `define SCI_B_DOUT      dut.u_frame_writer.u_sci_ram.u_macro.B_DOUT
+  `define SCI_B_ADDR      dut.u_frame_writer.u_sci_ram.u_macro.B_ADDR
+  `define SCI_B_BIST_ADDR dut.u_frame_writer.u_sci_ram.u_macro.B_BIST_ADDR
+  `define SCI_B_BIST_DIN  dut.u_frame_writer.u_sci_ram.u_macro.B_BIST_DIN
+  `define SCI_B_BIST_EN   dut.u_frame_writer.u_sci_ram.u_macro.B_BIST_EN
 `endif
 
   localparam int SITES = 9;
 
-  // bit of BIST_RESULT, and the read-data bit held at 0 or at 1
+  // bit of BIST_RESULT, then the faulty bit of each class
   localparam int RESULT_BIT [SITES] = '{0, 1, 2, 3, 4, 5, 6, 7, 7};
   localparam int LOW_BIT [SITES] = '{5, 12, 63, 31, 40, 1, 47, 9, 30};
   localparam int HIGH_BIT [SITES] = '{58, 33, 0, 32, 17, 62, 20, 31, 2};
+  localparam int ADDRESS_BIT [SITES] = '{5, 5, 5, 5, 5, 5, 5, 7, 7};
+  localparam int WRITE_BIT [SITES] = '{44, 7, 26, 51, 3, 38, 60, 14, -1};
+  localparam int BIST_ADDRESS_BIT [SITES] = '{0, 1, 2, 3, 4, 5, 0, 6, 3};
+  localparam int BIST_WRITE_BIT [SITES] = '{19, 50, 8, 41, 29, 55, 12, 23, 6};
 
   string site_name [SITES] = '{
-    "u_code_ram A_DOUT",
-    "u_pair0 u_gain_ram A_DOUT",
-    "u_pair0 u_int0_ram A_DOUT",
-    "u_pair0 u_int1_ram A_DOUT",
-    "u_pair1 u_gain_ram A_DOUT",
-    "u_pair1 u_int0_ram A_DOUT",
-    "u_pair1 u_int1_ram A_DOUT",
-    "u_sci_ram A_DOUT",
-    "u_sci_ram B_DOUT"
+    "u_code_ram A",
+    "u_pair0 u_gain_ram A",
+    "u_pair0 u_int0_ram A",
+    "u_pair0 u_int1_ram A",
+    "u_pair1 u_gain_ram A",
+    "u_pair1 u_int0_ram A",
+    "u_pair1 u_int1_ram A",
+    "u_sci_ram A",
+    "u_sci_ram B"
   };
 
   // FAULT PLANTING, TEST ONLY
-  // A stuck read-data bit is forced on the macro pins while the BIST enable of
-  // that port is high, so functional reads before and after the test, which
-  // the pin monitors judge against the model, see a good memory.
+  // One stuck bit is forced on the macro pins while the BIST enable of that
+  // port is high, so functional reads before and after the test, which the
+  // pin monitors judge against the model, see a good memory. The macro takes
+  // address and write data from its BIST pins while BIST_EN is high, so
+  // faults on the functional pins (A_ADDR, A_DIN, B_ADDR) are expected to be
+  // missed and are planted in a run of their own.
+  typedef enum {
+    READ_LOW,
+    READ_HIGH,
+    ADDRESS_LOW,
+    WRITE_HIGH,
+    BIST_ADDRESS_LOW,
+    BIST_WRITE_HIGH
+  } fault_kind_t;
+
   int fault_site = -1;
-  bit fault_value;
+  fault_kind_t fault_kind;
   int fault_planted = 0;
 
-  `define FAULT_SITE(INDEX, DOUT, ENABLE) \
+  `define FAULT_SITE(INDEX, DOUT, ADDR, BIST_ADDR, BIST_DIN, ENABLE) \
     always @(posedge ENABLE) \
-      if (fault_site == INDEX) begin \
-        if (fault_value) \
-          force DOUT[HIGH_BIT[INDEX]] = 1'b1; \
-        else \
-          force DOUT[LOW_BIT[INDEX]] = 1'b0; \
+      if (fault_site == INDEX && fault_kind != WRITE_HIGH) begin \
+        case (fault_kind) \
+          READ_LOW         : force DOUT[LOW_BIT[INDEX]] = 1'b0; \
+          READ_HIGH        : force DOUT[HIGH_BIT[INDEX]] = 1'b1; \
+          ADDRESS_LOW      : force ADDR[ADDRESS_BIT[INDEX]] = 1'b0; \
+          BIST_ADDRESS_LOW : force BIST_ADDR[BIST_ADDRESS_BIT[INDEX]] = 1'b0; \
+          BIST_WRITE_HIGH  : force BIST_DIN[BIST_WRITE_BIT[INDEX]] = 1'b1; \
+          default          : ; \
+        endcase \
         fault_planted++; \
       end \
     always @(negedge ENABLE) begin \
       release DOUT[HIGH_BIT[INDEX]]; \
       release DOUT[LOW_BIT[INDEX]]; \
+      release ADDR[ADDRESS_BIT[INDEX]]; \
+      release BIST_ADDR[BIST_ADDRESS_BIT[INDEX]]; \
+      release BIST_DIN[BIST_WRITE_BIT[INDEX]]; \
     end
 
-  `FAULT_SITE(0, `CODE_DOUT, `CODE_EN)
-  `FAULT_SITE(1, `GAIN0_DOUT, `GAIN0_EN)
-  `FAULT_SITE(2, `BANK00_DOUT, `BANK00_EN)
-  `FAULT_SITE(3, `BANK01_DOUT, `BANK01_EN)
-  `FAULT_SITE(4, `GAIN1_DOUT, `GAIN1_EN)
-  `FAULT_SITE(5, `BANK10_DOUT, `BANK10_EN)
-  `FAULT_SITE(6, `BANK11_DOUT, `BANK11_EN)
-  `FAULT_SITE(7, `SCI_A_DOUT, `SCI_A_EN)
-  `FAULT_SITE(8, `SCI_B_DOUT, `SCI_B_EN)
+  `define FAULT_WRITE(INDEX, DIN, ENABLE) \
+    always @(posedge ENABLE) \
+      if (fault_site == INDEX && fault_kind == WRITE_HIGH) begin \
+        force DIN[WRITE_BIT[INDEX]] = 1'b1; \
+        fault_planted++; \
+      end \
+    always @(negedge ENABLE) \
+      release DIN[WRITE_BIT[INDEX]];
+
+  // The lint takes a force on a macro input pin for an assignment to an
+  // input, but the force simulates as intended.
+  /* verilator lint_off ASSIGNIN */
+  `FAULT_SITE(0, `CODE_DOUT, `CODE_ADDR, `CODE_BIST_ADDR, `CODE_BIST_DIN, `CODE_BIST_EN)
+  `FAULT_SITE(1, `GAIN0_DOUT, `GAIN0_ADDR, `GAIN0_BIST_ADDR, `GAIN0_BIST_DIN, `GAIN0_BIST_EN)
+  `FAULT_SITE(2, `BANK00_DOUT, `BANK00_ADDR, `BANK00_BIST_ADDR, `BANK00_BIST_DIN, `BANK00_BIST_EN)
+  `FAULT_SITE(3, `BANK01_DOUT, `BANK01_ADDR, `BANK01_BIST_ADDR, `BANK01_BIST_DIN, `BANK01_BIST_EN)
+  `FAULT_SITE(4, `GAIN1_DOUT, `GAIN1_ADDR, `GAIN1_BIST_ADDR, `GAIN1_BIST_DIN, `GAIN1_BIST_EN)
+  `FAULT_SITE(5, `BANK10_DOUT, `BANK10_ADDR, `BANK10_BIST_ADDR, `BANK10_BIST_DIN, `BANK10_BIST_EN)
+  `FAULT_SITE(6, `BANK11_DOUT, `BANK11_ADDR, `BANK11_BIST_ADDR, `BANK11_BIST_DIN, `BANK11_BIST_EN)
+  `FAULT_SITE(7, `SCI_A_DOUT, `SCI_A_ADDR, `SCI_A_BIST_ADDR, `SCI_A_BIST_DIN, `SCI_A_BIST_EN)
+  `FAULT_SITE(8, `SCI_B_DOUT, `SCI_B_ADDR, `SCI_B_BIST_ADDR, `SCI_B_BIST_DIN, `SCI_B_BIST_EN)
+
+  // Port B of the science SRAM only reads in function, with B_WEN and B_DIN
+  // tied low, so it has no functional write-data fault. BIST does write
+  // through B_BIST_DIN.
+  `FAULT_WRITE(0, `CODE_DIN, `CODE_BIST_EN)
+  `FAULT_WRITE(1, `GAIN0_DIN, `GAIN0_BIST_EN)
+  `FAULT_WRITE(2, `BANK00_DIN, `BANK00_BIST_EN)
+  `FAULT_WRITE(3, `BANK01_DIN, `BANK01_BIST_EN)
+  `FAULT_WRITE(4, `GAIN1_DIN, `GAIN1_BIST_EN)
+  `FAULT_WRITE(5, `BANK10_DIN, `BANK10_BIST_EN)
+  `FAULT_WRITE(6, `BANK11_DIN, `BANK11_BIST_EN)
+  `FAULT_WRITE(7, `SCI_A_DIN, `SCI_A_BIST_EN)
+  /* verilator lint_on ASSIGNIN */
 
   // BIST WITH ONE FAULT
   // Each test starts after a reset, so that no capture or stream falls inside it.
-  task automatic bist_with_fault(int site, bit value);
+  task automatic bist_with_fault(int site, fault_kind_t kind = READ_LOW);
     bit [31:0] data;
     bit [31:0] expected;
     string what;
@@ -196,7 +279,7 @@ module kimbolton_fault_tb;
     reg_check(BIST_RESULT, 0, "BIST_RESULT before BIST");
 
     fault_site = site;
-    fault_value = value;
+    fault_kind = kind;
     fault_planted = 0;
     reg_write(COMMAND, 2);
     note_bist_request(spi_edge_time[48]);
@@ -212,32 +295,64 @@ module kimbolton_fault_tb;
       what = "none";
     end else begin
       expected = 32'h100 | (32'h1 << RESULT_BIT[site]);
-      what = $sformatf("%s[%0d] stuck-at-%0d", site_name[site],
-                       value ? HIGH_BIT[site] : LOW_BIT[site], value);
+      case (kind)
+        READ_LOW         : what = $sformatf("%s_DOUT[%0d] stuck-at-0", site_name[site], LOW_BIT[site]);
+        READ_HIGH        : what = $sformatf("%s_DOUT[%0d] stuck-at-1", site_name[site], HIGH_BIT[site]);
+        ADDRESS_LOW      : what = $sformatf("%s_ADDR[%0d] stuck-at-0", site_name[site], ADDRESS_BIT[site]);
+        WRITE_HIGH       : what = $sformatf("%s_DIN[%0d] stuck-at-1", site_name[site], WRITE_BIT[site]);
+        BIST_ADDRESS_LOW : what = $sformatf("%s_BIST_ADDR[%0d] stuck-at-0", site_name[site], BIST_ADDRESS_BIT[site]);
+        BIST_WRITE_HIGH  : what = $sformatf("%s_BIST_DIN[%0d] stuck-at-1", site_name[site], BIST_WRITE_BIT[site]);
+      endcase
       check_count++;
       if (fault_planted != 1)
         error($sformatf("fault %s planted %0d times, expected once", what, fault_planted));
     end
-    expect_equal(data, expected, $sformatf("BIST_RESULT with fault %s", what));
+
+    // A functional-pin fault may be caught or missed, and the list of expected
+    // misses decides which, but it must never flag another macro.
+    if (site >= 0 && (kind == ADDRESS_LOW || kind == WRITE_HIGH)) begin
+      check_count++;
+      if (data != expected && data != 32'h300)
+        error($sformatf("BIST_RESULT with fault %s: 0x%0h, expected 0x%0h or 0x300", what, data, expected));
+    end else begin
+      expect_equal(data, expected, $sformatf("BIST_RESULT with fault %s", what));
+    end
     $display("FAULT %s %s: BIST_RESULT 0x%03h, expected 0x%03h", data == expected ? "PASS" : "MISS",
              what, data, expected);
     wait_dwells(1);
   endtask
 
+  // FAULT RUNS
+  // The read-data and BIST-pin faults, which BIST must catch, and the
+  // functional-pin faults in a second run, so that the two can run side by side.
   task automatic run_faults();
-    start_watchdog(3.0e6);
+    start_watchdog(4.0e6);
     random_adc(200.0);
     power_on_reset(300.0);
     wait_grid();
-    bist_with_fault(-1, 0);
+    bist_with_fault(-1);
     for (int site = 0; site < SITES; site++) begin
-      bist_with_fault(site, 0);
-      bist_with_fault(site, 1);
+      bist_with_fault(site, READ_LOW);
+      bist_with_fault(site, READ_HIGH);
+      bist_with_fault(site, BIST_ADDRESS_LOW);
+      bist_with_fault(site, BIST_WRITE_HIGH);
+    end
+  endtask
+
+  task automatic run_faults_functional();
+    start_watchdog(2.0e6);
+    random_adc(200.0);
+    power_on_reset(300.0);
+    wait_grid();
+    for (int site = 0; site < SITES; site++) begin
+      bist_with_fault(site, ADDRESS_LOW);
+      if (WRITE_BIT[site] >= 0)
+        bist_with_fault(site, WRITE_HIGH);
     end
   endtask
 
   // RUN SELECTION
-  // The runs of the main bench, each under the macro pin checks, and the fault run.
+  // The runs of the main bench, each under the macro pin checks, and the two fault runs.
   initial begin
     clk_period = 0.0;
     if (!$value$plusargs("period_ns=%f", clk_period))
@@ -251,18 +366,19 @@ module kimbolton_fault_tb;
     void'(random32());
 
     case (test_name)
-      "faults"     : run_faults();
-      "workload"   : run_case("workload", 300, 5.0e6);
-      "rails"      : run_case("rails", 100, 4.0e6);
-      "late"       : run_case("late", 0, 2.5e6);
-      "products"   : run_case("products", 150, 3.0e6);
-      "regs_mem"   : run_regs_mem();
-      "bist"       : run_bist();
-      "resets"     : run_resets();
-      "phase"      : run_phase();
-      "frame_sync" : run_frame_sync();
-      "test_mode"  : run_test_mode();
-      default      : error($sformatf("unknown test %s", test_name));
+      "faults"            : run_faults();
+      "faults_functional" : run_faults_functional();
+      "workload"          : run_case("workload", 300, 5.0e6);
+      "rails"             : run_case("rails", 100, 4.0e6);
+      "late"              : run_case("late", 0, 2.5e6);
+      "products"          : run_case("products", 150, 3.0e6);
+      "regs_mem"          : run_regs_mem();
+      "bist"              : run_bist();
+      "resets"            : run_resets();
+      "phase"             : run_phase();
+      "frame_sync"        : run_frame_sync();
+      "test_mode"         : run_test_mode();
+      default             : error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end
