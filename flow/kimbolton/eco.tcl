@@ -17,33 +17,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "partition diodes $count"
 
-# The partition's driver joins a net that leaves it only on the upper
-# metals, so each gate that a partition output drives is unprotected while
-# the lower ones are built. The stricter reading of the kit's antenna deck
-# found such a net at a ratio of 214 in run full-3. Each of these gates gets
-# a diode beside it.
-set count 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] ne "lane_pair"} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    foreach load [$net getITerms] {
-      if {[$load getInst] eq $inst || ![$load isInputSignal] || [[$load getInst] isBlock]} {
-        continue
-      }
-      set box [$load getBBox]
-      add_diode $net [$box xMin] [$box yMin] output_load_diode_$count
-      incr count
-    }
-  }
-}
-puts "partition output load diodes $count"
-
 # RESET PIN DELAY
 # In scan mode test_mode takes rst_n around the reset synchronizers to every
 # flop, and the tester releases it at the clock edge on the pins, 2 to 3 ns
