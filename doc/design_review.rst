@@ -125,8 +125,8 @@ Plan review
        of the nine ports, an address bit at 0 on each BIST address pin, and a
        data bit at 1 on each BIST data pin. Each of these 36 faults sets
        exactly its macro's fail bit (0x101 to 0x180), and the run without a
-       fault gives 0x300, on the RTL and on the synthesized and final
-       netlists of both levels. The same address and data faults on the
+       fault gives 0x300, on the RTL and the synthesized netlists (CI) and
+       on the final netlists of both levels (run full-6). The same address and data faults on the
        functional pins (17 cases) are missed, because the macro takes its
        address and data from the BIST pins while BIST runs. They stay in the
        bench as listed misses: the functional wiring into each macro is

@@ -124,6 +124,69 @@ without the SRAMs. A dash means that the stage did not produce the figure.
      - 0
      - 0
      - 219,889
+   * - full-4
+     - fede6d3
+     - ``lane_pair``
+     - GDS, full sign-off, PASS
+     - +0.074
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 259,423
+   * - full-4
+     - fede6d3
+     - ``kimbolton``
+     - GDS with seal ring and fill, full sign-off, not signed off
+       (``spi_miso`` load pending)
+     - +0.062 (registers +0.293)
+     - 0
+     - +0.037
+     - 0
+     - 0
+     - 219,889
+   * - full-5
+     - a172018
+     - ``lane_pair``
+     - GDS, full sign-off, PASS
+     - +0.074
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 259,423
+   * - full-5
+     - a172018
+     - ``kimbolton``
+     - GDS with seal ring and fill, full sign-off, not signed off
+       (``spi_miso`` load pending)
+     - +0.069 (flat timing -0.026)
+     - 0
+     - +0.024 (flat timing -0.004)
+     - 0
+     - 0
+     - 220,430
+   * - full-6
+     - d33d226
+     - ``lane_pair``
+     - GDS, full sign-off, PASS
+     - +0.074
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 259,423
+   * - full-6
+     - d33d226
+     - ``kimbolton``
+     - GDS with seal ring and fill, full sign-off, not signed off
+       (``spi_miso`` load pending)
+     - +0.062 (registers +0.293)
+     - 0
+     - +0.037
+     - 0
+     - 0
+     - 219,889
 
 Run place-1 (commit a23ea22) gave the same timing and areas within 40 um2,
 but its partition had the scan stitching fault of ``scan_sim_1.rst``. Run
@@ -177,3 +240,16 @@ change finds no rebuffer chain in it. Both levels were judged with
 
 Run full-3 was made with ``make signoff`` from a fresh clone of the commit
 named, with an empty build folder, at eight threads.
+
+- ``full_pass_4.rst``: run full-4, the antenna ratios by a stricter reading
+  of the kit's deck, trial D2 with diodes at the partitions' output loads,
+  the BIST fault classes and the clock arrival at the partitions.
+
+Run full-4 was made like run full-3, from the commit named.
+
+- ``full_pass_5.rst``: run full-5 with diodes at the partitions' output
+  loads, which failed two own checks, the release run full-6 without them,
+  and the three attempts on the ``spi_miso`` load.
+
+Runs full-5 and full-6 were made like run full-3, from the commits named,
+on a new machine of the same kind.
