@@ -103,6 +103,8 @@ The own checks: flat timing +0.005 ns setup (slow) and +0.011 ns hold
 the science SRAM; the IR drop sum on the workload 0.290% (VDD) and 0.244%
 (VSS) at ``u_pair0``; the BIST fault check on the final netlists with the
 line of run full-5; 22 hand-off read-backs.
+``signoff run signoff/lane_pair.toml --release`` on run full-6's partition
+ended SIGNOFF PASS (29 checks).
 The routed layout pictures in ``runs/`` were made from
 run full-3's routed databases; run full-6 ran the same flow and gave the
 same figures at every stage.
