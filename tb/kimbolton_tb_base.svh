@@ -39,6 +39,7 @@
 
   localparam int GAIN_WIDTH = 12;
   localparam int DWELL = 256;
+  localparam int SCAN_FLUSH = 1300;          // shifts past the longest chain
 
   // RANDOM NUMBERS
   function automatic int unsigned random32();

@@ -1177,7 +1177,7 @@
     $display("frame syncs taken %0d, streams %0d", syncs_taken, streams_checked);
   endtask
 
-  // SCAN TEST MODE WITH SHIFT OFF
+  // SCAN TEST MODE
   // The receiver can run on clk while test_mode is 1, so adc_dco is made identical to clk and the
   // words are launched after its rising edges. The SPI port is left idle.
   task automatic run_test_mode();
@@ -1204,13 +1204,40 @@
     if (alarm !== 1'b0)
       error("alarm pin high in test mode with a running ADC");
 
+    // Scan shift with 0 on every scan input. Once the longest chain (1,206 flops) has been shifted
+    // through, every scan output stays 0. The other outputs carry chain bits, so they are not judged.
+    judging = 0;
+    dco_running = 0;
+    wait_cycles(4);
+    adc_data = 0;
+    @(negedge clk);
+    scan_en = 1;
+    repeat (SCAN_FLUSH) @(negedge clk);
+    begin
+      int nonzero;
+      nonzero = 0;
+      for (int i = 0; i < 200; i++) begin
+        @(negedge clk);
+        check_count++;
+        if (sci_data !== 4'h0) begin
+          nonzero++;
+          if (nonzero <= 4)
+            error($sformatf("sci_data 0x%0h in scan shift, %0d cycles after the flush", sci_data, i));
+        end
+      end
+    end
+    scan_en = 0;
+
     // back to functional mode under rst_n
     @(negedge clk);
     rst_n = 0;
     test_mode = 0;
     scan_capture = 0;
     set_dco_offset(150.0);
-    #(32.0 * clk_period);
+    #1;
+    judging = 1;
+    dco_running = 1;
+    #(32.0 * clk_period - 1.0);
     rst_n = 1;
     wait_grid();
     reg_check(ID, 32'h4B43_4D01, "ID after test mode");
