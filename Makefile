@@ -6,6 +6,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 RTL_DIR ?= rtl
 RTL_TAG ?= rtl
+OUTPUT_LOAD_DIODES ?= 0
 CLOCK_PERIOD_NS := 7.2727
 BUILD := build
 
@@ -40,7 +41,7 @@ LIB_FLOORPLAN := $(LIB_COMMON) flow/lib/floorplan.tcl flow/lib/pads.tcl flow/lib
 LIB_PLACE_GLOBAL := $(LIB_COMMON) flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/run_place_global.tcl
 LIB_PLACE := $(LIB_COMMON) flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/run_place.tcl
 LIB_CTS := $(LIB_COMMON) flow/lib/floorplan.tcl flow/lib/clock.tcl flow/lib/run_cts.tcl
-LIB_GLOBAL_ROUTE := $(LIB_COMMON) flow/lib/floorplan.tcl flow/lib/parasitics.tcl flow/lib/repair.tcl flow/lib/run_global_route.tcl
+LIB_GLOBAL_ROUTE := $(LIB_COMMON) flow/lib/floorplan.tcl flow/lib/parasitics.tcl flow/lib/repair.tcl flow/lib/run_global_route.tcl flow/lib/run_ports.tcl
 LIB_ROUTE := $(LIB_COMMON) flow/lib/parasitics.tcl flow/lib/run_route.tcl
 LIB_ECO := $(LIB_COMMON) flow/lib/parasitics.tcl flow/lib/repair.tcl flow/lib/run_eco.tcl
 LIB_FINAL := $(LIB_COMMON) flow/lib/parasitics.tcl flow/lib/names.tcl flow/lib/run_final.tcl scripts/merge_gds.py
@@ -49,9 +50,9 @@ LIB_VIEWS := $(LIB_COMMON) flow/lib/run_views.tcl
 level_env = LEVEL=$(1) DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
   PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) PADS=$($(1)_PADS) \
   MACROS="$($(1)_MACROS)" BLOCKS="$($(1)_BLOCKS)" SDC_FILE=$($(1)_SDC) \
-  RTL_TAG=$(RTL_TAG) TMPDIR=/tmp
+  RTL_TAG=$(RTL_TAG) OUTPUT_LOAD_DIODES=$(OUTPUT_LOAD_DIODES) TMPDIR=/tmp
 block_views = $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/$(block).lef \
-  $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(block)/$(block)_$(corner).lib))
+  $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(block)/$(block)_$(corner).lib $(BUILD)/$(block)/$(block)_$(corner).clock))
 block_gds = $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/6_final.gds)
 block_chains = $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/scan_chains.txt)
 macro_libs = $(foreach macro,$($(1)_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
@@ -111,11 +112,17 @@ $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/4_cts.inputs
 	  || (tail -20 $(BUILD)/$(1)/cts.log; exit 1)
 
 $(BUILD)/$(1)/5_1_grt.inputs: $(BUILD)/$(1)/4_cts.odb FORCE
-	@$(STAMP) $$@ $$< $(LIB_GLOBAL_ROUTE) $$($(1)_SDC) $$($(1)_SETUP) flow/$(1)/eco.tcl
+	@$(STAMP) $$@ $$< $(LIB_GLOBAL_ROUTE) $$($(1)_SDC) $$($(1)_SETUP) flow/$(1)/eco.tcl -- $(OUTPUT_LOAD_DIODES)
 $(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/5_1_grt.inputs
 	$$(call level_env,$(1)) INPUT=$(BUILD)/$(1)/4_cts.odb OUTPUT=$$@ \
 	  $(OPENROAD) -threads $(THREADS) -exit flow/lib/run_global_route.tcl > $(BUILD)/$(1)/global_route.log 2>&1 \
 	  || (tail -20 $(BUILD)/$(1)/global_route.log; exit 1)
+	$$(call level_env,$(1)) INPUT=$$@ OUTPUT=$$@ CORNERS=slow \
+	  $(OPENROAD) -threads $(THREADS) -exit flow/lib/run_ports.tcl > $(BUILD)/$(1)/ports_slow.log 2>&1 \
+	  || (tail -20 $(BUILD)/$(1)/ports_slow.log; exit 1)
+	$$(call level_env,$(1)) INPUT=$$@ OUTPUT=$$@ CORNERS=fast \
+	  $(OPENROAD) -threads $(THREADS) -exit flow/lib/run_ports.tcl > $(BUILD)/$(1)/ports_fast.log 2>&1 \
+	  || (tail -20 $(BUILD)/$(1)/ports_fast.log; exit 1)
 
 $(BUILD)/$(1)/5_route.inputs: $(BUILD)/$(1)/5_1_grt.odb FORCE
 	@$(STAMP) $$@ $$< $(LIB_ROUTE) $$($(1)_SDC) $$($(1)_SETUP)
@@ -155,10 +162,10 @@ $(BUILD)/lane_pair/views.inputs: $(LANE_PAIR_VIEW_DB) FORCE
 $(BUILD)/lane_pair/lane_pair.lef: $(BUILD)/lane_pair/views.inputs
 	$(call level_env,lane_pair) INPUT=$(LANE_PAIR_VIEW_DB) VIEW=lef CORNERS=slow OUTPUT=$@ \
 	  $(OPENROAD) -threads $(THREADS) -exit flow/lib/run_views.tcl > $(BUILD)/lane_pair/views_lef.log 2>&1
-$(BUILD)/lane_pair/lane_pair_%.lib: $(BUILD)/lane_pair/views.inputs
+$(BUILD)/lane_pair/lane_pair_%.lib $(BUILD)/lane_pair/lane_pair_%.clock: $(BUILD)/lane_pair/views.inputs
 	$(call level_env,lane_pair) INPUT=$(LANE_PAIR_VIEW_DB) VIEW=lib CORNERS=$* OUTPUT=$@ \
 	  $(OPENROAD) -threads $(THREADS) -exit flow/lib/run_views.tcl > $(BUILD)/lane_pair/views_$*.log 2>&1
-lane_pair-views: $(BUILD)/lane_pair/lane_pair.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/lane_pair/lane_pair_$(corner).lib)
+lane_pair-views: $(BUILD)/lane_pair/lane_pair.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/lane_pair/lane_pair_$(corner).lib $(BUILD)/lane_pair/lane_pair_$(corner).clock)
 .PHONY: lane_pair-views
 
 # CHECKS AND PICTURES

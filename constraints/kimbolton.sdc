@@ -91,7 +91,11 @@ set_timing_derate -late 1.05 -net_delay
 
 # DRIVERS AND LOADS
 # Liberty capacitance is in pF, so the 10 pF board load is written as 10.
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Left out where the hand-off timing views are written, as in the
+# partition's constraints.
+if {![info exists ::timing_view]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 10.0 [all_outputs]
 
 # ASYNCHRONOUS PINS

@@ -30,7 +30,13 @@ if {$mode eq "scan"} {
 # DRIVERS AND LOADS
 set inputs [all_inputs]
 set outputs [all_outputs]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X $inputs
+# The partition's timing views are written with ideal inputs, because a
+# driving cell is counted into every arc of the model. On the clock pin it
+# added 0.37 ns to the views' insertion delay at the slow corner in run
+# full-6, and set_drive 0 did not take it off.
+if {![info exists ::timing_view]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X $inputs
+}
 # Outputs see about 250 um of top-level wire before the first buffer there.
 set_load 0.05 $outputs
 
@@ -38,15 +44,18 @@ set_load 0.05 $outputs
 # Every port has a register next to its pin inside the partition, so the top
 # gets 5.0 ns of the 7.27 ns cycle for its logic and wire. The partition keeps
 # 2.05 ns after the 0.22 ns setup uncertainty for one buffer, a short wire and
-# the register's setup or clock-to-output. The reset gets 3.0 ns, because its
-# tree spans the partition. In scan shift the top gets half of the 40 ns cycle,
-# since the chain ends reach the chip's scan pads with their 10 ns budgets.
+# the register's setup or clock-to-output. The reset is budgeted from the
+# chip's side: its release left the chip's reset synchronizer 3.55 ns before
+# reaching the partition pin in run full-6, so it arrives 3.6 ns after the
+# mean and the partition's tree must fit in the rest of the cycle. In scan
+# shift the top gets half of the 40 ns cycle, since the chain ends reach the
+# chip's scan pads with their 10 ns budgets.
 if {$mode eq "scan"} {
     set top_share 20.0
     set reset_share 20.0
 } else {
     set top_share 5.0
-    set reset_share 3.0
+    set reset_share 3.6
 }
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

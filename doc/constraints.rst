@@ -240,7 +240,10 @@ short wire and a register. We give the top 5.0 ns of the 7.27 ns cycle, which
 covers the averager's final subtract and saturate ahead of the ``e`` register,
 and the wire from a partition's pins to the DAC word register at the north
 edge. The partition keeps 7.27 - 0.22 - 5.0 = 2.05 ns for each port path.
-``rst_n`` gets 3.0 ns at the top, because its tree spans the whole partition.
+``rst_n`` gets 3.6 ns at the top. That is what the chip's side took in run
+full-6 from its reset synchronizer to the partition pin (3.55 ns), and the
+partition's reset tree must fit in the rest of the cycle with its recovery
+time.
 
 .. list-table::
    :header-rows: 1
@@ -259,7 +262,7 @@ edge. The partition keeps 7.27 - 0.22 - 5.0 = 2.05 ns for each port path.
      - 0 ns
    * - ``rst_n``
      - func, bist
-     - 3.0 ns
+     - 3.6 ns
      - 0 ns
    * - every port but ``clk`` and ``scan_en``
      - scan
@@ -362,6 +365,45 @@ into the core missed hold by up to 2.35 ns, because the flow repaired hold in
 cells stand in front of each endpoint that a pin reaches with too little hold
 in ``scan``, no more than that endpoint's functional setup slack pays for. In
 run full-2 hold and removal pass in every mode at both corners.
+
+Flow margins
+------------
+
+The flow repairs three kinds of path to more than these constraints ask.
+In its own sessions, from clock tree synthesis to the routed repair, it
+adds a maximum delay of one period less the margin, from registers on
+``clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - level
+     - margin
+     - reason
+   * - into every input of a kit SRAM, and from its read data to the first
+       register
+     - both
+     - 0.3 ns
+     - the specification's margin on SRAM paths, which run full-5 missed
+       (0.286 ns) after a change of placement alone
+   * - into every input of a partition
+     - chip
+     - 0.3 ns
+     - the partition's timing view leaves out the edge that the chip drives
+       into the pin, which cost the reset about 0.15 ns in flat timing
+
+Sign-off never reads these. Each stage's log prints the worst path of each
+kind with its margin taken off, and the routed repair of each level goes on
+for up to two more rounds while its worst setup slack, margins included,
+stays under its target (0.1 ns in the partition, because flat timing read
+the partition's worst path 0.07 ns worse than the partition alone in run
+full-6, and 0.05 ns at the chip).
+
+The forwarded ports' paths are left out of every session with both corners
+loaded, so after global routing the chip runs two more sessions on them
+alone: setup repair with the slow corner loaded, to 0.2 ns, and hold repair
+with the fast corner loaded.
 
 Open points
 -----------

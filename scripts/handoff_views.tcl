@@ -13,18 +13,18 @@ if {$::env(VIEW) eq "netlist"} {
 
 # TIMING MODELS
 # Written as the flow writes the partition's views, with the clock tree
-# propagated, the extraction of the one corner loaded and inputs driven
-# ideally. Every generated clock is deleted first, so that a forwarded clock
-# port (dac_clk, sci_clk) gets a clock-to-output arc from clk like the data
-# ports beside it. Left in, it gets an arc from itself, which OpenSTA drops
+# propagated, the extraction of the one corner loaded and no driving cell.
+# Every generated clock is deleted first, so that a forwarded clock port
+# (dac_clk, sci_clk) gets a clock-to-output arc from clk like the data ports
+# beside it. Left in, it gets an arc from itself, which OpenSTA drops
 # on reading.
 if {$::env(VIEW) eq "lib"} {
+  set ::timing_view 1
   open_stage $::env(INPUT)
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
   read_spef -corner $::env(CORNERS) [file rootname $::env(INPUT)]_$::env(CORNERS).spef
-  set_drive 0 [all_inputs]
   foreach clock [all_clocks] {
     if {[get_property $clock is_generated]} {
       delete_generated_clock $clock

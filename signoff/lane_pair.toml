@@ -27,10 +27,12 @@ sdc = ["constraints/lane_pair.sdc"]
 
 # PORT BUDGETS
 
+# The reset arrives from the chip 3.6 ns after the mean clock arrival, as
+# the chip drove it in run full-6.
 [[timing.port]]
 name = "rst_n"
 modes = ["func", "bist"]
-input_ns = [0.0, 3.0]
+input_ns = [0.0, 3.6]
 
 [[timing.port]]
 name = "*"

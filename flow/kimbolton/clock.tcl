@@ -42,8 +42,8 @@ set clock_root $root_net
 # on it afterwards, each at an arrival of its own:
 # - SRAM clock pins, 0.7 ns ahead of the registers around them, because
 #   SRAM input hold reaches 0.99 ns against 0.41 ns of clock-to-Q
-# - the partitions' clock pins, ahead by the insertion delay of their own
-#   trees as their slow timing view gives it
+# - the partitions' clock pins, at the root, with the chip's own tree
+#   delayed to meet them (below)
 # - the output flops and divider flop of each forwarded interface, on a
 #   small tree of their own at the mean arrival, so that the flops of one
 #   interface stay within a few tens of ps of each other
@@ -323,6 +323,83 @@ set registers [tree_registers $pad_pin]
 set register_mean [mean_arrival $registers]
 puts [format "tree: %d registers, mean arrival %.3f ns" [llength $registers] $register_mean]
 
+# PARTITIONS AND ROOT DELAY
+# Each partition's clock pin is tapped at the root, the earliest point, and
+# its registers still come about 1.6 ns later (their mean arrival is
+# written beside the partition's slow view). In flat timing of run full-6
+# the chip's registers came 0.46 ns before the partitions' on average at the
+# slow corner, which every path out of a partition lost. Buffers between
+# the root and the chip's tree therefore delay the chip's registers until
+# both means meet. Gates, forwarded flops
+# and SRAMs are tapped afterwards against the delayed mean.
+proc partition_mean_insertion {name} {
+  set file [file rootname [view_file $name lib slow]].clock
+  set channel [open $file]
+  set line [gets $channel]
+  close $channel
+  if {![regexp {registers (\d+) mean ([-0-9.]+)} $line -> count mean]} {
+    error "no mean clock arrival in $file"
+  }
+  return $mean
+}
+
+set root_loads {}
+foreach iterm [$clock_root getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend root_loads $iterm
+  }
+}
+
+set partition_means {}
+foreach iterm $partition_pins {
+  set inst [$iterm getInst]
+  set input [build_tap [list $iterm] tap_[$inst getName]]
+  $input connect $clock_root
+  lappend partition_means [list $iterm [partition_mean_insertion [[$inst getMaster] getName]]]
+}
+# The root net sheds most of its load with the first buffer, which moves
+# the partitions' pins earlier, so their mean is measured again each time.
+proc partition_register_mean {partition_means} {
+  set sum 0.0
+  foreach item $partition_means {
+    lassign $item iterm insertion
+    set sum [expr {$sum + [clock_arrival $iterm] + $insertion}]
+  }
+  return [expr {$sum / [llength $partition_means]}]
+}
+
+estimate_parasitics -placement
+lassign [inst_centre [net_driver $clock_root]] root_x root_y
+set delay_head NULL
+set stages 0
+while {$register_mean < [partition_register_mean $partition_means] - 0.05 && $stages < 24} {
+  set master [expr {$stages == 0 ? "sg13g2_buf_16" : "sg13g2_buf_2"}]
+  set buffer [new_buffer $master clock_delay_$stages [expr {$root_x + $stages * [ord::microns_to_dbu 6.0]}] \
+    [expr {$root_y + [ord::microns_to_dbu 12.0]}]]
+  set output [[$buffer findITerm X] getNet]
+  if {$delay_head eq "NULL"} {
+    foreach iterm $root_loads {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  } else {
+    $delay_head disconnect
+    $delay_head connect $output
+  }
+  [$buffer findITerm A] connect $clock_root
+  set delay_head [$buffer findITerm A]
+  incr stages
+  estimate_parasitics -placement
+  set register_mean [mean_arrival $registers]
+}
+puts [format "root delay: %d buffers, chip registers at %.3f ns against the partitions' %.3f ns" \
+  $stages $register_mean [partition_register_mean $partition_means]]
+foreach item $partition_means {
+  lassign $item iterm insertion
+  puts [format "partition %s: clock pin at %.3f ns, registers at %.3f ns" [[$iterm getInst] getName] \
+    [clock_arrival $iterm] [expr {[clock_arrival $iterm] + $insertion}]]
+}
+
 # Gates
 foreach gate $gates {
   set gated {}
@@ -371,37 +448,6 @@ dict for {name pins} $macros {
   set net [choose_tap $input $pins [expr {$local_mean - $sram_lead}] $clock_root]
   puts [format "sram %s from %s, %.3f ns ahead of %d registers" $name [$net getName] \
     [expr {$local_mean - [mean_arrival $pins]}] [llength $near]]
-}
-
-# Partitions
-# The register insertion inside a partition is the longest clock tree path
-# of its slow view. OpenSTA gives no access to it, so it is read from the
-# Liberty text.
-proc partition_insertion {name pin} {
-  set channel [open [view_file $name lib slow]]
-  set text [read $channel]
-  close $channel
-  set start [string first "pin(\"$pin\")" $text]
-  if {$start < 0} {
-    error "no pin $pin in the slow view of $name"
-  }
-  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} \
-      [string range $text $start end] -> insertion]} {
-    error "the slow view of $name gives no clock tree path for $pin"
-  }
-  return $insertion
-}
-
-foreach iterm $partition_pins {
-  set inst [$iterm getInst]
-  set insertion [partition_insertion [[$inst getMaster] getName] [[$iterm getMTerm] getName]]
-  set input [build_tap [list $iterm] tap_[$inst getName]]
-  set net [choose_tap $input [list $iterm] [expr {$register_mean - $insertion}] $clock_root]
-  if {[clock_arrival $iterm] > $register_mean - $insertion + 0.1} {
-    puts "WARNING: [$inst getName] needs its clock $insertion ns ahead of the registers, more than the tree can give"
-  }
-  puts [format "partition %s from %s, clock pin at %.3f ns, insertion %.3f ns" [$inst getName] [$net getName] \
-    [clock_arrival $iterm] $insertion]
 }
 
 # LOCKUP LATCHES

@@ -17,6 +17,36 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "partition diodes $count"
 
+# OUTPUT LOAD DIODES
+# Trial D2 of run full-4, kept as a switch (OUTPUT_LOAD_DIODES=1): a diode
+# beside each gate that a partition output drives, which the stricter
+# reading of the kit's antenna deck asks for. It changes the placement
+# around the partitions, so a run with it shows whether the flow's repairs
+# hold their margins on another placement.
+if {[info exists ::env(OUTPUT_LOAD_DIODES)] && $::env(OUTPUT_LOAD_DIODES)} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "lane_pair"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        if {[$load getInst] eq $inst || ![$load isInputSignal] || [[$load getInst] isBlock]} {
+          continue
+        }
+        set box [$load getBBox]
+        add_diode $net [$box xMin] [$box yMin] output_load_diode_$count
+        incr count
+      }
+    }
+  }
+  puts "partition output load diodes $count"
+}
+
 # RESET PIN DELAY
 # In scan mode test_mode takes rst_n around the reset synchronizers to every
 # flop, and the tester releases it at the clock edge on the pins, 2 to 3 ns

@@ -51,6 +51,7 @@ set scan_exclude {
 # FORWARDED INTERFACES
 set forwarded_ports {dac_* row_* sci_*}
 set forwarded_clocks {dac_clk sci_clk}
+set forwarded_clock_buffers {dac_clk u_dac_out.u_dac_clk_buf sci_clk u_frame_writer.u_sci_clk_buf}
 
 # KEEP-OUTS
 # The same two rows as in the partition, around the SRAMs and the partitions.
@@ -60,3 +61,13 @@ set macro_halo_y 7.56
 # PLACEMENT
 set place_density 0.45
 set cell_padding 1
+
+# ROUTED REPAIR
+# The flow margins on SRAM paths and partition inputs count against this.
+set eco_setup_target 0.05
+# The flow reads the chip's hold optimistically where clocks are muxed or
+# divided, since it loads both corners: a scan-mode path into the receiver
+# read -0.013 ns in flat timing after a repair to 0.05 ns, and the science
+# SRAM inputs -0.006 ns after a repair to 0.03 ns, in a trial of this run.
+set eco_hold_margin 0.08
+set eco_scan_hold_margin 0.1

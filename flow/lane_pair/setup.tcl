@@ -17,3 +17,14 @@ set pin_edge_channel 15.12   ;# free rows above the gain SRAM halo
 # PLACEMENT
 set place_density 0.62
 set cell_padding 1
+
+# ROUTED REPAIR
+# Flat timing read the partition's worst path 0.069 ns worse than the
+# partition alone in run full-6 (+0.005 against +0.074 ns), through the
+# chip's edge on its clock pin. The flow's own extraction read that path
+# 0.09 ns worse than sign-off. The routed repair goes on until its own
+# reading gives 0.1 ns.
+set eco_setup_target 0.1
+# Hold inside a partition reads a few ps worse in flat timing than alone.
+set eco_hold_margin 0.05
+set eco_scan_hold_margin 0.05

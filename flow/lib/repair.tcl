@@ -56,6 +56,9 @@ proc read_operating_mode {sdc test_pins} {
   read_sdc $sdc
   set_propagated_clock [all_clocks]
   hide_forwarded_clocks
+  if {[info exists ::flow_margins]} {
+    set_flow_margins
+  }
 }
 
 proc pin_by_name {name} {

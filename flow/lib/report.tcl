@@ -54,6 +54,9 @@ proc write_reports {stage} {
   report_checks -path_delay max -group_path_count 200 -sort_by_slack -format end -digits 3 > $folder/${stage}_endpoints.txt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $folder/${stage}_electrical.txt
   report_design_area > $folder/${stage}_area.txt
+  if {[info exists ::flow_margins]} {
+    report_flow_margins $stage
+  }
 }
 
 # FLOORPLAN SUMMARY

@@ -14,6 +14,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 hide_forwarded_clocks
+set_flow_margins
 
 # TIMING REPAIR
 estimate_parasitics -placement

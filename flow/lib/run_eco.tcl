@@ -10,6 +10,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 hide_forwarded_clocks
+set_flow_margins
 read_extracted_parasitics [file rootname $::env(INPUT)]
 
 proc report_misses {label} {
@@ -272,9 +273,11 @@ report_misses "rebuffer chains"
 
 # Hold repair estimates its wires at the platform's values again, because
 # the larger estimate read a hold path 0.04 ns slower than its extraction.
+# Its margin is the level's own. At 0.03 ns the chip's science SRAM inputs
+# came out at +0.008 ns in sign-off and -0.006 ns in flat timing.
 source $platform/setRC.tcl
 set before [cell_state]
-repair_timing -hold -hold_margin 0.03
+repair_timing -hold -hold_margin $eco_hold_margin
 report_changes "hold repair" $before
 report_misses hold
 
@@ -287,98 +290,124 @@ report_misses hold
 if {[info exists input_hold_sdc]} {
   set before [cell_state]
   read_test_mode $input_hold_sdc $input_hold_exceptions
-  set endpoints [lsort -unique [input_hold_endpoints 0.05 0]]
+  set endpoints [lsort -unique [input_hold_endpoints $eco_scan_hold_margin 0]]
   read_operating_mode $::env(SDC_FILE) $input_hold_test_pins
   set budget [input_hold_budget $endpoints 0.2 0.8]
   read_test_mode $input_hold_sdc $input_hold_exceptions
-  add_input_hold_delays $budget 0.05 4 0 1 scan_hold
+  add_input_hold_delays $budget $eco_scan_hold_margin 4 0 1 scan_hold
   read_operating_mode $::env(SDC_FILE) $input_hold_test_pins
   report_changes "scan-mode hold" $before
   report_misses "scan hold"
 }
 
-# LEGALISATION
+# LEGALISATION AND ROUTING
 # Only new and changed cells may move, so every other placed cell is locked
-# around the legaliser and released after it.
-set block [ord::get_db_block]
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $initial $name] &&
-      [lindex [dict get $initial $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# WIRES TO REDO
-# A cell that kept its master and place marks only the nets that it joined
-# or left, so that a flop on a changed data net keeps its clock wire.
-set final [cell_state]
-set touched {}
-dict for {name cell} $final {
-  if {![dict exists $initial $name]} {
-    lappend touched {*}[lindex $cell 2]
-    continue
-  }
-  lassign [dict get $initial $name] master location nets
-  if {$master ne [lindex $cell 0] || $location ne [lindex $cell 1]} {
-    lappend touched {*}$nets {*}[lindex $cell 2]
-    continue
-  }
-  foreach net [lindex $cell 2] {
-    if {$net ni $nets} {
-      lappend touched $net
+# around the legaliser and released after it. A cell that kept its master
+# and place marks only the nets that it joined or left, so that a flop on a
+# changed data net keeps its clock wire. The caller holds the incremental
+# global route open.
+proc route_changes {initial label} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $initial $name] &&
+        [lindex [dict get $initial $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-  foreach net $nets {
-    if {$net ni [lindex $cell 2]} {
-      lappend touched $net
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set final [cell_state]
+  set touched {}
+  dict for {name cell} $final {
+    if {![dict exists $initial $name]} {
+      lappend touched {*}[lindex $cell 2]
+      continue
+    }
+    lassign [dict get $initial $name] master location nets
+    if {$master ne [lindex $cell 0] || $location ne [lindex $cell 1]} {
+      lappend touched {*}$nets {*}[lindex $cell 2]
+      continue
+    }
+    foreach net [lindex $cell 2] {
+      if {$net ni $nets} {
+        lappend touched $net
+      }
+    }
+    foreach net $nets {
+      if {$net ni [lindex $cell 2]} {
+        lappend touched $net
+      }
     }
   }
-}
-dict for {name cell} $initial {
-  if {![dict exists $final $name]} {
-    lappend touched {*}[lindex $cell 2]
+  dict for {name cell} $initial {
+    if {![dict exists $final $name]} {
+      lappend touched {*}[lindex $cell 2]
+    }
   }
-}
-set rewired 0
-foreach name [lsort -unique $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rewired
+  set rewired 0
+  foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rewired
+    }
   }
-}
-puts "nets to reroute: $rewired"
-global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_eco.rpt
+  puts "$label: nets to reroute $rewired"
+  global_route -end_incremental -congestion_report_file $::build/reports/grt_congestion_$label.rpt
 
-# DETAILED ROUTE
-set route_options [list -output_drc $build/reports/eco_drc.rpt -drc_report_iter_step 10 -verbose 1]
-detailed_route {*}$route_options
-
-# ANTENNAS AFTER ROUTING
-for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
-  repair_antennas -ratio_margin 10
+  set route_options [list -output_drc $::build/reports/${label}_drc.rpt -drc_report_iter_step 10 -verbose 1]
   detailed_route {*}$route_options
-}
-check_antennas -report_file $build/reports/eco_antennas.txt
+  for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+    repair_antennas -ratio_margin 10
+    detailed_route {*}$route_options
+  }
+  check_antennas -report_file $::build/reports/${label}_antennas.txt
 
-set violations [drt::detailed_route_num_drvs]
-if {$violations > 0} {
-  write_db [file rootname $::env(OUTPUT)]_failed.odb
-  error "detailed routing left $violations violations, see $build/reports/eco_drc.rpt"
-}
-write_db $::env(OUTPUT)
+  set violations [drt::detailed_route_num_drvs]
+  if {$violations > 0} {
+    write_db [file rootname $::env(OUTPUT)]_failed.odb
+    error "detailed routing left $violations violations, see $::build/reports/${label}_drc.rpt"
+  }
+  write_db $::env(OUTPUT)
 
-# EXTRACTED TIMING
-write_extracted_parasitics [file rootname $::env(OUTPUT)]
-read_extracted_parasitics [file rootname $::env(OUTPUT)]
+  # Extraction drops the router's patches, so the database is written first.
+  write_extracted_parasitics [file rootname $::env(OUTPUT)]
+  read_extracted_parasitics [file rootname $::env(OUTPUT)]
+}
+
+route_changes $initial eco
+report_misses "round 1"
+
+# FURTHER ROUNDS
+# Routing the repaired nets took 0.13 ns off the partition's worst path in
+# run full-6 (+0.110 ns on the estimate, -0.016 ns extracted), and flat
+# timing read that path 0.07 ns worse again. While the extracted worst slack
+# at the slow corner, flow margins included, stays under the level's target,
+# setup and hold are repaired once more on the extracted wires and the
+# changed nets are routed again.
+for {set round 2} {$round <= 3 && [sta::worst_slack -corner slow -max] < $eco_setup_target} {incr round} {
+  puts [format "round %d: worst setup %.3f ns against the target of %.2f ns" $round \
+    [sta::worst_slack -corner slow -max] $eco_setup_target]
+  set initial [cell_state]
+  scale_wire_capacitance 1.5
+  set_wire_rc -signal -layer Metal3
+  global_route -start_incremental
+  repair_timing -setup -setup_margin [expr {$eco_setup_target + 0.05}] -skip_buffer_removal
+  report_changes "round $round setup repair" $initial
+  source $platform/setRC.tcl
+  repair_timing -hold -hold_margin $eco_hold_margin
+  report_changes "round $round" $initial
+  route_changes $initial eco_$round
+  report_misses "round $round"
+}
+
 report_misses end
 write_reports eco
 record_stage eco

@@ -8,6 +8,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 hide_forwarded_clocks
+set_flow_margins
 
 # DETAILED ROUTE
 set route_options [list -output_drc $build/reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1]

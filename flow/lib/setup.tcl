@@ -137,3 +137,88 @@ proc hide_forwarded_clocks {} {
     puts "left out with [llength $corners] corners loaded: paths to [lmap clock $clocks {get_name $clock}]"
   }
 }
+
+# FLOW MARGINS
+# Repair aims above the sign-off constraints on three kinds of path. Each
+# gets a maximum delay of one period less its margin, from registers on clk,
+# read in the flow's sessions only:
+# - inputs of a kit SRAM, and its read data to the first register, by the
+#   specification's 0.3 ns SRAM margin, which run full-5 missed at 0.286 ns
+#   after a change of placement alone
+# - inputs of a partition at the chip, by 0.3 ns, because the partition's
+#   view leaves out the edge that the chip drives into the pin and the chip's
+#   own driver of its clock. In run full-5 the view read the reset into
+#   u_pair1 0.8 ns better than flat timing did, and after the views were
+#   written without driving cells the edge still costs about 0.15 ns.
+# A path under a false path or a maximum delay of its own keeps it.
+set macro_margin 0.3
+set partition_input_margin 0.3
+
+proc flow_margin_pins {} {
+  set pins [dict create macro_inputs {} macro_reads {} partition_inputs {}]
+  foreach inst [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*" *] {
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+      if {![string match *CLK [get_name $pin]]} {
+        dict lappend pins macro_inputs $pin
+      }
+    }
+    dict lappend pins macro_reads {*}[get_pins -quiet [get_full_name $inst]/*_DOUT*]
+  }
+  foreach name $::env(BLOCKS) {
+    foreach inst [get_cells -quiet -filter "ref_name == $name" *] {
+      foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+        if {[get_name $pin] ne "clk"} {
+          dict lappend pins partition_inputs $pin
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+proc set_flow_margins {} {
+  set clock [get_clocks -quiet clk]
+  if {[llength $clock] != 1} {
+    error "flow margins: no clock clk"
+  }
+  set period [get_property $clock period]
+  set pins [flow_margin_pins]
+  set macro_limit [expr {$period - $::macro_margin}]
+  if {[llength [dict get $pins macro_inputs]] > 0} {
+    set_max_delay $macro_limit -from $clock -to [dict get $pins macro_inputs]
+    set_max_delay $macro_limit -from $clock -through [dict get $pins macro_reads] -to [all_registers -data_pins]
+  }
+  if {[llength [dict get $pins partition_inputs]] > 0} {
+    set_max_delay [expr {$period - $::partition_input_margin}] -from $clock -to [dict get $pins partition_inputs]
+  }
+  set ::flow_margins 1
+  puts [format "flow margins: %d SRAM inputs and %d read data pins at %.2f ns, %d partition inputs at %.2f ns" \
+    [llength [dict get $pins macro_inputs]] [llength [dict get $pins macro_reads]] $::macro_margin \
+    [llength [dict get $pins partition_inputs]] $::partition_input_margin]
+}
+
+# The worst path of each kind, with the flow's margin already taken off.
+proc report_flow_margins {label} {
+  set pins [flow_margin_pins]
+  foreach {kind option} {macro_inputs -to macro_reads -through partition_inputs -to} {
+    if {[llength [dict get $pins $kind]] == 0} {
+      continue
+    }
+    set ends {}
+    if {$kind eq "macro_reads"} {
+      set ends [list -to [all_registers -data_pins]]
+    }
+    set worst {}
+    foreach path [find_timing_paths $option [dict get $pins $kind] {*}$ends -path_delay max -group_path_count 1 -sort_by_slack] {
+      if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+        set worst $path
+      }
+    }
+    if {$worst eq ""} {
+      puts "$label worst $kind path: none"
+      continue
+    }
+    puts [format "%s worst %s path: %.3f ns beyond its margin, %s to %s" $label $kind [get_property $worst slack] \
+      [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+  }
+}
