@@ -2,6 +2,7 @@ source flow/lib/setup.tcl
 source flow/lib/floorplan.tcl
 source flow/lib/clock.tcl
 source flow/lib/report.tcl
+source flow/lib/names.tcl
 source flow/$level/setup.tcl
 
 open_stage $::env(INPUT)
@@ -22,6 +23,12 @@ repair_timing -setup -setup_margin 0.0 -max_passes 200
 repair_timing -hold -hold_margin 0.03
 detailed_placement
 check_placement -verbose
+
+# Taps and scan delays are named like their output nets, and read_spef then
+# drops those nets' inner nodes. Left until the final stage, that read the
+# root delay of the chip's tree 0.22 ns short at the fast corner in the
+# routed repair of a trial of run full-7, so the nets are renamed here.
+rename_clashing_nets
 
 estimate_parasitics -placement
 report_clock_skew > $build/reports/cts_skew.txt

@@ -287,18 +287,35 @@ report_misses hold
 # corner, so each endpoint that scan mode leaves under the margin gets delay
 # cells in front of its pin, no more than its setup slack in operation pays
 # for.
-if {[info exists input_hold_sdc]} {
+proc repair_scan_hold {prefix} {
+  if {![info exists ::input_hold_sdc]} {
+    return
+  }
   set before [cell_state]
-  read_test_mode $input_hold_sdc $input_hold_exceptions
-  set endpoints [lsort -unique [input_hold_endpoints $eco_scan_hold_margin 0]]
-  read_operating_mode $::env(SDC_FILE) $input_hold_test_pins
+  read_test_mode $::input_hold_sdc $::input_hold_exceptions
+  set endpoints [lsort -unique [input_hold_endpoints $::eco_scan_hold_margin 0]]
+  read_operating_mode $::env(SDC_FILE) $::input_hold_test_pins
   set budget [input_hold_budget $endpoints 0.2 0.8]
-  read_test_mode $input_hold_sdc $input_hold_exceptions
-  add_input_hold_delays $budget $eco_scan_hold_margin 4 0 1 scan_hold
-  read_operating_mode $::env(SDC_FILE) $input_hold_test_pins
+  read_test_mode $::input_hold_sdc $::input_hold_exceptions
+  add_input_hold_delays $budget $::eco_scan_hold_margin 4 0 1 $prefix
+  read_operating_mode $::env(SDC_FILE) $::input_hold_test_pins
   report_changes "scan-mode hold" $before
   report_misses "scan hold"
 }
+
+# Worst hold slack at the fast corner in scan mode, or 1 for a level
+# without a test mode.
+proc scan_hold_slack {} {
+  if {![info exists ::input_hold_sdc]} {
+    return 1.0
+  }
+  read_test_mode $::input_hold_sdc $::input_hold_exceptions
+  set slack [sta::worst_slack -corner fast -min]
+  read_operating_mode $::env(SDC_FILE) $::input_hold_test_pins
+  return $slack
+}
+
+repair_scan_hold scan_hold
 
 # LEGALISATION AND ROUTING
 # Only new and changed cells may move, so every other placed cell is locked
@@ -388,21 +405,35 @@ report_misses "round 1"
 # FURTHER ROUNDS
 # Routing the repaired nets took 0.13 ns off the partition's worst path in
 # run full-6 (+0.110 ns on the estimate, -0.016 ns extracted), and flat
-# timing read that path 0.07 ns worse again. While the extracted worst slack
-# at the slow corner, flow margins included, stays under the level's target,
-# setup and hold are repaired once more on the extracted wires and the
-# changed nets are routed again.
-for {set round 2} {$round <= 3 && [sta::worst_slack -corner slow -max] < $eco_setup_target} {incr round} {
-  puts [format "round %d: worst setup %.3f ns against the target of %.2f ns" $round \
-    [sta::worst_slack -corner slow -max] $eco_setup_target]
+# timing read that path 0.07 ns worse again. A scan-mode input path into the
+# receiver read +0.1 ns or more before routing and -0.011 ns extracted (flat
+# timing -0.031 ns) in a trial of run full-7. While the extracted worst setup
+# slack at the slow corner, flow margins included, stays under the level's
+# target, or hold at the fast corner in operation or scan mode under 0.03 ns,
+# the misses are repaired once more on the extracted wires and the changed
+# nets are routed again.
+set hold_floor 0.03
+proc round_needed {} {
+  set setup [sta::worst_slack -corner slow -max]
+  set hold [sta::worst_slack -corner fast -min]
+  set scan_hold [scan_hold_slack]
+  puts [format "extracted: setup %.3f ns (target %.2f), hold %.3f ns, scan-mode hold %.3f ns (floor %.2f)" \
+    $setup $::eco_setup_target $hold $scan_hold $::hold_floor]
+  return [expr {$setup < $::eco_setup_target || $hold < $::hold_floor || $scan_hold < $::hold_floor}]
+}
+
+for {set round 2} {$round <= 3 && [round_needed]} {incr round} {
   set initial [cell_state]
   scale_wire_capacitance 1.5
   set_wire_rc -signal -layer Metal3
   global_route -start_incremental
-  repair_timing -setup -setup_margin [expr {$eco_setup_target + 0.05}] -skip_buffer_removal
-  report_changes "round $round setup repair" $initial
+  if {[sta::worst_slack -corner slow -max] < $eco_setup_target} {
+    repair_timing -setup -setup_margin [expr {$eco_setup_target + 0.05}] -skip_buffer_removal
+    report_changes "round $round setup repair" $initial
+  }
   source $platform/setRC.tcl
   repair_timing -hold -hold_margin $eco_hold_margin
+  repair_scan_hold scan_hold_${round}
   report_changes "round $round" $initial
   route_changes $initial eco_$round
   report_misses "round $round"
