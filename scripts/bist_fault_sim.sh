@@ -174,6 +174,8 @@ for name in "${names[@]}"; do
   port_fails=$(grep '^MACRO PIN CHECKED .* ports: ' "$log" | awk '{s += $(NF-1)} END {print s + 0}')
   changes_min=$(grep '^MACRO PIN CHECKED .* guard: ' "$log" | sed 's/.* \([0-9]*\) BIST_EN changes.*/\1/' | sort -n | head -1)
   both=$(grep '^MACRO PIN CHECKED .* ports: ' "$log" | sed 's/.* \([0-9]*\) with both ports enabled.*/\1/')
+  shift_fails=$(grep '^MACRO PIN SHIFTED ' "$log" | awk '{s += $(NF-1)} END {print s + 0}')
+  shift_lines=$(grep -c '^MACRO PIN SHIFTED ' "$log" || true)
   printf '%-18s %-6s %-12s %-11s %-16s %s\n' "$name" "$bench" "$guard_fails" "$port_fails" "${changes_min:--}" "${both:--}" >> "$summary"
   grep -h '^MACRO PIN FAIL .* guard: ' "$log" | head -3 || true
   grep -h '^MACRO PIN FAIL .* ports: ' "$log" | head -3 || true
@@ -182,6 +184,16 @@ for name in "${names[@]}"; do
   [ "$guard_lines" -eq 9 ] && [ "$port_lines" -eq 1 ] || problem="$problem, $guard_lines guard and $port_lines port checkers reported, not 9 and 1"
   [ "$guard_fails" -eq 0 ] || problem="$problem, $guard_fails guard failures"
   [ "$port_fails" -eq 0 ] || problem="$problem, $port_fails port failures"
+  [ "$shift_lines" -eq 10 ] || problem="$problem, $shift_lines checkers reported scan shift, not 10"
+  # The macros take no hold-off from scan_en, so scan shift drives their pins
+  # with chain data. That stands in the list of misses as 'scan shift'.
+  if [ "$shift_fails" -gt 0 ]; then
+    if grep -qx 'scan shift' "$misses"; then
+      echo "BIST FAULTS MISS run $name: $shift_fails macro pin failures in scan shift, listed in $misses"
+    else
+      problem="$problem, $shift_fails macro pin failures in scan shift"
+    fi
+  fi
   if [ "$name" = faults ] || [ "$name" = faults_functional ] || [ "$name" = bist ]; then
     [ "${changes_min:-0}" -gt 0 ] || problem="$problem, a macro saw no BIST_EN change"
   fi
@@ -225,7 +237,7 @@ done
 
 while IFS= read -r entry; do
   case $entry in
-    '' | '#'*) continue ;;
+    '' | '#'* | 'scan shift') continue ;;
   esac
   if [ -n "${listed[$entry]:-}" ]; then
     echo "BIST FAULTS FAIL $misses lists $entry twice"

@@ -68,6 +68,7 @@ module kimbolton_fault_tb;
   bind RM_IHPSG13_1P_64x64_c2_bm_bist sram_guard_check u_guard_check_a (
     .clk      (A_CLK),
     .rst_n    (kimbolton_fault_tb.rst_n),
+    .shift    (kimbolton_fault_tb.test_mode && kimbolton_fault_tb.scan_en),
     .men      (A_MEN),
     .bist_en  (A_BIST_EN),
     .bist_men (A_BIST_MEN)
@@ -76,6 +77,7 @@ module kimbolton_fault_tb;
   bind RM_IHPSG13_2P_256x32_c2_bm_bist sram_guard_check u_guard_check_a (
     .clk      (A_CLK),
     .rst_n    (kimbolton_fault_tb.rst_n),
+    .shift    (kimbolton_fault_tb.test_mode && kimbolton_fault_tb.scan_en),
     .men      (A_MEN),
     .bist_en  (A_BIST_EN),
     .bist_men (A_BIST_MEN)
@@ -84,6 +86,7 @@ module kimbolton_fault_tb;
   bind RM_IHPSG13_2P_256x32_c2_bm_bist sram_guard_check u_guard_check_b (
     .clk      (B_CLK),
     .rst_n    (kimbolton_fault_tb.rst_n),
+    .shift    (kimbolton_fault_tb.test_mode && kimbolton_fault_tb.scan_en),
     .men      (B_MEN),
     .bist_en  (B_BIST_EN),
     .bist_men (B_BIST_MEN)
@@ -91,6 +94,7 @@ module kimbolton_fault_tb;
 
   bind RM_IHPSG13_2P_256x32_c2_bm_bist sram_port_check #(.ADDR_WIDTH(8)) u_port_check (
     .clk         (A_CLK),
+    .shift       (kimbolton_fault_tb.test_mode && kimbolton_fault_tb.scan_en),
     .a_men       (A_MEN),
     .a_wen       (A_WEN),
     .a_addr      (A_ADDR),

@@ -3,6 +3,7 @@
 module sram_guard_check (
   input logic clk,
   input logic rst_n,       // chip pin, a change under reset is not judged
+  input logic shift,       // scan shift at the chip pins, counted apart
   input logic men,
   input logic bist_en,
   input logic bist_men
@@ -14,6 +15,7 @@ module sram_guard_check (
   longint samples = 0;
   int     changes = 0;
   int     failures = 0;
+  int     shift_failures = 0;
   logic   en_before = 1'b0;
   logic   idle_before = 1'b1;
   logic   after_due = 1'b0;
@@ -21,7 +23,16 @@ module sram_guard_check (
 
   initial name = $sformatf("%m");
 
+  // In scan shift every flop carries chain data, so the pins can take any
+  // value there. Such failures are counted and reported on a line of their
+  // own.
   function automatic void fail(string what);
+    if (shift) begin
+      shift_failures++;
+      if (shift_failures <= 3)
+        $display("MACRO PIN SHIFT %s guard: %s at %0.3f ns", name, what, $realtime);
+      return;
+    end
     failures++;
     if (failures <= 10)
       $display("MACRO PIN FAIL %s guard: %s at %0.3f ns", name, what, $realtime);
@@ -45,8 +56,10 @@ module sram_guard_check (
     samples++;
   end
 
-  final
+  final begin
     $display("MACRO PIN CHECKED %s guard: %0d edges, %0d BIST_EN changes, %0d failures",
              name, samples, changes, failures);
+    $display("MACRO PIN SHIFTED %s guard: %0d failures", name, shift_failures);
+  end
 
 endmodule
