@@ -187,6 +187,37 @@ without the SRAMs. A dash means that the stage did not produce the figure.
      - 0
      - 0
      - 219,889
+   * - full-7
+     - 196d130
+     - ``lane_pair``
+     - GDS, full sign-off, PASS
+     - +0.151
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 258,334
+   * - full-7
+     - 196d130
+     - ``kimbolton``
+     - GDS with seal ring and fill, full sign-off, not signed off
+       (``spi_miso`` load pending; record renewed with ``--record``)
+     - +0.229 (registers +0.287; flat timing +0.082)
+     - 0
+     - +0.081 (flat timing +0.034)
+     - 0
+     - 0
+     - 221,549
+   * - full-8
+     - 196d130
+     - ``kimbolton``
+     - as full-7, with 391 diodes at the partition output loads
+     - +0.226 (registers +0.413; flat timing +0.082)
+     - 0
+     - +0.080 (flat timing +0.033)
+     - 0
+     - 0
+     - 223,612
 
 Run place-1 (commit a23ea22) gave the same timing and areas within 40 um2,
 but its partition had the scan stitching fault of ``scan_sim_1.rst``. Run
@@ -253,3 +284,12 @@ Run full-4 was made like run full-3, from the commit named.
 
 Runs full-5 and full-6 were made like run full-3, from the commits named,
 on a new machine of the same kind.
+
+- ``full_pass_7.rst``: the release run full-7 and run full-8 on another
+  placement, with the cause and fix of each margin that run full-6 met by
+  placement alone, the boundary figures of runs full-5 to full-8, and the
+  surviving mutants.
+
+Run full-7 was made like run full-3, from the commit named. Run full-8 was
+made from the same commit with ``OUTPUT_LOAD_DIODES=1``, starting from a
+copy of run full-7's partition folder.
