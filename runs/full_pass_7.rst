@@ -53,7 +53,14 @@ is a timing or layout miss:
   +0.229 ns because the forwarded ports are now repaired. As the
   command's help says for a change that moves a figure, both levels were
   judged again on run full-7's build with ``signoff run --record``, and
-  the new ``runs/signoff.csv`` is committed with this record.
+  the new ``runs/signoff.csv`` is committed with this record. Judged once
+  more against it, without ``--record``, on the same build:
+
+  .. code-block:: text
+
+     SIGNOFF PASS lane_pair: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+     SIGNOFF OPEN kimbolton (not signed off): 30 passed; open: electrical; not applicable: frozen, rebuilt, faults
+
 - The scan shift added to ``test=test_mode`` (to catch chip mutant 19)
   drives every macro pin from the chains on the final netlist, and the
   BIST fault check's macro pin checkers judged that as operation. See
@@ -310,8 +317,10 @@ are judged as before. On run full-7's final netlists:
    BIST FAULTS MISS run test_mode: 748 macro pin failures in scan shift, listed in tb/bist_fault_misses.txt
    BIST FAULTS PASS netlist: 36 faults caught, 17 listed misses (functional address and data pins), fault-free case clean, 14 runs, no macro pin failure
 
-This check was run again on run full-7's build with commit f444908's
-bench, not within the make run.
+This check was run again with commit f444908's bench on run full-7's
+build and on run full-8's, with the same two lines on each, not within the
+make runs. No ``make signoff`` of a commit after 196d130 has been run end
+to end.
 
 Surviving mutants
 -----------------
