@@ -6,7 +6,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 RTL_DIR ?= rtl
 RTL_TAG ?= rtl
-OUTPUT_LOAD_DIODES ?= 0
+OUTPUT_LOAD_DIODES ?= 1
 CLOCK_PERIOD_NS := 7.2727
 BUILD := build
 

@@ -18,11 +18,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "partition diodes $count"
 
 # OUTPUT LOAD DIODES
-# Trial D2 of run full-4, kept as a switch (OUTPUT_LOAD_DIODES=1): a diode
-# beside each gate that a partition output drives, which the stricter
-# reading of the kit's antenna deck asks for. It changes the placement
-# around the partitions, so a run with it shows whether the flow's repairs
-# hold their margins on another placement.
+# A diode beside each gate that a partition output drives. The abstract
+# gives the router no antenna figures for the partition's side of these
+# nets, and the stricter reading of the kit's antenna deck found gates on
+# them at ratios up to 441 in run full-7, which had none. OUTPUT_LOAD_DIODES=0
+# leaves them out, which gives the chip another placement.
 if {[info exists ::env(OUTPUT_LOAD_DIODES)] && $::env(OUTPUT_LOAD_DIODES)} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {

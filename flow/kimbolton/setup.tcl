@@ -68,6 +68,7 @@ set eco_setup_target 0.05
 # The flow reads the chip's hold optimistically where clocks are muxed or
 # divided, since it loads both corners: a scan-mode path into the receiver
 # read -0.013 ns in flat timing after a repair to 0.05 ns, and the science
-# SRAM inputs -0.006 ns after a repair to 0.03 ns, in a trial of this run.
+# SRAM inputs -0.006 ns after a repair to 0.03 ns, in trial runs before
+# run full-7.
 set eco_hold_margin 0.08
 set eco_scan_hold_margin 0.1
