@@ -11,10 +11,10 @@ All twelve bench runs (``workload``, ``rails``, ``late``, ``regs_mem``,
 ``bist``, ``resets``, ``phase``, ``frame_sync``, ``test_mode``,
 ``products``, ``phase,latency`` and ``resets,sweep``) pass on the RTL, with
 ``FIGURE loop_cycles`` 92 and ``dwell_cycles`` 256. The bench runs two-state and sees only the pins. In run
-full-7 (commit 196d130) the sign-off command's gatesim check ran every bench
+full-9 (commit c0aee55) the sign-off command's gatesim check ran every bench
 run on the synthesized and on the final netlist of each level, from three
 random starts and from all ones, and all passed. Layout figures are from run
-full-7, routed and extracted, each corner timed on its own.
+full-9, routed and extracted, each corner timed on its own.
 
 Plan review
 -----------
@@ -48,7 +48,7 @@ Plan review
        and format share the DAC word register. The total is 93.
      - ``test=workload`` passes with ``FIGURE loop_cycles`` 92 on RTL and on
        the synthesized and final netlists of both levels (gatesim, run
-       full-7), and the bench fails any measured dwell over 96.
+       full-9), and the bench fails any measured dwell over 96.
    * - R3
      - Nothing wrote the gain SRAMs after reset. Simulation carried X through
        the integrators, sums and ``alarm``, and on silicon random gains would
@@ -62,7 +62,7 @@ Plan review
        ``test=bist`` checks the memories after BIST. The four-state reset
        simulation (``make reset-sim``) finds no unknown control output after a
        minimum ``rst_n`` from an all-X start, and all DAC words 0x8000, on the
-       synthesized netlists and on the final netlists of run full-7.
+       synthesized netlists and on the final netlists of run full-9.
        ``test=resets,sweep`` restarts the loop bit-exact after minimum
        ``rst_n`` pulses in each core cycle of a receiver word, from start
        states drawn from ``$urandom``.
@@ -119,14 +119,14 @@ Plan review
        port A, then port B over 256 addresses each.
      - ``test=bist`` passes with ``BIST_RESULT`` 0x300, a pass on every
        macro, on RTL and on the synthesized and final netlists (gatesim, run
-       full-7). ``make bist-faults`` plants one stuck bit at a time on the
+       full-9). ``make bist-faults`` plants one stuck bit at a time on the
        macro pins while that port's BIST enable is high, as test-only fault
        planting in a bench of its own: a read-data bit at 0 and at 1 on each
        of the nine ports, an address bit at 0 on each BIST address pin, and a
        data bit at 1 on each BIST data pin. Each of these 36 faults sets
        exactly its macro's fail bit (0x101 to 0x180), and the run without a
        fault gives 0x300, on the RTL and the synthesized netlists (CI) and
-       on the final netlists of both levels (run full-7). The same address and data faults on the
+       on the final netlists of both levels (run full-9). The same address and data faults on the
        functional pins (17 cases) are missed, because the macro takes its
        address and data from the BIST pins while BIST runs. They stay in the
        bench as listed misses: the functional wiring into each macro is
@@ -156,8 +156,8 @@ Plan review
      - ``spi_miso`` changes after the rising edge and the host samples it at
        the next rising edge. Outputs use only 16 mA or 30 mA pads.
      - Every run passes with the bench's host sampling ``spi_miso`` at the
-       next rising edge. In run full-7 the routed chip times ``spi_miso`` into
-       10 pF with 2.74 ns of output hold and positive setup at the slow
+       next rising edge. In run full-9 the routed chip times ``spi_miso`` into
+       10 pF with 2.73 ns of output hold and positive setup at the slow
        corner. The pad stands 0.34 pF over the 10 pF end of the kit's
        tri-state pad tables (pending).
    * - R10
@@ -167,11 +167,11 @@ Plan review
      - major
      - The SRAM clock pins are tapped about 0.7 ns ahead of their registers,
        which also gives the read path 0.7 ns.
-     - In run full-7 the chip's SRAM clocks lead their registers by 0.62
+     - In run full-9 the chip's SRAM clocks lead their registers by 0.62
        and 0.70 ns at the slow corner, and the macro slack script finds at
-       least 0.493 ns on every macro, against 0.3 ns, which the flow now
+       least 0.378 ns on every macro, against 0.3 ns, which the flow now
        keeps as a repair margin of its own. Hold passes at every macro input
-       (chip +0.081 ns, flat timing +0.034 ns at the fast corner).
+       (chip +0.080 ns, flat timing +0.033 ns at the fast corner).
    * - R11
      - The 31,000-cell estimate was not built from the units. A bottom-up count
        gives 20,000 to 25,000, and the gain width moves it by only about 1,400.
@@ -180,7 +180,7 @@ Plan review
        corrected to it.
      - The planned size is 36,978 logic cells at ``GAIN_WIDTH`` 12: 13,826 in
        each ``lane_pair`` and 9,326 at the top, as the sign-off command's size
-       check counts them on the frozen netlist (run full-7). The 39,961 cells
+       check counts them on the frozen netlist (run full-9). The 39,961 cells
        of that netlist include buffers and tie cells. The size check passes
        at both levels.
 

@@ -287,7 +287,7 @@ the ``adc_dco`` and ``spi_sclk`` flops on ``clk``, so only ``clk`` runs.
 The ``clk`` tree starts at a ``buf_16`` beside the pad. Each partition's
 clock pin hangs on that root, and the partition's own tree brings its
 registers about 1.5 ns later at the slow corner. The chip's register tree
-sits behind buffers on the root (two in run full-7), chosen so that the
+sits behind buffers on the root (two in run full-9), chosen so that the
 mean clock arrival of the chip's registers meets the partitions'. Each
 partition writes that mean beside its timing views, because a view gives
 only the longest clock path. Clock gates and forwarded flops are tapped at

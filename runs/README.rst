@@ -218,6 +218,37 @@ without the SRAMs. A dash means that the stage did not produce the figure.
      - 0
      - 0
      - 223,612
+   * - full-9
+     - c0aee55
+     - ``lane_pair``
+     - GDS, full sign-off, PASS (byte for byte run full-7's netlist and views)
+     - +0.151
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 258,334
+   * - full-9
+     - c0aee55
+     - ``kimbolton``
+     - GDS with seal ring and fill, full sign-off, not signed off
+       (``spi_miso`` load pending); the layout of run full-8, release 1.2
+     - +0.226 (registers +0.413; flat timing +0.082)
+     - 0
+     - +0.080 (flat timing +0.033)
+     - 0
+     - 0
+     - 223,612
+   * - full-10
+     - c0aee55
+     - ``kimbolton``
+     - as full-9 with ``OUTPUT_LOAD_DIODES=0``; the layout of run full-7
+     - +0.229 (registers +0.287; flat timing +0.082)
+     - 0
+     - +0.081 (flat timing +0.034)
+     - 0
+     - 0
+     - 221,549
 
 Run place-1 (commit a23ea22) gave the same timing and areas within 40 um2,
 but its partition had the scan stitching fault of ``scan_sim_1.rst``. Run
@@ -293,3 +324,11 @@ on a new machine of the same kind.
 Run full-7 was made like run full-3, from the commit named. Run full-8 was
 made from the same commit with ``OUTPUT_LOAD_DIODES=1``, starting from a
 copy of run full-7's partition folder.
+
+- ``full_pass_9.rst``: the release run full-9 with diodes at the
+  partitions' output loads by default, run full-10 without them, and the
+  antenna ratios by the stricter reading on runs full-7 and full-9.
+
+Runs full-9 and full-10 were made like run full-3, each from its own fresh
+clone of the commit named and side by side, run full-10 with
+``OUTPUT_LOAD_DIODES=0``.

@@ -10,50 +10,46 @@ two PI lanes with their gain and integrator SRAMs and is placed twice. The chip
 has eight SRAM macros, a BIST controller, an SPI register port, a science
 stream and a 64-pad ring.
 
-**Status: release 1.2 (layout of commit 196d130, run full-7). The
-partition is signed off; the chip is not signed off.** Run full-7 is one
-`make signoff` from a fresh clone of commit 196d130, whose flow repairs the
-partition boundary, the SRAM paths and the forwarded ports to margins of
-their own (`runs/full_pass_7.rst`). Two later commits change no flow
-file: f444908 lists the macro pins in scan shift as a miss of the BIST
-fault check, and the commit with these notes renews `runs/signoff.csv`.
-The partition `lane_pair` ends SIGNOFF PASS. The chip passes every check
-of the command but one: the `spi_miso` pad drives the board's 10 pF plus
-its own 0.34 pF, past the 10 pF end of the tables of every pad in the kit
-that can release the pin. That row stands in `signoff/pending`, so the chip
-cannot be signed off with this kit and this board load, and `--release`
-was not run at the chip. Within the make run two steps failed on figures
-that the change moved: the chip's record check (its setup slack rose from
-+0.062 to +0.229 ns, beyond the 2% band of `runs/signoff.csv`) and the BIST
-fault check, on macro pins driven by the scan shift that a new bench test
-adds. Both levels were then judged again on run full-7's build with
-`--record`, and the BIST fault check run again with commit f444908.
+**Status: release 1.2 (commit c0aee55, run full-9). The partition is
+signed off; the chip is not signed off.** Run full-9 is one `make signoff`
+from a fresh clone of commit c0aee55, at eight threads, and every step of it
+passed (`runs/full_pass_9.rst`). The flow repairs the partition boundary,
+the SRAM paths and the forwarded ports to margins of their own
+(`runs/full_pass_7.rst`), and puts an antenna diode beside each gate that a
+partition output drives. The partition `lane_pair` ends SIGNOFF PASS. The
+chip passes every check of the command but one: the `spi_miso` pad drives
+the board's 10 pF plus its own 0.34 pF, past the 10 pF end of the tables of
+every pad in the kit that can release the pin. That row stands in
+`signoff/pending`, so the chip cannot be signed off with this kit and this
+board load, and `--release` was not run at the chip. Run full-10, the same
+commit without the output load diodes and so with another placement,
+passed every step as well.
 
-![Chip after routing, run full-7](runs/kimbolton_route_small.png)
+![Chip after routing, run full-9](runs/kimbolton_route_small.png)
 
 ## Targets and results
 
-Figures come from run full-7: `make signoff` from a fresh clone of commit
-196d130, at eight threads (`runs/full_pass_7.rst`).
+Figures come from run full-9: `make signoff` from a fresh clone of commit
+c0aee55, at eight threads (`runs/full_pass_9.rst`).
 
 | target (Statement of Work) | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at the slow corner with 5% OCV and 0.22 ns uncertainty | 137.5 MHz (7.2727 ns) | chip +0.287 ns at registers, +0.229 ns at the output ports (`sci_data[2]`); partition +0.151 ns; flat timing across both levels +0.082 ns | full-7, 196d130 |
-| hold, every mode and corner | 0 ns or more | chip +0.081 ns, partition +0.050 ns; flat timing +0.034 ns | full-7, 196d130 |
-| clock edges at the typical corner | at most 150 ps | chip 103 ps worst, partition pass | full-7, 196d130 |
-| loop latency, last ADC word at the pins to last DAC word | at most 96 core cycles | 92, on RTL, the synthesized and the final netlist (gatesim, four starts each) | full-7, 196d130 |
-| all 256 loops updated in every dwell | 256 core cycles | 256 | full-7, 196d130 |
-| BIST pass on every macro, and a fault found | 8 of 8 | `BIST_RESULT` 0x300; each of 36 planted stuck bits on the read-data, BIST address and BIST data pins flags exactly its macro, on RTL and the final netlists; 17 faults on the functional address and data pins and the macro pins in scan shift are listed misses | full-7 build, f444908 bench |
-| planned size | 31,000 cells (estimate) | 36,978 logic cells at `GAIN_WIDTH` 12 (13,826 in each `lane_pair`, 9,326 at the top); 39,961 with buffers and ties | full-7, 196d130 |
-| outline | at most 4,353,734 um2 | 2,086.56 um square, 4,353,733 um2 | full-7, 196d130 |
-| scan chains | 4, within 10% of the mean | 1,206, 1,205, 1,205 and 1,205 flops (0.06%); the scan shift simulation flushes all four on the final netlists | full-7, 196d130 |
-| static IR drop | 3% per rail (2% chip, 1% partition) | command on the workload: chip 0.344%, partition 0.085%; targets script, sum at a partition copy on the workload, 0.286% (VDD) and 0.243% (VSS) | full-7, 196d130 |
-| DRC and LVS, seal ring and fill | clean | both levels clean, fill density included | full-7, 196d130 |
-| macro paths, 0.3 ns setup slack | 0.3 ns | 0.493 ns worst (science SRAM read data), held by the flow's own 0.3 ns margin; 0.567 ns at the code SRAM | full-7, 196d130 |
-| `spi_miso` load | at most the pad's table, 10 pF | 10.35 pF, **open** (kit's pad tables) | full-7, 196d130 |
-| coverage of the RTL | 90% of lines and branches | 100% and 100% at both levels | full-7, 196d130 |
-| mutants caught by the bench | 26 of 30, 14 of 20 in control logic | chip 27 of 30 and 18 of 20, partition 28 of 30 and 15 of 20 | full-7, 196d130 |
-| power on the workload, typical corner | (reported) | chip 62.1 mW, partition 15.5 mW | full-7, 196d130 |
+| core clock, setup at the slow corner with 5% OCV and 0.22 ns uncertainty | 137.5 MHz (7.2727 ns) | chip +0.413 ns at registers, +0.226 ns at the output ports (`sci_data[2]`); partition +0.151 ns; flat timing across both levels +0.082 ns | full-9, c0aee55 |
+| hold, every mode and corner | 0 ns or more | chip +0.080 ns, partition +0.050 ns; flat timing +0.033 ns | full-9, c0aee55 |
+| clock edges at the typical corner | at most 150 ps | chip 91 ps worst, partition pass | full-9, c0aee55 |
+| loop latency, last ADC word at the pins to last DAC word | at most 96 core cycles | 92, on RTL, the synthesized and the final netlist (gatesim, four starts each) | full-9, c0aee55 |
+| all 256 loops updated in every dwell | 256 core cycles | 256 | full-9, c0aee55 |
+| BIST pass on every macro, and a fault found | 8 of 8 | `BIST_RESULT` 0x300; each of 36 planted stuck bits on the read-data, BIST address and BIST data pins flags exactly its macro, on RTL and the final netlists; 17 faults on the functional address and data pins and the macro pins in scan shift are listed misses | full-9, c0aee55 |
+| planned size | 31,000 cells (estimate) | 36,978 logic cells at `GAIN_WIDTH` 12 (13,826 in each `lane_pair`, 9,326 at the top); 39,961 with buffers and ties | full-9, c0aee55 |
+| outline | at most 4,353,734 um2 | 2,086.56 um square, 4,353,733 um2 | full-9, c0aee55 |
+| scan chains | 4, within 10% of the mean | 1,206, 1,205, 1,205 and 1,205 flops (0.06%); the scan shift simulation flushes all four on the final netlists | full-9, c0aee55 |
+| static IR drop | 3% per rail (2% chip, 1% partition) | command on the workload: chip 0.346%, partition 0.085%; targets script, sum at a partition copy on the workload, 0.285% (VDD) and 0.243% (VSS) | full-9, c0aee55 |
+| DRC and LVS, seal ring and fill | clean | both levels clean, fill density included | full-9, c0aee55 |
+| macro paths, 0.3 ns setup slack | 0.3 ns | 0.378 ns worst (science SRAM read data), held by the flow's own 0.3 ns margin; 0.548 ns at the code SRAM | full-9, c0aee55 |
+| `spi_miso` load | at most the pad's table, 10 pF | 10.35 pF, **open** (kit's pad tables) | full-9, c0aee55 |
+| coverage of the RTL | 90% of lines and branches | 100% and 100% at both levels | full-9, c0aee55 |
+| mutants caught by the bench | 26 of 30, 14 of 20 in control logic | chip 27 of 30 and 18 of 20, partition 28 of 30 and 15 of 20 | full-9, c0aee55 |
+| power on the workload, typical corner | (reported) | chip 62.1 mW, partition 15.5 mW | full-9, c0aee55 |
 
 ## Tools
 
@@ -143,10 +139,11 @@ then runs on its bad input, and `make handoff` ends the run.
 - The flow holds its margins by its own repair since release 1.2: 0.3 ns
   on SRAM paths and partition inputs, routed repair rounds to a target at
   each level, a clock tree that meets the partitions' registers, and the
-  forwarded ports repaired with one corner loaded. Run full-8, with 391
-  more diodes on another placement, passed flat timing, macro slack and
-  the forwarded ports again (`runs/full_pass_7.rst`). Hold is repaired to
-  0.08 ns at the chip and passes flat timing by 0.034 ns.
+  forwarded ports repaired with one corner loaded. Run full-10, without
+  the 391 output load diodes and so on another placement, passed flat
+  timing, macro slack and the forwarded ports again
+  (`runs/full_pass_9.rst`). Hold is repaired to 0.08 ns at the chip and
+  passes flat timing by 0.033 ns.
 - A `frame_sync` that is already high when `rst_n` rises counts as a rising
   edge (the RTL is frozen; the integration notes ask the board to hold it
   low through reset).
@@ -166,8 +163,13 @@ then runs on its bad input, and `make handoff` ends the run.
   that reason. The surviving mutants and the argument for each are in
   `runs/full_pass_7.rst`.
 - A stricter reading of the kit's antenna deck, in which only a diode on the
-  gate's own metal protects it, found three nets of run full-6's chip up
-  to a ratio of 213.9 against the deck's 200; the sign-off command's notes
-  on closing accept up to 220 for this reading. It was not run on run
-  full-7's GDS. The command's antenna check and the kit's deck pass at both
+  gate's own metal protects it, finds two gates above the deck's 200 in
+  run full-9's chip GDS: 228.7 inside an SRAM of the partition, beside its
+  address pins, and 211.0 inside the code SRAM. The sign-off command's
+  notes on closing accept up to 220 for this reading, so the first is a
+  listed miss. The router's own check, which knows the macro only from its
+  LEF, passes the nets on the nearest pins, so its repair left them alone.
+  Run full-7, without the output load diodes, had nine gates above 200, up
+  to 441.4; one of them, behind a partition input whose diode stands on the
+  chip's side of the pin, is gone in run full-9 by routing alone. The command's antenna check and the kit's deck pass at both
   levels.
