@@ -1,20 +1,20 @@
 name,figure,value
 kimbolton,bench_dwell_cycles,256
 kimbolton,bench_loop_cycles,92
-kimbolton,cell_area_um2,221549
+kimbolton,cell_area_um2,223612
 kimbolton,core_area_um2,1.93967e+06
 kimbolton,die_area_um2,4.35373e+06
 kimbolton,excepted_endpoints,1336
 kimbolton,exceptions,24
-kimbolton,hold_slack_ns,0.080525
+kimbolton,hold_slack_ns,0.079854
 kimbolton,max_delays_ns,7.2727
 kimbolton,multicycles,3
 kimbolton,period_ns,7.2727
-kimbolton,power_mw,62.1356
-kimbolton,setup_slack_ns,0.22866
+kimbolton,power_mw,62.0854
+kimbolton,setup_slack_ns,0.226446
 kimbolton,synth_cells,10389
 kimbolton,timed_endpoints,15862
-kimbolton,wire_length_um,1.47942e+06
+kimbolton,wire_length_um,1.47723e+06
 lane_pair,bench_dwell_cycles,256
 lane_pair,bench_loop_cycles,92
 lane_pair,cell_area_um2,258334
