@@ -10,8 +10,31 @@ OUTPUT_LOAD_DIODES ?= 1
 CLOCK_PERIOD_NS := 7.2727
 BUILD := build
 
-RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
+# RELEASES
+# Release 1.3 is release 1.2's routed layout of each level with a functional
+# ECO (flow/lib/run_patch.tcl). Release 1.2 is built whole in $(BUILD)/base
+# for it, from release 1.2's RTL, which scripts/release_rtl.sh rebuilds from
+# the current RTL and flow/release/rtl_1.3.diff. RELEASE=1.2 builds and signs
+# off release 1.2 alone.
+RELEASE ?= 1.3
+BASE_BUILD := $(BUILD)/base
+ifeq ($(RELEASE),1.2)
+RTL_DIR := $(BUILD)/release_1.2/rtl
+RTL_READY := $(RTL_DIR)/.rebuilt
+FINAL_SOURCE := 5_2_eco
+else ifeq ($(RELEASE),1.3)
+RTL_READY :=
+FINAL_SOURCE := 5_3_patch
+else
+$(error RELEASE is 1.2 or 1.3)
+endif
+
+RTL_FILES = $(addprefix $(RTL_DIR)/,$(notdir $(sort $(wildcard rtl/*.sv))))
 STAMP := scripts/content_stamp
+
+$(BUILD)/release_1.2/rtl/.rebuilt: $(wildcard rtl/*.sv) flow/release/rtl_1.3.diff scripts/release_rtl.sh
+	scripts/release_rtl.sh base $(BUILD)/release_1.2
+	touch $@
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE ci images clean
@@ -43,7 +66,8 @@ LIB_PLACE := $(LIB_COMMON) flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/run
 LIB_CTS := $(LIB_COMMON) flow/lib/floorplan.tcl flow/lib/clock.tcl flow/lib/names.tcl flow/lib/run_cts.tcl
 LIB_GLOBAL_ROUTE := $(LIB_COMMON) flow/lib/floorplan.tcl flow/lib/parasitics.tcl flow/lib/repair.tcl flow/lib/run_global_route.tcl flow/lib/run_ports.tcl
 LIB_ROUTE := $(LIB_COMMON) flow/lib/parasitics.tcl flow/lib/run_route.tcl
-LIB_ECO := $(LIB_COMMON) flow/lib/parasitics.tcl flow/lib/repair.tcl flow/lib/run_eco.tcl
+LIB_ECO := $(LIB_COMMON) flow/lib/parasitics.tcl flow/lib/repair.tcl flow/lib/changes.tcl flow/lib/run_eco.tcl
+LIB_PATCH := $(LIB_COMMON) flow/lib/parasitics.tcl flow/lib/floorplan.tcl flow/lib/changes.tcl flow/lib/run_patch.tcl
 LIB_FINAL := $(LIB_COMMON) flow/lib/parasitics.tcl flow/lib/names.tcl flow/lib/run_final.tcl scripts/merge_gds.py
 LIB_VIEWS := $(LIB_COMMON) flow/lib/run_views.tcl
 
@@ -73,7 +97,7 @@ $(1)-eco: $(BUILD)/$(1)/5_2_eco.odb
 $(1)-gds: $(BUILD)/$(1)/6_final.gds
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place_global $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-gds
 
-$(BUILD)/$(1)/1_synth.inputs: FORCE
+$(BUILD)/$(1)/1_synth.inputs: $(RTL_READY) FORCE
 	@mkdir -p $(BUILD)/$(1)
 	@$(STAMP) $$@ $$(RTL_FILES) flow/synth.tcl -- $$(call kit_values,$(1)) $(CLOCK_PERIOD_NS)
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.inputs
@@ -138,11 +162,27 @@ $(BUILD)/$(1)/5_2_eco.odb: $(BUILD)/$(1)/5_2_eco.inputs
 	  $(OPENROAD) -threads $(THREADS) -exit flow/lib/run_eco.tcl > $(BUILD)/$(1)/eco.log 2>&1 \
 	  || (tail -20 $(BUILD)/$(1)/eco.log; exit 1)
 
-$(BUILD)/$(1)/6_final.inputs: $(BUILD)/$(1)/5_2_eco.odb $$(call block_gds,$(1)) FORCE
+# The patch starts from the base build's routed database, which a build of
+# release 1.2 in $(BASE_BUILD) gives, and reads the new synthesis and the
+# partition views of this build.
+$(1)-base: FORCE
+	$(MAKE) --no-print-directory BUILD=$(BASE_BUILD) RELEASE=1.2 $(1)-eco
+$(1)-patch: $(BUILD)/$(1)/5_3_patch.odb
+.PHONY: $(1)-base $(1)-patch
+
+$(BUILD)/$(1)/5_3_patch.inputs: $(1)-base $(BUILD)/$(1)/1_synth.v $$(call block_views,$(1)) FORCE
+	@$(STAMP) $$@ $(BASE_BUILD)/$(1)/5_2_eco.odb $(BUILD)/$(1)/1_synth.v $$(call block_views,$(1)) \
+	  $(LIB_PATCH) $$($(1)_SDC) $$($(1)_SETUP) flow/$(1)/patch.tcl
+$(BUILD)/$(1)/5_3_patch.odb: $(BUILD)/$(1)/5_3_patch.inputs
+	$$(call level_env,$(1)) INPUT=$(BASE_BUILD)/$(1)/5_2_eco.odb OUTPUT=$$@ \
+	  $(OPENROAD) -threads $(THREADS) -exit flow/lib/run_patch.tcl > $(BUILD)/$(1)/patch.log 2>&1 \
+	  || (tail -20 $(BUILD)/$(1)/patch.log; exit 1)
+
+$(BUILD)/$(1)/6_final.inputs: $(BUILD)/$(1)/$(FINAL_SOURCE).odb $$(call block_gds,$(1)) FORCE
 	@$(STAMP) $$@ $$(filter-out FORCE,$$^) $(LIB_FINAL) $$($(1)_FINISH) $$($(1)_SDC) $$($(1)_SETUP)
 $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/6_final.gds ;
 $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.inputs
-	$$(call level_env,$(1)) INPUT=$(BUILD)/$(1)/5_2_eco.odb OUTPUT=$(BUILD)/$(1)/6_final.odb \
+	$$(call level_env,$(1)) INPUT=$(BUILD)/$(1)/$(FINAL_SOURCE).odb OUTPUT=$(BUILD)/$(1)/6_final.odb \
 	  $(OPENROAD) -threads $(THREADS) -exit flow/lib/run_final.tcl > $(BUILD)/$(1)/final.log 2>&1 \
 	  || (tail -20 $(BUILD)/$(1)/final.log; exit 1)
 	$$(call level_env,$(1)) $(KLAYOUT) -zz -r scripts/merge_gds.py -rd routed=$(BUILD)/$(1)/6_final.def \
@@ -235,6 +275,16 @@ else
 RESET_SIM_FILES = $(OWN_DIR)/kimbolton_$(RESET_STAGE).v $(OWN_DIR)/lane_pair_$(RESET_STAGE).v
 RESET_DIR = $(OWN_DIR)/reset_$(RESET_STAGE)
 endif
+
+# STRICTER ANTENNA READING
+# The bad input is release 1.2's partition, which has a gate at 228 behind
+# an integrator SRAM's address pins.
+antenna-strict: $(OWN_DB)/lane_pair/6_final.gds $(OWN_DB)/kimbolton/6_final.gds
+	scripts/antenna_strict.sh $(OWN_DIR)/antenna_lane_pair $(OWN_DB)/lane_pair/6_final.gds lane_pair
+	scripts/antenna_strict.sh $(OWN_DIR)/antenna_kimbolton $(OWN_DB)/kimbolton/6_final.gds kimbolton
+antenna-strict-bad: $(BASE_BUILD)/lane_pair/6_final.gds
+	scripts/antenna_strict.sh $(OWN_DIR)/antenna_bad $< lane_pair
+.PHONY: antenna-strict antenna-strict-bad
 
 scan-sim: $(SCAN_SIM_FILES)
 	scripts/scan_sim.sh $^ $(OWN_DIR)/scan_$(SCAN_STAGE)

@@ -305,8 +305,9 @@ leaves reset at the second ``clk`` edge after the rise and the receiver at the
 second ``adc_dco`` edge, so while ``adc_dco`` is stopped the receiver stays in
 reset and every dwell is late. The board brings the chip up in this order:
 
-#. Hold ``test_mode``, ``scan_en`` and ``frame_sync`` at 0 and ``spi_cs_n``
-   high. A ``frame_sync`` that is high when the reset ends counts as an edge
+#. Hold ``test_mode`` and ``scan_en`` at 0 and ``spi_cs_n`` high.
+   ``frame_sync`` may be at either level. One that is high when the reset
+   ends is not an edge, and the first frame starts at its next rising edge
    (interface specification, Frame sync).
 #. Start ``clk`` and ``adc_dco``, and hold ``rst_n`` low for at least 233 ns.
 #. Release ``rst_n``. A transaction that was under way when ``rst_n`` pulsed

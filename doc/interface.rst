@@ -304,8 +304,10 @@ that starts there keeps its current row but encodes its DAC words under row 0,
 and the next load transfer starts row 0 with ``row_frame_start``. A sync that
 arrives while one is pending is merged with it. A science stream in progress
 goes on to its end. A ``frame_sync`` that is already high when the reset ends
-counts as a rising edge, because the synchronizer starts from 0. Row 0 then
-runs twice at the start, and the frame count is 1 from the second dwell.
+is not an edge, because the synchronizer starts from the high level. The first
+frame then starts at the first rising edge after the reset. For that edge to
+count, ``frame_sync`` must be low for at least eight core cycles after
+``rst_n`` rises.
 Because the sync is taken only at a dwell boundary, the DAC words always match
 the row that the board applies with them.
 
@@ -684,3 +686,14 @@ Test modes
 
 With ``test_mode`` at 1 the internal resets follow ``rst_n`` directly, without
 synchronizers, and ``spi_cs_n`` resets nothing.
+
+Scan never accesses the SRAMs. While ``scan_en`` is high, and for two core
+cycles after it falls, every memory enable of the eight macros is held low,
+functional and BIST, on both ports of the science SRAM. The chains load the
+BIST enables and the memory enables with any value, and the macros want every
+enable low in the cycle before, the cycle of and the cycle after a change of a
+BIST enable, and never two ports at one address with a write. A capture of one
+or two cycles therefore makes no SRAM access, and a longer capture runs the
+macros as in operation from the state that the chains loaded. The macro
+contents are not kept through scan, and the macro outputs are not defined
+there.

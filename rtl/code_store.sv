@@ -3,6 +3,7 @@ module code_store (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        bist_active,
+  input  logic        macro_hold,        // no macro access while high
   output logic        init_busy,
 
   // ROW READ
@@ -164,7 +165,7 @@ module code_store (
 
   sram_64x64 u_code_ram (
     .clk       (clk),
-    .men       (macro_men),
+    .men       (macro_men & ~macro_hold),
     .wen       (macro_wen),
     .ren       (macro_ren),
     .addr      (macro_addr),
@@ -172,7 +173,7 @@ module code_store (
     .bm        (macro_bm),
     .dout      (macro_dout),
     .bist_en   (bist_en),
-    .bist_men  (bist_men),
+    .bist_men  (bist_men & ~macro_hold),
     .bist_wen  (bist_wen),
     .bist_ren  (bist_ren),
     .bist_addr (bist_addr),

@@ -3,6 +3,7 @@ module frame_writer (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         macro_hold,       // no macro access while high
   input  logic         bist_active,
 
   // CAPTURE
@@ -239,26 +240,26 @@ module frame_writer (
 
   sram_256x32_2p u_sci_ram (
     .clk         (clk),
-    .a_men       (a_men),
+    .a_men       (a_men & ~macro_hold),
     .a_wen       (a_men),
     .a_ren       (1'b0),
     .a_addr      (a_addr),
     .a_din       (a_din),
     .a_dout      (a_dout),
-    .b_men       (b_men),
+    .b_men       (b_men & ~macro_hold),
     .b_wen       (1'b0),
     .b_ren       (b_men),
     .b_addr      (b_addr),
     .b_din       ('0),
     .b_dout      (b_dout),
     .a_bist_en   (bist_en_a),
-    .a_bist_men  (bist_men),
+    .a_bist_men  (bist_men & ~macro_hold),
     .a_bist_wen  (bist_wen),
     .a_bist_ren  (bist_ren),
     .a_bist_addr (bist_addr),
     .a_bist_din  ({32{bist_data}}),
     .b_bist_en   (bist_en_b),
-    .b_bist_men  (bist_men),
+    .b_bist_men  (bist_men & ~macro_hold),
     .b_bist_wen  (bist_wen),
     .b_bist_ren  (bist_ren),
     .b_bist_addr (bist_addr),

@@ -377,6 +377,10 @@ module kimbolton (
   );
 
   // FRAME SYNC
+  // The synchronizer carries the inverted level, so that its reset state
+  // stands for frame_sync high: a level that is already high when the reset
+  // ends is no rising edge, and the first frame starts on the first rising
+  // edge after it. frame_sync_synced is therefore low while the pin is high.
   logic frame_sync_synced;
 
   sync_2ff #(
@@ -384,9 +388,28 @@ module kimbolton (
   ) u_sync_frame (
     .clk   (clk_in),
     .rst_n (rst_core_n),
-    .d     (frame_sync_in),
+    .d     (!frame_sync_in),
     .q     (frame_sync_synced)
   );
+
+  // MACRO HOLD-OFF
+  // No SRAM is accessed while scan_en is high, nor in the two cycles after it
+  // falls: the chains load the BIST enables and the macro enables with any
+  // value, and the macros want their enables low in the cycles before, at and
+  // after a change of BIST_EN. The two flops take scan_en itself, so they must
+  // stay off the scan chains.
+  logic [1:0] macro_hold_q;
+  logic       macro_hold;
+
+  always_ff @(posedge clk_in or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      macro_hold_q <= '0;
+    end else begin
+      macro_hold_q <= {macro_hold_q[0], scan_en_in};
+    end
+  end
+
+  assign macro_hold = scan_en_in | macro_hold_q[0] | macro_hold_q[1];
 
   // UNIT SIGNALS
   logic         word_valid;
@@ -529,7 +552,7 @@ module kimbolton (
   sequencer u_sequencer (
     .clk              (clk_in),
     .rst_n            (rst_core_n),
-    .frame_sync       (frame_sync_synced),
+    .frame_sync       (!frame_sync_synced),
     .init_busy        (init_busy),
     .bist_active      (bist_active),
     .clear_command    (clear_command),
@@ -563,6 +586,7 @@ module kimbolton (
     .clk         (clk_in),
     .rst_n       (rst_core_n),
     .bist_active (bist_active),
+    .macro_hold  (macro_hold),
     .init_busy   (code_init_busy),
     .row_read    (row_read),
     .row_index   (row_index),
@@ -696,6 +720,7 @@ module kimbolton (
     .clk              (clk_in),
     .rst_n            (rst_core_n),
     .scan_en          (scan_en_in),
+    .macro_hold       (macro_hold),
     .bist_active      (bist_active),
     .frame_start      (frame_start),
     .capture_enable   (capture_enable),

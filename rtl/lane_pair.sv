@@ -361,6 +361,25 @@ module lane_pair #(
     end
   end
 
+  // MACRO HOLD-OFF
+  // No SRAM is accessed while scan_en is high, nor in the two cycles after it
+  // falls: the chains load bist_en_q and the enables with any value, and the
+  // macros want their enables low in the cycles before, at and after a change
+  // of BIST_EN. The two flops take scan_en itself, so they must stay off the
+  // scan chains.
+  logic [1:0] macro_hold_q;
+  logic       macro_hold;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      macro_hold_q <= '0;
+    end else begin
+      macro_hold_q <= {macro_hold_q[0], scan_en};
+    end
+  end
+
+  assign macro_hold = scan_en | macro_hold_q[0] | macro_hold_q[1];
+
   // SRAMS
   logic [63:0] write_mask;
   logic [63:0] gain_dout;
@@ -374,7 +393,7 @@ module lane_pair #(
 
   sram_64x64 u_gain_ram (
       .clk       (clk),
-      .men       (gain_men),
+      .men       (gain_men & ~macro_hold),
       .wen       (gain_wen),
       .ren       (gain_ren),
       .addr      (gain_addr),
@@ -382,7 +401,7 @@ module lane_pair #(
       .bm        (write_mask),
       .dout      (gain_dout),
       .bist_en   (bist_en_q),
-      .bist_men  (bist_men_q),
+      .bist_men  (bist_men_q & ~macro_hold),
       .bist_wen  (bist_wen_q),
       .bist_ren  (bist_ren_q),
       .bist_addr (bist_addr_q),
@@ -391,7 +410,7 @@ module lane_pair #(
 
   sram_64x64 u_int0_ram (
       .clk       (clk),
-      .men       (bank_men[0]),
+      .men       (bank_men[0] & ~macro_hold),
       .wen       (bank_wen[0]),
       .ren       (bank_ren[0]),
       .addr      (bank_addr[0]),
@@ -399,7 +418,7 @@ module lane_pair #(
       .bm        (write_mask),
       .dout      (int0_dout),
       .bist_en   (bist_en_q),
-      .bist_men  (bist_men_q),
+      .bist_men  (bist_men_q & ~macro_hold),
       .bist_wen  (bist_wen_q),
       .bist_ren  (bist_ren_q),
       .bist_addr (bist_addr_q),
@@ -408,7 +427,7 @@ module lane_pair #(
 
   sram_64x64 u_int1_ram (
       .clk       (clk),
-      .men       (bank_men[1]),
+      .men       (bank_men[1] & ~macro_hold),
       .wen       (bank_wen[1]),
       .ren       (bank_ren[1]),
       .addr      (bank_addr[1]),
@@ -416,7 +435,7 @@ module lane_pair #(
       .bm        (write_mask),
       .dout      (int1_dout),
       .bist_en   (bist_en_q),
-      .bist_men  (bist_men_q),
+      .bist_men  (bist_men_q & ~macro_hold),
       .bist_wen  (bist_wen_q),
       .bist_ren  (bist_ren_q),
       .bist_addr (bist_addr_q),

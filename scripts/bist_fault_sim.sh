@@ -132,11 +132,11 @@ verilator --binary --timing -Wno-fatal --top-module kimbolton_fault_tb -Itb -DFU
   || { grep -A4 '%Error' "$work/build.log" | head -30 || true; fail "build, log $work/build.log"; }
 
 # RUNS
-# The two fault runs first, side by side, then every run of the main bench,
-# two at a time.
+# The two fault runs first, side by side, then the scan bursts and every run
+# of the main bench, two at a time.
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 mapfile -t runs < <(python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]')
-runs=("+test=faults" "+test=faults_functional" "${runs[@]}")
+runs=("+test=faults" "+test=faults_functional" "+test=scan_bursts" "${runs[@]}")
 names=()
 for run in "${runs[@]}"; do
   name=$(echo "$run" | sed -e 's/+//g' -e 's/test=//' -e 's/ /,/g')
@@ -155,7 +155,8 @@ failures=0
 {
   echo "BIST fault simulation on $mode ${chip:-} ${partition:-} ${edit:+with $edit}"
   echo
-  printf '%-18s %-6s %-12s %-11s %-16s %s\n' run bench "guard fails" "port fails" "BIST_EN changes" "both ports on"
+  printf '%-18s %-6s %-12s %-11s %-16s %-14s %-12s %s\n' run bench "guard fails" "port fails" "BIST_EN changes" \
+    "both ports on" "shift edges" "shift access"
 } > "$summary"
 for name in "${names[@]}"; do
   log=$work/$name.log
@@ -174,25 +175,23 @@ for name in "${names[@]}"; do
   port_fails=$(grep '^MACRO PIN CHECKED .* ports: ' "$log" | awk '{s += $(NF-1)} END {print s + 0}')
   changes_min=$(grep '^MACRO PIN CHECKED .* guard: ' "$log" | sed 's/.* \([0-9]*\) BIST_EN changes.*/\1/' | sort -n | head -1)
   both=$(grep '^MACRO PIN CHECKED .* ports: ' "$log" | sed 's/.* \([0-9]*\) with both ports enabled.*/\1/')
-  shift_fails=$(grep '^MACRO PIN SHIFTED ' "$log" | awk '{s += $(NF-1)} END {print s + 0}')
   shift_lines=$(grep -c '^MACRO PIN SHIFTED ' "$log" || true)
-  printf '%-18s %-6s %-12s %-11s %-16s %s\n' "$name" "$bench" "$guard_fails" "$port_fails" "${changes_min:--}" "${both:--}" >> "$summary"
+  shift_accesses=$(grep '^MACRO PIN SHIFTED ' "$log" | awk '{s += $(NF-1)} END {print s + 0}')
+  shift_min=$(grep '^MACRO PIN SHIFTED ' "$log" | sed 's/.* \([0-9]*\) edges in scan shift.*/\1/' | sort -n | head -1)
+  printf '%-18s %-6s %-12s %-11s %-16s %-14s %-12s %s\n' "$name" "$bench" "$guard_fails" "$port_fails" \
+    "${changes_min:--}" "${both:--}" "${shift_min:--}" "$shift_accesses" >> "$summary"
   grep -h '^MACRO PIN FAIL .* guard: ' "$log" | head -3 || true
   grep -h '^MACRO PIN FAIL .* ports: ' "$log" | head -3 || true
+  grep -h '^MACRO PIN FAIL .* shift: ' "$log" | head -3 || true
   problem=
   [ $bench = PASS ] || problem="bench did not pass"
   [ "$guard_lines" -eq 9 ] && [ "$port_lines" -eq 1 ] || problem="$problem, $guard_lines guard and $port_lines port checkers reported, not 9 and 1"
   [ "$guard_fails" -eq 0 ] || problem="$problem, $guard_fails guard failures"
   [ "$port_fails" -eq 0 ] || problem="$problem, $port_fails port failures"
-  [ "$shift_lines" -eq 10 ] || problem="$problem, $shift_lines checkers reported scan shift, not 10"
-  # The macros take no hold-off from scan_en, so scan shift drives their pins
-  # with chain data. That stands in the list of misses as 'scan shift'.
-  if [ "$shift_fails" -gt 0 ]; then
-    if grep -qx 'scan shift' "$misses"; then
-      echo "BIST FAULTS MISS run $name: $shift_fails macro pin failures in scan shift, listed in $misses"
-    else
-      problem="$problem, $shift_fails macro pin failures in scan shift"
-    fi
+  [ "$shift_lines" -eq 9 ] || problem="$problem, $shift_lines checkers reported scan shift, not 9"
+  [ "$shift_accesses" -eq 0 ] || problem="$problem, $shift_accesses macro accesses in scan shift"
+  if [ "$name" = test_mode ] || [ "$name" = scan_bursts ]; then
+    [ "${shift_min:-0}" -gt 0 ] || problem="$problem, a macro saw no scan shift"
   fi
   if [ "$name" = faults ] || [ "$name" = faults_functional ] || [ "$name" = bist ]; then
     [ "${changes_min:-0}" -gt 0 ] || problem="$problem, a macro saw no BIST_EN change"
@@ -237,7 +236,7 @@ done
 
 while IFS= read -r entry; do
   case $entry in
-    '' | '#'* | 'scan shift') continue ;;
+    '' | '#'*) continue ;;
   esac
   if [ -n "${listed[$entry]:-}" ]; then
     echo "BIST FAULTS FAIL $misses lists $entry twice"
@@ -284,4 +283,4 @@ fi
 cat "$summary"
 [ $failures -eq 0 ] || fail "$failures problems on $mode, $caught faults caught, $missed listed misses, summary $summary"
 echo "BIST FAULTS PASS $mode: $caught faults caught, $missed listed misses (functional address and data pins)," \
-  "fault-free case clean, ${#names[@]} runs, no macro pin failure"
+  "fault-free case clean, ${#names[@]} runs, no macro pin failure, no macro access in scan shift"

@@ -43,15 +43,42 @@ fails_with() {
     grep -q -- "$pattern" <<< "$output"
 }
 
+# A check started in the background earlier: its exit status and log.
+wait_for() {
+  local status=0
+  wait "$1" || status=$?
+  cat "$2"
+  return $status
+}
+
 # LAYOUT
+# Release 1.3 builds release 1.2 in build/base first, to the routed
+# databases that its ECO starts from.
+release=${RELEASE:-1.3}
 step lane_pair_layout make --no-print-directory lane_pair-gds lane_pair-views
 step kimbolton_layout make --no-print-directory kimbolton-gds
+if [ "$release" = 1.3 ]; then
+  step base_check scripts/base_check.sh check build/base 5_2_eco
+  step base_check_bad_input fails_with "BASE CHECK FAIL" scripts/base_check.sh check build 5_3_patch
+fi
+
+# The stricter antenna reading takes a quarter of an hour at the chip, so it
+# runs beside the sign-off steps.
+make --no-print-directory antenna-strict > $log_dir/antenna_strict.log 2>&1 &
+antenna_job=$!
 
 # SIGN-OFF
 # The partition runs first, because the chip's levels check reads its
-# verdict.
-step lane_pair_signoff signoff run signoff/lane_pair.toml
-step kimbolton_signoff signoff run signoff/kimbolton.toml
+# verdict. Release 1.2 is held to its own routed databases.
+frozen=()
+if [ "$release" = 1.2 ]; then
+  frozen=(-D base=build/lane_pair/5_2_eco.odb)
+fi
+step lane_pair_signoff signoff run signoff/lane_pair.toml "${frozen[@]}"
+if [ "$release" = 1.2 ]; then
+  frozen=(-D base=build/kimbolton/5_2_eco.odb)
+fi
+step kimbolton_signoff signoff run signoff/kimbolton.toml "${frozen[@]}"
 
 # OWN CHECKS
 step scan_sim make --no-print-directory scan-sim SCAN_STAGE=6_final
@@ -60,6 +87,7 @@ step flat_timing make --no-print-directory flat-timing
 step macro_slack make --no-print-directory macro-slack
 step targets make --no-print-directory targets
 step bist_faults make --no-print-directory bist-faults BIST_STAGE=6_final
+step bist_faults_synth make --no-print-directory bist-faults-netlist BIST_STAGE=1_synth
 step scan_sim_bad_input fails_with "SCAN FAIL chain 1" make --no-print-directory scan-sim-bad SCAN_STAGE=6_final
 step reset_sim_bad_input fails_with "RESET FAIL sci_clk" make --no-print-directory reset-sim-bad RESET_STAGE=6_final
 step flat_timing_bad_input fails_with "FLAT TIMING FAIL black boxes" make --no-print-directory flat-timing-bad
@@ -67,6 +95,12 @@ step macro_slack_bad_input fails_with "MACRO SLACK FAIL" make --no-print-directo
 step targets_bad_input fails_with "kimbolton:scan_chains" make --no-print-directory targets-bad
 step targets_workload_bad_input fails_with "lane_pair:workload_power" make --no-print-directory targets-workload-bad
 step bist_faults_bad_input fails_with "BIST FAULTS FAIL" make --no-print-directory bist-faults-bad
+step bist_faults_shift_bad_input fails_with "macro accesses in scan shift" make --no-print-directory bist-faults-shift-bad
+
+step antenna_strict wait_for $antenna_job $log_dir/antenna_strict.log
+if [ "$release" = 1.3 ]; then
+  step antenna_strict_bad_input fails_with "ANTENNA STRICT FAIL" make --no-print-directory antenna-strict-bad
+fi
 
 # HAND-OFF VIEWS
 step handoff make --no-print-directory handoff

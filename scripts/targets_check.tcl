@@ -147,7 +147,7 @@ foreach level {lane_pair kimbolton} {
   }
   lassign [lindex [lines $level scan_flops] 0] part key total_flops - chained - plain
   set missing [expr {$total_flops - $chained}]
-  row "scan flops on chains" $level "$chained of $total_flops, $plain plain synchronizer flops" "every scan flop" \
+  row "scan flops on chains" $level "$chained of $total_flops, $plain plain flops (synchronizers, macro hold-off, spares)" "every scan flop" \
     [expr {$missing == 0 && $total_flops > 0 ? "PASS" : "FAIL"}]
 
   if {[dict size $lengths] != $expected} {

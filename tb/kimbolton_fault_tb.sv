@@ -94,7 +94,6 @@ module kimbolton_fault_tb;
 
   bind RM_IHPSG13_2P_256x32_c2_bm_bist sram_port_check #(.ADDR_WIDTH(8)) u_port_check (
     .clk         (A_CLK),
-    .shift       (kimbolton_fault_tb.test_mode && kimbolton_fault_tb.scan_en),
     .a_men       (A_MEN),
     .a_wen       (A_WEN),
     .a_addr      (A_ADDR),
@@ -355,8 +354,70 @@ module kimbolton_fault_tb;
     end
   endtask
 
+  // SCAN BURSTS
+  // Shifts of random chain data, with captures of one and of two cycles
+  // between them, so that the macro pins are judged across every shift and
+  // capture boundary. Without chains, on the RTL and the synthesized
+  // netlists, the logic runs on in function through the shifts. The last
+  // shift ends under rst_n, since a longer capture runs the logic from chain
+  // data.
+  task automatic run_scan_bursts();
+    int captures [3];
+    start_watchdog(1.0e6);
+    dco_period = clk_period;
+    dco_phase = clk_period / 2.0;
+    adc_launch = 1.0 + (random32() % 400) / 100.0;
+    adc_mode = ADC_FREE;
+    adc_source = SOURCE_CONSTANT;
+    for (int c = 0; c < 4; c++)
+      adc_constant[16*c +: 16] = 16'(random_range(-8000, 8000));
+    power_on_reset(300.0, 1);
+    wait_grid();
+    wait_dwells(2);
+
+    judging = 0;
+    dco_running = 0;
+    wait_cycles(4);
+    captures = '{0, 0, 0};
+    for (int burst = 0; burst < 24; burst++) begin
+      int length;
+      length = 1 + burst % 2;
+      scan_cycles(1, random_range(100, 400));
+      scan_cycles(0, length);
+      captures[length]++;
+    end
+    scan_cycles(1, random_range(100, 400));
+    @(negedge clk);
+    rst_n = 0;
+    set_scan_en(0);
+    test_mode = 0;
+    scan_capture = 0;
+    adc_data = 0;
+    $display("scan bursts: %0d captures of one cycle, %0d of two", captures[1], captures[2]);
+
+    // back to functional mode
+    set_dco_offset(150.0);
+    #1;
+    judging = 1;
+    dco_running = 1;
+    #(32.0 * clk_period);
+    rst_n = 1;
+    wait_grid();
+    wait_init_done();
+    reg_check(ID, 32'h4B43_4D01, "ID after scan bursts");
+    wait_dwells(3);
+  endtask
+
+  task automatic scan_cycles(bit level, int count);
+    repeat (count) begin
+      set_scan_en(level);
+      adc_data = 8'(random32());
+    end
+  endtask
+
   // RUN SELECTION
-  // The runs of the main bench, each under the macro pin checks, and the two fault runs.
+  // The runs of the main bench, each under the macro pin checks, the two fault
+  // runs and the scan bursts.
   initial begin
     clk_period = 0.0;
     if (!$value$plusargs("period_ns=%f", clk_period))
@@ -372,6 +433,7 @@ module kimbolton_fault_tb;
     case (test_name)
       "faults"            : run_faults();
       "faults_functional" : run_faults_functional();
+      "scan_bursts"       : run_scan_bursts();
       "workload"          : run_case("workload", 300, 5.0e6);
       "rails"             : run_case("rails", 100, 4.0e6);
       "late"              : run_case("late", 0, 2.5e6);

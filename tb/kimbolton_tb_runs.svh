@@ -5,9 +5,9 @@
   // rst_n falls from 1 so that every asynchronous reset sees an edge, whatever the start state.
   // With test_mode at 1 the internal resets follow the pin without synchronizers, so it is
   // released on a falling clk then.
-  task automatic power_on_reset(real low_ns, bit scan_test = 0);
+  task automatic power_on_reset(real low_ns, bit scan_test = 0, bit sync_level = 0);
     rst_n = 1;
-    frame_sync = 0;
+    frame_sync = sync_level;
     scan_en = 0;
     test_mode = scan_test;
     scan_capture = scan_test;
@@ -32,6 +32,14 @@
 
   task automatic wait_grid();
     wait (grid_known);
+  endtask
+
+  // A quarter period after the rising clk, clear of the falling edge at which the macro pin
+  // checks sample.
+  task automatic set_scan_en(bit level);
+    @(posedge clk);
+    #(clk_period / 4.0);
+    scan_en = level;
   endtask
 
   task automatic wait_dwells(int count);
@@ -1135,11 +1143,21 @@
     int frames_first;
     int frames_then;
     int streams_before;
+    int first_dwell;
+    int edge_dwell;
+    int edge_row;
     start_watchdog(5.0e6);
     random_adc(300.0);
-    power_on_reset(300.0);
+
+    // held high from power-on: no edge, so row 0 runs once
+    power_on_reset(300.0, 0, 1);
     wait_grid();
+    first_dwell = dwell_count;
     wait_init_done();
+    wait_dwells(3);
+    expect_equal(frame_starts, 1, "row_frame_start loads with frame_sync high since power-on");
+    expect_equal(row, dwell_count - first_dwell, "row with frame_sync high since power-on");
+    frame_sync = 0;
     reg_write(DAC_SHIFT, 1);
     setup_loop(2, 2500, 500, 1);
     status_read(status_first, row_then, frames_first);
@@ -1174,6 +1192,44 @@
     expect_equal(syncs.size(), 0, "frame syncs left pending");
     status_read(data, row_then, frames_then);
     expect_equal(16'(data[31:16] - status_first[31:16]), 16'(frames_then - frames_first), "STATUS frame count");
+
+    // raised under a reset of minimum length in mid-frame
+    wait_row_time(30, 100);
+    rst_n = 0;
+    #(10.0);
+    frame_sync = 1;
+    #(32.0 * clk_period - 10.0);
+    rst_n = 1;
+    wait_grid();
+    wait_dwells(5);
+    expect_equal(frame_starts, 1, "row_frame_start loads with frame_sync high since the reset");
+    expect_equal(row, 5, "row five dwells after the first load");
+    status_read(data, row_then, frames_then);
+    expect_equal(data[31:16], 0, "STATUS frame count with frame_sync high since the reset");
+
+    // a fall is no edge either
+    wait_row_time(12, 60);
+    frame_sync = 0;
+    wait_dwells(3);
+    expect_equal(frame_starts, 1, "row_frame_start loads after frame_sync fell");
+
+    // the first rising edge after the reset is taken at the end of its dwell, and the load after
+    // that starts row 0
+    wait_row_time(18, 100);
+    edge_dwell = dwell_count;
+    edge_row = row;
+    note_sync_pulse($realtime);
+    frame_sync = 1;
+    wait_dwells(1);
+    expect_equal(row, edge_row + 1, "row of the dwell after the frame_sync edge");
+    wait_dwells(1);
+    expect_equal(dwell_count - edge_dwell, 2, "dwells from the frame_sync edge to row 0");
+    expect_equal(row, 0, "row two loads after the frame_sync edge");
+    expect_equal(frame_starts, 2, "row_frame_start loads after the first frame_sync edge");
+    frame_sync = 0;
+    status_read(data, row_then, frames_then);
+    expect_equal(data[31:16], 1, "STATUS frame count after the first frame_sync edge");
+    expect_equal(syncs.size(), 0, "frame syncs left pending after the reset");
     $display("frame syncs taken %0d, streams %0d", syncs_taken, streams_checked);
   endtask
 
@@ -1210,8 +1266,7 @@
     dco_running = 0;
     wait_cycles(4);
     adc_data = 0;
-    @(negedge clk);
-    scan_en = 1;
+    set_scan_en(1);
     repeat (SCAN_FLUSH) @(negedge clk);
     begin
       int nonzero;
@@ -1226,10 +1281,10 @@
         end
       end
     end
-    scan_en = 0;
+    set_scan_en(0);
 
-    // back to functional mode under rst_n
-    @(negedge clk);
+    // back to functional mode under rst_n, one capture edge later
+    repeat (2) @(negedge clk);
     rst_n = 0;
     test_mode = 0;
     scan_capture = 0;

@@ -3,7 +3,7 @@
 module sram_guard_check (
   input logic clk,
   input logic rst_n,       // chip pin, a change under reset is not judged
-  input logic shift,       // scan shift at the chip pins, counted apart
+  input logic shift,       // scan shift at the chip pins
   input logic men,
   input logic bist_en,
   input logic bist_men
@@ -15,7 +15,8 @@ module sram_guard_check (
   longint samples = 0;
   int     changes = 0;
   int     failures = 0;
-  int     shift_failures = 0;
+  longint shift_samples = 0;
+  int     shift_accesses = 0;
   logic   en_before = 1'b0;
   logic   idle_before = 1'b1;
   logic   after_due = 1'b0;
@@ -23,16 +24,7 @@ module sram_guard_check (
 
   initial name = $sformatf("%m");
 
-  // In scan shift every flop carries chain data, so the pins can take any
-  // value there. Such failures are counted and reported on a line of their
-  // own.
   function automatic void fail(string what);
-    if (shift) begin
-      shift_failures++;
-      if (shift_failures <= 3)
-        $display("MACRO PIN SHIFT %s guard: %s at %0.3f ns", name, what, $realtime);
-      return;
-    end
     failures++;
     if (failures <= 10)
       $display("MACRO PIN FAIL %s guard: %s at %0.3f ns", name, what, $realtime);
@@ -51,6 +43,19 @@ module sram_guard_check (
         fail($sformatf("enable high as BIST_EN went to %b", bist_en));
       after_due = 1'b1;
     end
+
+    // no access in scan shift
+    if (samples > 0 && shift) begin
+      shift_samples++;
+      if (bist_en ? bist_men : men) begin
+        shift_accesses++;
+        if (shift_accesses <= 3 && bist_en)
+          $display("MACRO PIN FAIL %s shift: BIST_MEN high in scan shift at %0.3f ns", name, $realtime);
+        else if (shift_accesses <= 3)
+          $display("MACRO PIN FAIL %s shift: MEN high in scan shift at %0.3f ns", name, $realtime);
+      end
+    end
+
     en_before = bist_en;
     idle_before = idle;
     samples++;
@@ -59,7 +64,8 @@ module sram_guard_check (
   final begin
     $display("MACRO PIN CHECKED %s guard: %0d edges, %0d BIST_EN changes, %0d failures",
              name, samples, changes, failures);
-    $display("MACRO PIN SHIFTED %s guard: %0d failures", name, shift_failures);
+    $display("MACRO PIN SHIFTED %s guard: %0d edges in scan shift, %0d accesses",
+             name, shift_samples, shift_accesses);
   end
 
 endmodule

@@ -4,7 +4,6 @@ module sram_port_check #(
   parameter int ADDR_WIDTH = 8
 ) (
   input logic                  clk,
-  input logic                  shift,     // scan shift at the chip pins, counted apart
   input logic                  a_men,
   input logic                  a_wen,
   input logic [ADDR_WIDTH-1:0] a_addr,
@@ -28,7 +27,6 @@ module sram_port_check #(
   longint                samples = 0;
   int                    both_enabled = 0;
   int                    failures = 0;
-  int                    shift_failures = 0;
   logic                  a_enabled;
   logic                  a_write;
   logic [ADDR_WIDTH-1:0] a_address;
@@ -47,12 +45,7 @@ module sram_port_check #(
     b_address = b_bist_en ? b_bist_addr : b_addr;
     if (a_enabled && b_enabled) begin
       both_enabled++;
-      if (a_address == b_address && (a_write || b_write) && shift) begin
-        shift_failures++;
-        if (shift_failures <= 3)
-          $display("MACRO PIN SHIFT %s ports: A %s and B %s at address %0d at %0.3f ns", name,
-                   a_write ? "writes" : "reads", b_write ? "writes" : "reads", a_address, $realtime);
-      end else if (a_address == b_address && (a_write || b_write)) begin
+      if (a_address == b_address && (a_write || b_write)) begin
         failures++;
         if (failures <= 10)
           $display("MACRO PIN FAIL %s ports: A %s and B %s at address %0d at %0.3f ns", name,
@@ -65,7 +58,6 @@ module sram_port_check #(
   final begin
     $display("MACRO PIN CHECKED %s ports: %0d edges, %0d with both ports enabled, %0d failures",
              name, samples, both_enabled, failures);
-    $display("MACRO PIN SHIFTED %s ports: %0d failures", name, shift_failures);
   end
 
 endmodule
