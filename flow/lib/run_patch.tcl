@@ -238,7 +238,7 @@ proc add_spare_cells {columns rows masters} {
       set index 0
       foreach master $masters {
         set name spare_${groups}_$index
-        set tie_net [new_net ${name}_tie]
+        set tie_net [new_net ${name}_low]
         set tie [new_cell sg13g2_tielo ${name}_tie $x $y]
         connect $tie L_LO $tie_net
         set cell [new_cell $master $name $x $y]
