@@ -234,10 +234,12 @@ runs/%_place.png: $(BUILD)/%/3_2_place.odb scripts/layout_image.tcl scripts/layo
 	  $(OPENROAD) -exit scripts/layout_image.tcl > $(BUILD)/$*/image.log 2>&1
 	$(call level_env,$*) $(KLAYOUT) -zz -r scripts/layout_image.py -rd layout=$(BUILD)/$*/3_2_place.def \
 	  -rd out=$@ >> $(BUILD)/$*/image.log 2>&1
-runs/%_route.png: $(BUILD)/%/5_route.odb scripts/layout_image.tcl scripts/layout_image.py
-	$(call level_env,$*) INPUT=$< OUTPUT=$(BUILD)/$*/5_route.def \
+# The routed picture is of the patched database in release 1.3.
+ROUTED_STAGE := $(if $(filter 1.2,$(RELEASE)),5_route,5_3_patch)
+runs/%_route.png: $(BUILD)/%/$(ROUTED_STAGE).odb scripts/layout_image.tcl scripts/layout_image.py
+	$(call level_env,$*) INPUT=$< OUTPUT=$(BUILD)/$*/$(ROUTED_STAGE).def \
 	  $(OPENROAD) -exit scripts/layout_image.tcl > $(BUILD)/$*/route_image.log 2>&1
-	$(call level_env,$*) $(KLAYOUT) -zz -r scripts/layout_image.py -rd layout=$(BUILD)/$*/5_route.def \
+	$(call level_env,$*) $(KLAYOUT) -zz -r scripts/layout_image.py -rd layout=$(BUILD)/$*/$(ROUTED_STAGE).def \
 	  -rd out=$@ >> $(BUILD)/$*/route_image.log 2>&1
 runs/kimbolton_place_small.png: runs/kimbolton_place.png
 	convert $< -filter point -resize 400x400 -colors 32 PNG8:$@
@@ -266,8 +268,13 @@ $(OWN_DIR)/%_$(1).v: $(OWN_DB)/%/$(1).odb scripts/write_netlist.tcl flow/lib/nam
 endef
 $(foreach stage,$(filter-out 1_synth,$(sort $(SCAN_STAGE) $(RESET_STAGE))),$(eval $(call netlist_rule,$(stage))))
 
+# The place stage writes the chain report and the floorplan summary, so for
+# the final databases of release 1.3 they come from the base build, whose
+# chains the patch keeps.
+PLACE_DB := $(if $(filter 1.3,$(RELEASE)),$(OWN_DB)/base,$(OWN_DB))
+SCAN_PLACE_DB := $(if $(filter 6_final,$(SCAN_STAGE)),$(PLACE_DB),$(OWN_DB))
 SCAN_SIM_FILES = $(OWN_DIR)/kimbolton_$(SCAN_STAGE).v $(OWN_DIR)/lane_pair_$(SCAN_STAGE).v \
-  $(OWN_DB)/kimbolton/floorplan_summary_place.txt
+  $(SCAN_PLACE_DB)/kimbolton/floorplan_summary_place.txt
 ifeq ($(RESET_STAGE),1_synth)
 RESET_SIM_FILES = $(OWN_DB)/kimbolton/1_synth.v $(OWN_DB)/lane_pair/1_synth.v
 RESET_DIR = $(OWN_DIR)/reset

@@ -11,11 +11,11 @@ SIGNOFF_DIR ?= build/signoff
 TARGETS_INSTANCES = $(SIGNOFF_DIR)/$(1)/power/instances.tsv
 TARGETS_PARTS := structure clock_slow clock_fast power
 TARGETS_FILES = $(foreach level,$(LEVELS),$(foreach part,$(TARGETS_PARTS),$(TARGETS_DIR)/$(level)_$(part).txt))
-TARGETS_INPUTS = $(foreach level,$(LEVELS),$(OWN_DB)/$(level)/6_final.odb $(OWN_DB)/$(level)/scan_chains.txt \
+TARGETS_INPUTS = $(foreach level,$(LEVELS),$(OWN_DB)/$(level)/6_final.odb $(PLACE_DB)/$(level)/scan_chains.txt \
   $(foreach corner,slow fast,$(OWN_DB)/$(level)/6_final_$(corner).spef)) \
   $(foreach corner,slow fast,$(OWN_DB)/lane_pair/lane_pair_$(corner).lib) \
   $(foreach level,$(LEVELS),$(call TARGETS_INSTANCES,$(level)))
-TARGETS_CHECK = tclsh scripts/targets_check.tcl $(1) $(OWN_DB)/lane_pair/scan_chains.txt $(OWN_DB)/kimbolton/scan_chains.txt
+TARGETS_CHECK = tclsh scripts/targets_check.tcl $(1) $(PLACE_DB)/lane_pair/scan_chains.txt $(PLACE_DB)/kimbolton/scan_chains.txt
 
 # A missing input leaves the session to fail on it, so that no old figure
 # stands in for it.
