@@ -22,6 +22,10 @@ command -v klayout > /dev/null || fail "no klayout"
 mkdir -p "$work"
 rm -f "$work/report.lyrdb" "$work/klayout.log"
 
+# The deck takes paths from the layout's folder, so both are made absolute.
+work=$(cd "$work" && pwd)
+layout=$(cd "$(dirname "$layout")" && pwd)/$(basename "$layout")
+
 # DECK
 sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
   -e "s|^ *script_dir = .*|script_dir = '$decks'|" "$decks/antenna.drc" > "$work/strict.drc"
