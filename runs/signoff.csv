@@ -1,31 +1,31 @@
 name,figure,value
 kimbolton,bench_dwell_cycles,256
 kimbolton,bench_loop_cycles,92
-kimbolton,cell_area_um2,223612
+kimbolton,cell_area_um2,225016
 kimbolton,core_area_um2,1.93967e+06
 kimbolton,die_area_um2,4.35373e+06
 kimbolton,excepted_endpoints,1336
 kimbolton,exceptions,24
-kimbolton,hold_slack_ns,0.079854
+kimbolton,hold_slack_ns,0.076071
 kimbolton,max_delays_ns,7.2727
 kimbolton,multicycles,3
 kimbolton,period_ns,7.2727
-kimbolton,power_mw,62.0854
-kimbolton,setup_slack_ns,0.226446
-kimbolton,synth_cells,10389
-kimbolton,timed_endpoints,15862
-kimbolton,wire_length_um,1.47723e+06
+kimbolton,power_mw,62.1398
+kimbolton,setup_slack_ns,0.226444
+kimbolton,synth_cells,10461
+kimbolton,timed_endpoints,15523
+kimbolton,wire_length_um,1.48043e+06
 lane_pair,bench_dwell_cycles,256
 lane_pair,bench_loop_cycles,92
-lane_pair,cell_area_um2,258334
+lane_pair,cell_area_um2,260196
 lane_pair,core_area_um2,543921
 lane_pair,die_area_um2,553247
 lane_pair,excepted_endpoints,0
 lane_pair,exceptions,2
-lane_pair,hold_slack_ns,0.0501
+lane_pair,hold_slack_ns,0.04963
 lane_pair,period_ns,7.2727
-lane_pair,power_mw,15.5052
-lane_pair,setup_slack_ns,0.151426
-lane_pair,synth_cells,14806
-lane_pair,timed_endpoints,12735
-lane_pair,wire_length_um,1.05769e+06
+lane_pair,power_mw,15.522
+lane_pair,setup_slack_ns,0.199167
+lane_pair,synth_cells,14993
+lane_pair,timed_endpoints,12114
+lane_pair,wire_length_um,1.06213e+06
