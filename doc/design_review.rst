@@ -350,3 +350,65 @@ data, and ``sweep_clear``, ``sci_valid`` and ``init_busy`` are new.
        48 of its transaction, about 650 cycles after the rise, and the fill
        ends within 100. ``test=resets`` issues that command as the first
        transaction after a minimum ``rst_n`` and reads the filled values.
+
+Release 1.3 changes
+-------------------
+
+Release 1.2 listed three weaknesses that a production part should not keep.
+Each was fixed in release 1.3 by an ECO on release 1.2's routed layout, and
+each fix has a check that fails on release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 26 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - In scan shift the chains drive every SRAM's enables, write enables and
+       addresses. The BIST fault check's ``test_mode`` run on the final
+       netlists of run full-9 read 748 macro pin failures in scan shift:
+       enables changed around ``BIST_EN``, and both ports of the science SRAM
+       met at one address.
+     - major
+     - Every memory enable of the eight macros, functional and BIST, is held
+       low while ``scan_en`` is high and in the two cycles after it falls
+       (interface specification, Test modes).
+     - The BIST fault check fails on any enabled port in scan shift, and its
+       ``scan_bursts`` run shifts random chain data with captures of one and
+       two cycles. On release 1.2 it fails: on the RTL with 2,282 accesses in
+       shift in the ``test_mode`` run and 8,844 in ``scan_bursts``, and on the
+       final netlists of run full-9 with 39,466 guard and 242 port failures
+       and 19,115 accesses in ``scan_bursts``. In run full-11 it passes on the RTL, the
+       synthesized and the final netlists, with no access in shift and no guard
+       or port failure over 1,775 ``BIST_EN`` changes and 5,936 shift edges of
+       ``scan_bursts``.
+   * - E2
+     - A ``frame_sync`` that was already high when the reset ended counted as
+       a rising edge, because the synchronizer started from 0. Row 0 ran
+       twice and the frame count started one high, so the board had to hold
+       the pin low through reset.
+     - minor
+     - The synchronizer carries the inverted level, so that its reset state
+       stands for a high pin. The first frame starts at the first rising
+       edge after the reset (interface specification, Frame sync).
+     - ``test=frame_sync`` holds the pin high from power-on and raises it
+       inside a reset of minimum length. On release 1.2 it fails with 10
+       errors, among them ``row_frame_start loads with frame_sync high since
+       the reset: 0x2, expected 0x1``. In run full-11 it passes on the RTL, and
+       on the synthesized and the final netlists of both levels (gatesim).
+   * - E3
+     - The stricter reading of the kit's antenna deck found a gate at a ratio
+       of 228.7 behind the address pins of an integrator SRAM of
+       ``lane_pair`` in run full-9, above the 220 that may stand. The SRAM's
+       LEF gives the router a gate area that hides it.
+     - minor
+     - A diode beside each address pin, functional and BIST, of the three
+       SRAMs of ``lane_pair``.
+     - ``make antenna-strict``, which fails on release 1.2's partition at
+       228.7. On run full-11's GDS it finds no gate above 200 in the
+       partition, and at the chip two gate shapes on one net at 211.0 inside
+       the code SRAM.

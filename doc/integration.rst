@@ -414,14 +414,63 @@ The chip has four scan chains, entering on ``adc_data[k]`` and leaving on
 budgets. Each chain is one of the four partition chains (two per copy) with a
 quarter of the top flops ahead of it. In run full-2 they held 1,206, 1,205,
 1,205 and 1,205 flops, and the scan shift simulation flushed all four on the
-final netlists. Every flop is on a chain except the synchronizer flops, and a
-lockup latch stands wherever a chain changes clock branch and ahead of each
-partition chain.
+final netlists. Every flop is on a chain except the synchronizer flops and,
+since release 1.3, the macro hold-off flops. A lockup latch stands wherever a
+chain changes clock branch and ahead of each partition chain.
 
 A pattern is shifted with ``test_mode`` and ``scan_en`` at 1 and ``rst_n``
 high, and captured with ``scan_en`` at 0 for one ``clk`` cycle. In a capture
 cycle the flops take their functional inputs, and the SPI port is not
 defined.
+
+Since release 1.3 no SRAM is enabled while ``scan_en`` is high or in the two
+``clk`` cycles after it falls (interface specification, Test modes). Two
+plain flops at each level take ``scan_en`` for that hold-off
+(``macro_hold_q[0]`` and ``macro_hold_q[1]``) and are on no chain, so a
+capture of one or two cycles makes no SRAM access and the macro outputs are
+not defined in scan. The pattern generator must treat the macros as black
+boxes and keep a capture to two cycles.
+
+Spare cells
+-----------
+
+Release 1.3 holds spare gates, so that a later fix can be made in metal
+alone. They stand in groups on a grid over each core: 5 by 5 points in
+``lane_pair`` and 6 by 6 in the chip, where a point within 20 um of a macro
+or a partition is skipped. That leaves 16 groups in each partition copy and
+13 in the chip. Each group is placed in the free sites nearest its point and
+holds one of each of these cells, each with its inputs on a ``sg13g2_tielo``
+of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - function
+     - in each group
+   * - ``sg13g2_inv_2``
+     - inverter
+     - 1
+   * - ``sg13g2_nand2_2``
+     - NAND2
+     - 1
+   * - ``sg13g2_nor2_2``
+     - NOR2
+     - 1
+   * - ``sg13g2_a21oi_1``
+     - AND-OR-invert
+     - 1
+   * - ``sg13g2_mux2_1``
+     - 2-to-1 mux
+     - 1
+
+A spare is named ``spare_G_I`` (group ``G``, cell ``I`` in the order of the
+table), its tie cell ``spare_G_I_tie`` and its input net ``spare_G_I_low``.
+The spares, their ties and those nets are ``dont_touch``. The locations are
+listed by ``grep spare_ build/LEVEL/6_final.def``. There are no spare flops:
+a flop with its clock on a tie cell fails the sign-off command's check that
+every register is clocked, and one on the clock tree would add loads to the
+tree's leaves.
 
 Open items
 ----------

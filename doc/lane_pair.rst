@@ -153,7 +153,7 @@ Ports
    * - scan
      - ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]``
      - in/out
-     - two chains, stitched by the flow. The RTL ties ``scan_out`` low
+     - two chains, stitched by the flow. The RTL ties ``scan_out`` low. While ``scan_en`` is high, and for two cycles after it falls, every enable of the three SRAMs is held low
 
 Rules for the top
 -----------------

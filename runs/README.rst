@@ -249,6 +249,28 @@ without the SRAMs. A dash means that the stage did not produce the figure.
      - 0
      - 0
      - 221,549
+   * - full-11
+     - 8903947
+     - ``lane_pair``
+     - ECO on run full-9's routed database, GDS, full sign-off; PASS once
+       the record was renewed (45083b6)
+     - +0.199
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 260,196
+   * - full-11
+     - 8903947
+     - ``kimbolton``
+     - ECO on run full-9's routed database, GDS with seal ring and fill,
+       full sign-off, not signed off (``spi_miso`` load pending); release 1.3
+     - +0.226 (registers +0.408; flat timing +0.119)
+     - 0
+     - +0.076 (flat timing +0.032)
+     - 0
+     - 0
+     - 225,016
 
 Run place-1 (commit a23ea22) gave the same timing and areas within 40 um2,
 but its partition had the scan stitching fault of ``scan_sim_1.rst``. Run
@@ -332,3 +354,10 @@ copy of run full-7's partition folder.
 Runs full-9 and full-10 were made like run full-3, each from its own fresh
 clone of the commit named and side by side, run full-10 with
 ``OUTPUT_LOAD_DIODES=0``.
+
+- ``full_pass_11.rst``: release 1.3, a functional ECO on release 1.2's
+  routed databases at both levels, run full-11, and the steps that were run
+  again on its build after their fixes.
+
+Run full-11 was made like run full-3, from the commit named, and builds
+release 1.2 in ``build/base`` before the ECO.

@@ -10,46 +10,55 @@ two PI lanes with their gain and integrator SRAMs and is placed twice. The chip
 has eight SRAM macros, a BIST controller, an SPI register port, a science
 stream and a 64-pad ring.
 
-**Status: release 1.2 (commit c0aee55, run full-9). The partition is
-signed off; the chip is not signed off.** Run full-9 is one `make signoff`
-from a fresh clone of commit c0aee55, at eight threads, and every step of it
-passed (`runs/full_pass_9.rst`). The flow repairs the partition boundary,
-the SRAM paths and the forwarded ports to margins of their own
-(`runs/full_pass_7.rst`), and puts an antenna diode beside each gate that a
-partition output drives. The partition `lane_pair` ends SIGNOFF PASS. The
-chip passes every check of the command but one: the `spi_miso` pad drives
-the board's 10 pF plus its own 0.34 pF, past the 10 pF end of the tables of
-every pad in the kit that can release the pin. That row stands in
-`signoff/pending`, so the chip cannot be signed off with this kit and this
-board load, and `--release` was not run at the chip. Run full-10, the same
-commit without the output load diodes and so with another placement,
-passed every step as well.
+**Status: release 1.3 (commit 45083b6, run full-11 with the steps that
+commits 6b80587 to 45083b6 fixed run again on its build). The partition is
+signed off; the chip is not signed off.** Release 1.3 is release 1.2's
+routed layout (commit c0aee55, run full-9) with a functional ECO at each
+level: no SRAM is accessed in scan shift or in the two cycles after it, a
+`frame_sync` that is high when the reset ends is no longer an edge, diodes
+stand at the partition SRAMs' address pins, and spare gates are spread over
+both levels (`runs/full_pass_11.rst`). The base is rebuilt from release
+1.2's RTL and shown byte for byte equal to run full-9's routed databases,
+and only new cells were placed and only their nets routed. The partition
+`lane_pair` ends SIGNOFF PASS, with the command's frozen, equiv and rtl
+checks passing against the base and the new RTL. The chip passes every
+check of the command but one: the `spi_miso` pad drives the board's 10 pF
+plus its own 0.34 pF, past the 10 pF end of the tables of every pad in the
+kit that can release the pin. That row stands in `signoff/pending`, so the
+chip cannot be signed off with this kit and this board load, and
+`--release` was not run at the chip. Run full-11 itself failed the record of
+figures, which the change had moved, and three own checks on paths and a
+report location of the patched build; all are fixed and were run again on
+its build (`runs/full_pass_11.rst`). A second release run from commit
+45083b6 was started; its result is not part of this record.
 
-![Chip after routing, run full-9](runs/kimbolton_route_small.png)
+![Chip after the ECO's routing, run full-11](runs/kimbolton_route_small.png)
 
 ## Targets and results
 
-Figures come from run full-9: `make signoff` from a fresh clone of commit
-c0aee55, at eight threads (`runs/full_pass_9.rst`).
+Figures come from run full-11: `make signoff` from a fresh clone of commit
+8903947, at eight threads, with the steps that failed there run again on
+its build from commit 45083b6 (`runs/full_pass_11.rst`).
 
 | target (Statement of Work) | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at the slow corner with 5% OCV and 0.22 ns uncertainty | 137.5 MHz (7.2727 ns) | chip +0.413 ns at registers, +0.226 ns at the output ports (`sci_data[2]`); partition +0.151 ns; flat timing across both levels +0.082 ns | full-9, c0aee55 |
-| hold, every mode and corner | 0 ns or more | chip +0.080 ns, partition +0.050 ns; flat timing +0.033 ns | full-9, c0aee55 |
-| clock edges at the typical corner | at most 150 ps | chip 91 ps worst, partition pass | full-9, c0aee55 |
-| loop latency, last ADC word at the pins to last DAC word | at most 96 core cycles | 92, on RTL, the synthesized and the final netlist (gatesim, four starts each) | full-9, c0aee55 |
-| all 256 loops updated in every dwell | 256 core cycles | 256 | full-9, c0aee55 |
-| BIST pass on every macro, and a fault found | 8 of 8 | `BIST_RESULT` 0x300; each of 36 planted stuck bits on the read-data, BIST address and BIST data pins flags exactly its macro, on RTL and the final netlists; 17 faults on the functional address and data pins and the macro pins in scan shift are listed misses | full-9, c0aee55 |
-| planned size | 31,000 cells (estimate) | 36,978 logic cells at `GAIN_WIDTH` 12 (13,826 in each `lane_pair`, 9,326 at the top); 39,961 with buffers and ties | full-9, c0aee55 |
-| outline | at most 4,353,734 um2 | 2,086.56 um square, 4,353,733 um2 | full-9, c0aee55 |
-| scan chains | 4, within 10% of the mean | 1,206, 1,205, 1,205 and 1,205 flops (0.06%); the scan shift simulation flushes all four on the final netlists | full-9, c0aee55 |
-| static IR drop | 3% per rail (2% chip, 1% partition) | command on the workload: chip 0.346%, partition 0.085%; targets script, sum at a partition copy on the workload, 0.285% (VDD) and 0.243% (VSS) | full-9, c0aee55 |
-| DRC and LVS, seal ring and fill | clean | both levels clean, fill density included | full-9, c0aee55 |
-| macro paths, 0.3 ns setup slack | 0.3 ns | 0.378 ns worst (science SRAM read data), held by the flow's own 0.3 ns margin; 0.548 ns at the code SRAM | full-9, c0aee55 |
-| `spi_miso` load | at most the pad's table, 10 pF | 10.35 pF, **open** (kit's pad tables) | full-9, c0aee55 |
-| coverage of the RTL | 90% of lines and branches | 100% and 100% at both levels | full-9, c0aee55 |
-| mutants caught by the bench | 26 of 30, 14 of 20 in control logic | chip 27 of 30 and 18 of 20, partition 28 of 30 and 15 of 20 | full-9, c0aee55 |
-| power on the workload, typical corner | (reported) | chip 62.1 mW, partition 15.5 mW | full-9, c0aee55 |
+| core clock, setup at the slow corner with 5% OCV and 0.22 ns uncertainty | 137.5 MHz (7.2727 ns) | chip +0.408 ns at registers, +0.226 ns at the output ports (`sci_data[2]`); partition +0.199 ns; flat timing across both levels +0.119 ns | full-11, 8903947 |
+| hold, every mode and corner | 0 ns or more | chip +0.076 ns, partition +0.050 ns; flat timing +0.032 ns | full-11, 8903947 |
+| clock edges at the typical corner | at most 150 ps | chip 96 ps worst, partition 79 ps | full-11, 8903947 |
+| loop latency, last ADC word at the pins to last DAC word | at most 96 core cycles | 92, on RTL, the synthesized and the final netlist (gatesim, four starts each) | full-11, 8903947 |
+| all 256 loops updated in every dwell | 256 core cycles | 256 | full-11, 8903947 |
+| BIST pass on every macro, and a fault found | 8 of 8 | `BIST_RESULT` 0x300; each of 36 planted stuck bits on the read-data, BIST address and BIST data pins flags exactly its macro, on RTL, the synthesized and the final netlists; 17 faults on the functional address and data pins are listed misses. No macro is enabled in scan shift, and the enable guard and the two-port rule hold across 24 scan bursts on the final netlists | full-11, 8903947 |
+| planned size | 31,000 cells (estimate) | 37,389 logic cells at `GAIN_WIDTH` 12 (13,998 in each `lane_pair`, 9,393 at the top), spares included; 40,447 in the synthesized netlists with buffers and ties | full-11, 8903947 |
+| outline | at most 4,353,734 um2 | 2,086.56 um square, 4,353,733 um2 | full-11, 8903947 |
+| scan chains | 4, within 10% of the mean | 1,206, 1,205, 1,205 and 1,205 flops (0.06%); the scan shift simulation flushes all four on the final netlists | full-11, 45083b6 |
+| static IR drop | 3% per rail (2% chip, 1% partition) | command on the workload: chip 0.347%, partition 0.091%; targets script, sum at a partition copy on the workload, 0.293% (VDD) and 0.243% (VSS) | full-11, 45083b6 |
+| DRC and LVS, seal ring and fill | clean | both levels clean, fill density included | full-11, 8903947 |
+| macro paths, 0.3 ns setup slack | 0.3 ns | 0.374 ns worst (science SRAM read data), 0.551 ns at the code SRAM | full-11, 8903947 |
+| `spi_miso` load | at most the pad's table, 10 pF | 10.35 pF, **open** (kit's pad tables) | full-11, 8903947 |
+| coverage of the RTL | 90% of lines and branches | 100% and 100% at both levels | full-11, 8903947 |
+| mutants caught by the bench | 26 of 30, 14 of 20 in control logic | chip 27 of 30 and 18 of 20, partition 29 of 30 and 15 of 20 | full-11, 8903947 |
+| power on the workload, typical corner | (reported) | chip 62.1 mW, partition 15.5 mW | full-11, 8903947 |
+| stricter antenna reading (sign-off notes on closing) | at most 220 | partition: no gate above 200; chip: two gate shapes on one net at 211.0 inside the code SRAM (release 1.2: 228.7 behind an integrator SRAM's address pins) | full-11, 45083b6 |
 
 ## Tools
 
@@ -83,6 +92,27 @@ of its own, and the chip reads them. `make handoff` writes the hand-off
 views of both levels from the final databases and reads each back (see the
 integration notes).
 
+### Releases
+
+Release 1.3, the default, is release 1.2's routed layout with a functional
+ECO at each level. `make signoff` first builds release 1.2 whole in
+`build/base`, from release 1.2's RTL, which `scripts/release_rtl.sh`
+rebuilds there from the current RTL and `flow/release/rtl_1.3.diff` (the RTL
+change, generated by the same script from commit c0aee55, with the sums of
+release 1.2's files). The `patch` stage (`flow/lib/run_patch.tcl` with
+`flow/LEVEL/patch.tcl`) then opens each level's `5_2_eco.odb` of that base
+and adds only new cells: the two macro hold-off flops with a NOR3 and a
+buffer, an AND2 at each SRAM enable pin, at the chip the two `frame_sync`
+inverters, in `lane_pair` a diode at each SRAM address pin, and the spare
+gates. Every other cell is locked while the legaliser puts the new ones on
+free sites, the wires of each net whose pins changed are destroyed, and the
+router's incremental mode routes them again, with antenna repair. The
+`gds` stage runs on `5_3_patch.odb`. The partition is patched first and its
+views written again, and the chip's patch reads them. Nothing of the base
+is synthesized, placed, clocked or routed again. `make signoff
+RELEASE=1.2` builds and signs off release 1.2 alone; its sign-off run fails
+the two bench tests that release 1.3 added, as it must.
+
 ## Test command
 
 `.ci/run` installs what it needs and runs `make ci`. That runs the model's
@@ -105,8 +135,11 @@ four-state reset simulations of the final netlists, flat timing across both
 levels in every mode at both corners, the 0.3 ns macro slack check, and the
 targets report (utilization of the flat content, clock skew and insertion
 delay, chain lengths, clock gates, the IR drop sum on the workload's power),
-and the BIST fault and macro pin check on the final netlists. Each own check
-then runs on its bad input, and `make handoff` ends the run.
+and the BIST fault and macro pin check on the final and the synthesized
+netlists. For release 1.3 it also holds the rebuilt base to release 1.2's
+DEF sums (`scripts/base_check.sh`) and runs the stricter antenna reading
+of the kit's deck on both GDS (`make antenna-strict`). Each own check then
+runs on its bad input, and `make handoff` ends the run.
 `make io-budget` writes `doc/io_budget.rst` from the chip's sign-off timing.
 
 ## Layout of the repository
@@ -118,7 +151,7 @@ then runs on its bad input, and `make handoff` ends the run.
 | `model/` | the bit-accurate reference model and the generator of `tests/cases/` |
 | `tests/cases/` | generated bench cases and the bad inputs that checks are seen to fail on |
 | `constraints/` | SDC by level and mode |
-| `flow/` | the Tcl flow library and the per-level setup, floorplan, power, placement, clock and ECO scripts |
+| `flow/` | the Tcl flow library, the per-level setup, floorplan, power, placement, clock, ECO and patch scripts, and in `flow/release/` the RTL change of release 1.3 and the DEF sums of release 1.2's routed databases |
 | `signoff/` | sign-off configuration, the specification's locked limits and the pending list |
 | `doc/` | specification, plan, partition, floorplan, pads, constraints, integration notes and design review |
 | `runs/` | run table, run records, sign-off figures and layout pictures |
@@ -143,33 +176,42 @@ then runs on its bad input, and `make handoff` ends the run.
   the 391 output load diodes and so on another placement, passed flat
   timing, macro slack and the forwarded ports again
   (`runs/full_pass_9.rst`). Hold is repaired to 0.08 ns at the chip and
-  passes flat timing by 0.033 ns.
-- A `frame_sync` that is already high when `rst_n` rises counts as a rising
-  edge (the RTL is frozen; the integration notes ask the board to hold it
-  low through reset).
+  passes flat timing by 0.032 ns in run full-11.
 - The BIST fault check plants stuck address, data and read-data bits on the
   pins that BIST drives and reads (36 faults, each found). The same
   address and data faults on the functional pins (17) are not found,
   because the macro takes its BIST pins while BIST runs; they stay in the
   bench as listed misses. Coupling faults inside the array are not planted.
-- The macros take no hold-off from `scan_en`, so scan shift drives their
-  pins with chain data: enables change with `BIST_EN`, and both ports of
-  the science SRAM can meet at one address. The BIST fault check lists this
-  as the miss `scan shift`. Memory contents are lost in shift, which scan
-  does not need; the macro models do not say what such an access does.
+- The macro hold-off covers shift and the two cycles after it. A capture
+  of three cycles or more runs the macros from the state that the chains
+  loaded, so the pattern generator must keep captures to two cycles and
+  treat the macros as black boxes (integration notes, Scan test). The BIST
+  fault check judges the boundaries only on the final netlists; a hold-off
+  without its two cycles was seen to fail it only on run full-9's netlists
+  with the gates added by hand, not on a netlist that the flow built.
+- The hold-off flops must stay off the scan chains, and release 1.3 adds
+  them by ECO as plain flops. The flow's own scan insertion has no
+  exclusion for them yet, so a full build of release 1.3's RTL (as CI makes
+  through placement) would stitch them into a chain. That belongs to the
+  next full build.
+- There are no spare flops: one with its clock on a tie cell fails the
+  sign-off command's check that every register is clocked, and one on the
+  clock tree would add loads to its leaves.
 - The interface specification lets the SPI read data be sampled at any
   instant between SCLK edges 8 and 16, looser than the crossing needs. A
   mutant that reloads the read data every cycle until edge 16 survives for
   that reason. The surviving mutants and the argument for each are in
   `runs/full_pass_7.rst`.
 - A stricter reading of the kit's antenna deck, in which only a diode on the
-  gate's own metal protects it, finds two gates above the deck's 200 in
-  run full-9's chip GDS: 228.7 inside an SRAM of the partition, beside its
-  address pins, and 211.0 inside the code SRAM. The sign-off command's
-  notes on closing accept up to 220 for this reading, so the first is a
-  listed miss. The router's own check, which knows the macro only from its
-  LEF, passes the nets on the nearest pins, so its repair left them alone.
-  Run full-7, without the output load diodes, had nine gates above 200, up
-  to 441.4; one of them, behind a partition input whose diode stands on the
-  chip's side of the pin, is gone in run full-9 by routing alone. The command's antenna check and the kit's deck pass at both
-  levels.
+  gate's own metal protects it (`make antenna-strict`), found a gate at
+  228.7 inside an integrator SRAM of the partition in release 1.2, beside
+  its address pins. The router's own check, which knows the macro only from
+  its LEF, passed those nets. Release 1.3 puts a diode at each SRAM address
+  pin of the partition; on run full-11's GDS the reading finds no gate above
+  200 in the partition, and at the chip two gate shapes on one net at 211.0
+  inside the code SRAM. The sign-off command's notes on closing accept up to
+  220 for this reading. The partition's abstract still carries no antenna
+  figures, so the chip routes nets into `lane_pair` without them: run
+  full-7's gate at 441.4 behind `mem_addr[4]` went away by routing alone,
+  and nothing in the flow ensures that. That belongs to the next full build.
+  The command's antenna check and the kit's deck pass at both levels.
