@@ -63,8 +63,9 @@ if [ "$release" = 1.3 ]; then
 fi
 
 # The stricter antenna reading takes a quarter of an hour at the chip, so it
-# runs beside the sign-off steps.
-make --no-print-directory antenna-strict > $log_dir/antenna_strict.log 2>&1 &
+# runs beside the sign-off steps, into a log of its own that the step then
+# shows.
+make --no-print-directory antenna-strict > $log_dir/antenna_strict_run.log 2>&1 &
 antenna_job=$!
 
 # SIGN-OFF
@@ -97,7 +98,7 @@ step targets_workload_bad_input fails_with "lane_pair:workload_power" make --no-
 step bist_faults_bad_input fails_with "BIST FAULTS FAIL" make --no-print-directory bist-faults-bad
 step bist_faults_shift_bad_input fails_with "macro accesses in scan shift" make --no-print-directory bist-faults-shift-bad
 
-step antenna_strict wait_for $antenna_job $log_dir/antenna_strict.log
+step antenna_strict wait_for $antenna_job $log_dir/antenna_strict_run.log
 if [ "$release" = 1.3 ]; then
   step antenna_strict_bad_input fails_with "ANTENNA STRICT FAIL" make --no-print-directory antenna-strict-bad
 fi
