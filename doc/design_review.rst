@@ -381,34 +381,35 @@ each fix has a check that fails on release 1.2.
        ``scan_bursts`` run shifts random chain data with captures of one and
        two cycles. On release 1.2 it fails: on the RTL with 2,282 accesses in
        shift in the ``test_mode`` run and 8,844 in ``scan_bursts``, and on the
-       final netlists of run full-9 with 39,466 guard and 242 port failures
-       and 19,115 accesses in ``scan_bursts``. In run full-11 it passes on the RTL, the
-       synthesized and the final netlists, with no access in shift and no guard
-       or port failure over 1,775 ``BIST_EN`` changes and 5,936 shift edges of
-       ``scan_bursts``.
+       final netlists of run full-9 with 39,466 guard and 242 port failures and
+       19,115 accesses in ``scan_bursts``. In runs full-11 and full-12 it
+       passes on the RTL, the synthesized and the final netlists, with no
+       access in shift and no guard or port failure over 1,775 ``BIST_EN``
+       changes and 5,936 shift edges of ``scan_bursts``.
    * - E2
-     - A ``frame_sync`` that was already high when the reset ended counted as
-       a rising edge, because the synchronizer started from 0. Row 0 ran
-       twice and the frame count started one high, so the board had to hold
-       the pin low through reset.
+     - A ``frame_sync`` that was already high when the reset ended counted as a
+       rising edge, because the synchronizer started from 0. Row 0 ran twice
+       and the frame count started one high, so the board had to hold the pin
+       low through reset.
      - minor
      - The synchronizer carries the inverted level, so that its reset state
-       stands for a high pin. The first frame starts at the first rising
-       edge after the reset (interface specification, Frame sync).
+       stands for a high pin. The first frame starts at the first rising edge
+       after the reset (interface specification, Frame sync).
      - ``test=frame_sync`` holds the pin high from power-on and raises it
        inside a reset of minimum length. On release 1.2 it fails with 10
        errors, among them ``row_frame_start loads with frame_sync high since
-       the reset: 0x2, expected 0x1``. In run full-11 it passes on the RTL, and
-       on the synthesized and the final netlists of both levels (gatesim).
+       the reset: 0x2, expected 0x1``. In runs full-11 and full-12 it passes on
+       the RTL, and on the synthesized and the final netlists of both levels
+       (gatesim).
    * - E3
      - The stricter reading of the kit's antenna deck found a gate at a ratio
-       of 228.7 behind the address pins of an integrator SRAM of
-       ``lane_pair`` in run full-9, above the 220 that may stand. The SRAM's
-       LEF gives the router a gate area that hides it.
+       of 228.7 behind the address pins of an integrator SRAM of ``lane_pair``
+       in run full-9, above the 220 that may stand. The SRAM's LEF gives the
+       router a gate area that hides it.
      - minor
-     - A diode beside each address pin, functional and BIST, of the three
-       SRAMs of ``lane_pair``.
+     - A diode beside each address pin, functional and BIST, of the three SRAMs
+       of ``lane_pair``.
      - ``make antenna-strict``, which fails on release 1.2's partition at
-       228.7. On run full-11's GDS it finds no gate above 200 in the
-       partition, and at the chip two gate shapes on one net at 211.0 inside
-       the code SRAM.
+       228.7. On the GDS of runs full-11 and full-12 it finds no gate above 200
+       in the partition, and at the chip two gate shapes on one net at 211.0
+       inside the code SRAM.

@@ -264,7 +264,29 @@ without the SRAMs. A dash means that the stage did not produce the figure.
      - 8903947
      - ``kimbolton``
      - ECO on run full-9's routed database, GDS with seal ring and fill,
-       full sign-off, not signed off (``spi_miso`` load pending); release 1.3
+       full sign-off, not signed off (``spi_miso`` load pending)
+     - +0.226 (registers +0.408; flat timing +0.119)
+     - 0
+     - +0.076 (flat timing +0.032)
+     - 0
+     - 0
+     - 225,016
+   * - full-12
+     - 45083b6
+     - ``lane_pair``
+     - as full-11, GDS, full sign-off, PASS (byte for byte run full-11's DEF
+       and netlist)
+     - +0.199
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 260,196
+   * - full-12
+     - 45083b6
+     - ``kimbolton``
+     - as full-11, GDS with seal ring and fill, full sign-off, not signed off
+       (``spi_miso`` load pending); release 1.3
      - +0.226 (registers +0.408; flat timing +0.119)
      - 0
      - +0.076 (flat timing +0.032)
@@ -356,8 +378,9 @@ clone of the commit named and side by side, run full-10 with
 ``OUTPUT_LOAD_DIODES=0``.
 
 - ``full_pass_11.rst``: release 1.3, a functional ECO on release 1.2's
-  routed databases at both levels, run full-11, and the steps that were run
-  again on its build after their fixes.
+  routed databases at both levels, run full-11, the steps that were run
+  again on its build after their fixes, and the release run full-12.
 
-Run full-11 was made like run full-3, from the commit named, and builds
-release 1.2 in ``build/base`` before the ECO.
+Runs full-11 and full-12 were made like run full-3, each from a fresh clone
+of the commit named, and build release 1.2 in ``build/base`` before the
+ECO.

@@ -1,5 +1,5 @@
-Eleventh full pass: release 1.3 by ECO
-======================================
+Eleventh and twelfth full passes: release 1.3 by ECO
+====================================================
 
 Release 1.2 (commit c0aee55, run full-9) listed three weaknesses that a
 production part should not keep:
@@ -251,7 +251,7 @@ databases are the base of the ECO.
 
    * - figure
      - release 1.2, full-9
-     - release 1.3, full-11
+     - release 1.3, full-11 and full-12
    * - partition setup / hold, ns
      - +0.151 / +0.050
      - +0.199 / +0.050
@@ -309,3 +309,52 @@ one at the chip where code was added: chip 0, 2 and 8, and 97 and 106 in
 control (96 and 105 before); partition 4, 92, 105, 110, 112 and 114.
 Partition mutant 31 no longer survives. No survivor is new, and each keeps
 its argument in ``runs/full_pass_7.rst``.
+
+Run full-12
+-----------
+
+Run full-12 is one ``make signoff`` from a fresh clone of commit 45083b6,
+with ``build/`` a new, empty link, at eight threads, from 06:20 to 08:43
+(UTC), beside the second judgements of run full-11 for its first hour. It is
+the release run of release 1.3.
+
+.. code-block:: text
+
+   PASS  lane_pair_layout (1793 s)
+   PASS  kimbolton_layout (2956 s)
+   PASS  base_check (1 s)
+   PASS  base_check_bad_input (2 s)
+   PASS  lane_pair_signoff (473 s)
+         SIGNOFF PASS lane_pair: 30 passed; not applicable: rebuilt, levels, goals, faults
+   PASS  kimbolton_signoff (1122 s)
+         SIGNOFF OPEN kimbolton (not signed off): 31 passed; open: electrical; not applicable: rebuilt, faults
+   PASS  scan_sim, reset_sim, flat_timing, macro_slack, targets
+   PASS  bist_faults (670 s)
+         BIST FAULTS PASS rtl: 36 faults caught, 17 listed misses (functional address and data pins),
+           fault-free case clean, 15 runs, no macro pin failure, no macro access in scan shift
+         BIST FAULTS PASS netlist: (the same, on the final netlists)
+   PASS  bist_faults_synth (323 s)
+   PASS  every own check on its bad input
+   PASS  antenna_strict (0 s)
+   PASS  antenna_strict_bad_input (171 s)
+         ANTENNA STRICT FAIL build/base/lane_pair/6_final.gds (228.7)
+   PASS  handoff, handoff_bad_input
+   25 passed, 0 failed
+
+The final DEF files and netlists of both levels are byte for byte those of
+run full-11, and every figure of the sign-off reports equals run full-11's
+but the bench's simulation time, so the figures above hold for both runs.
+
+The ``antenna_strict`` step passed on the exit status of its background
+run, but its log is empty: the step wrote its own output over the file
+that the background run had written. Commit bb0b719 gives the
+background run a log of its own. The script was run again by hand on run
+full-12's GDS files, from 08:47 to 09:05:
+
+.. code-block:: text
+
+   ANTENNA STRICT PASS build/lane_pair/6_final.gds: 0 gates over 200, worst 0.0, limit 220
+     211.0  Ant.b_Metal4       (801.435,995.23;801.435,995.79;801.565,995.79;801.565,995.23)
+     211.0  Ant.b_Metal4       (801.435,996.83;801.435,997.815;801.565,997.815;801.565,996.83)
+   ANTENNA STRICT PASS build/kimbolton/6_final.gds: 2 gates over 200, worst 211.0, limit 220
+

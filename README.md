@@ -10,55 +10,55 @@ two PI lanes with their gain and integrator SRAMs and is placed twice. The chip
 has eight SRAM macros, a BIST controller, an SPI register port, a science
 stream and a 64-pad ring.
 
-**Status: release 1.3 (commit 45083b6, run full-11 with the steps that
-commits 6b80587 to 45083b6 fixed run again on its build). The partition is
+**Status: release 1.3 (commit 45083b6, run full-12). The partition is
 signed off; the chip is not signed off.** Release 1.3 is release 1.2's
 routed layout (commit c0aee55, run full-9) with a functional ECO at each
 level: no SRAM is accessed in scan shift or in the two cycles after it, a
 `frame_sync` that is high when the reset ends is no longer an edge, diodes
 stand at the partition SRAMs' address pins, and spare gates are spread over
-both levels (`runs/full_pass_11.rst`). The base is rebuilt from release
-1.2's RTL and shown byte for byte equal to run full-9's routed databases,
-and only new cells were placed and only their nets routed. The partition
-`lane_pair` ends SIGNOFF PASS, with the command's frozen, equiv and rtl
-checks passing against the base and the new RTL. The chip passes every
-check of the command but one: the `spi_miso` pad drives the board's 10 pF
-plus its own 0.34 pF, past the 10 pF end of the tables of every pad in the
-kit that can release the pin. That row stands in `signoff/pending`, so the
-chip cannot be signed off with this kit and this board load, and
-`--release` was not run at the chip. Run full-11 itself failed the record of
-figures, which the change had moved, and three own checks on paths and a
-report location of the patched build; all are fixed and were run again on
-its build (`runs/full_pass_11.rst`). A second release run from commit
-45083b6 was started; its result is not part of this record.
+both levels (`runs/full_pass_11.rst`). Run full-12 is one `make signoff` from
+a fresh clone of commit 45083b6, at eight threads, and every step of it
+passed. It rebuilds release 1.2 from its RTL, shows both routed bases byte
+for byte equal to run full-9's, and places only new cells and routes only
+their nets. The partition `lane_pair` ends SIGNOFF PASS, with the command's
+frozen, equiv and rtl checks passing against the base and the new RTL. The
+chip passes every check of the command but one: the `spi_miso` pad drives
+the board's 10 pF plus its own 0.34 pF, past the 10 pF end of the tables of
+every pad in the kit that can release the pin. That row stands in
+`signoff/pending`, so the chip cannot be signed off with this kit and this
+board load, and `--release` was not run at the chip. The first release run,
+full-11, failed the record of figures, which the change had moved, and three
+own checks on paths of the patched build; commits 6b80587 to 45083b6 fixed
+them.
 
-![Chip after the ECO's routing, run full-11](runs/kimbolton_route_small.png)
+![Chip after the ECO's routing, run full-11, whose final DEF run full-12 repeats byte for byte](runs/kimbolton_route_small.png)
 
 ## Targets and results
 
-Figures come from run full-11: `make signoff` from a fresh clone of commit
-8903947, at eight threads, with the steps that failed there run again on
-its build from commit 45083b6 (`runs/full_pass_11.rst`).
+Figures come from run full-12: `make signoff` from a fresh clone of commit
+45083b6, at eight threads (`runs/full_pass_11.rst`). Its final DEF files
+and netlists are byte for byte those of run full-11, and every sign-off
+figure but the bench's run time equals run full-11's.
 
 | target (Statement of Work) | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at the slow corner with 5% OCV and 0.22 ns uncertainty | 137.5 MHz (7.2727 ns) | chip +0.408 ns at registers, +0.226 ns at the output ports (`sci_data[2]`); partition +0.199 ns; flat timing across both levels +0.119 ns | full-11, 8903947 |
-| hold, every mode and corner | 0 ns or more | chip +0.076 ns, partition +0.050 ns; flat timing +0.032 ns | full-11, 8903947 |
-| clock edges at the typical corner | at most 150 ps | chip 96 ps worst, partition 79 ps | full-11, 8903947 |
-| loop latency, last ADC word at the pins to last DAC word | at most 96 core cycles | 92, on RTL, the synthesized and the final netlist (gatesim, four starts each) | full-11, 8903947 |
-| all 256 loops updated in every dwell | 256 core cycles | 256 | full-11, 8903947 |
-| BIST pass on every macro, and a fault found | 8 of 8 | `BIST_RESULT` 0x300; each of 36 planted stuck bits on the read-data, BIST address and BIST data pins flags exactly its macro, on RTL, the synthesized and the final netlists; 17 faults on the functional address and data pins are listed misses. No macro is enabled in scan shift, and the enable guard and the two-port rule hold across 24 scan bursts on the final netlists | full-11, 8903947 |
-| planned size | 31,000 cells (estimate) | 37,389 logic cells at `GAIN_WIDTH` 12 (13,998 in each `lane_pair`, 9,393 at the top), spares included; 40,447 in the synthesized netlists with buffers and ties | full-11, 8903947 |
-| outline | at most 4,353,734 um2 | 2,086.56 um square, 4,353,733 um2 | full-11, 8903947 |
-| scan chains | 4, within 10% of the mean | 1,206, 1,205, 1,205 and 1,205 flops (0.06%); the scan shift simulation flushes all four on the final netlists | full-11, 45083b6 |
-| static IR drop | 3% per rail (2% chip, 1% partition) | command on the workload: chip 0.347%, partition 0.091%; targets script, sum at a partition copy on the workload, 0.293% (VDD) and 0.243% (VSS) | full-11, 45083b6 |
-| DRC and LVS, seal ring and fill | clean | both levels clean, fill density included | full-11, 8903947 |
-| macro paths, 0.3 ns setup slack | 0.3 ns | 0.374 ns worst (science SRAM read data), 0.551 ns at the code SRAM | full-11, 8903947 |
-| `spi_miso` load | at most the pad's table, 10 pF | 10.35 pF, **open** (kit's pad tables) | full-11, 8903947 |
-| coverage of the RTL | 90% of lines and branches | 100% and 100% at both levels | full-11, 8903947 |
-| mutants caught by the bench | 26 of 30, 14 of 20 in control logic | chip 27 of 30 and 18 of 20, partition 29 of 30 and 15 of 20 | full-11, 8903947 |
-| power on the workload, typical corner | (reported) | chip 62.1 mW, partition 15.5 mW | full-11, 8903947 |
-| stricter antenna reading (sign-off notes on closing) | at most 220 | partition: no gate above 200; chip: two gate shapes on one net at 211.0 inside the code SRAM (release 1.2: 228.7 behind an integrator SRAM's address pins) | full-11, 45083b6 |
+| core clock, setup at the slow corner with 5% OCV and 0.22 ns uncertainty | 137.5 MHz (7.2727 ns) | chip +0.408 ns at registers, +0.226 ns at the output ports (`sci_data[2]`); partition +0.199 ns; flat timing across both levels +0.119 ns | full-12, 45083b6 |
+| hold, every mode and corner | 0 ns or more | chip +0.076 ns, partition +0.050 ns; flat timing +0.032 ns | full-12, 45083b6 |
+| clock edges at the typical corner | at most 150 ps | chip 96 ps worst, partition 79 ps | full-12, 45083b6 |
+| loop latency, last ADC word at the pins to last DAC word | at most 96 core cycles | 92, on RTL, the synthesized and the final netlist (gatesim, four starts each) | full-12, 45083b6 |
+| all 256 loops updated in every dwell | 256 core cycles | 256 | full-12, 45083b6 |
+| BIST pass on every macro, and a fault found | 8 of 8 | `BIST_RESULT` 0x300; each of 36 planted stuck bits on the read-data, BIST address and BIST data pins flags exactly its macro, on RTL, the synthesized and the final netlists; 17 faults on the functional address and data pins are listed misses. No macro is enabled in scan shift, and the enable guard and the two-port rule hold across 24 scan bursts on the final netlists | full-12, 45083b6 |
+| planned size | 31,000 cells (estimate) | 37,389 logic cells at `GAIN_WIDTH` 12 (13,998 in each `lane_pair`, 9,393 at the top), spares included; 40,447 in the synthesized netlists with buffers and ties | full-12, 45083b6 |
+| outline | at most 4,353,734 um2 | 2,086.56 um square, 4,353,733 um2 | full-12, 45083b6 |
+| scan chains | 4, within 10% of the mean | 1,206, 1,205, 1,205 and 1,205 flops (0.06%); the scan shift simulation flushes all four on the final netlists | full-12, 45083b6 |
+| static IR drop | 3% per rail (2% chip, 1% partition) | command on the workload: chip 0.347%, partition 0.091%; targets script, sum at a partition copy on the workload, 0.293% (VDD) and 0.243% (VSS) | full-12, 45083b6 |
+| DRC and LVS, seal ring and fill | clean | both levels clean, fill density included | full-12, 45083b6 |
+| macro paths, 0.3 ns setup slack | 0.3 ns | 0.374 ns worst (science SRAM read data), 0.551 ns at the code SRAM | full-12, 45083b6 |
+| `spi_miso` load | at most the pad's table, 10 pF | 10.35 pF, **open** (kit's pad tables) | full-12, 45083b6 |
+| coverage of the RTL | 90% of lines and branches | 100% and 100% at both levels | full-12, 45083b6 |
+| mutants caught by the bench | 26 of 30, 14 of 20 in control logic | chip 27 of 30 and 18 of 20, partition 29 of 30 and 15 of 20 | full-12, 45083b6 |
+| power on the workload, typical corner | (reported) | chip 62.1 mW, partition 15.5 mW | full-12, 45083b6 |
+| stricter antenna reading (sign-off notes on closing) | at most 220 | partition: no gate above 200; chip: two gate shapes on one net at 211.0 inside the code SRAM (release 1.2: 228.7 behind an integrator SRAM's address pins) | full-12, 45083b6 |
 
 ## Tools
 
@@ -176,7 +176,7 @@ runs on its bad input, and `make handoff` ends the run.
   the 391 output load diodes and so on another placement, passed flat
   timing, macro slack and the forwarded ports again
   (`runs/full_pass_9.rst`). Hold is repaired to 0.08 ns at the chip and
-  passes flat timing by 0.032 ns in run full-11.
+  passes flat timing by 0.032 ns in runs full-11 and full-12.
 - The BIST fault check plants stuck address, data and read-data bits on the
   pins that BIST drives and reads (36 faults, each found). The same
   address and data faults on the functional pins (17) are not found,
@@ -207,11 +207,12 @@ runs on its bad input, and `make handoff` ends the run.
   228.7 inside an integrator SRAM of the partition in release 1.2, beside
   its address pins. The router's own check, which knows the macro only from
   its LEF, passed those nets. Release 1.3 puts a diode at each SRAM address
-  pin of the partition; on run full-11's GDS the reading finds no gate above
-  200 in the partition, and at the chip two gate shapes on one net at 211.0
-  inside the code SRAM. The sign-off command's notes on closing accept up to
-  220 for this reading. The partition's abstract still carries no antenna
-  figures, so the chip routes nets into `lane_pair` without them: run
-  full-7's gate at 441.4 behind `mem_addr[4]` went away by routing alone,
-  and nothing in the flow ensures that. That belongs to the next full build.
-  The command's antenna check and the kit's deck pass at both levels.
+  pin of the partition; on the GDS of runs full-11 and full-12 the reading
+  finds no gate above 200 in the partition, and at the chip two gate shapes
+  on one net at 211.0 inside the code SRAM. The sign-off command's notes on
+  closing accept up to 220 for this reading. The partition's abstract still
+  carries no antenna figures, so the chip routes nets into `lane_pair`
+  without them: run full-7's gate at 441.4 behind `mem_addr[4]` went away by
+  routing alone, and nothing in the flow ensures that. That belongs to the
+  next full build. The command's antenna check and the kit's deck pass at
+  both levels.
