@@ -252,7 +252,7 @@ time.
      - mode
      - top's share (max)
      - minimum
-   * - every input but ``clk``, ``rst_n``, ``scan_en``
+   * - every input but ``clk``, ``rst_n``, ``scan_en``, ``test_mode``
      - func, bist
      - 5.0 ns
      - 0 ns
@@ -264,7 +264,7 @@ time.
      - func, bist
      - 3.6 ns
      - 0 ns
-   * - every port but ``clk`` and ``scan_en``
+   * - every port but ``clk``, ``scan_en`` and ``test_mode``
      - scan
      - 20 ns of 40 ns
      - 0 ns
@@ -274,8 +274,13 @@ In scan shift the chain ends reach the chip's scan pins through the top, whose
 40 ns cycle. The budgets count from the mean clock arrival at the partition's
 registers, so the partition and the top can build their trees apart. The
 partition's inputs are driven by ``sg13g2_buf_4`` and its outputs see 50 fF,
-about 250 um of routing to the top's first buffer. ``scan_en`` is 0 by case
-analysis in ``func`` and ``bist`` and 1 in ``scan``.
+about 250 um of routing to the top's first buffer. ``scan_en`` and
+``test_mode`` are 0 by case analysis in ``func`` and ``bist`` and 1 in
+``scan``, and get no budget. ``test_mode`` only holds the SRAM enables low,
+through one gate each. A budget could not be met there: with the 5.0 ns
+share, the SRAMs' early clock and their enable setup, about 0.4 ns would be
+left for the pin, the wire and the gate, against a 0.3 ns margin and 0.34 ns
+of hold. A registered copy would sit on a chain, where shift could set it.
 
 Exceptions
 ----------

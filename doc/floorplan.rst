@@ -198,7 +198,7 @@ controller sit, and clear of the code SRAM in the middle band.
    * - status
      - ``sat_even``, ``sat_odd``, ``init_busy``
    * - scan
-     - ``scan_en``, ``scan_in``, ``scan_out``
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
    * - BIST
      - ``bist_*``
    * - access

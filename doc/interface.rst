@@ -687,13 +687,21 @@ Test modes
 With ``test_mode`` at 1 the internal resets follow ``rst_n`` directly, without
 synchronizers, and ``spi_cs_n`` resets nothing.
 
-Scan never accesses the SRAMs. While ``scan_en`` is high, and for two core
-cycles after it falls, every memory enable of the eight macros is held low,
-functional and BIST, on both ports of the science SRAM. The chains load the
-BIST enables and the memory enables with any value, and the macros want every
-enable low in the cycle before, the cycle of and the cycle after a change of a
-BIST enable, and never two ports at one address with a write. A capture of one
-or two cycles therefore makes no SRAM access, and a longer capture runs the
-macros as in operation from the state that the chains loaded. The macro
-contents are not kept through scan, and the macro outputs are not defined
-there.
+Scan never accesses the SRAMs. While ``test_mode`` is high, every memory
+enable of the eight macros is held low, functional and BIST, on both ports of
+the science SRAM, through one gate at each enable pin. ``test_mode`` is
+static, so this holds in shift and in a capture of any length, whatever the
+chains load into the BIST enables, the memory enables and the state machines
+behind them. The macro contents are not kept through scan, and the macro
+outputs are not defined there. The pattern generator treats the macros as
+black boxes.
+
+``test_mode`` may change only while ``rst_n`` is low. Every memory enable and
+every ``BIST_EN`` source has an asynchronous reset, so when ``test_mode``
+falls under reset the macros see every enable low and ``BIST_EN`` low, and
+the first access after the reset follows the macro rules of the BIST
+section: enables low in the cycle before, the cycle of and the cycle after a
+change of ``BIST_EN``, and never two ports of the science SRAM at one address
+with a write. A change of ``test_mode`` with ``rst_n`` high is not supported,
+because the enables would then be released onto a state that the chains
+loaded.

@@ -151,9 +151,9 @@ Ports
      - out
      - sticky miscompare of gain, bank 0 and bank 1. Cleared in the first cycle of ``bist_en``
    * - scan
-     - ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]``
+     - ``scan_en``, ``test_mode``, ``scan_in[1:0]``, ``scan_out[1:0]``
      - in/out
-     - two chains, stitched by the flow. The RTL ties ``scan_out`` low. While ``scan_en`` is high, and for two cycles after it falls, every enable of the three SRAMs is held low
+     - two chains, stitched by the flow. The RTL ties ``scan_out`` low. While ``test_mode`` is high every enable of the three SRAMs is held low. ``test_mode`` is static and has no register
 
 Rules for the top
 -----------------

@@ -393,23 +393,11 @@ module kimbolton (
   );
 
   // MACRO HOLD-OFF
-  // No SRAM is accessed while scan_en is high, nor in the two cycles after it
-  // falls: the chains load the BIST enables and the macro enables with any
-  // value, and the macros want their enables low in the cycles before, at and
-  // after a change of BIST_EN. The two flops take scan_en itself, so they must
-  // stay off the scan chains.
-  logic [1:0] macro_hold_q;
-  logic       macro_hold;
+  // Every SRAM enable, both partitions' too, is held low while test_mode is
+  // high, so that no capture of any length runs a macro from chain state.
+  logic macro_hold;
 
-  always_ff @(posedge clk_in or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      macro_hold_q <= '0;
-    end else begin
-      macro_hold_q <= {macro_hold_q[0], scan_en_in};
-    end
-  end
-
-  assign macro_hold = scan_en_in | macro_hold_q[0] | macro_hold_q[1];
+  assign macro_hold = test_mode_in;
 
   // UNIT SIGNALS
   logic         word_valid;
@@ -648,6 +636,7 @@ module kimbolton (
     .bist_check    (bist_check),
     .bist_fail     (pair0_bist_fail),
     .scan_en       (scan_en_in),
+    .test_mode     (test_mode_in),
     .scan_in       (scan_in[1:0]),
     .scan_out      (scan_out[1:0])
   );
@@ -692,6 +681,7 @@ module kimbolton (
     .bist_check    (bist_check),
     .bist_fail     (pair1_bist_fail),
     .scan_en       (scan_en_in),
+    .test_mode     (test_mode_in),
     .scan_in       (scan_in[3:2]),
     .scan_out      (scan_out[3:2])
   );

@@ -55,6 +55,7 @@ module lane_pair #(
 
     // scan
     input  logic        scan_en,
+    input  logic        test_mode,
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic [1:0]  scan_in,   // stitched by the flow
     /* verilator lint_on UNUSEDSIGNAL */
@@ -362,23 +363,13 @@ module lane_pair #(
   end
 
   // MACRO HOLD-OFF
-  // No SRAM is accessed while scan_en is high, nor in the two cycles after it
-  // falls: the chains load bist_en_q and the enables with any value, and the
-  // macros want their enables low in the cycles before, at and after a change
-  // of BIST_EN. The two flops take scan_en itself, so they must stay off the
-  // scan chains.
-  logic [1:0] macro_hold_q;
-  logic       macro_hold;
+  // Every SRAM enable is held low while test_mode is high. The chains load
+  // bist_en_q and the enable flops with any value, so the macros stay idle in
+  // shift and in captures of any length. test_mode is static, so it needs no
+  // flop and gives no timing arc in a mode.
+  logic macro_hold;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      macro_hold_q <= '0;
-    end else begin
-      macro_hold_q <= {macro_hold_q[0], scan_en};
-    end
-  end
-
-  assign macro_hold = scan_en | macro_hold_q[0] | macro_hold_q[1];
+  assign macro_hold = test_mode;
 
   // SRAMS
   logic [63:0] write_mask;

@@ -69,7 +69,7 @@ set pin_groups {
   sums    {sum_even* sum_odd* sum_valid}
   science {sci_word_even* sci_word_odd* sci_valid}
   status  {sat_even sat_odd init_busy}
-  scan    {scan_en scan_in* scan_out*}
+  scan    {scan_en test_mode scan_in* scan_out*}
   bist    {bist_*}
   access  {mem_*}
 }

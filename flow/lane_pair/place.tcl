@@ -1,7 +1,8 @@
 # PORT BUFFERS
 # Every port meets one buffer, so that the chip sees the same pin load and
-# drive whatever the logic behind the pin becomes. The scan enable is held
-# by case analysis, which buffer_ports skips, and gets its buffer below.
+# drive whatever the logic behind the pin becomes. The scan enable and
+# test_mode are held by case analysis, which buffer_ports skips, and get
+# their buffers below.
 buffer_ports -inputs -outputs
 
 # GLOBAL PLACEMENT
@@ -152,6 +153,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 # at its port, and repair builds the tree with the case analysis lifted.
 insert_buffer -net $scan_enable_port -buffer_cell sg13g2_buf_8 -buffer_name scan_enable_buffer \
   -net_name scan_enable_tree
+
+# test_mode is held by case analysis as well, so it gets its port buffer here.
+insert_buffer -net test_mode -buffer_cell sg13g2_buf_2 -buffer_name test_mode_buffer -net_name test_mode_buffered
 unset_case_analysis [get_ports $scan_enable_port]
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
