@@ -11,30 +11,18 @@ CLOCK_PERIOD_NS := 7.2727
 BUILD := build
 
 # RELEASES
-# Release 1.3 is release 1.2's routed layout of each level with a functional
-# ECO (flow/lib/run_patch.tcl). Release 1.2 is built whole in $(BUILD)/base
-# for it, from release 1.2's RTL, which scripts/release_rtl.sh rebuilds from
-# the current RTL and flow/release/rtl_1.3.diff. RELEASE=1.2 builds and signs
-# off release 1.2 alone.
-RELEASE ?= 1.3
-BASE_BUILD := $(BUILD)/base
-ifeq ($(RELEASE),1.2)
-RTL_DIR := $(BUILD)/release_1.2/rtl
-RTL_READY := $(RTL_DIR)/.rebuilt
-FINAL_SOURCE := 5_2_eco
-else ifeq ($(RELEASE),1.3)
-RTL_READY :=
-FINAL_SOURCE := 5_3_patch
-else
-$(error RELEASE is 1.2 or 1.3)
+# Release 2.0 is built whole from this checkout's RTL and scripts.
+# RELEASE=1.3 builds and signs off release 1.3, an ECO on release 1.2, from
+# its own commit (eco/release_1.3).
+RELEASE ?= 2.0
+ifeq ($(filter $(RELEASE),2.0 1.3),)
+$(error RELEASE is 2.0 or 1.3)
 endif
+RTL_READY :=
+FINAL_SOURCE := 5_2_eco
 
 RTL_FILES = $(addprefix $(RTL_DIR)/,$(notdir $(sort $(wildcard rtl/*.sv))))
 STAMP := scripts/content_stamp
-
-$(BUILD)/release_1.2/rtl/.rebuilt: $(wildcard rtl/*.sv) flow/release/rtl_1.3.diff scripts/release_rtl.sh
-	scripts/release_rtl.sh base $(BUILD)/release_1.2
-	touch $@
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE ci images clean
@@ -60,15 +48,14 @@ VIEW_CORNERS := slow typ fast
 
 # SHARED SCRIPTS
 LIB_COMMON := flow/lib/setup.tcl flow/lib/report.tcl
-LIB_FLOORPLAN := $(LIB_COMMON) flow/lib/floorplan.tcl flow/lib/pads.tcl flow/lib/scan.tcl flow/lib/run_floorplan.tcl
+LIB_FLOORPLAN := $(LIB_COMMON) flow/lib/floorplan.tcl flow/lib/pads.tcl flow/lib/scan.tcl flow/lib/spares.tcl flow/lib/run_floorplan.tcl
 LIB_PLACE_GLOBAL := $(LIB_COMMON) flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/run_place_global.tcl
-LIB_PLACE := $(LIB_COMMON) flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/run_place.tcl
+LIB_PLACE := $(LIB_COMMON) flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/spares.tcl flow/lib/run_place.tcl
 LIB_CTS := $(LIB_COMMON) flow/lib/floorplan.tcl flow/lib/clock.tcl flow/lib/names.tcl flow/lib/run_cts.tcl
 LIB_GLOBAL_ROUTE := $(LIB_COMMON) flow/lib/floorplan.tcl flow/lib/parasitics.tcl flow/lib/repair.tcl flow/lib/run_global_route.tcl flow/lib/run_ports.tcl
 LIB_ROUTE := $(LIB_COMMON) flow/lib/parasitics.tcl flow/lib/run_route.tcl
 LIB_ECO := $(LIB_COMMON) flow/lib/parasitics.tcl flow/lib/repair.tcl flow/lib/changes.tcl flow/lib/run_eco.tcl
-LIB_PATCH := $(LIB_COMMON) flow/lib/parasitics.tcl flow/lib/floorplan.tcl flow/lib/changes.tcl flow/lib/run_patch.tcl
-LIB_FINAL := $(LIB_COMMON) flow/lib/parasitics.tcl flow/lib/names.tcl flow/lib/run_final.tcl scripts/merge_gds.py
+LIB_FINAL := $(LIB_COMMON) flow/lib/parasitics.tcl flow/lib/names.tcl flow/lib/spares.tcl flow/lib/run_final.tcl scripts/merge_gds.py
 LIB_VIEWS := $(LIB_COMMON) flow/lib/run_views.tcl
 
 level_env = LEVEL=$(1) DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
@@ -162,22 +149,6 @@ $(BUILD)/$(1)/5_2_eco.odb: $(BUILD)/$(1)/5_2_eco.inputs
 	  $(OPENROAD) -threads $(THREADS) -exit flow/lib/run_eco.tcl > $(BUILD)/$(1)/eco.log 2>&1 \
 	  || (tail -20 $(BUILD)/$(1)/eco.log; exit 1)
 
-# The patch starts from the base build's routed database, which a build of
-# release 1.2 in $(BASE_BUILD) gives, and reads the new synthesis and the
-# partition views of this build.
-$(1)-base: FORCE
-	$(MAKE) --no-print-directory BUILD=$(BASE_BUILD) RELEASE=1.2 $(1)-eco
-$(1)-patch: $(BUILD)/$(1)/5_3_patch.odb
-.PHONY: $(1)-base $(1)-patch
-
-$(BUILD)/$(1)/5_3_patch.inputs: $(1)-base $(BUILD)/$(1)/1_synth.v $$(call block_views,$(1)) FORCE
-	@$(STAMP) $$@ $(BASE_BUILD)/$(1)/5_2_eco.odb $(BUILD)/$(1)/1_synth.v $$(call block_views,$(1)) \
-	  $(LIB_PATCH) $$($(1)_SDC) $$($(1)_SETUP) flow/$(1)/patch.tcl
-$(BUILD)/$(1)/5_3_patch.odb: $(BUILD)/$(1)/5_3_patch.inputs
-	$$(call level_env,$(1)) INPUT=$(BASE_BUILD)/$(1)/5_2_eco.odb OUTPUT=$$@ \
-	  $(OPENROAD) -threads $(THREADS) -exit flow/lib/run_patch.tcl > $(BUILD)/$(1)/patch.log 2>&1 \
-	  || (tail -20 $(BUILD)/$(1)/patch.log; exit 1)
-
 $(BUILD)/$(1)/6_final.inputs: $(BUILD)/$(1)/$(FINAL_SOURCE).odb $$(call block_gds,$(1)) FORCE
 	@$(STAMP) $$@ $$(filter-out FORCE,$$^) $(LIB_FINAL) $$($(1)_FINISH) $$($(1)_SDC) $$($(1)_SETUP)
 $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/6_final.gds ;
@@ -197,11 +168,18 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # a session with one corner loaded, because with several loaded the fast
 # view takes the slow clock-to-output and hides hold misses at the top.
 LANE_PAIR_VIEW_DB = $(BUILD)/lane_pair/$(lane_pair_VIEW_STAGE).odb
+# The abstract carries each pin's gate, diffusion and partial metal areas
+# from the routed partition, for the chip's antenna repair.
 $(BUILD)/lane_pair/views.inputs: $(LANE_PAIR_VIEW_DB) FORCE
-	@$(STAMP) $@ $< $(LIB_VIEWS) $(lane_pair_SDC) flow/lane_pair/setup.tcl
+	@$(STAMP) $@ $< $(LIB_VIEWS) $(lane_pair_SDC) flow/lane_pair/setup.tcl flow/lib/abstract_antenna.py
 $(BUILD)/lane_pair/lane_pair.lef: $(BUILD)/lane_pair/views.inputs
 	$(call level_env,lane_pair) INPUT=$(LANE_PAIR_VIEW_DB) VIEW=lef CORNERS=slow OUTPUT=$@ \
 	  $(OPENROAD) -threads $(THREADS) -exit flow/lib/run_views.tcl > $(BUILD)/lane_pair/views_lef.log 2>&1
+	python3 flow/lib/abstract_antenna.py --def $(BUILD)/lane_pair/lane_pair.def \
+	  --tech $(PLATFORM_DIR)/lef/sg13g2_tech.lef --cells $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  $(foreach macro,$(lane_pair_MACROS),$(SRAM_DIR)/lef/$(macro).lef) \
+	  --abstract $@ --report $(BUILD)/lane_pair/reports/abstract_antenna.txt >> $(BUILD)/lane_pair/views_lef.log 2>&1 \
+	  || (tail -5 $(BUILD)/lane_pair/views_lef.log; exit 1)
 $(BUILD)/lane_pair/lane_pair_%.lib $(BUILD)/lane_pair/lane_pair_%.clock: $(BUILD)/lane_pair/views.inputs
 	$(call level_env,lane_pair) INPUT=$(LANE_PAIR_VIEW_DB) VIEW=lib CORNERS=$* OUTPUT=$@ \
 	  $(OPENROAD) -threads $(THREADS) -exit flow/lib/run_views.tcl > $(BUILD)/lane_pair/views_$*.log 2>&1
@@ -234,8 +212,7 @@ runs/%_place.png: $(BUILD)/%/3_2_place.odb scripts/layout_image.tcl scripts/layo
 	  $(OPENROAD) -exit scripts/layout_image.tcl > $(BUILD)/$*/image.log 2>&1
 	$(call level_env,$*) $(KLAYOUT) -zz -r scripts/layout_image.py -rd layout=$(BUILD)/$*/3_2_place.def \
 	  -rd out=$@ >> $(BUILD)/$*/image.log 2>&1
-# The routed picture is of the patched database in release 1.3.
-ROUTED_STAGE := $(if $(filter 1.2,$(RELEASE)),5_route,5_3_patch)
+ROUTED_STAGE := 5_2_eco
 runs/%_route.png: $(BUILD)/%/$(ROUTED_STAGE).odb scripts/layout_image.tcl scripts/layout_image.py
 	$(call level_env,$*) INPUT=$< OUTPUT=$(BUILD)/$*/$(ROUTED_STAGE).def \
 	  $(OPENROAD) -exit scripts/layout_image.tcl > $(BUILD)/$*/route_image.log 2>&1
@@ -268,11 +245,8 @@ $(OWN_DIR)/%_$(1).v: $(OWN_DB)/%/$(1).odb scripts/write_netlist.tcl flow/lib/nam
 endef
 $(foreach stage,$(filter-out 1_synth,$(sort $(SCAN_STAGE) $(RESET_STAGE))),$(eval $(call netlist_rule,$(stage))))
 
-# The place stage writes the chain report and the floorplan summary, so for
-# the final databases of release 1.3 they come from the base build, whose
-# chains the patch keeps.
-PLACE_DB := $(if $(filter 1.3,$(RELEASE)),$(OWN_DB)/base,$(OWN_DB))
-SCAN_PLACE_DB := $(if $(filter 6_final,$(SCAN_STAGE)),$(PLACE_DB),$(OWN_DB))
+PLACE_DB := $(OWN_DB)
+SCAN_PLACE_DB := $(OWN_DB)
 SCAN_SIM_FILES = $(OWN_DIR)/kimbolton_$(SCAN_STAGE).v $(OWN_DIR)/lane_pair_$(SCAN_STAGE).v \
   $(SCAN_PLACE_DB)/kimbolton/floorplan_summary_place.txt
 ifeq ($(RESET_STAGE),1_synth)
@@ -284,13 +258,16 @@ RESET_DIR = $(OWN_DIR)/reset_$(RESET_STAGE)
 endif
 
 # STRICTER ANTENNA READING
-# The bad input is release 1.2's partition, which has a gate at 228 behind
-# an integrator SRAM's address pins.
+# The bad input is a layout made by tests/cases/antenna_gate.py with three
+# gates of 0.5 um2 on wires of ratio 1000.6 and 80.6 (Metal2) and 210.0
+# (Metal1). Only the first may be reported over the limit.
 antenna-strict: $(OWN_DB)/lane_pair/6_final.gds $(OWN_DB)/kimbolton/6_final.gds
 	scripts/antenna_strict.sh $(OWN_DIR)/antenna_lane_pair $(OWN_DB)/lane_pair/6_final.gds lane_pair
 	scripts/antenna_strict.sh $(OWN_DIR)/antenna_kimbolton $(OWN_DB)/kimbolton/6_final.gds kimbolton
-antenna-strict-bad: $(BASE_BUILD)/lane_pair/6_final.gds
-	scripts/antenna_strict.sh $(OWN_DIR)/antenna_bad $< lane_pair
+antenna-strict-bad: tests/cases/antenna_gate.py
+	@mkdir -p $(OWN_DIR)/antenna_bad
+	$(KLAYOUT) -zz -r $< -rd output=$(OWN_DIR)/antenna_bad/antenna_gate.gds
+	scripts/antenna_strict.sh $(OWN_DIR)/antenna_bad $(OWN_DIR)/antenna_bad/antenna_gate.gds antenna_gate
 .PHONY: antenna-strict antenna-strict-bad
 
 scan-sim: $(SCAN_SIM_FILES)
@@ -307,3 +284,4 @@ include scripts/timing_checks.mk
 include scripts/handoff.mk
 include scripts/bench_checks.mk
 include scripts/io_budget.mk
+include scripts/antenna_checks.mk

@@ -414,8 +414,8 @@ The chip has four scan chains, entering on ``adc_data[k]`` and leaving on
 budgets. Each chain is one of the four partition chains (two per copy) with a
 quarter of the top flops ahead of it. In run full-2 they held 1,206, 1,205,
 1,205 and 1,205 flops, and the scan shift simulation flushed all four on the
-final netlists. Every flop is on a chain except the synchronizer flops and,
-since release 1.3, the macro hold-off flops. A lockup latch stands wherever a
+final netlists. Every flop is on a chain except the synchronizer flops, and
+the spare flops are on the chains too. A lockup latch stands wherever a
 chain changes clock branch and ahead of each partition chain.
 
 A pattern is shifted with ``test_mode`` and ``scan_en`` at 1 and ``rst_n``
@@ -423,54 +423,70 @@ high, and captured with ``scan_en`` at 0 for one ``clk`` cycle. In a capture
 cycle the flops take their functional inputs, and the SPI port is not
 defined.
 
-Since release 1.3 no SRAM is enabled while ``scan_en`` is high or in the two
-``clk`` cycles after it falls (interface specification, Test modes). Two
-plain flops at each level take ``scan_en`` for that hold-off
-(``macro_hold_q[0]`` and ``macro_hold_q[1]``) and are on no chain, so a
-capture of one or two cycles makes no SRAM access and the macro outputs are
-not defined in scan. The pattern generator must treat the macros as black
-boxes and keep a capture to two cycles.
+No SRAM is enabled while ``test_mode`` is high (interface specification,
+Test modes), so a capture of any length makes no SRAM access, and the macro
+outputs are not defined in scan. The pattern generator must treat the macros
+as black boxes. ``test_mode`` must change only while ``rst_n`` is low.
 
 Spare cells
 -----------
 
-Release 1.3 holds spare gates, so that a later fix can be made in metal
-alone. They stand in groups on a grid over each core: 5 by 5 points in
-``lane_pair`` and 6 by 6 in the chip, where a point within 20 um of a macro
-or a partition is skipped. That leaves 16 groups in each partition copy and
-13 in the chip. Each group is placed in the free sites nearest its point and
-holds one of each of these cells, each with its inputs on a ``sg13g2_tielo``
-of its own:
+Each level holds spare gates and spare flops, so that a later fix can be
+made in metal alone and can add state. They stand in groups, placed FIRM
+before global placement:
+
+- on a grid over each core, 5 by 5 points in ``lane_pair`` and 6 by 6 in the
+  chip, where a point within 20 um of a macro, a partition, a pad or a
+  placement blockage, or off the rows, is skipped
+- in the middle of each SRAM's pin edge, on the first free row 20 um or more
+  past its keep-out, so that the rows next to the edge stay with the wires
+  that leave the pins
+
+Each group holds one of each of these cells:
 
 .. list-table::
    :header-rows: 1
 
    * - cell
      - function
-     - in each group
+     - name
+     - inputs
    * - ``sg13g2_inv_2``
      - inverter
-     - 1
+     - ``spare_G_inv_2``
+     - on ``spare_G_low``
    * - ``sg13g2_nand2_2``
      - NAND2
-     - 1
+     - ``spare_G_nand2_2``
+     - on ``spare_G_low``
    * - ``sg13g2_nor2_2``
      - NOR2
-     - 1
+     - ``spare_G_nor2_2``
+     - on ``spare_G_low``
    * - ``sg13g2_a21oi_1``
      - AND-OR-invert
-     - 1
+     - ``spare_G_a21oi_1``
+     - on ``spare_G_low``
    * - ``sg13g2_mux2_1``
      - 2-to-1 mux
-     - 1
+     - ``spare_G_mux2_1``
+     - on ``spare_G_low``
+   * - ``sg13g2_sdfrbpq_1``
+     - scan flop with reset
+     - ``spare_G_flop``
+     - ``D`` on ``spare_G_flop_low``, ``RESET_B`` on ``spare_G_flop_high``
 
-A spare is named ``spare_G_I`` (group ``G``, cell ``I`` in the order of the
-table), its tie cell ``spare_G_I_tie`` and its input net ``spare_G_I_low``.
-The spares, their ties and those nets are ``dont_touch``. The locations are
-listed by ``grep spare_ build/LEVEL/6_final.def``. There are no spare flops:
-a flop with its clock on a tie cell fails the sign-off command's check that
-every register is clocked, and one on the clock tree would add loads to the
-tree's leaves.
+The gates' inputs share one ``sg13g2_tielo`` (``spare_G_low_tie``). The flop
+enters the netlist as a plain flop before the scan swap, so it is swapped,
+stitched into a chain and clocked by the tree like any other flop. Its clock
+is the level's core clock (``clk`` in the partition, the clock pad's core
+pin at the chip), ``D`` is tied low and ``RESET_B`` high by tie cells of its
+own, so it holds 0 from the first clock edge and passes chain data in shift.
+The gates, their tie cell and net are ``dont_touch`` from the floorplan on,
+and the flops, their tie cells and nets from the final stage on, since the
+routed repairs may buffer a flop's scan input. The groups are listed by
+``grep spare_ build/LEVEL/6_final.def``, and drawn as red squares in the
+layout pictures in ``runs/``.
 
 Open items
 ----------

@@ -52,9 +52,10 @@ for item in tree.parse(report).getroot().find('items').findall('item'):
     values = [value.text for value in item.find('values').findall('value')]
     shape = values[0] if values else ''
     sums = {}
+    # Ant.b_Metal1 gives its ratio as m1_ratio, before the first sum
     for value in values[1:]:
         found = re.match(r'\[#(\w+)\] float: (\S+)$', value)
-        if found and found.group(1).startswith('sum_'):
+        if found and (found.group(1).startswith('sum_') or found.group(1) == 'm1_ratio'):
             sums[found.group(1)] = float(found.group(2))
     if not category.startswith('Ant.b_') or not shape.startswith('polygon: ') or not sums:
         print(f'unread item in {category}: {values[:2]}')

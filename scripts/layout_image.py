@@ -22,6 +22,24 @@ options.lefdef_config.read_lef_with_def = False
 view = pya.LayoutView()
 view.load_layout(layout, options, True)
 view.max_hier()
+
+# SPARE GROUPS
+# Each group is drawn as a red square of 24 um around its cells.
+spares = os.path.splitext(layout)[0] + ".spares"
+if os.path.exists(spares):
+    cellview = view.active_cellview()
+    target = cellview.layout()
+    marker = target.layer(pya.LayerInfo(1000, 0, "spares"))
+    for line in open(spares):
+        x0, y0, x1, y1 = (float(value) for value in line.split())
+        x, y = (x0 + x1) / 2, (y0 + y1) / 2
+        cellview.cell.shapes(marker).insert(pya.DBox(x - 12, y - 12, x + 12, y + 12))
+    properties = pya.LayerPropertiesNode()
+    properties.source = "1000/0@1"
+    properties.fill_color = 0xFF0000
+    properties.frame_color = 0xFF0000
+    properties.dither_pattern = 0
+    view.insert_layer(view.end_layers(), properties)
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")

@@ -26,7 +26,7 @@ if {[llength $argv] != 3} {
   exit 2
 }
 lassign $argv folder partition_summary chip_summary
-set known {level core partition cells antenna fill macros chain chain_error scan_flops unchained clock_gate
+set known {level core partition cells antenna fill macros chain chain_error scan_flops unchained unscanned clock_gate
   partition_scan_enable clock clock_error partition_clock power workload_error partition_power ir ir_partition end}
 foreach level {lane_pair kimbolton} {
   foreach part {structure clock_slow clock_fast power} {
@@ -147,8 +147,11 @@ foreach level {lane_pair kimbolton} {
   }
   lassign [lindex [lines $level scan_flops] 0] part key total_flops - chained - plain
   set missing [expr {$total_flops - $chained}]
-  row "scan flops on chains" $level "$chained of $total_flops, $plain plain flops (synchronizers, macro hold-off, spares)" "every scan flop" \
+  row "scan flops on chains" $level "$chained of $total_flops, $plain plain flops" "every scan flop" \
     [expr {$missing == 0 && $total_flops > 0 ? "PASS" : "FAIL"}]
+  set unscanned [lmap item [lines $level unscanned] {lindex $item 2}]
+  row "flops off the chains" $level "[llength $unscanned] besides the synchronizers [lrange $unscanned 0 4]" "none" \
+    [expr {[llength $unscanned] == 0 ? "PASS" : "FAIL"}]
 
   if {[dict size $lengths] != $expected} {
     row "scan chains" $level "[dict size $lengths] traced" "$expected chains" FAIL

@@ -299,6 +299,23 @@ foreach inst [$block getInsts] {
   }
 }
 puts $output "scan_flops $scan_total chained [llength $chained] plain [llength $plain]"
+
+# Only the synchronizer stages that the flow leaves out of the scan swap may
+# stay plain flops.
+namespace eval level_setup {
+  source flow/$::level/setup.tcl
+}
+foreach name $plain {
+  set synchronizer 0
+  foreach pattern $level_setup::scan_exclude {
+    if {[string match $pattern $name]} {
+      set synchronizer 1
+    }
+  }
+  if {!$synchronizer} {
+    puts $output "unscanned $name"
+  }
+}
 foreach name [lrange $unchained 0 9] {
   puts $output "unchained $name"
 }

@@ -40,3 +40,16 @@ macro-slack-trial: flat-trial-netlist
 macro-slack-trial-bad: flat-trial-netlist
 	$(FLAT_CHECK) macro-slack $(FLAT_TRIAL_DIR)/macro_slack_bad $(FLAT_TRIAL_INPUTS) tests/cases/macro_slack_fast_clock.sdc
 .PHONY: flat-trial-netlist flat-timing-trial flat-timing-trial-bad macro-slack-trial macro-slack-trial-bad
+
+# TIMED ENDPOINTS
+# Counts by mode and pin class on each level's final database, to explain a
+# change of the timed endpoints in the record of figures.
+ENDPOINT_FILES = $(foreach level,$(LEVELS),$(OWN_DIR)/endpoints/$(level).txt)
+$(OWN_DIR)/endpoints/%.txt: $(OWN_DB)/%/6_final.odb scripts/endpoint_classes.tcl
+	@mkdir -p $(OWN_DIR)/endpoints
+	$(call level_env,$*) BUILD_DIR=$(OWN_DB)/$* INPUT=$< CORNERS=slow OUTPUT=$@ \
+	  $(OPENROAD) -threads $(THREADS) -exit scripts/endpoint_classes.tcl > $(OWN_DIR)/endpoints/$*.log 2>&1 \
+	  || (tail -5 $(OWN_DIR)/endpoints/$*.log; exit 1)
+endpoint-classes: $(ENDPOINT_FILES)
+	@cat $^
+.PHONY: endpoint-classes

@@ -3,7 +3,6 @@ include = "signoff/kimbolton.limits.toml"
 [vars]
 synth = "build/kimbolton/1_synth.v"
 odb = "build/kimbolton/6_final.odb"
-base = "build/base/kimbolton/5_2_eco.odb"
 gds = "build/kimbolton/6_final.gds"
 partition = "build/lane_pair"
 
@@ -11,16 +10,6 @@ partition = "build/lane_pair"
 synth = "$synth"
 odb = "$odb"
 gds = "$gds"
-
-# ECO
-# Release 1.3 is release 1.2's routed database with a functional ECO, so the
-# layout is held to that database. The logic is not kept, since the change
-# is functional: equiv and rtl prove the patched netlist instead.
-[frozen]
-start = "$base"
-keep = ["ports", "placement", "clock_tree", "pins", "outline"]
-except = ["macro_hold_q*"]
-reason = "the two hold-off flops of the macro enables are new sinks of a clock leaf, beside a flop that lends its clock"
 
 # CORNERS
 # The pad ring's cells come from the kit's I/O library, at the core voltage of

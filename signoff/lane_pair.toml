@@ -4,23 +4,12 @@ design = "designs/lane_pair.json"
 [vars]
 synth = "build/lane_pair/1_synth.v"
 odb = "build/lane_pair/6_final.odb"
-base = "build/base/lane_pair/5_2_eco.odb"
 gds = "build/lane_pair/6_final.gds"
 
 [files]
 synth = "$synth"
 odb = "$odb"
 gds = "$gds"
-
-# ECO
-# Release 1.3 is release 1.2's routed database with a functional ECO, so the
-# layout is held to that database. The logic is not kept, since the change
-# is functional: equiv and rtl prove the patched netlist instead.
-[frozen]
-start = "$base"
-keep = ["ports", "placement", "clock_tree", "pins", "outline"]
-except = ["macro_hold_q*"]
-reason = "the two hold-off flops of the macro enables are new sinks of a clock leaf, beside a flop that lends its clock"
 
 # MODES
 

@@ -1,27 +1,8 @@
-# PARTITION DIODES
-# The partitions' abstracts have no antenna figures, so every net into a
-# partition input gets a diode beside the pin on the chip's side.
-set count 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] ne "lane_pair"} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-      set box [$iterm getBBox]
-      set y [expr {[$inst getOrient] eq "MX" ? [$box yMin] - [ord::microns_to_dbu 10.0] : [$box yMax] + [ord::microns_to_dbu 10.0]}]
-      add_diode [$iterm getNet] [$box xMin] $y partition_diode_$count
-      incr count
-    }
-  }
-}
-puts "partition diodes $count"
-
 # OUTPUT LOAD DIODES
-# A diode beside each gate that a partition output drives. The abstract
-# gives the router no antenna figures for the partition's side of these
-# nets, and the stricter reading of the kit's antenna deck found gates on
-# them at ratios up to 441 in run full-7, which had none. OUTPUT_LOAD_DIODES=0
+# A diode beside each gate that a partition output drives. The stricter
+# reading of the kit's antenna deck found gates on these nets at ratios up to
+# 441 in run full-7, which had none, and it counts the partition's driver
+# diffusion less than the router does. OUTPUT_LOAD_DIODES=0
 # leaves them out, which gives the chip another placement.
 if {[info exists ::env(OUTPUT_LOAD_DIODES)] && $::env(OUTPUT_LOAD_DIODES)} {
   set count 0
@@ -46,6 +27,12 @@ if {[info exists ::env(OUTPUT_LOAD_DIODES)] && $::env(OUTPUT_LOAD_DIODES)} {
   }
   puts "partition output load diodes $count"
 }
+
+# SRAM ADDRESS DIODES
+# The stricter antenna reading gave 211 behind the code SRAM's address pins
+# in run full-12, over the kit's 200, where the router saw nothing.
+add_pin_diodes [[find_macro *u_code_ram*] getName] {A_ADDR* A_BIST_ADDR*} address_diode_code 20.0
+add_pin_diodes [[find_macro *u_sci_ram*] getName] {A_ADDR* B_ADDR* A_BIST_ADDR* B_BIST_ADDR*} address_diode_science 20.0
 
 # RESET PIN DELAY
 # In scan mode test_mode takes rst_n around the reset synchronizers to every

@@ -58,6 +58,13 @@ set forwarded_clock_buffers {dac_clk u_dac_out.u_dac_clk_buf sci_clk u_frame_wri
 set macro_halo_x 8.16
 set macro_halo_y 7.56
 
+# SPARE CELLS
+# A six by six grid over the core, less the points on the partitions, the
+# SRAMs and the pads, and one group at each SRAM's pin edge.
+set spare_columns 6
+set spare_rows 6
+set spare_clock u_pad_clk.u_cell/p2c
+
 # PLACEMENT
 set place_density 0.45
 set cell_padding 1

@@ -14,9 +14,24 @@ set macro_halo_x 8.16
 set macro_halo_y 7.56
 set pin_edge_channel 15.12   ;# free rows above the gain SRAM halo
 
+# SPARE CELLS
+# A five by five grid over the core, less the points on the SRAMs and the
+# routing channels, and one group at each SRAM's pin edge.
+set spare_columns 5
+set spare_rows 5
+set spare_clock clk
+set spare_local_clock 1
+
 # PLACEMENT
 set place_density 0.62
 set cell_padding 1
+
+# ROUTING LAYERS
+# Every wire between the pin strip and the lane band turns at the four
+# corners of the gain SRAM's pin edge. In a trial of release 2.0 three
+# gcells there stood one track over after timing repair, and the incremental
+# router stopped (GRT-0232), so the layers above Metal2 keep 12% back here.
+set upper_layer_adjustment 0.12
 
 # ROUTED REPAIR
 # Flat timing read the partition's worst path 0.069 ns worse than the

@@ -93,13 +93,42 @@ proc unplaced_ports {} {
 }
 
 # ANTENNA DIODES
-# An abstract carries no antenna figures, so a net that crosses a partition
-# edge is judged on one side only. Each such net gets a diode at the point
-# given, which the later legalisation moves onto a free site.
+# A diode on the net at the point given, which the later legalisation moves
+# onto a free site.
 proc add_diode {net x y name} {
   set block [ord::get_db_block]
   set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] $name]
   [$diode findITerm A] connect $net
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
+}
+
+# A diode for each named pin of a macro, the given distance out from the pin.
+proc add_pin_diodes {macro pins prefix distance} {
+  set inst [[ord::get_db_block] findInst $macro]
+  if {$inst eq "NULL"} {
+    error "no macro $macro"
+  }
+  set macro_box [$inst getBBox]
+  set offset [ord::microns_to_dbu $distance]
+  set count 0
+  foreach pattern $pins {
+    foreach iterm [$inst getITerms] {
+      if {![string match $pattern [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set box [$iterm getBBox]
+      if {[$box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$box yMax]} {
+        set y [expr {[$macro_box yMin] - $offset}]
+      } else {
+        set y [expr {[$macro_box yMax] + $offset}]
+      }
+      add_diode [$iterm getNet] [$box xMin] $y ${prefix}_$count
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no pin of $macro matches $pins"
+  }
+  puts "diodes at $count pins of $macro"
 }

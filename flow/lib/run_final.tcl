@@ -2,6 +2,7 @@ source flow/lib/setup.tcl
 source flow/lib/report.tcl
 source flow/lib/parasitics.tcl
 source flow/lib/names.tcl
+source flow/lib/spares.tcl
 source flow/$level/setup.tcl
 
 open_stage $::env(INPUT)
@@ -9,6 +10,11 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 hide_forwarded_clocks
+
+# SPARE FLOPS
+# The routed repairs buffer the spare flops' scan inputs like any other, so
+# the flops are held only from the final database on.
+hold_spare_flops
 
 # FILL
 # Fill cells alone, since decap cells break Metal1 spacing on this kit.

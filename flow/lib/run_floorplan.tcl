@@ -2,6 +2,7 @@ source flow/lib/setup.tcl
 source flow/lib/floorplan.tcl
 source flow/lib/pads.tcl
 source flow/lib/scan.tcl
+source flow/lib/spares.tcl
 source flow/lib/report.tcl
 source flow/$level/setup.tcl
 
@@ -19,6 +20,10 @@ remove_buffers
 
 source flow/$level/floorplan.tcl
 
+# SPARE CELLS
+# The spare flops must be in the netlist before the scan swap.
+add_spare_cells $spare_columns $spare_rows [port_net $spare_clock]
+
 if {[llength $scan_chains] > 0} {
   swap_scan_flops [llength $scan_chains]
 }
@@ -29,6 +34,7 @@ foreach net {VDD VSS} {
     error "supply net $net is not connected"
   }
 }
+hold_spare_gates
 
 estimate_parasitics -placement
 write_reports floorplan

@@ -1,10 +1,16 @@
 source flow/lib/setup.tcl
 source flow/lib/floorplan.tcl
 source flow/lib/scan.tcl
+source flow/lib/spares.tcl
 source flow/lib/report.tcl
 source flow/$level/setup.tcl
 
 open_stage $::env(INPUT)
+
+# SPARE FLOP CLOCKS
+if {[info exists spare_local_clock] && $spare_local_clock} {
+  clock_spares_locally
+}
 
 # ELECTRICAL REPAIR
 # Every flop without a reset holds RESET_B on the one tie-high cell. Giving

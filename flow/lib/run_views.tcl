@@ -4,8 +4,10 @@ source flow/$level/setup.tcl
 
 open_stage $::env(INPUT)
 
+# The DEF beside the abstract gives its pins' antenna figures.
 if {$::env(VIEW) eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $::env(OUTPUT)
+  write_def [file rootname $::env(OUTPUT)].def
   exit
 }
 

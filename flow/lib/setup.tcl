@@ -93,13 +93,17 @@ proc make_signal_tracks {} {
 
 # ROUTING LAYERS
 # Metal2 keeps 30% back from the global router's capacity, since cell pins
-# are reached through it. The layers above keep 15%. The setting is made only
-# before global routing, because the placer reads it too and inflates cells
-# with it.
+# are reached through it. The layers above keep 15%, or a level's own
+# upper_layer_adjustment. The setting is made only before global routing,
+# because the placer reads it too and inflates cells with it.
 proc set_routing_adjustments {} {
+  set upper 0.15
+  if {[info exists ::upper_layer_adjustment]} {
+    set upper $::upper_layer_adjustment
+  }
   set_global_routing_layer_adjustment Metal2 0.30
   foreach layer {Metal3 Metal4 Metal5} {
-    set_global_routing_layer_adjustment $layer 0.15
+    set_global_routing_layer_adjustment $layer $upper
   }
 }
 

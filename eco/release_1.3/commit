@@ -1,0 +1,1 @@
+45083b6aa37b129ce8b6dc539a7d82a308c1a007
