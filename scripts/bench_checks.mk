@@ -3,20 +3,26 @@
 # every main bench run under the macro pin checks, on the RTL and on the
 # netlists of BIST_STAGE: the synthesized netlists by default, or those that
 # scripts/write_netlist.tcl writes from a stage database (6_final). Faults on
-# the read-data and BIST pins must be caught. Faults on the functional address
-# and write-data pins run side by side with them and must stay missed, as
-# tb/bist_fault_misses.txt lists, because the macro ignores those pins while
-# BIST runs. BIST_FAULT_MISSES points the check at another list. No macro may
-# be enabled in scan shift, and the scan bursts judge the pins across shift and
-# capture, which only a netlist with chains (6_final) fills with chain data.
+# the read-data and BIST pins must be caught by BIST. BIST passes by the
+# functional address and write-data pins, so faults there are judged by the
+# production program, SPI writes and reads and a science stream compared at
+# the pins, and any fault that neither finds must be listed in
+# tb/bist_fault_misses.txt. BIST_FAULT_MISSES points the check at another list. No macro may
+# be enabled while test_mode is high. The scan bursts judge the pins across
+# shifts and captures of one to eight cycles, with chain data on a netlist with
+# chains (6_final) and random data written into every flop at each shift edge
+# elsewhere, and a run leaves test mode under rst_n straight into BIST.
 # bist-faults-bad runs it on a copy of the RTL with the enable guard, the
 # science port split and the lane pair compare cut, and must fail.
-# bist-faults-shift-bad runs it with scan_en taken out of the macro hold-off,
-# and must fail on the accesses in shift.
+# bist-faults-test-mode-bad-men, -bist-men and -port-b each cut the test_mode
+# gate at one macro enable (a lane pair gain SRAM's MEN, the code SRAM's
+# BIST_MEN, science port B's MEN), and must fail on the accesses in test mode.
+# bist-faults-production-bad builds the bench with one read-back of the
+# production program cut, and must fail on the four gain faults it misses.
 BIST_STAGE ?= 1_synth
 BIST_CHECK := scripts/bist_fault_sim.sh
-BIST_BENCH := tb/kimbolton_fault_tb.sv tb/sram_guard_check.sv tb/sram_port_check.sv scripts/kit_state_cells.v \
-  tb/bist_fault_misses.txt
+BIST_BENCH := tb/kimbolton_fault_tb.sv tb/kimbolton_fault_production.svh tb/sram_guard_check.sv \
+  tb/sram_port_check.sv scripts/kit_state_cells.v tb/bist_fault_misses.txt
 
 ifeq ($(BIST_STAGE),1_synth)
 BIST_NETLISTS = $(OWN_DB)/kimbolton/1_synth.v $(OWN_DB)/lane_pair/1_synth.v
@@ -34,6 +40,13 @@ bist-faults-netlist: $(BIST_NETLISTS) $(BIST_BENCH)
 	$(BIST_CHECK) $(OWN_DIR)/bist_faults_$(BIST_STAGE) $(BIST_NETLISTS)
 bist-faults-bad: $(BIST_BENCH)
 	$(BIST_CHECK) $(OWN_DIR)/bist_faults_bad rtl tests/cases/bist_guard_cut.sed
-bist-faults-shift-bad: $(BIST_BENCH)
-	$(BIST_CHECK) $(OWN_DIR)/bist_faults_shift_bad rtl tests/cases/macro_hold_shift_cut.sed
-.PHONY: bist-faults bist-faults-rtl bist-faults-netlist bist-faults-bad bist-faults-shift-bad
+bist-faults-test-mode-bad-men: $(BIST_BENCH) tests/cases/test_mode_gate_cut_men.sed
+	$(BIST_CHECK) $(OWN_DIR)/bist_faults_test_mode_bad_men rtl tests/cases/test_mode_gate_cut_men.sed
+bist-faults-test-mode-bad-bist-men: $(BIST_BENCH) tests/cases/test_mode_gate_cut_bist_men.sed
+	$(BIST_CHECK) $(OWN_DIR)/bist_faults_test_mode_bad_bist_men rtl tests/cases/test_mode_gate_cut_bist_men.sed
+bist-faults-test-mode-bad-port-b: $(BIST_BENCH) tests/cases/test_mode_gate_cut_port_b.sed
+	$(BIST_CHECK) $(OWN_DIR)/bist_faults_test_mode_bad_port_b rtl tests/cases/test_mode_gate_cut_port_b.sed
+bist-faults-production-bad: $(BIST_BENCH) tests/cases/production_compare_cut.sed
+	BENCH_EDIT=tests/cases/production_compare_cut.sed $(BIST_CHECK) $(OWN_DIR)/bist_faults_production_bad rtl
+.PHONY: bist-faults bist-faults-rtl bist-faults-netlist bist-faults-bad bist-faults-test-mode-bad-men \
+  bist-faults-test-mode-bad-bist-men bist-faults-test-mode-bad-port-b bist-faults-production-bad

@@ -69,7 +69,8 @@ step reset_sim make --no-print-directory reset-sim
 step reset_sim_bad_input fails_with "RESET FAIL sci_clk" make --no-print-directory reset-sim-bad
 step bist_faults make --no-print-directory bist-faults
 step bist_faults_bad_input fails_with "BIST FAULTS FAIL" make --no-print-directory bist-faults-bad
-step bist_faults_shift_bad_input fails_with "macro accesses in scan shift" make --no-print-directory bist-faults-shift-bad
+step bist_faults_test_mode_bad_input fails_with "u_gain_ram.u_macro.u_guard_check_a test_mode: MEN high in test mode" \
+  make --no-print-directory bist-faults-test-mode-bad-men
 
 # SIGN-OFF, EARLY AND FUNCTION
 step lane_pair_early signoff run signoff/lane_pair.toml --early build/lane_pair/3_1_place_global.odb

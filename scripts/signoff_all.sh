@@ -43,6 +43,23 @@ fails_with() {
     grep -q -- "$pattern" <<< "$output"
 }
 
+# For a check whose bad input must change the result: the step passes only
+# if the command succeeds and prints the expected line.
+passes_with() {
+    local text=$1
+    shift
+    local output
+    output=$("$@" 2>&1) || { echo "$output"; return 1; }
+    echo "$output"
+    grep -qF -- "$text" <<< "$output"
+}
+
+# A check run in the background earlier, whose status was saved.
+saved_result() {
+  cat "$log_dir/$1_run.log"
+  return "$(cat "$log_dir/$1_run.status" 2>/dev/null || echo 1)"
+}
+
 # A check started in the background earlier: its exit status and log.
 wait_for() {
   local status=0
@@ -51,16 +68,45 @@ wait_for() {
   return $status
 }
 
+# RELEASE 1.3
+# An earlier release is built and signed off from its own commit.
+release=${RELEASE:-2.0}
+if [ "$release" = 1.3 ]; then
+  exec scripts/release_tree.sh build 1.3
+fi
+
+# BENCH CHECKS ON BAD RTL
+# They need no layout, so they run one after another beside it, each into a
+# log of its own, and their steps are shown with the other checks.
+bad_rtl_checks=(bist_faults_bad_input bist_faults_test_mode_men_bad_input
+  bist_faults_test_mode_bist_men_bad_input bist_faults_test_mode_port_b_bad_input
+  bist_faults_production_bad_input)
+bad_rtl_run() {
+  local name=$1
+  shift
+  "$@" > "$log_dir/${name}_run.log" 2>&1
+  echo $? > "$log_dir/${name}_run.status"
+}
+(
+  bad_rtl_run bist_faults_bad_input fails_with "BIST FAULTS FAIL" make --no-print-directory bist-faults-bad
+  bad_rtl_run bist_faults_test_mode_men_bad_input \
+    fails_with "u_gain_ram.u_macro.u_guard_check_a test_mode: MEN high in test mode" \
+    make --no-print-directory bist-faults-test-mode-bad-men
+  bad_rtl_run bist_faults_test_mode_bist_men_bad_input \
+    fails_with "u_code_ram.u_macro.u_guard_check_a test_mode: BIST_MEN high in test mode" \
+    make --no-print-directory bist-faults-test-mode-bad-bist-men
+  bad_rtl_run bist_faults_test_mode_port_b_bad_input \
+    fails_with "u_sci_ram.u_macro.u_guard_check_b test_mode: MEN high in test mode" \
+    make --no-print-directory bist-faults-test-mode-bad-port-b
+  bad_rtl_run bist_faults_production_bad_input \
+    fails_with "BIST FAULTS FAIL case u_pair0 u_gain_ram A_ADDR.5. stuck-at-0 missed" \
+    make --no-print-directory bist-faults-production-bad
+) &
+bad_rtl_job=$!
+
 # LAYOUT
-# Release 1.3 builds release 1.2 in build/base first, to the routed
-# databases that its ECO starts from.
-release=${RELEASE:-1.3}
 step lane_pair_layout make --no-print-directory lane_pair-gds lane_pair-views
 step kimbolton_layout make --no-print-directory kimbolton-gds
-if [ "$release" = 1.3 ]; then
-  step base_check scripts/base_check.sh check build/base 5_2_eco
-  step base_check_bad_input fails_with "BASE CHECK FAIL" scripts/base_check.sh check build 5_3_patch
-fi
 
 # The stricter antenna reading takes a quarter of an hour at the chip, so it
 # runs beside the sign-off steps, into a log of its own that the step then
@@ -70,16 +116,9 @@ antenna_job=$!
 
 # SIGN-OFF
 # The partition runs first, because the chip's levels check reads its
-# verdict. Release 1.2 is held to its own routed databases.
-frozen=()
-if [ "$release" = 1.2 ]; then
-  frozen=(-D base=build/lane_pair/5_2_eco.odb)
-fi
-step lane_pair_signoff signoff run signoff/lane_pair.toml "${frozen[@]}"
-if [ "$release" = 1.2 ]; then
-  frozen=(-D base=build/kimbolton/5_2_eco.odb)
-fi
-step kimbolton_signoff signoff run signoff/kimbolton.toml "${frozen[@]}"
+# verdict.
+step lane_pair_signoff signoff run signoff/lane_pair.toml
+step kimbolton_signoff signoff run signoff/kimbolton.toml
 
 # OWN CHECKS
 step scan_sim make --no-print-directory scan-sim SCAN_STAGE=6_final
@@ -95,13 +134,18 @@ step flat_timing_bad_input fails_with "FLAT TIMING FAIL black boxes" make --no-p
 step macro_slack_bad_input fails_with "MACRO SLACK FAIL" make --no-print-directory macro-slack-bad
 step targets_bad_input fails_with "kimbolton:scan_chains" make --no-print-directory targets-bad
 step targets_workload_bad_input fails_with "lane_pair:workload_power" make --no-print-directory targets-workload-bad
-step bist_faults_bad_input fails_with "BIST FAULTS FAIL" make --no-print-directory bist-faults-bad
-step bist_faults_shift_bad_input fails_with "macro accesses in scan shift" make --no-print-directory bist-faults-shift-bad
+wait $bad_rtl_job
+for name in "${bad_rtl_checks[@]}"; do
+  step $name saved_result $name
+done
 
 step antenna_strict wait_for $antenna_job $log_dir/antenna_strict_run.log
-if [ "$release" = 1.3 ]; then
-  step antenna_strict_bad_input fails_with "ANTENNA STRICT FAIL" make --no-print-directory antenna-strict-bad
-fi
+step antenna_strict_bad_input fails_with "1 gates over 220, 0 unread items, worst 1000.6" make --no-print-directory antenna-strict-bad
+step abstract_antenna make --no-print-directory abstract-antenna
+step abstract_antenna_bad_input passes_with "ABSTRACT ANTENNA PASS bad input: diode added on net" \
+  make --no-print-directory abstract-antenna-bad
+step abstract_antenna_plain_bad_input fails_with "ABSTRACT ANTENNA FAIL no antenna figures" \
+  make --no-print-directory abstract-antenna-plain-bad
 
 # HAND-OFF VIEWS
 step handoff make --no-print-directory handoff

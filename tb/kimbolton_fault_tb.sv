@@ -66,30 +66,30 @@ module kimbolton_fault_tb;
   // Every instance of the two macro models gets the checkers, whatever its
   // name in the RTL or in a netlist.
   bind RM_IHPSG13_1P_64x64_c2_bm_bist sram_guard_check u_guard_check_a (
-    .clk      (A_CLK),
-    .rst_n    (kimbolton_fault_tb.rst_n),
-    .shift    (kimbolton_fault_tb.test_mode && kimbolton_fault_tb.scan_en),
-    .men      (A_MEN),
-    .bist_en  (A_BIST_EN),
-    .bist_men (A_BIST_MEN)
+    .clk       (A_CLK),
+    .rst_n     (kimbolton_fault_tb.rst_n),
+    .test_mode (kimbolton_fault_tb.test_mode),
+    .men       (A_MEN),
+    .bist_en   (A_BIST_EN),
+    .bist_men  (A_BIST_MEN)
   );
 
   bind RM_IHPSG13_2P_256x32_c2_bm_bist sram_guard_check u_guard_check_a (
-    .clk      (A_CLK),
-    .rst_n    (kimbolton_fault_tb.rst_n),
-    .shift    (kimbolton_fault_tb.test_mode && kimbolton_fault_tb.scan_en),
-    .men      (A_MEN),
-    .bist_en  (A_BIST_EN),
-    .bist_men (A_BIST_MEN)
+    .clk       (A_CLK),
+    .rst_n     (kimbolton_fault_tb.rst_n),
+    .test_mode (kimbolton_fault_tb.test_mode),
+    .men       (A_MEN),
+    .bist_en   (A_BIST_EN),
+    .bist_men  (A_BIST_MEN)
   );
 
   bind RM_IHPSG13_2P_256x32_c2_bm_bist sram_guard_check u_guard_check_b (
-    .clk      (B_CLK),
-    .rst_n    (kimbolton_fault_tb.rst_n),
-    .shift    (kimbolton_fault_tb.test_mode && kimbolton_fault_tb.scan_en),
-    .men      (B_MEN),
-    .bist_en  (B_BIST_EN),
-    .bist_men (B_BIST_MEN)
+    .clk       (B_CLK),
+    .rst_n     (kimbolton_fault_tb.rst_n),
+    .test_mode (kimbolton_fault_tb.test_mode),
+    .men       (B_MEN),
+    .bist_en   (B_BIST_EN),
+    .bist_men  (B_BIST_MEN)
   );
 
   bind RM_IHPSG13_2P_256x32_c2_bm_bist sram_port_check #(.ADDR_WIDTH(8)) u_port_check (
@@ -355,15 +355,49 @@ module kimbolton_fault_tb;
   endtask
 
   // SCAN BURSTS
-  // Shifts of random chain data, with captures of one and of two cycles
-  // between them, so that the macro pins are judged across every shift and
-  // capture boundary. Without chains, on the RTL and the synthesized
-  // netlists, the logic runs on in function through the shifts. The last
-  // shift ends under rst_n, since a longer capture runs the logic from chain
-  // data.
+  // Shifts of random chain data with captures of one to eight cycles between
+  // them, in random order, so that the macro pins are judged across every
+  // shift and capture boundary with test_mode high. Without chains, on the RTL
+  // and the synthesized netlists, every flop takes a random value at each
+  // shift edge instead, from the task or the flop models that the script
+  // writes.
+  localparam int CAPTURE_LONGEST = 8;
+
+  event flop_state_load;
+  int flop_state_edges = 0;
+  int flop_state_writes = 0;
+  int capture_length = 0;
+  int captures_seen [CAPTURE_LONGEST + 2];
+
+  `include "kimbolton_flop_state.svh"
+
+  // capture lengths between shift edges, longer ones in the last bin
+  always @(posedge clk)
+    if (!rst_n || !test_mode) begin
+      capture_length = 0;
+    end else if (scan_en) begin
+      if (capture_length > 0)
+        captures_seen[capture_length > CAPTURE_LONGEST ? CAPTURE_LONGEST + 1 : capture_length]++;
+      capture_length = 0;
+    end else begin
+      capture_length++;
+    end
+
   task automatic run_scan_bursts();
-    int captures [3];
     start_watchdog(1.0e6);
+    scan_start();
+    scan_bursts(4);
+    scan_cycles(1, random_range(100, 400));
+    for (int length = 1; length <= CAPTURE_LONGEST; length++)
+      expect_equal(captures_seen[length], 4, $sformatf("captures of %0d cycles", length));
+    leave_test_mode();
+    reg_check(ID, 32'h4B43_4D01, "ID after scan bursts");
+    wait_dwells(3);
+    flop_state_report();
+  endtask
+
+  // test mode from power-on and two dwells in function
+  task automatic scan_start();
     dco_period = clk_period;
     dco_phase = clk_period / 2.0;
     adc_launch = 1.0 + (random32() % 400) / 100.0;
@@ -378,24 +412,53 @@ module kimbolton_fault_tb;
     judging = 0;
     dco_running = 0;
     wait_cycles(4);
-    captures = '{0, 0, 0};
-    for (int burst = 0; burst < 24; burst++) begin
-      int length;
-      length = 1 + burst % 2;
-      scan_cycles(1, random_range(100, 400));
-      scan_cycles(0, length);
-      captures[length]++;
+  endtask
+
+  task automatic scan_bursts(int each);
+    int lengths [$];
+    for (int length = 1; length <= CAPTURE_LONGEST; length++)
+      repeat (each)
+        lengths.push_back(length);
+    for (int i = lengths.size() - 1; i > 0; i--) begin
+      int pick;
+      int swap;
+      pick = random_range(0, i);
+      swap = lengths[i];
+      lengths[i] = lengths[pick];
+      lengths[pick] = swap;
     end
-    scan_cycles(1, random_range(100, 400));
+
+    foreach (lengths[i]) begin
+      scan_cycles(1, random_range(100, 400));
+      scan_cycles(0, lengths[i]);
+    end
+    $display("scan bursts: captures of 1 to %0d cycles, %0d of each", CAPTURE_LONGEST, each);
+  endtask
+
+  // The flops are written just after the shift edge, where a chain would
+  // have moved its data.
+  task automatic scan_cycles(bit level, int count);
+    repeat (count) begin
+      bit shift_edge;
+      shift_edge = scan_en;
+      set_scan_en(level);
+      adc_data = 8'(random32());
+      if (shift_edge && FLOP_STATE_BITS > 0) begin
+        flop_state_random();
+        flop_state_edges++;
+      end
+    end
+  endtask
+
+  // rst_n falls on a falling clk, test_mode falls under it, and rst_n rises
+  // after the minimum length
+  task automatic leave_test_mode();
     @(negedge clk);
     rst_n = 0;
     set_scan_en(0);
     test_mode = 0;
     scan_capture = 0;
     adc_data = 0;
-    $display("scan bursts: %0d captures of one cycle, %0d of two", captures[1], captures[2]);
-
-    // back to functional mode
     set_dco_offset(150.0);
     #1;
     judging = 1;
@@ -404,20 +467,61 @@ module kimbolton_fault_tb;
     rst_n = 1;
     wait_grid();
     wait_init_done();
-    reg_check(ID, 32'h4B43_4D01, "ID after scan bursts");
-    wait_dwells(3);
   endtask
 
-  task automatic scan_cycles(bit level, int count);
-    repeat (count) begin
-      set_scan_en(level);
-      adc_data = 8'(random32());
-    end
+  task automatic flop_state_report();
+    $display("FLOP STATE %0d flop bits, %0d writes at %0d shift edges", FLOP_STATE_BITS, flop_state_writes,
+             flop_state_edges);
+    for (int length = 1; length <= CAPTURE_LONGEST; length++)
+      $display("captures of %0d cycles: %0d", length, captures_seen[length]);
+    $display("captures of more than %0d cycles: %0d", CAPTURE_LONGEST, captures_seen[CAPTURE_LONGEST + 1]);
   endtask
+
+  // TEST MODE EXIT INTO BIST
+  // Scan bursts from random state, then test_mode falls under rst_n and BIST
+  // is started once the memories are initialized. The first round leaves test
+  // mode in a shift, the second in a capture.
+  task automatic run_test_mode_exit();
+    bit [31:0] data;
+    start_watchdog(1.0e6);
+    scan_start();
+    for (int round = 0; round < 2; round++) begin
+      if (round > 0) begin
+        judging = 0;
+        dco_running = 0;
+        @(negedge clk);
+        rst_n = 0;
+        #(clk_period / 4.0);
+        test_mode = 1;
+        scan_capture = 1;
+        #(32.0 * clk_period);
+        @(negedge clk);
+        rst_n = 1;
+        wait_cycles(4);
+      end
+      scan_bursts(1);
+      if (round == 0)
+        scan_cycles(1, random_range(1, 400));
+      leave_test_mode();
+
+      reg_check(BIST_RESULT, 0, "BIST_RESULT before BIST after test mode");
+      reg_write(COMMAND, 2);
+      note_bist_request(spi_edge_time[48]);
+      wait_until(bist_start_time + 6600 * clk_period);
+      reg_read(STATUS, data);
+      expect_equal(data[1], 0, "STATUS bist_busy 6600 cycles after the request");
+      model_bist_end();
+      reg_check(BIST_RESULT, 32'h300, "BIST_RESULT after test mode");
+      wait_dwells(2);
+    end
+    flop_state_report();
+  endtask
+
+  `include "kimbolton_fault_production.svh"
 
   // RUN SELECTION
   // The runs of the main bench, each under the macro pin checks, the two fault
-  // runs and the scan bursts.
+  // runs, the scan bursts and the exit from test mode.
   initial begin
     clk_period = 0.0;
     if (!$value$plusargs("period_ns=%f", clk_period))
@@ -433,7 +537,9 @@ module kimbolton_fault_tb;
     case (test_name)
       "faults"            : run_faults();
       "faults_functional" : run_faults_functional();
+      "production"        : run_production();
       "scan_bursts"       : run_scan_bursts();
+      "test_mode_exit"    : run_test_mode_exit();
       "workload"          : run_case("workload", 300, 5.0e6);
       "rails"             : run_case("rails", 100, 4.0e6);
       "late"              : run_case("late", 0, 2.5e6);

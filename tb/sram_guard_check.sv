@@ -3,7 +3,7 @@
 module sram_guard_check (
   input logic clk,
   input logic rst_n,       // chip pin, a change under reset is not judged
-  input logic shift,       // scan shift at the chip pins
+  input logic test_mode,   // chip pin
   input logic men,
   input logic bist_en,
   input logic bist_men
@@ -15,12 +15,13 @@ module sram_guard_check (
   longint samples = 0;
   int     changes = 0;
   int     failures = 0;
-  longint shift_samples = 0;
-  int     shift_accesses = 0;
+  longint test_samples = 0;
+  int     test_accesses = 0;
   logic   en_before = 1'b0;
   logic   idle_before = 1'b1;
   logic   after_due = 1'b0;
   logic   idle;
+  string  enables;
 
   initial name = $sformatf("%m");
 
@@ -44,15 +45,20 @@ module sram_guard_check (
       after_due = 1'b1;
     end
 
-    // no access in scan shift
-    if (samples > 0 && shift) begin
-      shift_samples++;
-      if (bist_en ? bist_men : men) begin
-        shift_accesses++;
-        if (shift_accesses <= 3 && bist_en)
-          $display("MACRO PIN FAIL %s shift: BIST_MEN high in scan shift at %0.3f ns", name, $realtime);
-        else if (shift_accesses <= 3)
-          $display("MACRO PIN FAIL %s shift: MEN high in scan shift at %0.3f ns", name, $realtime);
+    // Both enables are judged whatever BIST_EN selects, since the chains can
+    // load BIST_EN with either value in shift and in any capture.
+    if (samples > 0 && test_mode) begin
+      test_samples++;
+      if (men || bist_men) begin
+        test_accesses++;
+        if (men && bist_men)
+          enables = "MEN and BIST_MEN";
+        else if (men)
+          enables = "MEN";
+        else
+          enables = "BIST_MEN";
+        if (test_accesses <= 3)
+          $display("MACRO PIN FAIL %s test_mode: %s high in test mode at %0.3f ns", name, enables, $realtime);
       end
     end
 
@@ -64,8 +70,8 @@ module sram_guard_check (
   final begin
     $display("MACRO PIN CHECKED %s guard: %0d edges, %0d BIST_EN changes, %0d failures",
              name, samples, changes, failures);
-    $display("MACRO PIN SHIFTED %s guard: %0d edges in scan shift, %0d accesses",
-             name, shift_samples, shift_accesses);
+    $display("MACRO PIN TEST MODE %s guard: %0d edges in test mode, %0d accesses",
+             name, test_samples, test_accesses);
   end
 
 endmodule

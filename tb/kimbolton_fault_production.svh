@@ -1,0 +1,271 @@
+  // PRODUCTION FAULTS, TEST ONLY
+  // A defect is in the chip all the time, so the fault is planted before the
+  // reset that starts the program and stays to its last compare. The sites and
+  // bits are those of the BIST runs, forced by production_fault instead of the
+  // BIST enable.
+  bit production_fault = 0;
+
+  `define PRODUCTION_ADDRESS(INDEX, ADDR) \
+    always @(posedge production_fault) \
+      if (fault_site == INDEX && fault_kind == ADDRESS_LOW) begin \
+        force ADDR[ADDRESS_BIT[INDEX]] = 1'b0; \
+        fault_planted++; \
+      end \
+    always @(negedge production_fault) \
+      release ADDR[ADDRESS_BIT[INDEX]];
+
+  `define PRODUCTION_WRITE(INDEX, DIN) \
+    always @(posedge production_fault) \
+      if (fault_site == INDEX && fault_kind == WRITE_HIGH) begin \
+        force DIN[WRITE_BIT[INDEX]] = 1'b1; \
+        fault_planted++; \
+      end \
+    always @(negedge production_fault) \
+      release DIN[WRITE_BIT[INDEX]];
+
+  /* verilator lint_off ASSIGNIN */
+  `PRODUCTION_ADDRESS(0, `CODE_ADDR)
+  `PRODUCTION_ADDRESS(1, `GAIN0_ADDR)
+  `PRODUCTION_ADDRESS(2, `BANK00_ADDR)
+  `PRODUCTION_ADDRESS(3, `BANK01_ADDR)
+  `PRODUCTION_ADDRESS(4, `GAIN1_ADDR)
+  `PRODUCTION_ADDRESS(5, `BANK10_ADDR)
+  `PRODUCTION_ADDRESS(6, `BANK11_ADDR)
+  `PRODUCTION_ADDRESS(7, `SCI_A_ADDR)
+  `PRODUCTION_ADDRESS(8, `SCI_B_ADDR)
+  `PRODUCTION_WRITE(0, `CODE_DIN)
+  `PRODUCTION_WRITE(1, `GAIN0_DIN)
+  `PRODUCTION_WRITE(2, `BANK00_DIN)
+  `PRODUCTION_WRITE(3, `BANK01_DIN)
+  `PRODUCTION_WRITE(4, `GAIN1_DIN)
+  `PRODUCTION_WRITE(5, `BANK10_DIN)
+  `PRODUCTION_WRITE(6, `BANK11_DIN)
+  `PRODUCTION_WRITE(7, `SCI_A_DIN)
+  /* verilator lint_on ASSIGNIN */
+
+  // PROGRAM CONSTANTS
+  // Every memory gets a zero word at PRODUCTION_LOW and a word of mostly ones
+  // at PRODUCTION_HIGH, the same address with bit 5 set. A write-data bit
+  // stuck at 1 shows in the zero word, and address bit 5 stuck at 0 folds the
+  // two writes into one word.
+  localparam int PRODUCTION_LOW = 9;
+  localparam int PRODUCTION_HIGH = 41;
+  localparam bit [31:0] PRODUCTION_GAIN = 32'h0FFF_0FFF;
+  localparam bit [31:0] PRODUCTION_CODE = 32'hFFFF_FFFF;
+
+  // The integrator word differs between the columns in its upper half, which
+  // is the feedback that the science frame carries, so that science words of
+  // columns 0 and 2, and of 1 and 3, differ at pixel PRODUCTION_HIGH.
+  function automatic bit [31:0] production_integrator(int column);
+    return ~(32'h1 << (16 + column));
+  endfunction
+
+  // With loop_enable at 0 the error is 0, so a science word is {0, f} with f
+  // the upper half of the integrator.
+  function automatic bit [31:0] production_science(int address);
+    bit [31:0] integrator;
+    integrator = production_integrator(address / 64);
+    if (address % 64 == PRODUCTION_HIGH)
+      return {16'h0, integrator[31:16]};
+    return 0;
+  endfunction
+
+  // RESULTS OF ONE PASS
+  int          production_compares;
+  int          production_mismatches;
+  string       production_first;
+  real         production_start;
+  real         production_last;
+  bit [31:0]   production_wdata;
+
+  function automatic void production_compare(bit [31:0] seen, bit [31:0] expected, string what, real at);
+    production_compares++;
+    check_count++;
+    if (at > production_last)
+      production_last = at;
+    if (seen != expected) begin
+      production_mismatches++;
+      if (production_mismatches == 1)
+        production_first = $sformatf("%s 0x%08h, expected 0x%08h", what, seen, expected);
+      if (fault_site < 0)
+        error($sformatf("production program, %s: 0x%08h, expected 0x%08h", what, seen, expected));
+    end
+  endfunction
+
+  // SCIENCE STREAM AT THE PINS
+  // Only a stream that starts after production_stream_after is kept, since its
+  // capture must follow the integrator writes.
+  real         production_stream_after = 1.0e30;
+  bit          production_receiving = 0;
+  int          production_nibbles = 0;
+  real         production_stream_start;
+  bit [31:0]   production_words [256];
+  bit          production_stream_kept = 0;
+  bit [31:0]   production_stream [256];
+  real         production_stream_end;
+
+  always @(posedge sci_clk or negedge rst_n)
+    if (!rst_n) begin
+      production_receiving = 0;
+    end else if (sci_frame) begin
+      if (!production_receiving) begin
+        production_receiving = 1;
+        production_nibbles = 0;
+        production_stream_start = $realtime;
+      end
+      if (production_nibbles < 2048)
+        production_words[production_nibbles / 8][31 - 4 * (production_nibbles % 8) -: 4] = sci_data;
+      production_nibbles++;
+    end else if (production_receiving) begin
+      production_receiving = 0;
+      if (!production_stream_kept && production_nibbles == 2048 && production_stream_start > production_stream_after) begin
+        production_stream = production_words;
+        production_stream_end = $realtime;
+        production_stream_kept = 1;
+      end
+    end
+
+  // MEMORY ACCESS WITH FIXED TIMING
+  // No busy polling, so that every pass has the same transactions. A write
+  // is served long before the next command two transactions later. A gain
+  // or integrator read is sent just before the access window at t = 240, so
+  // MEM_RDATA holds its word when the next transaction reads it.
+  task automatic production_write(int memory, int select, int address, bit [31:0] data);
+    reg_write(MEM_ADDR, {20'h0, 8'(address), 2'(select), 2'(memory)});
+    if (data != production_wdata) begin
+      reg_write(MEM_WDATA, data);
+      production_wdata = data;
+    end
+    reg_write(MEM_COMMAND, 32'h2);
+  endtask
+
+  task automatic production_read(int memory, int select, int address, bit [31:0] expected);
+    bit [31:0] data;
+    int dwell;
+    string what;
+    what = $sformatf("memory %0d select %0d address %0d", memory, select, address);
+    reg_write(MEM_ADDR, {20'h0, 8'(address), 2'(select), 2'(memory)});
+    if (memory == MEM_CODE)
+      reg_write(MEM_COMMAND, 32'h1);
+    else
+      reg_write_at(MEM_COMMAND, 32'h1, 226, 234);
+    dwell = memory_command_dwell;
+    reg_read(MEM_RDATA, data);
+    production_compare(data, expected, what, spi_edge_time[48]);
+
+    // the program's own expectation must agree with the bench model
+    if (fault_site < 0)
+      expect_equal(data, model_memory(memory, select, address, dwell), {"bench model, ", what});
+  endtask
+
+  task automatic production_stream_check();
+    real deadline;
+    deadline = production_stream_after + 150.0 * DWELL * clk_period;
+    while (!production_stream_kept && $realtime < deadline)
+      wait_cycles(DWELL);
+    if (!production_stream_kept) begin
+      production_compare(0, 1, "no science stream", $realtime);
+      return;
+    end
+    for (int address = 0; address < 256; address++)
+      production_compare(production_stream[address], production_science(address),
+                         $sformatf("science word %0d", address), production_stream_end);
+  endtask
+
+  // PROGRAM
+  // Integrators first, so that the science frame captured after them can
+  // stream while the other memories are written and read back.
+  task automatic production_program();
+    for (int column = 0; column < 4; column++)
+      production_write(MEM_INTEGRATOR, column, PRODUCTION_LOW, 0);
+    for (int column = 0; column < 4; column++)
+      production_write(MEM_INTEGRATOR, column, PRODUCTION_HIGH, production_integrator(column));
+    production_stream_after = $realtime + 5.0 * DWELL * clk_period;
+
+    for (int column = 0; column < 4; column++)
+      production_write(MEM_GAIN, column, PRODUCTION_LOW, 0);
+    for (int column = 0; column < 4; column++)
+      production_write(MEM_GAIN, column, PRODUCTION_HIGH, PRODUCTION_GAIN);
+    for (int half = 0; half < 2; half++)
+      production_write(MEM_CODE, half, PRODUCTION_LOW, 0);
+    for (int half = 0; half < 2; half++)
+      production_write(MEM_CODE, half, PRODUCTION_HIGH, PRODUCTION_CODE);
+
+    for (int column = 0; column < 4; column++) begin
+      production_read(MEM_INTEGRATOR, column, PRODUCTION_LOW, 0);
+      production_read(MEM_INTEGRATOR, column, PRODUCTION_HIGH, production_integrator(column));
+    end
+    for (int column = 0; column < 4; column++) begin
+      production_read(MEM_GAIN, column, PRODUCTION_LOW, 0);
+      production_read(MEM_GAIN, column, PRODUCTION_HIGH, PRODUCTION_GAIN);
+    end
+    for (int half = 0; half < 2; half++) begin
+      production_read(MEM_CODE, half, PRODUCTION_LOW, 0);
+      production_read(MEM_CODE, half, PRODUCTION_HIGH, PRODUCTION_CODE);
+    end
+
+    production_stream_check();
+  endtask
+
+  // ONE PASS, WITH ONE FAULT OR NONE
+  // The pass without a fault is judged by the bench model as well. With a
+  // fault the model is not trusted, so only the program's compares decide.
+  task automatic production_case(int site, fault_kind_t kind);
+    string what;
+    int cycles;
+    what = "none";
+    if (site >= 0)
+      what = kind == ADDRESS_LOW ? $sformatf("%s_ADDR[%0d] stuck-at-0", site_name[site], ADDRESS_BIT[site])
+                                 : $sformatf("%s_DIN[%0d] stuck-at-1", site_name[site], WRITE_BIT[site]);
+    fault_site = site;
+    fault_kind = kind;
+    fault_planted = 0;
+    production_fault = site >= 0;
+    production_compares = 0;
+    production_mismatches = 0;
+    production_first = "";
+    production_wdata = 0;
+    production_stream_kept = 0;
+    production_stream_after = 1.0e30;
+    production_last = 0.0;
+
+    @(posedge clk);
+    production_start = $realtime;
+    reset_pulse();
+    if (site >= 0)
+      model_trusted = 0;
+    wait_grid();
+    wait_init_done();
+    production_program();
+
+    production_fault = 0;
+    fault_site = -1;
+    #1;
+    if (site >= 0) begin
+      check_count++;
+      if (fault_planted != 1)
+        error($sformatf("fault %s planted %0d times, expected once", what, fault_planted));
+    end
+    cycles = int'($ceil((production_last - production_start) / clk_period));
+    if (production_mismatches > 0)
+      $display("production %s: first mismatch %s", what, production_first);
+    $display("PRODUCTION %s %s: %0d mismatches in %0d compares, %0d tester cycles",
+             (production_mismatches > 0) == (site >= 0) ? "PASS" : "MISS", what, production_mismatches,
+             production_compares, cycles);
+  endtask
+
+  // PRODUCTION RUN
+  // The pass without a fault first, then every functional-pin fault of the
+  // BIST runs.
+  task automatic run_production();
+    start_watchdog(16.0e6);
+    random_adc(200.0);
+    power_on_reset(300.0);
+    wait_grid();
+    production_case(-1, ADDRESS_LOW);
+    for (int site = 0; site < SITES; site++) begin
+      production_case(site, ADDRESS_LOW);
+      if (WRITE_BIT[site] >= 0)
+        production_case(site, WRITE_HIGH);
+    end
+  endtask
