@@ -392,13 +392,6 @@ module kimbolton (
     .q     (frame_sync_synced)
   );
 
-  // MACRO HOLD-OFF
-  // Every SRAM enable, both partitions' too, is held low while test_mode is
-  // high, so that no capture of any length runs a macro from chain state.
-  logic macro_hold;
-
-  assign macro_hold = test_mode_in;
-
   // UNIT SIGNALS
   logic         word_valid;
   logic [63:0]  words;
@@ -574,7 +567,7 @@ module kimbolton (
     .clk         (clk_in),
     .rst_n       (rst_core_n),
     .bist_active (bist_active),
-    .macro_hold  (macro_hold),
+    .macro_hold  (test_mode_in),      // no SRAM access in test mode
     .init_busy   (code_init_busy),
     .row_read    (row_read),
     .row_index   (row_index),
@@ -710,7 +703,7 @@ module kimbolton (
     .clk              (clk_in),
     .rst_n            (rst_core_n),
     .scan_en          (scan_en_in),
-    .macro_hold       (macro_hold),
+    .macro_hold       (test_mode_in), // no SRAM access in test mode
     .bist_active      (bist_active),
     .frame_start      (frame_start),
     .capture_enable   (capture_enable),

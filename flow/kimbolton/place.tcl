@@ -205,7 +205,7 @@ foreach inst $anchored {
 }
 
 # SCAN CHAINS
-stitch_chip_chains $scan_chains $scan_enable_port $scan_first_branch $scan_input_delay test_mode_in \
+stitch_chip_chains $scan_chains $scan_enable_port $scan_first_branch $scan_input_delay u_pad_test_mode.u_cell/p2c \
   $build/scan_chains.txt
 
 # TIE-HIGH CELLS

@@ -116,9 +116,10 @@ proc add_lockup_latch {flop name {location {}}} {
 # next to the first one, which keeps the receiver flops (adc_dco) away from
 # the SPI flops (spi_sclk), two clocks that no constraint relates. A lockup
 # latch goes wherever a chain changes branch and ahead of the partition.
-# Each partition scan input is gated by gate_net, as the RTL gates it, so
-# that the partition reads 0 there in operation.
-proc stitch_chip_chains {chains scan_enable first_branch input_delay gate_net report} {
+# Each partition scan input is gated by the net on gate_pin (the test_mode
+# pad's core pin), as the RTL gates it, so that the partition reads 0 there
+# in operation.
+proc stitch_chip_chains {chains scan_enable first_branch input_delay gate_pin report} {
   set flops [scan_flops {}]
   set enable_net [port_net $scan_enable]
   foreach inst $flops {
@@ -223,7 +224,7 @@ proc stitch_chip_chains {chains scan_enable first_branch input_delay gate_net re
     incr latches
     set gate [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_and2_1] scan_in_gate_$k]
     [$gate findITerm A] connect $last
-    [$gate findITerm B] connect [find_named_net $gate_net]
+    [$gate findITerm B] connect [port_net $gate_pin]
     lassign $pin_point x y
     $gate setLocation $x $y
     $gate setPlacementStatus PLACED
