@@ -93,9 +93,14 @@
     adc_reset_seen();
   endfunction
 
+  // In test mode every SRAM is idle, so the DAC and science words built from
+  // the macro outputs are not defined, and the model is not trusted until
+  // the next reset without it.
   always @(posedge rst_n) begin
     first_load_due = 1;
     reset_rise_cycle = cycle;
+    if (test_mode)
+      model_trusted = 0;
   end
 
   function automatic int dwell_time_now();
