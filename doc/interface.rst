@@ -682,7 +682,7 @@ Test modes
    * - scan capture
      - 1
      - 0
-     - every flop takes its functional input, with ``adc_dco`` and ``spi_sclk`` flops clocked by ``clk``. Dwells, the DAC bus and the row strobes run as in operation. ``sci_data`` carries the chains' outputs, and the SPI port is not defined
+     - every flop takes its functional input, with ``adc_dco`` and ``spi_sclk`` flops clocked by ``clk``. Dwells, the DAC bus and the row strobes run as in operation, but every SRAM is idle, so the DAC words are not defined. ``sci_data`` carries the chains' outputs, and the SPI port is not defined
 
 With ``test_mode`` at 1 the internal resets follow ``rst_n`` directly, without
 synchronizers, and ``spi_cs_n`` resets nothing.
