@@ -118,7 +118,7 @@ report_misses design
 # repair_design keeps the route stage's extraction on a net that it does not
 # edit, and in run full-2 it left two gain SRAM data pins 500 um from their
 # buffer with 0.84 ns edges against 0.60 ns. Each macro input still over its
-# slew limit gets a buffer beside the pin.
+# slew limit gets a buffer beside the pin, here and in each later round.
 proc slew_violators {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
@@ -132,31 +132,43 @@ proc slew_violators {} {
   return [lsort -unique $pins]
 }
 
-set block [ord::get_db_block]
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
-set count 0
-foreach name [slew_violators] {
-  set split [string last / $name]
-  set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
-  if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
-    continue
+proc macro_slew_pins {} {
+  set block [ord::get_db_block]
+  set iterms {}
+  foreach name [slew_violators] {
+    set split [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
+    if {$iterm ne "NULL" && [$iterm isInputSignal]} {
+      lappend iterms $iterm
+    }
   }
-  set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
-  if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
-    continue
-  }
-  set buffer [odb::dbInst_create $block $buffer_master macro_input_buffer_$count]
-  set net [odb::dbNet_create $block macro_input_net_$count]
-  [$buffer findITerm A] connect [$iterm getNet]
-  $iterm disconnect
-  $iterm connect $net
-  [$buffer findITerm X] connect $net
-  set box [$iterm getBBox]
-  $buffer setLocation [$box xMin] [$box yMin]
-  $buffer setPlacementStatus PLACED
-  puts "buffer beside $name"
-  incr count
+  return $iterms
 }
+
+set macro_buffers 0
+proc buffer_macro_inputs {} {
+  set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+  foreach iterm [macro_slew_pins] {
+    set buffer [odb::dbInst_create $block $buffer_master macro_input_buffer_$::macro_buffers]
+    set net [odb::dbNet_create $block macro_input_net_$::macro_buffers]
+    [$buffer findITerm A] connect [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    [$buffer findITerm X] connect $net
+    set box [$iterm getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    puts "buffer beside [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    incr ::macro_buffers
+  }
+}
+
+buffer_macro_inputs
 report_misses "macro inputs"
 
 # Setup repair removed input port buffers of the partition, and sign-off
@@ -274,16 +286,18 @@ report_misses "round 1"
 # timing -0.031 ns) in a trial of run full-7. While the extracted worst setup
 # slack at the slow corner, flow margins included, stays under the level's
 # target, or hold at the fast corner in operation or scan mode under 0.03 ns,
-# the misses are repaired once more on the extracted wires and the changed
-# nets are routed again.
+# or a macro input is over its slew limit (a gain SRAM data pin by 0.7 ps
+# in a trial of release 2.0), the misses are repaired once more on the
+# extracted wires and the changed nets are routed again.
 set hold_floor 0.03
 proc round_needed {} {
   set setup [sta::worst_slack -corner slow -max]
   set hold [sta::worst_slack -corner fast -min]
   set scan_hold [scan_hold_slack]
-  puts [format "extracted: setup %.3f ns (target %.2f), hold %.3f ns, scan-mode hold %.3f ns (floor %.2f)" \
-    $setup $::eco_setup_target $hold $scan_hold $::hold_floor]
-  return [expr {$setup < $::eco_setup_target || $hold < $::hold_floor || $scan_hold < $::hold_floor}]
+  set slew [llength [macro_slew_pins]]
+  puts [format "extracted: setup %.3f ns (target %.2f), hold %.3f ns, scan-mode hold %.3f ns (floor %.2f), %d macro inputs over slew" \
+    $setup $::eco_setup_target $hold $scan_hold $::hold_floor $slew]
+  return [expr {$setup < $::eco_setup_target || $hold < $::hold_floor || $scan_hold < $::hold_floor || $slew > 0}]
 }
 
 for {set round 2} {$round <= 3 && [round_needed]} {incr round} {
@@ -298,6 +312,7 @@ for {set round 2} {$round <= 3 && [round_needed]} {incr round} {
   source $platform/setRC.tcl
   repair_timing -hold -hold_margin $eco_hold_margin
   repair_scan_hold scan_hold_${round}
+  buffer_macro_inputs
   report_changes "round $round" $initial
   route_changes $initial eco_$round
   report_misses "round $round"
