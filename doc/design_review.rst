@@ -413,3 +413,84 @@ each fix has a check that fails on release 1.2.
        228.7. On the GDS of runs full-11 and full-12 it finds no gate above 200
        in the partition, and at the chip two gate shapes on one net at 211.0
        inside the code SRAM.
+
+Review of the release 2.0 plan
+------------------------------
+
+Release 2.0 takes release 1.3's ECO into the RTL and a full build. Its plan
+was reviewed like the first one, and four cases held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 26 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R12
+     - A new ``lane_pair`` input ``test_mode`` cannot meet the partition's
+       input rules either way. With the 5.0 ns input budget, the SRAMs'
+       0.70 ns early clock and 0.97 ns ``A_MEN`` setup, 0.38 ns is left for
+       the pin, three macro wires and the AND2 against a 0.3 ns margin, while
+       hold needs 0.34 ns. A registered copy would be a flop on a chain, so
+       shift would enable the macros again.
+     - critical
+     - ``test_mode`` is an unregistered static input of ``lane_pair``, like
+       ``scan_en``: case analysis in each mode, no input budget, and the
+       exception written into the partition rules with its reason
+       (constraints, Partition rules).
+     - Partition sign-off in every mode (run full-13). The BIST fault
+       check's ``scan_bursts`` and ``test_mode`` runs see no macro access
+       while ``test_mode`` is high.
+   * - R13
+     - Spare flops added as release 1.3 added spare gates (inputs on a tie
+       cell, ``dont_touch`` at once) miss the scan swap at the floorplan and
+       the stitching at placement, get ``RESET_B`` tied low, and are refused
+       by the tree builder, so they are off the chains and off the tree and
+       fail the command's clocked-register check.
+     - major
+     - Spare flops enter the netlist before the scan swap, placed FIRM by
+       region before global placement, with ``D`` tied low and ``RESET_B``
+       tied high. They are made ``dont_touch`` only in the final stage, after
+       stitching, the tree and the routed repairs.
+     - The targets report finds every flop outside the synchronizers on a
+       chain; the command's clock checks pass; the scan shift simulation
+       flushes every chain through the spares (run full-13).
+   * - R14
+     - Raising a pin's gate area or diffusion area in the abstract lowers the
+       antenna ratio, so that bad input can never force a repair, and
+       figures without the partition's own metal from pin to gate
+       under-count every crossing net.
+     - major
+     - The abstract carries gate area, diffusion area and partial metal area
+       per layer for each pin. The bad input lowers one pin's gate area, and
+       a diode must appear on each chip net into that pin.
+     - ``make abstract-antenna`` and its two bad inputs, and the stricter
+       antenna reading of both GDS (run full-13). OpenROAD's antenna check
+       reads a block pin's gate and diffusion areas but not its partial
+       metal areas (a pin with 5,000 um2 of Metal2 over 0.5 um2 of gate gave
+       no violation), so the partition's own wire is not added to a chip
+       net. Every partition input has its own diode inside the partition,
+       which the abstract's diffusion area carries.
+   * - R15
+     - On RTL and synthesized netlists there are no chains, so captures there
+       are ordinary functional cycles with BIST idle. A ``test_mode`` gate
+       missing at one ``BIST_MEN`` passes CI, and only the final netlists
+       could catch it.
+     - major
+     - On the RTL and the synthesized netlists the check writes random values
+       into every flop at each shift edge, so that captures start from a
+       chain-like state. Bad inputs cut the gate at a ``BIST_MEN`` and at
+       science port B as well as at a ``MEN``.
+     - The BIST fault check on the RTL, the synthesized and the final
+       netlists, and its three bad inputs, each of which fails. The
+       ``BIST_MEN`` and port B cuts are found only through the random flop
+       state.
+
+Checked and dropped: leaving test mode under ``rst_n`` low (every enable and
+``BIST_EN`` source has an asynchronous reset), the 17 functional-pin faults
+(SPI reads and writes and the bank copy every dwell reach them), and the cell
+ceilings (10,461 of 18,000 at the chip and 14,993 of 22,000 in the partition
+at synthesis in release 1.3).

@@ -254,8 +254,35 @@ blockage covers the same area, so that global placement stays out as well.
 Signals route on Metal2 to Metal5, with Metal1 for pin access only. Metal1
 to Metal5 carry tracks at 0.48 um in x and 0.42 um in y, which is the cells'
 own pin grid. Global routing takes 30% of Metal2 out of the capacity
-estimate, because the cell pins are reached through it, and 15% of Metal3 to
-Metal5.
+estimate, because the cell pins are reached through it, and 12% of Metal3 to
+Metal5. Release 1.3 took 15% there. In trials of release 2.0 the partition's
+incremental router stopped on three gcells one track over at the corners of
+the gain SRAM's pin edge, where every wire between the pin strip and the
+lane band turns, and the chip's initial routing left two gcells over on
+Metal3 above the science SRAM's pin edge.
+
+Spare cells and antenna diodes
+------------------------------
+
+Spare groups (integration notes, Spare cells) stand FIRM from the floorplan
+on:
+
+- a 5 by 5 grid in the partition, of which 12 points fall clear of the SRAMs,
+  the routing channels and the rows' ends, all in the lane band and beside
+  integrator bank 1, and one group 27.6 um past the pin edge of each
+  integrator SRAM. The gain SRAM's pin edge faces the routing channel below
+  the pin strip and gets none.
+- a 6 by 6 grid in the chip, of which 13 points fall clear of the partitions,
+  the SRAMs and the pads: five in the middle band between the partitions,
+  two in the north band beside the science SRAM and six in the column east
+  of the partitions. One more group stands past the pin edge of the code
+  SRAM and one past the science SRAM's.
+
+Every SRAM address pin, functional and BIST, gets an antenna diode before
+global routing, 20 um out from the pin (10 um for the gain SRAM, inside the
+routing channel, to keep them off the pin strip). The stricter antenna
+reading found 228.7 behind an integrator SRAM's address pins in release 1.2,
+which the router's check cannot see through the SRAM's LEF.
 
 Power grid
 ----------

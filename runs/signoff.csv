@@ -17,15 +17,15 @@ kimbolton,timed_endpoints,15523
 kimbolton,wire_length_um,1.48043e+06
 lane_pair,bench_dwell_cycles,256
 lane_pair,bench_loop_cycles,92
-lane_pair,cell_area_um2,260196
+lane_pair,cell_area_um2,254992
 lane_pair,core_area_um2,543921
 lane_pair,die_area_um2,553247
 lane_pair,excepted_endpoints,0
-lane_pair,exceptions,2
-lane_pair,hold_slack_ns,0.04963
+lane_pair,exceptions,4
+lane_pair,hold_slack_ns,0.002453
 lane_pair,period_ns,7.2727
-lane_pair,power_mw,15.522
-lane_pair,setup_slack_ns,0.199167
-lane_pair,synth_cells,14993
-lane_pair,timed_endpoints,12114
-lane_pair,wire_length_um,1.06213e+06
+lane_pair,power_mw,15.7467
+lane_pair,setup_slack_ns,0.209105
+lane_pair,synth_cells,14011
+lane_pair,timed_endpoints,12147
+lane_pair,wire_length_um,1.01049e+06
