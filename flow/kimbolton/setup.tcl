@@ -69,6 +69,12 @@ set spare_clock u_pad_clk.u_cell/p2c
 set place_density 0.45
 set cell_padding 1
 
+# ROUTING LAYERS
+# Two gcells on Metal3 above the science SRAM's pin edge stood one track
+# over in a trial of release 2.0, so the layers above Metal2 keep 12% back,
+# as in the partition.
+set upper_layer_adjustment 0.12
+
 # ROUTED REPAIR
 # The flow margins on SRAM paths and partition inputs count against this.
 set eco_setup_target 0.05
