@@ -221,9 +221,28 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend chained {*}[lmap cell $chain {$cell getName}]
   }
 }
+# remove_buffers inside the incremental routing session stopped the router
+# on a merged net whose routes missed its new pins (GRT-0703) at the chip in
+# a trial of release 2.0, so the cells are taken out in the database, as the
+# hold cells above.
 set before [cell_state]
 if {[llength $chained] > 0} {
-  remove_buffers {*}$chained
+  foreach name $chained {
+    set cell [[ord::get_db_block] findInst $name]
+    set input_net [[$cell findITerm A] getNet]
+    set output_net [[$cell findITerm X] getNet]
+    if {[llength [$output_net getBTerms]] > 0} {
+      continue
+    }
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm getInst] ne $cell} {
+        $iterm disconnect
+        $iterm connect $input_net
+      }
+    }
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $output_net
+  }
   repair_design -slew_margin 10 -cap_margin 10
 }
 report_changes "rebuffer chains ([llength $chained] cells)" $before
