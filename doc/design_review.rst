@@ -473,7 +473,9 @@ was reviewed like the first one, and four cases held.
        metal areas (a pin with 5,000 um2 of Metal2 over 0.5 um2 of gate gave
        no violation), so the partition's own wire is not added to a chip
        net. Every partition input has its own diode inside the partition,
-       which the abstract's diffusion area carries.
+       which the abstract's diffusion area carries. The stricter reading of
+       run full-13's chip still finds three partition input gates over 220
+       (F3, open).
    * - R15
      - On RTL and synthesized netlists there are no chains, so captures there
        are ordinary functional cycles with BIST idle. A ``test_mode`` gate
@@ -494,3 +496,62 @@ Checked and dropped: leaving test mode under ``rst_n`` low (every enable and
 (SPI reads and writes and the bank copy every dwell reach them), and the cell
 ceilings (10,461 of 18,000 at the chip and 14,993 of 22,000 in the partition
 at synthesis in release 1.3).
+
+Release 2.0 changes
+-------------------
+
+Release 1.3 listed what an ECO could not fix. Release 2.0 takes those items
+into the RTL and one full build (run full-13, commit fcef36a).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 26 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The two hold-off flops at each level were off the scan chains, and the
+       full-build flow would have stitched them, so CI's netlist was not the
+       released one. A capture of three cycles or more ran the macros from
+       chain state.
+     - major
+     - Every memory enable is held low while ``test_mode`` is high (R12), and
+       the flops are gone.
+     - The targets report lists every plain flop that is not a synchronizer
+       stage and fails on one (its bad input adds such a flop); run full-13
+       finds none at either level. The BIST fault check sees no macro access
+       in test mode over captures of one to eight cycles on the RTL, the
+       synthesized and the final netlists.
+   * - F2
+     - 17 faults on the macros' functional address and write-data pins were
+       found by no test that a tester could apply.
+     - minor
+     - A production program at the pins (integration notes, Production test).
+     - The BIST fault check plants each fault and sees the program flag it at
+       the pins; ``tb/bist_fault_misses.txt`` lists none. Its bad input cuts
+       one read-back and the check fails on the four gain faults.
+   * - F3
+     - The SRAM address diodes of release 1.3 were a patch, not a flow step.
+     - minor
+     - A diode at every SRAM address pin, functional and BIST, at both levels,
+       before global routing.
+     - ``make antenna-strict`` on both GDS of run full-13: the partition has
+       no gate above 200 (release 1.2: 228.7). The chip has four gates over
+       220 (worst 503.6), three of them partition input gates that lost
+       release 1.3's chip-side diode; open, first attempt.
+   * - F4
+     - There were no spare flops, so a metal-only fix could add no state.
+     - minor
+     - Spare flops in every spare group (R13).
+     - Run full-13: the flops are on the chains and the tree, and the scan
+       shift simulation flushes every chain through them.
+   * - F5
+     - The chip of the full build does not close (run full-13): scan-mode
+       removal and hold, a 515 ps clock edge, four slew and one fanout miss,
+       and a wire length 11% above release 1.3's.
+     - major
+     - none yet (``runs/full_pass_13.rst``, The chip)
+     - open

@@ -383,8 +383,9 @@ Test pins on the board
      - 25 MHz shift clock
 
 Both test pins must be at a fixed level whenever the chip is in operation.
-With ``test_mode`` at 1 the ``adc_dco`` and ``spi_sclk`` flops run on ``clk``
-and ``spi_cs_n`` no longer resets the SPI domain.
+``test_mode`` may change only while ``rst_n`` is low. With ``test_mode`` at 1
+the ``adc_dco`` and ``spi_sclk`` flops run on ``clk``, ``spi_cs_n`` no longer
+resets the SPI domain, and every SRAM is idle.
 
 Memory BIST
 -----------
@@ -427,6 +428,60 @@ No SRAM is enabled while ``test_mode`` is high (interface specification,
 Test modes), so a capture of any length makes no SRAM access, and the macro
 outputs are not defined in scan. The pattern generator must treat the macros
 as black boxes. ``test_mode`` must change only while ``rst_n`` is low.
+
+Production test
+---------------
+
+BIST passes by the macros' functional address and write-data pins, so a
+short program applied at the chip's pins checks them. It runs with both test
+pins at 0 and the loops disabled (``loop_enable`` = 0), and uses pixel and
+row 9 and 41, which differ only in address bit 5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - SPI transactions
+   * - integrator words of columns 0 to 3: pixel 9 = 0, pixel 41 = ~(1 << (16 + c))
+     - 20
+   * - gain words of columns 0 to 3: pixel 9 = 0, pixel 41 = 0x0FFF0FFF
+     - 18
+   * - code rows 9 (zeros) and 41 (ones), both halves
+     - 10
+   * - read back those 20 words (``MEM_ADDR``, a timed ``MEM_COMMAND``, ``MEM_RDATA``)
+     - 60
+   * - compare the 256 words of the first science frame captured after the integrator writes on ``sci_data``
+     - none
+
+About 110 SPI transactions and 276 compares take 79,533 to 80,300 ``clk``
+cycles from ``rst_n`` falling to the last compare (0.58 ms at 137.5 MHz); the
+spread is the bench's random SPI timing. Every expected value is a constant
+of the program. The fault bench plants each of the 17 functional-pin faults
+in turn and sees each flagged at the pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - found by
+   * - code SRAM ``A_ADDR[5]`` stuck at 0, ``A_DIN[44]`` stuck at 1
+     - code row 9 read back
+   * - gain SRAM ``A_ADDR[5]`` stuck at 0, ``A_DIN[7]`` and ``A_DIN[3]`` stuck at 1 (both copies)
+     - gain pixel 9 read back
+   * - integrator SRAM ``A_ADDR[5]`` stuck at 0 (four banks)
+     - integrator pixel 9 read back and science words
+   * - integrator SRAM ``A_DIN`` bits 26, 51, 60 stuck at 1
+     - integrator read back and 63 science words
+   * - integrator SRAM ``A_DIN[38]`` stuck at 1 (bit 6 of a word, not in the feedback)
+     - integrator read back only
+   * - science SRAM ``A_ADDR[7]`` stuck at 0, ``A_DIN[14]`` stuck at 1, ``B_ADDR[7]`` stuck at 0
+     - science stream
+
+The program checks one address bit of each macro (bit 5, bit 7 at the science
+SRAM) and every write-data bit stuck at 1. It does not check write-data bits
+stuck at 0 on science ``A_DIN[31:16]``, gain bits 12 to 15 and 28 to 31, which
+the access interface masks, or ``dac_data``. Each further address bit needs
+one more pair of writes and reads per memory half, about 12 transactions.
 
 Spare cells
 -----------

@@ -293,6 +293,38 @@ without the SRAMs. A dash means that the stage did not produce the figure.
      - 0
      - 0
      - 225,016
+   * - trial-13
+     - 3ae0a8b
+     - ``lane_pair``
+     - GDS, full sign-off with ``--record``, PASS
+     - +0.209
+     - 0
+     - +0.002
+     - 0
+     - 0
+     - 254,992
+   * - full-13
+     - fcef36a
+     - ``lane_pair``
+     - GDS, full sign-off, PASS (byte for byte trial-13's DEF)
+     - +0.209
+     - 0
+     - +0.002
+     - 0
+     - 0
+     - 254,992
+   * - full-13
+     - fcef36a
+     - ``kimbolton``
+     - GDS with seal ring and fill, full sign-off, not signed off (scan-mode
+       removal and hold, a clock edge, slew and fanout, record, ``spi_miso``);
+       release 2.0
+     - +0.051
+     - 0
+     - -0.221 (removal, scan mode)
+     - 0
+     - 0
+     - 230,019
 
 Run place-1 (commit a23ea22) gave the same timing and areas within 40 um2,
 but its partition had the scan stitching fault of ``scan_sim_1.rst``. Run
@@ -384,3 +416,11 @@ clone of the commit named and side by side, run full-10 with
 Runs full-11 and full-12 were made like run full-3, each from a fresh clone
 of the commit named, and build release 1.2 in ``build/base`` before the
 ECO.
+
+- ``full_pass_13.rst``: release 2.0, a full build from the RTL, its trial
+  build with each stage's failure and fix, and the release run full-13.
+
+The trial build trial-13 was made stage by stage in a build folder of its
+own at eight threads, with the fixes of commits 3d08d40 to fcef36a as they
+came. Run full-13 was made like run full-3, from a fresh clone of the commit
+named.

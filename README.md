@@ -10,55 +10,54 @@ two PI lanes with their gain and integrator SRAMs and is placed twice. The chip
 has eight SRAM macros, a BIST controller, an SPI register port, a science
 stream and a 64-pad ring.
 
-**Status: release 1.3 (commit 45083b6, run full-12). The partition is
-signed off; the chip is not signed off.** Release 1.3 is release 1.2's
-routed layout (commit c0aee55, run full-9) with a functional ECO at each
-level: no SRAM is accessed in scan shift or in the two cycles after it, a
-`frame_sync` that is high when the reset ends is no longer an edge, diodes
-stand at the partition SRAMs' address pins, and spare gates are spread over
-both levels (`runs/full_pass_11.rst`). Run full-12 is one `make signoff` from
-a fresh clone of commit 45083b6, at eight threads, and every step of it
-passed. It rebuilds release 1.2 from its RTL, shows both routed bases byte
-for byte equal to run full-9's, and places only new cells and routes only
-their nets. The partition `lane_pair` ends SIGNOFF PASS, with the command's
-frozen, equiv and rtl checks passing against the base and the new RTL. The
-chip passes every check of the command but one: the `spi_miso` pad drives
-the board's 10 pF plus its own 0.34 pF, past the 10 pF end of the tables of
-every pad in the kit that can release the pin. That row stands in
-`signoff/pending`, so the chip cannot be signed off with this kit and this
-board load, and `--release` was not run at the chip. The first release run,
-full-11, failed the record of figures, which the change had moved, and three
-own checks on paths of the patched build; commits 6b80587 to 45083b6 fixed
-them.
+**Status: release 2.0 (commit fcef36a, run full-13). The partition is
+signed off; the chip is not signed off, and its timing is not closed.**
+Release 2.0 takes release 1.3's ECO into the RTL and rebuilds both levels
+whole: every SRAM enable is held low while `test_mode` is high, so no flop
+is left off the scan chains and no capture of any length accesses a macro;
+spare gates and spare flops are designed in at both levels; every SRAM
+address pin gets an antenna diode as a flow step; and the partition's
+abstract carries the antenna figures of its pins, which the chip's antenna
+repair reads (`runs/full_pass_13.rst`). Run full-13 is one `make signoff`
+from a fresh clone of commit fcef36a at eight threads. Its final DEF files
+are byte for byte those of the trial build that came before it. The
+partition `lane_pair` ends SIGNOFF PASS. The chip misses hold and removal in
+scan mode (-0.221 ns), a clock edge of 515 ps against 150 ps at the typical
+corner, slew, capacitance and fanout limits, and the record of figures,
+besides the `spi_miso` row in `signoff/pending`, and the stricter antenna
+reading finds four gates over 220 at the chip (worst 503.6): its global placement came
+out 7.5% longer than release 1.2's, and several tree and read-path buffers
+stand on the far side of a partition from their loads (see Open items).
+Release 1.3 (commit 45083b6, run full-12) remains the last release whose
+chip is open only on `spi_miso`; `make signoff RELEASE=1.3` builds it again.
 
-![Chip after the ECO's routing, run full-11, whose final DEF run full-12 repeats byte for byte](runs/kimbolton_route_small.png)
+![Chip of release 2.0, run full-13, after the routed repair, with the spare groups in red](runs/kimbolton_route_small.png)
 
 ## Targets and results
 
-Figures come from run full-12: `make signoff` from a fresh clone of commit
-45083b6, at eight threads (`runs/full_pass_11.rst`). Its final DEF files
-and netlists are byte for byte those of run full-11, and every sign-off
-figure but the bench's run time equals run full-11's.
+Figures come from run full-13: `make signoff` from a fresh clone of commit
+fcef36a, at eight threads (`runs/full_pass_13.rst`). A cell in bold misses
+its target.
 
 | target (Statement of Work) | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at the slow corner with 5% OCV and 0.22 ns uncertainty | 137.5 MHz (7.2727 ns) | chip +0.408 ns at registers, +0.226 ns at the output ports (`sci_data[2]`); partition +0.199 ns; flat timing across both levels +0.119 ns | full-12, 45083b6 |
-| hold, every mode and corner | 0 ns or more | chip +0.076 ns, partition +0.050 ns; flat timing +0.032 ns | full-12, 45083b6 |
-| clock edges at the typical corner | at most 150 ps | chip 96 ps worst, partition 79 ps | full-12, 45083b6 |
-| loop latency, last ADC word at the pins to last DAC word | at most 96 core cycles | 92, on RTL, the synthesized and the final netlist (gatesim, four starts each) | full-12, 45083b6 |
-| all 256 loops updated in every dwell | 256 core cycles | 256 | full-12, 45083b6 |
-| BIST pass on every macro, and a fault found | 8 of 8 | `BIST_RESULT` 0x300; each of 36 planted stuck bits on the read-data, BIST address and BIST data pins flags exactly its macro, on RTL, the synthesized and the final netlists; 17 faults on the functional address and data pins are listed misses. No macro is enabled in scan shift, and the enable guard and the two-port rule hold across 24 scan bursts on the final netlists | full-12, 45083b6 |
-| planned size | 31,000 cells (estimate) | 37,389 logic cells at `GAIN_WIDTH` 12 (13,998 in each `lane_pair`, 9,393 at the top), spares included; 40,447 in the synthesized netlists with buffers and ties | full-12, 45083b6 |
-| outline | at most 4,353,734 um2 | 2,086.56 um square, 4,353,733 um2 | full-12, 45083b6 |
-| scan chains | 4, within 10% of the mean | 1,206, 1,205, 1,205 and 1,205 flops (0.06%); the scan shift simulation flushes all four on the final netlists | full-12, 45083b6 |
-| static IR drop | 3% per rail (2% chip, 1% partition) | command on the workload: chip 0.347%, partition 0.091%; targets script, sum at a partition copy on the workload, 0.293% (VDD) and 0.243% (VSS) | full-12, 45083b6 |
-| DRC and LVS, seal ring and fill | clean | both levels clean, fill density included | full-12, 45083b6 |
-| macro paths, 0.3 ns setup slack | 0.3 ns | 0.374 ns worst (science SRAM read data), 0.551 ns at the code SRAM | full-12, 45083b6 |
-| `spi_miso` load | at most the pad's table, 10 pF | 10.35 pF, **open** (kit's pad tables) | full-12, 45083b6 |
-| coverage of the RTL | 90% of lines and branches | 100% and 100% at both levels | full-12, 45083b6 |
-| mutants caught by the bench | 26 of 30, 14 of 20 in control logic | chip 27 of 30 and 18 of 20, partition 29 of 30 and 15 of 20 | full-12, 45083b6 |
-| power on the workload, typical corner | (reported) | chip 62.1 mW, partition 15.5 mW | full-12, 45083b6 |
-| stricter antenna reading (sign-off notes on closing) | at most 220 | partition: no gate above 200; chip: two gate shapes on one net at 211.0 inside the code SRAM (release 1.2: 228.7 behind an integrator SRAM's address pins) | full-12, 45083b6 |
+| core clock, setup at the slow corner with 5% OCV and 0.22 ns uncertainty | 137.5 MHz (7.2727 ns) | chip +0.051 ns; partition +0.209 ns; flat timing across both levels +0.018 ns | full-13, fcef36a |
+| hold, every mode and corner | 0 ns or more | partition +0.002 ns; chip **-0.221 ns** (removal from `rst_n` in scan mode) and **-0.027 ns** (hold from `adc_data[0]` in scan mode); flat timing **-0.265 ns** (scan mode, fast corner) | full-13, fcef36a |
+| clock edges at the typical corner | at most 150 ps | partition 47 ps; chip **515 ps** at the DAC flops | full-13, fcef36a |
+| loop latency, last ADC word at the pins to last DAC word | at most 96 core cycles | 92, on RTL, the synthesized and the final netlist (gatesim) | full-13, fcef36a |
+| all 256 loops updated in every dwell | 256 core cycles | 256 | full-13, fcef36a |
+| BIST pass on every macro, and a fault found | 8 of 8 | `BIST_RESULT` 0x300; each of 36 stuck bits on the read-data and BIST pins flags its macro in BIST, and each of 17 on the functional address and data pins is flagged at the pins by the production program, on RTL, the synthesized and the final netlists. No macro is enabled while `test_mode` is high over captures of one to eight cycles | full-13, fcef36a |
+| planned size | 31,000 cells (estimate) | 38,553 synthesized cells at `GAIN_WIDTH` 12 (14,011 in each `lane_pair`, 10,531 at the top), buffers and ties included | full-13, fcef36a |
+| outline | at most 4,353,734 um2 | 2,086.56 um square, 4,353,733 um2 | full-13, fcef36a |
+| scan chains | 4, within 10% of the mean | 1,216 flops each (0.00%), spares included; no flop but the synchronizers' off a chain; the scan shift simulation flushes all four on the final netlists | full-13, fcef36a |
+| static IR drop | 3% per rail (2% chip, 1% partition) | command on the workload: chip 0.359%, partition 0.103%; targets script, sum at a partition copy on the workload, 0.309% (VDD) and 0.250% (VSS) | full-13, fcef36a |
+| DRC and LVS, seal ring and fill | clean | both levels clean, fill density included | full-13, fcef36a |
+| macro paths, 0.3 ns setup slack | 0.3 ns | 0.393 ns worst (code SRAM read data), 0.425 ns at the science SRAM | full-13, fcef36a |
+| `spi_miso` load | at most the pad's table, 10 pF | **10.35 pF** (kit's pad tables, pending) | full-13, fcef36a |
+| coverage of the RTL | 90% of lines and branches | 100% and 100% at both levels | full-13, fcef36a |
+| mutants caught by the bench | 26 of 30, 14 of 20 in control logic | chip 27 of 30 and 18 of 20, partition 29 of 30 and 15 of 20 (the same survivors as release 1.3) | full-13, fcef36a |
+| power on the workload, typical corner | (reported) | chip 63.1 mW, partition 15.7 mW | full-13, fcef36a |
+| stricter antenna reading (sign-off notes on closing) | at most 220 | partition: no gate above 200; chip: **four gates over 220, worst 503.6** on Metal2 in the middle band and 420.3 and 254.8 at partition input gates of `u_pair0`, 229.7 at one of `u_pair1` (first attempt; release 1.3: 211.0) | full-13, fcef36a |
 
 ## Tools
 
@@ -156,61 +155,50 @@ layout), and `make handoff` ends the run.
 
 ## Open items
 
-- **The chip is not signed off.** `spi_miso` drives the board's 10 pF plus
-  the pad's own 0.34 pF (10.35 pF), past the 10 pF end of the tables of
-  every pad in the kit that can release the pin; the output-only pads reach
-  further but cannot release it while `spi_cs_n` is high. A board load of
-  9.65 pF or less would be inside the tables. The row stands in
-  `signoff/pending`. A transistor-level simulation of the pad at 10.35 pF,
-  to check the timer's reading beyond the table, could not be made: the
+- **The chip of release 2.0 is not signed off, and its timing is not
+  closed** (run full-13, `runs/full_pass_13.rst`). It misses removal from
+  `rst_n` into the ADC reset synchronizer in scan mode (-0.221 ns at the
+  fast corner) and hold from `adc_data[0]` in scan mode (-0.027 ns), a
+  clock edge of 515 ps at the DAC flops, four slew limits on a memory read
+  path, one clock leaf with nine loads, and the record of figures. Its
+  global placement is 7.5% longer than release 1.2's with or without the
+  spares, the code store's SPI side sits beside `u_mem_access` in the east
+  column, and the tree builder left level-5 buffers up to 1,320 um from
+  their loads. Release 1.3 (run full-12) stays the chip to use until a full
+  build closes.
+- **Stricter antenna reading at the chip** (first of three attempts): four
+  gates over 220, three of them partition input gates on nets that lost
+  release 1.3's chip-side diode, since the router's repair, judging them
+  with the abstract's figures, added none (`runs/full_pass_13.rst`).
+- **`spi_miso` load.** `spi_miso` drives the board's 10 pF plus the pad's
+  own 0.34 pF (10.35 pF), past the 10 pF end of the tables of every pad in
+  the kit that can release the pin; the output-only pads reach further but
+  cannot release it while `spi_cs_n` is high. A board load of 9.65 pF or
+  less would be inside the tables. The row stands in `signoff/pending`. A
+  transistor-level simulation of the pad at 10.35 pF could not be made: the
   kit's pad netlist stops converging in ngspice 2 to 3 ns after its input
   edge (`runs/full_pass_5.rst`). By the tables' own slope the extra 0.35 pF
-  adds under 0.04 ns of delay against the 50 ns SPI budget, a figure that
-  no simulation confirms.
-- The flow holds its margins by its own repair since release 1.2: 0.3 ns
-  on SRAM paths and partition inputs, routed repair rounds to a target at
-  each level, a clock tree that meets the partitions' registers, and the
-  forwarded ports repaired with one corner loaded. Run full-10, without
-  the 391 output load diodes and so on another placement, passed flat
-  timing, macro slack and the forwarded ports again
-  (`runs/full_pass_9.rst`). Hold is repaired to 0.08 ns at the chip and
-  passes flat timing by 0.032 ns in runs full-11 and full-12.
-- The BIST fault check plants stuck address, data and read-data bits on the
-  pins that BIST drives and reads (36 faults, each found). The same
-  address and data faults on the functional pins (17) are not found,
-  because the macro takes its BIST pins while BIST runs; they stay in the
-  bench as listed misses. Coupling faults inside the array are not planted.
-- The macro hold-off covers shift and the two cycles after it. A capture
-  of three cycles or more runs the macros from the state that the chains
-  loaded, so the pattern generator must keep captures to two cycles and
-  treat the macros as black boxes (integration notes, Scan test). The BIST
-  fault check judges the boundaries only on the final netlists; a hold-off
-  without its two cycles was seen to fail it only on run full-9's netlists
-  with the gates added by hand, not on a netlist that the flow built.
-- The hold-off flops must stay off the scan chains, and release 1.3 adds
-  them by ECO as plain flops. The flow's own scan insertion has no
-  exclusion for them yet, so a full build of release 1.3's RTL (as CI makes
-  through placement) would stitch them into a chain. That belongs to the
-  next full build.
-- There are no spare flops: one with its clock on a tie cell fails the
-  sign-off command's check that every register is clocked, and one on the
-  clock tree would add loads to its leaves.
+  adds under 0.04 ns against the 50 ns SPI budget, a figure that no
+  simulation confirms.
+- The partition's hold slack is 0.002 ns, on the input `pixel_index[3]` at
+  the fast corner. The flow reads it 0.06 ns better, because with both
+  corners loaded the port's delay counts from a mean clock arrival that
+  mixes them, so the flow's hold margin does not reach the ports.
+- The partition abstract carries partial metal areas per layer, but
+  OpenROAD's antenna check reads only a block pin's gate and diffusion
+  areas, so the partition's own wire from a pin to its gates is never added
+  to the chip's wire on that net. Every partition input has a diode inside
+  the partition, which the abstract's diffusion area carries.
+- The production program checks one address bit of each macro and every
+  write-data bit stuck at 1; it does not check write-data bits stuck at 0 on
+  the science SRAM's upper half, the gain bits that the access interface
+  masks, or `dac_data`. Coupling faults inside the arrays are not planted.
 - The interface specification lets the SPI read data be sampled at any
   instant between SCLK edges 8 and 16, looser than the crossing needs. A
   mutant that reloads the read data every cycle until edge 16 survives for
-  that reason. The surviving mutants and the argument for each are in
-  `runs/full_pass_7.rst`.
-- A stricter reading of the kit's antenna deck, in which only a diode on the
-  gate's own metal protects it (`make antenna-strict`), found a gate at
-  228.7 inside an integrator SRAM of the partition in release 1.2, beside
-  its address pins. The router's own check, which knows the macro only from
-  its LEF, passed those nets. Release 1.3 puts a diode at each SRAM address
-  pin of the partition; on the GDS of runs full-11 and full-12 the reading
-  finds no gate above 200 in the partition, and at the chip two gate shapes
-  on one net at 211.0 inside the code SRAM. The sign-off command's notes on
-  closing accept up to 220 for this reading. The partition's abstract still
-  carries no antenna figures, so the chip routes nets into `lane_pair`
-  without them: run full-7's gate at 441.4 behind `mem_addr[4]` went away by
-  routing alone, and nothing in the flow ensures that. That belongs to the
-  next full build. The command's antenna check and the kit's deck pass at
-  both levels.
+  that reason (`runs/full_pass_7.rst`).
+- `make signoff RELEASE=1.3` was checked up to its start (extraction, RTL
+  sums, configurations); a whole build of it was not run in release 2.0.
+- CI takes about fifty minutes at four threads, against the twenty it aims
+  at, since the fault bench is built three times (RTL, synthesized netlists,
+  one bad input).
