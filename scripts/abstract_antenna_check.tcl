@@ -67,6 +67,8 @@ if {[dict size $nets] == 0} {
 }
 
 # GLOBAL ROUTE
+# The chip's own settings give the layer adjustment that its flow routed with.
+source flow/$level/setup.tcl
 set_routing_adjustments
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $work/grt_congestion.rpt
