@@ -86,9 +86,28 @@ Run full-13
 -----------
 
 Run full-13 is ``make signoff`` from a fresh clone of commit fcef36a at eight
-threads, started at 13:20 UTC. Its final DEF files are byte for byte those
-of the trial build at both levels, so the trial's sign-off runs read the
-same layouts.
+threads, 13:20 to 16:27 UTC. It ended with 24 steps passed and 5 failed:
+``kimbolton_signoff``, ``flat_timing``, ``antenna_strict``,
+``abstract_antenna`` and ``abstract_antenna_bad_input``. The partition signs
+off (SIGNOFF PASS, 29 checks), and every other own check passed, each bad
+input failing as it must. Its final DEF files are byte for byte those of the
+trial build at both levels, so the trial's sign-off runs read the same
+layouts.
+
+The two abstract antenna steps stopped on global routing congestion
+(``GRT-0116``), because the check's second session routed with 15% of the
+layers above Metal2 held back where the chip's flow holds 12%. Commit 82eeedb
+reads the chip's setup first; run again on run full-13's build, the check
+judges 151 chip nets into partition inputs with the abstract's figures, none
+over the limit before repair, and its bad input (``error_even[0]``'s gate
+area lowered to 0.0001 um2) gets a diode on both nets into that pin:
+
+.. code-block:: text
+
+   abstract antenna: 151 nets into partition inputs judged, 0 over before repair, 0 after, 0 diodes added on them
+   ABSTRACT ANTENNA PASS 151 nets into partition inputs judged with the abstract's figures
+   ABSTRACT ANTENNA PASS bad input: diode added on net error[0] into u_pair0/error_even[0]
+   ABSTRACT ANTENNA PASS bad input: diode added on net error[32] into u_pair1/error_even[0]
 
 .. list-table::
    :header-rows: 1
@@ -243,3 +262,31 @@ credit the partition's own input diode on these nets; at which layer that
 diode joins was not traced. The fourth gate (503.6, Metal2, in the middle band) is a chip
 gate; it was not traced. The next attempt puts the chip-side diodes back at
 the partition inputs that the stricter reading names, or at all of them.
+
+Own checks
+~~~~~~~~~~
+
+The BIST fault check on run full-13's final netlists, whose chains carry the
+shifted data (3,219 scan flops):
+
+.. code-block:: text
+
+   run                bench  guard fails  port fails  BIST_EN changes  both ports on  test mode edges  test mode accesses
+   scan_bursts        PASS   0            0           1782             0              8247             0
+   test_mode_exit     PASS   0            0           800              0              4949             0
+   test_mode          PASS   0            0           32               0              4976             0
+   production program: 80300 tester cycles in the pass without a fault
+   BIST FAULTS PASS netlist: 53 faults caught, 0 listed misses (functional address and data pins),
+     fault-free case clean, 17 runs, no macro pin failure, no macro access in test mode
+
+The chains load the BIST enables and the enable flops with any value, 1,782
+``BIST_EN`` changes in ``scan_bursts``, and no macro sees an enable in 8,247
+test-mode clock edges. The same check passed on the RTL, where random values
+go into 4,982 flop bits at each shift edge, and each of its five bad inputs
+failed (three ``test_mode`` gate cuts, the BIST guard cut, one production
+read-back cut).
+
+Flat timing fails on scan-mode hold at the fast corner (-0.265 ns), the
+chip's removal miss seen across the hierarchy; its setup is +0.018 ns in
+operation. Scan shift and reset simulations, the macro slack (0.393 ns worst)
+and the targets report pass.

@@ -19,9 +19,12 @@ spare gates and spare flops are designed in at both levels; every SRAM
 address pin gets an antenna diode as a flow step; and the partition's
 abstract carries the antenna figures of its pins, which the chip's antenna
 repair reads (`runs/full_pass_13.rst`). Run full-13 is one `make signoff`
-from a fresh clone of commit fcef36a at eight threads. Its final DEF files
-are byte for byte those of the trial build that came before it. The
-partition `lane_pair` ends SIGNOFF PASS. The chip misses hold and removal in
+from a fresh clone of commit fcef36a at eight threads: 24 steps passed and 5
+failed (the chip's sign-off, flat timing, the stricter antenna reading, and
+the two abstract antenna steps, whose routing setting commit 82eeedb fixed;
+run again on the same build, both pass). Its final DEF files are byte for
+byte those of the trial build that came before it. The partition
+`lane_pair` ends SIGNOFF PASS. The chip misses hold and removal in
 scan mode (-0.221 ns), a clock edge of 515 ps against 150 ps at the typical
 corner, slew, capacitance and fanout limits, and the record of figures,
 besides the `spi_miso` row in `signoff/pending`, and the stricter antenna
@@ -118,9 +121,9 @@ fault, macro pin and production test check on the RTL and the synthesized
 netlists, `signoff run --early` on both levels, and `signoff run --only
 lock,design,bench,coverage,mutants` on both levels. Each of the project's own
 checks also runs once on a bad input from `tests/cases/`, where it must fail.
-The run ends with a line `N passed, M failed` and takes about forty minutes
-on 15 cores at four threads, longer than the twenty it aims at, because the
-fault bench is built three times.
+The run ends with a line `N passed, M failed` and took 57 minutes at four
+threads beside a release run (commit fcef36a, 21 passed), longer than the
+twenty it aims at, because the fault bench is built three times.
 
 `make signoff` builds both levels from the checkout to GDS (about two hours on
 eight threads), runs `signoff run` at the partition and then at the chip, and
@@ -199,6 +202,6 @@ layout), and `make handoff` ends the run.
   that reason (`runs/full_pass_7.rst`).
 - `make signoff RELEASE=1.3` was checked up to its start (extraction, RTL
   sums, configurations); a whole build of it was not run in release 2.0.
-- CI takes about fifty minutes at four threads, against the twenty it aims
-  at, since the fault bench is built three times (RTL, synthesized netlists,
-  one bad input).
+- CI takes about an hour at four threads, against the twenty minutes it
+  aims at, since the fault bench is built three times (RTL, synthesized
+  netlists, one bad input).
