@@ -278,6 +278,15 @@ on:
   of the partitions. One more group stands past the pin edge of the code
   SRAM and one past the science SRAM's.
 
+At the chip, every net into a partition input gets an antenna diode beside
+the pin on the chip's side, and every gate that a partition output drives
+gets one beside it, again after timing repair at global routing and in
+each routed repair round for the gates that repair added. The router
+judges the nets into the partition with the gate and diffusion areas of the
+partition's abstract; the stricter antenna reading counts no driver that
+only a higher metal joins, and read up to 420 at partition input gates
+without the input diodes in run full-13.
+
 Every SRAM address pin, functional and BIST, gets an antenna diode before
 global routing, 20 um out from the pin (10 um for the gain SRAM, inside the
 routing channel, to keep them off the pin strip). The stricter antenna

@@ -292,7 +292,11 @@ mean clock arrival of the chip's registers meets the partitions'. Each
 partition writes that mean beside its timing views, because a view gives
 only the longest clock path. Clock gates and forwarded flops are tapped at
 the chip's mean, and each SRAM clock about 0.7 ns ahead of the registers
-around it. Each forwarded clock passes one or more ``buf_1`` cells behind
+around it. The ``clk`` input of each clock mux has a tap of its own, chosen
+with ``test_mode`` high, so that in scan mode the receiver and SPI flops
+arrive at the chip's mean as well. A flop or lockup latch that the tree
+builder leaves on a trunk net, on a crowded leaf or more than 250 um from
+its leaf buffer moves to a nearby leaf, or gets a leaf buffer of its own. Each forwarded clock passes one or more ``buf_1`` cells behind
 its divider flop, which the flow adds until the interface's data ports keep
 0.2 ns of setup at the slow corner.
 

@@ -38,7 +38,7 @@ $root_buffer setPlacementStatus PLACED
 set clock_root $root_net
 
 # SINKS TAPPED AFTER THE TREE
-# Three kinds of sink leave the root before the tree is built and are hung
+# Four kinds of sink leave the root before the tree is built and are hung
 # on it afterwards, each at an arrival of its own:
 # - SRAM clock pins, 0.7 ns ahead of the registers around them, because
 #   SRAM input hold reaches 0.99 ns against 0.41 ns of clock-to-Q
@@ -79,7 +79,17 @@ foreach port [ports_matching $forwarded_ports] {
   }
 }
 
-foreach iterm [concat $sram_pins $partition_pins {*}[dict values $interfaces]] {
+# - the clk inputs of the clock muxes, which give the receiver and SPI
+#   flops clk in scan mode, at the root, so that those flops arrive with the
+#   chip's registers in that mode (below)
+set mux_pins {}
+foreach iterm [$clock_root getITerms] {
+  if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_mux2_1"} {
+    lappend mux_pins $iterm
+  }
+}
+
+foreach iterm [concat $sram_pins $partition_pins {*}[dict values $interfaces] $mux_pins] {
   $iterm disconnect
 }
 
@@ -450,43 +460,160 @@ dict for {name pins} $macros {
     [expr {$local_mean - [mean_arrival $pins]}] [llength $near]]
 }
 
-# LOCKUP LATCHES
+# CLOCK MUXES
+# In scan mode the muxes pass clk to the receiver and SPI flops. With the
+# muxes' clk inputs left in the tree in run full-13, the receiver's flops
+# came 0.55 ns after the chip's registers at the fast corner (1.91 against
+# 1.36 ns): removal from rst_n into the receiver's reset synchronizer
+# missed by 0.22 ns in that mode, and the delay cells that scan-mode hold
+# put on the ADC data inputs left them 0.05 ns of setup in operation. Each
+# mux's clk input gets a tap of its own, chosen with test_mode held at 1 so
+# that the registers behind the mux arrive at the chip's register mean.
+set test_port [get_ports test_mode]
+set_case_analysis 1 $test_port
+foreach iterm $mux_pins {
+  set mux [$iterm getInst]
+  set behind [tree_registers "[$mux getName]/X"]
+  if {[llength $behind] == 0} {
+    error "no register behind clock mux [$mux getName]"
+  }
+  set input [build_tap [list $iterm] tap_[string map {. _} [$mux getName]]]
+  set net [choose_tap $input $behind $register_mean $clock_root]
+  puts [format "clock mux %s from %s, %d registers at %.3f ns in scan mode" [$mux getName] [$net getName] \
+    [llength $behind] [mean_arrival $behind]]
+}
+set_case_analysis 0 $test_port
+
+# REGISTERS OFF THE LEAVES
 # The tree builder treats a latch enable as a plain load, and in run full-1
 # left one on a trunk net with a 0.40 ns edge at the typical corner, which
-# slowed every buffer on that net. Each latch moves to the leaf net nearest
-# to it below the net it is on, so it keeps its branch and arrives with the
-# flops around it.
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_dllrq_1"} {
-    continue
+# slowed every buffer on that net. It also leaves single flops on trunk
+# nets and on leaves far from their buffer: in run full-13 the DAC's
+# first_half_reg hung on a level-5 net 1,000 um long with a 515 ps edge at
+# the typical corner, a receiver flop on a repeater net had 359 ps, and two
+# flops of the frame writer's gated tree stood 700 um from their leaf buffer
+# (190 and 165 ps). A lockup latch there had been moved onto a leaf of
+# eight flops, which then drove nine loads against the kit's limit of
+# eight. So each latch or flop that is not on a leaf (a net that drives no
+# tree buffer), whose leaf has more than eight loads, or that stands more
+# than 250 um from its net's driver moves to the leaf with fewer than eight
+# loads whose driver is nearest to it and within 250 um: first among the
+# leaves below its net, then among the leaves of its whole tree. Where there
+# is none, it gets a leaf buffer of its own beside it, on the net it is on,
+# or for a crowded leaf on the net above. In a trial of release 2.0 without
+# the bound below its net, a receiver flop went to a leaf 1,150 um away and
+# had a 339 ps edge. Registers on the taps above stay.
+proc net_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
   }
-  set enable [$inst findITerm GATE_N]
-  lassign [pin_point $enable] x y
+  return $loads
+}
+
+proc drives_buffers {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc register_leaf {net} {
+  if {[drives_buffers $net] || [driver_iterm $net] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && ([$inst findITerm Q] ne "NULL")} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The net at the top of a register's tree: up through buffers to the first
+# net whose driver is not a buffer (a clock gate, a mux or the pad).
+proc tree_top {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  error "clock net [$net getName] is more than 64 buffers deep"
+}
+
+proc distance_to_driver {net x y} {
+  lassign [pin_point [driver_iterm $net]] driver_x driver_y
+  return [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+}
+
+proc nearest_leaf {candidates net x y reach} {
   set best NULL
   set best_distance 0
-  foreach net [tree_nets [$enable getNet]] {
-    set driver [driver_iterm $net]
-    set leaf 0
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] findITerm Q] ne "NULL"} {
-        set leaf 1
-        break
-      }
-    }
-    if {!$leaf || $driver eq "NULL"} {
+  foreach candidate $candidates {
+    if {$candidate eq $net || ![register_leaf $candidate] || [net_loads $candidate] >= 8 ||
+        [string match tap_* [[[driver_iterm $candidate] getInst] getName]]} {
       continue
     }
-    lassign [pin_point $driver] driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$best eq "NULL" || $distance < $best_distance} {
-      set best $net
+    set distance [distance_to_driver $candidate $x $y]
+    if {($reach == 0 || $distance <= $reach) && ($best eq "NULL" || $distance < $best_distance)} {
+      set best $candidate
       set best_distance $distance
     }
   }
-  if {$best ne "NULL" && $best ne [$enable getNet]} {
-    puts "lockup latch [$inst getName] moved from [[$enable getNet] getName] to [$best getName]"
-    $enable disconnect
-    $enable connect $best
+  return $best
+}
+
+set far [ord::microns_to_dbu 250.0]
+set own_leaves 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_dllrq_1"} {
+    set clock_pin [$inst findITerm GATE_N]
+    set kind "lockup latch"
+  } elseif {[$inst findITerm CLK] ne "NULL" && [$inst findITerm Q] ne "NULL" && [[$inst getMaster] isCore]} {
+    set clock_pin [$inst findITerm CLK]
+    set kind flop
+  } else {
+    continue
   }
+  set net [$clock_pin getNet]
+  if {$net eq "NULL" || [driver_iterm $net] eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  # The taps above are trees of their own, such as a forwarded interface's.
+  if {[string match tap_* [[[driver_iterm $net] getInst] getName]]} {
+    continue
+  }
+  lassign [pin_point $clock_pin] x y
+  set on_leaf [register_leaf $net]
+  set crowded [expr {[net_loads $net] > 8}]
+  set distant [expr {[distance_to_driver $net $x $y] > $far}]
+  if {$on_leaf && !$crowded && !$distant} {
+    continue
+  }
+  set best [nearest_leaf [tree_nets $net] $net $x $y $far]
+  if {$best eq "NULL"} {
+    set best [nearest_leaf [tree_nets [tree_top $net]] $net $x $y $far]
+  }
+  if {$best eq "NULL"} {
+    # A crowded leaf sheds the register to a buffer on the net above it.
+    set parent $net
+    if {$crowded} {
+      set parent [[[[driver_iterm $net] getInst] findITerm A] getNet]
+    }
+    set leaf [new_buffer sg13g2_buf_8 register_leaf_$own_leaves $x $y]
+    [$leaf findITerm A] connect $parent
+    set best [[$leaf findITerm X] getNet]
+    incr own_leaves
+  }
+  puts "$kind [$inst getName] moved from [$net getName] to [$best getName]"
+  $clock_pin disconnect
+  $clock_pin connect $best
 }
 global_connect

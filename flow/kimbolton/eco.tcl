@@ -1,32 +1,33 @@
-# OUTPUT LOAD DIODES
-# A diode beside each gate that a partition output drives. The stricter
-# reading of the kit's antenna deck found gates on these nets at ratios up to
-# 441 in run full-7, which had none, and it counts the partition's driver
-# diffusion less than the router does. OUTPUT_LOAD_DIODES=0
-# leaves them out, which gives the chip another placement.
-if {[info exists ::env(OUTPUT_LOAD_DIODES)] && $::env(OUTPUT_LOAD_DIODES)} {
-  set count 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne "lane_pair"} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-        continue
-      }
-      foreach load [$net getITerms] {
-        if {[$load getInst] eq $inst || ![$load isInputSignal] || [[$load getInst] isBlock]} {
-          continue
-        }
-        set box [$load getBBox]
-        add_diode $net [$box xMin] [$box yMin] output_load_diode_$count
-        incr count
-      }
+# PARTITION INPUT DIODES
+# The router judges each net into a partition input by the gate and
+# diffusion areas in the partition's abstract, and finds none over the
+# kit's ratio (make abstract-antenna). The stricter reading of the kit's
+# antenna deck counts no driver that only a higher metal joins, and in run
+# full-13, without these diodes, it read 420.3 on Metal4, 254.8 and 229.7 on
+# Metal3 at partition input gates behind long chip wires. So every net into
+# a partition input also gets a diode beside the pin on the chip's side, as
+# in release 1.3.
+set count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[lsearch -exact $::env(BLOCKS) [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      set box [$iterm getBBox]
+      set y [expr {[$inst getOrient] eq "MX" ? [$box yMin] - [ord::microns_to_dbu 10.0] : [$box yMax] + [ord::microns_to_dbu 10.0]}]
+      add_diode [$iterm getNet] [$box xMin] $y partition_diode_$count
+      incr count
     }
   }
-  puts "partition output load diodes $count"
 }
+puts "partition input diodes $count"
+
+# OUTPUT LOAD DIODES
+# A diode beside each gate that a partition output drives
+# (add_output_load_diodes, with its reasons, in interfaces.tcl). Timing
+# repair adds gates on these nets, so the step runs again after repair.
+add_output_load_diodes
 
 # SRAM ADDRESS DIODES
 # The stricter antenna reading gave 211 behind the code SRAM's address pins

@@ -34,6 +34,12 @@ set input_hold_sdc constraints/kimbolton_scan.sdc
 set input_hold_exceptions {rst_n frame_sync}
 set input_hold_test_pins {test_mode scan_en}
 
+# Nets that only scan mode drives, such as the gated scan inputs, get
+# electrical repair with these pins' case analysis lifted, and the routed
+# repair counts the core pins over slew or capacitance limits as misses.
+set repair_test_pins {test_mode scan_en}
+set eco_electrical_rounds 1
+
 # Both stages of every synchronizer, and the reset synchronizers, stay off
 # the chains. The Gray pointer flops under u_sync_write_gray that end in d
 # are the receiver's own write pointer, named after the port they feed.
@@ -85,3 +91,7 @@ set eco_setup_target 0.05
 # run full-7.
 set eco_hold_margin 0.08
 set eco_scan_hold_margin 0.1
+# Up to five routed repair rounds (the flow's default is three), and no pin
+# swaps on the routed chip.
+set eco_rounds 5
+set eco_skip_pin_swap 1

@@ -102,15 +102,96 @@ foreach inst [get_cells -quiet -filter "ref_name =~ sg13g2_dlygate*" *] {
 report_changes "hold cell removal" $before
 report_misses "hold cells"
 
+# REBUFFER CHAINS
+# Setup repair, misled at the chip by forwarded-clock paths that read 3.7 ns
+# short with both corners loaded, strung 23 sg13g2_buf_1 rebuffers in a row
+# into the DAC load flop, each splitting off a few loads, and the flop then
+# missed by 0.47 ns at the slow corner. Chains of four or more rebuffer cells
+# are taken out again, and electrical repair buffers those nets afresh.
+# remove_buffers inside the incremental routing session stopped the router
+# on a merged net whose routes missed its new pins (GRT-0703) at the chip in
+# a trial of release 2.0, so the cells are taken out in the database, as the
+# hold cells above. The resizer is not told of those edits, and its next
+# repair stopped on a pin of a removed cell (ORD-2018) in another trial,
+# where setup repair had only resized cells since the resizer's last
+# repair. Chains left by the stages before are therefore taken out before
+# the first repair of this stage, and chains that setup repair strings here
+# after it, once that repair has inserted cells.
+proc rebuffer_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc remove_rebuffer_chains {} {
+  set chained {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]] || [rebuffer_of [[$inst findITerm A] getNet]] ne "NULL"} {
+      continue
+    }
+    set chain [list $inst]
+    set current $inst
+    while {1} {
+      set next {}
+      foreach iterm [[[$current findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
+          lappend next [$iterm getInst]
+        }
+      }
+      if {[llength $next] != 1} {
+        break
+      }
+      lappend chain [lindex $next 0]
+      set current [lindex $next 0]
+    }
+    if {[llength $chain] >= 4} {
+      lappend chained {*}[lmap cell $chain {$cell getName}]
+    }
+  }
+  if {[llength $chained] > 0} {
+    foreach name $chained {
+      set cell [[ord::get_db_block] findInst $name]
+      set input_net [[$cell findITerm A] getNet]
+      set output_net [[$cell findITerm X] getNet]
+      if {[llength [$output_net getBTerms]] > 0} {
+        continue
+      }
+      foreach iterm [$output_net getITerms] {
+        if {[$iterm getInst] ne $cell} {
+          $iterm disconnect
+          $iterm connect $input_net
+        }
+      }
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $output_net
+    }
+  }
+  return $chained
+}
+
+# Chains that the stages before left.
+set before [cell_state]
+set early_chains [remove_rebuffer_chains]
+report_changes "earlier rebuffer chains ([llength $early_chains] cells)" $before
+
 # ELECTRICAL AND TIMING REPAIR
 # Shift enable is held at 0 in operation, and repair_design passes over a
 # constant net, which left the chip's shift enable tree 0.4 ns over the slew
-# limit. The case analysis is lifted for the electrical repair alone.
-set shift_enable [get_ports scan_en]
+# limit. The case analysis is lifted for the electrical repair alone, on the
+# level's repair_test_pins where it lists them: the chip's gated scan inputs
+# follow test_mode, and one of them drove 396 fF against 300 fF in scan mode
+# in run full-13.
+set test_pins [expr {[info exists repair_test_pins] ? $repair_test_pins : {scan_en}}]
+proc electrical_repair {} {
+  unset_case_analysis [get_ports $::test_pins]
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports $::test_pins]
+}
 set before [cell_state]
-unset_case_analysis $shift_enable
-repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 $shift_enable
+electrical_repair
 report_changes repair_design $before
 report_misses design
 
@@ -177,72 +258,25 @@ report_misses "macro inputs"
 # earlier run, so repair may size every buffer and removes none.
 # Rerouting took 0.075 ns off the partition's worst path after a repair to a
 # 0.05 ns margin in run full-2, so the margin is 0.1 ns.
+# A level that sets eco_skip_pin_swap keeps the inputs of each gate: the
+# chip's rounds in a trial of release 2.0 each swapped the pins of one gate
+# on a memory read path, which the estimate read at +0.13 ns and the new
+# routes at -0.01 and -0.10 ns in turn for four rounds, where resizing alone
+# reached +0.19 ns on the same estimate.
+set setup_options {-skip_buffer_removal}
+if {[info exists eco_skip_pin_swap] && $eco_skip_pin_swap} {
+  lappend setup_options -skip_pin_swap
+}
 set before [cell_state]
-repair_timing -setup -setup_margin 0.1 -skip_buffer_removal
+repair_timing -setup -setup_margin 0.1 {*}$setup_options
 report_changes "setup repair" $before
 report_misses setup
 
 # REBUFFER CHAINS
-# Setup repair, misled at the chip by forwarded-clock paths that read 3.7 ns
-# short with both corners loaded, strung 23 sg13g2_buf_1 rebuffers in a row
-# into the DAC load flop, each splitting off a few loads, and the flop then
-# missed by 0.47 ns at the slow corner. Chains of four or more rebuffer cells
-# are taken out again, and electrical repair buffers those nets afresh.
-proc rebuffer_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-
-set chained {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match rebuffer* [$inst getName]] || [rebuffer_of [[$inst findITerm A] getNet]] ne "NULL"} {
-    continue
-  }
-  set chain [list $inst]
-  set current $inst
-  while {1} {
-    set next {}
-    foreach iterm [[[$current findITerm X] getNet] getITerms] {
-      if {[$iterm isInputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
-        lappend next [$iterm getInst]
-      }
-    }
-    if {[llength $next] != 1} {
-      break
-    }
-    lappend chain [lindex $next 0]
-    set current [lindex $next 0]
-  }
-  if {[llength $chain] >= 4} {
-    lappend chained {*}[lmap cell $chain {$cell getName}]
-  }
-}
-# remove_buffers inside the incremental routing session stopped the router
-# on a merged net whose routes missed its new pins (GRT-0703) at the chip in
-# a trial of release 2.0, so the cells are taken out in the database, as the
-# hold cells above.
+# Chains that setup repair strung here (remove_rebuffer_chains, above).
 set before [cell_state]
+set chained [remove_rebuffer_chains]
 if {[llength $chained] > 0} {
-  foreach name $chained {
-    set cell [[ord::get_db_block] findInst $name]
-    set input_net [[$cell findITerm A] getNet]
-    set output_net [[$cell findITerm X] getNet]
-    if {[llength [$output_net getBTerms]] > 0} {
-      continue
-    }
-    foreach iterm [$output_net getITerms] {
-      if {[$iterm getInst] ne $cell} {
-        $iterm disconnect
-        $iterm connect $input_net
-      }
-    }
-    odb::dbInst_destroy $cell
-    odb::dbNet_destroy $output_net
-  }
   repair_design -slew_margin 10 -cap_margin 10
 }
 report_changes "rebuffer chains ([llength $chained] cells)" $before
@@ -294,6 +328,10 @@ proc scan_hold_slack {} {
 
 repair_scan_hold scan_hold
 
+# A level may add cells of its own for the gates that repair added.
+if {[info procs level_edits_after_repair] ne ""} {
+  level_edits_after_repair
+}
 route_changes $initial eco
 report_misses "round 1"
 
@@ -309,32 +347,88 @@ report_misses "round 1"
 # in a trial of release 2.0), the misses are repaired once more on the
 # extracted wires and the changed nets are routed again.
 set hold_floor 0.03
+#
+# A level that sets eco_electrical_rounds also counts the core cells' pins
+# over their slew or capacitance limit, with the test pins' case analysis
+# lifted, and repairs them in the round. In run full-13 a net that the
+# removal of a rebuffer chain had joined was estimated from placement at
+# the chip, and routed round a partition it reached 2.89 ns against
+# 2.51 ns at the slow corner.
+proc core_electrical_pins {} {
+  set block [ord::get_db_block]
+  unset_case_analysis [get_ports $::test_pins]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set_case_analysis 0 [get_ports $::test_pins]
+  set pins {}
+  foreach line [split $text \n] {
+    if {![string match *VIOLATED* $line]} {
+      continue
+    }
+    set name [lindex $line 0]
+    set split [string last / $name]
+    if {$split < 0} {
+      continue
+    }
+    set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+    if {$inst ne "NULL" && [[$inst getMaster] isCore]} {
+      lappend pins $name
+    }
+  }
+  return [lsort -unique $pins]
+}
+
 proc round_needed {} {
   set setup [sta::worst_slack -corner slow -max]
   set hold [sta::worst_slack -corner fast -min]
   set scan_hold [scan_hold_slack]
   set slew [llength [macro_slew_pins]]
-  puts [format "extracted: setup %.3f ns (target %.2f), hold %.3f ns, scan-mode hold %.3f ns (floor %.2f), %d macro inputs over slew" \
-    $setup $::eco_setup_target $hold $scan_hold $::hold_floor $slew]
-  return [expr {$setup < $::eco_setup_target || $hold < $::hold_floor || $scan_hold < $::hold_floor || $slew > 0}]
+  set electrical 0
+  if {[info exists ::eco_electrical_rounds]} {
+    set pins [core_electrical_pins]
+    set electrical [llength $pins]
+    if {$electrical > 0} {
+      puts "core pins over slew or capacitance: [lrange $pins 0 9]"
+    }
+  }
+  puts [format "extracted: setup %.3f ns (target %.2f), hold %.3f ns, scan-mode hold %.3f ns (floor %.2f), %d macro inputs over slew, %d core pins over slew or capacitance" \
+    $setup $::eco_setup_target $hold $scan_hold $::hold_floor $slew $electrical]
+  return [expr {$setup < $::eco_setup_target || $hold < $::hold_floor || $scan_hold < $::hold_floor || $slew > 0 || $electrical > 0}]
 }
 
-for {set round 2} {$round <= 3 && [round_needed]} {incr round} {
+# A level may allow more rounds (eco_rounds, 3 by default): the chip's
+# third round of a trial of release 2.0 left a memory read path 0.014 ns
+# short once routed, with the rounds' estimates each time short of the
+# extraction on its long nets.
+set last_round [expr {[info exists eco_rounds] ? $eco_rounds : 3}]
+for {set round 2} {$round <= $last_round && [round_needed]} {incr round} {
   set initial [cell_state]
   scale_wire_capacitance 1.5
   set_wire_rc -signal -layer Metal3
   global_route -start_incremental
+  if {[info exists eco_electrical_rounds] && [llength [core_electrical_pins]] > 0} {
+    electrical_repair
+    report_changes "round $round electrical repair" $initial
+  }
   if {[sta::worst_slack -corner slow -max] < $eco_setup_target} {
-    repair_timing -setup -setup_margin [expr {$eco_setup_target + 0.05}] -skip_buffer_removal
+    repair_timing -setup -setup_margin [expr {$eco_setup_target + 0.05}] {*}$setup_options
     report_changes "round $round setup repair" $initial
   }
   source $platform/setRC.tcl
   repair_timing -hold -hold_margin $eco_hold_margin
   repair_scan_hold scan_hold_${round}
   buffer_macro_inputs
+  if {[info procs level_edits_after_repair] ne ""} {
+    level_edits_after_repair
+  }
   report_changes "round $round" $initial
   route_changes $initial eco_$round
   report_misses "round $round"
+}
+# The last round's extracted figures, for the log.
+if {$round > $last_round} {
+  round_needed
 }
 
 report_misses end

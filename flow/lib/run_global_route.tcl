@@ -30,8 +30,18 @@ estimate_parasitics -global_routing
 # The margins cover extraction, which read the SRAM read data nets 10 to 20%
 # over the pins' 64 fF limit and a few long nets over the slew limit in the
 # first routed run.
+# A level that lists repair_test_pins has nets that only its test mode
+# drives, such as the chip's gated scan inputs, which repair passes over
+# while the operating constraints hold those pins by case analysis, so the
+# case analysis (0 in operation) is lifted for the electrical repair.
 global_route -start_incremental
+if {[info exists repair_test_pins]} {
+  unset_case_analysis [get_ports $repair_test_pins]
+}
 repair_design -slew_margin 30 -cap_margin 40
+if {[info exists repair_test_pins]} {
+  set_case_analysis 0 [get_ports $repair_test_pins]
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repair_design.rpt
 
@@ -62,8 +72,12 @@ if {[info exists input_hold_sdc]} {
 
 # Electrical misses that timing repair leaves are repaired after routing,
 # on extracted parasitics. A second repair_design here stopped on a net that
-# timing repair had changed (RSZ-0074, EST-0104) in run full-2.
+# timing repair had changed (RSZ-0074, EST-0104) in run full-2. A level may
+# add cells of its own here for the gates that repair added.
 global_route -start_incremental
+if {[info procs level_edits_after_repair] ne ""} {
+  level_edits_after_repair
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repair_final.rpt
 
