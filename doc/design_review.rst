@@ -474,8 +474,9 @@ was reviewed like the first one, and four cases held.
        no violation), so the partition's own wire is not added to a chip
        net. Every partition input has its own diode inside the partition,
        which the abstract's diffusion area carries. The stricter reading of
-       run full-13's chip still finds three partition input gates over 220
-       (F3, open).
+       run full-13's chip found three partition input gates over 220; since
+       commit 7a6567b each partition input has a chip-side diode as well
+       (F6).
    * - R15
      - On RTL and synthesized netlists there are no chains, so captures there
        are ordinary functional cycles with BIST idle. A ``test_mode`` gate
@@ -501,7 +502,8 @@ Release 2.0 changes
 -------------------
 
 Release 1.3 listed what an ECO could not fix. Release 2.0 takes those items
-into the RTL and one full build (run full-13, commit fcef36a).
+into the RTL and one full build (run full-13, commit fcef36a), and closes the
+chip in run full-14 (commit 9f26bbe).
 
 .. list-table::
    :header-rows: 1
@@ -541,7 +543,7 @@ into the RTL and one full build (run full-13, commit fcef36a).
      - ``make antenna-strict`` on both GDS of run full-13: the partition has
        no gate above 200 (release 1.2: 228.7). The chip has four gates over
        220 (worst 503.6), three of them partition input gates that lost
-       release 1.3's chip-side diode; open, first attempt.
+       release 1.3's chip-side diode (F6).
    * - F4
      - There were no spare flops, so a metal-only fix could add no state.
      - minor
@@ -553,5 +555,25 @@ into the RTL and one full build (run full-13, commit fcef36a).
        removal and hold, a 515 ps clock edge, four slew and one fanout miss,
        and a wire length 11% above release 1.3's.
      - major
-     - none yet (``runs/full_pass_13.rst``, The chip)
-     - open
+     - Commit 7a6567b (``runs/full_pass_14.rst``, Causes): the clock muxes'
+       ``clk`` inputs get taps of their own at the register mean in scan
+       mode; registers that the tree builder left on trunk nets, crowded
+       leaves or far from their leaf buffer move to a nearby leaf; the
+       routed repair counts core slew and capacitance misses, lifts
+       ``test_mode``'s case analysis for electrical repair, takes earlier
+       rebuffer chains out first, allows five rounds and swaps no pins.
+     - Run full-14 (commit 9f26bbe): the chip is SIGNOFF OPEN with only
+       ``spi_miso`` open; setup +0.143 ns, hold +0.092 ns in every mode,
+       clock edges 99 ps, flat timing +0.009 and +0.043 ns.
+   * - F6
+     - The stricter antenna reading found gates over 220 at the chip in
+       run full-13 (worst 503.6), three of them partition input gates.
+     - minor
+     - The chip-side diode at every partition input is back, and the
+       partition output load diodes are placed again after repair.
+     - Trial-14 (second attempt): one gate over 220, 392.0 on Metal3 behind
+       ``u_pair0/bist_addr[3]``, where the router's antenna repair put a
+       Metal4 jumper between the pin and its chip-side diode. Run full-14
+       (third attempt): one gate over 220, 232.3 on Metal2 in the middle
+       band; open, listed. A later trial with diodes only read 202.1
+       (``runs/full_pass_14.rst``).

@@ -325,6 +325,39 @@ without the SRAMs. A dash means that the stage did not produce the figure.
      - 0
      - 0
      - 230,019
+   * - trial-14
+     - 7a6567b
+     - ``kimbolton``
+     - routed repair and final database (try 3), sign-off ``--only`` slack,
+       clocks, electrical, placement and more, then ``--record``; try 2 to
+       GDS with seal ring and fill for the stricter antenna reading
+     - +0.143
+     - 0
+     - +0.092
+     - 0
+     - -
+     - 232,105
+   * - full-14
+     - 9f26bbe
+     - ``lane_pair``
+     - GDS, full sign-off, PASS (byte for byte run full-13's DEF)
+     - +0.209
+     - 0
+     - +0.002
+     - 0
+     - 0
+     - 254,992
+   * - full-14
+     - 9f26bbe
+     - ``kimbolton``
+     - GDS with seal ring and fill, full sign-off, OPEN (``spi_miso``; byte
+       for byte trial-14's DEF); release 2.0
+     - +0.143 (flat timing +0.009)
+     - 0
+     - +0.092 (flat timing +0.043)
+     - 0
+     - 0
+     - 232,105
 
 Run place-1 (commit a23ea22) gave the same timing and areas within 40 um2,
 but its partition had the scan stitching fault of ``scan_sim_1.rst``. Run
@@ -424,3 +457,12 @@ The trial build trial-13 was made stage by stage in a build folder of its
 own at eight threads, with the fixes of commits 3d08d40 to fcef36a as they
 came. Run full-13 was made like run full-3, from a fresh clone of the commit
 named.
+
+- ``full_pass_14.rst``: the chip's closure in release 2.0, the causes of run
+  full-13's misses, the trial build trial-14 with each try's failure and
+  fix, the release run full-14 and the stricter antenna reading's three
+  attempts.
+
+Trial-14 ran the chip's stages from the clock tree on, at eight threads, on
+a copy of run full-13's build. Run full-14 was made like run full-3, from a
+fresh clone of the commit named.

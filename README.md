@@ -10,57 +10,54 @@ two PI lanes with their gain and integrator SRAMs and is placed twice. The chip
 has eight SRAM macros, a BIST controller, an SPI register port, a science
 stream and a 64-pad ring.
 
-**Status: release 2.0 (commit fcef36a, run full-13). The partition is
-signed off; the chip is not signed off, and its timing is not closed.**
-Release 2.0 takes release 1.3's ECO into the RTL and rebuilds both levels
-whole: every SRAM enable is held low while `test_mode` is high, so no flop
-is left off the scan chains and no capture of any length accesses a macro;
-spare gates and spare flops are designed in at both levels; every SRAM
-address pin gets an antenna diode as a flow step; and the partition's
-abstract carries the antenna figures of its pins, which the chip's antenna
-repair reads (`runs/full_pass_13.rst`). Run full-13 is one `make signoff`
-from a fresh clone of commit fcef36a at eight threads: 24 steps passed and 5
-failed (the chip's sign-off, flat timing, the stricter antenna reading, and
-the two abstract antenna steps, whose routing setting commit 82eeedb fixed;
-run again on the same build, both pass). Its final DEF files are byte for
-byte those of the trial build that came before it. The partition
-`lane_pair` ends SIGNOFF PASS. The chip misses hold and removal in
-scan mode (-0.221 ns), a clock edge of 515 ps against 150 ps at the typical
-corner, slew, capacitance and fanout limits, and the record of figures,
-besides the `spi_miso` row in `signoff/pending`, and the stricter antenna
-reading finds four gates over 220 at the chip (worst 503.6): its global placement came
-out 7.5% longer than release 1.2's, and several tree and read-path buffers
-stand on the far side of a partition from their loads (see Open items).
-Release 1.3 (commit 45083b6, run full-12) remains the last release whose
-chip is open only on `spi_miso`; `make signoff RELEASE=1.3` builds it again.
+**Status: release 2.0 (commit 9f26bbe, run full-14). The partition is
+signed off; the chip is open only on the `spi_miso` row of
+`signoff/pending`.** Release 2.0 takes release 1.3's ECO into the RTL and
+rebuilds both levels whole: every SRAM enable is held low while `test_mode`
+is high, so no flop is left off the scan chains and no capture of any length
+accesses a macro; spare gates and spare flops are designed in at both
+levels; every SRAM address pin gets an antenna diode as a flow step; and the
+partition's abstract carries the antenna figures of its pins, which the
+chip's antenna repair reads (`runs/full_pass_13.rst`). The first full build,
+run full-13, did not close the chip; commit 7a6567b fixed the chip's flow
+(`runs/full_pass_14.rst`): the clock muxes get taps of their own for scan
+mode, registers that the tree builder left on trunk nets move to leaves,
+the routed repair counts slew and capacitance misses and swaps no pins, and
+the chip-side diodes at the partition inputs are back. Run full-14 is one
+`make signoff` from a fresh clone of commit 9f26bbe at eight threads: 28
+steps passed and one failed, the stricter antenna reading at the chip (one
+gate at 232.3 against 220, the third attempt). The partition `lane_pair`
+ends SIGNOFF PASS and the chip SIGNOFF OPEN, with only `spi_miso` open. The
+final DEF files are byte for byte those of the trial builds before the run
+(run full-13's partition, and trial-14's chip).
 
-![Chip of release 2.0, run full-13, after the routed repair, with the spare groups in red](runs/kimbolton_route_small.png)
+![Chip of release 2.0, run full-14, after the routed repair, with the spare groups in red](runs/kimbolton_route_small.png)
 
 ## Targets and results
 
-Figures come from run full-13: `make signoff` from a fresh clone of commit
-fcef36a, at eight threads (`runs/full_pass_13.rst`). A cell in bold misses
+Figures come from run full-14: `make signoff` from a fresh clone of commit
+9f26bbe, at eight threads (`runs/full_pass_14.rst`). A cell in bold misses
 its target.
 
 | target (Statement of Work) | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at the slow corner with 5% OCV and 0.22 ns uncertainty | 137.5 MHz (7.2727 ns) | chip +0.051 ns; partition +0.209 ns; flat timing across both levels +0.018 ns | full-13, fcef36a |
-| hold, every mode and corner | 0 ns or more | partition +0.002 ns; chip **-0.221 ns** (removal from `rst_n` in scan mode) and **-0.027 ns** (hold from `adc_data[0]` in scan mode); flat timing **-0.265 ns** (scan mode, fast corner) | full-13, fcef36a |
-| clock edges at the typical corner | at most 150 ps | partition 47 ps; chip **515 ps** at the DAC flops | full-13, fcef36a |
-| loop latency, last ADC word at the pins to last DAC word | at most 96 core cycles | 92, on RTL, the synthesized and the final netlist (gatesim) | full-13, fcef36a |
-| all 256 loops updated in every dwell | 256 core cycles | 256 | full-13, fcef36a |
-| BIST pass on every macro, and a fault found | 8 of 8 | `BIST_RESULT` 0x300; each of 36 stuck bits on the read-data and BIST pins flags its macro in BIST, and each of 17 on the functional address and data pins is flagged at the pins by the production program, on RTL, the synthesized and the final netlists. No macro is enabled while `test_mode` is high over captures of one to eight cycles | full-13, fcef36a |
-| planned size | 31,000 cells (estimate) | 38,553 synthesized cells at `GAIN_WIDTH` 12 (14,011 in each `lane_pair`, 10,531 at the top), buffers and ties included | full-13, fcef36a |
-| outline | at most 4,353,734 um2 | 2,086.56 um square, 4,353,733 um2 | full-13, fcef36a |
-| scan chains | 4, within 10% of the mean | 1,216 flops each (0.00%), spares included; no flop but the synchronizers' off a chain; the scan shift simulation flushes all four on the final netlists | full-13, fcef36a |
-| static IR drop | 3% per rail (2% chip, 1% partition) | command on the workload: chip 0.359%, partition 0.103%; targets script, sum at a partition copy on the workload, 0.309% (VDD) and 0.250% (VSS) | full-13, fcef36a |
-| DRC and LVS, seal ring and fill | clean | both levels clean, fill density included | full-13, fcef36a |
-| macro paths, 0.3 ns setup slack | 0.3 ns | 0.393 ns worst (code SRAM read data), 0.425 ns at the science SRAM | full-13, fcef36a |
-| `spi_miso` load | at most the pad's table, 10 pF | **10.35 pF** (kit's pad tables, pending) | full-13, fcef36a |
-| coverage of the RTL | 90% of lines and branches | 100% and 100% at both levels | full-13, fcef36a |
-| mutants caught by the bench | 26 of 30, 14 of 20 in control logic | chip 27 of 30 and 18 of 20, partition 29 of 30 and 15 of 20 (the same survivors as release 1.3) | full-13, fcef36a |
-| power on the workload, typical corner | (reported) | chip 63.1 mW, partition 15.7 mW | full-13, fcef36a |
-| stricter antenna reading (sign-off notes on closing) | at most 220 | partition: no gate above 200; chip: **four gates over 220, worst 503.6** on Metal2 in the middle band and 420.3 and 254.8 at partition input gates of `u_pair0`, 229.7 at one of `u_pair1` (first attempt; release 1.3: 211.0) | full-13, fcef36a |
+| core clock, setup at the slow corner with 5% OCV and 0.22 ns uncertainty | 137.5 MHz (7.2727 ns) | chip +0.143 ns; partition +0.209 ns; flat timing across both levels +0.009 ns | full-14, 9f26bbe |
+| hold, every mode and corner | 0 ns or more | chip +0.092 ns; partition +0.002 ns; flat timing +0.043 ns (fast corner, every mode) | full-14, 9f26bbe |
+| clock edges at the typical corner | at most 150 ps | chip 99 ps; partition 47 ps | full-14, 9f26bbe |
+| loop latency, last ADC word at the pins to last DAC word | at most 96 core cycles | 92, on RTL, the synthesized and the final netlist (gatesim) | full-14, 9f26bbe |
+| all 256 loops updated in every dwell | 256 core cycles | 256 | full-14, 9f26bbe |
+| BIST pass on every macro, and a fault found | 8 of 8 | `BIST_RESULT` 0x300; each of 36 stuck bits on the read-data and BIST pins flags its macro in BIST, and each of 17 on the functional address and data pins is flagged at the pins by the production program, on RTL, the synthesized and the final netlists. No macro is enabled while `test_mode` is high over captures of one to eight cycles | full-14, 9f26bbe |
+| planned size | 31,000 cells (estimate) | 38,553 synthesized cells at `GAIN_WIDTH` 12 (14,011 in each `lane_pair`, 10,531 at the top), buffers and ties included | full-14, 9f26bbe |
+| outline | at most 4,353,734 um2 | 2,086.56 um square, 4,353,733 um2 | full-14, 9f26bbe |
+| scan chains | 4, within 10% of the mean | 1,216 flops each (0.00%), spares included; no flop but the synchronizers' off a chain; the scan shift simulation flushes all four on the final netlists | full-14, 9f26bbe |
+| static IR drop | 3% per rail (2% chip, 1% partition) | command on the workload: chip 0.352%, partition 0.103%; targets script, sum at a partition copy on the workload, 0.309% (VDD) and 0.250% (VSS) | full-14, 9f26bbe |
+| DRC and LVS, seal ring and fill | clean | both levels clean, fill density included | full-14, 9f26bbe |
+| macro paths, 0.3 ns setup slack | 0.3 ns | 0.409 ns worst (code SRAM read data), 0.416 ns at the science SRAM | full-14, 9f26bbe |
+| `spi_miso` load | at most the pad's table, 10 pF | **10.35 pF** (kit's pad tables, pending) | full-14, 9f26bbe |
+| coverage of the RTL | 90% of lines and branches | 100% and 100% at both levels | full-14, 9f26bbe |
+| mutants caught by the bench | 26 of 30, 14 of 20 in control logic | chip 27 of 30 and 18 of 20, partition 29 of 30 and 15 of 20 (the same survivors as release 1.3) | full-14, 9f26bbe |
+| power on the workload, typical corner | (reported) | chip 63.1 mW, partition 15.7 mW | full-14, 9f26bbe |
+| stricter antenna reading (sign-off notes on closing) | at most 220 | partition: no gate above 200; chip: **one gate at 232.3** on Metal2 in the middle band, and one at 202.3 (third attempt; full-13: four over 220, worst 503.6; release 1.3: 211.0) | full-14, 9f26bbe |
 
 ## Tools
 
@@ -121,8 +118,8 @@ fault, macro pin and production test check on the RTL and the synthesized
 netlists, `signoff run --early` on both levels, and `signoff run --only
 lock,design,bench,coverage,mutants` on both levels. Each of the project's own
 checks also runs once on a bad input from `tests/cases/`, where it must fail.
-The run ends with a line `N passed, M failed` and took 57 minutes at four
-threads beside a release run (commit fcef36a, 21 passed), longer than the
+The run ends with a line `N passed, M failed` and took 41 minutes at four
+threads beside a release run (commit 9f26bbe, 21 passed), longer than the
 twenty it aims at, because the fault bench is built three times.
 
 `make signoff` builds both levels from the checkout to GDS (about two hours on
@@ -158,21 +155,13 @@ layout), and `make handoff` ends the run.
 
 ## Open items
 
-- **The chip of release 2.0 is not signed off, and its timing is not
-  closed** (run full-13, `runs/full_pass_13.rst`). It misses removal from
-  `rst_n` into the ADC reset synchronizer in scan mode (-0.221 ns at the
-  fast corner) and hold from `adc_data[0]` in scan mode (-0.027 ns), a
-  clock edge of 515 ps at the DAC flops, four slew limits on a memory read
-  path, one clock leaf with nine loads, and the record of figures. Its
-  global placement is 7.5% longer than release 1.2's with or without the
-  spares, the code store's SPI side sits beside `u_mem_access` in the east
-  column, and the tree builder left level-5 buffers up to 1,320 um from
-  their loads. Release 1.3 (run full-12) stays the chip to use until a full
-  build closes.
-- **Stricter antenna reading at the chip** (first of three attempts): four
-  gates over 220, three of them partition input gates on nets that lost
-  release 1.3's chip-side diode, since the router's repair, judging them
-  with the abstract's figures, added none (`runs/full_pass_13.rst`).
+- **Stricter antenna reading at the chip** (three attempts, best figure
+  232.3): run full-13 found four gates over 220 (worst 503.6), a trial of
+  commit 7a6567b one (392.0), and run full-14 one, at 232.3 on Metal2 in
+  the middle band (`runs/full_pass_14.rst`). In the trial, the router's
+  antenna repair had put a Metal4 jumper between a partition input pin and
+  its chip-side diode. A later trial with the chip's antenna repair set to
+  diodes only read 202.1 at worst; that setting is not part of release 2.0.
 - **`spi_miso` load.** `spi_miso` drives the board's 10 pF plus the pad's
   own 0.34 pF (10.35 pF), past the 10 pF end of the tables of every pad in
   the kit that can release the pin; the output-only pads reach further but
@@ -202,6 +191,6 @@ layout), and `make handoff` ends the run.
   that reason (`runs/full_pass_7.rst`).
 - `make signoff RELEASE=1.3` was checked up to its start (extraction, RTL
   sums, configurations); a whole build of it was not run in release 2.0.
-- CI takes about an hour at four threads, against the twenty minutes it
+- CI takes 40 to 60 minutes at four threads, against the twenty minutes it
   aims at, since the fault bench is built three times (RTL, synthesized
   netlists, one bad input).
