@@ -475,7 +475,7 @@ was reviewed like the first one, and four cases held.
        net. Every partition input has its own diode inside the partition,
        which the abstract's diffusion area carries. The stricter reading of
        run full-13's chip found three partition input gates over 220; since
-       commit 7a6567b each partition input has a chip-side diode as well
+       commit b161a3b each partition input has a chip-side diode as well
        (F6).
    * - R15
      - On RTL and synthesized netlists there are no chains, so captures there
@@ -555,7 +555,7 @@ chip in run full-14 (commit 9f26bbe).
        removal and hold, a 515 ps clock edge, four slew and one fanout miss,
        and a wire length 11% above release 1.3's.
      - major
-     - Commit 7a6567b (``runs/full_pass_14.rst``, Causes): the clock muxes'
+     - Commit b161a3b (``runs/full_pass_14.rst``, Causes): the clock muxes'
        ``clk`` inputs get taps of their own at the register mean in scan
        mode; registers that the tree builder left on trunk nets, crowded
        leaves or far from their leaf buffer move to a nearby leaf; the

@@ -326,7 +326,7 @@ without the SRAMs. A dash means that the stage did not produce the figure.
      - 0
      - 230,019
    * - trial-14
-     - 7a6567b
+     - b161a3b
      - ``kimbolton``
      - routed repair and final database (try 3), sign-off ``--only`` slack,
        clocks, electrical, placement and more, then ``--record``; try 2 to

@@ -27,7 +27,7 @@ Each was traced on run full-13's databases before any change.
 
    * - miss
      - cause
-     - fix (commit 7a6567b)
+     - fix (commit b161a3b)
    * - scan-mode removal and hold
      - The clock muxes' ``clk`` inputs were sinks of the tree builder, which
        hung the receiver's mux on a level-1 buffer across the die. In scan
@@ -68,12 +68,16 @@ Each was traced on run full-13's databases before any change.
        load diodes run again after repair at global routing and in each
        routed round.
 
+Commit b161a3b's message was edited once after it was made; the messages of
+commits 9f26bbe and 9a6421b name it by its first hash, 7a6567b, whose tree is
+the same.
+
 Trial build trial-14
 --------------------
 
 The trial ran the chip's stages from the clock tree on, stage by stage at
 eight threads, on a copy of run full-13's build (its partition, and the
-chip's synthesis, floorplan and placement, which 7a6567b does not change).
+chip's synthesis, floorplan and placement, which b161a3b does not change).
 Each failure below was fixed before the next try.
 
 .. list-table::

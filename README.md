@@ -19,7 +19,7 @@ accesses a macro; spare gates and spare flops are designed in at both
 levels; every SRAM address pin gets an antenna diode as a flow step; and the
 partition's abstract carries the antenna figures of its pins, which the
 chip's antenna repair reads (`runs/full_pass_13.rst`). The first full build,
-run full-13, did not close the chip; commit 7a6567b fixed the chip's flow
+run full-13, did not close the chip; commit b161a3b fixed the chip's flow
 (`runs/full_pass_14.rst`): the clock muxes get taps of their own for scan
 mode, registers that the tree builder left on trunk nets move to leaves,
 the routed repair counts slew and capacitance misses and swaps no pins, and
@@ -157,7 +157,7 @@ layout), and `make handoff` ends the run.
 
 - **Stricter antenna reading at the chip** (three attempts, best figure
   232.3): run full-13 found four gates over 220 (worst 503.6), a trial of
-  commit 7a6567b one (392.0), and run full-14 one, at 232.3 on Metal2 in
+  commit b161a3b one (392.0), and run full-14 one, at 232.3 on Metal2 in
   the middle band (`runs/full_pass_14.rst`). In the trial, the router's
   antenna repair had put a Metal4 jumper between a partition input pin and
   its chip-side diode. A later trial with the chip's antenna repair set to
