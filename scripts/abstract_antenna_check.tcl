@@ -109,7 +109,7 @@ foreach inst [$block getInsts] {
   dict set existing [$inst getName] 1
 }
 
-repair_antennas -iterations 5 -ratio_margin 30
+repair_antennas -iterations 5 -ratio_margin 30 {*}[antenna_repair_options]
 
 set added [dict create]
 foreach inst [$block getInsts] {

@@ -81,6 +81,14 @@ set cell_padding 1
 # as in the partition.
 set upper_layer_adjustment 0.12
 
+# ANTENNA REPAIR
+# Diodes only, no jumpers. In a trial of release 2.0 the router's repair put
+# a Metal4 jumper between the partition input bist_addr[3] and its chip-side
+# diode, so that on Metal3 the partition's gate saw its pin's wire without
+# the diode, and the stricter antenna reading gave 392.0. With diodes only,
+# a trial on the same build read 202.1 at worst (limit 220).
+set antenna_repair_options {-diode_only}
+
 # ROUTED REPAIR
 # The flow margins on SRAM paths and partition inputs count against this.
 set eco_setup_target 0.05

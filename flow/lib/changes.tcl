@@ -118,7 +118,7 @@ proc route_changes {initial label} {
   set route_options [list -output_drc $::build/reports/${label}_drc.rpt -drc_report_iter_step 10 -verbose 1]
   detailed_route {*}$route_options
   for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
-    repair_antennas -ratio_margin 10
+    repair_antennas -ratio_margin 10 {*}[antenna_repair_options]
     detailed_route {*}$route_options
   }
   check_antennas -report_file $::build/reports/${label}_antennas.txt

@@ -82,7 +82,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repair_final.rpt
 
 # ANTENNAS
-repair_antennas -iterations 5 -ratio_margin 30
+repair_antennas -iterations 5 -ratio_margin 30 {*}[antenna_repair_options]
 check_placement -verbose
 check_antennas -report_file $build/reports/grt_antennas.txt
 

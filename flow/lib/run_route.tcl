@@ -18,7 +18,7 @@ detailed_route {*}$route_options
 # A net that the router took up a layer late can break the ratio again, so
 # diodes are added and the router runs again, up to three times.
 for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
-  repair_antennas -ratio_margin 10
+  repair_antennas -ratio_margin 10 {*}[antenna_repair_options]
   detailed_route {*}$route_options
 }
 check_antennas -report_file $build/reports/route_antennas.txt

@@ -96,6 +96,15 @@ proc make_signal_tracks {} {
 # are reached through it. The layers above keep 15%, or a level's own
 # upper_layer_adjustment. The setting is made only before global routing,
 # because the placer reads it too and inflates cells with it.
+# Options of every antenna repair: a level may list its own
+# (antenna_repair_options), such as -diode_only.
+proc antenna_repair_options {} {
+  if {[info exists ::antenna_repair_options]} {
+    return $::antenna_repair_options
+  }
+  return {}
+}
+
 proc set_routing_adjustments {} {
   set upper 0.15
   if {[info exists ::upper_layer_adjustment]} {
