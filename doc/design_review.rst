@@ -502,8 +502,9 @@ Release 2.0 changes
 -------------------
 
 Release 1.3 listed what an ECO could not fix. Release 2.0 takes those items
-into the RTL and one full build (run full-13, commit fcef36a), and closes the
-chip in run full-14 (commit 9f26bbe).
+into the RTL and one full build (run full-13, commit fcef36a), closes the
+chip in run full-14 (commit 9f26bbe), and its antenna reading in run full-15
+(commit 9a6421b).
 
 .. list-table::
    :header-rows: 1
@@ -564,7 +565,9 @@ chip in run full-14 (commit 9f26bbe).
        rebuffer chains out first, allows five rounds and swaps no pins.
      - Run full-14 (commit 9f26bbe): the chip is SIGNOFF OPEN with only
        ``spi_miso`` open; setup +0.143 ns, hold +0.092 ns in every mode,
-       clock edges 99 ps, flat timing +0.009 and +0.043 ns.
+       clock edges 99 ps, flat timing +0.009 and +0.043 ns. Run full-15
+       (commit 9a6421b): the same, with setup +0.135 ns and hold
+       +0.077 ns.
    * - F6
      - The stricter antenna reading found gates over 220 at the chip in
        run full-13 (worst 503.6), three of them partition input gates.
@@ -575,5 +578,5 @@ chip in run full-14 (commit 9f26bbe).
        ``u_pair0/bist_addr[3]``, where the router's antenna repair put a
        Metal4 jumper between the pin and its chip-side diode. Run full-14
        (third attempt): one gate over 220, 232.3 on Metal2 in the middle
-       band; open, listed. A later trial with diodes only read 202.1
-       (``runs/full_pass_14.rst``).
+       band. Commit 9a6421b repairs the chip's antennas with diodes only:
+       run full-15 passes it, two gates over 200 and none over 220, worst 202.1 (``runs/full_pass_14.rst``).

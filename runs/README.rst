@@ -351,13 +351,34 @@ without the SRAMs. A dash means that the stage did not produce the figure.
      - 9f26bbe
      - ``kimbolton``
      - GDS with seal ring and fill, full sign-off, OPEN (``spi_miso``; byte
-       for byte trial-14's DEF); release 2.0
+       for byte trial-14's DEF)
      - +0.143 (flat timing +0.009)
      - 0
      - +0.092 (flat timing +0.043)
      - 0
      - 0
      - 232,105
+   * - full-15
+     - 9a6421b
+     - ``lane_pair``
+     - GDS, full sign-off, PASS (byte for byte run full-13's DEF)
+     - +0.209
+     - 0
+     - +0.002
+     - 0
+     - 0
+     - 254,992
+   * - full-15
+     - 9a6421b
+     - ``kimbolton``
+     - GDS with seal ring and fill, full sign-off, OPEN (``spi_miso``);
+       antenna repair with diodes only; release 2.0
+     - +0.135 (flat timing +0.017)
+     - 0
+     - +0.077 (flat timing +0.043)
+     - 0
+     - 0
+     - 232,666
 
 Run place-1 (commit a23ea22) gave the same timing and areas within 40 um2,
 but its partition had the scan stitching fault of ``scan_sim_1.rst``. Run
@@ -460,9 +481,9 @@ named.
 
 - ``full_pass_14.rst``: the chip's closure in release 2.0, the causes of run
   full-13's misses, the trial build trial-14 with each try's failure and
-  fix, the release run full-14 and the stricter antenna reading's three
-  attempts.
+  fix, run full-14, the stricter antenna reading's attempts, and the
+  release run full-15 with the chip's antenna repair set to diodes only.
 
 Trial-14 ran the chip's stages from the clock tree on, at eight threads, on
-a copy of run full-13's build. Run full-14 was made like run full-3, from a
-fresh clone of the commit named.
+a copy of run full-13's build. Runs full-14 and full-15 were made like run
+full-3, each from a fresh clone of the commit named.

@@ -1,5 +1,5 @@
-Release 2.0: chip closure, trial-14 and run full-14
-===================================================
+Release 2.0: chip closure, trial-14, runs full-14 and full-15
+=============================================================
 
 Run full-13 (commit fcef36a) signed off the partition but not the chip
 (``full_pass_13.rst``, The chip). Its failures, at the sign-off command:
@@ -246,5 +246,57 @@ same clock tree database with the chip's antenna repair set to diodes only
 (``-diode_only``), routed and repaired to +0.135 ns setup and +0.077 ns hold
 (sign-off ``--only`` slack, clocks, electrical, placement and routing
 passed, electrical open only on ``spi_miso``), and its GDS read 202.1 at
-worst: two gates over 200 and none over 220. That setting is not in release
-2.0's commit.
+worst: two gates over 200 and none over 220. Commit 9a6421b makes it the
+chip's setting (``antenna_repair_options`` in its setup; the partition's
+repair is unchanged), and run full-15 is release 2.0's run.
+
+Run full-15
+-----------
+
+One ``make signoff`` from a fresh clone of commit 9a6421b with an empty build
+link, at eight threads, started 21:17 UTC and ended 23:27: every step
+passed (29 passed, 0 failed). The partition's final DEF is byte for byte run full-13's
+and run full-14's; the chip's is the diodes-only trial's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run full-14
+     - run full-15
+   * - ``lane_pair``
+     - SIGNOFF PASS
+     - SIGNOFF PASS (29 checks)
+   * - chip
+     - SIGNOFF OPEN, only ``spi_miso``
+     - SIGNOFF OPEN, only ``spi_miso`` (30 checks passed)
+   * - chip setup, slow corner
+     - +0.143 ns
+     - +0.135 ns (``u_mem_access.pair_reg`` to ``mem_rdata[14]_reg``)
+   * - chip hold and removal, every mode
+     - +0.092 ns
+     - +0.077 ns
+   * - chip clock edges, typical corner
+     - 99 ps
+     - 110 ps
+   * - flat timing, setup and hold
+     - +0.009 and +0.043 ns
+     - +0.017 and +0.043 ns
+   * - macro slack (0.3 ns margin)
+     - 0.409 ns
+     - 0.413 ns (code SRAM read data)
+   * - chip cell area, wire length
+     - 232,105 um2, 1.628e6 um
+     - 232,666 um2, 1.633e6 um
+   * - chip power on the workload, IR drop
+     - 63.1 mW, 0.352%
+     - 63.1 mW, 0.354%
+   * - stricter antenna reading, chip
+     - one gate over 220, 232.3
+     - PASS: two gates over 200, worst 202.1 (Metal3, north band)
+
+The record of figures (renewed on trial-14, commit 9f26bbe) holds in run
+full-15: hold 0.077 against 0.092 ns, setup 0.135 against 0.143 ns, cell
+area and wire length within 0.3%. Every own check passed, each on its bad
+input as well, as in run full-14. CI (``.ci/run``, four threads) passed 21
+of 21 on commit 9a6421b in 46 minutes beside the run.

@@ -10,7 +10,7 @@ two PI lanes with their gain and integrator SRAMs and is placed twice. The chip
 has eight SRAM macros, a BIST controller, an SPI register port, a science
 stream and a 64-pad ring.
 
-**Status: release 2.0 (commit 9f26bbe, run full-14). The partition is
+**Status: release 2.0 (commit 9a6421b, run full-15). The partition is
 signed off; the chip is open only on the `spi_miso` row of
 `signoff/pending`.** Release 2.0 takes release 1.3's ECO into the RTL and
 rebuilds both levels whole: every SRAM enable is held low while `test_mode`
@@ -23,41 +23,43 @@ run full-13, did not close the chip; commit b161a3b fixed the chip's flow
 (`runs/full_pass_14.rst`): the clock muxes get taps of their own for scan
 mode, registers that the tree builder left on trunk nets move to leaves,
 the routed repair counts slew and capacitance misses and swaps no pins, and
-the chip-side diodes at the partition inputs are back. Run full-14 is one
-`make signoff` from a fresh clone of commit 9f26bbe at eight threads: 28
-steps passed and one failed, the stricter antenna reading at the chip (one
-gate at 232.3 against 220, the third attempt). The partition `lane_pair`
-ends SIGNOFF PASS and the chip SIGNOFF OPEN, with only `spi_miso` open. The
-final DEF files are byte for byte those of the trial builds before the run
-(run full-13's partition, and trial-14's chip).
+the chip-side diodes at the partition inputs are back. Run full-14 (commit
+9f26bbe) closed the chip but for one gate of the stricter antenna reading,
+and commit 9a6421b gives the chip's antenna repair diodes only. Run full-15
+is one `make signoff` from a fresh clone of commit 9a6421b at eight
+threads: every step passed. The partition `lane_pair` ends SIGNOFF PASS and
+the chip SIGNOFF OPEN, with only `spi_miso` open; the stricter antenna
+reading passes at both levels. The final DEF files are byte for byte those
+of the builds before the run (run full-13's partition, and the chip's trial
+with diodes only).
 
-![Chip of release 2.0, run full-14, after the routed repair, with the spare groups in red](runs/kimbolton_route_small.png)
+![Chip of release 2.0, run full-15, after the routed repair, with the spare groups in red](runs/kimbolton_route_small.png)
 
 ## Targets and results
 
-Figures come from run full-14: `make signoff` from a fresh clone of commit
-9f26bbe, at eight threads (`runs/full_pass_14.rst`). A cell in bold misses
+Figures come from run full-15: `make signoff` from a fresh clone of commit
+9a6421b, at eight threads (`runs/full_pass_14.rst`). A cell in bold misses
 its target.
 
 | target (Statement of Work) | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at the slow corner with 5% OCV and 0.22 ns uncertainty | 137.5 MHz (7.2727 ns) | chip +0.143 ns; partition +0.209 ns; flat timing across both levels +0.009 ns | full-14, 9f26bbe |
-| hold, every mode and corner | 0 ns or more | chip +0.092 ns; partition +0.002 ns; flat timing +0.043 ns (fast corner, every mode) | full-14, 9f26bbe |
-| clock edges at the typical corner | at most 150 ps | chip 99 ps; partition 47 ps | full-14, 9f26bbe |
-| loop latency, last ADC word at the pins to last DAC word | at most 96 core cycles | 92, on RTL, the synthesized and the final netlist (gatesim) | full-14, 9f26bbe |
-| all 256 loops updated in every dwell | 256 core cycles | 256 | full-14, 9f26bbe |
-| BIST pass on every macro, and a fault found | 8 of 8 | `BIST_RESULT` 0x300; each of 36 stuck bits on the read-data and BIST pins flags its macro in BIST, and each of 17 on the functional address and data pins is flagged at the pins by the production program, on RTL, the synthesized and the final netlists. No macro is enabled while `test_mode` is high over captures of one to eight cycles | full-14, 9f26bbe |
-| planned size | 31,000 cells (estimate) | 38,553 synthesized cells at `GAIN_WIDTH` 12 (14,011 in each `lane_pair`, 10,531 at the top), buffers and ties included | full-14, 9f26bbe |
-| outline | at most 4,353,734 um2 | 2,086.56 um square, 4,353,733 um2 | full-14, 9f26bbe |
-| scan chains | 4, within 10% of the mean | 1,216 flops each (0.00%), spares included; no flop but the synchronizers' off a chain; the scan shift simulation flushes all four on the final netlists | full-14, 9f26bbe |
-| static IR drop | 3% per rail (2% chip, 1% partition) | command on the workload: chip 0.352%, partition 0.103%; targets script, sum at a partition copy on the workload, 0.309% (VDD) and 0.250% (VSS) | full-14, 9f26bbe |
-| DRC and LVS, seal ring and fill | clean | both levels clean, fill density included | full-14, 9f26bbe |
-| macro paths, 0.3 ns setup slack | 0.3 ns | 0.409 ns worst (code SRAM read data), 0.416 ns at the science SRAM | full-14, 9f26bbe |
-| `spi_miso` load | at most the pad's table, 10 pF | **10.35 pF** (kit's pad tables, pending) | full-14, 9f26bbe |
-| coverage of the RTL | 90% of lines and branches | 100% and 100% at both levels | full-14, 9f26bbe |
-| mutants caught by the bench | 26 of 30, 14 of 20 in control logic | chip 27 of 30 and 18 of 20, partition 29 of 30 and 15 of 20 (the same survivors as release 1.3) | full-14, 9f26bbe |
-| power on the workload, typical corner | (reported) | chip 63.1 mW, partition 15.7 mW | full-14, 9f26bbe |
-| stricter antenna reading (sign-off notes on closing) | at most 220 | partition: no gate above 200; chip: **one gate at 232.3** on Metal2 in the middle band, and one at 202.3 (third attempt; full-13: four over 220, worst 503.6; release 1.3: 211.0) | full-14, 9f26bbe |
+| core clock, setup at the slow corner with 5% OCV and 0.22 ns uncertainty | 137.5 MHz (7.2727 ns) | chip +0.135 ns; partition +0.209 ns; flat timing across both levels +0.017 ns | full-15, 9a6421b |
+| hold, every mode and corner | 0 ns or more | chip +0.077 ns; partition +0.002 ns; flat timing +0.043 ns (fast corner, every mode) | full-15, 9a6421b |
+| clock edges at the typical corner | at most 150 ps | chip 110 ps; partition 47 ps | full-15, 9a6421b |
+| loop latency, last ADC word at the pins to last DAC word | at most 96 core cycles | 92, on RTL, the synthesized and the final netlist (gatesim) | full-15, 9a6421b |
+| all 256 loops updated in every dwell | 256 core cycles | 256 | full-15, 9a6421b |
+| BIST pass on every macro, and a fault found | 8 of 8 | `BIST_RESULT` 0x300; each of 36 stuck bits on the read-data and BIST pins flags its macro in BIST, and each of 17 on the functional address and data pins is flagged at the pins by the production program, on RTL, the synthesized and the final netlists. No macro is enabled while `test_mode` is high over captures of one to eight cycles | full-15, 9a6421b |
+| planned size | 31,000 cells (estimate) | 38,553 synthesized cells at `GAIN_WIDTH` 12 (14,011 in each `lane_pair`, 10,531 at the top), buffers and ties included | full-15, 9a6421b |
+| outline | at most 4,353,734 um2 | 2,086.56 um square, 4,353,733 um2 | full-15, 9a6421b |
+| scan chains | 4, within 10% of the mean | 1,216 flops each (0.00%), spares included; no flop but the synchronizers' off a chain; the scan shift simulation flushes all four on the final netlists | full-15, 9a6421b |
+| static IR drop | 3% per rail (2% chip, 1% partition) | command on the workload: chip 0.354%, partition 0.103%; targets script, sum at a partition copy on the workload, 0.309% (VDD) and 0.250% (VSS) | full-15, 9a6421b |
+| DRC and LVS, seal ring and fill | clean | both levels clean, fill density included | full-15, 9a6421b |
+| macro paths, 0.3 ns setup slack | 0.3 ns | 0.413 ns worst (code SRAM read data), 0.449 ns at the science SRAM | full-15, 9a6421b |
+| `spi_miso` load | at most the pad's table, 10 pF | **10.35 pF** (kit's pad tables, pending) | full-15, 9a6421b |
+| coverage of the RTL | 90% of lines and branches | 100% and 100% at both levels | full-15, 9a6421b |
+| mutants caught by the bench | 26 of 30, 14 of 20 in control logic | chip 27 of 30 and 18 of 20, partition 29 of 30 and 15 of 20 (the same survivors as release 1.3) | full-15, 9a6421b |
+| power on the workload, typical corner | (reported) | chip 63.1 mW, partition 15.7 mW | full-15, 9a6421b |
+| stricter antenna reading (sign-off notes on closing) | at most 220 | partition: no gate above 200; chip: two over 200, worst 202.1 (full-14: 232.3 with jumpers in the chip's repair; full-13: 503.6; release 1.3: 211.0) | full-15, 9a6421b |
 
 ## Tools
 
@@ -118,8 +120,8 @@ fault, macro pin and production test check on the RTL and the synthesized
 netlists, `signoff run --early` on both levels, and `signoff run --only
 lock,design,bench,coverage,mutants` on both levels. Each of the project's own
 checks also runs once on a bad input from `tests/cases/`, where it must fail.
-The run ends with a line `N passed, M failed` and took 41 minutes at four
-threads beside a release run (commit 9f26bbe, 21 passed), longer than the
+The run ends with a line `N passed, M failed` and took 46 minutes at four
+threads beside a release run (commit 9a6421b, 21 passed), longer than the
 twenty it aims at, because the fault bench is built three times.
 
 `make signoff` builds both levels from the checkout to GDS (about two hours on
@@ -155,13 +157,6 @@ layout), and `make handoff` ends the run.
 
 ## Open items
 
-- **Stricter antenna reading at the chip** (three attempts, best figure
-  232.3): run full-13 found four gates over 220 (worst 503.6), a trial of
-  commit b161a3b one (392.0), and run full-14 one, at 232.3 on Metal2 in
-  the middle band (`runs/full_pass_14.rst`). In the trial, the router's
-  antenna repair had put a Metal4 jumper between a partition input pin and
-  its chip-side diode. A later trial with the chip's antenna repair set to
-  diodes only read 202.1 at worst; that setting is not part of release 2.0.
 - **`spi_miso` load.** `spi_miso` drives the board's 10 pF plus the pad's
   own 0.34 pF (10.35 pF), past the 10 pF end of the tables of every pad in
   the kit that can release the pin; the output-only pads reach further but
