@@ -175,7 +175,14 @@ layout), and `make handoff` ends the run.
   OpenROAD's antenna check reads only a block pin's gate and diffusion
   areas, so the partition's own wire from a pin to its gates is never added
   to the chip's wire on that net. Every partition input has a diode inside
-  the partition, which the abstract's diffusion area carries.
+  the partition, which the abstract's diffusion area carries, and since
+  commit b161a3b one beside its pin on the chip's side as well.
+- The chip's wire length (1.633e6 um in run full-15) is 10% above release
+  1.3's: its global placement is 7% longer than release 1.2's with or
+  without the spares, and the code store's SPI side sits beside
+  `u_mem_access` in the east column, so memory read paths run round a
+  partition. The worst setup path (+0.135 ns) is one of them. This was
+  traced but not changed (`runs/full_pass_13.rst`, The chip).
 - The production program checks one address bit of each macro and every
   write-data bit stuck at 1; it does not check write-data bits stuck at 0 on
   the science SRAM's upper half, the gain bits that the access interface
