@@ -11,12 +11,13 @@ CLOCK_PERIOD_NS := 7.2727
 BUILD := build
 
 # RELEASES
-# Release 2.0 is built whole from this checkout's RTL and scripts.
-# RELEASE=1.3 builds and signs off release 1.3, an ECO on release 1.2, from
-# its own commit (eco/release_1.3).
-RELEASE ?= 2.0
-ifeq ($(filter $(RELEASE),2.0 1.3),)
-$(error RELEASE is 2.0 or 1.3)
+# Release 2.0 is built whole from this checkout's RTL and scripts, which are
+# frozen. Release 2.1, the default, is a metal-only ECO on it (eco/release_2.1
+# and scripts/eco.mk). RELEASE=1.3 builds and signs off release 1.3, an ECO
+# on release 1.2, from its own commit (eco/release_1.3).
+RELEASE ?= 2.1
+ifeq ($(filter $(RELEASE),2.1 2.0 1.3),)
+$(error RELEASE is 2.1, 2.0 or 1.3)
 endif
 RTL_READY :=
 FINAL_SOURCE := 5_2_eco
@@ -285,3 +286,4 @@ include scripts/handoff.mk
 include scripts/bench_checks.mk
 include scripts/io_budget.mk
 include scripts/antenna_checks.mk
+include scripts/eco.mk

@@ -7,73 +7,18 @@ mkdir -p build/signoff
 log_dir=build/signoff/all
 mkdir -p $log_dir
 
-passed=0
-failed=0
-names=()
+source scripts/signoff_steps.sh
 
-step() {
-    local name=$1
-    shift
-    local log=$log_dir/$name.log
-    local start=$SECONDS
-    if "$@" > "$log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS  $name ($((SECONDS - start)) s)"
-    else
-        failed=$((failed + 1))
-        names+=("$name")
-        echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
-        tail -15 "$log" | sed 's/^/      /'
-    fi
-    grep -h '^SIGNOFF ' "$log" | tail -1 | sed 's/^/      /'
-}
-
-# For a check run on a bad input: the step passes only if the command fails
-# with the check's own failure line.
-fails_with() {
-    local pattern=$1
-    shift
-    local output
-    if output=$("$@" 2>&1); then
-        echo "$output"
-        echo "the check passed on a bad input"
-        return 1
-    fi
-    echo "$output"
-    grep -q -- "$pattern" <<< "$output"
-}
-
-# For a check whose bad input must change the result: the step passes only
-# if the command succeeds and prints the expected line.
-passes_with() {
-    local text=$1
-    shift
-    local output
-    output=$("$@" 2>&1) || { echo "$output"; return 1; }
-    echo "$output"
-    grep -qF -- "$text" <<< "$output"
-}
-
-# A check run in the background earlier, whose status was saved.
-saved_result() {
-  cat "$log_dir/$1_run.log"
-  return "$(cat "$log_dir/$1_run.status" 2>/dev/null || echo 1)"
-}
-
-# A check started in the background earlier: its exit status and log.
-wait_for() {
-  local status=0
-  wait "$1" || status=$?
-  cat "$2"
-  return $status
-}
-
-# RELEASE 1.3
-# An earlier release is built and signed off from its own commit.
-release=${RELEASE:-2.0}
-if [ "$release" = 1.3 ]; then
-  exec scripts/release_tree.sh build 1.3
-fi
+# RELEASES
+# Release 2.1, the default, is an ECO on release 2.0 with a script of its
+# own. An earlier release is built and signed off from its own commit.
+release=${RELEASE:-2.1}
+case $release in
+  2.1) exec scripts/signoff_eco.sh ;;
+  1.3) exec scripts/release_tree.sh build 1.3 ;;
+  2.0) ;;
+  *) echo "unknown release $release"; exit 2 ;;
+esac
 
 # BENCH CHECKS ON BAD RTL
 # They need no layout, so they run one after another beside it, each into a

@@ -50,5 +50,6 @@ grep '^ECO:' $work/splice.log
 # FINAL DATABASE AND EXTRACTION
 INPUT=$work/spliced.odb OUTPUT=$out/6_final.odb \
   openroad -threads "$THREADS" -exit $here/final.tcl > $work/final.log 2>&1 || { tail -5 $work/final.log; fail "final"; }
-echo "$spare" > $out/eco_spare.txt
+sed -n 's/^ECO: cells used: //p' $work/attempt_$attempt.edit.log > $out/eco_cells.txt
+[ -s $out/eco_cells.txt ] || fail "no cells named in the edit log"
 grep "^kimbolton *final" $work/final.log || fail "no final record line"

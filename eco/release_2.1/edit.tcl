@@ -166,6 +166,7 @@ proc reconnect {inst pin net} {
 }
 
 set used [expr {$form eq "mux" ? [list ${group}_mux2_1] : [list ${group}_inv_2 ${group}_nor2_2]}]
+puts "ECO: cells used: $used"
 foreach name $used {
   [$block findInst $name] setDoNotTouch 0
 }
