@@ -382,8 +382,8 @@ ignored. Addresses not listed read 0.
    * - 0x00
      - ``ID``
      - R
-     - 0x4B434D01
-     - chip identifier
+     - by revision
+     - bits 31:8 are 0x4B434D. Bits 7:0 give the mask revision (Chip revision)
    * - 0x01
      - ``CONTROL``
      - RW
@@ -517,6 +517,33 @@ memory.
      - ``{s, f}``. Read only, a write completes and changes nothing
 
 ``GAIN_WIDTH`` is 12, set by the first synthesis (Kimbolton-CDM architecture plan, Levels and units).
+
+Chip revision
+~~~~~~~~~~~~~
+
+``ID`` tells mask revisions apart. Bits 31:8 never change, and bits 7:0 are
+the revision. Every later mask change, an ECO in metal alone included, gives
+``ID`` a value that no earlier revision reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - ``ID``
+     - change that the revision marks
+   * - 1.0 to 2.0
+     - 0x4B434D01
+     - none. These releases changed what is seen at the pins (SRAMs idle in
+       test mode, the ``frame_sync`` level at reset) without a new value
+   * - 2.1
+     - 0x4B434D03
+     - the revision itself, made in metal on release 2.0's layout
+
+The 2.1 value sets bit 1 and keeps bit 0, because that is what the spare
+gates build most cheaply. Setting one bit changes the read logic of that bit
+alone, through one spare mux or a spare inverter and NOR gate. A value such
+as 0x02 would change bit 0 as well and take a second set of spares. A later
+revision may set or clear any of bits 7:0 as long as its value is new.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
