@@ -1,0 +1,20 @@
+PYTHON_EXE ?= python3
+BASE_GDS ?= $(BUILD)/kimbolton/6_final.gds
+ECO_GDS ?=
+ECO_LAYERS ?= Metal1 Via1 Metal2 Via2
+GDS_COMPARE_BAD = $(OWN_DIR)/gds_compare_bad
+
+# GDS COMPARISON
+# The ECO's GDS must equal the base on every layer outside ECO_LAYERS, fill
+# included. The bad input is a copy of the base made by
+# tests/cases/gds_fill_moved.py with one Activ fill square moved 0.5 um,
+# and the comparison must fail on Activ.
+gds-compare:
+	@test -n "$(ECO_GDS)" || { echo "GDS COMPARE FAIL no ECO_GDS given"; exit 1; }
+	$(PYTHON_EXE) scripts/gds_compare.py $(BASE_GDS) $(ECO_GDS) --exclude $(ECO_LAYERS)
+gds-compare-bad: tests/cases/gds_fill_moved.py
+	@mkdir -p $(GDS_COMPARE_BAD)
+	$(KLAYOUT) -zz -r $< -rd input=$(BASE_GDS) -rd output=$(GDS_COMPARE_BAD)/fill_moved.gds
+	status=0; $(PYTHON_EXE) scripts/gds_compare.py $(BASE_GDS) $(GDS_COMPARE_BAD)/fill_moved.gds \
+	  --exclude $(ECO_LAYERS) || status=$$?; rm -f $(GDS_COMPARE_BAD)/fill_moved.gds; exit $$status
+.PHONY: gds-compare gds-compare-bad
