@@ -287,3 +287,4 @@ include scripts/bench_checks.mk
 include scripts/io_budget.mk
 include scripts/antenna_checks.mk
 include scripts/eco.mk
+include scripts/eco_checks.mk

@@ -13,6 +13,8 @@ ECO_TREE := $(ECO_OUT)/tree
 ECO_BUILD := $(ECO_OUT)/build
 ECO_BASE_THREADS := $(shell sed -n 's/^# threads //p' $(ECO_DIR)/base.sha256)
 ECO_LAYERS := Metal1 Via1 Metal2 Via2 Metal3
+ECO_DEF := $(ECO_BUILD)/kimbolton/6_final.def
+ECO_GDS := $(ECO_BUILD)/kimbolton/6_final.gds
 ECO_SCRIPTS := $(addprefix $(ECO_DIR)/,eco.sh edit.tcl route.tcl def_wiring.py splice.py final.tcl)
 
 eco-base-check:
