@@ -8,6 +8,93 @@ copy of the checkout, a script on the frozen routed database, and its own
 sign-off configuration with the same limits, a ``[frozen]`` table and its own
 targets.
 
+Release 2.1
+-----------
+
+Release 2.1 gives ``ID`` its revision field (0x4B434D03, Kimbolton-CDM
+interface specification, Chip revision) by a metal-only ECO on release 2.0's
+final chip database. The partition is not touched. Every cell, the outline,
+the pins and the clock tree are release 2.0's, and so is every layer from
+Via3 up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``rtl.patch``
+     - the RTL, model and bench change, applied by ``scripts/eco_tree.sh``
+       with no fuzz to a copy of the checkout
+   * - ``base.sha256``
+     - the sums of run full-15's final DEF files at both levels, and the
+       thread count of that run
+   * - ``eco.sh``
+     - the ECO stage, run by ``make eco-layout``
+   * - ``edit.tcl``
+     - finds the ID address decode and the read-data bit by structure, picks
+       the nearest free spare group and reconnects its gates
+   * - ``def_wiring.py``
+     - turns every routed net but the changed ones into special wiring, so
+       that the router holds it as it stands, and reads routed wiring back
+   * - ``route.tcl``
+     - routes the changed nets on Metal1 to Metal3 in a session read from
+       that DEF
+   * - ``splice.py``
+     - writes the routed wiring of the changed nets into the edited database
+   * - ``final.tcl``
+     - the final database, netlist, DEF and extraction, as the frozen flow's
+       final stage writes them, without placing fill cells again
+   * - ``paths.tcl``
+     - the paths through the new gates, in every mode at both corners
+   * - ``kimbolton.toml``
+     - the chip's sign-off configuration for 2.1
+
+The change
+~~~~~~~~~~
+
+``read_data[1]`` of ``reg_file`` loads through an o21ai whose A2 input is
+the inverted read value of bit 1. Synthesis built ``request_address == 0``
+for the ID bits that read 1, so the ECO takes that decode and makes A2 read
+NOT(value OR select). The nearest spare group does it with its mux (the
+tie-low A1 input selected on the ID address), or else with its inverter and
+NOR gate. Groups are tried by distance to the three pins that the change
+joins. A form whose pins the router cannot reach without a short against a
+held wire is passed over, since no other net may move.
+
+On release 2.0's layout the nearest group is ``spare_11``, about 120 um above the
+read-data logic. Its mux output lies under a Metal2 wire of another net, so
+the router gave a short there, and the ECO uses the group's ``inv_2`` and
+``nor2_2``. Five nets are routed again: the inverted read value, the ID
+decode, the spare group's tie-low net (which loses two loads) and the two
+new nets.
+
+Masks
+~~~~~
+
+The changed nets are routed on Metal2 and Metal3 with Metal1 and Via1 at
+the pins, so the ECO changes five masks: Metal1, Via1, Metal2, Via2 and
+Metal3. The database holds no fill, so ``scripts/eco_gds.sh`` takes every
+other layer from release 2.0's final GDS, streams the ECO's DEF for these
+five, and fills only Metal1 to Metal3 again with the kit's metal filler and
+``scripts/gap_fill.py``. ``scripts/gds_compare.py`` then compares the two
+GDS files cell by cell on every layer outside the five and must find no
+difference. Its bad input is a copy of release 2.0's GDS with one Activ fill
+square moved by ``tests/cases/gds_fill_moved.py``.
+
+Build and sign-off
+~~~~~~~~~~~~~~~~~~
+
+``make signoff`` (``scripts/signoff_eco.sh``) builds release 2.0 from the
+head at the thread count in ``base.sha256`` and stops the ECO unless both
+final DEF files match the sums. It then makes the patched copy in
+``build/release_2.1/tree``, whose build folder holds the partition as built,
+the patched RTL's synthesis (for ``equiv``) and the ECO's database and GDS.
+The partition is signed off again in the copy, since the chip's ``levels``
+check compares its report with the patched RTL, and the chip with
+``kimbolton.toml`` here. The copy has no lock beside it, so the lock is
+judged at the checkout's root in the same run. Every own check then runs in
+the copy on the 2.1 databases.
+
 Release 1.3 was such an ECO on release 1.2's routed layout, written before
 this rule, inside its own commit. ``release_1.3`` keeps what builds it again:
 
