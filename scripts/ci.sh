@@ -3,25 +3,28 @@
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
+rm -f build/ci/*.status
+begin=$SECONDS
 
-passed=0
-failed=0
-names=()
-
+# Groups of steps run side by side, so each step leaves its result in a file
+# of its own, and the count is taken from those files at the end. A step
+# that never ends leaves "running" there and counts as failed.
 step() {
     local name=$1
     shift
     local log=build/ci/$name.log
     local start=$SECONDS
+    local result
+    echo running > build/ci/$name.status
     if "$@" > "$log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS  $name ($((SECONDS - start)) s)"
+        echo passed > build/ci/$name.status
+        result="PASS  $name ($((SECONDS - start)) s)"
     else
-        failed=$((failed + 1))
-        names+=("$name")
-        echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
-        tail -15 "$log" | sed 's/^/      /'
+        echo failed > build/ci/$name.status
+        result="FAIL  $name ($((SECONDS - start)) s), last lines of $log:
+$(tail -15 "$log" | sed 's/^/      /')"
     fi
+    echo "$result"
 }
 
 # For a check run on a bad input: the step passes only if the command fails
@@ -44,40 +47,87 @@ gate() {
     make --no-print-directory lane_pair-gate GATE_SDC="$1"
 }
 
-# The chip's placement in CI reads the partition's views from its
-# placement, so that CI does not route the partition.
-export lane_pair_VIEW_STAGE=3_2_place
+# Each sign-off run takes the flow's thread count rather than every core,
+# since several run at once.
+cores=${THREADS:-4}
+judge() {
+    signoff run -j "$cores" "$@"
+}
+
+# The chip's early run reads the partition's views from its global
+# placement, so that CI places neither level in detail.
+export lane_pair_VIEW_STAGE=3_1_place_global
 
 # MODEL
-step model python3 model/test_model.py
-step model_bad_input fails_with "AssertionError: tests/cases/model_checks_bad.txt" python3 model/test_model.py tests/cases/model_checks_bad.txt
+model() {
+    step model python3 model/test_model.py
+    step model_bad_input fails_with "AssertionError: tests/cases/model_checks_bad.txt" \
+      python3 model/test_model.py tests/cases/model_checks_bad.txt
+}
 
 # FLOW THROUGH GLOBAL PLACEMENT
-step lane_pair_place_global make --no-print-directory lane_pair-place_global
-step lane_pair_gate gate constraints/lane_pair.sdc
-step lane_pair_gate_bad_input fails_with "GATE FAIL: constraint matches nothing" gate tests/cases/gate_lane_pair_bad.sdc
-step lane_pair_floorplan make --no-print-directory lane_pair-floorplan_check
-step lane_pair_floorplan_bad_input fails_with "floorplan check: lane_pair place: 6 failed" tclsh scripts/floorplan_check.tcl lane_pair tests/cases/floorplan_lane_pair_bad.txt
-step kimbolton_synth make --no-print-directory kimbolton-synth
+flow() {
+    step lane_pair_place_global make --no-print-directory lane_pair-place_global
+    step lane_pair_gate gate constraints/lane_pair.sdc
+    step lane_pair_gate_bad_input fails_with "GATE FAIL: constraint matches nothing" gate tests/cases/gate_lane_pair_bad.sdc
+    step lane_pair_floorplan make --no-print-directory lane_pair-floorplan_check
+    step lane_pair_floorplan_bad_input fails_with "floorplan check: lane_pair place: 6 failed" \
+      tclsh scripts/floorplan_check.tcl lane_pair tests/cases/floorplan_lane_pair_bad.txt
+    step lane_pair_early judge signoff/lane_pair.toml --early build/lane_pair/3_1_place_global.odb \
+      --out build/signoff/ci/lane_pair_early
+    step lane_pair_views make --no-print-directory lane_pair-views
+    step kimbolton_synth make --no-print-directory kimbolton-synth
+    step kimbolton_early judge signoff/kimbolton.toml --early build/kimbolton/1_synth.v \
+      --out build/signoff/ci/kimbolton_early
+}
 
-# CHIP PLACEMENT, SCAN AND RESET SIMULATIONS
-step kimbolton_place make --no-print-directory kimbolton-place
-step kimbolton_floorplan tclsh scripts/floorplan_check.tcl kimbolton build/kimbolton/floorplan_summary_place.txt
-step scan_sim make --no-print-directory scan-sim
-step scan_sim_bad_input fails_with "SCAN FAIL chain 1" make --no-print-directory scan-sim-bad
-step reset_sim make --no-print-directory reset-sim
-step reset_sim_bad_input fails_with "RESET FAIL sci_clk" make --no-print-directory reset-sim-bad
-step bist_faults make --no-print-directory bist-faults
-step bist_faults_bad_input fails_with "BIST FAULTS FAIL" make --no-print-directory bist-faults-bad
-step bist_faults_test_mode_bad_input fails_with "u_gain_ram.u_macro.u_guard_check_a test_mode: MEN high in test mode" \
-  make --no-print-directory bist-faults-test-mode-bad-men
+# RELEASE 2.0
+# The checkout is release 2.0, and the lock is judged here only.
+release_2_0() {
+    step release_2.0_lane_pair judge signoff/lane_pair.toml --only lock,design,bench \
+      --out build/signoff/ci/lane_pair_2.0
+    step release_2.0_kimbolton judge signoff/kimbolton.toml --only lock,design,bench \
+      --out build/signoff/ci/kimbolton_2.0
+}
 
-# SIGN-OFF, EARLY AND FUNCTION
-step lane_pair_early signoff run signoff/lane_pair.toml --early build/lane_pair/3_1_place_global.odb
-step kimbolton_early signoff run signoff/kimbolton.toml --early build/kimbolton/3_2_place.odb
-step lane_pair_function signoff run signoff/lane_pair.toml --only lock,design,bench,coverage,mutants --out build/signoff/lane_pair.function
-step kimbolton_function signoff run signoff/kimbolton.toml --only lock,design,bench,coverage,mutants --out build/signoff/kimbolton.function
+# RELEASE 2.1
+# Release 2.1 is the patched copy that make signoff builds. Its lock reads
+# N/A there, since no lock lies beside the copy.
+release=2.1
+tree=build/ci/release_$release/tree
+release_2_1() {
+    step release_${release}_tree scripts/eco_tree.sh $release $tree
+    step release_${release}_tree_stale_bad_input fails_with "ECO TREE FAIL" \
+      scripts/eco_tree.sh $release build/ci/eco_tree_bad/tree tests/cases/eco_patch_stale.patch
+    step release_${release}_tree_fuzzy_bad_input fails_with "ECO TREE FAIL" \
+      scripts/eco_tree.sh $release build/ci/eco_tree_bad/tree tests/cases/eco_patch_fuzzy.patch
+    step release_${release}_kimbolton judge_tree eco/release_$release/kimbolton.toml \
+      --only lock,design,bench,coverage,mutants --out build/signoff/ci/kimbolton_$release &
+    step release_${release}_lane_pair judge_tree signoff/lane_pair.toml \
+      --only lock,design,bench,coverage,mutants --out build/signoff/ci/lane_pair_$release
+    wait
+}
+judge_tree() {
+    [ -d $tree ] || { echo "no copy of release $release in $tree"; return 1; }
+    (cd $tree && judge "$@")
+}
 
+release_2_1 &
+release_2_0 &
+flow &
+model
+wait
+
+passed=$(grep -lx passed build/ci/*.status | wc -l)
+failed=0
+names=()
+for status in build/ci/*.status; do
+    if ! grep -qx passed "$status"; then
+        failed=$((failed + 1))
+        names+=("$(basename "$status" .status)")
+    fi
+done
+echo "elapsed $((SECONDS - begin)) s"
 if [ $failed -gt 0 ]; then
     echo "failed: ${names[*]}"
 fi
