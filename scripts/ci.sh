@@ -97,10 +97,11 @@ release=2.1
 tree=build/ci/release_$release/tree
 release_2_1() {
     step release_${release}_tree scripts/eco_tree.sh $release $tree
-    step release_${release}_tree_stale_bad_input fails_with "ECO TREE FAIL" \
-      scripts/eco_tree.sh $release build/ci/eco_tree_bad/tree tests/cases/eco_patch_stale.patch
-    step release_${release}_tree_fuzzy_bad_input fails_with "ECO TREE FAIL" \
-      scripts/eco_tree.sh $release build/ci/eco_tree_bad/tree tests/cases/eco_patch_fuzzy.patch
+    for patch_case in stale fuzzy; do
+        step release_${release}_tree_${patch_case}_bad_input \
+          fails_with "ECO TREE FAIL release $release: tests/cases/eco_patch_$patch_case.patch does not apply" \
+          scripts/eco_tree.sh $release build/ci/eco_tree_bad/tree tests/cases/eco_patch_$patch_case.patch
+    done
     step release_${release}_kimbolton judge_tree eco/release_$release/kimbolton.toml \
       --only lock,design,bench,coverage,mutants --out build/signoff/ci/kimbolton_$release &
     step release_${release}_lane_pair judge_tree signoff/lane_pair.toml \

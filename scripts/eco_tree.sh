@@ -40,10 +40,12 @@ git ls-files -z | tar -c --null -T - | tar -x -C "$dest_path" \
 # PATCH
 # Fuzz is off, so that a hunk whose context has changed in the checkout is
 # rejected rather than placed by a guess. A hunk found a few lines away from
-# its place still applies.
+# its place still applies. A copy that the patch left half done is removed,
+# so that nothing judges it.
 if ! output=$(patch -p1 -d "$dest_path" --batch --forward --fuzz=0 \
     --no-backup-if-mismatch --reject-file=- < "$patch_file" 2>&1); then
   echo "$output"
+  rm -rf "$dest_path"
   fail "$patch_file does not apply to this checkout"
 fi
 echo "$output"
