@@ -91,8 +91,8 @@ release_2_0() {
 }
 
 # RELEASE 2.1
-# Release 2.1 is the patched copy that make signoff builds. Its lock reads
-# N/A there, since no lock lies beside the copy.
+# Release 2.1 is judged in a copy of the checkout with its RTL patch
+# applied. Its lock reads N/A there, since no lock lies beside the copy.
 release=2.1
 tree=build/ci/release_$release/tree
 release_2_1() {
@@ -113,6 +113,8 @@ judge_tree() {
     (cd $tree && judge "$@")
 }
 
+# GROUPS
+# The release 2.1 runs take longest, so their group starts first.
 release_2_1 &
 release_2_0 &
 flow &
