@@ -53,6 +53,9 @@ bad_rtl_job=$!
 step lane_pair_layout make --no-print-directory lane_pair-gds lane_pair-views
 step kimbolton_layout make --no-print-directory kimbolton-gds
 
+# The chip's floorplan and scan targets, on its placed database. The
+# script's bad input runs in CI on the partition.
+step kimbolton_floorplan tclsh scripts/floorplan_check.tcl kimbolton build/kimbolton/floorplan_summary_place.txt
 # The stricter antenna reading takes a quarter of an hour at the chip, so it
 # runs beside the sign-off steps, into a log of its own that the step then
 # shows.
