@@ -5,9 +5,10 @@
 # checks. Goes on after a failure.
 set -u
 cd "$(dirname "$0")/.."
-mkdir -p build/signoff
-log_dir=build/signoff/all
-mkdir -p $log_dir
+# The step logs go beside the copy's sign-off reports, so that the record of
+# 2.1 reads both from one folder.
+log_dir=build/release_2.1/build/signoff/all
+mkdir -p build/signoff $log_dir
 
 source scripts/signoff_steps.sh
 
