@@ -359,11 +359,46 @@ significant first:
 
 ``spi_cs_n`` falls at least 50 ns before the first rising edge, rises at least
 100 ns after edge 48, and stays high at least 200 ns. A write takes effect in
-the core within 8 core cycles of edge 48. A read returns the register as it was
-at one instant between edges 8 and 16. A transaction with fewer than 48 edges
+the core within 8 core cycles of edge 48. A transaction with fewer than 48 edges
 writes nothing, and edges after the 48th are ignored. Every transaction reads
 its register, so in a write ``spi_miso`` carries the value from before the
 write. ``spi_miso`` is high impedance while ``spi_cs_n`` is high.
+
+Read window
+~~~~~~~~~~~
+
+Edge 8 raises a read request, which crosses into ``clk`` through a two-flop
+synchronizer. The synchronizer's first flop takes the request at the first
+rising ``clk`` edge after edge 8, or at the second where that flop does not
+resolve in time. Two ``clk`` edges later the port loads the register as it was
+in the cycle before, and edge 16 sends that value. We count cycle ``n`` from
+the ``n``-th rising ``clk`` edge after edge 8. A read then returns the register
+as it was in cycle 2 or in cycle 3 after edge 8, and either value is correct:
+
+.. list-table::
+   :header-rows: 1
+
+   * - the register changes at the start of
+     - a read returns
+   * - cycle 2 or earlier
+     - the new value
+   * - cycle 3
+     - the old or the new value
+   * - cycle 4 or later
+     - the old value
+
+The edges are counted at the pins. ``clk`` has the longer path inside the
+chip, so the request reaches the synchronizer 0.3 to 0.8 ns earlier, measured
+against ``clk``, than edge 8 comes at the pins (the final database of run
+full-15, slow, typical and fast corners). A rising ``clk`` edge less than 1 ns
+before edge 8 may therefore count as the first edge after it.
+
+The row and frame count fields of ``STATUS`` change at ``t = 0``, the cycle in
+which the load transfer starts. ``LATE_COUNT`` and ``ALARM`` bit 0 change at
+``t = 167`` of a late dwell. For example, a read of ``STATUS`` with edge 8 at
+``t = 200.5`` returns the row of that dwell, although the row changes before
+edge 16. With edge 8 at ``t = 253.5``, cycle 3 starts at the next ``t = 0``,
+so the read returns either row.
 
 Registers
 ---------

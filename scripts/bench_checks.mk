@@ -50,3 +50,12 @@ bist-faults-production-bad: $(BIST_BENCH) tests/cases/production_compare_cut.sed
 	BENCH_EDIT=tests/cases/production_compare_cut.sed $(BIST_CHECK) $(OWN_DIR)/bist_faults_production_bad rtl
 .PHONY: bist-faults bist-faults-rtl bist-faults-netlist bist-faults-bad bist-faults-test-mode-bad-men \
   bist-faults-test-mode-bad-bist-men bist-faults-test-mode-bad-port-b bist-faults-production-bad
+
+# READ WINDOW MUTANT
+# bench-read-window-mutant runs the bench on a copy of the RTL whose register
+# file reloads read_data in every cycle, so that a read returns the register
+# as it was just before edge 16 and not in its window. The bench's reads
+# across a change of STATUS, LATE_COUNT and ALARM must fail on it.
+bench-read-window-mutant: tests/cases/read_data_reload.sed scripts/bench_sim.sh scripts/kit_models_verilator.sh
+	scripts/bench_sim.sh $(OWN_DIR)/bench_read_window_mutant tests/cases/read_data_reload.sed
+.PHONY: bench-read-window-mutant

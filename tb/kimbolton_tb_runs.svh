@@ -134,26 +134,99 @@
     end
   endtask
 
-  // STATUS row and frame count, read where no load falls between edges 8 and 16
+  // READ WINDOW
+  // A read returns its register as it was in cycle 2 or cycle 3 after edge 8, where cycle n starts at the
+  // n-th rising clk edge after edge 8 (interface specification, Read window). These are the grid positions of
+  // the middles of those two cycles, and of a cycle just before edge 16, where a read that took its
+  // register late would have taken it.
   int          row_history [64];
   int          frame_history [64];
+  int          read_index [3];
+  real         read_t [3];
+  int          window_reads_across = 0;
 
   always @(load_event) begin
     row_history[dwell_count % 64] = row;
     frame_history[dwell_count % 64] = frame_starts;
   end
 
-  task automatic status_read(output bit [31:0] data, output int row_then, output int frames_then);
+  function automatic void read_window();
     int index;
     real t;
-    spi_align(8, 20, 100);
-    reg_read(STATUS, data);
-    grid_position(spi_edge_time[12], index, t);
-    row_then = row_history[index % 64];
-    frames_then = frame_history[index % 64];
-    expect_equal(data[13:8], row_then, "STATUS row");
-    expect_equal(data[31:16], 16'(frames_then - 1), "STATUS frame count");
+    real first_edge;
+    grid_position(spi_edge_time[8], index, t);
+    if (t - $floor(t) < 0.25 || t - $floor(t) > 0.75)
+      error($sformatf("bench: edge 8 of a judged read at t = %0.2f, too close to a clk edge", t));
+    first_edge = spi_edge_time[8] + ($floor(t) + 1.0 - t) * clk_period;
+    for (int k = 0; k < 2; k++)
+      grid_position(first_edge + (k + 1.5) * clk_period, read_index[k], read_t[k]);
+    grid_position(spi_edge_time[16] - 2.0 * clk_period, read_index[2], read_t[2]);
+  endfunction
+
+  // STATUS row and frame count change at t = 0, LATE_COUNT and ALARM bit 0 at t = 167 of a late dwell
+  function automatic bit [31:0] status_at(int k);
+    return {16'(frame_history[read_index[k] % 64] - 1), 2'b0, 6'(row_history[read_index[k] % 64]), 8'b0};
+  endfunction
+
+  function automatic bit [31:0] late_count_at(int k);
+    int index;
+    index = read_t[k] >= 167.0 ? read_index[k] : read_index[k] - 1;
+    return 32'(late_history[index % 16]);
+  endfunction
+
+  function automatic bit [31:0] alarm_at(int k);
+    int index;
+    index = read_t[k] >= 167.0 ? read_index[k] : read_index[k] - 1;
+    return {27'b0, alarm_history[index % 16]};
+  endfunction
+
+  // The value must be the register in one of the two cycles. A read whose register changes after the
+  // window and before edge 16 is counted, since only such a read rejects a port that takes it late.
+  function automatic void window_check(bit [31:0] seen, bit [31:0] mask, bit [31:0] values [3], string what);
+    check_count++;
+    if ((seen & mask) != (values[0] & mask) && (seen & mask) != (values[1] & mask))
+      error($sformatf("%s with edge 8 at t = %0.1f: 0x%08h, expected 0x%08h (cycle 2) or 0x%08h (cycle 3)", what,
+                      read_t[0] - 2.0, seen & mask, values[0] & mask, values[1] & mask));
+    if ((values[2] & mask) != (values[0] & mask) && (values[2] & mask) != (values[1] & mask))
+      window_reads_across++;
+  endfunction
+
+  task automatic status_check_at(int target, output bit [31:0] data);
+    bit [31:0] values [3];
+    reg_read_at(STATUS, target, data);
+    read_window();
+    for (int k = 0; k < 3; k++)
+      values[k] = status_at(k);
+    window_check(data, 32'hFFFF_3F00, values, "STATUS row and frame count");
     expect_equal(data[0], 0, "STATUS init_busy");
+  endtask
+
+  task automatic late_count_check_at(int target);
+    bit [31:0] data;
+    bit [31:0] values [3];
+    reg_read_at(LATE_COUNT, target, data);
+    read_window();
+    for (int k = 0; k < 3; k++)
+      values[k] = late_count_at(k);
+    window_check(data, 32'hFFFF_FFFF, values, "LATE_COUNT");
+  endtask
+
+  // Saturation bits are not judged here, so no sweep may clamp while this runs.
+  task automatic alarm_check_at(int target);
+    bit [31:0] data;
+    bit [31:0] values [3];
+    reg_read_at(ALARM, target, data);
+    read_window();
+    for (int k = 0; k < 3; k++)
+      values[k] = alarm_at(k);
+    window_check(data, 32'h1, values, "ALARM late bit");
+  endtask
+
+  // STATUS row and frame count, read where no load falls near the window or edge 16
+  task automatic status_read(output bit [31:0] data, output int row_then, output int frames_then);
+    status_check_at(random_range(20, 100), data);
+    row_then = row_history[read_index[0] % 64];
+    frames_then = frame_history[read_index[0] % 64];
   endtask
 
   // science reads keep clear of the capture in rows 60 to 63, which may come before or after them
@@ -171,6 +244,7 @@
     int row_then;
     int frames_first;
     int frames_then;
+    int across;
     bit [31:0] status_first;
     bit [6:0] undefined [12] = '{7'h06, 7'h07, 7'h14, 7'h15, 7'h1F, 7'h20, 7'h2A, 7'h3F, 7'h40, 7'h55, 7'h70,
                                  7'h7F};
@@ -202,6 +276,14 @@
     status_read(status_first, row_then, frames_first);
     expect_equal(status_first[3:1], 0, "STATUS busy bits after reset");
 
+    // STATUS across the load at t = 0: the change comes after the window, at its second cycle, and before it
+    across = window_reads_across;
+    status_check_at(230, data);
+    status_check_at(252, data);
+    status_check_at(253, data);
+    status_check_at(254, data);
+    expect_equal(window_reads_across - across, 2, "bench: STATUS reads with a change between window and edge 16");
+
     // read-only and undefined addresses ignore writes
     reg_write(ID, 0);
     reg_write(STATUS, 32'hFFFF_FFF0);
@@ -222,8 +304,16 @@
 
     // field widths of the read-write registers; S = 15 makes late dwells
     reg_write(AVERAGE, 32'hFFFF_FFFF);
+
+    // ALARM and LATE_COUNT across t = 167 of those dwells, the first read in the first late dwell
+    across = window_reads_across;
+    alarm_check_at(150);
     reg_check(AVERAGE, 32'h3F, "AVERAGE width");
-    wait_dwells(2);
+    late_count_check_at(120);
+    late_count_check_at(164);
+    late_count_check_at(165);
+    expect_equal(window_reads_across - across, 2,
+                 "bench: ALARM and LATE_COUNT reads with a change between window and edge 16");
     reg_write(AVERAGE, 32'h32);
     reg_write(DAC_SHIFT, 32'hFFFF_FFFF);
     reg_check(DAC_SHIFT, 7, "DAC_SHIFT width");

@@ -127,7 +127,7 @@
   // SPI SERVER
   // Every transaction runs in this one process and the access tasks only hand it over, so that the
   // hundreds of call sites in the runs stay small when the simulator inlines tasks.
-  typedef enum int {CALL_FRAME, CALL_WRITE, CALL_WRITE_AT, CALL_READ, CALL_READ_QUIET} spi_call_kind_t;
+  typedef enum int {CALL_FRAME, CALL_WRITE, CALL_WRITE_AT, CALL_READ, CALL_READ_AT, CALL_READ_QUIET} spi_call_kind_t;
   bit             spi_call = 0;
   spi_call_kind_t spi_call_kind;
   bit             spi_call_write;
@@ -164,6 +164,10 @@
           spi_transaction(1, spi_call_address, spi_call_data, unused, 48, 1);
         end
         CALL_READ: spi_transaction(0, spi_call_address, 0, spi_call_result);
+        CALL_READ_AT: begin
+          spi_align_middle(8, spi_call_low);
+          spi_transaction(0, spi_call_address, 0, spi_call_result);
+        end
         CALL_READ_QUIET: begin
           int index;
           real t;
@@ -235,6 +239,23 @@
       else
         wait_cycles_real += (want_dwell - index) * DWELL;
     end
+    #(wait_cycles_real * clk_period);
+  endtask
+
+  // Rising edge `edge_number` at t = target + 0.5 of the next dwell that allows it, half a cycle clear of
+  // both clk edges, so that the cycles of a read window are known exactly.
+  task automatic spi_align_middle(int edge_number, int target);
+    int index;
+    real t;
+    real wait_cycles_real;
+    if (!grid_known) begin
+      error("bench: read at a dwell time with no dwell grid");
+      return;
+    end
+    grid_position($realtime + spi_setup + (edge_number - 1) * 100.0, index, t);
+    wait_cycles_real = target + 0.5 - t;
+    while (wait_cycles_real < 0.0)
+      wait_cycles_real += DWELL;
     #(wait_cycles_real * clk_period);
   endtask
 
@@ -361,7 +382,14 @@
     data = spi_call_result;
   endtask
 
-  // a read whose sampling instant (edges 8 to 16) falls where no alarm bit or count can change
+  // a read with edge 8 at t = target + 0.5
+  task automatic reg_read_at(bit [6:0] address, int target, output bit [31:0] data);
+    spi_call_low = target;
+    spi_hand_over(CALL_READ_AT, address, 0);
+    data = spi_call_result;
+  endtask
+
+  // a read whose window (cycles 2 and 3 after edge 8) falls where no alarm bit or count can change
   task automatic reg_read_quiet(bit [6:0] address, output bit [31:0] data);
     spi_hand_over(CALL_READ_QUIET, address, 0);
     data = spi_call_result;
