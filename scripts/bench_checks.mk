@@ -5,9 +5,10 @@
 # scripts/write_netlist.tcl writes from a stage database (6_final). Faults on
 # the read-data and BIST pins must be caught by BIST. BIST passes by the
 # functional address and write-data pins, so faults there are judged by the
-# production program, SPI writes and reads and a science stream compared at
-# the pins, and any fault that neither finds must be listed in
-# tb/bist_fault_misses.txt. BIST_FAULT_MISSES points the check at another list. No macro may
+# production program, SPI writes and reads, DAC words and a science stream
+# compared at the pins, as are faults at the inputs of the DAC data pads. Any
+# fault that neither finds must be listed in tb/bist_fault_misses.txt.
+# BIST_FAULT_MISSES points the check at another list. No macro may
 # be enabled while test_mode is high. The scan bursts judge the pins across
 # shifts and captures of one to eight cycles, with chain data on a netlist with
 # chains (6_final) and random data written into every flop at each shift edge
@@ -19,10 +20,12 @@
 # BIST_MEN, science port B's MEN), and must fail on the accesses in test mode.
 # bist-faults-production-bad builds the bench with one read-back of the
 # production program cut, and must fail on the four gain faults it misses.
+# bist-faults-production-dac-bad cuts the program's compare of the DAC words,
+# and must fail on the sixteen DAC data pad faults.
 BIST_STAGE ?= 1_synth
 BIST_CHECK := scripts/bist_fault_sim.sh
 BIST_BENCH := tb/kimbolton_fault_tb.sv tb/kimbolton_fault_production.svh tb/sram_guard_check.sv \
-  tb/sram_port_check.sv scripts/kit_state_cells.v tb/bist_fault_misses.txt
+  tb/sram_port_check.sv scripts/kit_state_cells.v scripts/kit_models_verilator.sh tb/bist_fault_misses.txt
 
 ifeq ($(BIST_STAGE),1_synth)
 BIST_NETLISTS = $(OWN_DB)/kimbolton/1_synth.v $(OWN_DB)/lane_pair/1_synth.v
@@ -48,8 +51,11 @@ bist-faults-test-mode-bad-port-b: $(BIST_BENCH) tests/cases/test_mode_gate_cut_p
 	$(BIST_CHECK) $(OWN_DIR)/bist_faults_test_mode_bad_port_b rtl tests/cases/test_mode_gate_cut_port_b.sed
 bist-faults-production-bad: $(BIST_BENCH) tests/cases/production_compare_cut.sed
 	BENCH_EDIT=tests/cases/production_compare_cut.sed $(BIST_CHECK) $(OWN_DIR)/bist_faults_production_bad rtl
+bist-faults-production-dac-bad: $(BIST_BENCH) tests/cases/production_dac_compare_cut.sed
+	BENCH_EDIT=tests/cases/production_dac_compare_cut.sed $(BIST_CHECK) $(OWN_DIR)/bist_faults_production_dac_bad rtl
 .PHONY: bist-faults bist-faults-rtl bist-faults-netlist bist-faults-bad bist-faults-test-mode-bad-men \
-  bist-faults-test-mode-bad-bist-men bist-faults-test-mode-bad-port-b bist-faults-production-bad
+  bist-faults-test-mode-bad-bist-men bist-faults-test-mode-bad-port-b bist-faults-production-bad \
+  bist-faults-production-dac-bad
 
 # READ WINDOW MUTANT
 # bench-read-window-mutant runs the bench on a copy of the RTL whose register

@@ -40,28 +40,8 @@ rm -f "$work"/*.log "$work/summary.txt" "$work/kimbolton_fault_sites.svh" "$work
 mkdir -p "$work/models"
 
 # KIT MODELS
-# Verilator cannot run the timing checks' delayed pins, so the cells read
-# their pins directly, and the primitives become the modules of
-# kit_state_cells.v, each instance named after its output. The pad models declare
-# every pad pin inout, which Verilator refuses on a pad that only drives or
-# only receives.
-cells=$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-sed -e '/^\s*wire delayed_[^;]*;\s*$/d' -e 's/delayed_//g' \
-  -e 's/^\(\s*\)\(ihp_[a-z0-9_]*\) *( *\([A-Za-z0-9_]*\)/\1\2 i_\3 (\3/' \
-  "$cells" > "$work/models/sg13g2_stdcell.v"
-for primitive in $(grep -o '^\s*ihp_[a-z0-9_]* i_' "$work/models/sg13g2_stdcell.v" | awk '{print $1}' | sort -u); do
-  grep -q "^module $primitive " "$here/kit_state_cells.v" || fail "no stand-in for kit primitive $primitive"
-done
-sed -e '/^module sg13g2_IOPadIn /,/^endmodule/s/^\tinout pad;/\tinput pad;/' \
-  -e '/^module sg13g2_IOPad\(Tri\)\?Out[0-9]*mA /,/^endmodule/s/^\tinout pad;/\toutput pad;/' \
-  "$kit/sg13g2_io/verilog/sg13g2_io.v" > "$work/models/sg13g2_io.v"
-grep -q 'input pad;' "$work/models/sg13g2_io.v" || fail "pad model not changed"
-models=("$here/kit_state_cells.v" "$work/models/sg13g2_stdcell.v" "$work/models/sg13g2_io.v")
-for model in RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal \
-    RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist; do
-  [ -f "$kit/sg13g2_sram/verilog/$model.v" ] || fail "missing kit model $model"
-  models+=("$kit/sg13g2_sram/verilog/$model.v")
-done
+"$here/kit_models_verilator.sh" "$work/models" || fail "kit models"
+mapfile -t models < "$work/models/files.txt"
 
 # DESIGN
 defines=()
@@ -87,8 +67,9 @@ else
   defines=(-DNETLIST_SITES)
 
   # FAULT SITES
-  # Each macro is found by its model and by the RTL instance name that the
-  # netlist name contains. An escaped name ends at a space.
+  # Each macro and each DAC data pad is found by its model and by the RTL
+  # instance name that the netlist name contains. An escaped name ends at a
+  # space.
   instance() {
     local found
     found=$(grep -E "^\s*$1\s" "$2" | awk '{print $2}' | grep -F -- "$3" || true)
@@ -105,6 +86,10 @@ else
   gain=$(instance RM_IHPSG13_1P_64x64_c2_bm_bist "$partition" u_gain_ram)
   bank0=$(instance RM_IHPSG13_1P_64x64_c2_bm_bist "$partition" u_int0_ram)
   bank1=$(instance RM_IHPSG13_1P_64x64_c2_bm_bist "$partition" u_int1_ram)
+  dac_pads=()
+  for bit in 0 1 2 3 4 5 6 7; do
+    dac_pads[$bit]=$(instance sg13g2_IOPadOut30mA "$chip" "u_pad_dac_data$bit")
+  done
   [ "$(grep -cE '^\s*RM_IHPSG13_' "$chip")" -eq 2 ] || fail "$chip does not hold exactly two macros"
   [ "$(grep -cE '^\s*RM_IHPSG13_' "$partition")" -eq 3 ] || fail "$partition does not hold exactly three macros"
   {
@@ -124,6 +109,9 @@ else
     done
     for pin in DOUT ADDR BIST_ADDR BIST_DIN BIST_EN; do
       echo "\`define SCI_B_$pin dut.$science.B_$pin"
+    done
+    for bit in "${!dac_pads[@]}"; do
+      echo "\`define DAC_PAD$bit dut.${dac_pads[$bit]}.c2p"
     done
   } > "$work/kimbolton_fault_sites.svh"
 fi
@@ -416,13 +404,16 @@ done
 # One case with no fault. On each of the nine ports a read-data bit stuck at
 # 0 and at 1, a BIST address bit stuck at 0 and a BIST write-data bit stuck
 # at 1, all of which must be caught. On the functional pins an address bit
-# stuck at 0 on every port and a write-data bit stuck at 1 on the eight that
-# write in function, which must match the list of misses. The production
-# program runs each functional-pin case and one without a fault, and a
-# functional-pin case counts as caught where BIST or the program catches it.
-cases=54
-production_cases=18
+# stuck at 0 on every port, and a write-data bit stuck at 1 and one stuck at
+# 0 on the eight that write in function, which must match the list of misses.
+# The production program runs each functional-pin case, each dac_data pad
+# input stuck at 0 and at 1, and one case without a fault. A functional-pin
+# case counts as caught where BIST or the program catches it, a pad case
+# where the program does.
+cases=78
+production_cases=42
 functional='[[:space:]][AB]_(ADDR|DIN)\['
+pad='^u_pad_dac_data[0-7] c2p stuck-at-[01]$'
 declare -A outcome
 declare -A listed
 declare -A source
@@ -468,14 +459,23 @@ if [ -s "$production_log" ]; then
       if [ -n "${production[$case_name]:-}" ]; then
         echo "BIST FAULTS FAIL production case $case_name reported more than once"
         failures=$((failures + 1))
-      elif [ "$case_name" != none ] && { [ -z "${outcome[$case_name]:-}" ] || ! [[ $case_name =~ $functional ]]; }; then
-        echo "BIST FAULTS FAIL production case $case_name is not a functional-pin case of the BIST runs"
+      elif [[ $case_name =~ $pad ]] && [ -n "${outcome[$case_name]:-}" ]; then
+        echo "BIST FAULTS FAIL pad case $case_name reported by a BIST run"
+        failures=$((failures + 1))
+      elif [ "$case_name" != none ] && ! [[ $case_name =~ $pad ]] \
+          && { [ -z "${outcome[$case_name]:-}" ] || ! [[ $case_name =~ $functional ]]; }; then
+        echo "BIST FAULTS FAIL production case $case_name is not a functional-pin case of the BIST runs or a pad case"
         failures=$((failures + 1))
       elif [ "$word" != "$judged" ]; then
         echo "BIST FAULTS FAIL production case $case_name says $word with $mismatches mismatches"
         failures=$((failures + 1))
       else
         production_order+=("$case_name")
+        if [[ $case_name =~ $pad ]]; then
+          order+=("$case_name")
+          outcome[$case_name]=MISS
+          source[$case_name]=$production_log
+        fi
       fi
       production[$case_name]=$mismatches
     else
@@ -490,7 +490,7 @@ if [ ${#production_order[@]} -ne $production_cases ]; then
 fi
 [ "${production[none]:-}" = 0 ] || { echo "BIST FAULTS FAIL the production pass without a fault did not pass"; failures=$((failures + 1)); }
 for case_name in "${order[@]}"; do
-  if [[ $case_name =~ $functional ]]; then
+  if [[ $case_name =~ $functional ]] || [[ $case_name =~ $pad ]]; then
     if [ -z "${production[$case_name]:-}" ]; then
       echo "BIST FAULTS FAIL the production program did not run case $case_name"
       failures=$((failures + 1))
@@ -561,9 +561,9 @@ if [ ${#order[@]} -ne $cases ]; then
   failures=$((failures + 1))
 fi
 [ "${outcome[none]:-}" = PASS ] || { echo "BIST FAULTS FAIL the case without a fault did not pass"; failures=$((failures + 1)); }
-echo "production program: $production_caught functional-pin faults caught" >> "$summary"
+echo "production program: $production_caught functional-pin and pad faults caught" >> "$summary"
 
 cat "$summary"
 [ $failures -eq 0 ] || fail "$failures problems on $mode, $caught faults caught, $missed listed misses, summary $summary"
-echo "BIST FAULTS PASS $mode: $caught faults caught, $missed listed misses (functional address and data pins)," \
+echo "BIST FAULTS PASS $mode: $caught faults caught, $missed listed misses (functional address and data pins, dac_data pads)," \
   "fault-free case clean, ${#names[@]} runs, no macro pin failure, no macro access in test mode"

@@ -1,9 +1,13 @@
   // PRODUCTION FAULTS, TEST ONLY
   // A defect is in the chip all the time, so the fault is planted before the
-  // reset that starts the program and stays to its last compare. The sites and
-  // bits are those of the BIST runs, forced by production_fault instead of the
-  // BIST enable.
+  // reset that starts the program and stays to its last compare. The macro
+  // sites and bits are those of the BIST runs, forced by production_fault
+  // instead of the BIST enable. A dac_data fault holds the input of one DAC
+  // data pad, which no BIST reaches.
   bit production_fault = 0;
+  bit production_faulted = 0;
+  int dac_fault_pad = -1;
+  bit dac_fault_level;
 
   `define PRODUCTION_ADDRESS(INDEX, ADDR) \
     always @(posedge production_fault) \
@@ -19,9 +23,23 @@
       if (fault_site == INDEX && fault_kind == WRITE_HIGH) begin \
         force DIN[WRITE_BIT[INDEX]] = 1'b1; \
         fault_planted++; \
+      end else if (fault_site == INDEX && fault_kind == WRITE_LOW) begin \
+        force DIN[WRITE_LOW_BIT[INDEX]] = 1'b0; \
+        fault_planted++; \
+      end \
+    always @(negedge production_fault) begin \
+      release DIN[WRITE_BIT[INDEX]]; \
+      release DIN[WRITE_LOW_BIT[INDEX]]; \
+    end
+
+  `define PRODUCTION_DAC(INDEX, PIN) \
+    always @(posedge production_fault) \
+      if (dac_fault_pad == INDEX) begin \
+        force PIN = dac_fault_level; \
+        fault_planted++; \
       end \
     always @(negedge production_fault) \
-      release DIN[WRITE_BIT[INDEX]];
+      release PIN;
 
   /* verilator lint_off ASSIGNIN */
   `PRODUCTION_ADDRESS(0, `CODE_ADDR)
@@ -41,13 +59,21 @@
   `PRODUCTION_WRITE(5, `BANK10_DIN)
   `PRODUCTION_WRITE(6, `BANK11_DIN)
   `PRODUCTION_WRITE(7, `SCI_A_DIN)
+  `PRODUCTION_DAC(0, `DAC_PAD0)
+  `PRODUCTION_DAC(1, `DAC_PAD1)
+  `PRODUCTION_DAC(2, `DAC_PAD2)
+  `PRODUCTION_DAC(3, `DAC_PAD3)
+  `PRODUCTION_DAC(4, `DAC_PAD4)
+  `PRODUCTION_DAC(5, `DAC_PAD5)
+  `PRODUCTION_DAC(6, `DAC_PAD6)
+  `PRODUCTION_DAC(7, `DAC_PAD7)
   /* verilator lint_on ASSIGNIN */
 
   // PROGRAM CONSTANTS
   // Every memory gets a zero word at PRODUCTION_LOW and a word of mostly ones
   // at PRODUCTION_HIGH, the same address with bit 5 set. A write-data bit
-  // stuck at 1 shows in the zero word, and address bit 5 stuck at 0 folds the
-  // two writes into one word.
+  // stuck at 1 shows in the zero word, a bit stuck at 0 in the word of ones,
+  // and address bit 5 stuck at 0 folds the two writes into one word.
   localparam int PRODUCTION_LOW = 9;
   localparam int PRODUCTION_HIGH = 41;
   localparam bit [31:0] PRODUCTION_GAIN = 32'h0FFF_0FFF;
@@ -60,14 +86,32 @@
     return ~(32'h1 << (16 + column));
   endfunction
 
-  // With loop_enable at 0 the error is 0, so a science word is {0, f} with f
-  // the upper half of the integrator.
+  // The ADC pins carry -1 in every column and the lock points stay 0, so with
+  // loop_enable at 1 the error is -1. The gains are 0 while the loops run, so
+  // the integrators and f do not move, and a science word is {s, f} with s
+  // 0xFFFF where the pixel's code bit in the capture row is 0 and 0x0001 where
+  // it is 1, and f the upper half of the integrator.
   function automatic bit [31:0] production_science(int address);
+    bit [63:0] code;
     bit [31:0] integrator;
-    integrator = production_integrator(address / 64);
-    if (address % 64 == PRODUCTION_HIGH)
-      return {16'h0, integrator[31:16]};
-    return 0;
+    int column;
+    int pixel;
+    column = address / 64;
+    pixel = address % 64;
+    code = walsh_row(60 + column);
+    integrator = pixel == PRODUCTION_HIGH ? production_integrator(column) : 0;
+    return {code[pixel] ? 16'h0001 : 16'hFFFF, integrator[31:16]};
+  endfunction
+
+  // Only pixel PRODUCTION_HIGH has a feedback other than 0, from -2 to -9, so
+  // with DAC_SHIFT at 6 each column's word is 0x7FFF under a next row that
+  // gives that pixel a positive sign and 0x8000 under one that gives it a
+  // negative sign. Any two dwells of an even next row and the row after it
+  // show both, which puts every dac_data pin at 0 and at 1.
+  function automatic bit [15:0] production_dac(int next_row);
+    bit [63:0] code;
+    code = walsh_row(next_row);
+    return code[PRODUCTION_HIGH] ? 16'h8000 : 16'h7FFF;
   endfunction
 
   // RESULTS OF ONE PASS
@@ -87,9 +131,14 @@
       production_mismatches++;
       if (production_mismatches == 1)
         production_first = $sformatf("%s 0x%08h, expected 0x%08h", what, seen, expected);
-      if (fault_site < 0)
+      if (!production_faulted)
         error($sformatf("production program, %s: 0x%08h, expected 0x%08h", what, seen, expected));
     end
+  endfunction
+
+  // A pass with a fault stops at its first mismatch, as a tester does.
+  function automatic bit production_stop();
+    return production_faulted && production_mismatches > 0;
   endfunction
 
   // SCIENCE STREAM AT THE PINS
@@ -154,7 +203,7 @@
     production_compare(data, expected, what, spi_edge_time[48]);
 
     // the program's own expectation must agree with the bench model
-    if (fault_site < 0)
+    if (!production_faulted)
       expect_equal(data, model_memory(memory, select, address, dwell), {"bench model, ", what});
   endtask
 
@@ -172,55 +221,92 @@
                          $sformatf("science word %0d", address), production_stream_end);
   endtask
 
+  // DAC WORDS AT THE PINS
+  // The words of each dwell are taken at its end, when the next row is known.
+  task automatic production_dac_check(int dwells);
+    repeat (dwells) begin
+      int finished;
+      @(load_event);
+      finished = (dwell_count - 1) % 64;
+      if (!sent_complete[finished]) begin
+        production_compare(0, 1, $sformatf("DAC words of the dwell before row %0d", row), $realtime);
+        continue;
+      end
+      for (int c = 0; c < 4; c++)
+        production_compare({16'h0, sent_words[finished][16*c +: 16]}, {16'h0, production_dac(row)},
+                           $sformatf("DAC word of column %0d under next row %0d", c, row), $realtime);
+    end
+  endtask
+
   // PROGRAM
-  // Integrators first, so that the science frame captured after them can
-  // stream while the other memories are written and read back.
+  // Integrators first, then the loops run with zero gains until a science
+  // frame has been captured after the integrator writes, while the DAC words,
+  // the code rows and the integrators are checked. The gains are written once
+  // the loops are off again, since a gain would move the integrators.
   task automatic production_program();
     for (int column = 0; column < 4; column++)
       production_write(MEM_INTEGRATOR, column, PRODUCTION_LOW, 0);
     for (int column = 0; column < 4; column++)
       production_write(MEM_INTEGRATOR, column, PRODUCTION_HIGH, production_integrator(column));
+    reg_write(CONTROL, 32'h1);
     production_stream_after = $realtime + 5.0 * DWELL * clk_period;
+    production_dac_check(4);
+    if (production_stop())
+      return;
 
-    for (int column = 0; column < 4; column++)
-      production_write(MEM_GAIN, column, PRODUCTION_LOW, 0);
-    for (int column = 0; column < 4; column++)
-      production_write(MEM_GAIN, column, PRODUCTION_HIGH, PRODUCTION_GAIN);
     for (int half = 0; half < 2; half++)
       production_write(MEM_CODE, half, PRODUCTION_LOW, 0);
     for (int half = 0; half < 2; half++)
       production_write(MEM_CODE, half, PRODUCTION_HIGH, PRODUCTION_CODE);
-
-    for (int column = 0; column < 4; column++) begin
+    for (int column = 0; column < 4 && !production_stop(); column++) begin
       production_read(MEM_INTEGRATOR, column, PRODUCTION_LOW, 0);
       production_read(MEM_INTEGRATOR, column, PRODUCTION_HIGH, production_integrator(column));
     end
-    for (int column = 0; column < 4; column++) begin
-      production_read(MEM_GAIN, column, PRODUCTION_LOW, 0);
-      production_read(MEM_GAIN, column, PRODUCTION_HIGH, PRODUCTION_GAIN);
-    end
-    for (int half = 0; half < 2; half++) begin
+    for (int half = 0; half < 2 && !production_stop(); half++) begin
       production_read(MEM_CODE, half, PRODUCTION_LOW, 0);
       production_read(MEM_CODE, half, PRODUCTION_HIGH, PRODUCTION_CODE);
     end
-
+    if (production_stop())
+      return;
     production_stream_check();
+    if (production_stop())
+      return;
+
+    reg_write(CONTROL, 32'h0);
+    for (int column = 0; column < 4; column++)
+      production_write(MEM_GAIN, column, PRODUCTION_LOW, 0);
+    for (int column = 0; column < 4; column++)
+      production_write(MEM_GAIN, column, PRODUCTION_HIGH, PRODUCTION_GAIN);
+    for (int column = 0; column < 4 && !production_stop(); column++) begin
+      production_read(MEM_GAIN, column, PRODUCTION_LOW, 0);
+      production_read(MEM_GAIN, column, PRODUCTION_HIGH, PRODUCTION_GAIN);
+    end
   endtask
 
   // ONE PASS, WITH ONE FAULT OR NONE
   // The pass without a fault is judged by the bench model as well. With a
-  // fault the model is not trusted, so only the program's compares decide.
-  task automatic production_case(int site, fault_kind_t kind);
+  // fault the model is not trusted, so only the program's compares decide,
+  // and the bench's own monitor leaves a held dac_data pin to them. The fault
+  // is planted and released while rst_n is low, so that a pin it holds never
+  // moves against a rising dac_clk.
+  task automatic production_case(int site, fault_kind_t kind, int pad = -1, bit level = 0);
     string what;
     int cycles;
     what = "none";
     if (site >= 0)
-      what = kind == ADDRESS_LOW ? $sformatf("%s_ADDR[%0d] stuck-at-0", site_name[site], ADDRESS_BIT[site])
-                                 : $sformatf("%s_DIN[%0d] stuck-at-1", site_name[site], WRITE_BIT[site]);
+      case (kind)
+        ADDRESS_LOW : what = $sformatf("%s_ADDR[%0d] stuck-at-0", site_name[site], ADDRESS_BIT[site]);
+        WRITE_HIGH  : what = $sformatf("%s_DIN[%0d] stuck-at-1", site_name[site], WRITE_BIT[site]);
+        default     : what = $sformatf("%s_DIN[%0d] stuck-at-0", site_name[site], WRITE_LOW_BIT[site]);
+      endcase
+    if (pad >= 0)
+      what = $sformatf("u_pad_dac_data%0d c2p stuck-at-%0d", pad, level);
     fault_site = site;
     fault_kind = kind;
+    dac_fault_pad = pad;
+    dac_fault_level = level;
     fault_planted = 0;
-    production_fault = site >= 0;
+    production_faulted = site >= 0 || pad >= 0;
     production_compares = 0;
     production_mismatches = 0;
     production_first = "";
@@ -231,17 +317,26 @@
 
     @(posedge clk);
     production_start = $realtime;
-    reset_pulse();
-    if (site >= 0)
+    rst_n = 0;
+    if (pad >= 0)
+      dac_data_unjudged = 8'(1 << pad);
+    production_fault = production_faulted;
+    #(32.0 * clk_period);
+    rst_n = 1;
+    if (production_faulted)
       model_trusted = 0;
     wait_grid();
     wait_init_done();
     production_program();
 
+    // rst_n stays low into the next pass, which holds it for the minimum length
+    rst_n = 0;
     production_fault = 0;
     fault_site = -1;
-    #1;
-    if (site >= 0) begin
+    dac_fault_pad = -1;
+    #(clk_period);
+    dac_data_unjudged = 0;
+    if (production_faulted) begin
       check_count++;
       if (fault_planted != 1)
         error($sformatf("fault %s planted %0d times, expected once", what, fault_planted));
@@ -250,16 +345,21 @@
     if (production_mismatches > 0)
       $display("production %s: first mismatch %s", what, production_first);
     $display("PRODUCTION %s %s: %0d mismatches in %0d compares, %0d tester cycles",
-             (production_mismatches > 0) == (site >= 0) ? "PASS" : "MISS", what, production_mismatches,
+             (production_mismatches > 0) == production_faulted ? "PASS" : "MISS", what, production_mismatches,
              production_compares, cycles);
+    production_faulted = 0;
   endtask
 
   // PRODUCTION RUN
   // The pass without a fault first, then every functional-pin fault of the
-  // BIST runs.
+  // BIST runs, then each dac_data pad input stuck at 0 and at 1. The ADC pins
+  // hold -1 in every column, as a tester would drive them.
   task automatic run_production();
-    start_watchdog(16.0e6);
+    start_watchdog(30.0e6);
     random_adc(200.0);
+    adc_mode = ADC_FREE;
+    adc_source = SOURCE_CONSTANT;
+    adc_constant = '1;
     power_on_reset(300.0);
     wait_grid();
     production_case(-1, ADDRESS_LOW);
@@ -267,5 +367,13 @@
       production_case(site, ADDRESS_LOW);
       if (WRITE_BIT[site] >= 0)
         production_case(site, WRITE_HIGH);
+      if (WRITE_LOW_BIT[site] >= 0)
+        production_case(site, WRITE_LOW);
     end
+    for (int pad = 0; pad < 8; pad++) begin
+      production_case(-1, ADDRESS_LOW, pad, 0);
+      production_case(-1, ADDRESS_LOW, pad, 1);
+    end
+    #(32.0 * clk_period);
+    rst_n = 1;
   endtask

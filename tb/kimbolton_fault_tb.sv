@@ -169,6 +169,14 @@ module kimbolton_fault_tb;
   `define SCI_B_BIST_ADDR dut.u_frame_writer.u_sci_ram.u_macro.B_BIST_ADDR
   `define SCI_B_BIST_DIN  dut.u_frame_writer.u_sci_ram.u_macro.B_BIST_DIN
   `define SCI_B_BIST_EN   dut.u_frame_writer.u_sci_ram.u_macro.B_BIST_EN
+  `define DAC_PAD0        dut.u_pad_dac_data0.u_cell.c2p
+  `define DAC_PAD1        dut.u_pad_dac_data1.u_cell.c2p
+  `define DAC_PAD2        dut.u_pad_dac_data2.u_cell.c2p
+  `define DAC_PAD3        dut.u_pad_dac_data3.u_cell.c2p
+  `define DAC_PAD4        dut.u_pad_dac_data4.u_cell.c2p
+  `define DAC_PAD5        dut.u_pad_dac_data5.u_cell.c2p
+  `define DAC_PAD6        dut.u_pad_dac_data6.u_cell.c2p
+  `define DAC_PAD7        dut.u_pad_dac_data7.u_cell.c2p
 `endif
 
   localparam int SITES = 9;
@@ -179,6 +187,7 @@ module kimbolton_fault_tb;
   localparam int HIGH_BIT [SITES] = '{58, 33, 0, 32, 17, 62, 20, 31, 2};
   localparam int ADDRESS_BIT [SITES] = '{5, 5, 5, 5, 5, 5, 5, 7, 7};
   localparam int WRITE_BIT [SITES] = '{44, 7, 26, 51, 3, 38, 60, 14, -1};
+  localparam int WRITE_LOW_BIT [SITES] = '{17, 45, 21, 44, 59, 33, 10, 25, -1};
   localparam int BIST_ADDRESS_BIT [SITES] = '{0, 1, 2, 3, 4, 5, 0, 6, 3};
   localparam int BIST_WRITE_BIT [SITES] = '{19, 50, 8, 41, 29, 55, 12, 23, 6};
 
@@ -200,12 +209,16 @@ module kimbolton_fault_tb;
   // pin monitors judge against the model, see a good memory. The macro takes
   // address and write data from its BIST pins while BIST_EN is high, so
   // faults on the functional pins (A_ADDR, A_DIN, B_ADDR) are expected to be
-  // missed and are planted in a run of their own.
+  // missed and are planted in a run of their own. A write-data bit stuck at 0
+  // is one that the production program's word of ones sets, at the science
+  // SRAM one in the upper half, which carries s. At the first gain SRAM it is
+  // a bit that the access interface masks.
   typedef enum {
     READ_LOW,
     READ_HIGH,
     ADDRESS_LOW,
     WRITE_HIGH,
+    WRITE_LOW,
     BIST_ADDRESS_LOW,
     BIST_WRITE_HIGH
   } fault_kind_t;
@@ -216,7 +229,7 @@ module kimbolton_fault_tb;
 
   `define FAULT_SITE(INDEX, DOUT, ADDR, BIST_ADDR, BIST_DIN, ENABLE) \
     always @(posedge ENABLE) \
-      if (fault_site == INDEX && fault_kind != WRITE_HIGH) begin \
+      if (fault_site == INDEX && fault_kind != WRITE_HIGH && fault_kind != WRITE_LOW) begin \
         case (fault_kind) \
           READ_LOW         : force DOUT[LOW_BIT[INDEX]] = 1'b0; \
           READ_HIGH        : force DOUT[HIGH_BIT[INDEX]] = 1'b1; \
@@ -240,9 +253,14 @@ module kimbolton_fault_tb;
       if (fault_site == INDEX && fault_kind == WRITE_HIGH) begin \
         force DIN[WRITE_BIT[INDEX]] = 1'b1; \
         fault_planted++; \
+      end else if (fault_site == INDEX && fault_kind == WRITE_LOW) begin \
+        force DIN[WRITE_LOW_BIT[INDEX]] = 1'b0; \
+        fault_planted++; \
       end \
-    always @(negedge ENABLE) \
-      release DIN[WRITE_BIT[INDEX]];
+    always @(negedge ENABLE) begin \
+      release DIN[WRITE_BIT[INDEX]]; \
+      release DIN[WRITE_LOW_BIT[INDEX]]; \
+    end
 
   // The lint takes a force on a macro input pin for an assignment to an
   // input, but the force simulates as intended.
@@ -303,6 +321,7 @@ module kimbolton_fault_tb;
         READ_HIGH        : what = $sformatf("%s_DOUT[%0d] stuck-at-1", site_name[site], HIGH_BIT[site]);
         ADDRESS_LOW      : what = $sformatf("%s_ADDR[%0d] stuck-at-0", site_name[site], ADDRESS_BIT[site]);
         WRITE_HIGH       : what = $sformatf("%s_DIN[%0d] stuck-at-1", site_name[site], WRITE_BIT[site]);
+        WRITE_LOW        : what = $sformatf("%s_DIN[%0d] stuck-at-0", site_name[site], WRITE_LOW_BIT[site]);
         BIST_ADDRESS_LOW : what = $sformatf("%s_BIST_ADDR[%0d] stuck-at-0", site_name[site], BIST_ADDRESS_BIT[site]);
         BIST_WRITE_HIGH  : what = $sformatf("%s_BIST_DIN[%0d] stuck-at-1", site_name[site], BIST_WRITE_BIT[site]);
       endcase
@@ -313,7 +332,7 @@ module kimbolton_fault_tb;
 
     // A functional-pin fault may be caught or missed, and the list of expected
     // misses decides which, but it must never flag another macro.
-    if (site >= 0 && (kind == ADDRESS_LOW || kind == WRITE_HIGH)) begin
+    if (site >= 0 && (kind == ADDRESS_LOW || kind == WRITE_HIGH || kind == WRITE_LOW)) begin
       check_count++;
       if (data != expected && data != 32'h300)
         error($sformatf("BIST_RESULT with fault %s: 0x%0h, expected 0x%0h or 0x300", what, data, expected));
@@ -351,6 +370,8 @@ module kimbolton_fault_tb;
       bist_with_fault(site, ADDRESS_LOW);
       if (WRITE_BIT[site] >= 0)
         bist_with_fault(site, WRITE_HIGH);
+      if (WRITE_LOW_BIT[site] >= 0)
+        bist_with_fault(site, WRITE_LOW);
     end
   endtask
 

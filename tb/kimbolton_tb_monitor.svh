@@ -27,6 +27,7 @@
   real         byte_time [8];
   bit          bytes_bad = 0;
   bit          quiet_reported = 0;
+  bit [7:0]    dac_data_unjudged = 0;       // pins held by a planted fault, judged by the fault bench alone
   int          sent_dwell [64];              // last 64 dwells, at d % 64
   bit          sent_complete [64];
   bit [63:0]   sent_words [64];
@@ -129,9 +130,11 @@
 
   task automatic monitor_step();
     bit [12:0] bus;
+    bit [12:0] judged;
     bus = {dac_load, row_advance, row_frame_start, dac_addr, dac_data};
+    judged = ~13'(dac_data_unjudged);
     if (!rst_n) begin
-      if ((dac_clk || bus != 0 || sci_frame || sci_data_seen != 0) && !quiet_reported) begin
+      if ((dac_clk || (bus & judged) != 0 || sci_frame || sci_data_seen != 0) && !quiet_reported) begin
         error("DAC bus or science stream not quiet while rst_n is low");
         quiet_reported = 1;
       end
@@ -144,14 +147,14 @@
 
     // transfers
     if (sample_valid) begin
-      if (bus != dac_bus_previous && dac_clk)
+      if ((bus & judged) != (dac_bus_previous & judged) && dac_clk)
         error("DAC outputs changed while dac_clk rose");
       if (dac_clk) begin
         if (dac_clk_previous)
           error("dac_clk high for more than one core cycle");
         else
           dac_transfer(dac_bus_previous, cycle - 1, cycle_time_previous);
-      end else if (!dac_clk_previous && dac_bus_previous != 0)
+      end else if (!dac_clk_previous && (dac_bus_previous & judged) != 0)
         error($sformatf("DAC outputs 0x%0h between transfers", dac_bus_previous));
     end
     if (grid_known && cycle - t0_cycle == DWELL + 4)
@@ -203,7 +206,7 @@
 
     // load transfer
     check_count++;
-    if (bus[9:0] != 0 || !advance)
+    if ((bus[9:0] & ~10'(dac_data_unjudged)) != 0 || !advance)
       error($sformatf("load transfer with address, data or row_advance wrong: 0x%0h", bus));
     if (first_load_due) begin
       if (!frame_start)
