@@ -70,40 +70,33 @@
   /* verilator lint_on ASSIGNIN */
 
   // PROGRAM CONSTANTS
-  // Every memory gets a zero word at PRODUCTION_LOW and a word of mostly ones
-  // at PRODUCTION_HIGH, the same address with bit 5 set. A write-data bit
-  // stuck at 1 shows in the zero word, a bit stuck at 0 in the word of ones,
-  // and address bit 5 stuck at 0 folds the two writes into one word.
+  // Every memory gets a zero word at PRODUCTION_LOW and a word of ones at
+  // PRODUCTION_HIGH, the same address with bit 5 set, where a gain word has
+  // only the bits that the access interface keeps. A write-data bit stuck at 1
+  // shows in the zero word, a bit stuck at 0 in the word of ones, and address
+  // bit 5 stuck at 0 folds the two writes into one word. The science words of
+  // the four columns differ in s, which the science address faults need.
   localparam int PRODUCTION_LOW = 9;
   localparam int PRODUCTION_HIGH = 41;
   localparam bit [31:0] PRODUCTION_GAIN = 32'h0FFF_0FFF;
   localparam bit [31:0] PRODUCTION_CODE = 32'hFFFF_FFFF;
-
-  // The integrator word differs between the columns in its upper half, which
-  // is the feedback that the science frame carries, so that science words of
-  // columns 0 and 2, and of 1 and 3, differ at pixel PRODUCTION_HIGH.
-  function automatic bit [31:0] production_integrator(int column);
-    return ~(32'h1 << (16 + column));
-  endfunction
+  localparam bit [31:0] PRODUCTION_INTEGRATOR = 32'hFFFF_FFFF;
 
   // The ADC pins carry -1 in every column and the lock points stay 0, so with
   // loop_enable at 1 the error is -1. The gains are 0 while the loops run, so
   // the integrators and f do not move, and a science word is {s, f} with s
   // 0xFFFF where the pixel's code bit in the capture row is 0 and 0x0001 where
-  // it is 1, and f the upper half of the integrator.
+  // it is 1, and f the upper half of the integrator, 0xFFFF at pixel
+  // PRODUCTION_HIGH.
   function automatic bit [31:0] production_science(int address);
     bit [63:0] code;
-    bit [31:0] integrator;
-    int column;
     int pixel;
-    column = address / 64;
     pixel = address % 64;
-    code = walsh_row(60 + column);
-    integrator = pixel == PRODUCTION_HIGH ? production_integrator(column) : 0;
-    return {code[pixel] ? 16'h0001 : 16'hFFFF, integrator[31:16]};
+    code = walsh_row(60 + address / 64);
+    return {code[pixel] ? 16'h0001 : 16'hFFFF, pixel == PRODUCTION_HIGH ? PRODUCTION_INTEGRATOR[31:16] : 16'h0};
   endfunction
 
-  // Only pixel PRODUCTION_HIGH has a feedback other than 0, from -2 to -9, so
+  // Pixel PRODUCTION_HIGH has a feedback of -1 and every other pixel 0, so
   // with DAC_SHIFT at 6 each column's word is 0x7FFF under a next row that
   // gives that pixel a positive sign and 0x8000 under one that gives it a
   // negative sign. Any two dwells of an even next row and the row after it
@@ -247,7 +240,7 @@
     for (int column = 0; column < 4; column++)
       production_write(MEM_INTEGRATOR, column, PRODUCTION_LOW, 0);
     for (int column = 0; column < 4; column++)
-      production_write(MEM_INTEGRATOR, column, PRODUCTION_HIGH, production_integrator(column));
+      production_write(MEM_INTEGRATOR, column, PRODUCTION_HIGH, PRODUCTION_INTEGRATOR);
     reg_write(CONTROL, 32'h1);
     production_stream_after = $realtime + 5.0 * DWELL * clk_period;
     production_dac_check(4);
@@ -260,7 +253,7 @@
       production_write(MEM_CODE, half, PRODUCTION_HIGH, PRODUCTION_CODE);
     for (int column = 0; column < 4 && !production_stop(); column++) begin
       production_read(MEM_INTEGRATOR, column, PRODUCTION_LOW, 0);
-      production_read(MEM_INTEGRATOR, column, PRODUCTION_HIGH, production_integrator(column));
+      production_read(MEM_INTEGRATOR, column, PRODUCTION_HIGH, PRODUCTION_INTEGRATOR);
     end
     for (int half = 0; half < 2 && !production_stop(); half++) begin
       production_read(MEM_CODE, half, PRODUCTION_LOW, 0);

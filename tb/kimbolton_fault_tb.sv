@@ -187,7 +187,7 @@ module kimbolton_fault_tb;
   localparam int HIGH_BIT [SITES] = '{58, 33, 0, 32, 17, 62, 20, 31, 2};
   localparam int ADDRESS_BIT [SITES] = '{5, 5, 5, 5, 5, 5, 5, 7, 7};
   localparam int WRITE_BIT [SITES] = '{44, 7, 26, 51, 3, 38, 60, 14, -1};
-  localparam int WRITE_LOW_BIT [SITES] = '{17, 45, 21, 44, 59, 33, 10, 25, -1};
+  localparam int WRITE_LOW_BIT [SITES] = '{17, 45, 16, 44, 59, 33, 51, 25, -1};
   localparam int BIST_ADDRESS_BIT [SITES] = '{0, 1, 2, 3, 4, 5, 0, 6, 3};
   localparam int BIST_WRITE_BIT [SITES] = '{19, 50, 8, 41, 29, 55, 12, 23, 6};
 
