@@ -82,18 +82,26 @@
   localparam bit [31:0] PRODUCTION_CODE = 32'hFFFF_FFFF;
   localparam bit [31:0] PRODUCTION_INTEGRATOR = 32'hFFFF_FFFF;
 
-  // The ADC pins carry -1 in every column and the lock points stay 0, so with
-  // loop_enable at 1 the error is -1. The gains are 0 while the loops run, so
-  // the integrators and f do not move, and a science word is {s, f} with s
-  // 0xFFFF where the pixel's code bit in the capture row is 0 and 0x0001 where
-  // it is 1, and f the upper half of the integrator, 0xFFFF at pixel
-  // PRODUCTION_HIGH.
+  // ADC words of -1 in columns 0, 2 and 3 and -2 in column 1
+  localparam bit [63:0] PRODUCTION_ADC = 64'hFFFF_FFFF_FFFE_FFFF;
+
+  // The lock points stay 0, so with loop_enable at 1 the error of a column is
+  // its ADC word. The gains are 0 while the loops run, so the integrators and
+  // f do not move, and a science word is {s, f} with s the error where the
+  // pixel's code bit in the capture row is 0 and its negative where it is 1,
+  // and f the upper half of the integrator at pixel PRODUCTION_HIGH and 0
+  // elsewhere. The errors -1 and -2 have a different bit 0, so every bit of s
+  // is seen at 0 and at 1.
   function automatic bit [31:0] production_science(int address);
     bit [63:0] code;
+    bit [15:0] error;
+    int column;
     int pixel;
+    column = address / 64;
     pixel = address % 64;
-    code = walsh_row(60 + address / 64);
-    return {code[pixel] ? 16'h0001 : 16'hFFFF, pixel == PRODUCTION_HIGH ? PRODUCTION_INTEGRATOR[31:16] : 16'h0};
+    code = walsh_row(60 + column);
+    error = PRODUCTION_ADC[16*column +: 16];
+    return {code[pixel] ? -error : error, pixel == PRODUCTION_HIGH ? PRODUCTION_INTEGRATOR[31:16] : 16'h0};
   endfunction
 
   // Pixel PRODUCTION_HIGH has a feedback of -1 and every other pixel 0, so
@@ -346,13 +354,13 @@
   // PRODUCTION RUN
   // The pass without a fault first, then every functional-pin fault of the
   // BIST runs, then each dac_data pad input stuck at 0 and at 1. The ADC pins
-  // hold -1 in every column, as a tester would drive them.
+  // carry the same words all the time, as a tester would drive them.
   task automatic run_production();
     start_watchdog(30.0e6);
     random_adc(200.0);
     adc_mode = ADC_FREE;
     adc_source = SOURCE_CONSTANT;
-    adc_constant = '1;
+    adc_constant = PRODUCTION_ADC;
     power_on_reset(300.0);
     wait_grid();
     production_case(-1, ADDRESS_LOW);
