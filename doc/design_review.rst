@@ -533,9 +533,13 @@ chip in run full-14 (commit 9f26bbe), and its antenna reading in run full-15
        found by no test that a tester could apply.
      - minor
      - A production program at the pins (integration notes, Production test).
-     - The BIST fault check plants each fault and sees the program flag it at
-       the pins; ``tb/bist_fault_misses.txt`` lists none. Its bad input cuts
-       one read-back and the check fails on the four gain faults.
+     - The BIST fault check plants each fault, and since
+       ``runs/test_gaps_2_1.rst`` also a write-data bit stuck at 0 at every
+       writing port and the DAC data pads, and sees the program flag all but
+       a gain bit above ``GAIN_WIDTH``, which ``tb/bist_fault_misses.txt``
+       lists with its reason. Its bad inputs cut one read-back, and the check
+       fails on the two gain address faults, or the DAC compare, and it fails
+       on the sixteen pad faults.
    * - F3
      - The SRAM address diodes of release 1.3 were a patch, not a flow step.
      - minor

@@ -436,56 +436,88 @@ as black boxes. ``test_mode`` must change only while ``rst_n`` is low.
 Production test
 ---------------
 
-BIST passes by the macros' functional address and write-data pins, so a
-short program applied at the chip's pins checks them. It runs with both test
-pins at 0 and the loops disabled (``loop_enable`` = 0), and uses pixel and
-row 9 and 41, which differ only in address bit 5:
+BIST passes by the macros' functional address and write-data pins, and no
+BIST reaches the DAC data pads, so a short program applied at the chip's pins
+checks them. It runs with both test pins at 0 and constant ADC words, -1 in
+columns 0, 2 and 3 and -2 in column 1, so that with the lock points at their
+reset value of 0 the error of each column is its ADC word whenever the loops
+run. It uses pixel and row 9 and 41, which differ only in address bit 5:
 
 .. list-table::
    :header-rows: 1
 
    * - step
      - SPI transactions
-   * - integrator words of columns 0 to 3: pixel 9 = 0, pixel 41 = ~(1 << (16 + c))
+   * - integrator words of columns 0 to 3: pixel 9 = 0, pixel 41 = 0xFFFFFFFF
      - 20
-   * - gain words of columns 0 to 3: pixel 9 = 0, pixel 41 = 0x0FFF0FFF
-     - 18
+   * - ``loop_enable`` = 1, with every gain still 0 from the reset, so the integrators hold
+     - 1
+   * - compare the DAC words of four dwells on ``dac_data``: 0x7FFF in every column where row ``r'`` gives pixel 41 a positive sign, 0x8000 where it gives a negative one
+     - none
    * - code rows 9 (zeros) and 41 (ones), both halves
      - 10
-   * - read back those 20 words (``MEM_ADDR``, a timed ``MEM_COMMAND``, ``MEM_RDATA``)
-     - 60
-   * - compare the 256 words of the first science frame captured after the integrator writes on ``sci_data``
+   * - read back the 8 integrator words and the 4 code words (``MEM_ADDR``, a timed ``MEM_COMMAND``, ``MEM_RDATA``)
+     - 36
+   * - compare the 256 words of the first science frame captured five dwells or more after ``loop_enable`` on ``sci_data``: ``{s, f}`` with ``s`` the column's error or its negative by the code bit of the capture row, and ``f`` 0xFFFF at pixel 41 and 0 elsewhere
      - none
+   * - ``loop_enable`` = 0
+     - 1
+   * - gain words of columns 0 to 3: pixel 9 = 0, pixel 41 = 0x0FFF0FFF
+     - 18
+   * - read back those 8 gain words
+     - 24
 
-About 110 SPI transactions and 276 compares take 79,533 to 80,300 ``clk``
-cycles from ``rst_n`` falling to the last compare (0.58 ms at 137.5 MHz); the
-spread is the bench's random SPI timing. Every expected value is a constant
-of the program. The fault bench plants each of the 17 functional-pin faults
-in turn and sees each flagged at the pins:
+The gains are written last, because a gain other than 0 would move the
+integrators while the loops run. The feedback of pixel 41 is -1 and every
+other feedback is 0, so with ``DAC_SHIFT`` at 6 each DAC word is 0x7FFF or
+0x8000, and the dwells of an even row ``r'`` and the row after it carry both.
+That puts every ``dac_data`` pin at 0 and at 1. In the science words ``s`` is
+0xFFFF, 0x0001, 0xFFFE or 0x0002, which puts every bit of the upper half at 0
+and at 1, and the words of the four columns differ in ``s``, since their
+capture rows 60 to 63 differ, which the science address faults need.
+
+The 110 SPI transactions and 292 compares take 80,131 ``clk`` cycles from
+``rst_n`` falling to the last compare (0.58 ms at 137.5 MHz). Every expected
+value is a constant of the program. The fault bench plants each of 25
+functional-pin faults and 16 faults at the DAC data pads in turn, stops a
+pass at its first mismatch as a tester would, and sees all but one flagged at
+the pins. The first mismatch is the same on the RTL and the netlists:
 
 .. list-table::
    :header-rows: 1
 
    * - fault
-     - found by
-   * - code SRAM ``A_ADDR[5]`` stuck at 0, ``A_DIN[44]`` stuck at 1
-     - code row 9 read back
-   * - gain SRAM ``A_ADDR[5]`` stuck at 0, ``A_DIN[7]`` and ``A_DIN[3]`` stuck at 1 (both copies)
+     - first found by
+   * - code SRAM ``A_ADDR[5]`` stuck at 0, ``A_DIN[44]`` stuck at 1, ``A_DIN[17]`` stuck at 0
+     - code rows 9 and 41 read back
+   * - gain SRAM ``A_ADDR[5]`` stuck at 0 (both copies)
      - gain pixel 9 read back
-   * - integrator SRAM ``A_ADDR[5]`` stuck at 0 (four banks)
-     - integrator pixel 9 read back and science words
-   * - integrator SRAM ``A_DIN`` bits 26, 51, 60 stuck at 1
-     - integrator read back and 63 science words
-   * - integrator SRAM ``A_DIN[38]`` stuck at 1 (bit 6 of a word, not in the feedback)
-     - integrator read back only
-   * - science SRAM ``A_ADDR[7]`` stuck at 0, ``A_DIN[14]`` stuck at 1, ``B_ADDR[7]`` stuck at 0
+   * - gain SRAM ``A_DIN[7]`` and ``A_DIN[3]`` stuck at 1
+     - DAC words (the fill after reset writes every gain with the bit set, and the loops run)
+   * - second gain SRAM ``A_DIN[59]`` stuck at 0 (``Ki`` bit 11 of column 3)
+     - gain pixel 41 read back
+   * - first gain SRAM ``A_DIN[45]`` stuck at 0 (bit 13 of column 1, above ``GAIN_WIDTH``)
+     - not found, see below
+   * - integrator SRAM ``A_ADDR[5]`` stuck at 0 (four banks), ``A_DIN[26]`` and ``A_DIN[60]`` stuck at 1
+     - DAC words
+   * - integrator SRAM ``A_DIN[51]`` and ``A_DIN[38]`` stuck at 1
+     - integrator pixel 9 read back
+   * - integrator SRAM ``A_DIN`` bits 16, 44, 33, 51 stuck at 0
+     - integrator pixel 41 read back
+   * - science SRAM ``A_ADDR[7]`` and ``B_ADDR[7]`` stuck at 0, ``A_DIN[14]`` stuck at 1, ``A_DIN[25]`` stuck at 0 (bit 9 of ``s``)
      - science stream
+   * - each of ``dac_data[7:0]`` stuck at 0 and at 1 at its pad's input
+     - DAC words
 
 The program checks one address bit of each macro (bit 5, bit 7 at the science
-SRAM) and every write-data bit stuck at 1. It does not check write-data bits
-stuck at 0 on science ``A_DIN[31:16]``, gain bits 12 to 15 and 28 to 31, which
-the access interface masks, or ``dac_data``. Each further address bit needs
-one more pair of writes and reads per memory half, about 12 transactions.
+SRAM), every write-data bit stuck at 1, every write-data bit stuck at 0 but
+the gain bits above ``GAIN_WIDTH``, and every ``dac_data`` pin. Those gain
+bits, 12 to 15 and 28 to 31 of each column's word, cannot be found stuck at
+0. The access interface always writes them as 0, a read returns that 0, and
+the lanes never read them, so such a fault changes nothing at any pin or in
+the loops. Stuck at 1, they read back in the zero word. Each further address
+bit needs one more pair of writes and reads per memory half, about 12
+transactions.
 
 Spare cells
 -----------

@@ -388,7 +388,7 @@ as it was in cycle 2 or in cycle 3 after edge 8, and either value is correct:
      - the old value
 
 The edges are counted at the pins. ``clk`` has the longer path inside the
-chip, so the request reaches the synchronizer 0.3 to 0.8 ns earlier, measured
+chip, so the request reaches the synchronizer 0.3 to 0.9 ns earlier, measured
 against ``clk``, than edge 8 comes at the pins (the final database of run
 full-15, slow, typical and fast corners). A rising ``clk`` edge less than 1 ns
 before edge 8 may therefore count as the first edge after it.

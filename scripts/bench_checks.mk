@@ -19,7 +19,8 @@
 # gate at one macro enable (a lane pair gain SRAM's MEN, the code SRAM's
 # BIST_MEN, science port B's MEN), and must fail on the accesses in test mode.
 # bist-faults-production-bad builds the bench with one read-back of the
-# production program cut, and must fail on the four gain faults it misses.
+# production program cut, and must fail on the two gain address faults it
+# then misses.
 # bist-faults-production-dac-bad cuts the program's compare of the DAC words,
 # and must fail on the sixteen DAC data pad faults.
 BIST_STAGE ?= 1_synth
