@@ -56,10 +56,10 @@ index fbd98f1..89ee134 100644
  
      if (failures == 0) begin
 diff --git a/tb/kimbolton_fault_tb.sv b/tb/kimbolton_fault_tb.sv
-index 93c2d7a..102777e 100644
+index e1731a5..bd1872e 100644
 --- a/tb/kimbolton_fault_tb.sv
 +++ b/tb/kimbolton_fault_tb.sv
-@@ -391,7 +391,7 @@ module kimbolton_fault_tb;
+@@ -412,7 +412,7 @@ module kimbolton_fault_tb;
      for (int length = 1; length <= CAPTURE_LONGEST; length++)
        expect_equal(captures_seen[length], 4, $sformatf("captures of %0d cycles", length));
      leave_test_mode();
@@ -69,10 +69,10 @@ index 93c2d7a..102777e 100644
      flop_state_report();
    endtask
 diff --git a/tb/kimbolton_tb_runs.svh b/tb/kimbolton_tb_runs.svh
-index 2bf4123..6ba054c 100644
+index 429be54..f491725 100644
 --- a/tb/kimbolton_tb_runs.svh
 +++ b/tb/kimbolton_tb_runs.svh
-@@ -180,7 +180,7 @@
+@@ -254,7 +254,7 @@
      wait_grid();
  
      // reset values
@@ -81,7 +81,7 @@ index 2bf4123..6ba054c 100644
      reg_check(CONTROL, 0, "CONTROL");
      reg_check(COMMAND, 0, "COMMAND");
      reg_check(AVERAGE, 32'h32, "AVERAGE");
-@@ -211,7 +211,7 @@
+@@ -293,7 +293,7 @@
      reg_write(7'h06, 32'hFFFF_FFFF);
      reg_write(7'h20, 32'hFFFF_FFFF);
      reg_write(7'h7F, 32'hFFFF_FFFF);
@@ -90,7 +90,7 @@ index 2bf4123..6ba054c 100644
      reg_check(BIST_RESULT, 0, "BIST_RESULT after a write");
      reg_check(MEM_RDATA, 0, "MEM_RDATA after a write");
      reg_check(7'h06, 0, "undefined address after a write");
-@@ -269,7 +269,7 @@
+@@ -359,7 +359,7 @@
        end
        spi_frame(0, ID, 0, data, 30);
        spi_frame(0, ID, 0, data, 52);
@@ -99,7 +99,7 @@ index 2bf4123..6ba054c 100644
        value = random32() & 32'h7FF;
        spi_align(48, 172, 236);
        spi_frame(1, 7'h0A, value, data, 53, 1);
-@@ -591,7 +591,7 @@
+@@ -681,7 +681,7 @@
      // rst_n alone at its minimum, with a transaction starting as it ends
      reset_pulse();
      reg_check(DAC_SHIFT, 6, "DAC_SHIFT in the first transaction after rst_n");
@@ -108,7 +108,7 @@ index 2bf4123..6ba054c 100644
      reg_check(CONTROL, 0, "CONTROL after rst_n");
      reg_check(AVERAGE, 32'h32, "AVERAGE after rst_n");
      for (int c = 0; c < 4; c++)
-@@ -682,7 +682,7 @@
+@@ -772,7 +772,7 @@
        end
        spi_frame(1, CONTROL, 0, unused, 47);
        spi_frame(0, ID, 0, data, 20);
@@ -117,7 +117,7 @@ index 2bf4123..6ba054c 100644
        wait_dwells(2);
      end
  
-@@ -696,7 +696,7 @@
+@@ -786,7 +786,7 @@
        end
      join
      reg_check(7'h0B, 0, "LOCK_POINT3 after rst_n during its write");
@@ -126,7 +126,7 @@ index 2bf4123..6ba054c 100644
      wait_init_done();
      fork
        spi_frame(1, CONTROL, 32'h1, unused, 48);
-@@ -1295,7 +1295,7 @@
+@@ -1385,7 +1385,7 @@
      #(32.0 * clk_period - 1.0);
      rst_n = 1;
      wait_grid();
