@@ -57,3 +57,22 @@ $(ECO_BUILD)/kimbolton/eco/paths_%.txt: $(ECO_BUILD)/kimbolton/6_final.odb $(ECO
 eco-paths: $(ECO_PATH_REPORTS)
 	@for file in $^; do printf '%-40s %s\n' $$(basename $$file) "$$(grep 'slack (' $$file | sort -n | head -1)"; done
 .PHONY: eco-paths
+
+# PICTURES
+# The whole chip of release 2.1, with its spare groups, and a close view of
+# the nets that the ECO routed, in red.
+ECO_IMAGE_DIR := $(ECO_BUILD)/kimbolton/images
+runs/kimbolton_2.1_route.png: $(ECO_BUILD)/kimbolton/6_final.odb scripts/layout_image.tcl scripts/layout_image.py
+	@mkdir -p $(ECO_IMAGE_DIR)
+	$(call level_env,kimbolton) BUILD_DIR=$(ECO_BUILD)/kimbolton INPUT=$< OUTPUT=$(ECO_IMAGE_DIR)/route.def \
+	  $(OPENROAD) -exit scripts/layout_image.tcl > $(ECO_IMAGE_DIR)/route.log 2>&1
+	$(call level_env,kimbolton) BUILD_DIR=$(ECO_BUILD)/kimbolton $(KLAYOUT) -zz -r scripts/layout_image.py \
+	  -rd layout=$(ECO_IMAGE_DIR)/route.def -rd out=$@ >> $(ECO_IMAGE_DIR)/route.log 2>&1
+runs/kimbolton_2.1_eco.png: $(ECO_BUILD)/kimbolton/6_final.odb scripts/eco_image.py
+	@mkdir -p $(ECO_IMAGE_DIR)
+	$(call level_env,kimbolton) BUILD_DIR=$(ECO_BUILD)/kimbolton $(KLAYOUT) -zz -r scripts/eco_image.py \
+	  -rd layout=$(ECO_BUILD)/kimbolton/6_final.def -rd nets=$(ECO_BUILD)/kimbolton/eco/changed.txt \
+	  -rd out=$(ECO_IMAGE_DIR)/eco.png
+	convert $(ECO_IMAGE_DIR)/eco.png -resize 40% -colors 64 PNG8:$@
+eco-images: runs/kimbolton_2.1_route.png runs/kimbolton_2.1_eco.png
+.PHONY: eco-images
