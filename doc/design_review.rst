@@ -584,3 +584,85 @@ chip in run full-14 (commit 9f26bbe), and its antenna reading in run full-15
        (third attempt): one gate over 220, 232.3 on Metal2 in the middle
        band. Commit 9a6421b repairs the chip's antennas with diodes only:
        run full-15 passes it, two gates over 200 and none over 220, worst 202.1 (``runs/full_pass_14.rst``).
+
+Review of the release 2.1 plan
+------------------------------
+
+Release 2.1 is a metal-only ECO on release 2.0's routed chip that gives
+``ID`` a revision field from spare gates, with the test gaps of release
+2.0's open list, the builds and CI. One reviewer read its plan against the
+limits, errors and mode changes of the design, its flow and its sign-off,
+and each finding was checked against the sign-off command's help and the
+project's scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 26 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R16
+     - ``make`` rebuilds release 2.0 and the ECO's ``[frozen]`` start is
+       that rebuild, so nothing compares it with the released layout. A
+       rebuild at another thread count or after a tool update moves a cell,
+       the ECO routes on it, ``[frozen]`` still passes, and 2.1's metal no
+       longer fits 2.0's base masks.
+     - critical
+     - ``eco/release_2.1/base.sha256`` keeps the sums of run full-15's final
+       DEF files at both levels and its thread count. ``make signoff``
+       builds 2.0 at that count, and the ECO stage stops unless both files
+       match.
+     - ``eco_base_check`` in the release run, and its bad input
+       (``tests/cases/eco_base_changed.sha256``, one digit changed), which
+       must fail. RUN_R16
+   * - R17
+     - In the patched copy the chip's bench reads a changed
+       ``rtl/reg_file.sv``, so the partition's report no longer matches its
+       RTL and the chip's ``levels`` check fails. The copy has no lock beside
+       it, so its lock check reads N/A while the verdict reads OPEN.
+     - major
+     - ``lane_pair`` is signed off again in the copy on its unchanged
+       databases, with its own output folder, which the 2.1 configuration
+       names. The patch touches no locked file, and the release run judges
+       the lock at the checkout's root.
+     - RUN_R17
+   * - R18
+     - ``[frozen]`` base layers compare cell masters and places only, and
+       the database holds no fill. The GDS step draws Activ, GatPoly and
+       Metal1 to Metal5 fill again, so a 2.1 GDS with changed base-layer or
+       untouched-metal fill passes every named check.
+     - major
+     - ``scripts/eco_gds.sh`` takes every layer outside the ECO's five from
+       2.0's final GDS and fills only Metal1 to Metal3 again.
+       ``scripts/gds_compare.py`` compares both GDS files on every other
+       layer and must find no difference.
+     - ``gds_compare`` in the release run, and its bad input (one Activ fill
+       square moved by ``tests/cases/gds_fill_moved.py``), which must fail
+       on Activ. RUN_R18
+   * - R19
+     - CI runs only the head configurations, so a head bench edit that
+       breaks the 2.1 patch, or a patched bench that fails, stays green
+       until hours into ``make signoff``. Mutants and coverage never see the
+       revision field.
+     - major
+     - CI makes the patched copy with ``scripts/eco_tree.sh`` (no fuzz), and
+       runs lock, design, bench, coverage and mutants of the 2.1
+       configurations there, with design and bench of 2.0 at the root.
+     - CI on every landing; a stale and a fuzzy patch
+       (``tests/cases/eco_patch_*.patch``) must each make the copy fail.
+       RUN_R19
+   * - R20
+     - SPI edge 8 crosses into ``clk`` through a two-flop synchronizer, so
+       the cycle that takes read data varies by one on silicon. A bench that
+       names one cycle enforces a simulation artefact on ``STATUS`` and
+       ``LATE_COUNT`` reads.
+     - minor
+     - The interface specification names a two-cycle window (SPI read
+       window) in which either value is correct, and the bench judges
+       strictly outside it.
+     - The bench's reads of changing registers, and the mutant that reloads
+       read data until edge 16 (``tests/cases/read_data_reload.sed``),
+       which the bench catches (``runs/test_gaps_2_1.rst``).
