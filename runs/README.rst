@@ -487,3 +487,12 @@ named.
 Trial-14 ran the chip's stages from the clock tree on, at eight threads, on
 a copy of run full-13's build. Runs full-14 and full-15 were made like run
 full-3, each from a fresh clone of the commit named.
+
+- ``test_gaps_2_1.rst``: the two test gaps that release 2.0 left open, the
+  production program's write-data bits stuck at 0 and DAC data pads and the
+  SPI read window, with the fault bench on run full-15's netlists and the
+  mutant that reloads the read data.
+
+The fault bench of ``test_gaps_2_1.rst`` was run from a worktree of the
+commit named, at four threads, on run full-15's build folder through
+``OWN_DB``.

@@ -48,7 +48,7 @@ its target.
 | clock edges at the typical corner | at most 150 ps | chip 110 ps; partition 47 ps | full-15, 9a6421b |
 | loop latency, last ADC word at the pins to last DAC word | at most 96 core cycles | 92, on RTL, the synthesized and the final netlist (gatesim) | full-15, 9a6421b |
 | all 256 loops updated in every dwell | 256 core cycles | 256 | full-15, 9a6421b |
-| BIST pass on every macro, and a fault found | 8 of 8 | `BIST_RESULT` 0x300; each of 36 stuck bits on the read-data and BIST pins flags its macro in BIST, and each of 17 on the functional address and data pins is flagged at the pins by the production program, on RTL, the synthesized and the final netlists. No macro is enabled while `test_mode` is high over captures of one to eight cycles | full-15, 9a6421b |
+| BIST pass on every macro, and a fault found | 8 of 8 | `BIST_RESULT` 0x300; each of 36 stuck bits on the read-data and BIST pins flags its macro in BIST, and of 25 on the functional address and data pins and 16 at the DAC data pads all but one are flagged at the pins by the production program, on RTL, the synthesized and the final netlists (the one is a gain bit above `GAIN_WIDTH`, which the access interface always writes as 0). No macro is enabled while `test_mode` is high over captures of one to eight cycles | bench run on commit 94c244b, full-15's netlists |
 | planned size | 31,000 cells (estimate) | 38,553 synthesized cells at `GAIN_WIDTH` 12 (14,011 in each `lane_pair`, 10,531 at the top), buffers and ties included | full-15, 9a6421b |
 | outline | at most 4,353,734 um2 | 2,086.56 um square, 4,353,733 um2 | full-15, 9a6421b |
 | scan chains | 4, within 10% of the mean | 1,216 flops each (0.00%), spares included; no flop but the synchronizers' off a chain; the scan shift simulation flushes all four on the final netlists | full-15, 9a6421b |
@@ -183,14 +183,21 @@ layout), and `make handoff` ends the run.
   `u_mem_access` in the east column, so memory read paths run round a
   partition. The worst setup path (+0.135 ns) is one of them. This was
   traced but not changed (`runs/full_pass_13.rst`, The chip).
-- The production program checks one address bit of each macro and every
-  write-data bit stuck at 1; it does not check write-data bits stuck at 0 on
-  the science SRAM's upper half, the gain bits that the access interface
-  masks, or `dac_data`. Coupling faults inside the arrays are not planted.
-- The interface specification lets the SPI read data be sampled at any
-  instant between SCLK edges 8 and 16, looser than the crossing needs. A
-  mutant that reloads the read data every cycle until edge 16 survives for
-  that reason (`runs/full_pass_7.rst`).
+- The production program checks one address bit of each macro, every
+  write-data bit stuck at 1, every one stuck at 0 but the gain bits above
+  `GAIN_WIDTH`, and every `dac_data` pin (`runs/test_gaps_2_1.rst`). Those
+  gain bits cannot be found stuck at 0, since the access interface always
+  writes 0 there and the lanes never use them. Further address bits and
+  coupling faults inside the arrays are not planted.
+- The interface specification names the SPI read window, core cycle 2 or 3
+  after SCLK edge 8, and the bench judges reads of `STATUS`, `LATE_COUNT` and
+  `ALARM` across a change against it, so a mutant that reloads the read data
+  every cycle until edge 16 fails the bench (`make
+  bench-read-window-mutant`, `runs/test_gaps_2_1.rst`), and so does the
+  sign-off command's chip mutant 106, which survived in run full-15. The
+  window allows for 0.3 to 0.9 ns of skew between the two clocks at the
+  synchronizer, a figure from timing sessions on run full-15's database that
+  no check repeats.
 - `make signoff RELEASE=1.3` was checked up to its start (extraction, RTL
   sums, configurations); a whole build of it was not run in release 2.0.
 - CI takes 40 to 60 minutes at four threads, against the twenty minutes it
