@@ -52,7 +52,7 @@ step eco_paths make --no-print-directory eco-paths
 # each into a log of its own.
 bad_rtl_checks=(bist_faults_bad_input bist_faults_test_mode_men_bad_input
   bist_faults_test_mode_bist_men_bad_input bist_faults_test_mode_port_b_bad_input
-  bist_faults_production_bad_input)
+  bist_faults_production_bad_input bist_faults_production_dac_bad_input bench_read_window_bad_input)
 bad_rtl_run() {
   local name=$1
   shift
@@ -73,6 +73,11 @@ bad_rtl_run() {
   bad_rtl_run bist_faults_production_bad_input \
     fails_with "BIST FAULTS FAIL case u_pair0 u_gain_ram A_ADDR.5. stuck-at-0 missed" \
     tree_make bist-faults-production-bad
+  bad_rtl_run bist_faults_production_dac_bad_input \
+    fails_with "BIST FAULTS FAIL case u_pad_dac_data0 c2p stuck-at-0 missed" \
+    tree_make bist-faults-production-dac-bad
+  bad_rtl_run bench_read_window_bad_input fails_with "BENCH SIM FAIL runs test=regs_mem" \
+    tree_make bench-read-window-mutant
 ) &
 bad_rtl_job=$!
 
