@@ -74,5 +74,7 @@ runs/kimbolton_2.1_eco.png: $(ECO_BUILD)/kimbolton/6_final.odb scripts/eco_image
 	  -rd layout=$(ECO_BUILD)/kimbolton/6_final.def -rd nets=$(ECO_BUILD)/kimbolton/eco/changed.txt \
 	  -rd out=$(ECO_IMAGE_DIR)/eco.png
 	convert $(ECO_IMAGE_DIR)/eco.png -resize 40% -colors 64 PNG8:$@
-eco-images: runs/kimbolton_2.1_route.png runs/kimbolton_2.1_eco.png
+runs/kimbolton_2.1_route_small.png: runs/kimbolton_2.1_route.png
+	convert $< -filter point -resize 400x400 -colors 32 PNG8:$@
+eco-images: runs/kimbolton_2.1_route.png runs/kimbolton_2.1_route_small.png runs/kimbolton_2.1_eco.png
 .PHONY: eco-images

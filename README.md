@@ -10,36 +10,40 @@ two PI lanes with their gain and integrator SRAMs and is placed twice. The chip
 has eight SRAM macros, a BIST controller, an SPI register port, a science
 stream and a 64-pad ring.
 
-**Status: release 2.0 (commit 9a6421b, run full-15). The partition is
+**Status: release 2.1 (commit e69d7a4, run full-17). The partition is
 signed off; the chip is open only on the `spi_miso` row of
-`signoff/pending`.** Release 2.0 takes release 1.3's ECO into the RTL and
-rebuilds both levels whole: every SRAM enable is held low while `test_mode`
-is high, so no flop is left off the scan chains and no capture of any length
-accesses a macro; spare gates and spare flops are designed in at both
-levels; every SRAM address pin gets an antenna diode as a flow step; and the
-partition's abstract carries the antenna figures of its pins, which the
-chip's antenna repair reads (`runs/full_pass_13.rst`). The first full build,
-run full-13, did not close the chip; commit b161a3b fixed the chip's flow
-(`runs/full_pass_14.rst`): the clock muxes get taps of their own for scan
-mode, registers that the tree builder left on trunk nets move to leaves,
-the routed repair counts slew and capacitance misses and swaps no pins, and
-the chip-side diodes at the partition inputs are back. Run full-14 (commit
-9f26bbe) closed the chip but for one gate of the stricter antenna reading,
-and commit 9a6421b gives the chip's antenna repair diodes only. Run full-15
-is one `make signoff` from a fresh clone of commit 9a6421b at eight
-threads: every step passed. The partition `lane_pair` ends SIGNOFF PASS and
-the chip SIGNOFF OPEN, with only `spi_miso` open; the stricter antenna
-reading passes at both levels. The final DEF files are byte for byte those
-of the builds before the run (run full-13's partition, and the chip's trial
-with diodes only).
+`signoff/pending`.** Release 2.1 is a metal-only ECO on release 2.0 that
+gives `ID` a mask revision field: 2.1 reads 0x4B434D03, and every release
+from 1.0 to 2.0 read 0x4B434D01, although 1.2, 1.3 and 2.0 each changed what
+is seen at the pins. Two spare gates of release 2.0's chip (`spare_11`'s
+inverter and NOR gate) make bit 1 read 1 at the ID address; five nets are
+routed again on Metal1 to Metal3, and every other wire, every cell, the
+clock tree and every layer from Via3 up stay as in release 2.0
+(`eco/README.rst`, `runs/full_pass_17.rst`). The same release closes two
+test gaps of release 2.0: the production program now finds write-data bits
+stuck at 0 and faults at the DAC data pads, and the specification names the
+two-cycle window in which SPI read data is taken, which the bench judges
+(`runs/test_gaps_2_1.rst`). CI judges the released design in a patched copy
+and takes about 18 minutes.
 
-![Chip of release 2.0, run full-15, after the routed repair, with the spare groups in red](runs/kimbolton_route_small.png)
+Run full-17 is one `make signoff` from a fresh clone of commit e69d7a4 at
+eight threads. It rebuilds release 2.0 from the head, whose final DEF files
+match run full-15's byte for byte, runs the ECO in a patched copy of the
+checkout, and signs off release 2.1 there: the partition ends SIGNOFF PASS
+and the chip SIGNOFF OPEN with only `spi_miso` open, the `[frozen]` check
+passes with no cell added, removed, moved or resized and 5 nets rerouted,
+and the GDS of 2.1 equals 2.0's on every layer but Metal1, Via1, Metal2,
+Via2 and Metal3. Release 2.0 (commit 9a6421b, run full-15) stays the
+frozen design, and release 1.3 was built whole again in run full-16
+(`runs/full_pass_16.rst`).
+
+![Chip of release 2.1, run full-17, with the spare groups in red](runs/kimbolton_2.1_route_small.png)
 
 ## Targets and results
 
-Figures come from run full-15: `make signoff` from a fresh clone of commit
-9a6421b, at eight threads (`runs/full_pass_14.rst`). A cell in bold misses
-its target.
+Figures come from run full-17, the release run of release 2.1: `make
+signoff` from a fresh clone of commit e69d7a4, at eight threads
+(`runs/full_pass_17.rst`). A cell in bold misses its target.
 
 | target (Statement of Work) | specification | measured | run, commit |
 |---|---|---|---|
@@ -95,49 +99,73 @@ integration notes).
 
 ### Releases
 
-Release 2.0, the default, is one full build of both levels from the RTL and
-scripts of the checkout, partition first; its RTL and scripts are the frozen
-design from here on. A later change that must keep a routed layout follows
-the ECO rule in `eco/README.rst`: an RTL patch that make applies to a copy, a
-script on the frozen database, and a sign-off configuration of its own with
-a `[frozen]` table. `make signoff RELEASE=1.3` builds and signs off release
-1.3 from its own commit (45083b6): `scripts/release_tree.sh` extracts it to
-`build/release_1.3/tree`, checks its RTL against `eco/release_1.3/rtl.sha256`
-and its sign-off configurations against `eco/release_1.3/*.toml` (the
-`[frozen]` tables that hold it to release 1.2's routed database), and runs
-its own `make signoff` there, which rebuilds release 1.2 as its base. This
-needs the repository's history, which a clone carries.
+Release 2.0's RTL and scripts in the checkout are the frozen design. A later
+change that must keep a routed layout follows the ECO rule in
+`eco/README.rst`: an RTL patch that make applies to a copy, a script on the
+frozen database, and a sign-off configuration of its own with a `[frozen]`
+table.
+
+| command | builds |
+|---|---|
+| `make signoff` | release 2.1, the default (`scripts/signoff_eco.sh`): release 2.0 from the head at the thread count of its released run, the check of its final DEF files against run full-15's sums, then the ECO of `eco/release_2.1` in a patched copy, `build/release_2.1/tree`, where 2.1 is signed off |
+| `make signoff RELEASE=2.0` | release 2.0 alone, from the head, as in run full-15 (`scripts/signoff_all.sh`) |
+| `make signoff RELEASE=1.3` | release 1.3 from its own commit (45083b6): `scripts/release_tree.sh` extracts it to `build/release_1.3/tree`, checks its RTL against `eco/release_1.3/rtl.sha256` and its sign-off configurations against `eco/release_1.3/*.toml`, and runs its own `make signoff` there, which rebuilds release 1.2 as its base. This needs the repository's history, which a clone carries |
+
+Run full-17 made release 2.1 and run full-16 release 1.3. `RELEASE=2.0` was
+not run whole in release 2.1: its layout steps are those that run full-17
+ran as its base, and its other steps those of run full-15, with the chip's
+floorplan check and two bad inputs added.
 
 ## Test command
 
-`.ci/run` installs what it needs and runs `make ci`. That runs the model's
-self-test, the flow through global placement of `lane_pair` with its gate
-(a constraint that matches nothing, an unconstrained endpoint, an illegal
-macro or an unconnected supply fails it) and its floorplan check, the chip
-through placement on the partition's placement views with its floorplan and
-scan check, the scan shift and four-state reset simulations, the BIST
-fault, macro pin and production test check on the RTL and the synthesized
-netlists, `signoff run --early` on both levels, and `signoff run --only
-lock,design,bench,coverage,mutants` on both levels. Each of the project's own
-checks also runs once on a bad input from `tests/cases/`, where it must fail.
-The run ends with a line `N passed, M failed` and took 46 minutes at four
-threads beside a release run (commit 9a6421b, 21 passed), longer than the
-twenty it aims at, because the fault bench is built three times.
+`.ci/run` installs what it needs and runs `make ci` (`scripts/ci.sh`). Four
+groups of steps run side by side, each sign-off run on `THREADS` cores, and
+the run ends with a line `N passed, M failed`.
 
-`make signoff` builds both levels from the checkout to GDS (about two hours on
-eight threads), runs `signoff run` at the partition and then at the chip, and
-then the project's own checks on the final databases: the scan shift and
-four-state reset simulations of the final netlists, flat timing across both
-levels in every mode at both corners, the 0.3 ns macro slack check, the
-targets report (utilization of the flat content, clock skew and insertion
-delay, chain lengths and every flop on a chain but the synchronizers', clock
-gates, the IR drop sum on the workload's power), the BIST fault, macro pin
-and production test check on the final and the synthesized netlists, the
-stricter antenna reading of the kit's deck on both GDS (`make
-antenna-strict`), and the check that the chip's antenna repair reads the
-partition abstract's figures (`make abstract-antenna`). Each own check also
-runs on its bad input (the bench checks on bad copies of the RTL beside the
-layout), and `make handoff` ends the run.
+- Model: the reference model's self-test, and its bad input.
+- Flow: `lane_pair` through global placement with its gate (a constraint
+  that matches nothing, an unconstrained endpoint, an illegal macro or an
+  unconnected supply fails it) and its floorplan and scan check, each also
+  on its bad input. Then `signoff run --early` on the partition's placed
+  database, and on the chip's synthesized netlist with the partition's views
+  written from that placement.
+- Release 2.0: `signoff run --only lock,design,bench` of both levels at the
+  checkout's root.
+- Release 2.1: `scripts/eco_tree.sh 2.1` copies the tracked files to
+  `build/ci/release_2.1/tree` and applies `eco/release_2.1/rtl.patch` with
+  no fuzz; a stale and a fuzzy hunk (`tests/cases/eco_patch_*.patch`) must
+  each make it fail. There `signoff run --only
+  lock,design,bench,coverage,mutants` judges `eco/release_2.1/kimbolton.toml`
+  and `signoff/lane_pair.toml`. The lock reads N/A in the copy, since no
+  lock lies beside it, and is judged at the root.
+
+The chip's placement, the scan shift and four-state reset simulations, the
+BIST fault, macro pin and production test bench with their bad inputs, and
+coverage and mutants of release 2.0 moved from CI to `make signoff`, which
+runs each of them on the final databases. CI on commit e69d7a4 passed 18 of
+18 steps in 1,053 s at four threads on four cores, beside the eight-thread
+release run; the two release 2.1 sign-off runs set its length.
+
+`make signoff` for release 2.1 builds release 2.0 to GDS (about 80 minutes
+on eight threads), checks its final DEF files against `eco/release_2.1/base.sha256`
+and fails on a bad copy of the sums, makes the patched copy, synthesizes its
+RTL for `equiv`, runs the ECO stage (`make eco-layout`), writes the 2.1 GDS
+(`make eco-gds`) and compares it with 2.0's on every layer outside the five
+of the ECO (`make gds-compare`, and its bad input with one Activ fill square
+moved), and reports the paths through the new gates in every mode at both
+corners (`make eco-paths`). It judges the lock at the root, signs off the
+partition and then the chip in the copy, and runs the project's own checks
+there on the 2.1 databases: the scan shift and four-state reset simulations
+of the final netlists, flat timing across both levels in every mode at both
+corners, the 0.3 ns macro slack check, the targets report (utilization of
+the flat content, clock skew and insertion delay, chain lengths and every
+flop on a chain but the synchronizers', clock gates, the IR drop sum on the
+workload's power), the BIST fault, macro pin and production test check on
+the final and the synthesized netlists, the stricter antenna reading of the
+kit's deck on both GDS (`make antenna-strict`), and the hand-off views. Each
+own check also runs on its bad input (the bench checks on bad copies of the
+RTL). `make abstract-antenna` runs with release 2.0 only, since the ECO's
+nets touch no partition pin. `make eco-images` draws the pictures of 2.1.
 `make io-budget` writes `doc/io_budget.rst` from the chip's sign-off timing.
 
 ## Layout of the repository
@@ -150,7 +178,7 @@ layout), and `make handoff` ends the run.
 | `tests/cases/` | generated bench cases and the bad inputs that checks are seen to fail on |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the Tcl flow library and the per-level setup, floorplan, power, placement, clock and ECO scripts |
-| `eco/` | the rule for later ECOs, and what builds release 1.3 again from its commit |
+| `eco/` | the rule for later ECOs, release 2.1's ECO, and what builds release 1.3 again from its commit |
 | `signoff/` | sign-off configuration, the specification's locked limits and the pending list |
 | `doc/` | specification, plan, partition, floorplan, pads, constraints, integration notes and design review |
 | `runs/` | run table, run records, sign-off figures and layout pictures |
