@@ -226,8 +226,3 @@ nets touch no partition pin. `make eco-images` draws the pictures of 2.1.
   window allows for 0.3 to 0.9 ns of skew between the two clocks at the
   synchronizer, a figure from timing sessions on run full-15's database that
   no check repeats.
-- `make signoff RELEASE=1.3` was checked up to its start (extraction, RTL
-  sums, configurations); a whole build of it was not run in release 2.0.
-- CI takes 40 to 60 minutes at four threads, against the twenty minutes it
-  aims at, since the fault bench is built three times (RTL, synthesized
-  netlists, one bad input).
