@@ -582,11 +582,11 @@ layout pictures in ``runs/``.
 Open items
 ----------
 
-After run full-3 (commit 31d7c12) ``signoff/pending`` holds one row. The
-partition signs off. The chip passes every other check of the sign-off
-command except the record of figures, which had moved since run full-2 and
-was renewed on the same databases, so this item alone keeps the chip from
-being signed off.
+After run full-17 (commit e69d7a4), the release run of release 2.1,
+``signoff/pending`` holds one row. The partition signs off. The chip passes
+every other check of the sign-off command, so this item alone keeps it from
+being signed off. The other rows below are no misses, but an integrator
+should know them.
 
 .. list-table::
    :header-rows: 1
@@ -597,6 +597,20 @@ being signed off.
    * - ``spi_miso`` pad load
      - 10.35 pF against the 10 pF end of the pad's tables
      - no pad of the kit removes it (below)
+   * - partition input hold
+     - +0.002 ns at ``pixel_index[3]``, fast corner
+     - met; the flow reads it 0.06 ns better with both corners loaded
+   * - partition abstract antenna figures
+     - partial metal areas per layer are written but not read by OpenROAD
+     - every partition input has a diode on both sides of its pin
+   * - SPI read window
+     - cycle 2 or 3 after SCLK edge 8, for 0.3 to 0.9 ns of clock skew at
+       the synchronizer
+     - the skew figure comes from timing sessions on run full-15's database
+       that no check repeats
+   * - ``ID``
+     - 0x4B434D03 in release 2.1, 0x4B434D01 in releases 1.0 to 2.0
+     - board software tells the mask revisions apart by bits 7:0
 
 ``spi_miso`` load
 ~~~~~~~~~~~~~~~~~
