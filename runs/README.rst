@@ -379,6 +379,49 @@ without the SRAMs. A dash means that the stage did not produce the figure.
      - 0
      - 0
      - 232,666
+   * - full-16
+     - 5eb9423 (45083b6)
+     - ``lane_pair``
+     - ``RELEASE=1.3``: release 1.2 rebuilt, ECO, GDS, full sign-off, PASS
+     - +0.199
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 260,196
+   * - full-16
+     - 5eb9423 (45083b6)
+     - ``kimbolton``
+     - ``RELEASE=1.3``: as full-12, OPEN (``spi_miso``); release 1.3
+     - +0.226 (flat timing +0.119)
+     - 0
+     - +0.076 (flat timing +0.032)
+     - 0
+     - 0
+     - 225,016
+   * - full-17
+     - e69d7a4
+     - ``lane_pair``
+     - release 2.0 rebuilt (byte for byte run full-15's DEF), signed off
+       again in the patched copy, PASS
+     - FULL17_LP_SETUP
+     - 0
+     - FULL17_LP_HOLD
+     - 0
+     - 0
+     - 254,992
+   * - full-17
+     - e69d7a4
+     - ``kimbolton``
+     - release 2.0 rebuilt (byte for byte run full-15's DEF), metal-only
+       ECO on spare gates, GDS from 2.0's outside Metal1 to Metal3, full
+       sign-off with ``[frozen]``, OPEN (``spi_miso``); release 2.1
+     - FULL17_SETUP
+     - 0
+     - FULL17_HOLD
+     - 0
+     - 0
+     - 232,666
 
 Run place-1 (commit a23ea22) gave the same timing and areas within 40 um2,
 but its partition had the scan stitching fault of ``scan_sim_1.rst``. Run
@@ -496,3 +539,12 @@ full-3, each from a fresh clone of the commit named.
 The fault bench of ``test_gaps_2_1.rst`` was run from a worktree of the
 commit named, at four threads, on run full-15's build folder through
 ``OWN_DB``.
+
+- ``full_pass_16.rst``: release 1.3 built whole again with ``make signoff
+  RELEASE=1.3``, against run full-12.
+- ``full_pass_17.rst``: release 2.1, a metal-only ECO on release 2.0's
+  routed chip, and its release run full-17.
+
+Runs full-16 and full-17 were made like run full-3, each from a fresh clone
+of the commit named, run full-17 for its first 25 minutes beside run
+full-16.

@@ -97,4 +97,9 @@ output over the background run's log (fixed in commit bb0b719 of release
 input's run on the base partition (228.7). As after run full-12, the script
 of the head was run again by hand on run full-16's GDS files:
 
-ANTENNA_BY_HAND
+.. code-block:: text
+
+   ANTENNA STRICT PASS build/release_1.3/build/lane_pair/6_final.gds: 0 gates over 200, worst 0.0, limit 220
+   ANTENNA STRICT PASS build/release_1.3/build/kimbolton/6_final.gds: 2 gates over 200, worst 211.0, limit 220
+
+Both equal run full-12's reading.
