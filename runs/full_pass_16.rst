@@ -94,8 +94,8 @@ Stricter antenna reading
 Release 1.3's ``signoff_all.sh`` still writes the ``antenna_strict`` step's
 output over the background run's log (fixed in commit bb0b719 of release
 2.0), so its PASS rests on the exit status alone and its log shows the bad
-input's run on the base partition (228.7). As after run full-12, the script
-of the head was run again by hand on run full-16's GDS files:
+input's run on the base partition (228.7). As after run full-12, the head's
+script was run again on its own on run full-16's GDS files:
 
 .. code-block:: text
 
