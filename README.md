@@ -195,6 +195,17 @@ nets touch no partition pin. `make eco-images` draws the pictures of 2.1.
   edge (`runs/full_pass_5.rst`). By the tables' own slope the extra 0.35 pF
   adds under 0.04 ns against the 50 ns SPI budget, a figure that no
   simulation confirms.
+- **Chip floorplan check on the full build.** `make signoff` now runs the
+  chip's floorplan and scan target check, which CI ran on a chip placed
+  with the partition's placement views. On the full build it fails: the
+  chip's utilization at placement reads 70.73% against the check's window
+  of 45 to 70% (run full-17). There the partitions count with the area of
+  their routed netlists, which their timing views give, and the chip reads
+  69.6% already at its floorplan (run full-15's flow record gives the same
+  figures), where the plan's 53% starting utilization counted the
+  partitions at their synthesized area. The window was not changed, and
+  neither was the floorplan; the check stays in and the step is listed as
+  failed.
 - The partition's hold slack is 0.002 ns, on the input `pixel_index[3]` at
   the fast corner. The flow reads it 0.06 ns better, because with both
   corners loaded the port's delay counts from a mean clock arrival that
