@@ -617,7 +617,7 @@ project's scripts.
        match.
      - ``eco_base_check`` in the release run, and its bad input
        (``tests/cases/eco_base_changed.sha256``, one digit changed), which
-       must fail. RUN_R16
+       must fail. Run full-17: both sums match, and the bad input fails.
    * - R17
      - In the patched copy the chip's bench reads a changed
        ``rtl/reg_file.sv``, so the partition's report no longer matches its
@@ -628,7 +628,8 @@ project's scripts.
        databases, with its own output folder, which the 2.1 configuration
        names. The patch touches no locked file, and the release run judges
        the lock at the checkout's root.
-     - RUN_R17
+     - Run full-17: the chip's ``levels`` check passes in the copy on the
+       partition's report written there, and the lock passes at the root.
    * - R18
      - ``[frozen]`` base layers compare cell masters and places only, and
        the database holds no fill. The GDS step draws Activ, GatPoly and
@@ -641,7 +642,8 @@ project's scripts.
        layer and must find no difference.
      - ``gds_compare`` in the release run, and its bad input (one Activ fill
        square moved by ``tests/cases/gds_fill_moved.py``), which must fail
-       on Activ. RUN_R18
+       on Activ. Run full-17: no difference on the 40 other layers; the bad input
+       fails on Activ.
    * - R19
      - CI runs only the head configurations, so a head bench edit that
        breaks the 2.1 patch, or a patched bench that fails, stays green
@@ -653,7 +655,7 @@ project's scripts.
        configurations there, with design and bench of 2.0 at the root.
      - CI on every landing; a stale and a fuzzy patch
        (``tests/cases/eco_patch_*.patch``) must each make the copy fail.
-       RUN_R19
+       CI on commit e69d7a4: 18 of 18 steps in 1,053 s.
    * - R20
      - SPI edge 8 crosses into ``clk`` through a two-flop synchronizer, so
        the cycle that takes read data varies by one on silicon. A bench that
