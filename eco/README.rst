@@ -95,6 +95,19 @@ check compares its report with the patched RTL, and the chip with
 judged at the checkout's root in the same run. Every own check then runs in
 the copy on the 2.1 databases.
 
+Run full-17
+~~~~~~~~~~~
+
+Run full-17, the release run of 2.1 (commit e69d7a4), rebuilt release 2.0
+with final DEF files equal to run full-15's, took ``spare_11``'s inverter
+and NOR gate after its mux's output proved unreachable, and routed 623 um of
+new wire. The ``[frozen]`` check passed with no cell added, removed, moved
+or resized and 5 nets rerouted, and the GDS equals release 2.0's on every
+layer outside the five. The partition is SIGNOFF PASS and the chip SIGNOFF
+OPEN with only ``spi_miso`` open, as in release 2.0. The paths through the
+new gates have +1.890 ns of setup and +0.448 ns of hold at worst
+(``runs/full_pass_17.rst``).
+
 Release 1.3 was such an ECO on release 1.2's routed layout, written before
 this rule, inside its own commit. ``release_1.3`` keeps what builds it again:
 

@@ -4,13 +4,58 @@ Run full-17: release 2.1
 Release 2.1 gives ``ID`` its revision field (0x4B434D03) by a metal-only
 ECO on release 2.0's final chip database (``eco/README.rst``). Run full-17 is
 one ``make signoff`` from a fresh clone of commit e69d7a4, with ``build/`` a
-new, empty link, at eight threads, from 02:33 to END_TIME (UTC), for its first
+new, empty link, at eight threads, from 02:33 to 05:01 (UTC), for its first
 25 minutes beside run full-16 and CI. ``make signoff`` builds release 2.1 by
 default (``scripts/signoff_eco.sh``).
 
 .. code-block:: text
 
-STEPS
+   PASS  lane_pair_layout (1846 s)
+   PASS  kimbolton_layout (2339 s)
+   FAIL  kimbolton_floorplan (0 s), last lines of build/release_2.1/build/signoff/all/kimbolton_floorplan.log:
+         FAIL utilisation 70.73% outside 45 to 70% at place
+         floorplan check: kimbolton place: 1 failed
+   PASS  eco_base_check (0 s)
+   PASS  eco_base_check_bad_input (0 s)
+   PASS  eco_tree (1 s)
+   PASS  eco_synth (6 s)
+   PASS  eco_layout (81 s)
+   PASS  eco_gds (554 s)
+   PASS  gds_compare (11 s)
+   PASS  gds_compare_bad_input (14 s)
+   PASS  eco_paths (26 s)
+   PASS  lock_lane_pair (1 s)
+         SIGNOFF PARTIAL lane_pair: lock 1 of 1 (every other check not run)
+   PASS  lock_kimbolton (0 s)
+         SIGNOFF PARTIAL kimbolton: lock 1 of 1 (every other check not run)
+   PASS  lane_pair_signoff (530 s)
+         SIGNOFF PASS lane_pair: 28 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults
+   PASS  kimbolton_signoff (1097 s)
+         SIGNOFF OPEN kimbolton (not signed off): 30 passed; open: electrical; not applicable: lock, rebuilt, faults
+   PASS  scan_sim (29 s)
+   PASS  reset_sim (11 s)
+   PASS  flat_timing (50 s)
+   PASS  macro_slack (23 s)
+   PASS  targets (142 s)
+   PASS  bist_faults (1223 s)
+   PASS  bist_faults_synth (541 s)
+   PASS  scan_sim_bad_input (37 s)
+   PASS  reset_sim_bad_input (14 s)
+   PASS  flat_timing_bad_input (34 s)
+   PASS  macro_slack_bad_input (19 s)
+   PASS  targets_bad_input (3 s)
+   PASS  targets_workload_bad_input (22 s)
+   PASS  bist_faults_bad_input (0 s)
+   PASS  bist_faults_test_mode_men_bad_input (0 s)
+   PASS  bist_faults_test_mode_bist_men_bad_input (0 s)
+   PASS  bist_faults_test_mode_port_b_bad_input (0 s)
+   PASS  bist_faults_production_bad_input (1 s)
+   PASS  antenna_strict (0 s)
+   PASS  antenna_strict_bad_input (4 s)
+   PASS  handoff (183 s)
+   PASS  handoff_bad_input (4 s)
+   failed: kimbolton_floorplan
+   37 passed, 1 failed
 
 One step failed, the chip's floorplan check, which CI used to run on a chip
 placed with the partition's placement views (below).
@@ -338,4 +383,48 @@ run full-17's (``build/release_2.1/tree/build/signoff``).
      - not applicable
 
 
-FAILED_SECTION
+Own checks
+----------
+
+Every own check passed on the 2.1 databases in the copy, and each failed on
+its bad input: the scan shift simulation through all four chains and the
+four-state reset simulation of the final netlists, flat timing across both
+levels (+0.017 ns setup, +0.043 ns hold), the 0.3 ns macro slack check
+(0.413 ns), the targets report (4 chains of 1,216 flops), the BIST fault,
+macro pin and production test check (76 faults caught, 1 listed miss, on
+the RTL, the synthesized and the final netlists), the stricter antenna
+reading (partition: none over 200; chip: two gates over 200, worst 202.1,
+as in release 2.0, none on the ECO's nets) and the hand-off views.
+
+What failed or was not run
+--------------------------
+
+- ``kimbolton_floorplan`` failed. ``make signoff`` runs the chip's floorplan
+  and scan target check since CI stopped placing the chip, and this is the
+  first time it read the full build. The chip's utilization at placement is
+  70.73% against the window of 45 to 70%. In the full build the partitions
+  count with the area of their routed netlists, which their timing views
+  give, and the chip reads 69.6% already at its floorplan (run full-15's
+  flow record gives the same), where the plan's 53% counted them at their
+  synthesized area and CI read them from placement views. Neither the
+  window nor the floorplan was changed, and the item stays open in the
+  README.
+- Two bad inputs came after the run's commit (commit 25a13a5 adds them to
+  ``make signoff``): the production program with its DAC compare cut, and
+  the bench on RTL that reloads the read data every cycle. Both were run in
+  a patched copy of commit 25a13a5 beside run full-17 and failed as they
+  must:
+
+  .. code-block:: text
+
+     BIST FAULTS FAIL case u_pad_dac_data0 c2p stuck-at-0 missed, log build/ownchecks/build/bist_faults_production_dac_bad/production.log
+     BENCH SIM FAIL runs test=regs_mem on the RTL changed by tests/cases/read_data_reload.sed, logs in build/ownchecks/build/bench_read_window_mutant
+
+- ``make abstract-antenna`` was not run on release 2.1, since the ECO's
+  nets touch no partition pin; run full-15 ran it on the same partition and
+  the same chip wiring at the partition pins.
+- The ECO's router session reports antenna violations on the changed nets
+  but has no repair of its own by layer change; on this change it found
+  none, and the command's antenna check and the stricter reading pass.
+- ``make signoff RELEASE=2.0`` was not run whole. Its layout steps are
+  those that run full-17 ran as its base.

@@ -27,7 +27,9 @@ two-cycle window in which SPI read data is taken, which the bench judges
 and takes about 18 minutes.
 
 Run full-17 is one `make signoff` from a fresh clone of commit e69d7a4 at
-eight threads. It rebuilds release 2.0 from the head, whose final DEF files
+eight threads; 37 steps passed and one failed, the chip's floorplan check,
+which `make signoff` runs since CI stopped placing the chip and which reads
+70.73% utilization at placement against its 70% bound (Open items). It rebuilds release 2.0 from the head, whose final DEF files
 match run full-15's byte for byte, runs the ECO in a patched copy of the
 checkout, and signs off release 2.1 there: the partition ends SIGNOFF PASS
 and the chip SIGNOFF OPEN with only `spi_miso` open, the `[frozen]` check
@@ -52,7 +54,7 @@ signoff` from a fresh clone of commit e69d7a4, at eight threads
 | clock edges at the typical corner | at most 150 ps | chip 110 ps; partition 47 ps | full-17, e69d7a4 |
 | loop latency, last ADC word at the pins to last DAC word | at most 96 core cycles | 92, on RTL, the synthesized and the final netlist (gatesim) | full-17, e69d7a4 |
 | all 256 loops updated in every dwell | 256 core cycles | 256 | full-17, e69d7a4 |
-| BIST pass on every macro, and a fault found | 8 of 8 | `BIST_RESULT` 0x300; each of 36 stuck bits on the read-data and BIST pins flags its macro in BIST, and of 25 on the functional address and data pins and 16 at the DAC data pads all but one are flagged at the pins by the production program, on RTL, the synthesized and the final netlists (the one is a gain bit above `GAIN_WIDTH`, which the access interface always writes as 0). No macro is enabled while `test_mode` is high over captures of one to eight cycles | bench run on commit 94c244b, full-15's netlists |
+| BIST pass on every macro, and a fault found | 8 of 8 | `BIST_RESULT` 0x300; each of 36 stuck bits on the read-data and BIST pins flags its macro in BIST, and of 25 on the functional address and data pins and 16 at the DAC data pads all but one are flagged at the pins by the production program, on RTL, the synthesized and the final netlists (the one is a gain bit above `GAIN_WIDTH`, which the access interface always writes as 0). No macro is enabled while `test_mode` is high over captures of one to eight cycles | full-17, e69d7a4 |
 | planned size | 31,000 cells (estimate) | 38,553 synthesized cells at `GAIN_WIDTH` 12 (14,011 in each `lane_pair`, 10,531 at the top), buffers and ties included, in release 2.0's synthesis, which the layout keeps; the patched RTL of 2.1 synthesizes to 10,471 at the top | full-17, e69d7a4 |
 | outline | at most 4,353,734 um2 | 2,086.56 um square, 4,353,733 um2 | full-17, e69d7a4 |
 | scan chains | 4, within 10% of the mean | 1,216 flops each (0.00%), spares included; no flop but the synchronizers' off a chain; the scan shift simulation flushes all four on the final netlists | full-17, e69d7a4 |
@@ -63,7 +65,7 @@ signoff` from a fresh clone of commit e69d7a4, at eight threads
 | coverage of the RTL | 90% of lines and branches | 100% and 100% at both levels | full-17, e69d7a4 |
 | mutants caught by the bench | 26 of 30, 14 of 20 in control logic | chip 27 of 30 and 19 of 20, partition 29 of 30 and 15 of 20 (chip mutant 106 caught since the read-window checks) | full-17, e69d7a4 |
 | power on the workload, typical corner | (reported) | chip 63.1 mW, partition 15.7 mW | full-17, e69d7a4 |
-| stricter antenna reading (sign-off notes on closing) | at most 220 | partition: no gate above 200; chip: two over 200, worst 202.1 (full-14: 232.3 with jumpers in the chip's repair; full-13: 503.6; release 1.3: 211.0) | full-17, e69d7a4 |
+| stricter antenna reading (sign-off notes on closing) | at most 220 | partition: no gate above 200; chip: two over 200, worst 202.1, none on the ECO's nets (full-14: 232.3 with jumpers in the chip's repair; full-13: 503.6; release 1.3: 211.0) | full-17, e69d7a4 |
 | mask revision in `ID` (interface specification, Chip revision) | a value no earlier release reads | 0x4B434D03 on the patched RTL, its synthesis and the final netlist (bench, gatesim, reset simulation) | full-17, e69d7a4 |
 | metal-only ECO on release 2.0 | no cell added, removed, moved or resized; other layers unchanged | 0, 0, 0, 0; 5 nets rerouted on Metal1 to Metal3; GDS equal to 2.0's on the 40 other layers | full-17, e69d7a4 |
 
