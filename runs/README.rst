@@ -404,9 +404,9 @@ without the SRAMs. A dash means that the stage did not produce the figure.
      - ``lane_pair``
      - release 2.0 rebuilt (byte for byte run full-15's DEF), signed off
        again in the patched copy, PASS
-     - FULL17_LP_SETUP
+     - +0.209
      - 0
-     - FULL17_LP_HOLD
+     - +0.002
      - 0
      - 0
      - 254,992
@@ -415,10 +415,11 @@ without the SRAMs. A dash means that the stage did not produce the figure.
      - ``kimbolton``
      - release 2.0 rebuilt (byte for byte run full-15's DEF), metal-only
        ECO on spare gates, GDS from 2.0's outside Metal1 to Metal3, full
-       sign-off with ``[frozen]``, OPEN (``spi_miso``); release 2.1
-     - FULL17_SETUP
+       sign-off with ``[frozen]``, OPEN (``spi_miso``); chip floorplan check
+       failed (70.73% at placement); release 2.1
+     - +0.135 (flat timing +0.017; ECO gates +1.890)
      - 0
-     - FULL17_HOLD
+     - +0.077 (flat timing +0.043; ECO gates +0.448)
      - 0
      - 0
      - 232,666
