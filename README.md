@@ -27,15 +27,16 @@ two-cycle window in which SPI read data is taken, which the bench judges
 and takes about 18 minutes.
 
 Run full-17 is one `make signoff` from a fresh clone of commit e69d7a4 at
-eight threads; 37 steps passed and one failed, the chip's floorplan check,
-which `make signoff` runs since CI stopped placing the chip and which reads
-70.73% utilization at placement against its 70% bound (Open items). It rebuilds release 2.0 from the head, whose final DEF files
+eight threads. It rebuilds release 2.0 from the head, whose final DEF files
 match run full-15's byte for byte, runs the ECO in a patched copy of the
 checkout, and signs off release 2.1 there: the partition ends SIGNOFF PASS
 and the chip SIGNOFF OPEN with only `spi_miso` open, the `[frozen]` check
 passes with no cell added, removed, moved or resized and 5 nets rerouted,
 and the GDS of 2.1 equals 2.0's on every layer but Metal1, Via1, Metal2,
-Via2 and Metal3. Release 2.0 (commit 9a6421b, run full-15) stays the
+Via2 and Metal3. Of its 38 steps 37 passed. The one that failed is the
+chip's floorplan check, which `make signoff` runs since CI stopped placing
+the chip, and which reads 70.73% utilization at placement against its 70%
+bound on the full build (Open items). Release 2.0 (commit 9a6421b, run full-15) stays the
 frozen design, and release 1.3 was built whole again in run full-16
 (`runs/full_pass_16.rst`).
 
