@@ -199,7 +199,20 @@ lane_pair-gate: $(BUILD)/lane_pair/3_1_place_global.odb
 	$(call level_env,lane_pair) SDC_FILE=$(GATE_SDC) INPUT=$< $(OPENROAD) -exit flow/lib/run_gate.tcl
 lane_pair-floorplan_check: $(BUILD)/lane_pair/3_1_place_global.odb
 	tclsh scripts/floorplan_check.tcl lane_pair $(BUILD)/lane_pair/floorplan_summary_place_global.txt
-.PHONY: lane_pair-gate lane_pair-floorplan_check ci
+# The chip is held to its floorplan targets on its placed database, with
+# each partition copy counted as the cells and SRAMs of the database that its
+# views come from (scripts/floorplan_check.tcl, PARTITION CONTENT).
+PARTITION_STRUCTURE = $(BUILD)/lane_pair/view_structure.txt
+FLOORPLAN_PARTITION_BAD = tests/cases/floorplan_partition_fill_counted.txt
+$(PARTITION_STRUCTURE): $(LANE_PAIR_VIEW_DB) scripts/targets_structure.tcl
+	$(call level_env,lane_pair) INPUT=$< OUTPUT=$@ \
+	  $(OPENROAD) -threads $(THREADS) -exit scripts/targets_structure.tcl > $(BUILD)/lane_pair/view_structure.log 2>&1 \
+	  || (tail -5 $(BUILD)/lane_pair/view_structure.log; rm -f $@; exit 1)
+kimbolton-floorplan_check: $(PARTITION_STRUCTURE)
+	tclsh scripts/floorplan_check.tcl kimbolton $(BUILD)/kimbolton/floorplan_summary_place.txt $(PARTITION_STRUCTURE)
+kimbolton-floorplan_check-bad:
+	tclsh scripts/floorplan_check.tcl kimbolton $(BUILD)/kimbolton/floorplan_summary_place.txt $(FLOORPLAN_PARTITION_BAD)
+.PHONY: lane_pair-gate lane_pair-floorplan_check kimbolton-floorplan_check kimbolton-floorplan_check-bad ci
 
 ci:
 	scripts/ci.sh

@@ -10,11 +10,15 @@ proc near {value target tolerance} {
 }
 
 # SUMMARY
-if {[llength $argv] != 2} {
-  puts stderr "usage: floorplan_check.tcl LEVEL SUMMARY"
+if {[llength $argv] < 2 || [llength $argv] > 3} {
+  puts stderr "usage: floorplan_check.tcl LEVEL SUMMARY \[PARTITION_STRUCTURE\]"
   exit 2
 }
-lassign $argv level summary
+lassign $argv level summary partition_structure
+if {$level eq "kimbolton" && [llength $argv] != 3} {
+  puts stderr "floorplan check: kimbolton needs the partition's structure figures"
+  exit 2
+}
 if {![file readable $summary]} {
   puts stderr "floorplan check: cannot read $summary"
   exit 2
@@ -153,12 +157,73 @@ proc check_chains {count} {
   }
 }
 
+# PARTITION CONTENT
+# The chip counts each partition copy with the cells and SRAMs inside it, as
+# the targets check does. The flow record's utilisation takes the area that
+# the partition's timing view gives, and a view written from the routed
+# partition counts its fill cells there too (a tenth of the partition's
+# core), which the chip's own cells never count. So the chip is judged on
+# the partition's structure figures from the database its views come from:
+# row cells (antenna diodes included) and SRAMs, fill and decap left out.
+proc partition_content {file} {
+  if {![file readable $file]} {
+    puts stderr "floorplan check: cannot read $file"
+    exit 2
+  }
+  set known {level core partition cells antenna fill macros chain chain_error scan_flops unchained unscanned
+    clock_gate partition_scan_enable end}
+  set channel [open $file]
+  set lines [split [string trim [read $channel]] \n]
+  close $channel
+  if {[lindex $lines end 0] ne "end"} {
+    puts stderr "floorplan check: $file is not complete"
+    exit 2
+  }
+  foreach line $lines {
+    set key [lindex $line 0]
+    if {$key ni $known} {
+      puts stderr "floorplan check: unknown line in $file: $line"
+      exit 2
+    }
+    lappend found($key) $line
+  }
+  foreach key {level cells macros} {
+    if {![info exists found($key)] || [llength $found($key)] != 1} {
+      puts stderr "floorplan check: $file needs one $key line"
+      exit 2
+    }
+  }
+  if {[lindex $found(level) 0 1] ne "lane_pair"} {
+    puts stderr "floorplan check: $file is for [lindex $found(level) 0 1], not lane_pair"
+    exit 2
+  }
+  return [expr {[lindex $found(cells) 0 2] + [lindex $found(macros) 0 2]}]
+}
+
 # DENSITY
 # The partition's cells start at 53% of the area that its SRAMs leave free,
 # and the chip's cells of both levels with all SRAMs at 53% of its core.
 # Repair and scan may add up to 17 points by the end of placement.
 if {$level eq "kimbolton"} {
-  set measure utilisation
+  set measure content
+  set content_area $fact(cell_area)
+  set copies 0
+  set partition_area [partition_content $partition_structure]
+  dict for {name info} $macros {
+    if {[lindex $info 0] eq "lane_pair"} {
+      incr copies
+      set content_area [expr {$content_area + $partition_area}]
+    } else {
+      lassign [lrange $info 2 5] x0 y0 x1 y1
+      set content_area [expr {$content_area + ($x1 - $x0) * ($y1 - $y0)}]
+    }
+  }
+  if {$copies != 2} {
+    fail "$copies partition copies, planned 2"
+  }
+  set fact(content) [format %.2f [expr {100.0 * $content_area / (($core_x1 - $core_x0) * ($core_y1 - $core_y0))}]]
+  puts [format "floorplan check: kimbolton content %.2f%% (%.0f um2 of cells and SRAMs, %d partition copies at %.0f um2 each); the flow record's utilisation %.2f%% counts the partition views' area" \
+    $fact(content) $content_area $copies $partition_area $fact(utilisation)]
 } else {
   set measure density
 }

@@ -59,8 +59,11 @@ step lane_pair_layout make --no-print-directory lane_pair-gds lane_pair-views
 step kimbolton_layout make --no-print-directory kimbolton-gds
 
 # The chip's floorplan and scan targets, on its placed database. The
-# script's bad input runs in CI on the partition.
-step kimbolton_floorplan tclsh scripts/floorplan_check.tcl kimbolton build/kimbolton/floorplan_summary_place.txt
+# script's bad input for the partition's rules runs in CI; the one here
+# counts the partition's fill as cells and must fail the chip's content.
+step kimbolton_floorplan make --no-print-directory kimbolton-floorplan_check
+step kimbolton_floorplan_bad_input fails_with "FAIL content [0-9.]*% outside 45 to 70%" \
+  make --no-print-directory kimbolton-floorplan_check-bad
 # The stricter antenna reading takes a quarter of an hour at the chip, so it
 # runs beside the sign-off steps, into a log of its own that the step then
 # shows.
