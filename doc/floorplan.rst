@@ -90,6 +90,30 @@ This gives a starting utilization of 51.9% over the core. Each side carries
 16 pads of 80 um between the 180 um corner cells. The span of 1,446.56 um
 gives an even pitch of 90 um, and fillers close the 10 um gaps.
 
+Utilization as the checks count it
+----------------------------------
+
+The floorplan check (``scripts/floorplan_check.tcl``) holds the placed chip
+to a window of 45 to 61% at the floorplan and 45 to 70% at placement. It
+counts the chip's own row cells, antenna diodes included, the two top-level
+SRAMs at their outline, and each partition copy at the cells and SRAMs of the
+partition database that its views are written from. Fill and decap cells
+count at neither level. The targets check counts the same way on the final
+databases.
+
+The flow record (``build/flow_runs.txt``, the ``util`` column) counts a
+partition copy at the area that its timing view gives, and
+``write_timing_model`` sums every instance of the partition there, fill
+cells too. A view written from the routed partition therefore counts
+110,263 um2 of fill in each copy (run full-17), and the record reads the
+chip some 11 points fuller than its cells and SRAMs are: 70.73% at placement
+in run full-17 against 59.35% counted as above. The CI flow, which placed
+the chip on the partition's placement views, had no fill in them. The
+check judged the record's figure until commit dbc6121 and failed on the full
+build of run full-17; its bad input
+``tests/cases/floorplan_partition_fill_counted.txt`` counts the partition's
+fill as cells and must fail at 70.72%.
+
 Partition outline
 -----------------
 

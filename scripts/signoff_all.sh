@@ -81,6 +81,7 @@ step scan_sim make --no-print-directory scan-sim SCAN_STAGE=6_final
 step reset_sim make --no-print-directory reset-sim RESET_STAGE=6_final
 step flat_timing make --no-print-directory flat-timing
 step macro_slack make --no-print-directory macro-slack
+step read_window make --no-print-directory read-window
 step targets make --no-print-directory targets
 step bist_faults make --no-print-directory bist-faults BIST_STAGE=6_final
 step bist_faults_synth make --no-print-directory bist-faults-netlist BIST_STAGE=1_synth
@@ -88,6 +89,7 @@ step scan_sim_bad_input fails_with "SCAN FAIL chain 1" make --no-print-directory
 step reset_sim_bad_input fails_with "RESET FAIL sci_clk" make --no-print-directory reset-sim-bad RESET_STAGE=6_final
 step flat_timing_bad_input fails_with "FLAT TIMING FAIL black boxes" make --no-print-directory flat-timing-bad
 step macro_slack_bad_input fails_with "MACRO SLACK FAIL" make --no-print-directory macro-slack-bad
+step read_window_bad_input fails_with "READ WINDOW FAIL slow: the request can reach" make --no-print-directory read-window-bad
 step targets_bad_input fails_with "kimbolton:scan_chains" make --no-print-directory targets-bad
 step targets_workload_bad_input fails_with "lane_pair:workload_power" make --no-print-directory targets-workload-bad
 wait $bad_rtl_job

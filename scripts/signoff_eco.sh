@@ -103,6 +103,7 @@ step scan_sim tree_make scan-sim SCAN_STAGE=6_final
 step reset_sim tree_make reset-sim RESET_STAGE=6_final
 step flat_timing tree_make flat-timing
 step macro_slack tree_make macro-slack
+step read_window tree_make read-window
 step targets tree_make targets
 step bist_faults tree_make bist-faults BIST_STAGE=6_final
 step bist_faults_synth tree_make bist-faults-netlist BIST_STAGE=1_synth
@@ -110,6 +111,7 @@ step scan_sim_bad_input fails_with "SCAN FAIL chain 1" tree_make scan-sim-bad SC
 step reset_sim_bad_input fails_with "RESET FAIL sci_clk" tree_make reset-sim-bad RESET_STAGE=6_final
 step flat_timing_bad_input fails_with "FLAT TIMING FAIL black boxes" tree_make flat-timing-bad
 step macro_slack_bad_input fails_with "MACRO SLACK FAIL" tree_make macro-slack-bad
+step read_window_bad_input fails_with "READ WINDOW FAIL slow: the request can reach" tree_make read-window-bad
 step targets_bad_input fails_with "kimbolton:scan_chains" tree_make targets-bad
 step targets_workload_bad_input fails_with "lane_pair:workload_power" tree_make targets-workload-bad
 wait $bad_rtl_job

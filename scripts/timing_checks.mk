@@ -53,3 +53,28 @@ $(OWN_DIR)/endpoints/%.txt: $(OWN_DB)/%/6_final.odb scripts/endpoint_classes.tcl
 endpoint-classes: $(ENDPOINT_FILES)
 	@cat $^
 .PHONY: endpoint-classes
+
+# READ WINDOW
+# How far the SPI read request leads clk at the synchronizer's first flop,
+# one session a corner on the chip's final database in its functional mode
+# (interface specification, Read window). read-window-bad loads the request
+# flop's output with 2 pF, which makes the request arrive after clk, and
+# must fail.
+READ_WINDOW_CORNERS := slow typ fast
+define read_window_session
+$(OWN_DIR)/read_window$(1)/$(2).txt: $(OWN_DB)/kimbolton/6_final.odb $(OWN_DB)/kimbolton/6_final_$(2).spef \
+  scripts/read_window.tcl $(3)
+	@mkdir -p $(OWN_DIR)/read_window$(1)
+	$$(call level_env,kimbolton) BUILD_DIR=$(OWN_DB)/kimbolton INPUT=$(OWN_DB)/kimbolton/6_final.odb CORNERS=$(2) \
+	  SPEF=$(OWN_DB)/kimbolton/6_final_$(2).spef MODE_SDC=constraints/kimbolton_func.sdc EDIT=$(3) OUTPUT=$$@ \
+	  $(OPENROAD) -threads $(THREADS) -exit scripts/read_window.tcl > $(OWN_DIR)/read_window$(1)/$(2).log 2>&1 \
+	  || (tail -5 $(OWN_DIR)/read_window$(1)/$(2).log; rm -f $$@; echo "READ WINDOW FAIL $(2) session"; exit 1)
+endef
+$(foreach corner,$(READ_WINDOW_CORNERS),$(eval $(call read_window_session,,$(corner),)))
+$(foreach corner,$(READ_WINDOW_CORNERS),\
+  $(eval $(call read_window_session,_bad,$(corner),tests/cases/read_window_late_request.tcl)))
+read-window: $(foreach corner,$(READ_WINDOW_CORNERS),$(OWN_DIR)/read_window/$(corner).txt)
+	tclsh scripts/read_window_check.tcl $^
+read-window-bad: $(foreach corner,$(READ_WINDOW_CORNERS),$(OWN_DIR)/read_window_bad/$(corner).txt)
+	tclsh scripts/read_window_check.tcl $^
+.PHONY: read-window read-window-bad
