@@ -582,7 +582,7 @@ layout pictures in ``runs/``.
 Open items
 ----------
 
-After run full-17 (commit e69d7a4), the release run of release 2.1,
+After run full-18 (commit 76c2aa4), the release run of release 2.1,
 ``signoff/pending`` holds one row. The partition signs off. The chip passes
 every other check of the sign-off command, so this item alone keeps it from
 being signed off. The other rows below are no misses, but an integrator
@@ -604,10 +604,10 @@ should know them.
      - partial metal areas per layer are written but not read by OpenROAD
      - every partition input has a diode on both sides of its pin
    * - SPI read window
-     - cycle 2 or 3 after SCLK edge 8, for 0.3 to 0.9 ns of clock skew at
-       the synchronizer
-     - the skew figure comes from timing sessions on run full-15's database
-       that no check repeats
+     - cycle 2 or 3 after SCLK edge 8; the request leads ``clk`` at the
+       synchronizer by 0.285 to 0.934 ns (run full-18)
+     - ``make read-window`` holds the lead between 0 and 1 ns at every corner
+       in ``make signoff``
    * - ``ID``
      - 0x4B434D03 in release 2.1, 0x4B434D01 in releases 1.0 to 2.0
      - board software tells the mask revisions apart by bits 7:0

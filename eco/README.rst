@@ -108,6 +108,14 @@ OPEN with only ``spi_miso`` open, as in release 2.0. The paths through the
 new gates have +1.890 ns of setup and +0.448 ns of hold at worst
 (``runs/full_pass_17.rst``).
 
+Run full-17 failed one step outside the ECO, the chip's floorplan check,
+which counted each partition copy with its fill. Run full-18 (commit
+76c2aa4), with the check counting cells and SRAMs, rebuilt the same final
+DEF files at both levels, took the same spares and passed all 43 steps
+(``runs/full_pass_18.rst``). ``make signoff RELEASE=2.0`` on the same commit
+passed all 35 of its steps with run full-15's DEF files (run full-19,
+``runs/full_pass_19.rst``).
+
 Release 1.3 was such an ECO on release 1.2's routed layout, written before
 this rule, inside its own commit. ``release_1.3`` keeps what builds it again:
 

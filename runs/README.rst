@@ -423,6 +423,49 @@ without the SRAMs. A dash means that the stage did not produce the figure.
      - 0
      - 0
      - 232,666
+   * - full-18
+     - 76c2aa4
+     - ``lane_pair``
+     - as full-17, PASS
+     - +0.209
+     - 0
+     - +0.002
+     - 0
+     - 0
+     - 254,992
+   * - full-18
+     - 76c2aa4
+     - ``kimbolton``
+     - as full-17 (same final DEF), OPEN (``spi_miso``); chip floorplan
+       check on cells and SRAMs passed (59.35% at placement); all 43 steps
+       passed; release 2.1
+     - +0.135 (flat timing +0.017; ECO gates +1.890)
+     - 0
+     - +0.077 (flat timing +0.043; ECO gates +0.448)
+     - 0
+     - 0
+     - 232,666
+   * - full-19
+     - 76c2aa4
+     - ``lane_pair``
+     - ``RELEASE=2.0``: run full-15's DEF again, PASS
+     - +0.209
+     - 0
+     - +0.002
+     - 0
+     - 0
+     - 254,992
+   * - full-19
+     - 76c2aa4
+     - ``kimbolton``
+     - ``RELEASE=2.0``: run full-15's DEF again, OPEN (``spi_miso``); all
+       35 steps passed; release 2.0
+     - +0.135 (flat timing +0.017)
+     - 0
+     - +0.077 (flat timing +0.043)
+     - 0
+     - 0
+     - 232,666
 
 Run place-1 (commit a23ea22) gave the same timing and areas within 40 um2,
 but its partition had the scan stitching fault of ``scan_sim_1.rst``. Run
@@ -549,3 +592,12 @@ commit named, at four threads, on run full-15's build folder through
 Runs full-16 and full-17 were made like run full-3, each from a fresh clone
 of the commit named, run full-17 for its first 25 minutes beside run
 full-16.
+
+- ``full_pass_18.rst``: release 2.1 again, after the chip's floorplan check
+  counted each partition copy as its cells and SRAMs in place of its timing
+  view's area, with the read window check added; every step passed.
+- ``full_pass_19.rst``: release 2.0 alone, ``make signoff RELEASE=2.0``,
+  against run full-15.
+
+Runs full-18 and full-19 were made like run full-3, each from a fresh clone
+of the commit named, side by side at eight threads each.

@@ -10,7 +10,7 @@ two PI lanes with their gain and integrator SRAMs and is placed twice. The chip
 has eight SRAM macros, a BIST controller, an SPI register port, a science
 stream and a 64-pad ring.
 
-**Status: release 2.1 (commit e69d7a4, run full-17). The partition is
+**Status: release 2.1 (commit 76c2aa4, run full-18). The partition is
 signed off; the chip is open only on the `spi_miso` row of
 `signoff/pending`.** Release 2.1 is a metal-only ECO on release 2.0 that
 gives `ID` a mask revision field: 2.1 reads 0x4B434D03, and every release
@@ -19,56 +19,61 @@ is seen at the pins. Two spare gates of release 2.0's chip (`spare_11`'s
 inverter and NOR gate) make bit 1 read 1 at the ID address; five nets are
 routed again on Metal1 to Metal3, and every other wire, every cell, the
 clock tree and every layer from Via3 up stay as in release 2.0
-(`eco/README.rst`, `runs/full_pass_17.rst`). The same release closes two
+(`eco/README.rst`, `runs/full_pass_17.rst`, `runs/full_pass_18.rst`). The same release closes two
 test gaps of release 2.0: the production program now finds write-data bits
 stuck at 0 and faults at the DAC data pads, and the specification names the
 two-cycle window in which SPI read data is taken, which the bench judges
 (`runs/test_gaps_2_1.rst`). CI judges the released design in a patched copy
 and takes about 18 minutes.
 
-Run full-17 is one `make signoff` from a fresh clone of commit e69d7a4 at
-eight threads. It rebuilds release 2.0 from the head, whose final DEF files
-match run full-15's byte for byte, runs the ECO in a patched copy of the
-checkout, and signs off release 2.1 there: the partition ends SIGNOFF PASS
-and the chip SIGNOFF OPEN with only `spi_miso` open, the `[frozen]` check
-passes with no cell added, removed, moved or resized and 5 nets rerouted,
-and the GDS of 2.1 equals 2.0's on every layer but Metal1, Via1, Metal2,
-Via2 and Metal3. Of its 38 steps 37 passed. The one that failed is the
-chip's floorplan check, which `make signoff` runs since CI stopped placing
-the chip, and which reads 70.73% utilization at placement against its 70%
-bound on the full build (Open items). Release 2.0 (commit 9a6421b, run full-15) stays the
-frozen design, and release 1.3 was built whole again in run full-16
-(`runs/full_pass_16.rst`).
+Run full-18 is one `make signoff` from a fresh clone of commit 76c2aa4 at
+eight threads, and all 43 of its steps passed. It rebuilds release 2.0 from
+the head, whose final DEF files match run full-15's byte for byte, runs the
+ECO in a patched copy of the checkout, and signs off release 2.1 there: the
+partition ends SIGNOFF PASS and the chip SIGNOFF OPEN with only `spi_miso`
+open, the `[frozen]` check passes with no cell added, removed, moved or
+resized and 5 nets rerouted, and the GDS of 2.1 equals 2.0's on every layer
+but Metal1, Via1, Metal2, Via2 and Metal3. Its final DEF files and every
+sign-off figure equal those of run full-17, the first release run of 2.1,
+which failed one step: the chip's floorplan check read 70.73% at placement,
+because the flow record counts a partition copy at its timing view's area,
+and a view written from the routed partition sums its fill cells too. The
+check now counts each copy as its cells and SRAMs (59.35%; `doc/floorplan.rst`,
+Utilization as the checks count it). A read window check joined the own
+checks in the same run. Release 2.0 (commit 9a6421b, run full-15) stays the
+frozen design; `make signoff RELEASE=2.0` was run whole as run full-19, and
+release 1.3 in run full-16 (`runs/full_pass_16.rst`).
 
-![Chip of release 2.1, run full-17, with the spare groups in red](runs/kimbolton_2.1_route_small.png)
+![Chip of release 2.1, run full-17 (run full-18 made the same final DEF), with the spare groups in red](runs/kimbolton_2.1_route_small.png)
 
 ## Targets and results
 
-Figures come from run full-17, the release run of release 2.1: `make
-signoff` from a fresh clone of commit e69d7a4, at eight threads
-(`runs/full_pass_17.rst`). A cell in bold misses its target.
+Figures come from run full-18, the release run of release 2.1: `make
+signoff` from a fresh clone of commit 76c2aa4, at eight threads
+(`runs/full_pass_18.rst`; every figure equals run full-17's, whose record
+has the before-and-after table). A cell in bold misses its target.
 
 | target (Statement of Work) | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at the slow corner with 5% OCV and 0.22 ns uncertainty | 137.5 MHz (7.2727 ns) | chip +0.135 ns; partition +0.209 ns; flat timing across both levels +0.017 ns; paths through the ECO gates +1.890 ns | full-17, e69d7a4 |
-| hold, every mode and corner | 0 ns or more | chip +0.077 ns; partition +0.002 ns; flat timing +0.043 ns (fast corner, every mode); paths through the ECO gates +0.448 ns | full-17, e69d7a4 |
-| clock edges at the typical corner | at most 150 ps | chip 110 ps; partition 47 ps | full-17, e69d7a4 |
-| loop latency, last ADC word at the pins to last DAC word | at most 96 core cycles | 92, on RTL, the synthesized and the final netlist (gatesim) | full-17, e69d7a4 |
-| all 256 loops updated in every dwell | 256 core cycles | 256 | full-17, e69d7a4 |
-| BIST pass on every macro, and a fault found | 8 of 8 | `BIST_RESULT` 0x300; each of 36 stuck bits on the read-data and BIST pins flags its macro in BIST, and of 25 on the functional address and data pins and 16 at the DAC data pads all but one are flagged at the pins by the production program, on RTL, the synthesized and the final netlists (the one is a gain bit above `GAIN_WIDTH`, which the access interface always writes as 0). No macro is enabled while `test_mode` is high over captures of one to eight cycles | full-17, e69d7a4 |
-| planned size | 31,000 cells (estimate) | 38,553 synthesized cells at `GAIN_WIDTH` 12 (14,011 in each `lane_pair`, 10,531 at the top), buffers and ties included, in release 2.0's synthesis, which the layout keeps; the patched RTL of 2.1 synthesizes to 10,471 at the top | full-17, e69d7a4 |
-| outline | at most 4,353,734 um2 | 2,086.56 um square, 4,353,733 um2 | full-17, e69d7a4 |
-| scan chains | 4, within 10% of the mean | 1,216 flops each (0.00%), spares included; no flop but the synchronizers' off a chain; the scan shift simulation flushes all four on the final netlists | full-17, e69d7a4 |
-| static IR drop | 3% per rail (2% chip, 1% partition) | command on the workload: chip 0.3545%, partition 0.103%; targets script, sum at a partition copy on the workload, 0.309% (VDD) and 0.250% (VSS) | full-17, e69d7a4 |
-| DRC and LVS, seal ring and fill | clean | both levels clean, fill density included | full-17, e69d7a4 |
-| macro paths, 0.3 ns setup slack | 0.3 ns | 0.413 ns worst (code SRAM read data), 0.449 ns at the science SRAM | full-17, e69d7a4 |
-| `spi_miso` load | at most the pad's table, 10 pF | **10.35 pF** (kit's pad tables, pending) | full-17, e69d7a4 |
-| coverage of the RTL | 90% of lines and branches | 100% and 100% at both levels | full-17, e69d7a4 |
-| mutants caught by the bench | 26 of 30, 14 of 20 in control logic | chip 27 of 30 and 19 of 20, partition 29 of 30 and 15 of 20 (chip mutant 106 caught since the read-window checks) | full-17, e69d7a4 |
-| power on the workload, typical corner | (reported) | chip 63.1 mW, partition 15.7 mW | full-17, e69d7a4 |
-| stricter antenna reading (sign-off notes on closing) | at most 220 | partition: no gate above 200; chip: two over 200, worst 202.1, none on the ECO's nets (full-14: 232.3 with jumpers in the chip's repair; full-13: 503.6; release 1.3: 211.0) | full-17, e69d7a4 |
-| mask revision in `ID` (interface specification, Chip revision) | a value no earlier release reads | 0x4B434D03 on the patched RTL, its synthesis and the final netlist (bench, gatesim, reset simulation) | full-17, e69d7a4 |
-| metal-only ECO on release 2.0 | no cell added, removed, moved or resized; other layers unchanged | 0, 0, 0, 0; 5 nets rerouted on Metal1 to Metal3; GDS equal to 2.0's on the 40 other layers | full-17, e69d7a4 |
+| core clock, setup at the slow corner with 5% OCV and 0.22 ns uncertainty | 137.5 MHz (7.2727 ns) | chip +0.135 ns; partition +0.209 ns; flat timing across both levels +0.017 ns; paths through the ECO gates +1.890 ns | full-18, 76c2aa4 |
+| hold, every mode and corner | 0 ns or more | chip +0.077 ns; partition +0.002 ns; flat timing +0.043 ns (fast corner, every mode); paths through the ECO gates +0.448 ns | full-18, 76c2aa4 |
+| clock edges at the typical corner | at most 150 ps | chip 110 ps; partition 47 ps | full-18, 76c2aa4 |
+| loop latency, last ADC word at the pins to last DAC word | at most 96 core cycles | 92, on RTL, the synthesized and the final netlist (gatesim) | full-18, 76c2aa4 |
+| all 256 loops updated in every dwell | 256 core cycles | 256 | full-18, 76c2aa4 |
+| BIST pass on every macro, and a fault found | 8 of 8 | `BIST_RESULT` 0x300; each of 36 stuck bits on the read-data and BIST pins flags its macro in BIST, and of 25 on the functional address and data pins and 16 at the DAC data pads all but one are flagged at the pins by the production program, on RTL, the synthesized and the final netlists (the one is a gain bit above `GAIN_WIDTH`, which the access interface always writes as 0). No macro is enabled while `test_mode` is high over captures of one to eight cycles | full-18, 76c2aa4 |
+| planned size | 31,000 cells (estimate) | 38,553 synthesized cells at `GAIN_WIDTH` 12 (14,011 in each `lane_pair`, 10,531 at the top), buffers and ties included, in release 2.0's synthesis, which the layout keeps; the patched RTL of 2.1 synthesizes to 10,471 at the top | full-18, 76c2aa4 |
+| outline | at most 4,353,734 um2 | 2,086.56 um square, 4,353,733 um2 | full-18, 76c2aa4 |
+| scan chains | 4, within 10% of the mean | 1,216 flops each (0.00%), spares included; no flop but the synchronizers' off a chain; the scan shift simulation flushes all four on the final netlists | full-18, 76c2aa4 |
+| static IR drop | 3% per rail (2% chip, 1% partition) | command on the workload: chip 0.3545%, partition 0.103%; targets script, sum at a partition copy on the workload, 0.309% (VDD) and 0.250% (VSS) | full-18, 76c2aa4 |
+| DRC and LVS, seal ring and fill | clean | both levels clean, fill density included | full-18, 76c2aa4 |
+| macro paths, 0.3 ns setup slack | 0.3 ns | 0.413 ns worst (code SRAM read data), 0.449 ns at the science SRAM | full-18, 76c2aa4 |
+| `spi_miso` load | at most the pad's table, 10 pF | **10.35 pF** (kit's pad tables, pending) | full-18, 76c2aa4 |
+| coverage of the RTL | 90% of lines and branches | 100% and 100% at both levels | full-18, 76c2aa4 |
+| mutants caught by the bench | 26 of 30, 14 of 20 in control logic | chip 27 of 30 and 19 of 20, partition 29 of 30 and 15 of 20 (chip mutant 106 caught since the read-window checks) | full-18, 76c2aa4 |
+| power on the workload, typical corner | (reported) | chip 63.1 mW, partition 15.7 mW | full-18, 76c2aa4 |
+| stricter antenna reading (sign-off notes on closing) | at most 220 | partition: no gate above 200; chip: two over 200, worst 202.1, none on the ECO's nets (full-14: 232.3 with jumpers in the chip's repair; full-13: 503.6; release 1.3: 211.0) | full-18, 76c2aa4 |
+| mask revision in `ID` (interface specification, Chip revision) | a value no earlier release reads | 0x4B434D03 on the patched RTL, its synthesis and the final netlist (bench, gatesim, reset simulation) | full-18, 76c2aa4 |
+| metal-only ECO on release 2.0 | no cell added, removed, moved or resized; other layers unchanged | 0, 0, 0, 0; 5 nets rerouted on Metal1 to Metal3; GDS equal to 2.0's on the 40 other layers | full-18, 76c2aa4 |
 
 ## Tools
 
@@ -116,10 +121,9 @@ table.
 | `make signoff RELEASE=2.0` | release 2.0 alone, from the head, as in run full-15 (`scripts/signoff_all.sh`) |
 | `make signoff RELEASE=1.3` | release 1.3 from its own commit (45083b6): `scripts/release_tree.sh` extracts it to `build/release_1.3/tree`, checks its RTL against `eco/release_1.3/rtl.sha256` and its sign-off configurations against `eco/release_1.3/*.toml`, and runs its own `make signoff` there, which rebuilds release 1.2 as its base. This needs the repository's history, which a clone carries |
 
-Run full-17 made release 2.1 and run full-16 release 1.3. `RELEASE=2.0` was
-not run whole in release 2.1: its layout steps are those that run full-17
-ran as its base, and its other steps those of run full-15, with the chip's
-floorplan check and two bad inputs added.
+Run full-18 made release 2.1 (run full-17 before it failed the chip's
+floorplan check), run full-19 release 2.0 alone, all 35 steps passed with
+final DEF files equal to run full-15's, and run full-16 release 1.3.
 
 ## Test command
 
@@ -147,9 +151,9 @@ the run ends with a line `N passed, M failed`.
 The chip's placement, the scan shift and four-state reset simulations, the
 BIST fault, macro pin and production test bench with their bad inputs, and
 coverage and mutants of release 2.0 moved from CI to `make signoff`, which
-runs each of them on the final databases. CI on commit e69d7a4 passed 18 of
-18 steps in 1,053 s at four threads on four cores, beside the eight-thread
-release run; the two release 2.1 sign-off runs set its length.
+runs each of them on the final databases. CI on commit dbc6121 passed 18 of
+18 steps in 1,180 s at four threads pinned to four cores, beside the
+eight-thread release run; the two release 2.1 sign-off runs set its length.
 
 `make signoff` for release 2.1 builds release 2.0 to GDS (about 80 minutes
 on eight threads), checks its final DEF files against `eco/release_2.1/base.sha256`
@@ -162,7 +166,7 @@ corners (`make eco-paths`). It judges the lock at the root, signs off the
 partition and then the chip in the copy, and runs the project's own checks
 there on the 2.1 databases: the scan shift and four-state reset simulations
 of the final netlists, flat timing across both levels in every mode at both
-corners, the 0.3 ns macro slack check, the targets report (utilization of
+corners, the 0.3 ns macro slack check, the read window check, the targets report (utilization of
 the flat content, clock skew and insertion delay, chain lengths and every
 flop on a chain but the synchronizers', clock gates, the IR drop sum on the
 workload's power), the BIST fault, macro pin and production test check on
@@ -200,17 +204,13 @@ nets touch no partition pin. `make eco-images` draws the pictures of 2.1.
   edge (`runs/full_pass_5.rst`). By the tables' own slope the extra 0.35 pF
   adds under 0.04 ns against the 50 ns SPI budget, a figure that no
   simulation confirms.
-- **Chip floorplan check on the full build.** `make signoff` now runs the
-  chip's floorplan and scan target check, which CI ran on a chip placed
-  with the partition's placement views. On the full build it fails: the
-  chip's utilization at placement reads 70.73% against the check's window
-  of 45 to 70% (run full-17). There the partitions count with the area of
-  their routed netlists, which their timing views give, and the chip reads
-  69.6% already at its floorplan (run full-15's flow record gives the same
-  figures), where the plan's 53% starting utilization counted the
-  partitions at their synthesized area. The window was not changed, and
-  neither was the floorplan; the check stays in and the step is listed as
-  failed.
+- The flow record's `util` column (`build/flow_runs.txt`, and the runs
+  table) counts each partition copy at its timing view's area, which takes
+  in the partition's fill once the view is written from the routed
+  partition, so it reads the chip some 11 points fuller than its cells and
+  SRAMs are (72.8% against 61.5% at the end, run full-18). The floorplan and targets
+  checks count cells and SRAMs; the record was left as it is, since the
+  flow scripts of release 2.0 are frozen.
 - The partition's hold slack is 0.002 ns, on the input `pixel_index[3]` at
   the fast corner. The flow reads it 0.06 ns better, because with both
   corners loaded the port's delay counts from a mean clock arrival that
@@ -239,6 +239,8 @@ nets touch no partition pin. `make eco-images` draws the pictures of 2.1.
   every cycle until edge 16 fails the bench (`make
   bench-read-window-mutant`, `runs/test_gaps_2_1.rst`), and so does the
   sign-off command's chip mutant 106, which survived in run full-15. The
-  window allows for 0.3 to 0.9 ns of skew between the two clocks at the
-  synchronizer, a figure from timing sessions on run full-15's database that
-  no check repeats.
+  window rests on the request leading `clk` at the synchronizer by 0 to
+  1 ns, which `make read-window` checks on the final database at every
+  corner (0.285 to 0.934 ns, run full-18). The bench places edge 8 at least
+  a quarter cycle from a `clk` edge, so it does not exercise the window's
+  edges.
