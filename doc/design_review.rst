@@ -617,7 +617,8 @@ project's scripts.
        match.
      - ``eco_base_check`` in the release run, and its bad input
        (``tests/cases/eco_base_changed.sha256``, one digit changed), which
-       must fail. Run full-17: both sums match, and the bad input fails.
+       must fail. Runs full-17 and full-18: both sums match, and the bad input
+       fails.
    * - R17
      - In the patched copy the chip's bench reads a changed
        ``rtl/reg_file.sv``, so the partition's report no longer matches its
@@ -628,8 +629,9 @@ project's scripts.
        databases, with its own output folder, which the 2.1 configuration
        names. The patch touches no locked file, and the release run judges
        the lock at the checkout's root.
-     - Run full-17: the chip's ``levels`` check passes in the copy on the
-       partition's report written there, and the lock passes at the root.
+     - Runs full-17 and full-18: the chip's ``levels`` check passes in the
+       copy on the partition's report written there, and the lock passes at
+       the root.
    * - R18
      - ``[frozen]`` base layers compare cell masters and places only, and
        the database holds no fill. The GDS step draws Activ, GatPoly and
@@ -642,8 +644,8 @@ project's scripts.
        layer and must find no difference.
      - ``gds_compare`` in the release run, and its bad input (one Activ fill
        square moved by ``tests/cases/gds_fill_moved.py``), which must fail
-       on Activ. Run full-17: no difference on the 40 other layers; the bad input
-       fails on Activ.
+       on Activ. Runs full-17 and full-18: no difference on the 40 other
+       layers; the bad input fails on Activ.
    * - R19
      - CI runs only the head configurations, so a head bench edit that
        breaks the 2.1 patch, or a patched bench that fails, stays green
@@ -667,4 +669,7 @@ project's scripts.
        strictly outside it.
      - The bench's reads of changing registers, and the mutant that reloads
        read data until edge 16 (``tests/cases/read_data_reload.sed``),
-       which the bench catches (``runs/test_gaps_2_1.rst``).
+       which the bench catches (``runs/test_gaps_2_1.rst``). The window
+       rests on the request leading ``clk`` at the synchronizer by 0 to
+       1 ns, which ``make read-window`` checks at every corner, with a bad
+       input that must fail (run full-18: 0.285 to 0.934 ns).
