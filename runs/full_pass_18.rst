@@ -147,6 +147,11 @@ attempt, 5 nets, 623 um):
 
 The 2.1 chip's final DEF has the same SHA-256 as run full-17's (ee7d7d0e...),
 and so has the partition's (8ad98714...).
+The layout pictures of release 2.1 (``runs/kimbolton_2.1_route.png``, its
+small copy, and the close view of the five nets,
+``runs/kimbolton_2.1_eco.png``) were drawn by ``make eco-images`` from run
+full-17's final database, and were not drawn again from this run's, whose
+DEF is the same.
 
 Figures
 -------
