@@ -24,7 +24,7 @@ test gaps of release 2.0: the production program now finds write-data bits
 stuck at 0 and faults at the DAC data pads, and the specification names the
 two-cycle window in which SPI read data is taken, which the bench judges
 (`runs/test_gaps_2_1.rst`). CI judges the released design in a patched copy
-and takes about 18 minutes.
+and takes 12 to 20 minutes.
 
 Run full-18 is one `make signoff` from a fresh clone of commit 76c2aa4 at
 eight threads, and all 43 of its steps passed. It rebuilds release 2.0 from
@@ -153,7 +153,9 @@ BIST fault, macro pin and production test bench with their bad inputs, and
 coverage and mutants of release 2.0 moved from CI to `make signoff`, which
 runs each of them on the final databases. CI on commit dbc6121 passed 18 of
 18 steps in 1,180 s at four threads pinned to four cores, beside the
-eight-thread release run; the two release 2.1 sign-off runs set its length.
+eight-thread release run, and on commit f824db8 in 709 s at four threads
+with the machine otherwise idle; the two release 2.1 sign-off runs set its
+length.
 
 `make signoff` for release 2.1 builds release 2.0 to GDS (about 80 minutes
 on eight threads), checks its final DEF files against `eco/release_2.1/base.sha256`
