@@ -15,13 +15,15 @@ module adc_rx (
 );
 
   // PAD CAPTURE
+  // sample_fco resets to 1, so that the sample before the first one after a
+  // release reads as adc_fco = 1 and a word already in flight is not framed.
   logic [7:0] sample_data;
   logic       sample_fco;
 
   always_ff @(posedge adc_dco or negedge rst_adc_n) begin
     if (!rst_adc_n) begin
       sample_data <= '0;
-      sample_fco <= 1'b0;
+      sample_fco <= 1'b1;
     end else begin
       sample_data <= adc_data;
       sample_fco <= adc_fco;
