@@ -20,14 +20,14 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # TEST MODE
-# Shift enable is low in operation and in BIST, and high through a scan shift.
+# Shift enable is low in operation and in BIST. In scan test it moves between
+# shift and capture, so it is timed there like a data input.
 # test_mode is static: high for every scan pattern and low otherwise. It only
 # holds the SRAM enables low, so it gets case analysis in each mode and no
 # input budget. A budget could not be met, since the pin reaches the macro
 # enables through one gate and the macros take their clock early, and a
 # registered copy would sit on a chain and let shift enable the macros.
 if {$mode eq "scan"} {
-    set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
 } else {
     set_case_analysis 0 [get_ports scan_en]
@@ -66,9 +66,13 @@ if {$mode eq "scan"} {
 }
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
+set other_inputs {clk rst_n test_mode}
+if {$mode ne "scan"} {
+    lappend other_inputs scan_en
+}
 set data_inputs {}
 foreach port $inputs {
-    if {[get_name $port] ni {clk rst_n scan_en test_mode}} {
+    if {[get_name $port] ni $other_inputs} {
         lappend data_inputs $port
     }
 }

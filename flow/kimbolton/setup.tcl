@@ -34,6 +34,12 @@ set input_hold_sdc constraints/kimbolton_scan.sdc
 set input_hold_exceptions {rst_n frame_sync}
 set input_hold_test_pins {test_mode scan_en}
 
+# scan_en moves 0 to 10 ns after clk in scan test and reaches every scan
+# enable through one tree, so hold from it is repaired with delay cells at
+# the tree's root (0.3 ns a cell at the fast corner) after global routing.
+# The margin covers the routed wires.
+set scan_enable_hold_margin 0.2
+
 # Nets that only scan mode drives, such as the gated scan inputs, get
 # electrical repair with these pins' case analysis lifted, and the routed
 # repair counts the core pins over slew or capacitance limits as misses.

@@ -41,6 +41,9 @@ proc read_test_mode {sdc exceptions} {
   foreach port $exceptions {
     unset_path_exceptions -hold -from [get_ports $port]
   }
+
+  # The test mode leaves scan_en free, so the operating case values go first.
+  unset_case_analysis [get_ports $::input_hold_test_pins]
   read_sdc $sdc
   set_propagated_clock [all_clocks]
 }
@@ -143,4 +146,72 @@ proc add_input_hold_delays {budget margin rounds {from_ports 1} {routed 0} {pref
     puts "input hold left to its setup slack in operation: $name"
   }
   return $count
+}
+
+# HOLD AT THE SCAN ENABLE
+# In scan test the tester may move scan_en 0 ns after clk, and the pin's
+# buffer tree reaches the scan enables before the clock tree reaches their
+# flops. A delay cell at each of those pins would take thousands, so the
+# tree is delayed at its root: each round puts one delay cell between the
+# pin's driver and the tree, until the paths from the pin keep the margin
+# at the fast corner, or their setup slack at the slow corner would fall
+# under the reserve. The test mode's constraints must be loaded, and the
+# caller legalises the cells.
+proc scan_enable_slack {min_max corner} {
+  set paths [find_timing_paths -from [get_ports scan_en] -path_delay $min_max -corner $corner]
+  if {[llength $paths] == 0} {
+    error "scan enable: no timed path from scan_en"
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc add_scan_enable_delays {margin reserve rounds {routed 0}} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+  set split [string last / $::scan_enable_port]
+  if {$split < 0} {
+    set driver [$block findBTerm $::scan_enable_port]
+  } else {
+    set inst [$block findInst [string range $::scan_enable_port 0 [expr {$split - 1}]]]
+    set driver [$inst findITerm [string range $::scan_enable_port [expr {$split + 1}] end]]
+  }
+  set box [$driver getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 20000)}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 20000)}]
+  set count [llength [get_cells -quiet scan_enable_delay_*]]
+  set added 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set hold [scan_enable_slack min fast]
+    set setup [scan_enable_slack max slow]
+    puts [format "scan enable: hold %.3f ns at the fast corner, setup %.3f ns at the slow corner" $hold $setup]
+    if {$hold >= $margin || $setup < $reserve + 0.8} {
+      break
+    }
+
+    # The driver moves to a new net, so the tree keeps its net and wires.
+    if {!$routed} {
+      global_route -start_incremental
+    }
+    set tree [$driver getNet]
+    set net [odb::dbNet_create $block scan_enable_delay_net_$count]
+    $driver disconnect
+    $driver connect $net
+    set delay [odb::dbInst_create $block $master scan_enable_delay_$count]
+    [$delay findITerm A] connect $net
+    [$delay findITerm X] connect $tree
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    incr count
+    incr added
+    if {!$routed} {
+      global_route -end_incremental
+      estimate_parasitics -global_routing
+    }
+  }
+  if {$hold < $margin} {
+    puts [format "scan enable: hold %.3f ns left under the margin %.2f ns" $hold $margin]
+  }
+  puts "scan enable delay cells: $added added, $count in all"
+  return $added
 }

@@ -309,6 +309,9 @@ proc repair_scan_hold {prefix} {
   set budget [input_hold_budget $endpoints 0.2 0.8]
   read_test_mode $::input_hold_sdc $::input_hold_exceptions
   add_input_hold_delays $budget $::eco_scan_hold_margin 4 0 1 $prefix
+  if {[info exists ::scan_enable_hold_margin]} {
+    add_scan_enable_delays $::eco_scan_hold_margin 1.0 4 1
+  }
   read_operating_mode $::env(SDC_FILE) $::input_hold_test_pins
   report_changes "scan-mode hold" $before
   report_misses "scan hold"

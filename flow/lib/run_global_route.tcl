@@ -67,6 +67,9 @@ if {[info exists input_hold_sdc]} {
   set budget [input_hold_budget $endpoints 0.2 0.8]
   read_test_mode $input_hold_sdc $input_hold_exceptions
   add_input_hold_delays $budget 0.05 8
+  if {[info exists scan_enable_hold_margin]} {
+    add_scan_enable_delays $scan_enable_hold_margin 1.0 8
+  }
   read_operating_mode $::env(SDC_FILE) $input_hold_test_pins
 }
 

@@ -19,6 +19,15 @@ if {[regexp {/[4-6]_[^/]*$} $::env(INPUT)]} {
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
 }
+
+# SCAN ENABLE
+# The operating constraints hold the scan enable at 0, which leaves the pin
+# without arcs in the view. The chip times it into the partition in scan
+# test, so the views are written with its case value lifted.
+if {[info exists scan_enable_port] && [llength [get_ports -quiet $scan_enable_port]] == 1} {
+  unset_case_analysis [get_ports $scan_enable_port]
+}
+
 set spef [file rootname $::env(INPUT)]_$corner.spef
 if {[file exists $spef]} {
   read_spef -corner $corner $spef
