@@ -235,7 +235,8 @@ in the specification.
      - yes
      - major
      - S below 2 acts as 2. The rule for choosing S on the board (ADC latency
-       and settling within ``16 S - 19`` cycles) is in the architecture plan.
+       and settling within ``16 S - 22`` cycles) is in the interface
+       specification (Averager).
      - ``test=phase`` passes with S written as 0 and as 1, each over eight
        dwells whose words make S = 1 and S = 2 differ, and ``test=rails`` with
        S written as 0. ``test=phase,latency`` passes. Its ADC samples each

@@ -333,7 +333,9 @@ from reset (``ALARM_MASK`` = 0x1F), so ``alarm`` rises until software clears
 
 Software then brings the loops up:
 
-#. Poll ``STATUS`` until ``init_busy`` is 0, and check ``ID`` (0x4B434D01).
+#. Poll ``STATUS`` until ``init_busy`` is 0, check bits 31:8 of ``ID``
+   (0x4B434D), and read the revision from bits 7:0 (interface specification,
+   Chip revision).
 #. Write ``AVERAGE``, ``DAC_SHIFT``, ``LOCK_POINT0`` to ``LOCK_POINT3`` and
    ``ALARM_MASK``.
 #. Write a code matrix of its own, if Walsh is not wanted (64 rows in two
@@ -352,9 +354,9 @@ timing a memory write takes four transactions of 5.15 us (48 bits and the
 ``frame_sync`` is asynchronous and acts on its rising edge. The sync is taken
 at the next dwell end and row 0 is applied at the load after that, so the
 frame restarts at most about two dwells (3.7 us) after the edge.
-``CONTROL.rx_reset`` resets the receiver alone. The dwell that it touches sees
-no words and is late, so it sets ``ALARM`` bit 0 and counts in
-``LATE_COUNT``.
+``CONTROL.rx_reset`` resets the receiver alone. The dwells that it makes late
+(interface specification, Resets and initialization) set ``ALARM`` bit 0 and
+count in ``LATE_COUNT``.
 
 Test pins on the board
 ----------------------

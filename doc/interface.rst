@@ -103,7 +103,7 @@ Pins
      - south
      - in
      - async
-     - rising edge requests a frame restart at row 0
+     - rising edge requests a frame restart at row 0. Each level must last at least two core cycles (Frame sync)
    * - ``scan_en``, ``test_mode``
      - south
      - in
@@ -177,11 +177,13 @@ A dwell is late when its last averaged word leaves the receiver after
 on-time sweep, with ``e = 0`` in every column, so the integrators hold and the
 DAC words are the held feedback encoded under the next row. Words that the
 averager has not finished are dropped, and no error is taken after
-``t = 166``. The late-dwell alarm bit is set.
+``t = 166``. The late-dwell alarm bit is set. A dwell without a sweep (during
+BIST) is never late.
 
-The loop latency is measured from the pins. It runs from the last bit of the
-last averaged ADC word at ``adc_data`` to the last DAC byte of that dwell at
-``dac_data``, and is at most 96 core cycles in every dwell.
+The loop latency is measured from the pins. It runs from the rising
+``adc_dco`` edge that samples the last bit of the last averaged word to the
+``clk`` edge at which the last DAC byte of that dwell appears at ``dac_data``,
+and is at most 96 core cycles in every dwell.
 
 Receiver
 ~~~~~~~~
@@ -198,8 +200,12 @@ that the receiver sees.
 
 The four columns' words of one frame-clock period are written together into a
 single FIFO, one 64-bit entry, so the columns are always averaged over the same
-samples. The FIFO is read in the core as soon as an entry is visible, so it
-cannot fill while ``adc_dco`` is slower than 1.1 times its nominal frequency.
+samples. A word is written into the FIFO at the ``adc_dco`` edge after its last
+sample, and leaves the receiver in the cycle that starts at the third rising
+``clk`` edge after that edge, or the fourth where the pointer synchronizer does
+not resolve in time. The FIFO is read in the core as soon as an entry is
+visible, so it cannot fill while ``adc_dco`` is slower than 1.1 times its
+nominal frequency.
 
 Averager
 ~~~~~~~~
@@ -299,17 +305,24 @@ Frame sync
 ~~~~~~~~~~
 
 A rising edge on ``frame_sync`` is synchronized into the core and kept pending.
-A pending sync is taken only at the end of a dwell (``t = 255``). The dwell
-that starts there keeps its current row but encodes its DAC words under row 0,
-and the next load transfer starts row 0 with ``row_frame_start``. A sync that
-arrives while one is pending is merged with it. A science stream in progress
-goes on to its end. A ``frame_sync`` that is already high when the reset ends
-is not an edge, because the synchronizer starts from the high level. The first
-frame then starts at the first rising edge after the reset. For that edge to
-count, ``frame_sync`` must be low for at least eight core cycles after
-``rst_n`` rises.
+``frame_sync`` must stay at each level for at least two core cycles
+(14.6 ns), because a shorter pulse can be missed. A pending sync is taken only
+at the end of a dwell (``t = 255``). The dwell that starts there keeps its
+current row but encodes its DAC words under row 0, and the next load transfer
+starts row 0 with ``row_frame_start``. A rising edge that reaches the pin by
+``t = 252`` is taken at the end of that dwell, one at ``t = 253`` there or at
+the next dwell end, and a later one at the next. A sync that arrives while one
+is pending is merged with it. A science stream in progress goes on to its end.
 Because the sync is taken only at a dwell boundary, the DAC words always match
 the row that the board applies with them.
+
+A ``frame_sync`` that is already high when the reset ends is not an edge,
+because the synchronizer starts from the high level. The first frame then
+starts at the first rising edge after the reset. For that edge to count,
+``frame_sync`` must be low for at least eight core cycles after ``rst_n``
+rises. A sync that is pending when the first dwell after a reset starts is
+taken there, so that dwell has row 0, encodes under row 0, and row 0 follows
+with ``row_frame_start``.
 
 Science stream
 ~~~~~~~~~~~~~~
@@ -408,7 +421,8 @@ Registers
 ---------
 
 Registers are 32 bits wide. Undefined bits read 0 and writes to them are
-ignored. Addresses not listed read 0.
+ignored. Addresses not listed read 0. Writes to R registers and to addresses
+not listed change nothing.
 
 .. list-table::
    :header-rows: 1
@@ -492,11 +506,11 @@ ignored. Addresses not listed read 0.
      - ``MEM_COMMAND``
      - RW
      - 0
-     - write bit 0 to start a read, bit 1 to start a write. Reads bit 0 ``busy``
+     - write bit 0 to start a read, bit 1 to start a write. Reads bit 0 ``busy`` and 0 in bits 31:1
 
-The ``alarm`` pin is high while ``ALARM & ALARM_MASK`` is not zero. A saturation
-bit is set when a sweep clamped an integrator or a feedback value in that
-column.
+The ``alarm`` pin follows ``ALARM & ALARM_MASK`` one core cycle later, and is
+high while it is not zero. A saturation bit is set when a sweep clamped an
+integrator or a feedback value in that column.
 
 ``BIST_RESULT`` fail bits, one per macro:
 
@@ -519,12 +533,13 @@ Memory access
 
 The memories are reached indirectly. Software writes ``MEM_ADDR`` (and
 ``MEM_WDATA`` for a write), writes ``MEM_COMMAND``, polls until ``busy`` is 0,
-and reads ``MEM_RDATA`` after a read. A command written while ``busy`` is 1 is
-ignored, and so is a command with both bits set. The access uses ``MEM_ADDR``
-and ``MEM_WDATA`` as they were when the command was written, so both may be
-rewritten while ``busy`` is 1. Each access moves 32 bits in
-one operation, so a word is never torn. Addresses wrap at the depth of each
-memory.
+and reads ``MEM_RDATA`` after a read. ``busy`` falls by ``t = 26`` after a gain
+or integrator access, and at most 80 cycles after any other access may leave. A
+command written while ``busy`` is 1 is ignored, and so is a command with both
+bits set. The access uses ``MEM_ADDR`` and ``MEM_WDATA`` as they were when the
+command was written, so both may be rewritten while ``busy`` is 1. Each access
+moves 32 bits in one operation, so a word is never torn. Addresses wrap at the
+depth of each memory.
 
 .. list-table::
    :header-rows: 1
@@ -553,7 +568,7 @@ memory.
      - science
      - ignored
      - ``64c + p``
-     - ``{s, f}``. Read only, a write completes and changes nothing
+     - ``{s, f}``. Read only. A write completes at once, without waiting for the stream, and changes nothing
 
 ``GAIN_WIDTH`` is 12, set by the first synthesis (Kimbolton-CDM architecture plan, Levels and units).
 
@@ -621,16 +636,22 @@ is as follows.
    * - any SPI memory access against initialization or BIST
      - the access waits until both have finished, and ``busy`` stays 1
        meanwhile. An access already sent to its memory finishes first, because
-       BIST starts only while no access is out
+       BIST starts only while no access is out. An access that has not left for
+       its memory when ``bist_start`` is written, or that is commanded while
+       BIST waits to start, waits until BIST and the initialization after it
+       have ended
    * - ``clear_integrators`` against the sweep
      - the next sweep to start writes zero integrators and sends zero feedback.
-       Its science words carry the signed error and feedback 0, and it sets no
-       saturation bit. The sweep after it reads zeros. ``clear_pending`` is 1
-       from the command to the end of the clearing sweep (its ``sum_valid``)
-   * - ``clear_integrators`` during initialization or BIST, or in the same
-       ``COMMAND`` write as ``bist_start``
-     - held pending, and applied by the first sweep after initialization and
-       BIST have ended
+       A clear that takes effect by ``t = 20`` goes to that dwell's sweep, one
+       that takes effect after its pixel 0 to the next dwell's, and one
+       between them to either. The clearing sweep's science words carry the
+       signed error and feedback 0, and it sets no saturation bit. The sweep
+       after it reads zeros. ``clear_pending`` is 1 from the command to the end
+       of the clearing sweep (its ``sum_valid``)
+   * - ``clear_integrators`` while initialization or BIST runs
+     - held pending, and applied by the first sweep after them. One written
+       with ``bist_start``, or while BIST waits to start, goes to the next
+       sweep to start, before or after BIST
    * - frame sync against a dwell
      - taken at the end of a dwell only (Frame sync). A sync taken at the end
        of a dwell of rows 59 to 61 cuts the science capture short, and that
@@ -643,7 +664,7 @@ is as follows.
    * - ``bist_start`` against the capture
      - a capture of rows 60 to 63 that is in progress stops at the dwell end at
        which BIST starts, and that frame has no stream
-   * - ``bist_start`` while BIST runs
+   * - ``bist_start`` while ``bist_busy`` is 1
      - ignored. ``BIST_RESULT`` is cleared only when a command is taken
    * - register write against the logic that uses it
      - ``AVERAGE`` and ``LOCK_POINT`` are taken at ``t = 0`` and ``DAC_SHIFT``
@@ -680,8 +701,10 @@ matrix of its own, and sets ``loop_enable``.
 
 ``bist_busy`` falls at most 10,520 cycles (76.5 us) after the command: up to
 4,608 waiting for the start (Requests that meet), 5,840 of test (the three
-passes with eight idle cycles around each change of a BIST enable) and about 70
-of initialization.
+passes with eight idle cycles around each change of a BIST enable) and 65 of
+initialization, so ``bist_busy`` falls 5,905 cycles after the dwell end at
+which BIST starts. The dwell in which ``bist_busy`` falls may or may not run a
+sweep, and every later dwell does.
 
 Resets and initialization
 -------------------------
@@ -696,7 +719,7 @@ Resets and initialization
      - the whole chip. Asserted asynchronously, released through two-flop synchronizers in the ``clk`` and ``adc_dco`` domains
      - 16 ``adc_dco`` periods (233 ns), which is also 32 core cycles
    * - ``CONTROL.rx_reset``
-     - the ``adc_dco`` domain and the FIFO read side. The averager of the current dwell sees no words, so that dwell is late
+     - the ``adc_dco`` domain and the FIFO read side. No word leaves the receiver while the bit is 1, so a dwell is late when the bit keeps its last averaged word from leaving by ``t = 165``
      - as long as the bit is 1. Two SPI writes are always more than 16 ``adc_dco`` periods apart
    * - ``spi_cs_n`` high
      - the SPI bit counter and command. Register contents are kept

@@ -211,22 +211,23 @@ at 256.
 Settle count
 ~~~~~~~~~~~~
 
-The word that leaves the receiver at ``t`` had its first bit at the pins 19
-cycles earlier (14 cycles of serialization and 5 of receiver latency). With
+A word that leaves the receiver at ``t`` had its first bit captured at least
+19 cycles earlier (14 cycles of serialization and 5 of receiver latency). With
 ``S`` words discarded the first counted word can leave at ``t = 16 S``, so its
-first bit was at the pins at ``t = 16 S - 19``. With ``S = 1`` that is
+first bit can be captured as early as ``t = 16 S - 19``. With ``S = 1`` that is
 ``t = -3``, a sample taken before the load, which is why ``S`` below 2 acts as 2.
-``S`` is chosen on the board so that ``(16 S - 19)`` core cycles cover the ADC's
-latency from sampling to the first bit at its pins, plus the settling of the DAC
-and the SQUID after the load. With ``S = 2`` that is 13 cycles (95 ns), with
-``S = 3`` it is 29 cycles (211 ns).
+The ADC drives that bit one ``adc_dco`` period (two core cycles) before the
+capture, and the DAC moves at ``t = 1``. That leaves ``16 S - 22`` cycles for
+the ADC's latency and the settling of the DAC and the SQUID, which gives the
+figures of the interface specification (Averager): 73 ns for ``S = 2`` and
+189 ns for ``S = 3``.
 
 Latency budget
 ~~~~~~~~~~~~~~
 
-The loop latency runs from the last bit of the last averaged ADC word at the
-pins to the last DAC byte at the pins, in core cycles. The steps are planned
-and the bench measures the total in every dwell.
+The loop latency and its end points at the pins are defined in the interface
+specification (Dwell timing). The steps below are planned in core cycles, and
+the bench measures the total in every dwell.
 
 .. list-table::
    :header-rows: 1
@@ -426,8 +427,9 @@ cycles plus up to four of pipeline (``init_busy``). The first dwell waits for
 this and starts with row 0 within 100 core cycles. The same initialization runs
 again when BIST ends. ``loop_enable`` resets to 0, so the sweeps run with
 ``e = 0`` and every DAC word is 0x8000 until software writes the gains and sets
-the enable. ``clear_integrators`` zeroes the integrators through the next sweep
-(``sweep_clear``) without a reset.
+the enable. ``clear_integrators`` zeroes the integrators through a sweep
+(``sweep_clear``) without a reset. Which sweep takes a clear is given in the
+interface specification (Requests that meet).
 
 Floorplan
 ---------
@@ -635,13 +637,13 @@ ports in three passes:
      - 2,560
      - 18.6 us
 
-The test takes 5,760 cycles (41.9 us), after a wait of up to 4,096 cycles for a
-science stream to finish and before about 70 cycles of initialization. The two
-science ports never run together, because the macro does not resolve a
-same-address conflict between them. The controller drives the top macros
-directly and the partition macros through their BIST group. The partition's
-collars repeat the background bit over the word, compare the read data and keep
-a sticky fail per macro. Every functional memory enable is low for one cycle
+The three passes take 5,760 cycles (41.9 us), after a wait of up to 4,608
+cycles for a science capture and its stream to finish and before the
+initialization (interface specification, BIST). The two science ports never
+run together, because the macro does not resolve a same-address conflict
+between them. The controller drives the top macros directly and the partition
+macros through their BIST group. The partition's collars repeat the background
+bit over the word, compare the read data and keep a sticky fail per macro. Every functional memory enable is low for one cycle
 before and after each change of a BIST enable.
 
 Main risks

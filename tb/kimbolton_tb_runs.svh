@@ -1203,7 +1203,7 @@
     end
     reg_write(CONTROL, 1);
 
-    // S = 2 at the largest latency that its rule allows, 16 S - 19 cycles: no averaged word precedes the load
+    // S = 2 at 16 S - 19 cycles from sample to capture edge, the earliest averaged sample at t = 0: none precedes the load
     latency_phase(2, 3, cycles, LATENCY_HELD, 34);
     check_count++;
     if (latency_near < 2)
