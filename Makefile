@@ -11,13 +11,11 @@ CLOCK_PERIOD_NS := 7.2727
 BUILD := build
 
 # RELEASES
-# Release 2.0 is built whole from this checkout's RTL and scripts, which are
-# frozen. Release 2.1, the default, is a metal-only ECO on it (eco/release_2.1
-# and scripts/eco.mk). RELEASE=1.3 builds and signs off release 1.3, an ECO
-# on release 1.2, from its own commit (eco/release_1.3).
-RELEASE ?= 2.1
-ifeq ($(filter $(RELEASE),2.1 2.0 1.3),)
-$(error RELEASE is 2.1, 2.0 or 1.3)
+# Release 2.2, the default, is built whole from this checkout. An earlier
+# release is built and signed off from its own commit (eco/release_VERSION).
+RELEASE ?= 2.2
+ifeq ($(filter $(RELEASE),2.2 2.1 2.0 1.3),)
+$(error RELEASE is 2.2, 2.1, 2.0 or 1.3)
 endif
 RTL_READY :=
 FINAL_SOURCE := 5_2_eco
@@ -299,5 +297,3 @@ include scripts/handoff.mk
 include scripts/bench_checks.mk
 include scripts/io_budget.mk
 include scripts/antenna_checks.mk
-include scripts/eco.mk
-include scripts/eco_checks.mk

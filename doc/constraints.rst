@@ -2,7 +2,7 @@ Timing constraints
 ==================
 
 Kimbolton-CDM is timed in three modes at both levels: functional, BIST and
-scan shift. The core runs from one clock pin at 137.5 MHz, the ADC data clock
+scan test. The core runs from one clock pin at 137.5 MHz, the ADC data clock
 and the SPI clock come in asynchronously, and the DAC bus and science stream
 leave on forwarded core/2 clocks. Every mode is timed at the slow corner
 (1.08 V, 125 C) with maximum RC and at the fast corner with minimum RC, with
@@ -72,9 +72,10 @@ Modes
      - ``test_mode`` = 0, ``scan_en`` = 0
      - the same constraints as ``func``
    * - ``scan``
-     - ``test_mode`` = 1, ``scan_en`` = 1
+     - ``test_mode`` = 1
      - ``clk`` at 40 ns drives every flop through the clock muxes, and every
-       pin is timed against ``clk``
+       pin is timed against ``clk``, ``scan_en`` among them, so shift and
+       capture paths are both timed
 
 BIST is started over SPI with both test pins low, so no pin selects it. Each
 SRAM selects its BIST port inside, and none of its Liberty arcs depends on
@@ -166,7 +167,7 @@ must cover the clock's pad and tree, the flop and a 30 mA pad into 10 pF
      - bounded (Exceptions)
      - bounded (Exceptions)
 
-In scan shift the tester drives and strobes every pin against ``clk`` at
+In scan test the tester drives and strobes every pin against ``clk`` at
 25 MHz with 10 ns of the 40 ns period on each side. The I/O budget table
 gives every port in each mode with its clock, delays, driver and load, and the
 slack that a sign-off run measured at each corner. ``scripts/io_budget.py``
@@ -264,7 +265,7 @@ time.
      - func, bist
      - 3.6 ns
      - 0 ns
-   * - every port but ``clk``, ``scan_en`` and ``test_mode``
+   * - every port but ``clk`` and ``test_mode``
      - scan
      - 20 ns of 40 ns
      - 0 ns
@@ -275,8 +276,10 @@ In scan shift the chain ends reach the chip's scan pins through the top, whose
 registers, so the partition and the top can build their trees apart. The
 partition's inputs are driven by ``sg13g2_buf_4`` and its outputs see 50 fF,
 about 250 um of routing to the top's first buffer. ``scan_en`` and
-``test_mode`` are 0 by case analysis in ``func`` and ``bist`` and 1 in
-``scan``, and get no budget. ``test_mode`` only holds the SRAM enables low,
+``test_mode`` are 0 by case analysis in ``func`` and ``bist``. In ``scan``
+the tester moves ``scan_en`` between shift and capture, so it has the same
+budget as every other input, while ``test_mode`` is 1 by case analysis there
+and gets no budget. ``test_mode`` only holds the SRAM enables low,
 through one gate each. A budget could not be met there: with the 5.0 ns
 share, the SRAMs' early clock and their enable setup, about 0.4 ns would be
 left for the pin, the wire and the gate, against a 0.3 ns margin and 0.34 ns
@@ -344,9 +347,13 @@ Every exception below has its reason written above it in the SDC.
      - read data is held in ``clk`` from a few core cycles after edge 8 of a
        transaction, and loaded at edge 16, about 700 ns later
      - listed as scheme other, and the register runs of the testbench
-   * - case analysis on ``test_mode`` and ``scan_en``
-     - all
-     - both pins are tied low in operation and high in scan shift
+   * - case analysis 0 on ``test_mode`` and ``scan_en``
+     - func, bist
+     - both pins are tied low in operation and in BIST
+     -
+   * - case analysis 1 on ``test_mode``
+     - scan
+     - the pin is held high through every scan pattern, shift and capture
      -
 
 Every bound is one core period, 7.2727 ns, the specification's longest

@@ -428,7 +428,9 @@ chain changes clock branch and ahead of each partition chain.
 A pattern is shifted with ``test_mode`` and ``scan_en`` at 1 and ``rst_n``
 high, and captured with ``scan_en`` at 0 for one ``clk`` cycle. In a capture
 cycle the flops take their functional inputs, and the SPI port is not
-defined.
+defined. The tester may change ``scan_en`` 0 to 10 ns after a rising ``clk``
+at the pins, like every other input, and the scan constraints time it there
+in shift and capture (Kimbolton-CDM timing constraints, Modes).
 
 No SRAM is enabled while ``test_mode`` is high (interface specification,
 Test modes), so a capture of any length makes no SRAM access, and the macro

@@ -592,6 +592,11 @@ the revision. Every later mask change, an ECO in metal alone included, gives
    * - 2.1
      - 0x4B434D03
      - the revision itself, made in metal on release 2.0's layout
+   * - 2.2
+     - 0x4B434D04
+     - a new layout of both levels. The receiver no longer frames a word that
+       was in flight when its reset ended (Receiver), and scan test times
+       ``scan_en``
 
 The 2.1 value sets bit 1 and keeps bit 0, because that is what the spare
 gates build most cheaply. Setting one bit changes the read logic of that bit

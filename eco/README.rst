@@ -1,12 +1,42 @@
 ECOs and earlier releases
 =========================
 
-From release 2.0 on, the RTL and scripts of the checkout are the frozen
-design. A later change that must keep a routed layout is made as an ECO: a
+The checkout builds release 2.2, a new layout of both levels. Each earlier
+release is built and signed off from its own commit, which
+``make signoff RELEASE=VERSION`` extracts into ``build/release_VERSION/tree``
+with ``scripts/release_tree.sh``. The folder ``release_VERSION`` here names
+the commit, holds the sums of its RTL and copies of the sign-off
+configurations that the release reads, and, where the release is not the
+commit's default, the arguments of its ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - what its ``make signoff`` builds there
+   * - 2.1
+     - a4b4eed
+     - release 2.0 from its RTL, then the metal-only ECO below in a patched
+       copy of that tree (``scripts/signoff_eco.sh``)
+   * - 2.0
+     - a4b4eed (``RELEASE=2.0``)
+     - release 2.0 alone, whose final DEF files match run full-15's
+   * - 1.3
+     - 45083b6
+     - release 1.2, then release 1.3's ECO on it
+
+Commit a4b4eed builds the same files as commit 76c2aa4 of runs full-18 and
+full-19, and differs from it in documents alone. Up to release 2.1 the rule
+was that a change which must keep a routed layout is made as an ECO: a
 folder here holds its RTL and test changes as a patch that make applies to a
 copy of the checkout, a script on the frozen routed database, and its own
 sign-off configuration with the same limits, a ``[frozen]`` table and its own
-targets.
+targets. The scripts of the 2.1 ECO (``release_2.1``, ``scripts/eco.mk``,
+``scripts/eco_checks.mk``, ``scripts/signoff_eco.sh``,
+``scripts/eco_tree.sh`` and the scripts they call) stay in the tree for
+reference. They run at commit a4b4eed, and neither the head's build nor CI
+calls them.
 
 Release 2.1
 -----------
@@ -84,8 +114,8 @@ square moved by ``tests/cases/gds_fill_moved.py``.
 Build and sign-off
 ~~~~~~~~~~~~~~~~~~
 
-``make signoff`` (``scripts/signoff_eco.sh``) builds release 2.0 from the
-head at the thread count in ``base.sha256`` and stops the ECO unless both
+At commit a4b4eed, ``make signoff`` (``scripts/signoff_eco.sh``) builds
+release 2.0 from that commit at the thread count in ``base.sha256`` and stops the ECO unless both
 final DEF files match the sums. It then makes the patched copy in
 ``build/release_2.1/tree``, whose build folder holds the partition as built,
 the patched RTL's synthesis (for ``equiv``) and the ECO's database and GDS.

@@ -81,42 +81,20 @@ flow() {
       --out build/signoff/ci/kimbolton_early
 }
 
-# RELEASE 2.0
-# The checkout is release 2.0, and the lock is judged here only.
-release_2_0() {
-    step release_2.0_lane_pair judge signoff/lane_pair.toml --only lock,design,bench \
-      --out build/signoff/ci/lane_pair_2.0
-    step release_2.0_kimbolton judge signoff/kimbolton.toml --only lock,design,bench \
-      --out build/signoff/ci/kimbolton_2.0
-}
-
-# RELEASE 2.1
-# Release 2.1 is judged in a copy of the checkout with its RTL patch
-# applied. Its lock reads N/A there, since no lock lies beside the copy.
-release=2.1
-tree=build/ci/release_$release/tree
-release_2_1() {
-    step release_${release}_tree scripts/eco_tree.sh $release $tree
-    for patch_case in stale fuzzy; do
-        step release_${release}_tree_${patch_case}_bad_input \
-          fails_with "ECO TREE FAIL release $release: tests/cases/eco_patch_$patch_case.patch does not apply" \
-          scripts/eco_tree.sh $release build/ci/eco_tree_bad/tree tests/cases/eco_patch_$patch_case.patch
-    done
-    step release_${release}_kimbolton judge_tree eco/release_$release/kimbolton.toml \
-      --only lock,design,bench,coverage,mutants --out build/signoff/ci/kimbolton_$release &
-    step release_${release}_lane_pair judge_tree signoff/lane_pair.toml \
-      --only lock,design,bench,coverage,mutants --out build/signoff/ci/lane_pair_$release
+# RELEASE
+# The checkout is the release. Its RTL, bench, coverage and mutants are
+# judged at both levels, and the lock with them.
+release() {
+    step lane_pair_release judge signoff/lane_pair.toml --only lock,design,bench,coverage,mutants \
+      --out build/signoff/ci/lane_pair_release &
+    step kimbolton_release judge signoff/kimbolton.toml --only lock,design,bench,coverage,mutants \
+      --out build/signoff/ci/kimbolton_release
     wait
-}
-judge_tree() {
-    [ -d $tree ] || { echo "no copy of release $release in $tree"; return 1; }
-    (cd $tree && judge "$@")
 }
 
 # GROUPS
-# The release 2.1 runs take longest, so their group starts first.
-release_2_1 &
-release_2_0 &
+# The release runs take longest, so their group starts first.
+release &
 flow &
 model
 wait

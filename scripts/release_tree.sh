@@ -2,8 +2,12 @@
 # An earlier release is built from its own commit, named in
 # eco/release_VERSION/commit, in build/release_VERSION. 'sums VERSION' writes
 # the sums of that commit's RTL, and 'build VERSION' extracts the commit,
-# checks its RTL against the sums and its sign-off configuration against
-# the one kept in eco/, and runs its own make signoff.
+# checks its RTL against the sums and its sign-off configurations against
+# the copies kept in eco/, and runs its own make signoff, with the arguments
+# in eco/release_VERSION/make_args where that file exists. The file configs
+# there pairs each copy with the path that the release reads in its tree;
+# without it, each level's copy stands for signoff/LEVEL.toml and must hold
+# a [frozen] table.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 usage="usage: $0 sums|build VERSION"
@@ -46,17 +50,32 @@ case $action in
     sums=$(pwd)/$folder/rtl.sha256
     (cd "$out/tree" && grep -v '^#' "$sums" | sha256sum --quiet -c -) \
       || fail "the RTL of $commit differs from $folder/rtl.sha256"
-    for level in lane_pair kimbolton; do
-      cmp -s "$folder/$level.toml" "$out/tree/signoff/$level.toml" \
-        || fail "$out/tree/signoff/$level.toml differs from $folder/$level.toml"
-      grep -q '^\[frozen\]' "$folder/$level.toml" || fail "$folder/$level.toml has no [frozen] table"
-    done
+    if [ -f "$folder/configs" ]; then
+      configs=0
+      while read -r copy path; do
+        case $copy in ''|'#'*) continue ;; esac
+        [ -n "$path" ] || fail "$folder/configs: no tree path for $copy"
+        cmp -s "$folder/$copy" "$out/tree/$path" || fail "$out/tree/$path differs from $folder/$copy"
+        configs=$((configs + 1))
+      done < "$folder/configs"
+      [ $configs -gt 0 ] || fail "$folder/configs names no configuration"
+    else
+      for level in lane_pair kimbolton; do
+        cmp -s "$folder/$level.toml" "$out/tree/signoff/$level.toml" \
+          || fail "$out/tree/signoff/$level.toml differs from $folder/$level.toml"
+        grep -q '^\[frozen\]' "$folder/$level.toml" || fail "$folder/$level.toml has no [frozen] table"
+      done
+    fi
     echo "release $version: commit $commit, $expected RTL files match, sign-off configuration as in $folder"
 
     # BUILD AND SIGN-OFF
+    make_args=()
+    if [ -s "$folder/make_args" ]; then
+      read -r -a make_args < "$folder/make_args"
+    fi
     ln -sfn "$(cd "$out/build" && pwd)" "$out/tree/build"
     cd "$out/tree"
-    env -u RELEASE make --no-print-directory signoff THREADS="${THREADS:-8}"
+    env -u RELEASE make --no-print-directory signoff THREADS="${THREADS:-8}" "${make_args[@]}"
     ;;
   *)
     echo "$usage" >&2

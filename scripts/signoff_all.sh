@@ -10,13 +10,12 @@ mkdir -p $log_dir
 source scripts/signoff_steps.sh
 
 # RELEASES
-# Release 2.1, the default, is an ECO on release 2.0 with a script of its
-# own. An earlier release is built and signed off from its own commit.
-release=${RELEASE:-2.1}
+# Release 2.2, the default, is this checkout. An earlier release is built and
+# signed off from its own commit.
+release=${RELEASE:-2.2}
 case $release in
-  2.1) exec scripts/signoff_eco.sh ;;
-  1.3) exec scripts/release_tree.sh build 1.3 ;;
-  2.0) ;;
+  2.2) ;;
+  2.1|2.0|1.3) exec scripts/release_tree.sh build $release ;;
   *) echo "unknown release $release"; exit 2 ;;
 esac
 

@@ -154,18 +154,20 @@ proc add_input_hold_delays {budget margin rounds {from_ports 1} {routed 0} {pref
 # flops. A delay cell at each of those pins would take thousands, so the
 # tree is delayed at its root: each round puts one delay cell between the
 # pin's driver and the tree, until the paths from the pin keep the margin
-# at the fast corner, or their setup slack at the slow corner would fall
-# under the reserve. The test mode's constraints must be loaded, and the
-# caller legalises the cells.
-proc scan_enable_slack {min_max corner} {
-  set paths [find_timing_paths -from [get_ports scan_en] -path_delay $min_max -corner $corner]
+# at the fast corner. The rounds are the only bound on setup, which scan
+# test leaves over 20 ns of on these paths. The flow margins' maximum
+# delays from clk count the pin's paths into the partitions in these
+# sessions, so setup is not read here. The test mode's constraints must be
+# loaded, and the caller legalises the cells.
+proc scan_enable_hold_slack {} {
+  set paths [find_timing_paths -from [get_ports scan_en] -path_delay min -corner fast]
   if {[llength $paths] == 0} {
     error "scan enable: no timed path from scan_en"
   }
   return [get_property [lindex $paths 0] slack]
 }
 
-proc add_scan_enable_delays {margin reserve rounds {routed 0}} {
+proc add_scan_enable_delays {margin rounds {routed 0}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
   set split [string last / $::scan_enable_port]
@@ -182,10 +184,9 @@ proc add_scan_enable_delays {margin reserve rounds {routed 0}} {
   set count [llength [get_cells -quiet scan_enable_delay_*]]
   set added 0
   for {set round 0} {$round < $rounds} {incr round} {
-    set hold [scan_enable_slack min fast]
-    set setup [scan_enable_slack max slow]
-    puts [format "scan enable: hold %.3f ns at the fast corner, setup %.3f ns at the slow corner" $hold $setup]
-    if {$hold >= $margin || $setup < $reserve + 0.8} {
+    set hold [scan_enable_hold_slack]
+    puts [format "scan enable: hold %.3f ns at the fast corner" $hold]
+    if {$hold >= $margin} {
       break
     }
 
@@ -209,6 +210,7 @@ proc add_scan_enable_delays {margin reserve rounds {routed 0}} {
       estimate_parasitics -global_routing
     }
   }
+  set hold [scan_enable_hold_slack]
   if {$hold < $margin} {
     puts [format "scan enable: hold %.3f ns left under the margin %.2f ns" $hold $margin]
   }

@@ -310,7 +310,7 @@ proc repair_scan_hold {prefix} {
   read_test_mode $::input_hold_sdc $::input_hold_exceptions
   add_input_hold_delays $budget $::eco_scan_hold_margin 4 0 1 $prefix
   if {[info exists ::scan_enable_hold_margin]} {
-    add_scan_enable_delays $::eco_scan_hold_margin 1.0 4 1
+    add_scan_enable_delays $::eco_scan_hold_margin 4 1
   }
   read_operating_mode $::env(SDC_FILE) $::input_hold_test_pins
   report_changes "scan-mode hold" $before

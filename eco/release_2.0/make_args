@@ -1,0 +1,1 @@
+RELEASE=2.0

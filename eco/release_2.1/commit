@@ -1,0 +1,1 @@
+a4b4eed5e9d2dfcd610d675fe770d39e88dffb4d
