@@ -36,8 +36,8 @@ set input_hold_test_pins {test_mode scan_en}
 
 # scan_en moves 0 to 10 ns after clk in scan test and reaches every scan
 # enable through one tree, so hold from it is repaired with delay cells at
-# the tree's root (0.3 ns a cell at the fast corner) after global routing.
-# The margin covers the routed wires.
+# the tree's root (0.23 ns a cell at the fast corner) after global routing.
+# A trial global route read -2.17 ns. The margin covers the routed wires.
 set scan_enable_hold_margin 0.2
 
 # Nets that only scan mode drives, such as the gated scan inputs, get

@@ -68,7 +68,7 @@ if {[info exists input_hold_sdc]} {
   read_test_mode $input_hold_sdc $input_hold_exceptions
   add_input_hold_delays $budget 0.05 8
   if {[info exists scan_enable_hold_margin]} {
-    add_scan_enable_delays $scan_enable_hold_margin 8
+    add_scan_enable_delays $scan_enable_hold_margin 12
   }
   read_operating_mode $::env(SDC_FILE) $input_hold_test_pins
 }
