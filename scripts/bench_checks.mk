@@ -66,3 +66,13 @@ bist-faults-production-dac-bad: $(BIST_BENCH) tests/cases/production_dac_compare
 bench-read-window-mutant: tests/cases/read_data_reload.sed scripts/bench_sim.sh scripts/kit_models_verilator.sh
 	scripts/bench_sim.sh $(OWN_DIR)/bench_read_window_mutant tests/cases/read_data_reload.sed
 .PHONY: bench-read-window-mutant
+
+# RECEIVER RESET FRAMING MUTANT
+# bench-rx-reset-framing-mutant runs the bench on a copy of the RTL whose
+# receiver resets its adc_fco capture flop to 0, so that the receiver frames
+# the word in flight when its first sample after a receiver reset has
+# adc_fco = 1. The bench's receiver releases in samples 0 to 3 of a word must
+# fail on it.
+bench-rx-reset-framing-mutant: tests/cases/adc_rx_fco_reset_low.sed scripts/bench_sim.sh scripts/kit_models_verilator.sh
+	scripts/bench_sim.sh $(OWN_DIR)/bench_rx_reset_framing_mutant tests/cases/adc_rx_fco_reset_low.sed
+.PHONY: bench-rx-reset-framing-mutant

@@ -55,6 +55,53 @@
     return dwell % 2 == 0 ? adc_step[column] : -adc_step[column];
   endfunction
 
+  // SENT WORDS
+  // Rising adc_dco edges are numbered as the source sees them, and every word keeps the number of the
+  // edge that captures its first sample, so the model can frame words after a receiver release.
+  typedef struct {
+    longint    rise;
+    real       last_bit;
+    bit [63:0] value;
+  } sent_word_t;
+
+  longint      dco_rises = 0;
+  real         dco_rise_time = 0.0;
+  sent_word_t  adc_history [$];
+
+  function automatic longint dco_rise_after(real at);
+    return dco_rises + longint'($ceil((at - dco_rise_time) / dco_period));
+  endfunction
+
+  function automatic real dco_rise_at(longint index);
+    return dco_rise_time + real'(index - dco_rises) * dco_period;
+  endfunction
+
+  // RELEASE SCRIPT
+  // Word 0 is launched at edge script_launch, then come four idle samples and words 1 to 3 back to back.
+  // Until word 0 the lanes idle, and after word 3 one idle sample hands the source back to its mode,
+  // which finds the word grid again in a gap.
+  bit          script_armed = 0;
+  longint      script_launch;
+  bit [63:0]   script_values [4];
+  longint      script_offsets [4] = '{0, 12, 20, 28};
+
+  function automatic bit script_start_word();
+    longint offset;
+    offset = dco_rises - script_launch;
+    foreach (script_offsets[i])
+      if (offset == script_offsets[i]) begin
+        adc_key = -1;
+        adc_word = script_values[i];
+        adc_aligned = 0;
+        return 1;
+      end
+    if (offset > script_offsets[3]) begin
+      script_armed = 0;
+      adc_aligned = 0;
+    end
+    return 0;
+  endfunction
+
   initial begin : adc_source_process
     adc_fco = 0;
     adc_data = 0;
@@ -69,6 +116,7 @@
 
   function automatic void adc_reset_seen();
     adc_aligned = 0;
+    script_armed = 0;
   endfunction
 
   function automatic bit [63:0] adc_value(int dwell, int k);
@@ -135,6 +183,8 @@
     real now_t;
     bit gap_allowed;
     longint key;
+    if (script_armed)
+      return script_start_word();
     if (adc_stop && adc_source != SOURCE_CASE)
       return 0;
     if (!grid_known) begin
@@ -200,8 +250,12 @@
     real now;
     bit start;
     now = $realtime;
+    dco_rises++;
+    dco_rise_time = now;
     if (adc_last_pending) begin
       adc_recent_last_bit = now;
+      if (adc_history.size() > 0)
+        adc_history[$].last_bit = now;
       if (adc_last_key >= 0)
         adc_last_bits[adc_last_key] = now;
       if (ramp_pending >= 0)
@@ -228,8 +282,15 @@
         end
       end
       if (start) begin
+        sent_word_t sent;
         adc_bit = 0;
         adc_words_sent++;
+        sent.rise = dco_rises + 1;
+        sent.last_bit = now + 8.0 * dco_period;
+        sent.value = adc_word;
+        adc_history.push_back(sent);
+        if (adc_history.size() > 64)
+          void'(adc_history.pop_front());
       end
     end
     if (adc_bit < 8) begin

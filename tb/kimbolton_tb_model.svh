@@ -78,6 +78,16 @@
   bit          bist_start_known;
   int          bist_end_dwell;
 
+  // receiver release by a write that clears rx_reset
+  bit          release_known;
+  int          release_dwell;
+  bit          release_placed;                // the first sample is known to the edge
+  longint      release_first;                 // adc_dco rise of the first sample, or the earliest it can be
+  real         release_last_bit;
+  bit          release_judged;
+  bit          release_matched;
+  int          release_checks = 0;
+
   // last finished dwell, for runs
   int          last_words [4];
   bit          last_late;
@@ -121,6 +131,7 @@
     model_mask = 5'h1F;
     model_late_count = 0;
     model_clear_dwell = -1000;
+    release_known = 0;
     model_trusted = 1;
     model_science_known = 0;
     effects.delete();
@@ -195,6 +206,93 @@
         model_code[item.index][32*item.column +: 32] = item.data;
       default: ;
     endcase
+  endfunction
+
+  // RECEIVER RELEASE
+  // The write commits at the third rising clk after edge 48, behind the two flops of the request
+  // synchronizer, and the receiver's reset synchronizer lets its first sample through at the third rising
+  // adc_dco after that. The release is placed when edge 48 lies in the middle of a clk cycle and the commit
+  // is 1.5 ns clear of every adc_dco rise. Otherwise only the earliest first sample is known, the first
+  // rise after edge 48.
+  function automatic void model_release(real edge48, int index, real t);
+    real commit;
+    longint rise;
+    release_known = 1;
+    release_dwell = index;
+    release_judged = 0;
+    commit = dwell_start_time(index) + ($floor(t) + 3.0) * clk_period;
+    rise = dco_rise_after(commit);
+    release_placed = t - $floor(t) >= 0.25 && t - $floor(t) <= 0.75 && dco_rise_at(rise) - commit >= 1.5
+                     && commit - dco_rise_at(rise - 1) >= 1.5;
+    release_first = release_placed ? rise + 2 : dco_rise_after(edge48);
+    if (trace)
+      $display("TRACE receiver release in dwell %0d at t = %0.2f: first sample at adc_dco rise %0d, placed %0d",
+               index, t, release_first, release_placed);
+  endfunction
+
+  // A word is framed when the receiver sees its rise of adc_fco. The sample before the receiver's first one
+  // counts as adc_fco = 1, so a word whose first sample is that first sample is not framed. The source
+  // sends adc_fco = 0 before every word and cuts none short, so a word is framed exactly when its first
+  // sample comes later. Counting starts with the first framed word, since the averager sees no word while
+  // rx_reset is 1. Returns the status of model_average, with 2 also for an unplaced release that could
+  // leave the dwell on time.
+  function automatic int release_average(int dwell, int settle, int log_count, int shift, output int average [4]);
+    int first;
+    int count;
+    int framed;
+    real leave;
+    longint sums [4];
+    first = settle < 2 ? 2 : settle;
+    count = 1 << log_count;
+    framed = 0;
+    leave = 1000.0;
+    for (int c = 0; c < 4; c++) begin
+      sums[c] = 0;
+      average[c] = 0;
+    end
+    foreach (adc_history[i])
+      if (adc_history[i].rise > release_first) begin
+        if (framed >= first + shift && framed < first + shift + count)
+          for (int c = 0; c < 4; c++)
+            sums[c] += signed16(adc_history[i].value[16*c +: 16]);
+        if (trace && shift == 0)
+          $display("TRACE dwell %0d word %0d: rise %0d, leaves at t = %0.1f, 0x%016h", dwell, framed,
+                   adc_history[i].rise, (adc_history[i].last_bit - dwell_start_time(dwell)) / clk_period
+                   + ramp_latency, adc_history[i].value);
+        if (framed == first + shift + count - 1) begin
+          leave = (adc_history[i].last_bit - dwell_start_time(dwell)) / clk_period + ramp_latency;
+          if (shift == 0)
+            release_last_bit = adc_history[i].last_bit;
+        end
+        framed++;
+      end
+    if (leave - ramp_margin >= ramp_late_edge)
+      return 1;
+    if (!release_placed || leave + ramp_margin >= ramp_late_edge)
+      return 2;
+    for (int c = 0; c < 4; c++)
+      average[c] = int'(sums[c] >>> log_count);
+    return 0;
+  endfunction
+
+  // Each column's word must move when the receiver frames one word more after a placed release, as it
+  // would if it took the word in flight for one that starts.
+  function automatic void release_tally(int status, int error_value [4], bit [63:0] next_bits);
+    int average [4];
+    if (!release_known || release_dwell != dwell_index || !release_placed || status != 0 || !dwell_enable
+        || dwell_clear)
+      return;
+    if (release_average(dwell_index, dwell_settle, dwell_log_count, -1, average) != 0)
+      return;
+    release_checks++;
+    for (int c = 0; c < 4; c++) begin
+      int other;
+      other = int'(clamp(longint'(average[c]) - dwell_lock[c], -32767, 32767));
+      check_count++;
+      if (model_column(c, other, next_bits, 0, 0, 0) == model_column(c, error_value[c], next_bits, 0, 0, 0))
+        error($sformatf("bench: dwell %0d column %0d word does not show e = %0d against %0d", dwell_index, c, other,
+                        error_value[c]));
+    end
   endfunction
 
   // ADC AVERAGE OF A DWELL
@@ -337,7 +435,10 @@
     int average [4];
     int status;
     outcome_count = 0;
-    if (adc_mode == ADC_FREE && adc_source == SOURCE_RAMP)
+    if (release_known && release_dwell == dwell) begin
+      status = release_average(dwell, settle, log_count, 0, average);
+      add_outcome(status, average, -1, 0.0);
+    end else if (adc_mode == ADC_FREE && adc_source == SOURCE_RAMP)
       ramp_outcomes(dwell, settle, log_count);
     else begin
       status = model_average(dwell, settle, log_count, average);
@@ -640,11 +741,16 @@
       if (last_bit_known)
         last_bit_time = ramp_last_bits[last];
     end
+    if (status == 0 && release_known && release_dwell == dwell_index) begin
+      last_bit_known = 1;
+      last_bit_time = release_last_bit;
+    end
     for (int c = 0; c < 4; c++)
       error_value[c] = outcome_error(c, choice);
     if (kind == KIND_NORMAL && complete && model_trusted) begin
       ramp_tally(choice, error_value, next_bits);
       latency_tally(choice, words, next_bits);
+      release_tally(status, error_value, next_bits);
     end
     if (status == 2 && dwell_enable) begin
       if (model_trusted)
@@ -691,6 +797,13 @@
         expect_equal(words[c], last_words[c],
                      $sformatf("dwell %0d (row %0d) DAC word of column %0d", dwell_index, dwell_row, c));
       compared = 1;
+      if (release_known && release_dwell == dwell_index) begin
+        release_judged = 1;
+        release_matched = 1;
+        for (int c = 0; c < 4; c++)
+          if (words[c] != last_words[c])
+            release_matched = 0;
+      end
     end
     return compared;
   endfunction

@@ -1006,7 +1006,109 @@
     end
     reg_read_quiet(ALARM, data);
     expect_equal(data, quiet_alarm, "ALARM after the rx_reset sweep");
+    release_sweep();
     wait_dwells(1);
+  endtask
+
+  // RECEIVER RELEASE IN EACH SAMPLE OF A WORD
+  // rx_reset is set at t = 200 and cleared at t = 20 to 59 of a later dwell, with S = 2 and N = 1. The ADC
+  // places word 0 so that the receiver's first sample is its sample `position`, or the idle sample before
+  // it for position -1, then sends four idle samples and words 1 to 3. The dwell averages word 3, or word 2
+  // where the receiver has seen the rise of word 0. Positions -1 and 0 differ only in that rise, so
+  // together they also hold the bench's placement of the first sample to the edge. Three pixels a column
+  // with Kp = 4095 and DAC_SHIFT = 0 make every column's DAC word show which word was averaged. Every other
+  // gain is cleared and Ki is 0, so that a wrong error leaves the integrators as they were and every
+  // release is judged on its own.
+  task automatic release_sweep();
+    bit [31:0] data;
+    bit [31:0] unused;
+    bit chosen [4][64];
+    int checks_before;
+    reg_write(AVERAGE, 32'h02);
+    reg_write(DAC_SHIFT, 0);
+    foreach (gain_pixels[i])
+      for (int j = 0; j < 3; j++)
+        chosen[gain_columns[i]][(gain_pixels[i] + 21 * j) % 64] = 1;
+    for (int c = 0; c < 4; c++)
+      for (int p = 0; p < 64; p++)
+        if (chosen[c][p])
+          memory_write(MEM_GAIN, c, p, {16'd0, 16'd4095});
+        else if (model_kp[c][p] != 0 || model_ki[c][p] != 0)
+          memory_write(MEM_GAIN, c, p, 0);
+    checks_before = release_checks;
+
+    for (int position = -1; position < 8; position++) begin
+      real edge48;
+      real commit;
+      longint rise;
+      int target;
+      int index;
+      real t;
+      string where;
+
+      // words 0 to 3, at least 128 apart in every column
+      for (int w = 0; w < 4; w++)
+        for (int c = 0; c < 4; c++) begin
+          int value;
+          bit apart;
+          do begin
+            value = adc_center[c] + random_range(-1500, 1500);
+            apart = 1;
+            for (int v = 0; v < w; v++)
+              if (value - signed16(script_values[v][16*c +: 16]) < 128
+                  && signed16(script_values[v][16*c +: 16]) - value < 128)
+                apart = 0;
+          end while (!apart);
+          script_values[w][16*c +: 16] = 16'(value);
+        end
+
+      reg_write_at(CONTROL, 3, 200, 200);
+
+      // edge 48 in the middle of cycle t = 20 to 59, and its commit 1.5 ns clear of adc_dco
+      target = random_range(20, 58);
+      grid_position($realtime + spi_setup + 4700.0, index, t);
+      if (t > target + 0.5)
+        index++;
+      edge48 = dwell_start_time(index) + (target + 0.5) * clk_period;
+      commit = edge48 + 2.5 * clk_period;
+      rise = dco_rise_after(commit);
+      if (dco_rise_at(rise) - commit < 1.5 || commit - dco_rise_at(rise - 1) < 1.5) begin
+        edge48 += clk_period;
+        commit += clk_period;
+        rise = dco_rise_after(commit);
+      end
+
+      // word 0 launched so that its sample `position` is taken by the third adc_dco rise after the commit
+      script_launch = rise + 1 - position;
+      script_armed = 1;
+      wait_until(edge48 - spi_setup - 4700.0);
+      spi_timed = 0;
+      spi_frame(1, CONTROL, 1, unused, 48, 1);
+      spi_timed = 1;
+      where = position < 0 ? "the sample before a word" : $sformatf("sample %0d of a word", position);
+      check_count++;
+      if (!release_known || !release_placed || release_first != rise + 2) begin
+        error($sformatf("bench: receiver release at %s not placed", where));
+        continue;
+      end
+
+      // the dwell of the release, judged at the next load
+      while (dwell_count <= release_dwell)
+        @(load_event);
+      check_count++;
+      if (!release_judged)
+        error($sformatf("bench: dwell %0d after the receiver release at %s not compared", release_dwell, where));
+      else if (!release_matched)
+        error($sformatf("dwell %0d: DAC words differ from the model after the receiver release at %s", release_dwell,
+                        where));
+    end
+
+    wait_dwells(2);
+    expect_equal(release_checks - checks_before, 9, "bench: dwells checked after a placed receiver release");
+    reg_read_quiet(LATE_COUNT, data);
+    expect_equal(data, quiet_late_count, "LATE_COUNT after the receiver releases");
+    $display("receiver released at the sample before a word and at each of its eight samples: %0d dwells checked",
+             release_checks - checks_before);
   endtask
 
   // ADC PHASE

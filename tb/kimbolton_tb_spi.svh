@@ -293,6 +293,7 @@
     int memory;
     int select;
     int location;
+    bit receiver_held;
     if (grid_known) begin
       grid_position(edge48, index, t);
       effective = index + 1;
@@ -304,6 +305,7 @@
     if (trace)
       $display("TRACE %0.1f ns: write 0x%02h = 0x%08h at dwell %0d t = %0.1f, row %0d", $realtime, address, data,
                index, t, row);
+    receiver_held = shadow[CONTROL][1];
     case (address)
       CONTROL     : shadow[CONTROL] = data & 32'h3;
       AVERAGE     : shadow[AVERAGE] = data & 32'h3F;
@@ -323,6 +325,8 @@
         if (grid_known && (t < 168.0 || t > 246.0) && spi_timed)
           error($sformatf("bench: write of register 0x%0h at t = %0.1f", address, t));
         model_queue(effective, EFFECT_REGISTER, 0, int'(address), data);
+        if (address == CONTROL && receiver_held && !data[1] && grid_known)
+          model_release(edge48, index, t);
       end
       MEM_COMMAND: begin
         memory = int'(shadow[MEM_ADDR][1:0]);
