@@ -24,7 +24,8 @@ esac
 # log of its own, and their steps are shown with the other checks.
 bad_rtl_checks=(bist_faults_bad_input bist_faults_test_mode_men_bad_input
   bist_faults_test_mode_bist_men_bad_input bist_faults_test_mode_port_b_bad_input
-  bist_faults_production_bad_input bist_faults_production_dac_bad_input bench_read_window_bad_input)
+  bist_faults_production_bad_input bist_faults_production_dac_bad_input bench_read_window_bad_input
+  bench_rx_reset_bad_input)
 bad_rtl_run() {
   local name=$1
   shift
@@ -50,6 +51,8 @@ bad_rtl_run() {
     make --no-print-directory bist-faults-production-dac-bad
   bad_rtl_run bench_read_window_bad_input fails_with "BENCH SIM FAIL runs test=regs_mem" \
     make --no-print-directory bench-read-window-mutant
+  bad_rtl_run bench_rx_reset_bad_input fails_with "BENCH SIM FAIL runs test=resets,sweep" \
+    make --no-print-directory bench-rx-reset-framing-mutant
 ) &
 bad_rtl_job=$!
 
