@@ -363,8 +363,10 @@ proc test_enable_source {net} {
       return "undriven:[$root getName]"
     }
   }
+  # The scan enable reaches a gate through its tree and the delay cells at
+  # the tree's root, up to 12 of them, so the search goes 32 cells deep.
   set sources {}
-  foreach term [combinational_reach $net backward 10] {
+  foreach term [combinational_reach $net backward 32] {
     set name [term_name $term]
     if {[lsearch -exact $::test_sources $name] >= 0} {
       lappend sources $name
