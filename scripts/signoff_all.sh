@@ -57,8 +57,23 @@ bad_rtl_run() {
 bad_rtl_job=$!
 
 # LAYOUT
+# The partition is signed off beside the chip's layout, which only reads its
+# views, and its step is shown once the chip's sign-off needs its verdict.
 step lane_pair_layout make --no-print-directory lane_pair-gds lane_pair-views
+signoff run signoff/lane_pair.toml > $log_dir/lane_pair_signoff_run.log 2>&1 &
+lane_pair_signoff_job=$!
 step kimbolton_layout make --no-print-directory kimbolton-gds
+
+# The BIST fault benches read only the chip's netlists and take half an
+# hour, so they run beside the sign-off steps.
+(
+  make --no-print-directory bist-faults BIST_STAGE=6_final
+  status=$?
+  make --no-print-directory bist-faults-netlist BIST_STAGE=1_synth > $log_dir/bist_faults_synth_run.log 2>&1
+  echo $? > $log_dir/bist_faults_synth_run.status
+  exit $status
+) > $log_dir/bist_faults_run.log 2>&1 &
+bist_faults_job=$!
 
 # The chip's floorplan and scan targets, on its placed database. The
 # script's bad input for the partition's rules runs in CI; the one here
@@ -73,9 +88,9 @@ make --no-print-directory antenna-strict > $log_dir/antenna_strict_run.log 2>&1 
 antenna_job=$!
 
 # SIGN-OFF
-# The partition runs first, because the chip's levels check reads its
-# verdict.
-step lane_pair_signoff signoff run signoff/lane_pair.toml
+# The partition's verdict comes first, because the chip's levels check
+# reads it.
+step lane_pair_signoff wait_for $lane_pair_signoff_job $log_dir/lane_pair_signoff_run.log
 step kimbolton_signoff signoff run signoff/kimbolton.toml
 
 # OWN CHECKS
@@ -85,8 +100,8 @@ step flat_timing make --no-print-directory flat-timing
 step macro_slack make --no-print-directory macro-slack
 step read_window make --no-print-directory read-window
 step targets make --no-print-directory targets
-step bist_faults make --no-print-directory bist-faults BIST_STAGE=6_final
-step bist_faults_synth make --no-print-directory bist-faults-netlist BIST_STAGE=1_synth
+step bist_faults wait_for $bist_faults_job $log_dir/bist_faults_run.log
+step bist_faults_synth saved_result bist_faults_synth
 step scan_sim_bad_input fails_with "SCAN FAIL chain 1" make --no-print-directory scan-sim-bad SCAN_STAGE=6_final
 step reset_sim_bad_input fails_with "RESET FAIL sci_clk" make --no-print-directory reset-sim-bad RESET_STAGE=6_final
 step flat_timing_bad_input fails_with "FLAT TIMING FAIL black boxes" make --no-print-directory flat-timing-bad
