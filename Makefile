@@ -18,7 +18,6 @@ ifeq ($(filter $(RELEASE),2.2 2.1 2.0 1.3),)
 $(error RELEASE is 2.2, 2.1, 2.0 or 1.3)
 endif
 RTL_READY :=
-FINAL_SOURCE := 5_2_eco
 
 RTL_FILES = $(addprefix $(RTL_DIR)/,$(notdir $(sort $(wildcard rtl/*.sv))))
 STAMP := scripts/content_stamp
@@ -34,6 +33,8 @@ lane_pair_SDC ?= constraints/lane_pair.sdc
 lane_pair_VIEW_STAGE ?= 6_final
 lane_pair_SETUP := flow/lane_pair/setup.tcl
 
+lane_pair_FINAL_SOURCE := 5_2_eco
+
 kimbolton_MACROS := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 kimbolton_BLOCKS := lane_pair
 kimbolton_PADS := 1
@@ -41,6 +42,7 @@ kimbolton_FINISH := scripts/chip_finish.sh
 kimbolton_SDC ?= constraints/kimbolton_func.sdc
 kimbolton_SETUP := flow/kimbolton/setup.tcl flow/kimbolton/interfaces.tcl flow/kimbolton/scan.tcl \
   constraints/kimbolton.sdc constraints/kimbolton_scan.sdc
+kimbolton_FINAL_SOURCE := 5_3_fix
 
 LEVELS := lane_pair kimbolton
 VIEW_CORNERS := slow typ fast
@@ -54,6 +56,7 @@ LIB_CTS := $(LIB_COMMON) flow/lib/floorplan.tcl flow/lib/clock.tcl flow/lib/name
 LIB_GLOBAL_ROUTE := $(LIB_COMMON) flow/lib/floorplan.tcl flow/lib/parasitics.tcl flow/lib/repair.tcl flow/lib/run_global_route.tcl flow/lib/run_ports.tcl
 LIB_ROUTE := $(LIB_COMMON) flow/lib/parasitics.tcl flow/lib/run_route.tcl
 LIB_ECO := $(LIB_COMMON) flow/lib/parasitics.tcl flow/lib/repair.tcl flow/lib/changes.tcl flow/lib/run_eco.tcl
+LIB_FIX := $(LIB_COMMON) flow/lib/parasitics.tcl flow/lib/repair.tcl flow/lib/changes.tcl flow/lib/run_fix.tcl
 LIB_FINAL := $(LIB_COMMON) flow/lib/parasitics.tcl flow/lib/names.tcl flow/lib/spares.tcl flow/lib/run_final.tcl scripts/merge_gds.py
 LIB_VIEWS := $(LIB_COMMON) flow/lib/run_views.tcl
 
@@ -148,11 +151,11 @@ $(BUILD)/$(1)/5_2_eco.odb: $(BUILD)/$(1)/5_2_eco.inputs
 	  $(OPENROAD) -threads $(THREADS) -exit flow/lib/run_eco.tcl > $(BUILD)/$(1)/eco.log 2>&1 \
 	  || (tail -20 $(BUILD)/$(1)/eco.log; exit 1)
 
-$(BUILD)/$(1)/6_final.inputs: $(BUILD)/$(1)/$(FINAL_SOURCE).odb $$(call block_gds,$(1)) FORCE
+$(BUILD)/$(1)/6_final.inputs: $(BUILD)/$(1)/$($(1)_FINAL_SOURCE).odb $$(call block_gds,$(1)) FORCE
 	@$(STAMP) $$@ $$(filter-out FORCE,$$^) $(LIB_FINAL) $$($(1)_FINISH) $$($(1)_SDC) $$($(1)_SETUP)
 $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/6_final.gds ;
 $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.inputs
-	$$(call level_env,$(1)) INPUT=$(BUILD)/$(1)/$(FINAL_SOURCE).odb OUTPUT=$(BUILD)/$(1)/6_final.odb \
+	$$(call level_env,$(1)) INPUT=$(BUILD)/$(1)/$($(1)_FINAL_SOURCE).odb OUTPUT=$(BUILD)/$(1)/6_final.odb \
 	  $(OPENROAD) -threads $(THREADS) -exit flow/lib/run_final.tcl > $(BUILD)/$(1)/final.log 2>&1 \
 	  || (tail -20 $(BUILD)/$(1)/final.log; exit 1)
 	$$(call level_env,$(1)) $(KLAYOUT) -zz -r scripts/merge_gds.py -rd routed=$(BUILD)/$(1)/6_final.def \
@@ -161,6 +164,18 @@ $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.inputs
 	  > $(BUILD)/$(1)/finish.log 2>&1 || (tail -20 $(BUILD)/$(1)/finish.log; exit 1))
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# CHIP SETUP FIX
+# The chip's last setup misses after the routed repair are fixed on its
+# database by a scripted stage of its own (flow/lib/run_fix.tcl).
+$(BUILD)/kimbolton/5_3_fix.inputs: $(BUILD)/kimbolton/5_2_eco.odb FORCE
+	@$(STAMP) $@ $< $(LIB_FIX) $(kimbolton_SDC) $(kimbolton_SETUP)
+$(BUILD)/kimbolton/5_3_fix.odb: $(BUILD)/kimbolton/5_3_fix.inputs
+	$(call level_env,kimbolton) INPUT=$(BUILD)/kimbolton/5_2_eco.odb OUTPUT=$@ \
+	  $(OPENROAD) -threads $(THREADS) -exit flow/lib/run_fix.tcl > $(BUILD)/kimbolton/fix.log 2>&1 \
+	  || (tail -20 $(BUILD)/kimbolton/fix.log; exit 1)
+kimbolton-fix: $(BUILD)/kimbolton/5_3_fix.odb
+.PHONY: kimbolton-fix
 
 # LANE PAIR VIEWS
 # The chip reads the partition as a black box. Each timing view is written in

@@ -1,0 +1,73 @@
+source flow/lib/setup.tcl
+source flow/lib/report.tcl
+source flow/lib/parasitics.tcl
+source flow/lib/repair.tcl
+source flow/lib/changes.tcl
+source flow/$level/setup.tcl
+
+set started [clock seconds]
+open_stage $::env(INPUT)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+hide_forwarded_clocks
+set_flow_margins
+read_extracted_parasitics [file rootname $::env(INPUT)]
+report_misses start
+set initial [cell_state]
+
+# Edited nets are estimated as in the routed repair.
+scale_wire_capacitance 1.5
+set_wire_rc -signal -layer Metal3
+est::set_parasitics_src placement
+set_routing_adjustments
+global_route -start_incremental
+
+# WEAK DRIVERS ON SETUP MISSES
+# The kit has the a22oi and nand4 gates in one size only. Where one drives a
+# long wire on a path that the routed repair leaves under its target, the
+# repair can neither size it up nor always buffer its net (RSZ-0075): in
+# run full-20 a BIST compare path kept -0.11 ns at the chip behind edges of
+# 0.7 to 1.7 ns. Each driver on such a path whose output edge is slower
+# than the limit gets a buffer beside it, which takes over its net.
+set slow_edge 0.5
+set target [expr {[info exists eco_setup_target] ? $eco_setup_target : 0.0}]
+set block [ord::get_db_block]
+set master [[ord::get_db] findMaster sg13g2_buf_4]
+set drivers {}
+foreach path [find_timing_paths -path_delay max -corner slow -slack_max $target -group_path_count 100 -endpoint_path_count 1] {
+  puts [format "setup miss %.3f ns at %s" [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] < $slow_edge} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && $iterm ne "" && [[[$iterm getInst] getMaster] isCore]} {
+      lappend drivers $iterm
+    }
+  }
+}
+set count 0
+foreach iterm [lsort -unique $drivers] {
+  set net [$iterm getNet]
+  set stub [odb::dbNet_create $block fix_driver_net_$count]
+  $iterm disconnect
+  $iterm connect $stub
+  set buffer [odb::dbInst_create $block $master fix_driver_buffer_$count]
+  [$buffer findITerm A] connect $stub
+  [$buffer findITerm X] connect $net
+  set box [$iterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  puts "buffered [[$iterm getInst] getName]/[[$iterm getMTerm] getName] ([[[$iterm getInst] getMaster] getName]) onto net [$net getName]"
+  incr count
+}
+puts "weak drivers buffered: $count"
+
+report_changes fix $initial
+route_changes $initial fix
+report_misses end
+write_reports fix
+record_stage fix
+puts [format "fix stage took %.1f minutes" [expr {([clock seconds] - $started) / 60.0}]]
