@@ -21,11 +21,11 @@ lane_pair,cell_area_um2,254992
 lane_pair,core_area_um2,543921
 lane_pair,die_area_um2,553247
 lane_pair,excepted_endpoints,0
-lane_pair,exceptions,4
+lane_pair,exceptions,3
 lane_pair,hold_slack_ns,0.002453
 lane_pair,period_ns,7.2727
 lane_pair,power_mw,15.7467
 lane_pair,setup_slack_ns,0.209105
 lane_pair,synth_cells,14011
-lane_pair,timed_endpoints,12147
+lane_pair,timed_endpoints,13794
 lane_pair,wire_length_um,1.01049e+06
