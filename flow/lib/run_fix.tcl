@@ -6,6 +6,7 @@ source flow/lib/changes.tcl
 source flow/$level/setup.tcl
 
 set started [clock seconds]
+file mkdir $build/reports
 open_stage $::env(INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
