@@ -378,6 +378,22 @@ cells stand in front of each endpoint that a pin reaches with too little hold
 in ``scan``, no more than that endpoint's functional setup slack pays for. In
 run full-2 hold and removal pass in every mode at both corners.
 
+``scan_en`` reaches 4,864 scan enables and the test enables of the lane and
+frame-writer clock gates through one buffer tree, which at the chip reaches
+the first enables about 2 ns before the clock reaches their flops at the
+fast corner. Delay cells at each enable would run to thousands, so the flow
+puts them between the pad and the tree instead (``add_scan_enable_delays``),
+one at a time, until hold from the pin keeps 0.2 ns after global routing
+and 0.1 ns in the routed repair. Each cell adds 0.23 ns at the fast corner
+and about 0.8 ns at the slow one, against more than 20 ns of setup slack on
+these paths in the 40 ns cycle. Inside the partition the tree meets hold
+from the port's budget without them (+0.56 ns). In run full-20 the chip
+took seven cells after global routing, where hold from the pin read
+-1.36 ns before them, and none in the routed repair. Its sign-off reads
+hold from ``scan_en`` at +0.876 ns (fast corner) and setup at +15.36 ns
+(slow corner) over 1,577 endpoints, and the partition's +0.558 ns and
++11.65 ns.
+
 Flow margins
 ------------
 

@@ -674,3 +674,53 @@ project's scripts.
        rests on the request leading ``clk`` at the synchronizer by 0 to
        1 ns, which ``make read-window`` checks at every corner, with a bad
        input that must fail (run full-18: 0.285 to 0.934 ns).
+
+Release 2.2 faults
+------------------
+
+Releases 2.0 and 2.1 carry two faults that need the RTL and the constraints
+and flow to change, so release 2.2 lays both levels out again once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 26 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R21
+     - The receiver reset ``sample_fco`` to 0 and ``previous_fco`` to 1, so
+       at the first ``adc_dco`` edge after a release ``previous_fco`` took
+       0 while ``sample_fco`` took the first sample. Where that sample had
+       ``adc_fco = 1``, the receiver framed the tail of the word in flight,
+       and with a gap after it that word reached the FIFO and was counted
+       as ``x_0``. The dwell's error then came from one word early, with 16
+       core cycles less settling than ``S`` gives.
+     - major
+     - ``sample_fco`` resets to 1, so the sample before the first one reads
+       as ``adc_fco = 1`` (interface specification, Receiver). ``rx_reset``
+       and ``rst_n`` both release the receiver through the one ``adc_dco``
+       reset synchronizer.
+     - The bench's run ``test=resets +sweep`` releases ``rx_reset`` at the
+       sample before a word and at each of its eight samples, with a gap
+       after it, and compares that dwell's DAC words with its model. On the
+       old reset value it fails at samples 0 to 3
+       (``make bench-rx-reset-framing-mutant``, a step of the release run).
+   * - R22
+     - The scan constraints held ``scan_en`` at 1 by case analysis at both
+       levels, so no path started at the pin. Its 0 to 10 ns budget in
+       ``scan`` was met by nothing, and hold from it to 4,864 scan enables
+       and the clock gates' test enables was never reported.
+     - major
+     - No case value on ``scan_en`` in ``scan`` at either level, with the
+       partition port on its scan budget. The partition's timing views carry
+       the pin's arcs. At the chip, delay cells between the pad and the
+       enable tree repair hold from the pin (Kimbolton-CDM timing
+       constraints, Scan-mode hold).
+     - The sign-off command's scan mode at both levels, and flat timing. On
+       the same routed partition the old constraints timed 12,147 endpoints
+       and no path from ``scan_en``, the new ones 13,794, with hold from the
+       pin at +0.558 ns. Run full-20: the chip's sign-off times 1,577
+       endpoints from ``scan_en``, hold +0.876 ns and setup +15.36 ns.

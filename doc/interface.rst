@@ -401,14 +401,16 @@ as it was in cycle 2 or in cycle 3 after edge 8, and either value is correct:
      - the old value
 
 The edges are counted at the pins. ``clk`` has the longer path inside the
-chip, so the request reaches the synchronizer's first flop 0.29 to 0.94 ns
-earlier, measured against ``clk``, than edge 8 comes at the pins. A rising
-``clk`` edge less than 1 ns before edge 8 may therefore count as the first
-edge after it. The read window check (``make read-window``) measures that
-lead on the chip's final database at the slow, typical and fast corners in
-the functional mode, and fails if the request could reach the flop after
-``clk`` or lead it by 1 ns or more: 0.285 to 0.934 ns on release 2.1 (run
-full-18) and 0.286 to 0.935 ns on release 2.0 (run full-19).
+chip, so the request reaches the synchronizer's first flop 0.42 to 1.35 ns
+earlier, measured against ``clk``, than edge 8 comes at the pins (release
+2.2, run full-20). A rising ``clk`` edge less than 1.4 ns before edge 8 may
+therefore count as the first edge after it. The read window check
+(``make read-window``) measures that lead on the chip's final database at
+the slow, typical and fast corners in the functional mode, and fails if the
+request could reach the flop after ``clk`` or lead it by 1 ns or more.
+Release 2.2 fails it at the slow corner (0.801 to 1.351 ns). Releases 2.1
+and 2.0 pass it (0.285 to 0.934 ns and 0.286 to 0.935 ns, runs full-18 and
+full-19).
 
 The row and frame count fields of ``STATUS`` change at ``t = 0``, the cycle in
 which the load transfer starts. ``LATE_COUNT`` and ``ALARM`` bit 0 change at

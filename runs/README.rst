@@ -466,6 +466,30 @@ without the SRAMs. A dash means that the stage did not produce the figure.
      - 0
      - 0
      - 232,666
+   * - full-20
+     - 9c97c31
+     - ``lane_pair``
+     - GDS, full sign-off with ``scan_en`` timed in scan test, PASS (byte
+       for byte run full-18's DEF)
+     - +0.209
+     - 0
+     - +0.002
+     - 0
+     - 0
+     - 254,992
+   * - full-20
+     - 9c97c31
+     - ``kimbolton``
+     - new layout from the RTL with the receiver's reset value, ``scan_en``
+       timed and seven delay cells at its tree's root, the ``fix`` stage
+       (four drivers buffered), GDS with seal ring and fill, full sign-off,
+       OPEN (``spi_miso``); {STEPS_SHORT}; release 2.2
+     - +0.158 (flat timing +0.082)
+     - 0
+     - +0.093 (flat timing +0.043)
+     - 0
+     - 0
+     - 228,990
 
 Run place-1 (commit a23ea22) gave the same timing and areas within 40 um2,
 but its partition had the scan stitching fault of ``scan_sim_1.rst``. Run
@@ -601,3 +625,12 @@ full-16.
 
 Runs full-18 and full-19 were made like run full-3, each from a fresh clone
 of the commit named, side by side at eight threads each.
+
+- ``full_pass_20.rst``: release 2.2, a new layout of both levels with the
+  receiver's framing after a reset mended and ``scan_en`` timed in scan
+  test, the root delays of the scan enable tree and the chip's ``fix``
+  stage. Layout picture: ``kimbolton_2.2_route.png`` and its small copy.
+
+Run full-20 was made in one build folder, new and empty at its start, in
+three parts from the commits that its record names, each reusing the
+stages whose inputs had not changed.
