@@ -483,7 +483,7 @@ without the SRAMs. A dash means that the stage did not produce the figure.
      - new layout from the RTL with the receiver's reset value, ``scan_en``
        timed and seven delay cells at its tree's root, the ``fix`` stage
        (four drivers buffered), GDS with seal ring and fill, full sign-off,
-       OPEN (``spi_miso``); {STEPS_SHORT}; release 2.2
+       OPEN (``spi_miso``); read window and stricter antenna checks failed, the last steps not reached when recorded; release 2.2
      - +0.158 (flat timing +0.082)
      - 0
      - +0.093 (flat timing +0.043)

@@ -35,7 +35,38 @@ last ``make signoff``.
 
 .. code-block:: text
 
-   @@STEPS@@
+   PASS  lane_pair_layout (2 s)
+   PASS  kimbolton_layout (7 s)
+   PASS  kimbolton_floorplan (7 s)
+   PASS  kimbolton_floorplan_bad_input (0 s)
+   PASS  lane_pair_signoff (1129 s)
+         SIGNOFF PASS lane_pair: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   PASS  kimbolton_signoff (2178 s)
+         SIGNOFF OPEN kimbolton (not signed off): 30 passed; open: electrical; not applicable: frozen, rebuilt, faults
+   PASS  scan_sim (48 s)
+   PASS  reset_sim (23 s)
+   PASS  flat_timing (98 s)
+   PASS  macro_slack (31 s)
+   FAIL  read_window (21 s), last lines of build/signoff/all/read_window.log:
+   PASS  targets (244 s)
+   PASS  bist_faults (0 s)
+   PASS  bist_faults_synth (0 s)
+   PASS  scan_sim_bad_input (49 s)
+   PASS  reset_sim_bad_input (23 s)
+   PASS  flat_timing_bad_input (63 s)
+   PASS  macro_slack_bad_input (36 s)
+   PASS  read_window_bad_input (24 s)
+   PASS  targets_bad_input (10 s)
+   PASS  targets_workload_bad_input (39 s)
+   ...   (steps still running when this record was written, at 20:40)
+   PASS  bist_faults_bad_input, bist_faults_test_mode_men_bad_input,
+         bist_faults_test_mode_bist_men_bad_input, bist_faults_test_mode_port_b_bad_input,
+         bist_faults_production_bad_input, bist_faults_production_dac_bad_input
+         (each failed on its bad input as it must; saved, not yet shown as steps)
+   ...   bench_read_window_bad_input, bench_rx_reset_bad_input: running
+   FAIL  antenna_strict (its background run: 2 gates over 220, worst 245.2 at the chip)
+         antenna_strict_bad_input, abstract_antenna and its two bad inputs, handoff and
+         its bad input: not reached
 
 The receiver
 ------------
@@ -223,5 +254,13 @@ What was not run
 - ``make signoff RELEASE=2.1``, ``RELEASE=2.0`` and ``RELEASE=1.3`` were not
   run with the new ``scripts/release_tree.sh``; its checks of the commit,
   the RTL sums and the configurations were run with a stand-in ``make``.
+- The last ``make signoff`` had not ended when this record was written:
+  its two bench bad inputs were running, and the steps after them were not
+  reached. ``make abstract-antenna`` and ``make handoff`` were run apart on
+  the same build at 20:34 (commit dfdfd4d's scripts): ``ABSTRACT ANTENNA
+  PASS 145 nets into partition inputs judged with the abstract's figures``
+  and ``HANDOFF PASS 22 read-back checks``. Their bad inputs were not run.
+  The bench on the receiver's old reset value was seen to fail once at
+  16:00 on commit 0aaa526's bench (``BENCH SIM FAIL runs test=resets,sweep``).
 - CI ran on commit a440c3c (13 of 13 steps in 1,661 s, beside this run's
   layout), not on 9c97c31.
