@@ -235,7 +235,7 @@ in the specification.
      - yes
      - major
      - S below 2 acts as 2. The rule for choosing S on the board (ADC latency
-       and settling within ``16 S - 22`` cycles) is in the interface
+       and settling within ``16 S - 23`` cycles) is in the interface
        specification (Averager).
      - ``test=phase`` passes with S written as 0 and as 1, each over eight
        dwells whose words make S = 1 and S = 2 differ, and ``test=rails`` with
@@ -249,7 +249,7 @@ in the specification.
        cycles with S = 2 the run fails. The rule counts from the chip's
        capture edge to ``t = 0``. A datasheet latency, counted from the
        sample to the first bit that the ADC drives, must fit in
-       ``16 S - 22`` cycles, because the ADC drives that bit one ``adc_dco``
+       ``16 S - 23`` cycles, because the ADC drives that bit one ``adc_dco``
        period before the capture edge.
    * - S4
      - A late averager result overwrote ``e`` during the forced zero-error

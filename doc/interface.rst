@@ -225,12 +225,13 @@ in a late dwell. With the default ``S = 2`` and ``N = 8``, and an ADC that is
 running, no dwell is late at any phase of the ADC words.
 
 The chip can capture the first bit of the first counted word as early as
-``t = 16 S - 19``. The ADC drives that bit one ``adc_dco`` period (two core
-cycles) before the capture edge, and the DAC moves at the rising ``dac_clk``
-one cycle after ``t = 0``. ``S`` must therefore be chosen so that
-``16 S - 22`` core cycles cover the ADC's conversion latency, counted from
+``t = 16 S - 20``, or ``t = 16 S - 19`` where the pointer synchronizer
+resolves in time (Receiver). The ADC drives that bit one ``adc_dco`` period
+(two core cycles) before the capture edge, and the DAC moves at the rising
+``dac_clk`` one cycle after ``t = 0``. ``S`` must therefore be chosen so that
+``16 S - 23`` core cycles cover the ADC's conversion latency, counted from
 its sample to its first output bit, and the settling of the DAC and the
-SQUID after the load (73 ns for ``S = 2``, 189 ns for ``S = 3``). With a
+SQUID after the load (65 ns for ``S = 2``, 182 ns for ``S = 3``). With a
 longer latency the chip still averages words ``S`` to ``S + N - 1``, so the
 first of them can be a sample from before the load, and no alarm shows it.
 

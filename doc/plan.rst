@@ -211,16 +211,17 @@ at 256.
 Settle count
 ~~~~~~~~~~~~
 
-A word that leaves the receiver at ``t`` had its first bit captured at least
-19 cycles earlier (14 cycles of serialization and 5 of receiver latency). With
+A word that leaves the receiver at ``t`` had its first bit captured at most
+20 cycles earlier: 14 cycles of serialization and up to 6 of receiver
+latency, or up to 5 where the pointer synchronizer resolves in time. With
 ``S`` words discarded the first counted word can leave at ``t = 16 S``, so its
-first bit can be captured as early as ``t = 16 S - 19``. With ``S = 1`` that is
-``t = -3``, a sample taken before the load, which is why ``S`` below 2 acts as 2.
+first bit can be captured as early as ``t = 16 S - 20``. With ``S = 1`` that is
+``t = -4``, a sample taken before the load, which is why ``S`` below 2 acts as 2.
 The ADC drives that bit one ``adc_dco`` period (two core cycles) before the
-capture, and the DAC moves at ``t = 1``. That leaves ``16 S - 22`` cycles for
+capture, and the DAC moves at ``t = 1``. That leaves ``16 S - 23`` cycles for
 the ADC's latency and the settling of the DAC and the SQUID, which gives the
-figures of the interface specification (Averager): 73 ns for ``S = 2`` and
-189 ns for ``S = 3``.
+figures of the interface specification (Averager): 65 ns for ``S = 2`` and
+182 ns for ``S = 3``.
 
 Latency budget
 ~~~~~~~~~~~~~~
