@@ -11,11 +11,11 @@ CLOCK_PERIOD_NS := 7.2727
 BUILD := build
 
 # RELEASES
-# Release 2.2, the default, is built whole from this checkout. An earlier
+# Release 2.3, the default, is built whole from this checkout. An earlier
 # release is built and signed off from its own commit (eco/release_VERSION).
-RELEASE ?= 2.2
-ifeq ($(filter $(RELEASE),2.2 2.1 2.0 1.3),)
-$(error RELEASE is 2.2, 2.1, 2.0 or 1.3)
+RELEASE ?= 2.3
+ifeq ($(filter $(RELEASE),2.3 2.2 2.1 2.0 1.3),)
+$(error RELEASE is 2.3, 2.2, 2.1, 2.0 or 1.3)
 endif
 RTL_READY :=
 
@@ -61,7 +61,7 @@ LIB_FINAL := $(LIB_COMMON) flow/lib/parasitics.tcl flow/lib/names.tcl flow/lib/s
 LIB_VIEWS := $(LIB_COMMON) flow/lib/run_views.tcl
 
 level_env = LEVEL=$(1) DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
-  PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) PADS=$($(1)_PADS) \
+  PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) MACRO_LEF_DIR=$(MACRO_LEF_DIR) PADS=$($(1)_PADS) \
   MACROS="$($(1)_MACROS)" BLOCKS="$($(1)_BLOCKS)" SDC_FILE=$($(1)_SDC) \
   RTL_TAG=$(RTL_TAG) OUTPUT_LOAD_DIODES=$(OUTPUT_LOAD_DIODES) TMPDIR=/tmp
 block_views = $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/$(block).lef \
@@ -69,6 +69,20 @@ block_views = $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/$(block).lef \
 block_gds = $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/6_final.gds)
 block_chains = $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/scan_chains.txt)
 macro_libs = $(foreach macro,$($(1)_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+macro_lefs = $(foreach macro,$($(1)_MACROS),$(MACRO_LEF_DIR)/$(macro).lef)
+
+# MACRO ANTENNA VIEWS
+# OpenROAD's antenna checker and repair leave out the metal inside an SRAM
+# between an input pin and its gates, which the kit's deck counts, and run
+# full-20's chip read 245.2 in the stricter antenna reading behind the
+# science SRAM's A_BIST_ADDR[4] (the router 171.9, the macro's own ratio
+# 72.9). The floorplan reads a copy of each SRAM LEF whose gate areas make
+# the router's ratio pass the kit's limit of 200 where the deck's does
+# (flow/lib/macro_antenna_lef.py).
+MACRO_LEF_DIR := $(BUILD)/macro_lef
+$(MACRO_LEF_DIR)/%.lef: $(SRAM_DIR)/lef/%.lef flow/lib/macro_antenna_lef.py
+	@mkdir -p $(MACRO_LEF_DIR)
+	python3 flow/lib/macro_antenna_lef.py --ratio 200 $< $@ > $@.log
 kit_values = $(PLATFORM_DIR) $(SRAM_DIR) MACROS=$($(1)_MACROS) BLOCKS=$($(1)_BLOCKS)
 
 # STAGES
@@ -94,7 +108,7 @@ $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.inputs
 	  MACRO_LIBS="$$(call macro_libs,$(1))" BLACKBOXES="$($(1)_BLOCKS)" RTL_FILES="$$(RTL_FILES)" \
 	  $(YOSYS) -q -c flow/synth.tcl -l $(BUILD)/$(1)/synth.log > /dev/null 2>&1
 
-$(BUILD)/$(1)/2_floorplan.inputs: $(BUILD)/$(1)/1_synth.v $$(call block_views,$(1)) FORCE
+$(BUILD)/$(1)/2_floorplan.inputs: $(BUILD)/$(1)/1_synth.v $$(call block_views,$(1)) $$(call macro_lefs,$(1)) FORCE
 	@$(STAMP) $$@ $$(filter-out FORCE,$$^) $(LIB_FLOORPLAN) $$($(1)_SDC) \
 	  $$($(1)_SETUP) flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl -- $$(call kit_values,$(1))
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/2_floorplan.inputs

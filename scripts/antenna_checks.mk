@@ -9,13 +9,13 @@
 # abstract without figures, and the check must stop on it.
 ABSTRACT_ANTENNA_DB ?= $(OWN_DB)/kimbolton/5_1_grt.odb
 ABSTRACT_ANTENNA_LEF ?= $(OWN_DB)/lane_pair/lane_pair.lef
-ABSTRACT_ANTENNA = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) MACROS="$(kimbolton_MACROS)" \
+ABSTRACT_ANTENNA = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) MACRO_LEF_DIR=$(MACRO_LEF_DIR) MACROS="$(kimbolton_MACROS)" \
   BLOCKS="$(kimbolton_BLOCKS)" THREADS=$(THREADS) scripts/abstract_antenna_check.sh
 
-abstract-antenna: $(ABSTRACT_ANTENNA_DB) $(ABSTRACT_ANTENNA_LEF)
-	$(ABSTRACT_ANTENNA) $(OWN_DIR)/abstract_antenna $^
-abstract-antenna-bad: $(ABSTRACT_ANTENNA_DB) $(ABSTRACT_ANTENNA_LEF)
-	$(ABSTRACT_ANTENNA) $(OWN_DIR)/abstract_antenna_bad $^ tests/cases/abstract_antenna_gate_lowered.sed
-abstract-antenna-plain-bad: $(ABSTRACT_ANTENNA_DB) $(ABSTRACT_ANTENNA_LEF)
-	$(ABSTRACT_ANTENNA) $(OWN_DIR)/abstract_antenna_plain $^ tests/cases/abstract_antenna_figures_removed.sed
+abstract-antenna: $(ABSTRACT_ANTENNA_DB) $(ABSTRACT_ANTENNA_LEF) $(call macro_lefs,kimbolton)
+	$(ABSTRACT_ANTENNA) $(OWN_DIR)/abstract_antenna $(ABSTRACT_ANTENNA_DB) $(ABSTRACT_ANTENNA_LEF)
+abstract-antenna-bad: $(ABSTRACT_ANTENNA_DB) $(ABSTRACT_ANTENNA_LEF) $(call macro_lefs,kimbolton)
+	$(ABSTRACT_ANTENNA) $(OWN_DIR)/abstract_antenna_bad $(ABSTRACT_ANTENNA_DB) $(ABSTRACT_ANTENNA_LEF) tests/cases/abstract_antenna_gate_lowered.sed
+abstract-antenna-plain-bad: $(ABSTRACT_ANTENNA_DB) $(ABSTRACT_ANTENNA_LEF) $(call macro_lefs,kimbolton)
+	$(ABSTRACT_ANTENNA) $(OWN_DIR)/abstract_antenna_plain $(ABSTRACT_ANTENNA_DB) $(ABSTRACT_ANTENNA_LEF) tests/cases/abstract_antenna_figures_removed.sed
 .PHONY: abstract-antenna abstract-antenna-bad abstract-antenna-plain-bad

@@ -15,6 +15,15 @@ proc view_file {name kind {corner ""}} {
     return $folder/${name}_$corner.lib
   }
   if {$kind eq "lef"} {
+    # The flow's copy with the macro's inner antenna metal (Makefile, MACRO
+    # ANTENNA VIEWS) where the session has one.
+    if {[info exists ::env(MACRO_LEF_DIR)] && $::env(MACRO_LEF_DIR) ne ""} {
+      set copy $::env(MACRO_LEF_DIR)/$name.lef
+      if {![file readable $copy]} {
+        error "no antenna view $copy of macro $name"
+      }
+      return $copy
+    }
     return $folder/lef/$name.lef
   }
   set suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]

@@ -1,0 +1,1 @@
+55125d4b1dd32ceab4c5c0289ff41c8163082887
