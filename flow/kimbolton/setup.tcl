@@ -40,6 +40,15 @@ set input_hold_test_pins {test_mode scan_en}
 # A trial global route read -2.17 ns. The margin covers the routed wires.
 set scan_enable_hold_margin 0.2
 
+# After global routing the read request's lead over clk at the
+# synchronizer's first flop gets delay cells (add_read_request_delays in
+# interfaces.tcl): no corner's shortest lead under the first figure, in ns,
+# and the middle of the slow corner's leads near the second. The read window
+# allows 0 to 1 ns. On run full-20's chip the estimate at global routing
+# read the slow leads 0.07 to 0.15 ns shorter than the final database, and
+# 0.63 ns apart against 0.55 ns, so the middle is set under 0.5 ns.
+set read_request_window {0.02 0.42}
+
 # Nets that only scan mode drives, such as the gated scan inputs, get
 # electrical repair with these pins' case analysis lifted, and the routed
 # repair counts the core pins over slew or capacitance limits as misses.

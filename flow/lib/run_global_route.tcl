@@ -73,6 +73,12 @@ if {[info exists input_hold_sdc]} {
   read_operating_mode $::env(SDC_FILE) $input_hold_test_pins
 }
 
+# A level may add cells that need the repaired timing, such as the chip's
+# delay on its SPI read request (level_edits_after_timing).
+if {[info procs level_edits_after_timing] ne ""} {
+  level_edits_after_timing
+}
+
 # Electrical misses that timing repair leaves are repaired after routing,
 # on extracted parasitics. A second repair_design here stopped on a net that
 # timing repair had changed (RSZ-0074, EST-0104) in run full-2. A level may
