@@ -68,6 +68,11 @@ proc pin_by_name {name} {
   return [get_pins [string map {[ \\[ ] \\]} $name]]
 }
 
+# Data and scan inputs of flops, and their asynchronous resets, whose
+# removal scan test times from rst_n through the synchronizers' bypass. On a
+# trial of release 2.3 the core reset synchronizer's removal read -0.12 ns
+# at the fast corner in scan mode after the routed repair, which passed it by
+# while only D and SCD pins counted.
 proc input_hold_endpoints {margin {from_ports 1}} {
   set block [ord::get_db_block]
   set pins {}
@@ -75,7 +80,7 @@ proc input_hold_endpoints {margin {from_ports 1}} {
     set start [get_property $path startpoint]
     set end [get_property $path endpoint]
     set from_port [expr {[$start is_top_level_port] && [$block findBTerm [get_full_name $start]] ne "NULL"}]
-    if {($from_port || !$from_ports) && [regsub {.*/} [get_full_name $end] {}] in {D SCD}} {
+    if {($from_port || !$from_ports) && [regsub {.*/} [get_full_name $end] {}] in {D SCD RESET_B}} {
       lappend pins [get_full_name $end]
     }
   }
