@@ -178,6 +178,14 @@ proc read_request_leads {toggle first} {
   return $leads
 }
 
+proc read_request_master {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "read request: no cell $name"
+  }
+  return $master
+}
+
 proc read_request_feasible {leads lower} {
   dict for {corner range} $leads {
     if {[lindex $range 0] < $lower} {
@@ -201,12 +209,8 @@ proc add_read_request_delays {lower middle rounds} {
     error "read request: no database pin for [get_full_name $first]/D"
   }
   set masters {}
-  foreach name {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1} {
-    set master [[ord::get_db] findMaster $name]
-    if {$master eq "NULL"} {
-      error "read request: no cell $name"
-    }
-    lappend masters $master
+  foreach name {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1} {
+    lappend masters [read_request_master $name]
   }
   set count [llength [get_cells -quiet read_request_delay_*]]
   set added 0
@@ -272,4 +276,80 @@ proc add_read_request_delays {lower middle rounds} {
 
 proc level_edits_after_timing {} {
   add_read_request_delays {*}$::read_request_window 3
+}
+
+# ROUTED TRIM
+# The wires of the clock tree and of the request moved the slow leads 0.25
+# to 0.30 ns later between global routing and the final database in a trial
+# of release 2.3, so the setup stage's cells are sized again on the routed,
+# extracted chip (the fix stage). A new master keeps its nets' extracted
+# wires, so each trial reads the lead as the final check would. One cell at
+# a time takes the master, of dlygate4sd3_1, dlygate4sd2_1, dlygate4sd1_1
+# and buf_1, that brings the middle of the slow leads nearest the target
+# with every corner's leads inside the bounds, in two passes over the cells.
+# The routing of the changed cells is left to the stage.
+proc trim_read_request_delays {lower middle upper} {
+  set toggle [read_request_cell u_spi_port.read_toggle_reg]
+  set first [read_request_cell {u_spi_port.u_sync_request.stage\[0\]_reg}]
+  set masters [lmap name {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1} {
+    read_request_master $name
+  }]
+  set cells {}
+  foreach name [lsort [lmap inst [[ord::get_db_block] getInsts] {$inst getName}]] {
+    if {[string match read_request_delay_* $name]} {
+      lappend cells [[ord::get_db_block] findInst $name]
+    }
+  }
+  set leads [read_request_leads $toggle $first]
+  puts [format "read request trim: %d cells, slow lead %.3f to %.3f ns" [llength $cells] {*}[dict get $leads slow]]
+  if {[llength $cells] == 0} {
+    return
+  }
+  for {set pass 0} {$pass < 2} {incr pass} {
+    foreach cell $cells {
+      set best [$cell getMaster]
+      set best_score [read_request_score $leads $lower $middle $upper]
+      foreach master $masters {
+        if {$master eq [$cell getMaster]} {
+          continue
+        }
+        set kept [$cell getMaster]
+        $cell swapMaster $master
+        set trial [read_request_leads $toggle $first]
+        set score [read_request_score $trial $lower $middle $upper]
+        if {$score < $best_score} {
+          set best $master
+          set best_score $score
+        }
+        $cell swapMaster $kept
+      }
+      if {$best ne [$cell getMaster]} {
+        puts "read request trim: [$cell getName] becomes [$best getName]"
+        $cell swapMaster $best
+      }
+      set leads [read_request_leads $toggle $first]
+    }
+  }
+  dict for {corner range} $leads {
+    puts [format "read request trim: %s lead %.3f to %.3f ns" $corner {*}$range]
+  }
+}
+
+# The middle's distance from the target, and 10 ns more for each bound that
+# a corner's leads cross, so that any master inside the bounds comes first.
+proc read_request_score {leads lower middle upper} {
+  set score [read_request_offset $leads $middle]
+  dict for {corner range} $leads {
+    if {[lindex $range 0] < $lower} {
+      set score [expr {$score + 10.0 + $lower - [lindex $range 0]}]
+    }
+    if {[lindex $range 1] > $upper} {
+      set score [expr {$score + 10.0 + [lindex $range 1] - $upper}]
+    }
+  }
+  return $score
+}
+
+proc level_routed_edits {} {
+  trim_read_request_delays {*}$::read_request_trim
 }

@@ -48,6 +48,10 @@ set scan_enable_hold_margin 0.2
 # read the slow leads 0.07 to 0.15 ns shorter than the final database, and
 # 0.63 ns apart against 0.55 ns, so the middle is set under 0.5 ns.
 set read_request_window {0.02 0.42}
+# The fix stage sizes those cells again on the extracted chip: every
+# corner's leads within the first and last figures, and the middle of the
+# slow corner's near the second (trim_read_request_delays).
+set read_request_trim {0.1 0.5 0.9}
 
 # Nets that only scan mode drives, such as the gated scan inputs, get
 # electrical repair with these pins' case analysis lifted, and the routed

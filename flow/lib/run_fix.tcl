@@ -66,6 +66,12 @@ foreach iterm [lsort -unique $drivers] {
 }
 puts "weak drivers buffered: $count"
 
+# A level may size its own cells on the extracted database, such as the
+# chip's read request delay (level_routed_edits).
+if {[info procs level_routed_edits] ne ""} {
+  level_routed_edits
+}
+
 report_changes fix $initial
 route_changes $initial fix
 report_misses end
