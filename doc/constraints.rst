@@ -374,8 +374,11 @@ the reset synchronizers (``rst_n``), the frame sync synchronizer
 (``frame_sync``), the SPI and receiver flops, and paths from the SPI branch
 into the core missed hold by up to 2.35 ns, because the flow repaired hold in
 ``func`` alone. Five delay cells now stand behind the ``rst_n`` pad, and delay
-cells stand in front of each endpoint that a pin reaches with too little hold
-in ``scan``, no more than that endpoint's functional setup slack pays for. In
+cells stand in front of each flop's data, scan or reset input that scan mode
+leaves with too little hold or removal, no more than that pin's functional
+setup or recovery slack pays for. Reset inputs count since a trial layout of
+release 2.3, whose core reset synchronizer read -0.12 ns of removal from
+``rst_n`` after the routed repair. In
 run full-2 hold and removal pass in every mode at both corners.
 
 ``scan_en`` reaches 4,864 scan enables and the test enables of the lane and
@@ -393,6 +396,35 @@ took seven cells after global routing, where hold from the pin read
 hold from ``scan_en`` at +0.876 ns (fast corner) and setup at +15.36 ns
 (slow corner) over 1,577 endpoints, and the partition's +0.558 ns and
 +11.65 ns.
+
+Read request delay
+------------------
+
+The read window (interface specification, Read window) needs the SPI read
+request to reach the synchronizer's first flop no later than ``clk`` does
+there, and less than 1 ns before it, each counted from its own pin edge.
+The crossing is constrained by its maximum delay alone, with hold false
+(Exceptions), so no repair sees the lead. The request flop stands beside
+the synchronizer while ``clk`` comes through the whole tree, and in run
+full-20 the request led by 0.801 to 1.351 ns at the slow corner. The chip's
+flow therefore puts delay cells between the two flops, in two steps:
+
+- After global routing (``add_read_request_delays``) each round adds the one
+  cell, of ``dlygate4sd2_1``, ``dlygate4sd1_1`` or ``buf_1``, that brings
+  the middle of the slow corner's leads nearest 0.42 ns with no corner's
+  shortest lead under 0.02 ns, and the rounds end when no cell brings it
+  nearer.
+- The ``fix`` stage, on the routed and extracted chip
+  (``trim_read_request_delays``), gives each of those cells in turn the
+  master, of ``dlygate4sd3_1``, ``dlygate4sd2_1``, ``dlygate4sd1_1`` or
+  ``buf_1``, that brings the middle of the slow leads nearest 0.5 ns with
+  every corner's leads between 0.1 and 0.9 ns. A new master keeps its nets'
+  extracted wires, so each trial reads the lead as the final check does.
+
+The second step is there because the estimate after global routing read the
+slow leads 0.07 to 0.15 ns shorter than the final database on run full-20's
+chip, and 0.25 to 0.30 ns shorter on a trial layout of release 2.3.
+``make read-window`` judges the final database at all three corners.
 
 Flow margins
 ------------

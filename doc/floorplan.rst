@@ -314,8 +314,20 @@ without the input diodes in run full-13.
 Every SRAM address pin, functional and BIST, gets an antenna diode before
 global routing, 20 um out from the pin (10 um for the gain SRAM, inside the
 routing channel, to keep them off the pin strip). The stricter antenna
-reading found 228.7 behind an integrator SRAM's address pins in release 1.2,
-which the router's check cannot see through the SRAM's LEF.
+reading found 228.7 behind an integrator SRAM's address pins in release 1.2.
+
+The router's antenna check and repair leave out the metal inside an SRAM
+between an input pin and its gates, which the kit's LEF gives as the
+macro's own ratio on each layer (ANTENNAMAXAREACAR, 3 to 80 on Metal2) and
+the kit's deck counts. The floorplan of both levels therefore reads a copy
+of each SRAM LEF whose input gate areas are scaled by ``(200 - C) / 200``,
+with ``C`` the macro's own ratio on that layer, so that the router's ratio
+passes the limit of 200 exactly where the deck's does
+(``flow/lib/macro_antenna_lef.py``, written into the build). Sign-off and
+the GDS read the kit's own files. Without the copies the router read 171.9
+behind the science SRAM's ``A_BIST_ADDR[4]`` in release 2.2, where the
+stricter reading found 245.2, because its diode joined the pin only on
+Metal4.
 
 Power grid
 ----------
