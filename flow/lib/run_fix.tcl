@@ -66,6 +66,53 @@ foreach iterm [lsort -unique $drivers] {
 }
 puts "weak drivers buffered: $count"
 
+# LONG WIRES ON SETUP MISSES
+# A net whose wire alone takes more than the limit on such a path gets a
+# buffer halfway between its driver and that load, which takes the load
+# over. In the first routed layout of release 2.3 the code SRAM's
+# A_DOUT[63] reached its BIST capture register at the far end of the SRAM
+# through a 930 um wire of 0.9 ns behind one buf_16, and the routed repair
+# left the path at 0.199 ns against the 0.3 ns that SRAM read paths keep.
+set long_wire 0.3
+set wire_master [[ord::get_db] findMaster sg13g2_buf_8]
+set loads {}
+foreach path [find_timing_paths -path_delay max -corner slow -slack_max $target -group_path_count 100 -endpoint_path_count 1] {
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && [get_property $pin direction] eq "input" &&
+        [get_property [lindex $previous 0] direction] eq "output" &&
+        $arrival - [lindex $previous 1] > $long_wire} {
+      set load [sta::sta_to_db_pin $pin]
+      set driver [sta::sta_to_db_pin [lindex $previous 0]]
+      if {$load ne "NULL" && $load ne "" && $driver ne "NULL" && $driver ne "" && [[$load getInst] isCore]} {
+        puts [format "long wire %.3f ns from %s to %s" [expr {$arrival - [lindex $previous 1]}] \
+          [get_full_name [lindex $previous 0]] [get_full_name $pin]]
+        lappend loads [list $load $driver]
+      }
+    }
+    set previous [list $pin $arrival]
+  }
+}
+set wires 0
+foreach pair [lsort -unique $loads] {
+  lassign $pair load driver
+  set net [$load getNet]
+  set tail [odb::dbNet_create $block fix_wire_net_$wires]
+  $load disconnect
+  $load connect $tail
+  set buffer [odb::dbInst_create $block $wire_master fix_wire_buffer_$wires]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $tail
+  set from [$driver getBBox]
+  set to [$load getBBox]
+  $buffer setLocation [expr {([$from xMin] + [$to xMin]) / 2}] [expr {([$from yMin] + [$to yMin]) / 2}]
+  $buffer setPlacementStatus PLACED
+  incr wires
+}
+puts "long wires split: $wires"
+
 # A level may size its own cells on the extracted database, such as the
 # chip's read request delay (level_routed_edits).
 if {[info procs level_routed_edits] ne ""} {
