@@ -4,7 +4,7 @@ kimbolton,bench_loop_cycles,92
 kimbolton,cell_area_um2,228990
 kimbolton,core_area_um2,1.93967e+06
 kimbolton,die_area_um2,4.35373e+06
-kimbolton,excepted_endpoints,1340
+kimbolton,excepted_endpoints,1336
 kimbolton,exceptions,23
 kimbolton,hold_slack_ns,0.092771
 kimbolton,max_delays_ns,7.2727
@@ -14,7 +14,7 @@ kimbolton,power_mw,63.0089
 kimbolton,setup_slack_ns,0.157918
 kimbolton,synth_cells,10526
 kimbolton,timed_endpoints,17138
-kimbolton,wire_length_um,1.57919e+06
+kimbolton,wire_length_um,1.51725e+06
 lane_pair,bench_dwell_cycles,256
 lane_pair,bench_loop_cycles,92
 lane_pair,cell_area_um2,254992
