@@ -724,3 +724,49 @@ and flow to change, so release 2.2 lays both levels out again once.
        and no path from ``scan_en``, the new ones 13,794, with hold from the
        pin at +0.558 ns. Run full-20: the chip's sign-off times 1,577
        endpoints from ``scan_en``, hold +0.876 ns and setup +15.36 ns.
+
+Release 2.3 faults
+------------------
+
+Release 2.2's layout fails two of the project's own checks, so release 2.3
+lays both levels out again with the flow changes below. The RTL changes in
+``ID`` alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 26 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R23
+     - The SPI read request led ``clk`` at the synchronizer's first flop by
+       up to 1.351 ns at the slow corner (run full-20), against the read
+       window's 1 ns, so a ``clk`` edge up to 1.35 ns before edge 8 could
+       count as the first one after it. The crossing has only a maximum
+       delay, so no repair saw the lead, and the new clock tree had moved
+       it 0.6 ns from release 2.1's.
+     - major
+     - Delay cells between the request flop and the synchronizer, added
+       after global routing and sized again on the extracted chip in the
+       ``fix`` stage (Kimbolton-CDM timing constraints, Read request
+       delay).
+     - ``make read-window`` at all three corners, and its bad input, in the
+       release run (run full-21: 0.192 to 0.872 ns over the three corners,
+       0.248 to 0.872 ns at the slow one).
+   * - R24
+     - OpenROAD's antenna check leaves out the metal inside an SRAM between
+       an input pin and its gates. Behind the science SRAM's
+       ``A_BIST_ADDR[4]`` the router read 171.9 where the stricter reading
+       of the kit's deck found 245.2 (run full-20), since the pin's diode
+       joined it only on Metal4 and the macro's own ratio is 72.9.
+     - major
+     - The floorplan of both levels reads a copy of each SRAM LEF with its
+       input gate areas scaled so that the router's ratio passes 200 where
+       the deck's does (Kimbolton-CDM floorplan, Spare cells and antenna
+       diodes).
+     - ``make antenna-strict`` on both GDS, and its bad input, in the
+       release run (run full-21: at the chip 4 gates over 200, worst 203.7,
+       against 220; none over 200 in the partition).

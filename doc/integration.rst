@@ -586,7 +586,7 @@ layout pictures in ``runs/``.
 Open items
 ----------
 
-After run full-18 (commit 76c2aa4), the release run of release 2.1,
+After run full-21 (commits 9736720 and e65ef0d), the release run of release 2.3,
 ``signoff/pending`` holds one row. The partition signs off. The chip passes
 every other check of the sign-off command, so this item alone keeps it from
 being signed off. The other rows below are no misses, but an integrator
@@ -602,18 +602,19 @@ should know them.
      - 10.35 pF against the 10 pF end of the pad's tables
      - no pad of the kit removes it (below)
    * - partition input hold
-     - +0.002 ns at ``pixel_index[3]``, fast corner
-     - met; the flow reads it 0.06 ns better with both corners loaded
+     - +0.005 ns at ``pixel_index[3]``, fast corner
+     - met; the flow reads it better with both corners loaded
    * - partition abstract antenna figures
      - partial metal areas per layer are written but not read by OpenROAD
      - every partition input has a diode on both sides of its pin
    * - SPI read window
      - cycle 2 or 3 after SCLK edge 8; the request leads ``clk`` at the
-       synchronizer by 0.285 to 0.934 ns (run full-18)
+       synchronizer by 0.192 to 0.872 ns (run full-21)
      - ``make read-window`` holds the lead between 0 and 1 ns at every corner
        in ``make signoff``
    * - ``ID``
-     - 0x4B434D03 in release 2.1, 0x4B434D01 in releases 1.0 to 2.0
+     - 0x4B434D05 in release 2.3, 0x4B434D04 in release 2.2, 0x4B434D03 in
+       release 2.1, 0x4B434D01 in releases 1.0 to 2.0
      - board software tells the mask revisions apart by bits 7:0
 
 ``spi_miso`` load

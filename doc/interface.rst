@@ -402,16 +402,14 @@ as it was in cycle 2 or in cycle 3 after edge 8, and either value is correct:
      - the old value
 
 The edges are counted at the pins. ``clk`` has the longer path inside the
-chip, so the request reaches the synchronizer's first flop 0.42 to 1.35 ns
-earlier, measured against ``clk``, than edge 8 comes at the pins (release
-2.2, run full-20). A rising ``clk`` edge less than 1.4 ns before edge 8 may
-therefore count as the first edge after it. The read window check
+chip, and delay cells hold the request back ahead of the synchronizer, so
+the request reaches the synchronizer's first flop 0.19 to 0.87 ns earlier,
+measured against ``clk``, than edge 8 comes at the pins (release 2.3, run
+full-21). A rising ``clk`` edge less than 1 ns before edge 8 may therefore
+count as the first edge after it. The read window check
 (``make read-window``) measures that lead on the chip's final database at
 the slow, typical and fast corners in the functional mode, and fails if the
 request could reach the flop after ``clk`` or lead it by 1 ns or more.
-Release 2.2 fails it at the slow corner (0.801 to 1.351 ns). Releases 2.1
-and 2.0 pass it (0.285 to 0.934 ns and 0.286 to 0.935 ns, runs full-18 and
-full-19).
 
 The row and frame count fields of ``STATUS`` change at ``t = 0``, the cycle in
 which the load transfer starts. ``LATE_COUNT`` and ``ALARM`` bit 0 change at
@@ -600,6 +598,11 @@ the revision. Every later mask change, an ECO in metal alone included, gives
      - a new layout of both levels. The receiver no longer frames a word that
        was in flight when its reset ended (Receiver), and scan test times
        ``scan_en``
+   * - 2.3
+     - 0x4B434D05
+     - a new layout of both levels. The SPI read request's lead at its
+       synchronizer is back inside the read window (Read window), and the
+       SRAM inputs' antenna ratios count the SRAMs' inner metal
 
 The 2.1 value sets bit 1 and keeps bit 0, because that is what the spare
 gates build most cheaply. Setting one bit changes the read logic of that bit

@@ -490,6 +490,30 @@ without the SRAMs. A dash means that the stage did not produce the figure.
      - 0
      - 0
      - 228,990
+   * - full-21
+     - 9736720
+     - ``lane_pair``
+     - GDS from the SRAM antenna views, full sign-off, PASS
+     - +0.130
+     - 0
+     - +0.005
+     - 0
+     - 0
+     - 254,880
+   * - full-21
+     - 9736720, e65ef0d
+     - ``kimbolton``
+     - new layout with the SRAM antenna views, the read request delay (one
+       cell, trimmed on the extracted chip) and the reset pins in scan-mode
+       hold repair, the ``fix`` stage (one long wire split), GDS with seal
+       ring and fill, full sign-off at e65ef0d after the record rows were
+       renewed, OPEN (``spi_miso``); every own check passed; release 2.3
+     - +0.184 (flat timing +0.035)
+     - 0
+     - +0.083 (flat timing +0.029)
+     - 0
+     - 0
+     - 228,034
 
 Run place-1 (commit a23ea22) gave the same timing and areas within 40 um2,
 but its partition had the scan stitching fault of ``scan_sim_1.rst``. Run
@@ -634,3 +658,13 @@ of the commit named, side by side at eight threads each.
 Run full-20 was made in one build folder, new and empty at its start, in
 three parts from the commits that its record names, each reusing the
 stages whose inputs had not changed.
+
+- ``full_pass_21.rst``: release 2.3, a new layout of both levels with the
+  SRAM antenna views, the read request delay and its routed trim, reset
+  pins in scan-mode hold repair and the ``fix`` stage's long-wire split.
+  Layout picture: ``kimbolton_2.3_route.png`` and its small copy.
+
+Run full-21 was made in one build folder, new and empty at its start, from
+four commits in turn, each start reusing the stages whose inputs had not
+changed, and the chip's sign-off was run again at the commit that renewed
+its record rows.
