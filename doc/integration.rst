@@ -314,8 +314,9 @@ reset and every dwell is late. The board brings the chip up in this order:
    ends is not an edge, and the first frame starts at its next rising edge
    (interface specification, Frame sync).
 #. Start ``clk`` and ``adc_dco``, and hold ``rst_n`` low for at least 233 ns.
-#. Release ``rst_n``. A transaction that was under way when ``rst_n`` pulsed
-   is ignored to its end, and the next one works normally.
+#. Release ``rst_n``. Which transactions a reset voids, and how soon after
+   the rise the first ``spi_sclk`` edge may come, is stated once in the
+   interface specification, Resets and initialization.
 
 The chip then fills the code SRAM with the Walsh matrix and zeroes the gains
 and both integrator banks in about 70 core cycles. The first dwell starts with

@@ -746,9 +746,12 @@ row 0, within 100 core cycles of the rise of ``rst_n``. Memory accesses wait for
 the initialization, while register accesses are served at once.
 
 No port accepts a transfer while the logic behind it is in reset. The SPI port
-writes nothing while ``rst_n`` is low. If ``rst_n`` pulses low during a
-transaction, the rest of that transaction is ignored, and the next transaction
-(after ``spi_cs_n`` has been high) works normally. While the receiver is in
+writes nothing while ``rst_n`` is low. If ``rst_n`` is low at the first rising
+``spi_sclk`` edge of a transaction, or falls after that edge, the rest of the
+transaction is ignored, and the next transaction (after ``spi_cs_n`` has been
+high) works normally. A transaction whose first rising edge comes at least
+10 ns after ``rst_n`` rises works normally, even if ``spi_cs_n`` fell while
+``rst_n`` was low. With less, it may be ignored. While the receiver is in
 reset it forms no words. The DAC bus and the science stream are quiet while
 ``rst_n`` is low and until the first dwell starts, though ``sci_clk`` runs
 from the end of the reset.

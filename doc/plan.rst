@@ -409,8 +409,8 @@ Resets
      - two-flop ``reset_sync`` on ``adc_dco``. The FIFO read side is cleared
        synchronously in ``clk`` by ``rx_reset``
    * - ``spi_sclk``
-     - bit counter and command by ``spi_cs_n`` high or ``rst_n`` low, live flag
-       by ``rst_n`` low
+     - bit counter and command by ``spi_cs_n`` high, live flag by ``rst_n``
+       low
      - no synchronizer, because ``spi_sclk`` runs only inside a transaction
 
 The minimum ``rst_n`` pulse is 16 ``adc_dco`` periods (233 ns, 32 core cycles),
