@@ -14,9 +14,14 @@ set_voltage_domain -name Core -power VDD -ground VSS
 # CORE RING AND GRID
 # The ring takes the 25 um between the pads and the core and is fed by the
 # eight core supply pairs. The north band has no pair of its own and draws
-# through the TopMetal2 straps from the east and west pads.
+# through the TopMetal2 straps from the east and west pads. The two rings
+# stand 5 um apart: beside a TopMetal2 line wider than 5 um, over a parallel
+# run of more than 50 um, the kit asks for 5 um of space (TM2.bR), and the
+# TopMetal1 rings keep the same pitch so that the corners line up. The ring
+# then reaches 24 um out from the core, 2.08 um short of the pads in x and
+# 3.76 um in y.
 define_pdn_grid -name core -voltage_domains Core
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 8.0 -spacings 2.0 -core_offsets 3.0 \
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 8.0 -spacings 5.0 -core_offsets 3.0 \
   -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.64 -spacing 4.56 -pitch 50.40 -offset 10.08 \
