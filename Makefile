@@ -311,6 +311,18 @@ antenna-strict-bad: tests/cases/antenna_gate.py
 	scripts/antenna_strict.sh $(OWN_DIR)/antenna_bad $(OWN_DIR)/antenna_bad/antenna_gate.gds antenna_gate
 .PHONY: antenna-strict antenna-strict-bad
 
+# OWN DECK
+# The chip's sign-off runs signoff/rules/tm2_wide_space.drc on its GDS
+# (decks.own). Its bad input, made by tests/cases/tm2_wide_space.py, holds
+# four pairs of TopMetal2 lines, and only the first, two 8 um lines 2 um apart
+# over 100 um, may be reported, once from each line.
+TM2_SPACE_DECK := signoff/rules/tm2_wide_space.drc
+own-deck-bad: tests/cases/tm2_wide_space.py $(TM2_SPACE_DECK)
+	@mkdir -p $(OWN_DIR)/own_deck_bad
+	$(KLAYOUT) -zz -r $< -rd output=$(OWN_DIR)/own_deck_bad/tm2_wide_space.gds
+	scripts/own_deck.sh $(TM2_SPACE_DECK) $(OWN_DIR)/own_deck_bad $(OWN_DIR)/own_deck_bad/tm2_wide_space.gds tm2_wide_space
+.PHONY: own-deck-bad
+
 scan-sim: $(SCAN_SIM_FILES)
 	scripts/scan_sim.sh $^ $(OWN_DIR)/scan_$(SCAN_STAGE)
 scan-sim-bad: $(SCAN_SIM_FILES)

@@ -116,6 +116,7 @@ done
 
 step antenna_strict wait_for $antenna_job $log_dir/antenna_strict_run.log
 step antenna_strict_bad_input fails_with "1 gates over 220, 0 unread items, worst 1000.6" make --no-print-directory antenna-strict-bad
+step tm2_wide_space_bad_input fails_with "TM2.bR: 2 markers (50.00, 9.00) (50.00, 9.00)" make --no-print-directory own-deck-bad
 step abstract_antenna make --no-print-directory abstract-antenna
 step abstract_antenna_bad_input passes_with "ABSTRACT ANTENNA PASS bad input: diode added on net" \
   make --no-print-directory abstract-antenna-bad

@@ -11,6 +11,13 @@ synth = "$synth"
 odb = "$odb"
 gds = "$gds"
 
+# OWN DECKS
+# The kit's deck finds no TM2.bR gap between two wide TopMetal2 lines, so the
+# chip's GDS is held to that rule by a deck of its own as well.
+
+[decks]
+own = ["signoff/rules/tm2_wide_space.drc"]
+
 # CORNERS
 # The pad ring's cells come from the kit's I/O library, at the core voltage of
 # each corner and its I/O supply (3.0, 3.3 and 3.6 V).
