@@ -11,11 +11,11 @@ CLOCK_PERIOD_NS := 7.2727
 BUILD := build
 
 # RELEASES
-# Release 2.3, the default, is built whole from this checkout. An earlier
+# Release 2.4, the default, is built whole from this checkout. An earlier
 # release is built and signed off from its own commit (eco/release_VERSION).
-RELEASE ?= 2.3
-ifeq ($(filter $(RELEASE),2.3 2.2 2.1 2.0 1.3),)
-$(error RELEASE is 2.3, 2.2, 2.1, 2.0 or 1.3)
+RELEASE ?= 2.4
+ifeq ($(filter $(RELEASE),2.4 2.3 2.2 2.1 2.0 1.3),)
+$(error RELEASE is 2.4, 2.3, 2.2, 2.1, 2.0 or 1.3)
 endif
 RTL_READY :=
 

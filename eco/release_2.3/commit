@@ -1,0 +1,1 @@
+f4ae514388f86342b97336948ebafc793d5027da
