@@ -4,7 +4,7 @@ kimbolton,bench_loop_cycles,92
 kimbolton,cell_area_um2,228990
 kimbolton,core_area_um2,1.93967e+06
 kimbolton,die_area_um2,4.35373e+06
-kimbolton,excepted_endpoints,1336
+kimbolton,excepted_endpoints,1340
 kimbolton,exceptions,23
 kimbolton,hold_slack_ns,0.092771
 kimbolton,max_delays_ns,7.2727
