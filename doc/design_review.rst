@@ -770,3 +770,39 @@ lays both levels out again with the flow changes below. The RTL changes in
      - ``make antenna-strict`` on both GDS, and its bad input, in the
        release run (run full-21: at the chip 4 gates over 200, worst 203.7,
        against 220; none over 200 in the partition).
+
+Release 2.4 faults
+------------------
+
+A spacing rule of the kit that the sign-off command's DRC does not report
+was broken on release 2.3's chip, so release 2.4 lays the chip out again
+with the change below. The RTL changes in ``ID`` alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 26 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R25
+     - The core supply rings, 8 um of TopMetal2 each on the north and south
+       sides, stood 2 um apart over some 1,440 um, where the kit's TM2.bR
+       asks for 5 um beside a TopMetal2 line wider than 5 um over a run of
+       more than 50 um: two places, at (1043.28, 335.76) and
+       (1043.28, 1750.80). The kit's deck, which the sign-off command runs,
+       measures this space with KLayout's shielding, under which each wide
+       line hides the other, so it passed them.
+     - major
+     - The rings stand 5 um apart on both top metals (Kimbolton-CDM
+       floorplan, Power grid), and a deck of the project's own holds the
+       chip's GDS to TM2.bR without shielding in the chip's sign-off
+       (``signoff/rules/tm2_wide_space.drc``, decks.own).
+     - The own deck in the chip's sign-off, and its bad input
+       (``make own-deck-bad``), in the release run (run full-22: no marker
+       on the chip's GDS; on the bad input only the 2 um gap between two
+       8 um lines). On a floorplan made with release 2.3's power grid
+       script the deck reports the two places above.
+

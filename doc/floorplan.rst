@@ -339,7 +339,11 @@ Power grid
 - Metal5 pairs of 1.80 um at a pitch of 8.00 um cross every SRAM and pick up
   its VDD!, VDDARRAY! and VSS! columns on Metal4. TopMetal1 joins them from
   above.
-- The chip has a core ring of 8 um on TopMetal1 and TopMetal2, fed by the
+- The chip has a core ring on TopMetal1 and TopMetal2, a VDD ring and a
+  VSS ring of 8 um each, 5 um apart, since the kit asks for 5 um beside a
+  TopMetal2 line wider than 5 um over a run of more than 50 um (TM2.bR).
+  Together they reach 24 um out from the core, 2.08 um short of the pads
+  in x and 3.76 um in y. The ring is fed by the
   eight core supply pairs, TopMetal1 straps (2.64 um) and TopMetal2 straps
   (4.00 um) at 50.40 um, and joins each partition by TopVia2 where its
   TopMetal2 straps cross the partition's TopMetal1 pins.

@@ -403,9 +403,9 @@ as it was in cycle 2 or in cycle 3 after edge 8, and either value is correct:
 
 The edges are counted at the pins. ``clk`` has the longer path inside the
 chip, and delay cells hold the request back ahead of the synchronizer, so
-the request reaches the synchronizer's first flop 0.19 to 0.87 ns earlier,
-measured against ``clk``, than edge 8 comes at the pins (release 2.3, run
-full-21). A rising ``clk`` edge less than 1 ns before edge 8 may therefore
+the request reaches the synchronizer's first flop 0.05 to 0.68 ns earlier,
+measured against ``clk``, than edge 8 comes at the pins (release 2.4, run
+full-22). A rising ``clk`` edge less than 1 ns before edge 8 may therefore
 count as the first edge after it. The read window check
 (``make read-window``) measures that lead on the chip's final database at
 the slow, typical and fast corners in the functional mode, and fails if the
@@ -603,6 +603,11 @@ the revision. Every later mask change, an ECO in metal alone included, gives
      - a new layout of both levels. The SPI read request's lead at its
        synchronizer is back inside the read window (Read window), and the
        SRAM inputs' antenna ratios count the SRAMs' inner metal
+   * - 2.4
+     - 0x4B434D06
+     - a new layout of the chip. Its two core supply rings stand 5 um apart
+       instead of 2 um, as the kit's TM2.bR asks beside TopMetal2 lines
+       wider than 5 um. Nothing seen at the pins changes
 
 The 2.1 value sets bit 1 and keeps bit 0, because that is what the spare
 gates build most cheaply. Setting one bit changes the read logic of that bit

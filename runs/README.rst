@@ -514,6 +514,30 @@ without the SRAMs. A dash means that the stage did not produce the figure.
      - 0
      - 0
      - 228,034
+   * - full-22
+     - 6c2090a
+     - ``lane_pair``
+     - GDS from the same inputs as run full-21, full sign-off, PASS
+     - +0.130
+     - 0
+     - +0.005
+     - 0
+     - 0
+     - 254,880
+   * - full-22
+     - 6c2090a, c07af47
+     - ``kimbolton``
+     - new layout with the core rings 5 um apart and ``ID`` 0x4B434D06, the
+       ``fix`` stage (no change but the read request trim), GDS with seal
+       ring and fill, full sign-off with the own TopMetal2 deck at c07af47
+       after the record row was renewed, OPEN (``spi_miso``); flat timing missed
+       by 0.023 ns, every other own check passed; release 2.4
+     - +0.118 (**flat timing -0.023**)
+     - 0
+     - +0.084 (flat timing +0.029)
+     - 0
+     - 0
+     - 227,451
 
 Run place-1 (commit a23ea22) gave the same timing and areas within 40 um2,
 but its partition had the scan stitching fault of ``scan_sim_1.rst``. Run
@@ -663,8 +687,16 @@ stages whose inputs had not changed.
   SRAM antenna views, the read request delay and its routed trim, reset
   pins in scan-mode hold repair and the ``fix`` stage's long-wire split.
   Layout picture: ``kimbolton_2.3_route.png`` and its small copy.
+- ``full_pass_22.rst``: release 2.4, the chip laid out again with its core
+  rings 5 um apart and the own TopMetal2 deck in its sign-off. Layout
+  picture: ``kimbolton_2.4_route.png`` and its small copy.
 
 Run full-21 was made in one build folder, new and empty at its start, from
 four commits in turn, each start reusing the stages whose inputs had not
 changed, and the chip's sign-off was run again at the commit that renewed
 its record rows.
+
+Run full-22 was made in one build folder, new and empty at its start, from
+two commits in turn, the second start reusing the partition's stages up to
+its clock tree, and the chip's sign-off was run again at the commit that
+renewed its record row.

@@ -10,65 +10,67 @@ two PI lanes with their gain and integrator SRAMs and is placed twice. The chip
 has eight SRAM macros, a BIST controller, an SPI register port, a science
 stream and a 64-pad ring.
 
-**Status: release 2.3 (commit 9736720 and, for the chip's sign-off, e65ef0d; run full-21). The partition is signed off; the chip is open only on the `spi_miso` row of `signoff/pending`; every own check of the release run passes.**
-Release 2.3 is a new layout of both levels, and reads 0x4B434D05 in `ID`.
-It mends the two own checks that release 2.2's layout failed:
+**Status: release 2.4 (commit 6c2090a and, for the chip's sign-off, c07af47; run full-22). The partition is signed off; the chip is open only on the `spi_miso` row of `signoff/pending`. One own check misses: flat timing across both levels reads setup -0.023 ns on one chip path (Open items).**
+Release 2.4 is a new layout of the chip on the same partition, and reads
+0x4B434D06 in `ID`. It mends one rule of the kit that release 2.3's chip
+broke and that the sign-off command's DRC does not report,
+`kimbolton:drc:rule/TM2.bR`:
 
-- The SPI read request led `clk` at its synchronizer's first flop by up to
-  1.351 ns at the slow corner, against the read window's 1 ns (interface
-  specification, Read window). The chip's flow now puts delay cells between
-  the request flop and the synchronizer after global routing and sizes them
-  again on the extracted chip (timing constraints, Read request delay):
-  the request now leads by 0.192 to 0.872 ns over the three corners.
-- The stricter antenna reading found 245.2 behind the science SRAM's
-  `A_BIST_ADDR[4]`, where OpenROAD's antenna check, which leaves out an
-  SRAM's inner metal, read 171.9. The floorplan of both levels now reads a
-  copy of each SRAM LEF whose gate areas make the router's ratio count that
-  metal (floorplan, Spare cells and antenna diodes): the chip's worst gate
-  now reads 203.7, under the 220 that the reading allows, and the
-  partition has none over 200.
+- The chip's two core supply rings, 8 um of TopMetal2 each along the north
+  and south sides, stood 2 um apart over some 1,440 um, where the kit asks
+  for 5 um beside a TopMetal2 line wider than 5 um over a run of more than
+  50 um (TM2.bR), at (1043.28, 335.76) and (1043.28, 1750.80). The rings
+  now stand 5 um apart on both top metals (floorplan, Power grid).
+- The kit's deck measures that space with KLayout's shielding, under which
+  each of two wide lines hides the other, so it finds no such gap between
+  two wide lines, and the sign-off command, which runs that deck, passed
+  release 2.3. The chip's sign-off now also runs a deck of the project's
+  own, `signoff/rules/tm2_wide_space.drc` (`decks.own` in
+  `signoff/kimbolton.toml`), which applies the kit's TM2.bR without
+  shielding. On its bad input (`make own-deck-bad`) it reports only the one
+  pair of lines that breaks the rule, and on a floorplan made with release
+  2.3's power grid script the two places above. On release 2.4's GDS it
+  finds none (run full-22, item `own/tm2_wide_space` of the chip's DRC).
 
-On the way the flow gained two more repairs, each found on this release's
-layouts: scan-mode hold repair now counts asynchronous reset pins (the core
-reset synchronizer's removal from `rst_n` read -0.12 ns on a trial layout),
-and the chip's `fix` stage splits a wire that alone takes over 0.3 ns on a
-path under the setup target (the code SRAM's read data bit 63 reached its
-BIST register through 930 um and 0.9 ns, 0.199 ns of slack against the
-0.3 ns that SRAM paths keep). Releases 2.2, 2.1, 2.0 and 1.3 are built from
-their own commits (Releases, below).
+The partition is laid out again from the same inputs as in release 2.3 and
+reads the same figures. The chip's new layout reads setup +0.118 ns in the
+sign-off, against +0.184 ns in release 2.3, and the project's flat timing
+across both levels, which reads the chip's paths lower than the sign-off
+does, now misses by 0.023 ns. Releases 2.3, 2.2, 2.1, 2.0 and 1.3 are
+built from their own commits (Releases, below).
 
-![Chip of release 2.3, run full-21, with the spare groups in red](runs/kimbolton_2.3_route_small.png)
+![Chip of release 2.4, run full-22, with the spare groups in red](runs/kimbolton_2.4_route_small.png)
 
 ## Targets and results
 
-Figures come from run full-21, the release run of release 2.3, at eight
-threads (`runs/full_pass_21.rst`, which says how the run was made: its
-`make signoff` ran at commit 9736720, and the chip's sign-off again at
-commit e65ef0d, after its record rows were renewed). A cell in bold misses
+Figures come from run full-22, the release run of release 2.4, at eight
+threads (`runs/full_pass_22.rst`, which says how the run was made: its
+`make signoff` ran at commit 6c2090a, and the chip's sign-off again at
+commit c07af47, after its record row was renewed). A cell in bold misses
 its target.
 
 | target (Statement of Work) | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at the slow corner with 5% OCV and 0.22 ns uncertainty | 137.5 MHz (7.2727 ns) | chip +0.184 ns; partition +0.130 ns; flat timing across both levels +0.035 ns | full-21, e65ef0d; full-21, 9736720 |
-| hold, every mode and corner | 0 ns or more | chip +0.083 ns; partition +0.005 ns; flat timing +0.029 ns (fast corner, every mode) | full-21, e65ef0d; full-21, 9736720 |
-| `scan_en` in scan test, 0 to 10 ns after `clk` | timed, setup and hold met | timed at both levels; the chip's scan mode reads hold +0.106 ns and removal +0.201 ns (fast), setup +16.8 ns (slow), the partition's hold +0.005 ns and setup +17.0 ns (fast); the figures from `scan_en` alone were not read out of this run | full-21, e65ef0d; full-21, 9736720 |
-| clock edges at the typical corner | at most 150 ps | the sign-off's clocks check passes at both levels; the edge figure itself was not read out of this run | full-21, e65ef0d; full-21, 9736720 |
-| loop latency, last ADC word at the pins to last DAC word | at most 96 core cycles | 92, on RTL, the synthesized and the final netlist (gatesim) | full-21, e65ef0d |
-| all 256 loops updated in every dwell | 256 core cycles | 256 | full-21, e65ef0d |
-| BIST pass on every macro, and a fault found | 8 of 8 | `BIST_RESULT` 0x300; the BIST fault, macro pin and production test bench catches 76 planted faults with 1 listed miss (a gain bit above `GAIN_WIDTH`, which the access interface always writes as 0), on RTL, the synthesized and the final netlists, and no macro is enabled while `test_mode` is high | full-21, 9736720 |
-| planned size | 31,000 cells (estimate) | 38,429 synthesized cells at `GAIN_WIDTH` 12 (14,011 in each `lane_pair`, 10,407 at the top by the sign-off's count), buffers and ties included | full-21, e65ef0d |
-| outline | at most 4,353,734 um2 | 2,086.56 um square, 4,353,733 um2 | full-21, e65ef0d |
-| scan chains | 4, within 10% of the mean | 1,216 flops each (0.00%), spares included; no flop but the synchronizers' off a chain; the scan shift simulation flushes all four on the final netlists | full-21, 9736720 |
-| static IR drop | 3% per rail (2% chip, 1% partition) | command on the workload: chip 0.370%, partition 0.103%; targets script, sum at a partition copy on the workload, 0.311% (VDD) and 0.252% (VSS) | full-21, e65ef0d; full-21, 9736720 |
-| DRC and LVS, seal ring and fill | clean | both levels clean, fill density included | full-21, e65ef0d |
-| macro paths, 0.3 ns setup slack | 0.3 ns | 0.380 ns worst (code SRAM read data) | full-21, 9736720 |
-| `spi_miso` load | at most the pad's table, 10 pF | **10.35 pF** (kit's pad tables, pending) | full-21, e65ef0d |
-| coverage of the RTL | 90% of lines and branches | the coverage check passes at both levels | full-21, e65ef0d |
-| mutants caught by the bench | 26 of 30, 14 of 20 in control logic | chip 27 of 30 and 19 of 20, partition 29 of 30 and 15 of 20 | full-21, e65ef0d; full-21, 9736720 |
-| power on the workload, typical corner | (reported) | chip 62.9 mW, partition 15.8 mW | full-21, e65ef0d; full-21, 9736720 |
-| stricter antenna reading (sign-off notes on closing) | at most 220 | chip: 4 gates over 200, worst 203.7; partition: none over 200 | full-21, 9736720 |
-| SPI read window (interface specification, Read window) | the request leads `clk` at its synchronizer by 0 to under 1 ns | 0.192 to 0.872 ns over the three corners (slow 0.248 to 0.872 ns) | full-21, 9736720 |
-| mask revision in `ID` (interface specification, Chip revision) | a value no earlier release reads | 0x4B434D05 on the RTL, its synthesis and the final netlist (bench, gatesim, reset simulation) | full-21, e65ef0d; full-21, 9736720 |
+| core clock, setup at the slow corner with 5% OCV and 0.22 ns uncertainty | 137.5 MHz (7.2727 ns) | chip +0.118 ns; partition +0.130 ns; **flat timing across both levels -0.023 ns** (functional and BIST modes, one chip path) | full-22, c07af47; full-22, 6c2090a |
+| hold, every mode and corner | 0 ns or more | chip +0.084 ns; partition +0.005 ns; flat timing +0.029 ns (fast corner, every mode) | full-22, c07af47; full-22, 6c2090a |
+| `scan_en` in scan test, 0 to 10 ns after `clk` | timed, setup and hold met | timed at both levels; the chip's scan mode reads hold +0.101 ns and removal +0.131 ns (fast), setup +16.95 ns (slow), the partition's hold +0.005 ns and setup +17.0 ns (fast); the figures from `scan_en` alone were not read out of this run | full-22, c07af47; full-22, 6c2090a |
+| clock edges at the typical corner | at most 150 ps | chip 105.4 ps, partition 66.9 ps (the sign-off's clocks check) | full-22, c07af47; full-22, 6c2090a |
+| loop latency, last ADC word at the pins to last DAC word | at most 96 core cycles | 92, on RTL, the synthesized and the final netlist (gatesim) | full-22, c07af47 |
+| all 256 loops updated in every dwell | 256 core cycles | 256 | full-22, c07af47 |
+| BIST pass on every macro, and a fault found | 8 of 8 | `BIST_RESULT` 0x300; the BIST fault, macro pin and production test bench catches 76 planted faults with 1 listed miss (a gain bit above `GAIN_WIDTH`, which the access interface always writes as 0), on RTL, the synthesized and the final netlists, and no macro is enabled while `test_mode` is high | full-22, 6c2090a |
+| planned size | 31,000 cells (estimate) | 38,497 synthesized cells at `GAIN_WIDTH` 12 (14,011 in each `lane_pair`, 10,475 at the top by the sign-off's count), buffers and ties included | full-22, c07af47 |
+| outline | at most 4,353,734 um2 | 2,086.56 um square, 4,353,733 um2 | full-22, c07af47 |
+| scan chains | 4, within 10% of the mean | 1,216 flops each (0.00%), spares included; no flop but the synchronizers' off a chain; the scan shift simulation flushes all four on the final netlists | full-22, 6c2090a |
+| static IR drop | 3% per rail (2% chip, 1% partition) | command on the workload: chip 0.355%, partition 0.103%; targets script, sum at a partition copy on the workload, 0.312% (VDD) and 0.251% (VSS) | full-22, c07af47; full-22, 6c2090a |
+| DRC and LVS, seal ring and fill | clean | both levels clean, fill density included; the chip's GDS also clean in the own TM2.bR deck | full-22, c07af47 |
+| macro paths, 0.3 ns setup slack | 0.3 ns | 0.369 ns worst (code SRAM read data) | full-22, 6c2090a |
+| `spi_miso` load | at most the pad's table, 10 pF | **10.35 pF** (kit's pad tables, pending) | full-22, c07af47 |
+| coverage of the RTL | 90% of lines and branches | the coverage check passes at both levels | full-22, c07af47 |
+| mutants caught by the bench | 26 of 30, 14 of 20 in control logic | chip 27 of 30 and 19 of 20, partition 29 of 30 and 15 of 20 | full-22, c07af47; full-22, 6c2090a |
+| power on the workload, typical corner | (reported) | chip 62.9 mW, partition 15.8 mW | full-22, c07af47; full-22, 6c2090a |
+| stricter antenna reading (sign-off notes on closing) | at most 220 | chip: 2 gates over 200, worst 203.7; partition: none over 200 | full-22, 6c2090a |
+| SPI read window (interface specification, Read window) | the request leads `clk` at its synchronizer by 0 to under 1 ns | 0.051 to 0.676 ns over the three corners (slow 0.051 to 0.676 ns) | full-22, 6c2090a |
+| mask revision in `ID` (interface specification, Chip revision) | a value no earlier release reads | 0x4B434D06 on the RTL, its synthesis and the final netlist (bench, gatesim, reset simulation) | full-22, c07af47; full-22, 6c2090a |
 
 ## Tools
 
@@ -110,7 +112,7 @@ integration notes).
 
 ### Releases
 
-The checkout builds release 2.3. Every earlier release is built and signed
+The checkout builds release 2.4. Every earlier release is built and signed
 off from its own commit: `scripts/release_tree.sh` extracts the commit named
 in `eco/release_VERSION/commit` to `build/release_VERSION/tree`, checks its
 RTL against `eco/release_VERSION/rtl.sha256` and its sign-off
@@ -120,7 +122,8 @@ carries.
 
 | command | builds |
 |---|---|
-| `make signoff` | release 2.3, the default (`scripts/signoff_all.sh`): both levels from this checkout's RTL to GDS, sign-off and the project's own checks |
+| `make signoff` | release 2.4, the default (`scripts/signoff_all.sh`): both levels from this checkout's RTL to GDS, sign-off and the project's own checks |
+| `make signoff RELEASE=2.3` | release 2.3 at commit f4ae514, which builds the same files as commit 9736720 of run full-21, with the two record rows that commit e65ef0d renewed |
 | `make signoff RELEASE=2.2` | release 2.2 at commit 55125d4, which builds the same files as commit 9c97c31 of run full-20 |
 | `make signoff RELEASE=2.1` | release 2.1 at commit a4b4eed: release 2.0 from its RTL, the check of its final DEF files against run full-15's sums, then the metal-only ECO of `eco/release_2.1` in a patched copy, where 2.1 is signed off (`eco/README.rst`) |
 | `make signoff RELEASE=2.0` | release 2.0 alone at commit a4b4eed, as in run full-15 |
@@ -152,14 +155,14 @@ the run ends with a line `N passed, M failed`.
 The chip's placement, the scan shift and four-state reset simulations, the
 BIST fault, macro pin and production test bench with their bad inputs, and
 everything after global placement run in `make signoff`, on the final
-databases. CI on commit 33860b9 passed 13 of 13 steps in 1,499 s at four
+databases. CI on commit 6c2090a passed 13 of 13 steps in 1,247 s at four
 threads, beside the release run's layout. The commits after it change the
-chip's `fix` stage, which no CI step runs, the sign-off record and
-documents.
+sign-off record and documents.
 
 `make signoff` builds both levels to GDS, writes the partition's views,
 runs the chip's floorplan check and its bad input, judges the lock, signs
-off the partition and then the chip, and runs the project's own checks on
+off the partition and then the chip (whose DRC runs the own TopMetal2
+deck, `signoff/rules/tm2_wide_space.drc`, beside the kit's), and runs the project's own checks on
 the final databases: the scan shift and four-state reset simulations of the
 final netlists, flat timing across both levels in every mode at both
 corners, the 0.3 ns macro slack check, the read window check, the targets
@@ -169,7 +172,8 @@ gates, the IR drop sum on the workload's power), the BIST fault, macro pin
 and production test check on the final and the synthesized netlists, the
 stricter antenna reading of the kit's deck on both GDS (`make
 antenna-strict`), the abstract's antenna figures (`make abstract-antenna`)
-and the hand-off views. Each own check also runs on its bad input (the bench
+and the hand-off views. Each own check also runs on its bad input (the
+TopMetal2 deck on `make own-deck-bad`'s four pairs of lines, the bench
 checks on bad copies of the RTL). `make images` draws the layout pictures,
 and `make io-budget` writes `doc/io_budget.rst` from the chip's sign-off
 timing.
@@ -184,18 +188,37 @@ timing.
 | `tests/cases/` | generated bench cases and the bad inputs that checks are seen to fail on |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the Tcl flow library and the per-level setup, floorplan, power, placement, clock and ECO scripts |
-| `eco/` | what builds releases 2.2, 2.1, 2.0 and 1.3 again from their commits, and the scripts of the 2.1 ECO |
-| `signoff/` | sign-off configuration, the specification's locked limits and the pending list |
+| `eco/` | what builds releases 2.3, 2.2, 2.1, 2.0 and 1.3 again from their commits, and the scripts of the 2.1 ECO |
+| `signoff/` | sign-off configuration, the specification's locked limits, the pending list and the chip's own DRC deck (`rules/`) |
 | `doc/` | specification, plan, partition, floorplan, pads, constraints, integration notes and design review |
 | `runs/` | run table, run records, sign-off figures and layout pictures |
 
 ## Open items
 
+- **Flat timing across both levels misses setup by 0.023 ns** (run
+  full-22, `make flat-timing`, functional and BIST modes at the slow
+  corner): from `_17647_` in the sequencer to
+  `u_sequencer.current_code[32]_reg/D` (and -0.016 ns to
+  `current_code[48]`), a path at the top alone, whose load enable runs
+  through five weak fanout buffers with edges of up to 0.55 ns. The
+  sign-off command reads the same path at +0.118 ns, so the flat check reads
+  it 0.141 ns lower; in run full-21 the two worst figures lay 0.149 ns
+  apart (+0.035 and +0.184 ns). The cause of the difference was not traced.
+  The chip's `fix` stage, which acts only on paths that the flow's own
+  timing reads under its setup target, started at +0.097 ns and buffered no
+  driver and split no wire. No ECO was made for this path in this release.
+- The kit's wide-line spacing rules for Metal1 to Metal5 (M1.e, M1.f, Mn.e,
+  Mn.f) are written like TM2.bR, with the shielded measure, so they too pass
+  a gap between two wide lines. The own deck covers TM2.bR alone. A probe
+  of those rules without shielding, which is not committed, found no gap
+  on the partition's GDS at any of them and none on the chip's GDS (before
+  fill) at Metal2 to Metal5 and at M1.f; M1.e on the chip was still running
+  at the end of the session and gave no figure.
 - The sign-off command's chip mutants leave three survivors in the whole
   set: a synchronizer output never reset, `bist_check_q` never reset, and
   the clock gate's test enable inverted at the frame writer's gate; and one
   in the control set, `element == 3'd0` inverted in the BIST controller's
-  `op_write` (run full-21). No bench run holds `scan_en` at its operating
+  `op_write` (runs full-21 and full-22). No bench run holds `scan_en` at its operating
   value while checking the frame writer's clock, so the third needs a test
   of its own. No test was added for any of them in this release.
 - The bench's receiver releases rest on the RTL's latencies: a `CONTROL`
@@ -218,11 +241,11 @@ timing.
   table) counts each partition copy at its timing view's area, which takes
   in the partition's fill once the view is written from the routed
   partition, so it reads the chip some 11 points fuller than its cells and
-  SRAMs are (72.6% at the end, run full-21, against 59.22% of cells and
+  SRAMs are (72.6% at the end, run full-22, against 59.25% of cells and
   SRAMs at placement). The floorplan and targets checks count cells and
   SRAMs; the record was left as it is.
 - The partition's hold slack is 0.005 ns, on the input `pixel_index[3]` at
-  the fast corner (run full-21). The flow reads it better, because with both
+  the fast corner (runs full-21 and full-22). The flow reads it better, because with both
   corners loaded the port's delay counts from a mean clock arrival that
   mixes them, so the flow's hold margin does not reach the ports.
 - The partition abstract carries partial metal areas per layer, but
@@ -231,7 +254,7 @@ timing.
   to the chip's wire on that net. Every partition input has a diode inside
   the partition, which the abstract's diffusion area carries, and since
   commit b161a3b one beside its pin on the chip's side as well.
-- The chip's wire length (1.517e6 um in run full-21, 1.633e6 um in run
+- The chip's wire length (1.516e6 um in run full-22, 1.633e6 um in run
   full-15) is above release 1.3's: its global placement is 7% longer than release 1.2's with or
   without the spares, and the code store's SPI side sits beside
   `u_mem_access` in the east column, so memory read paths run round a
@@ -251,7 +274,7 @@ timing.
   sign-off command's chip mutant 106, which survived in run full-15. The
   window rests on the request leading `clk` at the synchronizer by 0 to
   1 ns, which `make read-window` checks on the final database at every
-  corner (0.192 to 0.872 ns in run full-21). The bench places edge 8 at
+  corner (0.051 to 0.676 ns in run full-22). The bench places edge 8 at
   least a quarter cycle from a `clk` edge, so it does not exercise the
   window's edges.
 - The chip's routed repair does not split long wires: in run full-21 it
@@ -259,7 +282,12 @@ timing.
   keep, and the `fix` stage's split brought it to 0.380 ns. The split sees
   only the paths that the flow reads under its setup target with its own
   margins.
-- The read request delay is one cell in run full-21 (`dlygate4sd2_1` after
-  the routed trim), whose slow leads span 0.62 ns of the 1 ns window; the
+- The read request delay is one cell in run full-22 (`dlygate4sd3_1` after
+  the routed trim), whose slow leads span 0.63 ns of the 1 ns window; the
   trim keeps every corner's leads within 0.1 to 0.9 ns where a master does,
-  and otherwise takes the one nearest.
+  and otherwise takes the one nearest. In run full-22 none did, and the
+  slow leads start at 0.051 ns.
+- `make signoff RELEASE=2.3`, and those of releases 2.2, 2.1, 2.0 and 1.3,
+  were not run at this commit; release 2.3's folder in `eco/` was written
+  by `scripts/release_tree.sh sums 2.3` and copies of commit f4ae514's
+  sign-off configurations.
