@@ -607,8 +607,9 @@ The other rows below are no misses, but an integrator should know them.
      - setup -0.023 ns at ``u_sequencer.current_code[32]_reg``, slow corner,
        functional and BIST modes; the sign-off command reads +0.118 ns on
        the same path
-     - missed; on this path the flat check reads 0.141 ns below the
-       sign-off command, for a reason not traced
+     - missed; the flat check reads the kit's standard-cell Liberty
+       (revision 0.1.4), the flow and the sign-off command the OpenROAD
+       platform's (0.1.3), under which the flat check reads +0.118 ns
    * - partition input hold
      - +0.005 ns at ``pixel_index[3]``, fast corner
      - met; the flow reads it better with both corners loaded

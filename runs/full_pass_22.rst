@@ -125,8 +125,24 @@ The flat check's worst path is the sequencer's code load at the top level:
 
 The sign-off command times the same start and end at +0.118 ns (chip,
 functional mode, slow corner), and the flow's own timing of the final chip
-read +0.118 ns as well. Why the flat check reads 0.141 ns less on a path
-that never enters a partition was not traced.
+read +0.118 ns as well. Stage by stage the flat check's data path runs
+0.142 ns later (arrival 9.628 against 9.486 ns), about 2% more delay
+along the path, and its capture clock and pessimism removal differ by
+0.003 ns in all. The sign-off's timing script reads the OpenROAD
+platform's standard-cell Liberty (``$FLOW_HOME/platforms/ihp-sg13g2/lib``,
+revision 0.1.3, June 2025), as the flow does, and the flat check the kit's
+(``libs.ref/sg13g2_stdcell/lib``, revision 0.1.4, November 2025). A copy
+of the flat check in a probe folder, changed to read the platform's
+Liberty and run on the same databases, gave:
+
+.. code-block:: text
+
+   func slow setup    0.118 ns (tns 0.00)  hold    0.269 ns (tns 0.00)  cells 48094
+   func fast setup    0.406 ns (tns 0.00)  hold    0.056 ns (tns 0.00)  cells 48094
+   FLAT TIMING PASS
+
+So the chip and the partition are closed and signed off on the platform's
+older tables, and the kit's newer ones read this path 0.141 ns slower.
 
 Figures
 -------
@@ -149,7 +165,7 @@ Figures
    * - partition setup and hold
      - +0.130 ns, +0.005 ns
      - +0.130 ns, +0.005 ns
-   * - flat timing setup and hold
+   * - flat timing setup and hold (kit's Liberty)
      - +0.035 ns, +0.029 ns
      - **-0.023 ns**, +0.029 ns
    * - macro slack (0.3 ns)

@@ -35,8 +35,9 @@ broke and that the sign-off command's DRC does not report,
 The partition is laid out again from the same inputs as in release 2.3 and
 reads the same figures. The chip's new layout reads setup +0.118 ns in the
 sign-off, against +0.184 ns in release 2.3, and the project's flat timing
-across both levels, which reads the chip's paths lower than the sign-off
-does, now misses by 0.023 ns. Releases 2.3, 2.2, 2.1, 2.0 and 1.3 are
+across both levels, which reads the kit's newer standard-cell Liberty where
+the flow and the sign-off read the OpenROAD platform's older copy, now
+misses by 0.023 ns. Releases 2.3, 2.2, 2.1, 2.0 and 1.3 are
 built from their own commits (Releases, below).
 
 ![Chip of release 2.4, run full-22, with the spare groups in red](runs/kimbolton_2.4_route_small.png)
@@ -201,12 +202,20 @@ timing.
   `u_sequencer.current_code[32]_reg/D` (and -0.016 ns to
   `current_code[48]`), a path at the top alone, whose load enable runs
   through five weak fanout buffers with edges of up to 0.55 ns. The
-  sign-off command reads the same path at +0.118 ns, so the flat check reads
-  it 0.141 ns lower; in run full-21 the two worst figures lay 0.149 ns
-  apart (+0.035 and +0.184 ns). The cause of the difference was not traced.
-  The chip's `fix` stage, which acts only on paths that the flow's own
-  timing reads under its setup target, started at +0.097 ns and buffered no
-  driver and split no wire. No ECO was made for this path in this release.
+  sign-off command reads the same path at +0.118 ns. The difference is the
+  standard-cell Liberty: the flat check reads the kit's own
+  (`libs.ref/sg13g2_stdcell`, revision 0.1.4), while the flow and the
+  sign-off command read the OpenROAD platform's copy (revision 0.1.3), the
+  sign-off by default since no `corner.lib` is set. A copy of the flat
+  check that read the platform's Liberty (a probe, not committed) gave
+  +0.118 ns setup and +0.056 ns hold (fast) on the same databases, the
+  sign-off's setup figure; with the kit's it reads -0.023 and +0.029 ns.
+  So the whole chip and partition are closed and signed off on the older
+  tables, and the newer ones are some 2% slower along this path. Which
+  revision binds was not settled here. The chip's `fix` stage, which acts
+  only on paths that the flow's own timing reads under its setup target,
+  started at +0.097 ns and buffered no driver and split no wire. No ECO was
+  made for this path in this release.
 - The kit's wide-line spacing rules for Metal1 to Metal5 (M1.e, M1.f, Mn.e,
   Mn.f) are written like TM2.bR, with the shielded measure, so they too pass
   a gap between two wide lines. The own deck covers TM2.bR alone. A probe
