@@ -4,6 +4,14 @@ YOSYS ?= yosys
 KLAYOUT ?= klayout
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+# STANDARD-CELL AND PAD LIBERTY
+# Synthesis, every layout stage and the views read the kit's own Liberty
+# (standard cells revision 0.1.4), the tables that the flat timing check and
+# the sign-off configurations read. The OpenROAD platform keeps an older copy
+# (revision 0.1.3) that times the slow corner about 2% faster, and a layout
+# repaired on it can miss on the kit's tables.
+CELL_LIB_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+PAD_LIB_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
 RTL_DIR ?= rtl
 RTL_TAG ?= rtl
 OUTPUT_LOAD_DIODES ?= 1
@@ -11,11 +19,11 @@ CLOCK_PERIOD_NS := 7.2727
 BUILD := build
 
 # RELEASES
-# Release 2.4, the default, is built whole from this checkout. An earlier
+# Release 2.5, the default, is built whole from this checkout. An earlier
 # release is built and signed off from its own commit (eco/release_VERSION).
-RELEASE ?= 2.4
-ifeq ($(filter $(RELEASE),2.4 2.3 2.2 2.1 2.0 1.3),)
-$(error RELEASE is 2.4, 2.3, 2.2, 2.1, 2.0 or 1.3)
+RELEASE ?= 2.5
+ifeq ($(filter $(RELEASE),2.5 2.4 2.3 2.2 2.1 2.0 1.3),)
+$(error RELEASE is 2.5, 2.4, 2.3, 2.2, 2.1, 2.0 or 1.3)
 endif
 RTL_READY :=
 
@@ -61,7 +69,7 @@ LIB_FINAL := $(LIB_COMMON) flow/lib/parasitics.tcl flow/lib/names.tcl flow/lib/s
 LIB_VIEWS := $(LIB_COMMON) flow/lib/run_views.tcl
 
 level_env = LEVEL=$(1) DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
-  PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) MACRO_LEF_DIR=$(MACRO_LEF_DIR) PADS=$($(1)_PADS) \
+  PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) CELL_LIB_DIR=$(CELL_LIB_DIR) PAD_LIB_DIR=$(PAD_LIB_DIR) MACRO_LEF_DIR=$(MACRO_LEF_DIR) PADS=$($(1)_PADS) \
   MACROS="$($(1)_MACROS)" BLOCKS="$($(1)_BLOCKS)" SDC_FILE=$($(1)_SDC) \
   RTL_TAG=$(RTL_TAG) OUTPUT_LOAD_DIODES=$(OUTPUT_LOAD_DIODES) TMPDIR=/tmp
 block_views = $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/$(block).lef \
@@ -83,7 +91,7 @@ MACRO_LEF_DIR := $(BUILD)/macro_lef
 $(MACRO_LEF_DIR)/%.lef: $(SRAM_DIR)/lef/%.lef flow/lib/macro_antenna_lef.py
 	@mkdir -p $(MACRO_LEF_DIR)
 	python3 flow/lib/macro_antenna_lef.py --ratio 200 $< $@ > $@.log
-kit_values = $(PLATFORM_DIR) $(SRAM_DIR) MACROS=$($(1)_MACROS) BLOCKS=$($(1)_BLOCKS)
+kit_values = $(PLATFORM_DIR) $(SRAM_DIR) $(CELL_LIB_DIR) $(PAD_LIB_DIR) MACROS=$($(1)_MACROS) BLOCKS=$($(1)_BLOCKS)
 
 # STAGES
 # Every stage reads the database of the one before and writes its own. A

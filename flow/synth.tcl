@@ -4,11 +4,11 @@ set top $::env(TOP)
 set out $::env(NETLIST)
 set threads $::env(THREADS)
 set period_ps [expr {round($::env(CLOCK_PERIOD_NS) * 1000)}]
-set cell_lib $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib $::env(CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib
 
 # CELL AND MACRO VIEWS
 read_liberty -lib $cell_lib
-read_liberty -lib $::env(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+read_liberty -lib $::env(PAD_LIB_DIR)/sg13g2_io_slow_1p08V_3p0V_125C.lib
 foreach lib $::env(MACRO_LIBS) {
   read_liberty -lib $lib
 }

@@ -68,7 +68,7 @@ def words_for(column_values, count=16):
 
 def check_dwells():
     model = chip.KimboltonModel()
-    assert model.read_register(chip.ID) == 0x4B434D06
+    assert model.read_register(chip.ID) == 0x4B434D07
     assert model.read_register(chip.AVERAGE) == 0x32
     assert model.read_register(chip.DAC_SHIFT) == 6
     assert model.read_register(chip.ALARM_MASK) == 0x1F

@@ -67,7 +67,7 @@ module reg_file (
   localparam logic [6:0] MEM_RDATA   = 7'h12;
   localparam logic [6:0] MEM_COMMAND = 7'h13;
 
-  localparam logic [31:0] CHIP_ID = 32'h4B43_4D06;
+  localparam logic [31:0] CHIP_ID = 32'h4B43_4D07;
 
   // WRITE DECODE
   logic write_control;

@@ -231,11 +231,11 @@ module reset_tb;
       failures++;
       $display("RESET FAIL DAC words: %0d loads, %0d words after the first load, %0d not 0x8000, %0d bytes", loads, words, bad_bytes, bytes);
     end
-    if (read_data === 32'h4B434D06) begin
+    if (read_data === 32'h4B434D07) begin
       $display("RESET PASS SPI read of ID: %h", read_data);
     end else begin
       failures++;
-      $display("RESET FAIL SPI read of ID: %h, expected 4b434d06", read_data);
+      $display("RESET FAIL SPI read of ID: %h, expected 4b434d07", read_data);
     end
 
     if (failures == 0) begin

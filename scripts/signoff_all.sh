@@ -10,12 +10,12 @@ mkdir -p $log_dir
 source scripts/signoff_steps.sh
 
 # RELEASES
-# Release 2.4, the default, is this checkout. An earlier release is built and
+# Release 2.5, the default, is this checkout. An earlier release is built and
 # signed off from its own commit.
-release=${RELEASE:-2.4}
+release=${RELEASE:-2.5}
 case $release in
-  2.4) ;;
-  2.3|2.2|2.1|2.0|1.3) exec scripts/release_tree.sh build $release ;;
+  2.5) ;;
+  2.4|2.3|2.2|2.1|2.0|1.3) exec scripts/release_tree.sh build $release ;;
   *) echo "unknown release $release"; exit 2 ;;
 esac
 

@@ -19,19 +19,24 @@ gds = "$gds"
 own = ["signoff/rules/tm2_wide_space.drc"]
 
 # CORNERS
-# The pad ring's cells come from the kit's I/O library, at the core voltage of
-# each corner and its I/O supply (3.0, 3.3 and 3.6 V).
+# The standard cells are timed by the kit's own Liberty (revision 0.1.4), as
+# in the flow and the flat timing check, in place of the OpenROAD platform's
+# older copy. The pad ring's cells come from the kit's I/O library, at the
+# core voltage of each corner and its I/O supply (3.0, 3.3 and 3.6 V).
 
 [[corner]]
 name = "slow_1p08V_125C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
 
 [[corner]]
 name = "typ_1p20V_25C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
 
 [[corner]]
 name = "fast_1p32V_m40C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 # MODES

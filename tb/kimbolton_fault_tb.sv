@@ -412,7 +412,7 @@ module kimbolton_fault_tb;
     for (int length = 1; length <= CAPTURE_LONGEST; length++)
       expect_equal(captures_seen[length], 4, $sformatf("captures of %0d cycles", length));
     leave_test_mode();
-    reg_check(ID, 32'h4B43_4D06, "ID after scan bursts");
+    reg_check(ID, 32'h4B43_4D07, "ID after scan bursts");
     wait_dwells(3);
     flop_state_report();
   endtask

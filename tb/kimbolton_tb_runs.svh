@@ -254,7 +254,7 @@
     wait_grid();
 
     // reset values
-    reg_check(ID, 32'h4B43_4D06, "ID");
+    reg_check(ID, 32'h4B43_4D07, "ID");
     reg_check(CONTROL, 0, "CONTROL");
     reg_check(COMMAND, 0, "COMMAND");
     reg_check(AVERAGE, 32'h32, "AVERAGE");
@@ -293,7 +293,7 @@
     reg_write(7'h06, 32'hFFFF_FFFF);
     reg_write(7'h20, 32'hFFFF_FFFF);
     reg_write(7'h7F, 32'hFFFF_FFFF);
-    reg_check(ID, 32'h4B43_4D06, "ID after a write");
+    reg_check(ID, 32'h4B43_4D07, "ID after a write");
     reg_check(BIST_RESULT, 0, "BIST_RESULT after a write");
     reg_check(MEM_RDATA, 0, "MEM_RDATA after a write");
     reg_check(7'h06, 0, "undefined address after a write");
@@ -359,7 +359,7 @@
       end
       spi_frame(0, ID, 0, data, 30);
       spi_frame(0, ID, 0, data, 52);
-      expect_equal(data, 32'h4B43_4D06, "ID read with 52 edges");
+      expect_equal(data, 32'h4B43_4D07, "ID read with 52 edges");
       value = random32() & 32'h7FF;
       spi_align(48, 172, 236);
       spi_frame(1, 7'h0A, value, data, 53, 1);
@@ -681,7 +681,7 @@
     // rst_n alone at its minimum, with a transaction starting as it ends
     reset_pulse();
     reg_check(DAC_SHIFT, 6, "DAC_SHIFT in the first transaction after rst_n");
-    reg_check(ID, 32'h4B43_4D06, "ID after rst_n");
+    reg_check(ID, 32'h4B43_4D07, "ID after rst_n");
     reg_check(CONTROL, 0, "CONTROL after rst_n");
     reg_check(AVERAGE, 32'h32, "AVERAGE after rst_n");
     for (int c = 0; c < 4; c++)
@@ -772,7 +772,7 @@
       end
       spi_frame(1, CONTROL, 0, unused, 47);
       spi_frame(0, ID, 0, data, 20);
-      reg_check(ID, 32'h4B43_4D06, "ID after a cut read");
+      reg_check(ID, 32'h4B43_4D07, "ID after a cut read");
       wait_dwells(2);
     end
 
@@ -786,7 +786,7 @@
       end
     join
     reg_check(7'h0B, 0, "LOCK_POINT3 after rst_n during its write");
-    reg_check(ID, 32'h4B43_4D06, "ID after rst_n during a transaction");
+    reg_check(ID, 32'h4B43_4D07, "ID after rst_n during a transaction");
     wait_init_done();
     fork
       spi_frame(1, CONTROL, 32'h1, unused, 48);
@@ -1487,7 +1487,7 @@
     #(32.0 * clk_period - 1.0);
     rst_n = 1;
     wait_grid();
-    reg_check(ID, 32'h4B43_4D06, "ID after test mode");
+    reg_check(ID, 32'h4B43_4D07, "ID after test mode");
     reg_check(DAC_SHIFT, 6, "DAC_SHIFT after test mode");
     wait_dwells(3);
     reg_read_quiet(LATE_COUNT, data);

@@ -62,9 +62,9 @@ proc read_views {{with_lef 1}} {
   }
   define_corners {*}$corners
   foreach corner $corners {
-    read_liberty -corner $corner $::platform/lib/[dict get $cell_libs $corner].lib
+    read_liberty -corner $corner $::env(CELL_LIB_DIR)/[dict get $cell_libs $corner].lib
     if {$::env(PADS)} {
-      read_liberty -corner $corner $::platform/lib/[dict get $pad_libs $corner].lib
+      read_liberty -corner $corner $::env(PAD_LIB_DIR)/[dict get $pad_libs $corner].lib
     }
     foreach name [concat $::env(MACROS) $::env(BLOCKS)] {
       read_liberty -corner $corner [view_file $name lib $corner]

@@ -1,0 +1,1 @@
+f2eb46de31ee22930f202829bdf60c456e3ff16c
