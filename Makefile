@@ -41,7 +41,7 @@ lane_pair_SDC ?= constraints/lane_pair.sdc
 lane_pair_VIEW_STAGE ?= 6_final
 lane_pair_SETUP := flow/lane_pair/setup.tcl
 
-lane_pair_FINAL_SOURCE := 5_2_eco
+lane_pair_FINAL_SOURCE := 5_3_fix
 
 kimbolton_MACROS := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 kimbolton_BLOCKS := lane_pair
@@ -187,17 +187,21 @@ $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.inputs
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# CHIP SETUP FIX
-# The chip's last setup misses after the routed repair are fixed on its
-# database by a scripted stage of its own (flow/lib/run_fix.tcl).
-$(BUILD)/kimbolton/5_3_fix.inputs: $(BUILD)/kimbolton/5_2_eco.odb FORCE
-	@$(STAMP) $@ $< $(LIB_FIX) $(kimbolton_SDC) $(kimbolton_SETUP)
-$(BUILD)/kimbolton/5_3_fix.odb: $(BUILD)/kimbolton/5_3_fix.inputs
-	$(call level_env,kimbolton) INPUT=$(BUILD)/kimbolton/5_2_eco.odb OUTPUT=$@ \
-	  $(OPENROAD) -threads $(THREADS) -exit flow/lib/run_fix.tcl > $(BUILD)/kimbolton/fix.log 2>&1 \
-	  || (tail -20 $(BUILD)/kimbolton/fix.log; exit 1)
-kimbolton-fix: $(BUILD)/kimbolton/5_3_fix.odb
-.PHONY: kimbolton-fix
+# ROUTED FIX
+# The last setup misses and register clock edges after the routed repair are
+# fixed on each level's database by a scripted stage of its own
+# (flow/lib/run_fix.tcl).
+define fix_rules
+$(BUILD)/$(1)/5_3_fix.inputs: $(BUILD)/$(1)/5_2_eco.odb FORCE
+	@$(STAMP) $$@ $$< $(LIB_FIX) $$($(1)_SDC) $$($(1)_SETUP)
+$(BUILD)/$(1)/5_3_fix.odb: $(BUILD)/$(1)/5_3_fix.inputs
+	$$(call level_env,$(1)) INPUT=$(BUILD)/$(1)/5_2_eco.odb OUTPUT=$$@ \
+	  $(OPENROAD) -threads $(THREADS) -exit flow/lib/run_fix.tcl > $(BUILD)/$(1)/fix.log 2>&1 \
+	  || (tail -20 $(BUILD)/$(1)/fix.log; exit 1)
+$(1)-fix: $(BUILD)/$(1)/5_3_fix.odb
+.PHONY: $(1)-fix
+endef
+$(foreach level,$(LEVELS),$(eval $(call fix_rules,$(level))))
 
 # LANE PAIR VIEWS
 # The chip reads the partition as a black box. Each timing view is written in

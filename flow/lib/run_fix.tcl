@@ -113,6 +113,95 @@ foreach pair [lsort -unique $loads] {
 }
 puts "long wires split: $wires"
 
+# CLOCK EDGES AT REGISTERS
+# Sign-off holds the edge at every register's clock pin to 150 ps at the
+# typical corner. The partition's two integrator and gain SRAMs stand one on
+# the other, a wall 785 um wide and 129 um high, with each lane's registers
+# on both sides of it, and the tree builder keeps its buffers off the SRAMs.
+# In the first layout of release 2.5 two registers read 164 ps there (0.20 ns
+# at the slow corner), each at the end of a clock net that crosses the wall
+# over Metal5:
+# - a level-4 buffer of a lane's datapath clock stood below the wall and
+#   every load of its net (two leaf buffers and one register) above it. The
+#   buffer moves to the centre of its loads, so that its input net crosses
+#   the wall instead, with buffer inputs at both ends.
+# - a register above the wall was one of four loads of a level-5 net whose
+#   buffer and other loads stand below it. It gets a clock buffer of its
+#   own beside it, which takes its clock pin over and restores its edge.
+# Rerouting the first net with a buffer at the register gave it a longer
+# detour (0.20 to 0.33 pF) and its leaf branches 0.3 ns of extra delay at the
+# fast corner, a hold miss of 0.20 ns; moving the register to a leaf
+# buffer's net broke the fanout limit of 8 there. This session loads the
+# slow and fast corners, and the slow edges are the longer, so the limit is
+# applied to the slow edge.
+set clock_edge_limit 0.15
+# A driver stands apart from its loads when none lies within 100 um of it
+# (database units).
+set far_loads 100000
+set edge_master [[ord::get_db] findMaster sg13g2_buf_8]
+set edge_buffers 0
+set moved_drivers 0
+foreach pin [get_pins -of_objects [all_registers] -filter "is_clock == 1"] {
+  set edge [get_property $pin slew_max]
+  if {$edge <= $clock_edge_limit} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  set driver ""
+  set loads {}
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    } else {
+      lappend loads $other
+    }
+  }
+  if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]] || [$driver isDoNotTouch]} {
+    puts [format "clock edge left: %.3f ns at %s, no clock buffer drives %s" $edge [get_full_name $pin] [$net getName]]
+    continue
+  }
+  set origin [$driver getLocation]
+  set near 0
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    set place [[$load getInst] getLocation]
+    incr sum_x [lindex $place 0]
+    incr sum_y [lindex $place 1]
+    if {abs([lindex $place 0] - [lindex $origin 0]) + abs([lindex $place 1] - [lindex $origin 1]) < $far_loads} {
+      set near 1
+    }
+  }
+  if {!$near} {
+    set x [expr {$sum_x / [llength $loads]}]
+    set y [expr {$sum_y / [llength $loads]}]
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+    puts [format "clock edge %.3f ns at %s: %s moved from (%.1f, %.1f) to the centre of its %d loads (%.1f, %.1f)" \
+      $edge [get_full_name $pin] [$driver getName] [expr {[lindex $origin 0] / 1000.0}] [expr {[lindex $origin 1] / 1000.0}] \
+      [llength $loads] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    # The legaliser must be free to move it, and both its nets are routed
+    # again, as for a new cell.
+    dict unset initial [$driver getName]
+    incr moved_drivers
+    continue
+  }
+  set branch [odb::dbNet_create $block fix_clock_net_$edge_buffers]
+  $branch setSigType CLOCK
+  set buffer [odb::dbInst_create $block $edge_master fix_clock_buffer_$edge_buffers]
+  $iterm disconnect
+  $iterm connect $branch
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  set location [[$iterm getInst] getLocation]
+  $buffer setLocation [lindex $location 0] [lindex $location 1]
+  $buffer setPlacementStatus PLACED
+  puts [format "clock edge %.3f ns at %s on %s: buffered" $edge [get_full_name $pin] [$net getName]]
+  incr edge_buffers
+}
+puts "clock edges: $moved_drivers clock buffers moved to their loads, $edge_buffers registers buffered"
+
 # A level may size its own cells on the extracted database, such as the
 # chip's read request delay (level_routed_edits).
 if {[info procs level_routed_edits] ne ""} {
