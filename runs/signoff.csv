@@ -17,7 +17,7 @@ kimbolton,timed_endpoints,17138
 kimbolton,wire_length_um,1.51725e+06
 lane_pair,bench_dwell_cycles,256
 lane_pair,bench_loop_cycles,92
-lane_pair,cell_area_um2,254992
+lane_pair,cell_area_um2,260290
 lane_pair,core_area_um2,543921
 lane_pair,die_area_um2,553247
 lane_pair,excepted_endpoints,0
