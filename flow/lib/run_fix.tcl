@@ -132,9 +132,14 @@ puts "long wires split: $wires"
 # detour (0.20 to 0.33 pF) and its leaf branches 0.3 ns of extra delay at the
 # fast corner, a hold miss of 0.20 ns; moving the register to a leaf
 # buffer's net broke the fanout limit of 8 there. This session loads the
-# slow and fast corners, and the slow edges are the longer, so the limit is
-# applied to the slow edge.
-set clock_edge_limit 0.15
+# slow and fast corners, so the limit is applied to the slow edge: the worst
+# partition register read 0.201 ns here and 164 ps at the typical corner in
+# sign-off, a ratio of 1.23, so 0.18 ns slow stands for some 146 ps typical.
+# A limit of 0.15 ns also took seven of the chip's DAC interface registers
+# (0.163 to 0.177 ns), whose clock the flow balances against the forwarded
+# clock, and the partitions' clock pins, which the partition's own sign-off
+# judges inside: only standard cells are taken.
+set clock_edge_limit 0.18
 # A driver stands apart from its loads when none lies within 100 um of it
 # (database units).
 set far_loads 100000
@@ -147,6 +152,9 @@ foreach pin [get_pins -of_objects [all_registers] -filter "is_clock == 1"] {
     continue
   }
   set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || $iterm eq "" || ![[[$iterm getInst] getMaster] isCore]} {
+    continue
+  }
   set net [$iterm getNet]
   set driver ""
   set loads {}
