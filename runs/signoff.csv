@@ -14,7 +14,7 @@ kimbolton,power_mw,63.0089
 kimbolton,setup_slack_ns,0.157918
 kimbolton,synth_cells,10526
 kimbolton,timed_endpoints,17138
-kimbolton,wire_length_um,1.51725e+06
+kimbolton,wire_length_um,1.58818e+06
 lane_pair,bench_dwell_cycles,256
 lane_pair,bench_loop_cycles,92
 lane_pair,cell_area_um2,260290
