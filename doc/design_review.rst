@@ -806,3 +806,53 @@ with the change below. The RTL changes in ``ID`` alone.
        8 um lines). On a floorplan made with release 2.3's power grid
        script the deck reports the two places above.
 
+
+Release 2.5 faults
+------------------
+
+Release 2.4's chip passed the sign-off command's timing and missed the
+project's flat timing check, which reads the kit's standard-cell Liberty,
+so release 2.5 lays out both levels again on that Liberty. The RTL changes
+in ``ID`` alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 26 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R26
+     - Synthesis, the layout stages and the sign-off command read the
+       OpenROAD platform's copy of the standard-cell Liberty (revision
+       0.1.3); the flat timing check reads the kit's own (revision 0.1.4),
+       which times the slow corner some 2% slower. Release 2.4's chip met
+       setup by 0.118 ns on the older tables and missed by 0.023 ns on the
+       kit's, on a path that the repair never saw as short. Read again with
+       the kit's cells, release 2.4's partition gave setup +0.035 ns and
+       hold -0.025 ns at three input ports in its own sign-off.
+     - major
+     - Synthesis, every layout stage and the views read the kit's
+       Liberty for standard cells and pads (``CELL_LIB_DIR`` and
+       ``PAD_LIB_DIR`` in the Makefile), and both levels' sign-off
+       configurations name it for each corner (``corner.lib``).
+     - The flat timing check and both levels' sign-off in the release run
+       (run full-23).
+   * - R27
+     - In the first layout on the kit's Liberty, two partition registers'
+       clock pins read 164 ps at the typical corner against 150 ps. The
+       partition's two stacked SRAMs form a wall 785 um wide, and each sat
+       at the end of a clock net that crossed it over Metal5: a level-4
+       buffer below the wall fed loads that all stood above it, and one
+       register above the wall hung on a level-5 net whose other loads
+       stood below.
+     - major
+     - The routed fix stage now runs at both levels and takes each
+       register whose slow-corner clock edge is over 0.15 ns: where every
+       load of its clock buffer stands over 100 um from that buffer, the
+       buffer moves to the centre of its loads; otherwise the register gets
+       a clock buffer of its own.
+     - The sign-off command's clocks check at both levels in the release
+       run (run full-23).

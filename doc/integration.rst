@@ -587,12 +587,12 @@ layout pictures in ``runs/``.
 Open items
 ----------
 
-After run full-22 (commits 6c2090a and c07af47), the release run of release 2.4,
+After run full-23 (commit 7edbffa), the release run of release 2.5,
 ``signoff/pending`` holds one row. The partition signs off. The chip passes
 every other check of the sign-off command, so this item alone keeps it from
-being signed off. The project's own flat timing across both levels misses
-setup by 0.023 ns on one chip path (below, and the README's open items).
-The other rows below are no misses, but an integrator should know them.
+being signed off. The project's own checks pass, flat timing across both
+levels among them. The other rows below are no misses, but an integrator
+should know them.
 
 .. list-table::
    :header-rows: 1
@@ -604,25 +604,26 @@ The other rows below are no misses, but an integrator should know them.
      - 10.35 pF against the 10 pF end of the pad's tables
      - no pad of the kit removes it (below)
    * - flat timing across both levels
-     - setup -0.023 ns at ``u_sequencer.current_code[32]_reg``, slow corner,
-       functional and BIST modes; the sign-off command reads +0.118 ns on
-       the same path
-     - missed; the flat check reads the kit's standard-cell Liberty
-       (revision 0.1.4), the flow and the sign-off command the OpenROAD
-       platform's (0.1.3), under which the flat check reads +0.118 ns
+     - setup +0.156 ns, hold +0.067 ns (fast corner), every mode, on the
+       kit's standard-cell Liberty (run full-23)
+     - met; release 2.4 missed setup by 0.023 ns on the platform's older tables
+   * - standard-cell Liberty
+     - the kit's own (revision 0.1.4) in synthesis, layout, views, sign-off
+       and the flat check
+     - no step reads the OpenROAD platform's older standard-cell copy (0.1.3)
    * - partition input hold
-     - +0.005 ns at ``pixel_index[3]``, fast corner
-     - met; the flow reads it better with both corners loaded
+     - +0.050 ns at the fast corner
+     - met
    * - partition abstract antenna figures
      - partial metal areas per layer are written but not read by OpenROAD
      - every partition input has a diode on both sides of its pin
    * - SPI read window
      - cycle 2 or 3 after SCLK edge 8; the request leads ``clk`` at the
-       synchronizer by 0.051 to 0.676 ns (run full-22)
+       synchronizer by 0.012 to 0.783 ns (run full-23)
      - ``make read-window`` holds the lead between 0 and 1 ns at every corner
        in ``make signoff``
    * - ``ID``
-     - 0x4B434D06 in release 2.4, 0x4B434D05 in release 2.3, 0x4B434D04 in
+     - 0x4B434D07 in release 2.5, 0x4B434D06 in release 2.4, 0x4B434D05 in release 2.3, 0x4B434D04 in
        release 2.2, 0x4B434D03 in
        release 2.1, 0x4B434D01 in releases 1.0 to 2.0
      - board software tells the mask revisions apart by bits 7:0

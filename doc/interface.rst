@@ -403,9 +403,9 @@ as it was in cycle 2 or in cycle 3 after edge 8, and either value is correct:
 
 The edges are counted at the pins. ``clk`` has the longer path inside the
 chip, and delay cells hold the request back ahead of the synchronizer, so
-the request reaches the synchronizer's first flop 0.05 to 0.68 ns earlier,
-measured against ``clk``, than edge 8 comes at the pins (release 2.4, run
-full-22). A rising ``clk`` edge less than 1 ns before edge 8 may therefore
+the request reaches the synchronizer's first flop 0.01 to 0.78 ns earlier,
+measured against ``clk``, than edge 8 comes at the pins (release 2.5, run
+full-23). A rising ``clk`` edge less than 1 ns before edge 8 may therefore
 count as the first edge after it. The read window check
 (``make read-window``) measures that lead on the chip's final database at
 the slow, typical and fast corners in the functional mode, and fails if the
@@ -608,6 +608,11 @@ the revision. Every later mask change, an ECO in metal alone included, gives
      - a new layout of the chip. Its two core supply rings stand 5 um apart
        instead of 2 um, as the kit's TM2.bR asks beside TopMetal2 lines
        wider than 5 um. Nothing seen at the pins changes
+   * - 2.5
+     - 0x4B434D07
+     - a new layout of both levels, synthesized, placed, repaired and
+       signed off on the kit's own standard-cell Liberty (revision 0.1.4)
+       in place of an older copy. Nothing seen at the pins changes
 
 The 2.1 value sets bit 1 and keeps bit 0, because that is what the spare
 gates build most cheaply. Setting one bit changes the read logic of that bit

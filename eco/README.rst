@@ -1,7 +1,7 @@
 ECOs and earlier releases
 =========================
 
-The checkout builds release 2.4, a new layout of both levels. Each earlier
+The checkout builds release 2.5, a new layout of both levels. Each earlier
 release is built and signed off from its own commit, which
 ``make signoff RELEASE=VERSION`` extracts into ``build/release_VERSION/tree``
 with ``scripts/release_tree.sh``. The folder ``release_VERSION`` here names
@@ -15,6 +15,11 @@ commit's default, the arguments of its ``make signoff``.
    * - release
      - commit
      - what its ``make signoff`` builds there
+   * - 2.4
+     - f2eb46d
+     - release 2.4 whole from its RTL, as in run full-22 (commit 6c2090a,
+       from which f2eb46d differs in documents and in the record row that
+       commit c07af47 renewed)
    * - 2.3
      - f4ae514
      - release 2.3 whole from its RTL, as in run full-21 (commit 9736720,

@@ -538,6 +538,44 @@ without the SRAMs. A dash means that the stage did not produce the figure.
      - 0
      - 0
      - 227,451
+   * - full-23
+     - 4aaf077
+     - ``lane_pair``
+     - first layout on the kit's Liberty, sign-off FAIL on two registers'
+       clock edges (164.16 ps typical) and the record's cell area
+     - +0.123
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 260,267
+   * - full-23
+     - 9ecc93c, 7edbffa, f4bf72c
+     - ``lane_pair``
+     - the same layout through the routed ``fix`` stage (one clock buffer
+       moved to its loads, one register buffered), full sign-off PASS at
+       7edbffa with the record row renewed at f4bf72c
+     - +0.152
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 260,290
+   * - full-23
+     - 9ecc93c, 7edbffa
+     - ``kimbolton``
+     - new layout on the kit's Liberty and the new partition views, the
+       ``fix`` stage (no clock edge over its limit; the read request trim),
+       GDS with seal ring and fill, full sign-off at 7edbffa FAIL on the
+       record's wire length alone (open: ``spi_miso``), the record row
+       renewed at 7473d57; flat timing and every other own check passed;
+       release 2.5
+     - +0.205 (flat timing +0.156)
+     - 0
+     - +0.082 (flat timing +0.067)
+     - 0
+     - 0
+     - 229,828
 
 Run place-1 (commit a23ea22) gave the same timing and areas within 40 um2,
 but its partition had the scan stitching fault of ``scan_sim_1.rst``. Run
@@ -691,6 +729,11 @@ stages whose inputs had not changed.
   rings 5 um apart and the own TopMetal2 deck in its sign-off. Layout
   picture: ``kimbolton_2.4_route.png`` and its small copy.
 
+- ``full_pass_23.rst``: release 2.5, both levels laid out again on the
+  kit's standard-cell Liberty, and the routed ``fix`` stage at both levels
+  with its clock edge rule. Layout picture: ``kimbolton_2.5_route.png`` and
+  its small copy.
+
 Run full-21 was made in one build folder, new and empty at its start, from
 four commits in turn, each start reusing the stages whose inputs had not
 changed, and the chip's sign-off was run again at the commit that renewed
@@ -700,3 +743,9 @@ Run full-22 was made in one build folder, new and empty at its start, from
 two commits in turn, the second start reusing the partition's stages up to
 its clock tree, and the chip's sign-off was run again at the commit that
 renewed its record row.
+
+Run full-23 was made from three commits in turn: at the first, from an
+empty build folder; at the second and third, in a second folder that
+held copies of the first folder's partition stages up to its routed
+repair and of the chip's synthesized netlist, whose inputs had not
+changed, each start reusing the stages whose inputs had not changed.

@@ -10,68 +10,65 @@ two PI lanes with their gain and integrator SRAMs and is placed twice. The chip
 has eight SRAM macros, a BIST controller, an SPI register port, a science
 stream and a 64-pad ring.
 
-**Status: release 2.4 (commit 6c2090a and, for the chip's sign-off, c07af47; run full-22). The partition is signed off; the chip is open only on the `spi_miso` row of `signoff/pending`. One own check misses: flat timing across both levels reads setup -0.023 ns on one chip path (Open items).**
-Release 2.4 is a new layout of the chip on the same partition, and reads
-0x4B434D06 in `ID`. It mends one rule of the kit that release 2.3's chip
-broke and that the sign-off command's DRC does not report,
-`kimbolton:drc:rule/TM2.bR`:
+**Status: release 2.5 (commit 7edbffa; run full-23). The partition is signed off; the chip passes every check of the sign-off command but the `spi_miso` row of `signoff/pending`, and its sign-off on the renewed record (commit 7473d57) is being run again. Flat timing across both levels passes: setup +0.156 ns, hold +0.067 ns.**
+Release 2.5 is a new layout of both levels, and reads 0x4B434D07 in `ID`.
+It mends the flat timing miss of release 2.4 at its cause:
 
-- The chip's two core supply rings, 8 um of TopMetal2 each along the north
-  and south sides, stood 2 um apart over some 1,440 um, where the kit asks
-  for 5 um beside a TopMetal2 line wider than 5 um over a run of more than
-  50 um (TM2.bR), at (1043.28, 335.76) and (1043.28, 1750.80). The rings
-  now stand 5 um apart on both top metals (floorplan, Power grid).
-- The kit's deck measures that space with KLayout's shielding, under which
-  each of two wide lines hides the other, so it finds no such gap between
-  two wide lines, and the sign-off command, which runs that deck, passed
-  release 2.3. The chip's sign-off now also runs a deck of the project's
-  own, `signoff/rules/tm2_wide_space.drc` (`decks.own` in
-  `signoff/kimbolton.toml`), which applies the kit's TM2.bR without
-  shielding. On its bad input (`make own-deck-bad`) it reports only the one
-  pair of lines that breaks the rule, and on a floorplan made with release
-  2.3's power grid script the two places above. On release 2.4's GDS it
-  finds none (run full-22, item `own/tm2_wide_space` of the chip's DRC).
+- Synthesis, the layout stages and the sign-off command read the OpenROAD
+  platform's copy of the standard-cell Liberty (revision 0.1.3), while the
+  project's flat timing check across both levels read the kit's own
+  (revision 0.1.4), which times the slow corner some 2% slower. Release
+  2.4's chip was therefore closed on tables that the flat check does not
+  use: it met setup by 0.118 ns in the sign-off and missed by 0.023 ns in
+  the flat check. Read again with the kit's cells, release 2.4's partition
+  gave setup +0.035 ns and hold -0.025 ns at three input ports in its own
+  sign-off, a miss that no check of that release read.
+- Synthesis, every layout stage and the partition's views now read the
+  kit's Liberty for standard cells and pads (`CELL_LIB_DIR` and
+  `PAD_LIB_DIR` in the Makefile), and both levels' sign-off configurations
+  name it for each corner (`lib` under each `[[corner]]`). The flow, the
+  sign-off command and the flat check read the same tables.
+- The first layout on the kit's tables left two partition registers with
+  clock edges of 164 ps at the typical corner, against 150 ps, each at the
+  end of a clock net that crosses the partition's stacked SRAMs. The routed
+  `fix` stage now runs at both levels and mends such registers (Flow,
+  below). The partition's worst register edge is 69.1 ps in this run.
 
-The partition is laid out again from the same inputs as in release 2.3 and
-reads the same figures. The chip's new layout reads setup +0.118 ns in the
-sign-off, against +0.184 ns in release 2.3, and the project's flat timing
-across both levels, which reads the kit's newer standard-cell Liberty where
-the flow and the sign-off read the OpenROAD platform's older copy, now
-misses by 0.023 ns. Releases 2.3, 2.2, 2.1, 2.0 and 1.3 are
+On the kit's tables the chip reads setup +0.205 ns and hold +0.082 ns in the sign-off, and the flat check reads +0.156 ns and +0.067 ns, against -0.023 and +0.029 ns in release 2.4. Releases 2.4, 2.3, 2.2, 2.1, 2.0 and 1.3 are
 built from their own commits (Releases, below).
 
-![Chip of release 2.4, run full-22, with the spare groups in red](runs/kimbolton_2.4_route_small.png)
+![Chip of release 2.5, run full-23, with the spare groups in red](runs/kimbolton_2.5_route_small.png)
 
 ## Targets and results
 
-Figures come from run full-22, the release run of release 2.4, at eight
-threads (`runs/full_pass_22.rst`, which says how the run was made: its
-`make signoff` ran at commit 6c2090a, and the chip's sign-off again at
-commit c07af47, after its record row was renewed). A cell in bold misses
-its target.
+Figures come from run full-23, the release run of release 2.5, at eight
+threads (`runs/full_pass_23.rst`, which says how the run was made: its
+`make signoff` ran at commits 4aaf077, 9ecc93c and 7edbffa in turn, each
+start reusing the stages whose inputs had not changed, and the record rows
+were renewed at f4bf72c and 7473d57). A cell in bold misses its target.
 
 | target (Statement of Work) | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at the slow corner with 5% OCV and 0.22 ns uncertainty | 137.5 MHz (7.2727 ns) | chip +0.118 ns; partition +0.130 ns; **flat timing across both levels -0.023 ns** (functional and BIST modes, one chip path) | full-22, c07af47; full-22, 6c2090a |
-| hold, every mode and corner | 0 ns or more | chip +0.084 ns; partition +0.005 ns; flat timing +0.029 ns (fast corner, every mode) | full-22, c07af47; full-22, 6c2090a |
-| `scan_en` in scan test, 0 to 10 ns after `clk` | timed, setup and hold met | timed at both levels; the chip's scan mode reads hold +0.101 ns and removal +0.131 ns (fast), setup +16.95 ns (slow), the partition's hold +0.005 ns and setup +17.0 ns (fast); the figures from `scan_en` alone were not read out of this run | full-22, c07af47; full-22, 6c2090a |
-| clock edges at the typical corner | at most 150 ps | chip 105.4 ps, partition 66.9 ps (the sign-off's clocks check) | full-22, c07af47; full-22, 6c2090a |
-| loop latency, last ADC word at the pins to last DAC word | at most 96 core cycles | 92, on RTL, the synthesized and the final netlist (gatesim) | full-22, c07af47 |
-| all 256 loops updated in every dwell | 256 core cycles | 256 | full-22, c07af47 |
+| core clock, setup at the slow corner with 5% OCV and 0.22 ns uncertainty | 137.5 MHz (7.2727 ns) | chip +0.205 ns; partition +0.156 ns; flat timing across both levels +0.156 ns (every mode); all on the kit's standard-cell Liberty | full-23, 7edbffa |
+| hold, every mode and corner | 0 ns or more | chip +0.082 ns; partition +0.050 ns; flat timing +0.067 ns (fast corner, every mode) | full-23, 7edbffa |
+| `scan_en` in scan test, 0 to 10 ns after `clk` | timed, setup and hold met | timed at both levels; the chip's scan mode reads hold +0.101 ns and removal +0.354 ns (fast), setup +13.77 ns (slow), the partition's hold +0.050 ns and setup +17.6 ns (fast); the figures from `scan_en` alone were not read out of this run | full-23, 7edbffa |
+| clock edges at the typical corner | at most 150 ps | chip 111.4 ps, partition 69.1 ps (the sign-off's clocks check) | full-23, 7edbffa |
+| loop latency, last ADC word at the pins to last DAC word | at most 96 core cycles | 92, on RTL, the synthesized and the final netlist (gatesim) | full-23, 7edbffa |
+| all 256 loops updated in every dwell | 256 core cycles | 256 | full-23, 7edbffa |
 | BIST pass on every macro, and a fault found | 8 of 8 | `BIST_RESULT` 0x300; the BIST fault, macro pin and production test bench catches 76 planted faults with 1 listed miss (a gain bit above `GAIN_WIDTH`, which the access interface always writes as 0), on RTL, the synthesized and the final netlists, and no macro is enabled while `test_mode` is high | full-22, 6c2090a |
-| planned size | 31,000 cells (estimate) | 38,497 synthesized cells at `GAIN_WIDTH` 12 (14,011 in each `lane_pair`, 10,475 at the top by the sign-off's count), buffers and ties included | full-22, c07af47 |
-| outline | at most 4,353,734 um2 | 2,086.56 um square, 4,353,733 um2 | full-22, c07af47 |
-| scan chains | 4, within 10% of the mean | 1,216 flops each (0.00%), spares included; no flop but the synchronizers' off a chain; the scan shift simulation flushes all four on the final netlists | full-22, 6c2090a |
-| static IR drop | 3% per rail (2% chip, 1% partition) | command on the workload: chip 0.355%, partition 0.103%; targets script, sum at a partition copy on the workload, 0.312% (VDD) and 0.251% (VSS) | full-22, c07af47; full-22, 6c2090a |
-| DRC and LVS, seal ring and fill | clean | both levels clean, fill density included; the chip's GDS also clean in the own TM2.bR deck | full-22, c07af47 |
-| macro paths, 0.3 ns setup slack | 0.3 ns | 0.369 ns worst (code SRAM read data) | full-22, 6c2090a |
-| `spi_miso` load | at most the pad's table, 10 pF | **10.35 pF** (kit's pad tables, pending) | full-22, c07af47 |
-| coverage of the RTL | 90% of lines and branches | the coverage check passes at both levels | full-22, c07af47 |
-| mutants caught by the bench | 26 of 30, 14 of 20 in control logic | chip 27 of 30 and 19 of 20, partition 29 of 30 and 15 of 20 | full-22, c07af47; full-22, 6c2090a |
-| power on the workload, typical corner | (reported) | chip 62.9 mW, partition 15.8 mW | full-22, c07af47; full-22, 6c2090a |
+| planned size | 31,000 cells (estimate) | 38,420 synthesized cells at `GAIN_WIDTH` 12 (14,011 in each `lane_pair`, 10,398 at the top by the sign-off's count), buffers and ties included | full-23, 7edbffa |
+| outline | at most 4,353,734 um2 | 2,086.56 um square, 4,353,733 um2 | full-23, 7edbffa |
+| scan chains | 4, within 10% of the mean | 1,216 flops each (0.00%), spares included; no flop but the synchronizers' off a chain; the scan shift simulation flushes all four on the final netlists | full-23, 7edbffa |
+| static IR drop | 3% per rail (2% chip, 1% partition) | command on the workload: chip 0.399%, partition 0.098%; targets script, sum at a partition copy on the workload, 0.333% (VDD) and 0.266% (VSS) | full-23, 7edbffa |
+| DRC and LVS, seal ring and fill | clean | both levels clean, fill density included; the chip's GDS also clean in the own TM2.bR deck | full-23, 7edbffa |
+| macro paths, 0.3 ns setup slack | 0.3 ns | 0.395 ns worst (code SRAM read data) | full-23, 7edbffa |
+| `spi_miso` load | at most the pad's table, 10 pF | **10.35 pF** (kit's pad tables, pending) | full-23, 7edbffa |
+| coverage of the RTL | 90% of lines and branches | the coverage check passes at both levels | full-23, 7edbffa |
+| mutants caught by the bench | 26 of 30, 14 of 20 in control logic | chip 27 of 30 and 19 of 20, partition 29 of 30 and 15 of 20 | full-23, 7edbffa |
+| power on the workload, typical corner | (reported) | chip 63.5 mW, partition 15.8 mW | full-23, 7edbffa |
 | stricter antenna reading (sign-off notes on closing) | at most 220 | chip: 2 gates over 200, worst 203.7; partition: none over 200 | full-22, 6c2090a |
-| SPI read window (interface specification, Read window) | the request leads `clk` at its synchronizer by 0 to under 1 ns | 0.051 to 0.676 ns over the three corners (slow 0.051 to 0.676 ns) | full-22, 6c2090a |
-| mask revision in `ID` (interface specification, Chip revision) | a value no earlier release reads | 0x4B434D06 on the RTL, its synthesis and the final netlist (bench, gatesim, reset simulation) | full-22, c07af47; full-22, 6c2090a |
+| SPI read window (interface specification, Read window) | the request leads `clk` at its synchronizer by 0 to under 1 ns | 0.012 to 0.783 ns over the three corners (slow 0.012 to 0.783 ns, typical 0.130 to 0.636 ns, fast 0.186 to 0.540 ns) | full-23, 7edbffa |
+| mask revision in `ID` (interface specification, Chip revision) | a value no earlier release reads | 0x4B434D07 on the RTL, its synthesis and the final netlist (bench, gatesim, reset simulation) | full-23, 7edbffa |
 
 ## Tools
 
@@ -80,7 +77,12 @@ only its SIGNOFF PASS counts as signed off), `yosys`, `openroad`, `sta`,
 `verilator`, `iverilog`, `klayout` and Python 3 with `tkinter` for the I/O
 budget table. The kit is IHP SG13G2 under `$PDK_ROOT/ihp-sg13g2`. The flow
 reads the OpenROAD platform files of that kit under
-`$FLOW_HOME/platforms/ihp-sg13g2` at run time.
+`$FLOW_HOME/platforms/ihp-sg13g2` at run time (technology and cell LEF,
+layer RC), and the kit's own Liberty for standard cells, pads and SRAMs
+under `$PDK_ROOT/ihp-sg13g2/libs.ref` (`CELL_LIB_DIR`, `PAD_LIB_DIR` and
+`SRAM_DIR` in the Makefile), which both levels' sign-off configurations
+also name for each corner. The platform's own standard-cell Liberty is an
+older revision (0.1.3 against the kit's 0.1.4) and is not read.
 
 ## Flow
 
@@ -93,11 +95,15 @@ partition, the seal ring and metal fill). The `eco` stage repairs the routed
 database on the route stage's extraction: hold delay cells that sit on
 setup misses are taken out, then electrical, setup and hold repair run, and
 only the nets that changed are routed again; at the chip it also adds delay
-cells where scan mode leaves hold short. The chip has one more stage, `fix`
-(`make kimbolton-fix`, `flow/lib/run_fix.tcl`), which puts a buffer beside
+cells where scan mode leaves hold short. Both levels have one more stage,
+`fix` (`make LEVEL-fix`, `flow/lib/run_fix.tcl`), which puts a buffer beside
 each gate with an edge slower than 0.5 ns on a setup path that the routed
 repair left under its target, puts a buffer halfway along each net on such
-a path whose wire alone takes over 0.3 ns, sizes the delay cells ahead of
+a path whose wire alone takes over 0.3 ns, mends each standard-cell
+register whose clock edge is over 0.18 ns at the slow corner (the clock
+buffer moves to the centre of its loads where all of them stand over
+100 um from it, or else the register gets a clock buffer of its own),
+at the chip sizes the delay cells ahead of
 the SPI read request's synchronizer again on the extracted chip (timing
 constraints, Read request delay), and routes the changed nets. Every flow session loads the slow
 and the fast corner, and with both loaded OpenSTA times the forwarded DAC
@@ -113,7 +119,7 @@ integration notes).
 
 ### Releases
 
-The checkout builds release 2.4. Every earlier release is built and signed
+The checkout builds release 2.5. Every earlier release is built and signed
 off from its own commit: `scripts/release_tree.sh` extracts the commit named
 in `eco/release_VERSION/commit` to `build/release_VERSION/tree`, checks its
 RTL against `eco/release_VERSION/rtl.sha256` and its sign-off
@@ -123,7 +129,8 @@ carries.
 
 | command | builds |
 |---|---|
-| `make signoff` | release 2.4, the default (`scripts/signoff_all.sh`): both levels from this checkout's RTL to GDS, sign-off and the project's own checks |
+| `make signoff` | release 2.5, the default (`scripts/signoff_all.sh`): both levels from this checkout's RTL to GDS, sign-off and the project's own checks |
+| `make signoff RELEASE=2.4` | release 2.4 at commit f2eb46d, which builds the same files as commit 6c2090a of run full-22, with the record row that commit c07af47 renewed |
 | `make signoff RELEASE=2.3` | release 2.3 at commit f4ae514, which builds the same files as commit 9736720 of run full-21, with the two record rows that commit e65ef0d renewed |
 | `make signoff RELEASE=2.2` | release 2.2 at commit 55125d4, which builds the same files as commit 9c97c31 of run full-20 |
 | `make signoff RELEASE=2.1` | release 2.1 at commit a4b4eed: release 2.0 from its RTL, the check of its final DEF files against run full-15's sums, then the metal-only ECO of `eco/release_2.1` in a patched copy, where 2.1 is signed off (`eco/README.rst`) |
@@ -156,9 +163,10 @@ the run ends with a line `N passed, M failed`.
 The chip's placement, the scan shift and four-state reset simulations, the
 BIST fault, macro pin and production test bench with their bad inputs, and
 everything after global placement run in `make signoff`, on the final
-databases. CI on commit 6c2090a passed 13 of 13 steps in 1,247 s at four
-threads, beside the release run's layout. The commits after it change the
-sign-off record and documents.
+databases. CI on commit f4bf72c passed 13 of 13 steps in 1,299 s at four
+threads, beside the release run's chip layout. The commits after it change
+the fix stage's clock edge limit, which CI does not reach, the sign-off
+record and documents.
 
 `make signoff` builds both levels to GDS, writes the partition's views,
 runs the chip's floorplan check and its bad input, judges the lock, signs
@@ -196,26 +204,22 @@ timing.
 
 ## Open items
 
-- **Flat timing across both levels misses setup by 0.023 ns** (run
-  full-22, `make flat-timing`, functional and BIST modes at the slow
-  corner): from `_17647_` in the sequencer to
-  `u_sequencer.current_code[32]_reg/D` (and -0.016 ns to
-  `current_code[48]`), a path at the top alone, whose load enable runs
-  through five weak fanout buffers with edges of up to 0.55 ns. The
-  sign-off command reads the same path at +0.118 ns. The difference is the
-  standard-cell Liberty: the flat check reads the kit's own
-  (`libs.ref/sg13g2_stdcell`, revision 0.1.4), while the flow and the
-  sign-off command read the OpenROAD platform's copy (revision 0.1.3), the
-  sign-off by default since no `corner.lib` is set. A copy of the flat
-  check that read the platform's Liberty (a probe, not committed) gave
-  +0.118 ns setup and +0.056 ns hold (fast) on the same databases, the
-  sign-off's setup figure; with the kit's it reads -0.023 and +0.029 ns.
-  So the whole chip and partition are closed and signed off on the older
-  tables, and the newer ones are some 2% slower along this path. Which
-  revision binds was not settled here. The chip's `fix` stage, which acts
-  only on paths that the flow's own timing reads under its setup target,
-  started at +0.097 ns and buffered no driver and split no wire. No ECO was
-  made for this path in this release.
+- Two ECO attempts at the partition's slow clock edges failed before the
+  committed one, on run full-23's routed partition (probes, not
+  committed): moving each register to the nearest leaf buffer's net broke
+  the fanout limit of 8 there and, with the trunk net routed again, left
+  hold at -0.173 ns; a clock buffer beside each register rerouted the
+  level-4 net with a longer detour over the SRAMs (0.20 to 0.33 pF) and
+  left hold at -0.198 ns. The committed rule moves that net's buffer to
+  its loads instead. The cause, a clock tree whose buffers stand on the
+  other side of the stacked SRAMs from their loads, is left in the tree
+  builder's placement; the fix stage mends only registers whose edge is
+  over its limit.
+- The fix stage judges clock edges at the slow corner, with 0.18 ns
+  standing for the sign-off's 150 ps at the typical corner by the ratio of
+  one register (1.23). A register whose typical edge is over 150 ps with a
+  slow edge under 0.18 ns would pass the stage and fail the sign-off's
+  clocks check.
 - The kit's wide-line spacing rules for Metal1 to Metal5 (M1.e, M1.f, Mn.e,
   Mn.f) are written like TM2.bR, with the shielded measure, so they too pass
   a gap between two wide lines. The own deck covers TM2.bR alone. A probe
@@ -227,7 +231,7 @@ timing.
   set: a synchronizer output never reset, `bist_check_q` never reset, and
   the clock gate's test enable inverted at the frame writer's gate; and one
   in the control set, `element == 3'd0` inverted in the BIST controller's
-  `op_write` (runs full-21 and full-22). No bench run holds `scan_en` at its operating
+  `op_write` (runs full-21 and full-22; run full-23 catches the same counts, 27 of 30 and 19 of 20, and the last lines of its log name the second and third of these and the control survivor again). No bench run holds `scan_en` at its operating
   value while checking the frame writer's clock, so the third needs a test
   of its own. No test was added for any of them in this release.
 - The bench's receiver releases rest on the RTL's latencies: a `CONTROL`
@@ -250,20 +254,16 @@ timing.
   table) counts each partition copy at its timing view's area, which takes
   in the partition's fill once the view is written from the routed
   partition, so it reads the chip some 11 points fuller than its cells and
-  SRAMs are (72.6% at the end, run full-22, against 59.25% of cells and
-  SRAMs at placement). The floorplan and targets checks count cells and
+  SRAMs are (72.7% at the end, run full-23; 72.6% in run full-22, against
+  59.25% of cells and SRAMs at placement). The floorplan and targets checks count cells and
   SRAMs; the record was left as it is.
-- The partition's hold slack is 0.005 ns, on the input `pixel_index[3]` at
-  the fast corner (runs full-21 and full-22). The flow reads it better, because with both
-  corners loaded the port's delay counts from a mean clock arrival that
-  mixes them, so the flow's hold margin does not reach the ports.
 - The partition abstract carries partial metal areas per layer, but
   OpenROAD's antenna check reads only a block pin's gate and diffusion
   areas, so the partition's own wire from a pin to its gates is never added
   to the chip's wire on that net. Every partition input has a diode inside
   the partition, which the abstract's diffusion area carries, and since
   commit b161a3b one beside its pin on the chip's side as well.
-- The chip's wire length (1.516e6 um in run full-22, 1.633e6 um in run
+- The chip's wire length (1.588e6 um in run full-23, 1.516e6 um in run full-22, 1.633e6 um in run
   full-15) is above release 1.3's: its global placement is 7% longer than release 1.2's with or
   without the spares, and the code store's SPI side sits beside
   `u_mem_access` in the east column, so memory read paths run round a
@@ -283,7 +283,7 @@ timing.
   sign-off command's chip mutant 106, which survived in run full-15. The
   window rests on the request leading `clk` at the synchronizer by 0 to
   1 ns, which `make read-window` checks on the final database at every
-  corner (0.051 to 0.676 ns in run full-22). The bench places edge 8 at
+  corner (0.012 to 0.783 ns in run full-23). The bench places edge 8 at
   least a quarter cycle from a `clk` edge, so it does not exercise the
   window's edges.
 - The chip's routed repair does not split long wires: in run full-21 it
@@ -291,12 +291,13 @@ timing.
   keep, and the `fix` stage's split brought it to 0.380 ns. The split sees
   only the paths that the flow reads under its setup target with its own
   margins.
-- The read request delay is one cell in run full-22 (`dlygate4sd3_1` after
-  the routed trim), whose slow leads span 0.63 ns of the 1 ns window; the
+- The read request delay is one cell in run full-23 (`dlygate4sd3_1` after
+  the routed trim), whose slow leads span 0.77 ns of the 1 ns window; the
   trim keeps every corner's leads within 0.1 to 0.9 ns where a master does,
-  and otherwise takes the one nearest. In run full-22 none did, and the
-  slow leads start at 0.051 ns.
-- `make signoff RELEASE=2.3`, and those of releases 2.2, 2.1, 2.0 and 1.3,
-  were not run at this commit; release 2.3's folder in `eco/` was written
-  by `scripts/release_tree.sh sums 2.3` and copies of commit f4ae514's
-  sign-off configurations.
+  and otherwise takes the one nearest. In runs full-22 and full-23 none
+  did, and in run full-23 the slow leads start at 0.012 ns, 12 ps inside
+  the window (the flow's own reading at the trim: 0.002 ns).
+- `make signoff RELEASE=2.4`, and those of releases 2.3, 2.2, 2.1, 2.0 and
+  1.3, were not run at this commit; release 2.4's folder in `eco/` was
+  written by `scripts/release_tree.sh sums 2.4` and copies of commit
+  f2eb46d's sign-off configurations.
