@@ -588,11 +588,12 @@ Open items
 ----------
 
 After run full-23 (commit 7edbffa), the release run of release 2.5,
-``signoff/pending`` holds one row. The partition signs off. The chip passes
-every other check of the sign-off command, so this item alone keeps it from
-being signed off. The project's own checks pass, flat timing across both
-levels among them. The other rows below are no misses, but an integrator
-should know them.
+``signoff/pending`` holds two rows. The partition signs off. The chip passes
+every other check of the sign-off command, so the first row alone keeps it
+from being signed off there. The project's own checks pass, flat timing
+across both levels among them, but for the stricter antenna reading at the
+chip, the second row, on which the chip is not signed off either. The
+other rows below are no misses, but an integrator should know them.
 
 .. list-table::
    :header-rows: 1
@@ -603,6 +604,11 @@ should know them.
    * - ``spi_miso`` pad load
      - 10.35 pF against the 10 pF end of the pad's tables
      - no pad of the kit removes it (below)
+   * - stricter antenna reading of the chip
+     - 2 gates over 220, worst 262.5 on Metal3, at the input of one repair
+       buffer (``rebuffer2711``)
+     - missed; the kit's deck and OpenROAD's check pass it, and no diode
+       was added in release 2.5
    * - flat timing across both levels
      - setup +0.156 ns, hold +0.067 ns (fast corner), every mode, on the
        kit's standard-cell Liberty (run full-23)

@@ -568,8 +568,9 @@ without the SRAMs. A dash means that the stage did not produce the figure.
        ``fix`` stage (no clock edge over its limit; the read request trim),
        GDS with seal ring and fill, full sign-off at 7edbffa FAIL on the
        record's wire length alone (open: ``spi_miso``), the record row
-       renewed at 7473d57; flat timing and every other own check passed;
-       release 2.5
+       renewed at 7473d57 and the sign-off OPEN (``spi_miso``) there; flat
+       timing passed, the stricter antenna reading failed (262.5), every
+       other own check passed; release 2.5
      - +0.205 (flat timing +0.156)
      - 0
      - +0.082 (flat timing +0.067)

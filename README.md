@@ -10,7 +10,7 @@ two PI lanes with their gain and integrator SRAMs and is placed twice. The chip
 has eight SRAM macros, a BIST controller, an SPI register port, a science
 stream and a 64-pad ring.
 
-**Status: release 2.5 (commit 7edbffa; run full-23). The partition is signed off; the chip passes every check of the sign-off command but the `spi_miso` row of `signoff/pending`, and its sign-off on the renewed record (commit 7473d57) is being run again. Flat timing across both levels passes: setup +0.156 ns, hold +0.067 ns.**
+**Status: release 2.5 (commit 7edbffa; run full-23). The partition is signed off; the chip is open only on the `spi_miso` row of `signoff/pending` in the sign-off command (SIGNOFF OPEN at commit 7473d57, after its record row was renewed). Flat timing across both levels passes: setup +0.156 ns, hold +0.067 ns. One own check misses: the stricter antenna reading finds one gate of the chip at 262.5 against 220 (Open items), so the chip is not signed off on it either.**
 Release 2.5 is a new layout of both levels, and reads 0x4B434D07 in `ID`.
 It mends the flat timing miss of release 2.4 at its cause:
 
@@ -44,8 +44,9 @@ built from their own commits (Releases, below).
 Figures come from run full-23, the release run of release 2.5, at eight
 threads (`runs/full_pass_23.rst`, which says how the run was made: its
 `make signoff` ran at commits 4aaf077, 9ecc93c and 7edbffa in turn, each
-start reusing the stages whose inputs had not changed, and the record rows
-were renewed at f4bf72c and 7473d57). A cell in bold misses its target.
+start reusing the stages whose inputs had not changed, the record rows
+were renewed at f4bf72c and 7473d57, and the chip's sign-off ran again at
+7473d57). A cell in bold misses its target.
 
 | target (Statement of Work) | specification | measured | run, commit |
 |---|---|---|---|
@@ -55,7 +56,7 @@ were renewed at f4bf72c and 7473d57). A cell in bold misses its target.
 | clock edges at the typical corner | at most 150 ps | chip 111.4 ps, partition 69.1 ps (the sign-off's clocks check) | full-23, 7edbffa |
 | loop latency, last ADC word at the pins to last DAC word | at most 96 core cycles | 92, on RTL, the synthesized and the final netlist (gatesim) | full-23, 7edbffa |
 | all 256 loops updated in every dwell | 256 core cycles | 256 | full-23, 7edbffa |
-| BIST pass on every macro, and a fault found | 8 of 8 | `BIST_RESULT` 0x300; the BIST fault, macro pin and production test bench catches 76 planted faults with 1 listed miss (a gain bit above `GAIN_WIDTH`, which the access interface always writes as 0), on RTL, the synthesized and the final netlists, and no macro is enabled while `test_mode` is high | full-22, 6c2090a |
+| BIST pass on every macro, and a fault found | 8 of 8 | `BIST_RESULT` 0x300; the BIST fault, macro pin and production test bench catches 76 planted faults with 1 listed miss (a gain bit above `GAIN_WIDTH`, which the access interface always writes as 0), on RTL, the synthesized and the final netlists, and no macro is enabled while `test_mode` is high | full-23, 7edbffa |
 | planned size | 31,000 cells (estimate) | 38,420 synthesized cells at `GAIN_WIDTH` 12 (14,011 in each `lane_pair`, 10,398 at the top by the sign-off's count), buffers and ties included | full-23, 7edbffa |
 | outline | at most 4,353,734 um2 | 2,086.56 um square, 4,353,733 um2 | full-23, 7edbffa |
 | scan chains | 4, within 10% of the mean | 1,216 flops each (0.00%), spares included; no flop but the synchronizers' off a chain; the scan shift simulation flushes all four on the final netlists | full-23, 7edbffa |
@@ -66,7 +67,7 @@ were renewed at f4bf72c and 7473d57). A cell in bold misses its target.
 | coverage of the RTL | 90% of lines and branches | the coverage check passes at both levels | full-23, 7edbffa |
 | mutants caught by the bench | 26 of 30, 14 of 20 in control logic | chip 27 of 30 and 19 of 20, partition 29 of 30 and 15 of 20 | full-23, 7edbffa |
 | power on the workload, typical corner | (reported) | chip 63.5 mW, partition 15.8 mW | full-23, 7edbffa |
-| stricter antenna reading (sign-off notes on closing) | at most 220 | chip: 2 gates over 200, worst 203.7; partition: none over 200 | full-22, 6c2090a |
+| stricter antenna reading (sign-off notes on closing) | at most 220 | **chip: 2 gates over 220, worst 262.5** (one repair buffer's input, pending); partition: 4 gates over 200, worst 200.9, none over 220 | full-23, 7edbffa |
 | SPI read window (interface specification, Read window) | the request leads `clk` at its synchronizer by 0 to under 1 ns | 0.012 to 0.783 ns over the three corners (slow 0.012 to 0.783 ns, typical 0.130 to 0.636 ns, fast 0.186 to 0.540 ns) | full-23, 7edbffa |
 | mask revision in `ID` (interface specification, Chip revision) | a value no earlier release reads | 0x4B434D07 on the RTL, its synthesis and the final netlist (bench, gatesim, reset simulation) | full-23, 7edbffa |
 
@@ -163,10 +164,9 @@ the run ends with a line `N passed, M failed`.
 The chip's placement, the scan shift and four-state reset simulations, the
 BIST fault, macro pin and production test bench with their bad inputs, and
 everything after global placement run in `make signoff`, on the final
-databases. CI on commit f4bf72c passed 13 of 13 steps in 1,299 s at four
-threads, beside the release run's chip layout. The commits after it change
-the fix stage's clock edge limit, which CI does not reach, the sign-off
-record and documents.
+databases. CI on commit 2150683 passed 13 of 13 steps in 1,544 s at four
+threads, beside the release run's own checks. The commits after it change
+`signoff/pending` and documents.
 
 `make signoff` builds both levels to GDS, writes the partition's views,
 runs the chip's floorplan check and its bad input, judges the lock, signs
@@ -204,6 +204,14 @@ timing.
 
 ## Open items
 
+- **The stricter antenna reading misses at the chip** (run full-23, `make
+  antenna-strict`, row `antenna_strict` of `signoff/pending`): 2 gates over
+  220, worst 262.5 on Metal3, at (1251.42, 1024.98) and (1251.42, 1026.85),
+  both on the input of `rebuffer2711`, a `sg13g2_buf_1` that timing repair
+  added. The kit's antenna deck in the sign-off and OpenROAD's check pass
+  it. No diode was added and no attempt at it was made in this release, so
+  the chip is not signed off on this check. Release 2.4's chip read 203.7
+  at worst.
 - Two ECO attempts at the partition's slow clock edges failed before the
   committed one, on run full-23's routed partition (probes, not
   committed): moving each register to the nearest leaf buffer's net broke
